@@ -1,0 +1,181 @@
+ASRC block interface
+====================
+
+This is what is seen at the block's ports and registers. Sizes and numbers
+behind it are in ``specification.rst``.
+
+Ports
+-----
+
+==================  ====  ======  ===========  ===========================================
+Port                Dir   Width   Edge         Clock and use
+==================  ====  ======  ===========  ===========================================
+pll48_clk           in    1       south        PLL A, 82.944 MHz
+pll44_clk           in    1       south        PLL B, 76.2048 MHz
+scan_clk            in    1       south        tester clock, shift only
+dsp_rst_n           in    1       south        datapath reset, active low, asynchronous
+scan_mode           in    1       south        test mode, muxes take scan_clk
+scan_en             in    1       south        scan shift enable
+scan_in             in    8       south        chain inputs (scan_clk)
+scan_out            out   8       south        chain outputs (scan_clk)
+i2s_bclk            in    1       west         I2S bit clock, up to 12.288 MHz
+i2s_lrclk           in    1       west         I2S word clock (i2s_bclk)
+i2s_sd              in    4       west         I2S data lines 0 to 3 (i2s_bclk)
+aes_bclk            in    1       west         AES3 receiver bit clock, up to 12.288 MHz
+aes_lrclk           in    1       west         AES3 receiver word clock (aes_bclk)
+aes_sd              in    4       west         AES3 receiver data lines 0 to 3 (aes_bclk)
+in_rst_n            in    1       west         input reset, active low, asynchronous
+hclk                in    1       north        AHB clock, 50 MHz
+hresetn             in    1       north        AHB reset, active low, released with hclk
+hsel                in    1       north        AHB-Lite slave select
+haddr               in    14      north        byte address
+htrans              in    2       north        transfer type
+hwrite              in    1       north        write
+hsize               in    3       north        size, only 3'b010 (word) is accepted
+hready              in    1       north        bus ready in
+hwdata              in    32      north        write data
+hrdata              out   32      north        read data
+hreadyout           out   1       north        slave ready out
+hresp               out   1       north        0 OKAY, 1 ERROR
+irq                 out   1       north        level interrupt, high active (hclk)
+mod_sample          out   24      east         output sample, two's complement (dsp_clk)
+mod_channel         out   3       east         channel of mod_sample (dsp_clk)
+mod_valid           out   1       east         sample valid (dsp_clk)
+mod_ready           in    1       east         modulator ready (dsp_clk)
+==================  ====  ======  ===========  ===========================================
+
+Serial audio inputs
+-------------------
+
+Each of the four lines carries two channels: line L gives channel 2L in the
+slot with lrclk low and channel 2L + 1 in the slot with lrclk high. A slot is
+32 bit-clock cycles, so a frame is 64, and holds a 24-bit sample MSB first.
+Data are sampled on the rising edge of the bit clock.
+
+- I2S (i2s_*): the sample's MSB follows one bit-clock cycle after lrclk
+  changes (standard I2S).
+- AES3 receiver (aes_*): the MSB is in the first bit-clock cycle after lrclk
+  changes (left-justified).
+
+Bits after the 24th in a slot are ignored. A frame is complete at the end of
+its lrclk-high slot and is written to the FIFO on the bit-clock edge where
+lrclk is first seen low again. Only the source selected by INPUT_CTRL.SOURCE
+is captured. A frame that finds the FIFO full is dropped and raises the
+FIFO_OVERRUN event.
+
+Modulator port
+--------------
+
+A transfer takes place on a rising dsp_clk edge with mod_valid and mod_ready
+both high. Channel-samples leave in channel order, 0 to 7, eight an output
+frame. mod_sample, mod_channel and mod_valid hold while mod_valid is high and
+mod_ready low. mod_ready is registered at once inside the block, so the
+buffer sees a ready one cycle late; the 8-entry buffer absorbs that and any
+stall shorter than an output frame. mod_valid is low during dsp_rst_n and
+while DSP_CTRL.PORT_EN is clear; mod_ready is then ignored.
+
+Muted output is zeros with mod_valid high (specification, Mute).
+
+AHB-Lite slave
+--------------
+
+Only single word transfers (hsize = 3'b010, aligned) are accepted; any other
+size, a misaligned address or an address that maps to nothing ends in a
+two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY.
+Bus-side registers answer with no wait state. Every access to a dsp-side
+register or to the coefficient table crosses to dsp_clk by a four-phase
+handshake and waits for it, with hreadyout low. An access ends in ERROR,
+without taking effect, when:
+
+- dsp_rst_n is in reset (and for INPUT_CTRL, in_rst_n too),
+- an earlier access timed out and its handshake has not yet finished (see
+  below), or
+- the handshake does not finish within 64 hclk cycles (timeout). The timed
+  out access may still take effect later, when dsp_clk runs again.
+
+After a timeout the bus side keeps the timed-out request, with its address
+and data, unchanged until the dsp side has answered it and the handshake has
+returned to idle, or until a reset of either side clears it. Until then
+every dsp-side access ends in ERROR at once and BUS_STATUS.STALE reads 1.
+A reset of the dsp side while a request is outstanding clears the request.
+
+Register map
+------------
+
+Bus side, clock hclk, no wait states:
+
+=======  ===========  ====  ================  ======================================================
+Offset   Name         Acc   Reset             Fields
+=======  ===========  ====  ================  ======================================================
+0x000    ID           RO    --                0x41535243
+0x004    IRQ_STATUS   W1C   hresetn: 0        event bits, below
+0x008    IRQ_ENABLE   RW    hresetn: 0        one enable per event bit; irq = OR of enabled events
+0x00C    CLOCK_CTRL   RW    dsp_rst_n: 0      bit 0 FAMILY: 0 F48 (pll48_clk), 1 F44 (pll44_clk)
+0x010    BUS_STATUS   RO    --                bit 0 DSP_RESET, bit 1 IN_RESET, bit 2 STALE,
+                                              bits 4:3 ACTIVE_BRANCH (0 none, 1 pll48, 2 pll44)
+=======  ===========  ====  ================  ======================================================
+
+A write to CLOCK_CTRL while dsp_rst_n is in reset ends in ERROR.
+
+Dsp side, clock dsp_clk, through the handshake:
+
+=======  ===========  ====  ================  ======================================================
+Offset   Name         Acc   Reset             Fields
+=======  ===========  ====  ================  ======================================================
+0x100    DSP_CTRL     RW    dsp_rst_n: 0      bit 0 PORT_EN, bit 1 TABLE_VALID, bit 2 MANUAL
+0x104    INPUT_CTRL   RW    in_rst_n: 0       bit 0 SOURCE: 0 I2S, 1 AES3
+0x108    RATIO        RW    dsp_rst_n: 0      manual NCO increment, 2^-25 samples an output frame
+0x10C    LOOP_CTRL    RW    dsp_rst_n:        bits 4:0 acquisition kp, 9:5 acquisition ki,
+                            see text          14:10 tracking kp, 19:15 tracking ki (shifts)
+0x110    STATUS       RO    --                bit 0 LOCKED, 1 MUTED, 2 SWITCHING (bit-clock mux),
+                                              3 ACTIVE_SOURCE, 4 RESTARTING
+0x114    RATIO_NOW    RO    --                NCO increment R in use
+0x118    NCO_LOAD     RO    --                last value loaded into the NCO phase
+0x11C    FRAME_COUNT  RO    --                bits 9:0 input frame count F
+0x120    PERF         RC    dsp_rst_n: 0      bits 7:0 largest MAC cycles of a channel-sample,
+                                              15:8 largest phase-to-output latency in cycles;
+                                              a write clears both
+0x2000   COEF[n]      RW    --                n = 0..2047 at 0x2000 + 4n; bits 23:0 hold h[n]
+=======  ===========  ====  ================  ======================================================
+
+The LOOP_CTRL reset value is given by the reference model's loop design
+(``model/``) and stated in the specification. A write to DSP_CTRL.MANUAL
+from 0 to 1 loads the NCO at the next frame boundary. A write to COEF
+stores all 32 bits; the datapath uses bits 23:0, and a read returns the
+stored word.
+
+Events
+~~~~~~
+
+=====  =============  ==============================================================
+Bit    Event          Raised when
+=====  =============  ==============================================================
+0      LOCK_GAINED    the loop declares lock
+1      LOCK_LOST      the loop drops lock
+2      SLIP           the history distance check fails
+3      TIMEOUT        a dsp-side access timed out
+4      OUT_OVERRUN    a channel-sample was dropped at the output buffer
+5      FIFO_OVERRUN   an input frame was dropped at the FIFO
+=====  =============  ==============================================================
+
+Requests that meet
+------------------
+
+==============================================  ==========================================================
+Case                                            Outcome
+==============================================  ==========================================================
+AHB coefficient write against a lane read on    The lane read wins; the write waits for a cycle in which
+the coefficient RW port                         the lanes do not use the port (38 of every 54 at least).
+AHB coefficient read                            As a write: served in an idle cycle of the RW port.
+Half-band history write against a lane read     Different ports. The distance check keeps the addresses
+on one history address                          apart while locked; otherwise the output is muted.
+Half-band RW and R port on one hb_ram address   Never: the pair read uses both ports, writes take a cycle
+                                                of their own.
+Status read during a reset of its domain        ERROR, no effect.
+Access in the first hclk cycle after hresetn    Taken normally.
+rises
+Family write during a dsp clock mux switch      The mux finishes the switch in progress, then follows the
+                                                new value.
+Source write during a bit-clock mux switch      As for the family.
+Two AHB masters                                 Not applicable; the slave serves one transfer at a time.
+==============================================  ==========================================================
