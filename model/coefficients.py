@@ -2,10 +2,15 @@
 """Fixed half-band coefficients and the polyphase prototype of the ASRC."""
 
 import argparse
+import os
 import pathlib
 import sys
 
-import numpy as np
+# one BLAS thread is plenty for the 1041-unknown solve
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np  # noqa: E402
 
 FRACTION_BITS = 23
 ONE = 1 << FRACTION_BITS
