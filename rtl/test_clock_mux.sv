@@ -1,0 +1,20 @@
+// Test clock mux: scan_clk replaces the functional clock in scan_mode
+`default_nettype none
+
+module test_clock_mux (
+  input  logic clk,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__mux2_2 u_mux (
+    .A0 (clk),
+    .A1 (scan_clk),
+    .S  (scan_mode),
+    .X  (clk_out)
+  );
+
+endmodule
+
+`default_nettype wire
