@@ -1,0 +1,45 @@
+# Tool commands behind the Makefile's stages. tools/README.rst says which tool runs each step.
+
+FLOW_HOME ?= /opt/orfs/flow
+SYNTHESIS_EXE ?= gatesyn
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+VIEWER_EXE ?= openroad
+
+# Synthesis: the script reads its settings from the environment
+define synthesize
+	mkdir -p $(dir $(2))
+	SYNTH_THREADS=$(THREADS) SYNTH_TOP=asrc SYNTH_LANES=$(1) SYNTH_MODE=$(MODE) \
+	SLOW_LIB="$(SLOW_LIB)" SRAM_LIBS="$(SRAM_LIBS)" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
+	DONT_USE_CELLS="$(PLATFORM_DONT_USE)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC) \
+	SYNTH_STAGES=$(dir $(2))stages SYNTH_REPORTS=$(dir $(2))reports SYNTH_NETLIST=$(2) \
+	$(SYNTHESIS_EXE) --run-record $(dir $(2))run.json tools/synth.tcl 2>&1 | tee $(dir $(2))synth.log
+endef
+
+# Layout: the stock flow with the router as its OpenROAD, from the netlist of synthesis
+ORFS_RESULTS = $(abspath $(BUILD))/results/sky130hd/asrc/base
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
+	PROJECT_DIR=$(CURDIR) MACRO_VIEWS=$(abspath $(MACROS)) \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) SIGNOFF_MODE=$(MODE) \
+	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC)) \
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# A stage's database as DEF, since the viewer cannot read the router's own
+define write_def
+	echo 'read_db $(1); write_def $(2)' > $(2).tcl
+	$(LAYOUT_EXE) -no_init -exit $(2).tcl > $(2).log 2>&1
+endef
+
+# Timing of a placed or later database in one mode
+define report_timing
+	mkdir -p $(dir $(3))
+	SIGNOFF_MODE=$(2) STAGE_DB=$(1) REPORT=$(3) FLOW_SDC=$(abspath $(SDC)) \
+	SLOW_LIB_FILES="$(SLOW_LIB) $(SRAM_RUNTIME_LIBS)" \
+	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/report_timing.tcl > $(3).log 2>&1
+endef
+
+# Picture of a DEF
+define picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
+	$(VIEWER_EXE) -no_init -exit flow/picture.tcl > $(1).picture.log 2>&1
+endef
