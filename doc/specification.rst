@@ -4,14 +4,20 @@ ASRC block specification
 The block converts eight 24-bit audio channels from any input rate between
 32 kHz and 192 kHz to the modulator's rate, 192 kHz in the 48 kHz family
 (F48) or 176.4 kHz in the 44.1 kHz family (F44). It is one flat sky130hd
-level named ``asrc`` with nine SRAM macros. The signal path follows
-"A Digital Asynchronous Sample-Rate Converter for Video" (Wenzel and Speidel),
-sections 3 and 4: two half-band interpolators raise the rate fourfold, a
-64-tap polyphase filter with linearly interpolated coefficients computes each
-output sample, and a digital PLL driven by a Gray-coded count of input word
-clocks steers the NCO that picks the history position and the filter phase.
+level named ``asrc`` with nine SRAM macros and about 38,000 cells. The signal
+path follows "A Digital Asynchronous Sample-Rate Converter for Video" (Wenzel
+and Speidel), sections 3 and 4: two half-band interpolators raise the rate
+fourfold, a 64-tap polyphase filter with linearly interpolated coefficients
+computes each output sample, and a digital PLL driven by a Gray-coded count of
+input word clocks steers the NCO that picks the history position and the
+filter phase. Interpolating the stored coefficients treats the prototype as a
+continuous impulse response sampled at each output instant, as in
+"Continuous-Time Digital Filters for Sample-Rate Conversion in Reconfigurable
+Radio Terminals" (Hentschel and Fettweis), section 2.
 
-Ports, registers and the rules at each interface are in ``interface.rst``.
+Ports, registers and the rules at each interface are given in the companion
+document "ASRC block interface". This document gives the algorithm, the sizes
+and margins behind it, and the floorplan and clocking.
 
 Frame arithmetic
 ----------------
@@ -28,10 +34,23 @@ F48                pll48_clk    82.944 MHz    192 kHz         432
 F44                pll44_clk    76.2048 MHz   176.4 kHz       432
 =================  ===========  ============  ==============  =================
 
+The output rate is four times the base rate, so a frame is 1728 / 4 = 432
+cycles in either family and the schedule below is the same in both. The
+channel-samples of a frame occupy fixed 54-cycle slots, channel c starting at
+cycle 54c. A slot leaves 38 cycles in which the lanes do not use the
+coefficient banks, which is when AHB accesses to the table are served.
+
+LANES is a parameter. With two lanes a channel-sample takes 32 cycles, still
+inside the 54, and the RW port of each coefficient bank is free 22 cycles a
+slot. The limits of 16 cycles and 29 cycles of latency below are for four
+lanes. A two-lane build is chosen only if the first synthesis puts four lanes
+further from 38,000 cells, and its limits are then 32 and 45 cycles.
+
 An input frame (one sample of each of the eight channels) arrives every
 dsp_clk period times fdsp/fin, which is 397 cycles in the worst case (192 kHz
-input, F44). The half-band unit needs 31 cycles a channel (28 multiplies and
-3 history writes), 248 a frame, so it keeps up with every input rate.
+input, F44, 396.9 cycles). The half-band unit needs 31 cycles a channel (28
+multiplies and 3 history writes), 248 a frame, so it keeps up with every input
+rate with 149 cycles to spare.
 
 Number formats
 --------------
@@ -42,14 +61,41 @@ fractions (Q1.23). Every rounding below is "add half, then shift right
 arithmetically" (round half up), followed by saturation to
 [-2^23, 2^23 - 1].
 
+Input capture and FIFO
+----------------------
+
+The input capture deserializes the four lines of the selected source on the
+bit clock behind the bit-clock mux and writes each complete frame (8 x 24
+bits) into an asynchronous FIFO of four frames. The frame format is given in
+"ASRC block interface", section Serial audio inputs.
+
+The FIFO's write pointer is a 10-bit Gray count of the frames written. It is
+synchronized to dsp_clk through two flops and converted to binary every cycle,
+and that value is the input frame count F used by the ratio loop. Frames are
+numbered from 1 after a restart, so F is also the number of the newest
+complete frame. The read side compares the pointers in binary, and the
+occupancy is their difference modulo 1024.
+
+Four frames are ample for the half-band unit's read rate. The half-band unit
+takes a frame as soon as the FIFO is not empty and frees it at most
+3 + 248 cycles after it was written. Frames arrive at least 396 cycles apart,
+so a frame is freed before the next one arrives. The write side sees the read
+pointer two bit-clock cycles late (about 13 dsp_clk cycles), and even so it
+never finds more than one frame in use when it writes the next. The FIFO fills
+only while dsp_clk is stopped, and at 192 kHz a stop of 21 us fills it. A
+frame that finds the FIFO full is dropped and raises FIFO_OVERRUN. The frame count only counts frames written,
+so the history stays contiguous and the lost time reaches the loop as a phase
+error.
+
 Half-band interpolators
 -----------------------
 
-The first stage is a 63-tap half-band filter on the input rate fs, with 16
-symmetric coefficient pairs g1[0..15]; the second is a 23-tap half-band on
-2fs with 6 pairs g2[0..5]. Both have a center tap of exactly one half, so the
-even outputs of each stage are delayed copies of its input. For input frame n
-of one channel, with input x[n] and stage-1 output y1:
+The cascade follows Wenzel and Speidel, section 3.2. The first stage is a
+63-tap half-band filter on the input rate fs, with 16 symmetric coefficient
+pairs g1[0..15]; the second is a 23-tap half-band on 2fs with 6 pairs
+g2[0..5]. Both have a center tap of exactly one half, so the even outputs of
+each stage are delayed copies of its input. For input frame n of one channel,
+with input x[n] and stage-1 output y1:
 
 .. code-block:: none
 
@@ -70,6 +116,13 @@ The half-band history lives in hb_ram, 64 words a channel at base 64c: words
 0 to 31 hold x (index n mod 32), words 32 to 47 hold y1 (index m mod 16).
 Each multiply reads a symmetric pair, one sample on each port.
 
+The load per channel and input frame is 16 multiplies for y1[2n+1] and 6 for
+each of the two odd outputs of the second stage, 28 in all, on one
+multiplier. The writes of x[n], y1[2n] and y1[2n+1] take a cycle each,
+because both ports are busy with pair reads in a multiply cycle. That gives
+the 31 cycles a channel and 248 a frame used above. The four 4x-rate samples
+go to hist_ram through its RW port, which nothing else uses.
+
 Polyphase filter
 ----------------
 
@@ -84,9 +137,17 @@ Bits       Field       Use
 3:0                    accumulation only
 =========  ==========  ===============================================
 
+The seven index bits address exactly the 128 samples that each channel keeps,
+so the phase wraps with the circular history and needs no modulo logic. The
+32 phases and the 16-bit fraction place the window to 2^-21 of a 4x-rate
+sample. The four lowest bits carry the NCO increment's finer part, because R
+has a resolution of 2^-25 samples per output frame.
+
 The coefficient table is a prototype h[0..2047] of 64 taps at 32 phases,
 h[32k + p] for tap k and phase p; h[2048] is taken as zero. For tap k the
-coefficient is interpolated between phase p and the next prototype entry:
+coefficient is interpolated between phase p and the next prototype entry,
+which is the piecewise linear interpolation of the impulse response of Wenzel
+and Speidel, section 3.2:
 
 .. code-block:: none
 
@@ -102,15 +163,24 @@ sum. ``round`` is the same as above: add 2^22, shift right by 23, saturate to
 
 Lane L of the LANES lanes computes taps k = L + LANES j. With four lanes the
 table is split into four coef_ram banks, bank L holding h[32k + p] for
-k = 4j + L at address 32j + p; the software address of h[n] is simply n (see
-``interface.rst``). The RW port reads h[n] and the R port h[n+1]; at p = 31
-h[n+1] is phase 0 of tap k + 1, which is in the next bank, and that bank's R
-port serves it in that step. History bank b (hist_ram b) holds indices with
-index mod 4 = b at address 32c + index/4. Lane L reads bank (i - L) mod 4 for
-the whole channel-sample.
+k = 4j + L at address 32j + p; the software address of h[n] is simply n
+("ASRC block interface", section Register map). The RW port reads h[n] and the
+R port h[n+1]; at p = 31 h[n+1] is phase 0 of tap k + 1, which is in the next
+bank, and that bank's R port serves it in that step. History bank b
+(hist_ram b) holds indices with index mod 4 = b at address 32c + index/4.
+Lane L reads bank (i - L) mod 4 for the whole channel-sample.
+
+In step j of a channel-sample every lane reads the same phase p, so each RW
+port does one read at address 32j + p and each R port one read. At p = 31
+every R port serves the lane to its left, and bank 0's serves lane 3 at
+address 32(j + 1). No port is ever asked for two accesses in one cycle.
 
 Ratio loop and NCO
 ------------------
+
+The loop is the all-digital PLL of Wenzel and Speidel, section 4, with a
+Gray-coded input counter, a loop filter with two characteristics and a
+limiter ahead of the filter.
 
 The input frame count F is the FIFO's 10-bit Gray write pointer, synchronized
 to dsp_clk and converted to binary every cycle. Frame F's 4x-rate samples go
@@ -129,8 +199,10 @@ cycle t, the phase detector forms, in units of 2^-25 sample / 432:
    diff = ((4F - 32) << 25) - phi          (modulo 2^32, taken as signed)
    e    = 432 * diff - A
 
-so the detector resolves 1/432 of an output frame (DR-3). The filter updates
-at each new frame:
+so the detector resolves 1/432 of an output frame (DR-3). e fits in 41 bits.
+Before the filter, e is limited to plus or minus 432 * 2^27 (four samples), so
+that a phase step, such as frames lost while dsp_clk was stopped, cannot swing
+R far from the rate. The filter updates at each new frame with the limited e:
 
 .. code-block:: none
 
@@ -142,13 +214,60 @@ with (kp, ki) the acquisition pair until lock and the tracking pair after it
 it counts the dsp_clk cycles C over 8 new frames and sets
 I = R = (4 * 432 * 8 * 2^25) / C, computed by a serial divider, and loads
 phi = (4F - 32) << 25 at the next frame boundary. Lock is declared after 64
-consecutive new frames with |e| below 432 * 2^24 (half a sample) and dropped
-when |e| exceeds 432 * 2^27 (four samples).
+consecutive new frames with ``|e|`` below 432 * 2^24 (half a sample) and dropped
+when ``|e|`` exceeds 432 * 2^27 (four samples). Both tests use e before the
+limiter.
+
+I and R are unsigned 32-bit values that saturate at 0 and 2^32 - 1. Both
+updates of one frame use the pair chosen by the lock state before that
+frame's lock test, so the frame that declares lock is still filtered with the
+acquisition pair.
+
+Loop gains
+~~~~~~~~~~
+
+With r = fout/fin output frames per input frame, the proportional gain per
+update is 432 r / 2^kp and the integral gain 432 r / 2^ki. Because the loop
+updates at fin, its bandwidth, about 432 fout / (2 pi 2^kp), does not depend
+on the input rate. Its damping is about 2^((ki - 2kp)/2) sqrt(432 r) / 2 and
+grows with r, so the pairs are chosen for the lowest r (192 kHz into F44,
+r = 0.919). The reset value of LOOP_CTRL is 0x000D45EB:
+
+=============  ======  =====  ================  ==================
+Pair           Field   Value  Bandwidth (F48)   Damping, r 0.92..6
+=============  ======  =====  ================  ==================
+acquisition    kp      11     about 6.4 kHz     0.88 to 2.25
+acquisition    ki      15
+tracking       kp      17     about 100 Hz      0.62 to 1.59
+tracking       ki      26
+=============  ======  =====  ================  ==================
+
+The tracking ki is kept at 26 because the integrator truncates e >>> ki, which
+leaves a dead band of 2^ki / (432 * 2^25) samples. At 26 that is 0.005
+samples, about the detector's own resolution. A shift of 31 would leave 0.15
+samples and a limit cycle of that size.
+
+A frame-level simulation of these equations for every input rate in both
+families, with input offsets up to 200 ppm either way, gives lock 2.3 ms
+after the restart at the latest (32 kHz), and from 2 ms after lock a phase
+error below 0.13 samples and R within 55 ppm of 4 fin/fout. For a steady
+input clock with an offset up to 200 ppm either way, the design must meet the
+bounds below, which the reference model checks in full and the bench through
+RATIO_NOW and the events:
+
+- lock within 3 ms of the start of the measurement,
+- from 2 ms after lock, ``|e|`` below 432 * 2^23 (a quarter sample) and
+  RATIO_NOW within 100 ppm of 4 fin/fout (4 fin/fout * 2^25 as a register
+  value),
+- no LOCK_LOST and no SLIP.
 
 In manual mode (DSP_CTRL.MANUAL) R is the RATIO register, I and the filter
 are frozen, and the loop counts as locked; phi is loaded with (4F - 32) << 25
 at the first frame boundary after manual mode is entered. Register NCO_LOAD
-shows the last value loaded into phi in either mode.
+shows the last value loaded into phi in either mode. The history distance
+check below stays active in manual mode, and a failure there reloads phi at
+the next frame boundary instead of measuring. Leaving manual mode restarts the
+loop (measurement, then load).
 
 History distance check
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -159,7 +278,31 @@ lies outside 8 to 56 samples the window would read unwritten or overwritten
 samples, so the loop drops lock, mutes, raises the SLIP event and restarts
 (measurement, then load). A source or family change restarts the loop in the
 same way. This also catches an input that stops, since the read index then
-runs into the newest sample within 24 output frames.
+runs into the newest sample.
+
+The check is made in the first cycle of each output frame, after phi has
+advanced and before the frame's first read. W is 4Fh + 3, where Fh is the
+newest frame that the half-band unit has written for all eight channels, and
+both bounds are inclusive. The check is off while the loop is restarting and
+starts with the first load of phi.
+
+The bounds follow from the window and the write rate. A channel-sample reads
+x4[i - 63] to x4[i], and i is fixed for the whole frame while W only grows.
+During one output frame the half-band unit completes at most two more input
+frames (192 kHz into F44 brings 1.09 a frame), so it writes at most up to
+W + 8 and overwrites back to W - 120. A frame that starts with a distance
+from 8 to 56 therefore reads only samples up to W - 8 and none older than
+W - 119. The lower bound keeps two input frames in hand, which also covers the
+half-band unit's lag of up to one frame behind the frame count. While locked
+the distance lies between 27 and 35 (4 for the position within the input
+frame and 4 for that lag), near the middle of the range.
+
+Two examples. If the source jumps from 48 kHz to 192 kHz, W gains about 4.35
+samples an output frame in F44 while i still gains about 1, so the loop loses
+lock within two frames and the distance leaves the range within about eight.
+If the input stops, W stays still and i gains R a frame, so the distance
+falls from 31 to 35 below 8 after 24/R to 28/R output frames. That is 24 to
+28 frames at 48 kHz in F48 and at most 42 frames (219 us) at 32 kHz.
 
 Mute
 ~~~~
@@ -169,6 +312,14 @@ the loop is not locked, the loop is restarting, or DSP_CTRL.TABLE_VALID is
 clear. TABLE_VALID is cleared by dsp_rst_n, so a datapath reset requires
 software to reload (or at least rewrite TABLE_VALID after checking) the
 coefficient table.
+
+The mute state is sampled in the first cycle of each output frame, after the
+distance check, and holds for the frame's eight channel-samples, so a frame is
+never partly muted. TABLE_VALID is set only by software. It is kept through
+hresetn and in_rst_n, and power-up always clears it because dsp_rst_n is
+asserted then, so random SRAM contents never reach the port. Table writes are
+accepted while TABLE_VALID is set, but the output then uses a partly new
+table, so software clears TABLE_VALID before reloading in operation.
 
 Output stage
 ------------
@@ -181,11 +332,46 @@ any change of the active family, so after either the port stays silent until
 software has set the family and enabled the port again. When the buffer is
 full, a new channel-sample is dropped and the OUT_OVERRUN event is raised.
 
+A change of the active family is the dsp clock mux opening the other PLL's
+branch. PORT_EN is cleared in the first dsp_clk cycle from the new PLL, and
+the buffer is emptied in the same cycle. A write of CLOCK_CTRL.FAMILY with the
+value already active changes nothing. Software therefore waits until
+BUS_STATUS.ACTIVE_BRANCH shows the new PLL before it sets PORT_EN again, or
+the switch would clear it once more. With an empty buffer the rounded sample
+goes straight to the port register, which is always the case without
+back-pressure.
+
 Latency from the phase sample (frame start) to the output register is fixed
 at 27 cycles for channel 0 with four lanes: address 1, macro read 1,
 transport 1, coefficient interpolation 3, product 2, accumulation 16, lane
 sum 1, rounding 1, output register 1. The limit is 29. Register PERF keeps the
 largest latency and the largest MAC cycle count of a channel-sample seen.
+
+Each channel-sample takes phi at the first cycle of its own slot, so channel c
+has the same 27 cycles counted from cycle 54c, and PERF counts this way for
+every channel. The lanes never wait, because AHB table accesses use only idle
+port cycles, so the latency is the same in every slot and the two cycles of
+margin are spare. The transport cycle carries each bank's read data from the
+registers at its pins to the lanes, across the lane band for the R port that
+serves a neighbouring lane.
+
+Register access
+---------------
+
+Dsp-side registers and the coefficient table are reached through the
+four-phase handshake described in "ASRC block interface", section AHB-Lite
+slave. In the worst case the request takes three dsp_clk cycles to cross, a
+table access waits 16 cycles for an idle RW port cycle and takes two more, and
+the acknowledge takes three hclk cycles back. That is about 360 ns or 18 hclk
+cycles in F44 (28 with two lanes), so the timeout of 64 hclk cycles fires only
+when dsp_clk has stopped.
+
+After hresetn the bus side treats the handshake as busy until its synchronizer
+shows the dsp side's acknowledge low, so an acknowledge left over from before
+the reset cannot complete a new access. An access in that time waits like any
+other dsp-side access. A request that timed out stays pending, with its
+address and data, until the dsp side answers it or a reset clears it, and may
+still take effect then. The interface gives what the bus sees meanwhile.
 
 Clocks
 ------
@@ -203,11 +389,34 @@ hclk            port, north edge                       20 ns        AHB slave, r
 scan_clk        port, south edge                       40 ns        every scan flop in shift
 ==============  =====================================  ===========  ===========================
 
+In the constraints dsp_clk is a generated clock at the mux output whose master
+is the selected PLL, and in_bclk is two generated clocks, in_bclk_i2s and
+in_bclk_aes, which are physically exclusive. All other domains are
+asynchronous to each other. Every crossing passes a synchronizer and is
+bounded to 12 ns of data delay, ignoring clock latency, with no hold check.
+The exclusive pair behind the bit-clock mux is the only clock group.
+
+The block is timed in three modes on one netlist and one layout.
+
+=======  ======================================================  =============================================
+Mode     Case analysis                                           Clocks timed
+=======  ======================================================  =============================================
+f48      scan_mode 0, scan_en 0, dsp mux branch of pll44 off     pll48_clk, pll44_clk, dsp_clk from pll48_clk,
+                                                                 both bit clocks, hclk
+f44      scan_mode 0, scan_en 0, dsp mux branch of pll48 off     as f48, with dsp_clk from pll44_clk
+shift    scan_mode 1, scan_en 1                                  scan_clk through every mux's scan branch, with
+                                                                 the raw clocks defined for the mux flops
+=======  ======================================================  =============================================
+
+Either bit clock may be live in either functional mode, so both generated bit
+clocks are timed in f48 and f44.
+
 Both muxes are glitch-free with three branches of identical cells: a clock
 gate (sky130_fd_sc_hd__dlclkp), an AND whose second input can force the
 branch off, and one OR3 joining the branches. scan_mode forces the scan_clk
 branch on and both functional branches off, so shift sees the same cells as
-f48 and f44 (DR-9).
+f48 and f44 (DR-9). hclk passes through a plain test mux, because its tree
+has only an upper bound on insertion delay.
 
 The dsp clock mux takes its select from CLOCK_CTRL.FAMILY, a flop on hclk
 cleared by dsp_rst_n, so the family can be written while dsp_clk is stopped.
@@ -226,8 +435,16 @@ takes at most T_old + T_new + 4 dsp_clk cycles. A stopped old clock is
 handled as in the dsp mux, with the window counted in dsp_clk cycles (64,
 longer than the slowest bit-clock period of 488 ns).
 
+The worst case is a switch from 2.048 MHz (32 kHz I2S) to 12.288 MHz (192 kHz
+AES3) in F44, 488.3 + 81.4 + 52.5 ns, which is 7.6 cycles of the new clock
+(DR-6). The retiming flop is the only driver of the gate's enable, and the
+gate latch is transparent only while the clock is low, so the enable can never
+change near the rising edge that the gate passes.
+
 A switch completes within eight cycles of the new clock, and no pulse at a
-mux output is narrower than half the 82.944 MHz period (6.028 ns).
+mux output is narrower than half the 82.944 MHz period (6.028 ns). The eight
+cycles hold while the old clock runs. With the old clock stopped, a switch
+completes within the 64-cycle window plus eight cycles of the new clock.
 
 Resets
 ------
@@ -239,8 +456,9 @@ hresetn    AHB, sync     AHB slave state, IRQ_STATUS, IRQ_ENABLE and the access 
                          side. Family, source, loop, port and table settings are kept, so audio
                          continues unchanged (DR-8).
 dsp_rst_n  async, sync   Datapath, loop, output stage, dsp clock mux (through synchronizers on
-           release       both PLL clocks), CLOCK_CTRL, DSP_CTRL, RATIO, LOOP_CTRL, and a restart
-                         of the FIFO and frame count.
+           release       both PLL clocks), CLOCK_CTRL, DSP_CTRL (PORT_EN, TABLE_VALID, MANUAL),
+                         RATIO, LOOP_CTRL, PERF, and a restart of the FIFO, frame count,
+                         history index, loop and mute.
 in_rst_n   async, sync   Input capture, FIFO write side, bit-clock mux, INPUT_CTRL, and a
            release       restart of the FIFO read side, frame count, history index and loop.
 =========  ============  ======================================================================
@@ -253,6 +471,13 @@ branch of a mux is enabled (DR-4). hresetn resets the AHB slave directly,
 since AHB releases it synchronously with hclk, so a transfer in the first
 cycle after its release is taken (DR-5). In scan_mode every reset
 synchronizer's output follows its reset port.
+
+The resets may be released in either order and at any distance (DR-2). The
+dsp clock mux leaves reset only once the selected PLL runs, and the bit-clock
+mux, whose control runs on dsp_clk, opens only once dsp_clk runs. The coefficient
+SRAMs keep their contents through every reset, but only TABLE_VALID says they
+are good. The software steps after each reset are listed in "ASRC block
+integration notes", section Reset sequencing.
 
 Memories
 --------
@@ -270,3 +495,201 @@ hb_ram          sky130_sram_2kbyte_1rw1r_32x512_8    Half-band histories; both p
 
 Read data arrives after the falling edge and is registered at the macro
 pins, then takes one more cycle to its lane.
+
+The macros have a typical view only, which gives 0.38 to 0.53 ns from the
+falling edge to read data. With the 10% derate for a typical-only view, 0.6
+ns of skew and the 3% uncertainty, the half period of 6.03 ns in F48 leaves
+about 4 ns for the wire to the pin register and its setup. This is an
+estimate on that typical model. A read and a write on one history address in
+the same cycle would return undefined data, and the distance check keeps them
+apart while the output is not muted.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle sized at the first synthesis so that
+standard cells, taps and macros fill 46% of the core:
+
+.. code-block:: none
+
+   core area = (cell area + 2,185,543 um2 of macros) / 0.46
+   width     = sqrt(1.5 * core area),  height = width / 1.5
+
+The macros are five 683.1 x 416.54 um banks (coef_ram and hb_ram) and four
+479.78 x 397.5 um banks (hist_ram). Cell area includes the taps, one
+0.46 x 2.72 um cell every 28 um of row, staggered between rows, so that every
+cell lies within 14 um of a tap (the limit is 15 um). They take about 1.6% of
+the free core. With
+0.5 mm2 of cells and taps (about 60,000 um2 of them taps) the core is
+5.84 mm2, 2,959 x 1,973 um, in a die of about 3,000 x 2,000 um.
+
+Macros keep R0 or mirrored orientations, never a quarter turn, because their
+met4 pins face up or down. Their met4 buses on the north and south edges face
+at least 60 um of free core, and their met3 pins on the west and east edges
+at least 30 um. The coefficient row is then 4 x 683.1 + 5 x 30 = 2,882 um
+wide, which fits a core of at least 2,882 um, that is down to about 362,000
+um2 of cells and taps. A smaller design keeps that width and runs below 46%.
+
+The floorplan follows the data flow from the input pins on the west through
+the south band, the history row and the lanes to the output stage on the
+east.
+
+.. code-block:: none
+
+                         north edge: AHB pins
+         +----------------------------------------------------------------+
+         | north channel: AHB slave, coefficient write path               |
+         |  [coef_ram0]     [coef_ram1]     [coef_ram2]     [coef_ram3]   |
+         |  lane 0          lane 1    loop, NCO,    lane 2       lane 3   | east
+         |                            MAC control          output stage   | mod_ pins
+   west  |    [hist_ram0]     [hist_ram1]     [hist_ram2]     [hist_ram3] |
+   pins  | bit mux, capture, FIFO  [hb_ram]  half-band MAC  dsp clock mux |
+         +----------------------------------------------------------------+
+            south edge: PLL and scan clock pins at the centre,
+                   dsp_rst_n and scan ports beside them
+
+The four coefficient banks form the north row, mirrored top to bottom so that
+their RW ports, which take the AHB writes, face the north channel and their R
+ports face the lanes. The RW read data reaches the lanes through the side
+channels within the transport cycle. Spare core width goes into the gaps
+between the coefficient banks, which carry that traffic. The four history
+banks form the row below the lanes in R0, each centred under its coefficient
+bank, with their R
+ports facing the lanes and their RW ports facing the south band, where the
+half-band unit writes them. Lane L sits between coef_ram L and hist_ram L.
+The ratio loop, the NCO and the MAC control sit at the centre of the lane
+band, and the output stage at its east end next to the ``mod_`` pins, whose
+port registers sit at the edge. The south band holds, from west to east, the
+bit-clock mux, the input capture and the FIFO next to the serial input pins,
+hb_ram and the half-band MAC, and the dsp clock mux at the PLL pins.
+
+From north to south the north channel (60 um), the coefficient row (416.54),
+a 60 um channel, the lane band, another 60, the history row (397.5), 60,
+hb_ram (416.54) and 60 to the south edge take 1,531 um plus the lane band.
+That leaves a lane band of 442 um at the 0.5 mm2 example and 391 um at the
+smallest core.
+
+Utilization counts standard cells, taps and macros over the core. Signals use
+met1 to met4, and the power grid uses met4 and met5.
+
+Clock trees
+-----------
+
+The dsp tree is driven from the mux at the south centre. It goes north in a
+trunk to the centre of the lane band and branches from there to the four lane
+columns, to the south band and to the clock pins of all nine macros. The
+farthest sinks, the coefficient banks at the north corners, lie about 3.1 mm
+of wire from the mux. The tree is balanced to them and its root delay is
+trimmed so that the mean arrival lands at 3.3 ns.
+
+Every sink's insertion delay from the PLL pins, mux included, lies in 3.0 to
+3.6 ns at ss, with 0.6 ns skew, in f48, f44 and in shift from scan_clk. One
+tree serves all three modes with no mode-specific buffers. The three mux
+branches have the same cells and the three clock pins sit side by side at the
+south centre, so the modes differ only by the few tens of micrometres of wire
+from each pin to its branch.
+
+The window sits around the modulator's clock, which lands 3.3 ns after the
+PLL pins, so the port registers launch and capture within 0.3 ns of the
+modulator's edge.
+
+The other trees (both bit clocks, hclk, and scan_clk into the bit-clock and
+hclk trees in shift) have at most 3.5 ns of insertion delay and 0.8 ns of
+skew. The bit-clock mux sits next to the serial input pins, which keeps its
+tree short and limits the hold delay that the serial inputs need (see Port
+budgets). The project's own scripts measure insertion delay and skew in every
+mode and clock on the routed database and write the table of requirement 7.
+
+Port budgets
+------------
+
+Every port is driven by sky130_fd_sc_hd__buf_4 and loaded with 20 fF.
+Budgets count against the mean clock arrival at the registers, except the
+serial inputs, which count against their bit clock at the pin. The last column
+is what remains inside the block for clock-to-output or input wire, logic and
+setup, after the setup uncertainty of 3%. For the serial inputs the capture
+clock's insertion delay comes on top.
+
+================  =====  ===================  ======================  ===============  ==============
+Ports             Edge   Clock                Input delay             Output delay     Left inside
+================  =====  ===================  ======================  ===============  ==============
+``mod_*`` (f48)   east   dsp_clk, 12.056 ns   7.8 ns (mod_ready)      7.8 ns           3.89 ns
+``mod_*`` (f44)   east   dsp_clk, 13.122 ns   8.49 ns (mod_ready)     8.49 ns          4.24 ns
+``i2s_*``         west   i2s_bclk, 81.38 ns   45%, 36.62 ns                            42.3 ns
+``aes_*``         west   aes_bclk, 81.38 ns   40%, 32.55 ns                            46.4 ns
+AHB, irq          north  hclk, 20 ns          45%, 9.0 ns             40%, 8.0 ns      10.4 / 11.4 ns
+``scan_*``        south  scan_clk, 40 ns      40%, 16 ns              40%, 16 ns       22.8 ns
+any port (shift)         its clock            40%                     40%
+================  =====  ===================  ======================  ===============  ==============
+
+The modulator port keeps the same fraction of the period in both families
+(64.7%). Its registers sit at the east edge. mod_ready enters only the next
+state of the mod_valid register, which drops after each transfer, so the
+buffer sees the transfer one cycle later. A script of our own also times the port against a modulator clock fixed at
+3.3 ns at ss. The path then loses whatever the port registers' insertion delay
+lies above 3.3 ns, so at the top of the window it keeps 3.59 ns in F48.
+
+Every minimum delay is zero with a hold uncertainty of 50 ps. For the serial
+inputs, timed against the pin, this means the path from pin to capture flop
+must be longer than the bit clock's insertion delay at that flop, which the
+router meets with delay cells on the ten serial inputs. dsp_rst_n and in_rst_n
+are asynchronous inputs bounded to 12 ns. hresetn has an input delay against
+hclk like the other AHB inputs, so its recovery and removal are timed.
+
+Power grid
+----------
+
+Standard-cell rows have met1 rails. Vertical met4 straps over the cell areas
+connect the rails to horizontal met5 straps, which run the full width of the
+core and cross the macros, where they join the macros' met4 supply pins
+(vccd1 and vssd1). The chip feeds every met5 strap at both ends, on the west
+and east edges, and power.sources in the sign-off configuration names those
+points.
+
+The static drop is limited to 3% of the supply on each rail, counting 4 mW
+for each SRAM. Sign-off computes the drop at the typical corner, 1.80 V, so
+the budget is 54 mV on VDD and 54 mV on VSS. Timing uses the slow corner's
+1.60 V, 200 mV below nominal, which covers this drop.
+
+Feeding both ends keeps the straps short in effect. A strap loaded evenly and
+fed at both ends drops I R / 8 at its middle, a quarter of the drop with one
+feed. A 1.6 um met5 strap (0.0285 ohm a square) across the 2,959 um core has
+52.7 ohm, so with 72 straps a rail at a 27.2 um pitch the straps alone would
+reach 54 mV only at about 1 W. The nine SRAMs draw 36 mW, and the logic's
+power comes from the workload run, so most of the drop lies in the met4
+straps, the via stacks and the chip's own grid up to the feed points. The
+share of the chip's budget that the block takes is given in "ASRC block
+integration notes", section Power.
+
+Test
+----
+
+The design is full scan with eight chains, balanced to within one flop of each
+other, so that each chain holds the number of scan flops divided by eight,
+rounded up or down. The chains are stitched by location after the first
+global placement. Where a chain passes from one clock tree to another (dsp,
+bit clock, hclk) a lockup latch (sky130_fd_sc_hd__dlxtn) is inserted, because
+scan_clk reaches the three trees with different insertion delays. No chain
+begins or ends on the first stage of a synchronizer.
+
+Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on scan_en, so
+every gate is open in shift. In scan_mode each reset synchronizer's output
+follows its reset port, so the tester controls every reset directly. The flops
+that run on raw clocks ahead of the muxes (the dsp clock mux's synchronizers
+and the bit-clock mux's falling-edge enable flops) stay off the chains. The
+mux simulation covers them. A scan shift simulation pushes a pattern through
+every chain.
+
+Measured figures
+----------------
+
+The sustained workload run of the testbench prints two figures, which the
+sign-off limits hold to four-lane values.
+
+====================================  =====================================================  =====
+Figure                                Meaning                                                Limit
+====================================  =====================================================  =====
+``FIGURE channel_sample_cycles N``    largest MAC cycle count of a channel-sample            16
+``FIGURE phase_to_output_cycles N``   largest latency from phase sample to output register   29
+                                      in runs without back-pressure
+====================================  =====================================================  =====
