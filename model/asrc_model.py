@@ -44,40 +44,42 @@ def halfband_odd(weights, older, newer, preadd_bits=25):
     return round_q23(total)
 
 
-def halfband_channel(samples, preadd_bits=25, g1=None, g2=None):
-    """4x-rate history x4[0 .. 4N-1] of one channel from input x[0 .. N-1].
+def first_stage(samples, preadd_bits=25, g1=None):
+    """Stage-1 output y1[0 .. 2N-1] of one channel from input x[0 .. N-1].
 
     Samples before frame 0 are unknown (the history RAMs start with any
     contents), so every output that depends on one is None.
     """
-    if g1 is None or g2 is None:
-        g1, g2, _ = coefficients.coefficients()
+    if g1 is None:
+        g1 = coefficients.coefficients()[0]
 
     def x(n):
         return samples[n] if n >= 0 else None
 
-    stage1 = {}
+    stage1 = []
+    for n in range(len(samples)):
+        stage1.append(x(n - 16))
+        older = [x(n - 16 - j) for j in range(len(g1))]
+        newer = [x(n - 15 + j) for j in range(len(g1))]
+        stage1.append(halfband_odd(g1, older, newer, preadd_bits))
+    return stage1
+
+
+def halfband_channel(samples, preadd_bits=25, g1=None, g2=None):
+    """4x-rate history x4[0 .. 4N-1] of one channel from input x[0 .. N-1]."""
+    if g2 is None:
+        g2 = coefficients.coefficients()[1]
+    stage1 = first_stage(samples, preadd_bits, g1)
 
     def y1(m):
-        if m < 0:
-            return None
-        if m not in stage1:
-            n, odd = divmod(m, 2)
-            if odd:
-                older = [x(n - 16 - j) for j in range(len(g1))]
-                newer = [x(n - 15 + j) for j in range(len(g1))]
-                stage1[m] = halfband_odd(g1, older, newer, preadd_bits)
-            else:
-                stage1[m] = x(n - 16)
-        return stage1[m]
+        return stage1[m] if m >= 0 else None
 
     history = []
-    for n in range(len(samples)):
-        for m in (2 * n, 2 * n + 1):
-            history.append(y1(m - 6))
-            older = [y1(m - 6 - j) for j in range(len(g2))]
-            newer = [y1(m - 5 + j) for j in range(len(g2))]
-            history.append(halfband_odd(g2, older, newer, preadd_bits))
+    for m in range(len(stage1)):
+        history.append(y1(m - 6))
+        older = [y1(m - 6 - j) for j in range(len(g2))]
+        newer = [y1(m - 5 + j) for j in range(len(g2))]
+        history.append(halfband_odd(g2, older, newer, preadd_bits))
     return history
 
 

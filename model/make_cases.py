@@ -127,19 +127,25 @@ def wrapped_preadd_differs(frames):
     return right != wrong
 
 
+def all_cases():
+    """Path to text of every generated case file."""
+    outputs = {}
+    outputs.update(case_files("bitexact", mixed_frames(), "eight tones with noise"))
+    outputs.update(case_files("fullscale", fullscale_frames(),
+                              "1 kHz at -0.5 dBFS, odd channels negated"))
+    return outputs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true",
                         help="compare the generated files with the committed ones")
     arguments = parser.parse_args()
 
-    outputs = {}
-    outputs.update(case_files("bitexact", mixed_frames(), "eight tones with noise"))
-    fullscale = fullscale_frames()
-    if not wrapped_preadd_differs(fullscale):
+    if not wrapped_preadd_differs(fullscale_frames()):
         print("full-scale case does not expose a wrapped pre-add")
         return 1
-    outputs.update(case_files("fullscale", fullscale, "1 kHz at -0.5 dBFS, odd channels negated"))
+    outputs = all_cases()
 
     if arguments.check:
         stale = [path for path, text in outputs.items()
