@@ -1,0 +1,20 @@
+`default_nettype none
+
+// Integrated clock gate of the kit; scan_en opens it during shift.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(scan_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,43 @@
+`default_nettype none
+
+// Wrapper of the sky130_sram_2kbyte_1rw1r_32x512_8 macro with active-high enables.
+// The macro drives its read data after the falling edge, so both read ports
+// are registered here at the next rising edge.
+module sram_512x32 (
+  input  logic        clk,
+  input  logic        rw_en,
+  input  logic        rw_write,
+  input  logic [3:0]  rw_wmask,
+  input  logic [8:0]  rw_addr,
+  input  logic [31:0] rw_wdata,
+  output logic [31:0] rw_rdata,
+  input  logic        r_en,
+  input  logic [8:0]  r_addr,
+  output logic [31:0] r_rdata
+);
+
+  logic [31:0] rw_dout;
+  logic [31:0] r_dout;
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0(clk),
+    .csb0(~rw_en),
+    .web0(~rw_write),
+    .wmask0(rw_wmask),
+    .addr0(rw_addr),
+    .din0(rw_wdata),
+    .dout0(rw_dout),
+    .clk1(clk),
+    .csb1(~r_en),
+    .addr1(r_addr),
+    .dout1(r_dout)
+  );
+
+  always_ff @(posedge clk) begin
+    rw_rdata <= rw_dout;
+    r_rdata <= r_dout;
+  end
+
+endmodule
+
+`default_nettype wire
