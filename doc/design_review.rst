@@ -1,9 +1,10 @@
 ASRC block design review
 ========================
 
-The architecture was reviewed before any design work by reviewers who saw
-only the requirements and the architecture. They worked concrete cases through it and
-reported only faults that they could show with a failing case. A second round
+The architecture was reviewed before any design work by reviewers who had no
+part in it and saw only the requirements and the architecture itself. They
+worked concrete cases through it and reported only faults that they could show
+with a failing case. A second round
 on the specification and the interface worked five more cases (R2-1 to R2-5).
 Every finding below is fixed in the specification or the interface, except
 DR-12, which stands with its reason.
