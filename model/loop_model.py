@@ -16,6 +16,7 @@ MEASURE_FRAMES = 8
 LOCK_FRAMES = 64
 LOCK_ENTER = CYCLES_PER_FRAME << 24
 LOCK_EXIT = CYCLES_PER_FRAME << 27
+LIMIT = CYCLES_PER_FRAME << 27
 SYNC_CYCLES = 2
 HALFBAND_CYCLES = 250
 DISTANCE_MIN = 8
@@ -27,9 +28,9 @@ GRID_RATES = [round(32000 * 6 ** (step / 10)) for step in range(11)]
 @dataclass(frozen=True)
 class Gains:
     acquisition_kp: int = 11
-    acquisition_ki: int = 14
-    tracking_kp: int = 19
-    tracking_ki: int = 31
+    acquisition_ki: int = 15
+    tracking_kp: int = 17
+    tracking_ki: int = 26
 
     def word(self):
         """LOOP_CTRL value: kp, ki for acquisition, then for tracking, 5 bits each."""
@@ -38,6 +39,10 @@ class Gains:
             if not 0 <= value < 32:
                 raise ValueError("shift out of range")
         return sum(value << (5 * index) for index, value in enumerate(fields))
+
+
+def saturate32(value):
+    return max(0, min(PHASE_MASK, value))
 
 
 def signed32(value):
@@ -65,6 +70,7 @@ class RatioLoop:
     lock_run: int = 0
     largest_error: int = 0
     lock_integral: int = 0
+    tracking_errors: list = field(default_factory=list)
     slips: int = 0
     events: list = field(default_factory=list)
 
@@ -121,10 +127,13 @@ class RatioLoop:
             kp, ki = self.gains.tracking_kp, self.gains.tracking_ki
         else:
             kp, ki = self.gains.acquisition_kp, self.gains.acquisition_ki
-        self.integral += error >> ki
-        self.ratio = self.integral + (error >> kp)
-        if not 0 <= self.ratio <= PHASE_MASK:
-            raise OverflowError("R outside 32 bits")
+        limited = max(-LIMIT, min(LIMIT, error))
+        self.integral = saturate32(self.integral + (limited >> ki))
+        self.ratio = saturate32(self.integral + (limited >> kp))
+        if not -(1 << 40) <= error < (1 << 40):
+            raise OverflowError("e exceeds 41 bits")
+        if self.locked:
+            self.tracking_errors.append((cycle, error))
 
         if self.locked:
             if abs(error) > LOCK_EXIT:
@@ -242,6 +251,33 @@ class Trace:
         return (mean / self.true_ratio() - 1.0) * 1e6
 
 
+def settled_figures(trace, after=2e-3):
+    """Largest |e| in samples and largest R deviation in ppm from after seconds past lock."""
+    lock = trace.lock_time()
+    settled = trace.first_edge + (lock + after) * DSP_CLOCK_HZ[trace.family]
+    errors = [abs(error) for cycle, error in trace.loop.tracking_errors if cycle >= settled]
+    ratios = [entry[2] for entry in trace.boundaries if entry[0] >= settled]
+    largest_error = max(errors) / (CYCLES_PER_FRAME << 25) if errors else None
+    deviation = max(abs(ratio / trace.true_ratio() - 1.0) for ratio in ratios) * 1e6
+    return largest_error, deviation
+
+
+def check_bounds(trace):
+    """The specification's bounds for a steady input clock, as a list of failures."""
+    lock = trace.lock_time()
+    if lock is None or lock > 3e-3:
+        return [f"no lock within 3 ms ({lock} s)"]
+    failures = []
+    if any(name in ("lock lost", "slip", "restart") for _, name in trace.loop.events):
+        failures.append("lock lost or slip")
+    largest_error, deviation = settled_figures(trace)
+    if largest_error is None or largest_error >= 0.25:
+        failures.append(f"|e| up to {largest_error} samples")
+    if deviation >= 100.0:
+        failures.append(f"R off by {deviation:.1f} ppm")
+    return failures
+
+
 def rms(values):
     return math.sqrt(sum(value * value for value in values) / len(values))
 
@@ -311,30 +347,34 @@ def main():
     parser.add_argument("--gains", type=int, nargs=4, metavar=("AKP", "AKI", "TKP", "TKI"))
     arguments = parser.parse_args()
     gains = Gains(*arguments.gains) if arguments.gains else Gains()
-    print(f"LOOP_CTRL = 0x{gains.word():05X} (acquisition kp {gains.acquisition_kp}, "
+    print(f"LOOP_CTRL = 0x{gains.word():08X} (acquisition kp {gains.acquisition_kp}, "
           f"ki {gains.acquisition_ki}, tracking kp {gains.tracking_kp}, ki {gains.tracking_ki})")
 
     print("\nsweep: family, input rate Hz, offset ppm, lock ms, I error at lock ppm, "
-          "R error ppm, phase p-p ns, phase rms ns")
+          "then from 2 ms after lock largest |e| in samples and R error ppm, "
+          "then from 100 ms after lock phase p-p ns")
     failures = 0
     rates = sorted(set(STANDARD_RATES + GRID_RATES))
-    worst = {"lock_ms": 0.0, "lock_integral_ppm": 0.0, "ratio_ppm": 0.0, "ripple_ns": 0.0}
+    worst = [0.0] * 5
     for family in (0, 1):
         for rate in rates:
-            for ppm in (-300.0, 0.0, 300.0):
-                result = summary(simulate(rate, family, ppm, arguments.duration, gains),
-                                 arguments.settle)
-                if result is None or result["relocks"] or result["slips"]:
+            for ppm in (-200.0, 0.0, 200.0):
+                trace = simulate(rate, family, ppm, arguments.duration, gains)
+                missed = check_bounds(trace)
+                if missed:
                     failures += 1
-                    print(f"{family_name(family)} {rate:6d} {ppm:+5.0f}  no stable lock")
+                    print(f"{family_name(family)} {rate:6d} {ppm:+5.0f}  fails: {', '.join(missed)}")
                     continue
-                for key in worst:
-                    worst[key] = max(worst[key], abs(result[key]))
-                print(f"{family_name(family)} {rate:6d} {ppm:+5.0f}  {result['lock_ms']:5.2f}  "
-                      f"{result['lock_integral_ppm']:+7.1f}  {result['ratio_ppm']:+8.4f}  "
-                      f"{result['ripple_ns']:7.2f}  {result['rms_ns']:6.3f}")
-    print("worst: " + ", ".join(f"{key} {value:.4g}" for key, value in worst.items())
-          + f", failures {failures}")
+                result = summary(trace, arguments.settle)
+                largest_error, deviation = settled_figures(trace)
+                figures = (result["lock_ms"], result["lock_integral_ppm"], largest_error, deviation,
+                           result["ripple_ns"])
+                worst = [max(old, abs(new)) for old, new in zip(worst, figures)]
+                print(f"{family_name(family)} {rate:6d} {ppm:+5.0f}  {figures[0]:5.2f}  "
+                      f"{figures[1]:+7.1f}  {figures[2]:6.4f}  {figures[3]:6.1f}  {figures[4]:7.2f}")
+    print(f"worst: lock {worst[0]:.2f} ms, I error at lock {worst[1]:.1f} ppm, "
+          f"|e| {worst[2]:.4f} samples, R error {worst[3]:.1f} ppm, phase {worst[4]:.2f} ns p-p, "
+          f"{failures} runs outside the bounds")
 
     print("\n48 kHz input 20 ppm fast, F48, 1 s:")
     result = summary(simulate(48000, 0, 20.0, 1.0, gains), 0.2)

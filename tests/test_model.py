@@ -92,7 +92,7 @@ def test_loop_locks_and_holds_20_ppm():
 
 
 def test_loop_ctrl_default():
-    assert loop_model.Gains().word() == 0xFCDCB
+    assert loop_model.Gains().word() == 0x000D45EB
 
 
 def test_generated_files_are_current():
