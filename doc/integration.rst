@@ -1,0 +1,184 @@
+ASRC block integration notes
+============================
+
+The block ``asrc`` is one hard macro for the mastering converter chip. It
+takes eight audio channels from the I2S pins or the AES3 receiver on its west
+edge and hands them to the modulator on its east edge at 192 kHz (F48) or
+176.4 kHz (F44), clocked by the chip's two audio PLLs on its south edge and
+controlled over AHB-Lite on its north edge. Its function and registers are
+given in "ASRC block specification" and "ASRC block interface". These notes
+give what the chip team needs to place it, clock it, power it and bring it up.
+
+Pins by edge
+------------
+
+Each interface has its own edge, and its pins sit in a stretch of that edge
+next to the logic that serves them. The LEF view gives the exact pin shapes
+and layers.
+
+=====  ==============================================================  ==========================================
+Edge   Pins                                                            Stretch of the edge
+=====  ==============================================================  ==========================================
+South  pll48_clk, pll44_clk, scan_clk, dsp_rst_n, scan_mode, scan_en,  300 um at the centre, beside the clock muxes
+       scan_in[7:0], scan_out[7:0]
+West   i2s_bclk, i2s_lrclk, i2s_sd[3:0], aes_bclk, aes_lrclk,          from 80 um up to 28% of the height, at the
+       aes_sd[3:0], in_rst_n                                           input capture
+North  hclk, hresetn, hsel, haddr[13:0], htrans[1:0], hwrite,          20% to 80% of the width, over the AHB slave
+       hsize[2:0], hready, hwdata[31:0], hrdata[31:0], hreadyout,
+       hresp, irq
+East   mod_sample[23:0], mod_channel[2:0], mod_valid, mod_ready        52% to 68% of the height, at the output
+                                                                       stage
+=====  ==============================================================  ==========================================
+
+Every input is budgeted for a sky130_fd_sc_hd__buf_4 driver, and every output
+for a 20 fF load. The supply pins are the met5 straps, which the chip joins at
+their ends on the west and east edges (see Power).
+
+Clocks
+------
+
+==========  ===================================  ==================================================
+Pin         Clock                                What the chip provides
+==========  ===================================  ==================================================
+pll48_clk   PLL A, 82.944 MHz                    raw PLL output, running whenever F48 may be chosen
+pll44_clk   PLL B, 76.2048 MHz                   raw PLL output, running whenever F44 may be chosen
+i2s_bclk    I2S bit clock, up to 12.288 MHz      from the pins, may be absent while AES3 is used
+aes_bclk    AES3 bit clock, up to 12.288 MHz     from the receiver, may be absent while I2S is used
+hclk        AHB clock, 50 MHz                    fabric clock
+scan_clk    tester clock, 25 MHz                 shift only, held low in functional use
+==========  ===================================  ==================================================
+
+All clocks are asynchronous to each other. The block selects between the two
+PLLs in its own glitch-free mux, following CLOCK_CTRL.FAMILY, and between the
+two bit clocks following INPUT_CTRL.SOURCE. Either bit clock may stop at any
+time without harm.
+
+The modulator must run on the same PLL that CLOCK_CTRL.FAMILY selects, and its
+clock must land 3.3 ns after our PLL pins at ss. Our dsp_clk reaches every
+register 3.0 to 3.6 ns after the PLL pins, mux included, with its mean
+arrival placed at 3.3 ns, so the two sides of the port see nearly the same
+edge. The port budget assumes that match. Every 0.1 ns by which the
+modulator's clock lands early or late is taken from one side's budget.
+
+At the modulator port the outside gets 7.8 ns of the 12.056 ns period in F48
+and 8.49 ns of the 13.122 ns period in F44. The block drives mod_sample,
+mod_channel and mod_valid at its pins within 4.26 ns (F48) or 4.63 ns (F44)
+of the common clock edge, which leaves 7.8 ns (8.49 ns) before the next edge
+for the chip's wires and the modulator's setup. mod_ready, launched by the
+modulator, may take up to 7.8 ns (8.49 ns) from that edge to reach our pin. The port follows the valid/ready rules of "ASRC block
+interface", section Modulator port.
+
+The serial inputs are sampled on the rising edge of their bit clock. Data and
+word clock may change from a rising edge at our pin on, must be valid 45% of
+the bit-clock period after it (40% for AES3), and are sampled on the next
+rising edge. The AHB inputs, hresetn included, must be valid 9 ns after hclk
+at the block, and the block's AHB outputs are valid 12 ns after it, which
+leaves the fabric 8 ns.
+
+scan_mode and scan_en must be tied low, or driven low by the test controller,
+in functional use. In scan_mode every scan flop runs on scan_clk, and every
+reset follows its pin.
+
+Reset sequencing
+----------------
+
+The three reset pins are independent, and each may be asserted alone at any
+time. At power-up all three must be asserted, so that the coefficient table
+is marked invalid and the port is disabled before any audio moves. dsp_rst_n
+is released through synchronizers on the PLL clocks, so the selected PLL (A
+after power-up) must run before the datapath leaves reset. in_rst_n and
+dsp_rst_n may be released in either order.
+
+===========  ==============================================  ============================================================
+Reset        What it clears                                  What software must do after it
+===========  ==============================================  ============================================================
+power-up     everything                                      Write CLOCK_CTRL.FAMILY if F44 is wanted and wait until
+(all three)                                                  BUS_STATUS.ACTIVE_BRANCH shows it. Write INPUT_CTRL.SOURCE
+                                                             if AES3 is wanted. Write LOOP_CTRL if other gains are
+                                                             wanted. Load COEF[0] to COEF[2047]. Write DSP_CTRL with
+                                                             TABLE_VALID and PORT_EN set. Enable LOCK_GAINED in
+                                                             IRQ_ENABLE or poll STATUS.LOCKED.
+dsp_rst_n    family (back to F48), PORT_EN, TABLE_VALID,     As at power-up, except the source. The table contents
+             MANUAL, RATIO, LOOP_CTRL, PERF, the datapath    survive in the SRAMs, but software must either reload them
+             and the loop                                    or read them back and check them before setting TABLE_VALID.
+in_rst_n     source (back to I2S), input capture, FIFO,      Write INPUT_CTRL.SOURCE again if AES3 was used. Nothing
+             history index and loop                          else is needed, because the output stays enabled and carries
+                                                             zeros until the loop has locked again.
+hresetn      IRQ_STATUS, IRQ_ENABLE and the bus side of      Write IRQ_ENABLE again. Audio continues unchanged.
+             the AHB slave
+===========  ==============================================  ============================================================
+
+A family change works like a datapath reset for the port. Software writes
+CLOCK_CTRL.FAMILY, switches the modulator's clock with it, waits until
+BUS_STATUS.ACTIVE_BRANCH shows the new PLL, and then sets DSP_CTRL.PORT_EN
+again. The block clears PORT_EN when the new PLL takes over, so the port is
+silent until then, and the loop restarts and keeps the output muted until it
+has locked on the new family. If the selected PLL is not running, dsp-side
+accesses end in ERROR after the timeout of 64 hclk cycles. Software then
+reads BUS_STATUS and retries once STALE is clear.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, which also feeds the nine SRAMs.
+Its grid ends in met5 straps that run the full width of the block, 1.6 um
+wide at a pitch of 27.2 um, and the chip must feed every strap at both ends,
+on the west and the east edge. A strap fed at one end only would drop four
+times as much at its far end.
+
+The static drop inside the block, from those feed points to any cell, is held
+to 3% of the typical supply of 1.80 V, 54 mV on each rail, counting 4 mW for
+each SRAM. Drops add across levels, so the chip's own drop from its pads or
+bumps to the strap ends comes on top and must fit in what remains of the
+chip's budget after our 54 mV. For a chip budget of 5% of 1.80 V, that leaves
+the chip 36 mV on each rail up to our feed points. The via stacks at the
+strap ends carry the most current, so the chip's connections there should not
+be narrower than the straps.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off views from the final routed database of
+the block into ``build/flow/views/``.
+
+================  =======================  ====================================================================
+View              File                     Content
+================  =======================  ====================================================================
+GDS               asrc.gds                 layout with the standard cells and the nine SRAM macros merged
+LEF               asrc.lef                 abstract with pins, obstructions and the met5 supply straps
+Liberty, slow     asrc_slow.lib            timing model at ss_100C_1v60, including the modulator and input
+                                           ports
+Liberty, fast     asrc_fast.lib            timing model at ff_n40C_1v95
+Netlist           asrc.v                   final gate-level Verilog
+SPEF              asrc.spef                parasitics of the final layout
+SDC               asrc.sdc                 the constraints of the mode that the flow ran in (f48 by default)
+================  =======================  ====================================================================
+
+Each Liberty view is written in a run of its own, one corner at a time, so
+that each keeps its own corner's clock-to-output times. The constraints of all
+three modes are one file in the repository, ``constraints/asrc.sdc``, which is
+read with the Tcl variable ``mode`` set to f48, f44 or shift. The constraints
+give every exception with its reason, and the chip can use their port
+budgets and asynchronous bounds as they stand.
+
+Not yet available
+-----------------
+
+The layout has not been completed, so none of the views above has been built
+from a routed database, and there are no sign-off results yet. The block is
+not signed off. The following are pending:
+
+- the final outline and pin positions, estimated at about 3,000 x 2,000 um
+  for 0.5 mm2 of cells,
+- timing in f48, f44 and shift at every corner, and the insertion delay and
+  skew of each clock,
+- the clock mux switching simulation (narrowest pulse and switch time),
+- power and static drop at the workload's activity,
+- DRC and LVS.
+
+The figures in the specification (outline, drop, SRAM read slack) are
+estimates from the floorplan arithmetic and the SRAMs' typical-only timing
+model, not results. The views target does not yet build a typical-corner
+Liberty view, a SPEF for each corner or a separate SDC file for each mode, so
+the chip reads the repository's constraints file for the other modes.
+Measured figures will be added here as they exist.
