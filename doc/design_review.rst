@@ -9,9 +9,11 @@ on the specification and the interface worked five more cases (R2-1 to R2-5).
 Every finding below is fixed in the specification or the interface, except
 DR-12, which stands with its reason.
 
-Bench runs are named by their plusarg (``+test=NAME``). The mux simulation is
-the switching simulation of requirement 6, and the insertion-delay script
-writes the table of requirement 7 from the routed database.
+Bench runs are named by their plusarg (``+test=NAME``). The mux simulation
+switches each clock mux 200 times at random phase and checks the narrowest
+output pulse and the switch time. The insertion-delay script writes the table
+of WNS, TNS, worst hold, insertion delay and skew for each mode and clock from
+the routed database.
 
 .. list-table::
    :header-rows: 1

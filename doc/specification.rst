@@ -596,8 +596,9 @@ The other trees (both bit clocks, hclk, and scan_clk into the bit-clock and
 hclk trees in shift) have at most 3.5 ns of insertion delay and 0.8 ns of
 skew. The bit-clock mux sits next to the serial input pins, which keeps its
 tree short and limits the hold delay that the serial inputs need (see Port
-budgets). The project's own scripts measure insertion delay and skew in every
-mode and clock on the routed database and write the table of requirement 7.
+budgets). The project's own scripts measure insertion delay and skew on the
+routed database and write one table of WNS, TNS, worst hold, insertion delay
+and skew for each mode and clock.
 
 Port budgets
 ------------
