@@ -10,6 +10,7 @@ CHANNELS = 8
 SAMPLE_MIN = -(1 << 23)
 SAMPLE_MAX = (1 << 23) - 1
 HISTORY_LAG = 32
+FIRST_FRAME_NUMBER = 1
 PHASE_MASK = (1 << 32) - 1
 
 
@@ -47,7 +48,7 @@ def halfband_odd(weights, older, newer, preadd_bits=25):
 def first_stage(samples, preadd_bits=25, g1=None):
     """Stage-1 output y1[0 .. 2N-1] of one channel from input x[0 .. N-1].
 
-    Samples before frame 0 are unknown (the history RAMs start with any
+    Samples before x[0] are unknown (the history RAMs start with any
     contents), so every output that depends on one is None.
     """
     if g1 is None:
@@ -127,8 +128,13 @@ def load_phase(frame):
 
 
 def histories_of(frames, preadd_bits=25):
-    """4x-rate histories of all channels, from frames[n][c]."""
-    return [halfband_channel([frame[channel] for frame in frames], preadd_bits)
+    """4x-rate histories of all channels, from frames[n][c], by absolute history index.
+
+    Frames are numbered from 1 after a restart and frame F is written at
+    4F to 4F + 3, so frames[0] lands at index 4 and indices 0 to 3 stay unknown.
+    """
+    padding = [None] * (4 * FIRST_FRAME_NUMBER)
+    return [padding + halfband_channel([frame[channel] for frame in frames], preadd_bits)
             for channel in range(CHANNELS)]
 
 
@@ -137,8 +143,9 @@ def resample(histories, first_frame, ratio, count, table=None):
 
     Frame k uses phi = ((4 F0 - 32) << 25) + k R, kept here as an absolute
     number so that its index field is the absolute 4x index; the hardware
-    holds the same phase modulo 2^32 and the index modulo 128. An output
-    that depends on a sample before frame 0 or beyond the input is None.
+    holds the same phase modulo 2^32 and the index modulo 128. F0 counts
+    frames[0] as frame 1. An output that depends on a sample before
+    frames[0] or beyond the last frame is None.
     """
     start = (4 * first_frame - HISTORY_LAG) << 25
     outputs = []

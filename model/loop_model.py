@@ -169,8 +169,9 @@ def simulate(input_rate, family=0, ppm=0.0, duration=0.1, gains=Gains(), jitter_
              jitter_tone=(0.0, 0.0), seed=1, stop=None):
     """Run the loop on a word clock and return its trace.
 
-    Frame n is seen SYNC_CYCLES after the first dsp_clk edge at or after its
-    edge, and is in the history HALFBAND_CYCLES later. With stop (seconds)
+    Word-clock edge n completes frame n + 1 (frames count from 1). The new
+    count is seen SYNC_CYCLES after the first dsp_clk edge at or after the
+    word-clock edge, and the frame is in the history HALFBAND_CYCLES later. With stop (seconds)
     the word clock stops there while the loop runs on to the end.
     """
     times, period = arrival_times(input_rate, family, ppm, duration, jitter_rms, jitter_tone, seed)
@@ -186,7 +187,7 @@ def simulate(input_rate, family=0, ppm=0.0, duration=0.1, gains=Gains(), jitter_
     boundary = 0
     while boundary <= last_cycle:
         while written_index < len(seen) and seen[written_index] + HALFBAND_CYCLES <= boundary:
-            newest_written = (4 * written_index + 3) % 128
+            newest_written = (4 * (written_index + 1) + 3) % 128
             written_index += 1
         loop.frame_boundary(boundary, newest_written)
         boundaries.append((boundary, loop.absolute_phase, loop.frame_ratio, loop.locked,

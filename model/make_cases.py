@@ -78,7 +78,7 @@ def expected_outputs(frames, ratio, preadd_bits=25):
         outputs = asrc_model.resample(histories, first, ratio, OUTPUT_FRAMES)
         for step, frame in enumerate(outputs):
             if any(value is None for value in frame):
-                raise ValueError(f"F0 {first} frame {step} reads a sample outside frames 0..{FRAMES - 1}")
+                raise ValueError(f"F0 {first} frame {step} reads a sample outside frames 1..{FRAMES}")
         result[first] = outputs
     return result
 

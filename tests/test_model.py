@@ -49,7 +49,7 @@ def test_unit_dc_gain():
 
 
 def test_fullscale_preadd_does_not_wrap():
-    """A -0.5 dBFS 1 kHz sine must come out as the same sine, delayed by 35 input frames."""
+    """A -0.5 dBFS 1 kHz sine must come out as the same sine, 36 input frames late."""
     samples = sine(1000.0, -0.5, 180)
     negated = [-value for value in samples]
     frames = [[samples[n], negated[n]] * 4 for n in range(len(samples))]
@@ -57,7 +57,7 @@ def test_fullscale_preadd_does_not_wrap():
     outputs = asrc_model.convert(frames, first, RATIO_88K2, 40)
     amplitude = 10.0 ** (-0.5 / 20.0) * asrc_model.SAMPLE_MAX
     for step, frame in enumerate(outputs):
-        time = first - 35 + step * RATIO_88K2 / 2 ** 27
+        time = first - 36 + step * RATIO_88K2 / 2 ** 27
         ideal = amplitude * math.sin(2 * math.pi * 1000.0 * time / 88200)
         assert abs(frame[0] - ideal) < 1e-4 * ONE
         assert abs(frame[1] + ideal) < 1e-4 * ONE
