@@ -179,7 +179,8 @@ Ratio loop and NCO
 ------------------
 
 The loop is the all-digital PLL of Wenzel and Speidel, section 4, with a
-Gray-coded input counter and a loop filter with two characteristics.
+Gray-coded input counter, a loop filter with two characteristics and a
+limiter ahead of the filter.
 
 The input frame count F is the FIFO's 10-bit Gray write pointer, synchronized
 to dsp_clk and converted to binary every cycle. Frame F's 4x-rate samples go
@@ -199,7 +200,9 @@ cycle t, the phase detector forms, in units of 2^-25 sample / 432:
    e    = 432 * diff - A
 
 so the detector resolves 1/432 of an output frame (DR-3). e fits in 41 bits.
-The filter updates at each new frame:
+Before the filter, e is limited to plus or minus 432 * 2^27 (four samples), so
+that a phase step, such as frames lost while dsp_clk was stopped, cannot swing
+R far from the rate. The filter updates at each new frame with the limited e:
 
 .. code-block:: none
 
@@ -212,7 +215,8 @@ it counts the dsp_clk cycles C over 8 new frames and sets
 I = R = (4 * 432 * 8 * 2^25) / C, computed by a serial divider, and loads
 phi = (4F - 32) << 25 at the next frame boundary. Lock is declared after 64
 consecutive new frames with ``|e|`` below 432 * 2^24 (half a sample) and dropped
-when ``|e|`` exceeds 432 * 2^27 (four samples).
+when ``|e|`` exceeds 432 * 2^27 (four samples). Both tests use e before the
+limiter.
 
 I and R are unsigned 32-bit values that saturate at 0 and 2^32 - 1. Both
 updates of one frame use the pair chosen by the lock state before that
@@ -226,36 +230,37 @@ With r = fout/fin output frames per input frame, the proportional gain per
 update is 432 r / 2^kp and the integral gain 432 r / 2^ki. Because the loop
 updates at fin, its bandwidth, about 432 fout / (2 pi 2^kp), does not depend
 on the input rate. Its damping is about 2^((ki - 2kp)/2) sqrt(432 r) / 2 and
-grows with r, so it is lowest for 192 kHz into F44 (r = 0.919) and highest
-for 32 kHz into F48 (r = 6). The reset value of LOOP_CTRL is 0x000FCDCB, the
-pairs of the reference model's loop design:
+grows with r, so the pairs are chosen for the lowest r (192 kHz into F44,
+r = 0.919). The reset value of LOOP_CTRL is 0x000D45EB:
 
 =============  ======  =====  ================  ==================
 Pair           Field   Value  Bandwidth (F48)   Damping, r 0.92..6
 =============  ======  =====  ================  ==================
-acquisition    kp      11     about 6.4 kHz     0.62 to 1.59
-acquisition    ki      14
-tracking       kp      19     about 25 Hz       0.88 to 2.25
-tracking       ki      31
+acquisition    kp      11     about 6.4 kHz     0.88 to 2.25
+acquisition    ki      15
+tracking       kp      17     about 100 Hz      0.62 to 1.59
+tracking       ki      26
 =============  ======  =====  ================  ==================
 
-Word-clock jitter above the tracking corner of about 25 Hz is attenuated,
-by about 32 dB at 1 kHz. The integrator truncates e >>> ki, which at a shift
-of 31 leaves a dead band of 2^31 / (432 * 2^25) = 0.15 samples. It shows as a
-fixed phase offset of at most that size, not as ripple. The price of the
-narrow tracking loop is a slow final settling, so the phase error right after
-lock is several times its final value.
+The integrator truncates e >>> ki, which leaves a dead band of
+2^ki / (432 * 2^25) samples. At a tracking ki of 26 that is 0.005 samples,
+about the detector's own resolution. A narrower tracking pair (kp 19, ki 31)
+would attenuate word-clock jitter from about 25 Hz instead of 100 Hz, but its
+dead band is 0.15 samples and it settles so slowly that it misses the phase
+bound below at 192 kHz into F44. With the pairs above, jitter is attenuated by
+about 10 dB at 300 Hz and 20 dB at 1 kHz.
 
-Running the reference model for every input rate in both families, with input
-offsets up to 200 ppm either way, gives lock 2.25 ms after the first word
-clock at the latest (32 kHz). In the 5 ms from 2 ms after lock, the largest
-phase error is 0.24 samples and R stays within 54 ppm of 4 fin/fout. For a
-steady input clock with an offset up to 200 ppm either way, the design must
-meet the bounds below, which the reference model checks in full and the bench
-through RATIO_NOW and the events:
+The reference model runs these equations at dsp_clk cycle resolution for
+every input rate from 32 to 192 kHz in both families, with input offsets up to
+200 ppm either way. It gives lock 2.25 ms after the first word clock at the
+latest (32 kHz), and from 2 ms after lock a phase error of at most 0.124
+samples and R within 64 ppm of 4 fin/fout. For a steady input clock with an
+offset up to 200 ppm either way, the design must meet the bounds below, which
+the reference model checks in full and the bench through RATIO_NOW and the
+events:
 
 - lock within 3 ms of the start of the measurement,
-- from 2 ms after lock, ``|e|`` below 432 * 2^24 (half a sample) and
+- from 2 ms after lock, ``|e|`` below 432 * 2^23 (a quarter sample) and
   RATIO_NOW within 100 ppm of 4 fin/fout (4 fin/fout * 2^25 as a register
   value),
 - no LOCK_LOST and no SLIP.
