@@ -191,7 +191,9 @@ written data with room for the loop's error.
 The NCO advances once an output frame, phi <- phi + R, at the frame's first
 cycle, and the frame's eight channel-samples all use that phi. Within a frame
 an accumulator A adds R every cycle (A = R t at cycle t), so the NCO phase at
-cycle t is phi + A/432. When the synchronized count shows a new frame F at
+cycle t is phi + A/432. A new R takes effect only at a frame boundary. The R in
+force at a frame's first cycle serves that frame's A and the phi advance at
+the next frame's first cycle, so the phase is continuous across frames. When the synchronized count shows a new frame F at
 cycle t, the phase detector forms, in units of 2^-25 sample / 432:
 
 .. code-block:: none
