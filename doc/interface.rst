@@ -1,8 +1,8 @@
 ASRC block interface
 ====================
 
-This is what is seen at the block's ports and registers. Sizes and numbers
-behind it are in ``specification.rst``.
+This is what is seen at the block's ports and registers. The sizes and
+numbers behind it are in the ASRC block specification.
 
 Ports
 -----
@@ -69,10 +69,13 @@ Modulator port
 A transfer takes place on a rising dsp_clk edge with mod_valid and mod_ready
 both high. Channel-samples leave in channel order, 0 to 7, eight an output
 frame. mod_sample, mod_channel and mod_valid hold while mod_valid is high and
-mod_ready low. mod_ready is registered at once inside the block, so the
-buffer sees a ready one cycle late; the 8-entry buffer absorbs that and any
-stall shorter than an output frame. mod_valid is low during dsp_rst_n and
-while DSP_CTRL.PORT_EN is clear; mod_ready is then ignored.
+mod_ready low. mod_ready is registered at once inside the block to leave the
+port's budget to the wire, so the block learns of a transfer one cycle late.
+mod_valid is therefore low for at least one cycle after every transfer, and
+a sample is never presented twice. At eight samples in 432 cycles this costs
+no throughput, and the 8-entry buffer absorbs any stall shorter than an
+output frame. mod_valid is low during dsp_rst_n and while DSP_CTRL.PORT_EN
+is clear; mod_ready is then ignored.
 
 Muted output is zeros with mod_valid high (specification, Mute).
 
@@ -132,14 +135,14 @@ Offset   Name         Acc   Reset             Fields
 0x114    RATIO_NOW    RO    --                NCO increment R in use
 0x118    NCO_LOAD     RO    --                last value loaded into the NCO phase
 0x11C    FRAME_COUNT  RO    --                bits 9:0 input frame count F
-0x120    PERF         RC    dsp_rst_n: 0      bits 7:0 largest MAC cycles of a channel-sample,
+0x120    PERF         RW    dsp_rst_n: 0      bits 7:0 largest MAC cycles of a channel-sample,
                                               15:8 largest phase-to-output latency in cycles;
                                               a write clears both
 0x2000   COEF[n]      RW    --                n = 0..2047 at 0x2000 + 4n; bits 23:0 hold h[n]
 =======  ===========  ====  ================  ======================================================
 
-The LOOP_CTRL reset value is given by the reference model's loop design
-(``model/``) and stated in the specification. A write to DSP_CTRL.MANUAL
+The LOOP_CTRL reset value is 0x000D45EB (specification, Loop gains).
+A write to DSP_CTRL.MANUAL
 from 0 to 1 loads the NCO at the next frame boundary. A write to COEF
 stores all 32 bits; the datapath uses bits 23:0, and a read returns the
 stored word.
