@@ -1,0 +1,373 @@
+// AHB-Lite slave with the bus-side registers and the hclk end of the
+// register access handshake. Bus-side registers answer with no wait state. A
+// dsp-side access holds hreadyout low while its request crosses to dsp_clk,
+// and ends in ERROR if the handshake has not finished within 64 cycles. A
+// timed-out request stays on the handshake until the dsp side answers it, and
+// dsp-side accesses end in ERROR at once until then.
+`default_nettype none
+
+module ahb_slave (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        hsel,
+  input  logic [13:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic        hready,
+  input  logic [31:0] hwdata,
+  output logic [31:0] hrdata,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic        irq,
+
+  // domain resets synchronized to hclk
+  input  logic        dsp_reset_n,
+  input  logic        input_reset_n,
+
+  // events, one hclk cycle each
+  input  logic        event_lock_gained,
+  input  logic        event_lock_lost,
+  input  logic        event_slip,
+  input  logic        event_out_overrun,
+  input  logic        event_fifo_overrun,
+
+  // dsp clock mux
+  output logic        family,
+  input  logic        pll48_on,
+  input  logic        pll44_on,
+  input  logic        pll48_blocked,
+  input  logic        pll44_blocked,
+
+  // handshake to dsp_port
+  output logic        request,
+  output logic        request_write,
+  output logic [11:0] request_address,
+  output logic [31:0] request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_rdata
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h41535243;
+
+  localparam logic [2:0] WORD_ID = 3'd0;
+  localparam logic [2:0] WORD_IRQ_STATUS = 3'd1;
+  localparam logic [2:0] WORD_IRQ_ENABLE = 3'd2;
+  localparam logic [2:0] WORD_CLOCK_CTRL = 3'd3;
+  localparam logic [2:0] WORD_BUS_STATUS = 3'd4;
+
+  localparam logic [11:0] WORD_DSP_FIRST = 12'h040;
+  localparam logic [11:0] WORD_DSP_LAST = 12'h048;
+  localparam logic [11:0] WORD_INPUT_CTRL = 12'h041;
+
+  localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam logic [1:0] HTRANS_SEQ = 2'b11;
+
+  typedef enum logic [1:0] {
+    PHASE_IDLE,
+    PHASE_WAIT,
+    PHASE_ERROR,
+    PHASE_LAST_ERROR
+  } phase_t;
+
+  typedef enum logic [1:0] {
+    HANDSHAKE_IDLE,
+    HANDSHAKE_REQUEST,
+    HANDSHAKE_DRAIN,
+    HANDSHAKE_QUEUED
+  } handshake_t;
+
+  phase_t phase;
+  handshake_t handshake;
+
+  logic transfer;
+  logic [11:0] word;
+  logic bus_register;
+  logic dsp_register;
+  logic coefficient;
+  logic malformed;
+  logic clock_write;
+
+  logic dsp_ready;
+  logic input_ready;
+  logic write_pending;
+  logic [2:0] write_word;
+  logic access_clock;
+  logic access_write;
+  logic [11:0] access_address;
+  logic access_held;
+  logic issued;
+  logic [5:0] wait_count;
+  logic expired;
+  logic launch;
+  logic complete;
+  logic clock_written;
+  logic timeout;
+  logic stale;
+
+  logic acknowledge_seen;
+  logic pll48_on_seen;
+  logic pll44_on_seen;
+  logic pll48_blocked_seen;
+  logic pll44_blocked_seen;
+  logic [1:0] active_branch;
+
+  logic [5:0] irq_status;
+  logic [5:0] irq_enable;
+  logic [5:0] events;
+  logic [5:0] irq_clear;
+  logic [31:0] bus_status;
+  logic [31:0] bus_read_data;
+
+  // Address decode
+  assign transfer = hsel && hready && (htrans == HTRANS_NONSEQ || htrans == HTRANS_SEQ);
+  assign word = haddr[13:2];
+  assign bus_register = (haddr[13:5] == 9'd0) && (haddr[4:2] <= WORD_BUS_STATUS);
+  assign dsp_register = (word >= WORD_DSP_FIRST) && (word <= WORD_DSP_LAST);
+  assign coefficient = haddr[13];
+  assign malformed = (hsize != 3'b010) || (haddr[1:0] != 2'b00) || !(bus_register || dsp_register || coefficient);
+  assign clock_write = bus_register && hwrite && (haddr[4:2] == WORD_CLOCK_CTRL);
+
+  // Domain resets as seen by the transfer logic, one cycle after the
+  // synchronizers release them, so the handshake is already running
+  always_ff @(posedge hclk or negedge dsp_reset_n) begin
+    if (!dsp_reset_n) begin
+      dsp_ready <= 1'b0;
+    end else begin
+      dsp_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge input_reset_n) begin
+    if (!input_reset_n) begin
+      input_ready <= 1'b0;
+    end else begin
+      input_ready <= 1'b1;
+    end
+  end
+
+  // Status from the other domains
+  sync_bit u_sync_acknowledge (
+    .clk   (hclk),
+    .rst_n (dsp_reset_n),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  sync_bit u_sync_pll48_on (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (pll48_on),
+    .q     (pll48_on_seen)
+  );
+
+  sync_bit u_sync_pll44_on (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (pll44_on),
+    .q     (pll44_on_seen)
+  );
+
+  sync_bit u_sync_pll48_blocked (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (pll48_blocked),
+    .q     (pll48_blocked_seen)
+  );
+
+  sync_bit u_sync_pll44_blocked (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (pll44_blocked),
+    .q     (pll44_blocked_seen)
+  );
+
+  always_comb begin
+    if (pll48_on_seen && !pll48_blocked_seen) begin
+      active_branch = 2'd1;
+    end else if (pll44_on_seen && !pll44_blocked_seen) begin
+      active_branch = 2'd2;
+    end else begin
+      active_branch = 2'd0;
+    end
+  end
+
+  assign bus_status = {27'd0, active_branch, stale, !input_ready, !dsp_ready};
+
+  always_comb begin
+    case (haddr[4:2])
+      WORD_ID: bus_read_data = ID_VALUE;
+      WORD_IRQ_STATUS: bus_read_data = {26'd0, irq_status};
+      WORD_IRQ_ENABLE: bus_read_data = {26'd0, irq_enable};
+      WORD_CLOCK_CTRL: bus_read_data = {31'd0, family};
+      default: bus_read_data = bus_status;
+    endcase
+  end
+
+  // An access that finds its domain in reset waits for the reset to end. If
+  // it is still in reset after 64 cycles, the access ends in ERROR without
+  // having been issued, so it is not counted as a timeout.
+  assign access_held = access_clock ? !dsp_ready : (!dsp_ready || (access_address == WORD_INPUT_CTRL && !input_ready));
+  assign expired = (phase == PHASE_WAIT) && (wait_count == 6'd63);
+  assign launch = (phase == PHASE_WAIT) && !access_clock && !issued && !access_held && (handshake == HANDSHAKE_IDLE || handshake == HANDSHAKE_DRAIN);
+  assign complete = (phase == PHASE_WAIT) && !access_clock && issued && (handshake == HANDSHAKE_REQUEST) && acknowledge_seen;
+  assign clock_written = (phase == PHASE_WAIT) && access_clock && dsp_ready;
+  assign timeout = expired && !access_clock && !complete && dsp_ready && !(!issued && access_held);
+
+  // Transfers
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      phase <= PHASE_IDLE;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+      hrdata <= '0;
+      write_pending <= 1'b0;
+      write_word <= '0;
+      access_clock <= 1'b0;
+      access_write <= 1'b0;
+      access_address <= '0;
+      issued <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      write_pending <= 1'b0;
+
+      case (phase)
+        PHASE_WAIT: begin
+          wait_count <= wait_count + 6'd1;
+          if (launch) begin
+            issued <= 1'b1;
+          end
+          if (complete) begin
+            phase <= PHASE_IDLE;
+            hreadyout <= 1'b1;
+            hrdata <= response_rdata;
+          end else if (clock_written) begin
+            phase <= PHASE_IDLE;
+            hreadyout <= 1'b1;
+          end else if (expired || (issued && !dsp_ready)) begin
+            phase <= PHASE_ERROR;
+            hresp <= 1'b1;
+          end
+        end
+
+        PHASE_ERROR: begin
+          phase <= PHASE_LAST_ERROR;
+          hreadyout <= 1'b1;
+        end
+
+        default: begin
+          phase <= PHASE_IDLE;
+          hreadyout <= 1'b1;
+          hresp <= 1'b0;
+          if (transfer) begin
+            if (malformed || (!bus_register && stale)) begin
+              phase <= PHASE_ERROR;
+              hreadyout <= 1'b0;
+              hresp <= 1'b1;
+            end else if (!bus_register || (clock_write && !dsp_ready)) begin
+              phase <= PHASE_WAIT;
+              hreadyout <= 1'b0;
+              access_clock <= bus_register;
+              access_write <= hwrite;
+              access_address <= word;
+              issued <= 1'b0;
+              wait_count <= '0;
+            end else begin
+              write_pending <= hwrite;
+              write_word <= haddr[4:2];
+              hrdata <= bus_read_data;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Handshake, cleared only by a reset of the dsp side, so that a request
+  // already handed over is never replaced before the dsp side lets go of it.
+  // A new request may be loaded while the last acknowledge is still high, and
+  // it is raised once that acknowledge has fallen.
+  always_ff @(posedge hclk or negedge dsp_reset_n) begin
+    if (!dsp_reset_n) begin
+      handshake <= HANDSHAKE_IDLE;
+      request <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_wdata <= '0;
+    end else begin
+      if (launch) begin
+        request_write <= access_write;
+        request_address <= access_address;
+        request_wdata <= hwdata;
+      end
+
+      case (handshake)
+        HANDSHAKE_IDLE: begin
+          if (launch) begin
+            handshake <= HANDSHAKE_REQUEST;
+            request <= 1'b1;
+          end
+        end
+
+        HANDSHAKE_REQUEST: begin
+          if (acknowledge_seen) begin
+            handshake <= HANDSHAKE_DRAIN;
+            request <= 1'b0;
+          end
+        end
+
+        HANDSHAKE_DRAIN: begin
+          if (!acknowledge_seen) begin
+            handshake <= launch ? HANDSHAKE_REQUEST : HANDSHAKE_IDLE;
+            request <= launch;
+          end else if (launch) begin
+            handshake <= HANDSHAKE_QUEUED;
+          end
+        end
+
+        default: begin
+          if (!acknowledge_seen) begin
+            handshake <= HANDSHAKE_REQUEST;
+            request <= 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Bus-side registers
+  assign events = {event_fifo_overrun, event_out_overrun, timeout, event_slip, event_lock_lost, event_lock_gained};
+  assign irq_clear = (write_pending && write_word == WORD_IRQ_STATUS) ? hwdata[5:0] : 6'd0;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      stale <= 1'b0;
+      irq_status <= '0;
+      irq_enable <= '0;
+      irq <= 1'b0;
+    end else begin
+      if (timeout) begin
+        stale <= 1'b1;
+      end else if (handshake == HANDSHAKE_IDLE) begin
+        stale <= 1'b0;
+      end
+
+      irq_status <= (irq_status & ~irq_clear) | events;
+      if (write_pending && write_word == WORD_IRQ_ENABLE) begin
+        irq_enable <= hwdata[5:0];
+      end
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  always_ff @(posedge hclk or negedge dsp_reset_n) begin
+    if (!dsp_reset_n) begin
+      family <= 1'b0;
+    end else if ((write_pending && write_word == WORD_CLOCK_CTRL) || clock_written) begin
+      family <= hwdata[0];
+    end
+  end
+
+endmodule
+
+`default_nettype wire
