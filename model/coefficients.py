@@ -234,13 +234,81 @@ def table_text(h):
     return header + "".join(f"{value & 0xFFFFFFFF:08x}\n" for value in h)
 
 
+def halfband_response(pairs, frequencies):
+    """Interpolator response, frequency in units of the stage's input rate."""
+    omega = np.pi * np.asarray(frequencies)
+    odd = sum(2.0 * value / ONE * np.cos((2 * index + 1) * omega) for index, value in enumerate(pairs))
+    return np.abs(1.0 + odd) / 2.0
+
+
+def prototype_response(table, highest=1024, points_per_rate=512):
+    """Response of the linearly interpolated prototype, frequency in units of fs.
+
+    The table is a sequence at 128 fs. Linear interpolation between its
+    entries multiplies that periodic response by sinc^2(f / 128 fs).
+    """
+    length = 4 * PHASES * points_per_rate
+    spectrum = np.abs(np.fft.rfft(np.asarray(table, dtype=float) / ONE, length)) / PHASES
+    periodic = np.concatenate([spectrum, spectrum[-2:0:-1]])
+    frequencies = np.arange(highest * points_per_rate + 1) / points_per_rate
+    values = periodic[np.arange(len(frequencies)) % length]
+    return frequencies, values * np.sinc(frequencies / (4 * PHASES)) ** 2
+
+
+def decibels(value):
+    return 20.0 * np.log10(value)
+
+
+def report(g1, g2, h):
+    passband = np.linspace(0.0, HALFBAND_PASS, 2001)
+    for name, pairs, rate in (("g1", g1, 1.0), ("g2", g2, 2.0)):
+        passing = halfband_response(pairs, passband / rate)
+        stopping = halfband_response(pairs, 1.0 - passband / rate)
+        print(f"{name}: passband 0 to {HALFBAND_PASS} fs ripple {decibels(passing.min()):+.5f} to "
+              f"{decibels(passing.max()):+.5f} dB, image band {decibels(stopping.max()):.1f} dB")
+
+    frequencies, response = prototype_response(h)
+    passing = response[frequencies <= PROTOTYPE_PASS]
+    print(f"prototype: passband 0 to {PROTOTYPE_PASS} fs ripple {decibels(passing.min()):+.5f} to "
+          f"{decibels(passing.max()):+.5f} dB, center tap {h[TABLE_SIZE // 2] / ONE:.4f}")
+    images = []
+    for multiple in range(1, len(frequencies) // (4 * 512) + 1):
+        center = 4 * multiple
+        band = np.abs(frequencies - center) <= 1.0 - HALFBAND_PASS
+        if band.any():
+            images.append((decibels(response[band].max()), center))
+    worst, center = max(images)
+    print(f"prototype: worst image band {center} fs +- {1.0 - HALFBAND_PASS:.2f} fs at {worst:.1f} dB, "
+          f"bands to {images[-1][1]} fs")
+    nearest = max(level for level, band_center in images if band_center == 4)
+    print(f"prototype: first image band 4 fs at {nearest:.1f} dB")
+
+    # sum of the interpolated taps over every phase and fraction
+    extended = np.append(np.asarray(h, dtype=np.int64), 0)
+    fractions = np.arange(1 << 16, dtype=np.int64)
+    lowest, highest = ONE, -ONE
+    for phase in range(PHASES):
+        indices = PHASES * np.arange(TAPS) + phase
+        current = extended[indices]
+        difference = extended[indices + 1] - current
+        sums = current.sum() + ((np.outer(fractions, difference)) >> 16).sum(axis=1)
+        lowest = min(lowest, int(sums.min()) - ONE)
+        highest = max(highest, int(sums.max()) - ONE)
+    print(f"interpolated taps sum to one {lowest:+d} to {highest:+d} LSB")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true",
                         help="compare the generated files with the committed ones")
+    parser.add_argument("--report", action="store_true",
+                        help="print the responses of the quantized coefficients")
     arguments = parser.parse_args()
 
     g1, g2, h = coefficients()
+    if arguments.report:
+        report(g1, g2, h)
+        return 0
     outputs = {PACKAGE_PATH: package_text(g1, g2), TABLE_PATH: table_text(h)}
     if arguments.check:
         stale = [path for path, text in outputs.items()

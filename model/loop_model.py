@@ -394,7 +394,7 @@ def main():
             print(f"  {family_name(family)} {rate:6d}  {stop_detection(gains, rate, family):5.1f}")
 
     print("\njitter transfer, 48 kHz 20 ppm fast, F48, 50 ns sinusoidal jitter: frequency Hz, gain dB")
-    for frequency, gain in jitter_transfer(gains, (5, 10, 20, 50, 100, 200, 1000)):
+    for frequency, gain in jitter_transfer(gains, (10, 20, 50, 100, 200, 300, 1000)):
         print(f"  {frequency:6.0f}  {gain:+7.1f}")
     return 1 if failures else 0
 
