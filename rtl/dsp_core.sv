@@ -54,6 +54,7 @@ module dsp_core #(
 
   // settings and status
   logic        port_enable;
+  logic        table_valid;
   logic        manual;
   logic [31:0] ratio;
   logic [19:0] loop_ctrl;
@@ -120,6 +121,7 @@ module dsp_core #(
     .coef_done(coef_done),
     .coef_rdata(coef_rdata),
     .port_enable(port_enable),
+    .table_valid(table_valid),
     .manual(manual),
     .source_select(source_select),
     .ratio(ratio),
@@ -151,6 +153,7 @@ module dsp_core #(
     .source_active(source_active),
     .source_switching(source_switching),
     .hist_newest(hist_newest),
+    .table_valid(table_valid),
     .slot_cycle(slot_cycle),
     .slot_channel(slot_channel),
     .phase(phase),
@@ -158,6 +161,7 @@ module dsp_core #(
     .nco_load(nco_load),
     .locked(locked),
     .restarting(restarting),
+    .muted(muted),
     .event_lock_gained(event_lock_gained),
     .event_lock_lost(event_lock_lost),
     .event_slip(event_slip)

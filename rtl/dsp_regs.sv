@@ -27,6 +27,7 @@ module dsp_regs (
 
   // settings
   output logic        port_enable,
+  output logic        table_valid,
   output logic        manual,
   output logic        source_select,
   output logic [31:0] ratio,
@@ -47,12 +48,11 @@ module dsp_regs (
   input  logic [7:0]  mac_count,
   input  logic        latency_valid,
   input  logic [7:0]  latency,
-
-  output logic        muted
+  input  logic        muted
 );
 
-  // acquisition kp 12, ki 17; tracking kp 17, ki 27
-  localparam logic [19:0] LOOP_CTRL_RESET = {5'd27, 5'd17, 5'd17, 5'd12};
+  // acquisition kp 11, ki 14; tracking kp 19, ki 31
+  localparam logic [19:0] LOOP_CTRL_RESET = 20'hfcdcb;
 
   localparam logic [3:0] DSP_CTRL = 4'h0;
   localparam logic [3:0] INPUT_CTRL = 4'h1;
@@ -64,7 +64,8 @@ module dsp_regs (
   localparam logic [3:0] FRAME_COUNT = 4'h7;
   localparam logic [3:0] PERF = 4'h8;
 
-  logic       table_valid;
+  logic       port_enable_q;
+  logic       family_change;
   logic       table_access;
   logic       register_write;
   logic [3:0] register;
@@ -77,12 +78,14 @@ module dsp_regs (
   assign register = req_addr[3:0];
   assign register_write = req & req_write & ~table_access;
 
-  assign muted = ~locked | restarting | ~table_valid;
+  // PORT_EN drops in the very cycle the new family shows, and the buffer with it
+  assign family_change = family_active != family_q;
+  assign port_enable = port_enable_q & ~family_change;
 
   // DSP_CTRL, RATIO, LOOP_CTRL; a change of the active family clears PORT_EN
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_enable <= 1'b0;
+      port_enable_q <= 1'b0;
       table_valid <= 1'b0;
       manual <= 1'b0;
       ratio <= 32'd0;
@@ -91,12 +94,12 @@ module dsp_regs (
     end else begin
       family_q <= family_active;
       if (register_write & (register == DSP_CTRL)) begin
-        port_enable <= req_wdata[0];
+        port_enable_q <= req_wdata[0];
         table_valid <= req_wdata[1];
         manual <= req_wdata[2];
       end
-      if (family_active != family_q) begin
-        port_enable <= 1'b0;
+      if (family_change) begin
+        port_enable_q <= 1'b0;
       end
       if (register_write & (register == RATIO)) begin
         ratio <= req_wdata;
@@ -156,7 +159,7 @@ module dsp_regs (
 
   always_comb begin
     case (register)
-      DSP_CTRL:    register_rdata = {29'd0, manual, table_valid, port_enable};
+      DSP_CTRL:    register_rdata = {29'd0, manual, table_valid, port_enable_q};
       INPUT_CTRL:  register_rdata = {31'd0, source_select};
       RATIO:       register_rdata = ratio;
       LOOP_CTRL:   register_rdata = {12'd0, loop_ctrl};

@@ -2,11 +2,11 @@
 
 // Output frame timer, NCO and the digital PLL that steers it. Every new input
 // frame F time-stamps the NCO phase to 1/432 of an output frame and compares
-// it with the target (4F - 32) << 25; a PI filter with shift gains turns the
-// error into the NCO increment R. After a restart the loop measures the input
-// rate over 8 frames, divides to get a starting R, and loads the phase at the
-// next frame boundary. The distance check against the newest history index
-// restarts the loop when the read window would leave written data.
+// it with the target (4F - 32) << 25, and a PI filter with shift gains turns
+// the error into the NCO increment R, which the NCO takes at the next frame
+// boundary. After a restart the loop measures the input rate over 8 frames,
+// divides to get a starting R, and loads the phase at the next boundary. The
+// distance check and the mute are decided in the first cycle of each frame.
 module ratio_loop (
   input  logic        clk,
   input  logic        rst_n,
@@ -27,6 +27,7 @@ module ratio_loop (
 
   // newest history index written
   input  logic [6:0]  hist_newest,
+  input  logic        table_valid,
 
   // frame timer and NCO phase
   output logic [5:0]  slot_cycle,
@@ -38,6 +39,7 @@ module ratio_loop (
   output logic [31:0] nco_load,
   output logic        locked,
   output logic        restarting,
+  output logic        muted,
   output logic        event_lock_gained,
   output logic        event_lock_lost,
   output logic        event_slip
@@ -67,6 +69,7 @@ module ratio_loop (
   logic        new_frame;
   logic [31:0] target;
   logic [31:0] rate;
+  logic [31:0] frame_rate;
   logic [31:0] integral;
   logic [40:0] within_frame;
 
@@ -203,7 +206,6 @@ module ratio_loop (
     end
   end
 
-  assign tracking = lock;
   assign error_small = (error < LOCK_IN) & (error > -LOCK_IN);
   assign error_large = (error > LOCK_OUT) | (error < -LOCK_OUT);
 
@@ -214,6 +216,8 @@ module ratio_loop (
       phase <= 32'd0;
       within_frame <= 41'd0;
       rate <= 32'd0;
+      frame_rate <= 32'd0;
+      tracking <= 1'b0;
       integral <= 32'd0;
       nco_load <= 32'd0;
       measured <= 16'd0;
@@ -225,22 +229,24 @@ module ratio_loop (
       lock <= 1'b0;
       lock_count <= 6'd0;
     end else begin
-      // NCO
-      within_frame <= frame_last ? 41'd0 : within_frame + {9'd0, rate};
+      // NCO, with the increment fixed for a whole frame
+      within_frame <= frame_last ? 41'd0 : within_frame + {9'd0, frame_rate};
       if (frame_last) begin
+        frame_rate <= rate;
         if ((state == LOAD) | (state == MANUAL_LOAD)) begin
           phase <= target;
           nco_load <= target;
         end else begin
-          phase <= phase + rate;
+          phase <= phase + frame_rate;
         end
       end
 
-      // phase detector
+      // phase detector; the gain pair is the one in force before this frame's lock test
       detect_stage <= {detect_stage[1:0], detect};
       if (detect) begin
         difference <= target - phase;
         frame_offset <= within_frame;
+        tracking <= lock;
       end
       if (detect_stage[0]) begin
         error <= error_sum + error_carry;
@@ -327,7 +333,7 @@ module ratio_loop (
     end
   end
 
-  assign ratio_now = rate;
+  assign ratio_now = frame_rate;
   assign restarting = (state != RUN) & (state != MANUAL_RUN);
 
   // lock status and events
@@ -346,6 +352,15 @@ module ratio_loop (
       event_lock_gained <= locked_now & ~locked;
       event_lock_lost <= ~locked_now & locked;
       event_slip <= slip;
+    end
+  end
+
+  // The mute holds for all eight channel-samples of a frame.
+  always_ff @(posedge clk or negedge restart_rst_n) begin
+    if (!restart_rst_n) begin
+      muted <= 1'b1;
+    end else if (frame_first) begin
+      muted <= ~locked_now | restarting | restart | ~table_valid;
     end
   end
 
