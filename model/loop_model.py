@@ -9,7 +9,6 @@ from dataclasses import dataclass, field
 
 CYCLES_PER_FRAME = 432
 DSP_CLOCK_HZ = {0: 82.944e6, 1: 76.2048e6}
-OUTPUT_RATE_HZ = {0: 192000, 1: 176400}
 PHASE_MASK = (1 << 32) - 1
 HISTORY_LAG = 32
 MEASURE_FRAMES = 8
@@ -68,7 +67,6 @@ class RatioLoop:
     measure_frames: int = 0
     locked: bool = False
     lock_run: int = 0
-    largest_error: int = 0
     lock_integral: int = 0
     tracking_errors: list = field(default_factory=list)
     slips: int = 0
@@ -121,7 +119,6 @@ class RatioLoop:
         accumulator = self.frame_ratio * (cycle - self.frame_start)
         difference = signed32(((4 * self.count - HISTORY_LAG) << 25) - self.phase)
         error = CYCLES_PER_FRAME * difference - accumulator
-        self.largest_error = max(self.largest_error, abs(error))
 
         if self.locked:
             kp, ki = self.gains.tracking_kp, self.gains.tracking_ki
@@ -134,8 +131,6 @@ class RatioLoop:
             raise OverflowError("e exceeds 41 bits")
         if self.locked:
             self.tracking_errors.append((cycle, error))
-
-        if self.locked:
             if abs(error) > LOCK_EXIT:
                 self.locked = False
                 self.lock_run = 0

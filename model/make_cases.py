@@ -3,7 +3,6 @@
 
 import argparse
 import math
-import pathlib
 import sys
 
 import asrc_model
