@@ -247,10 +247,14 @@ module halfband (
   logic [23:0] table_value;
 
   always_comb begin
+    table_value = G1[tag_coefficient[2][3:0]];
     if (tag_coefficient[2][4]) begin
-      table_value = G2[tag_coefficient[2][2:0]];
-    end else begin
-      table_value = G1[tag_coefficient[2][3:0]];
+      table_value = 24'd0;
+      for (int index = 0; index < 6; index++) begin
+        if (tag_coefficient[2][2:0] == 3'(index)) begin
+          table_value = G2[index];
+        end
+      end
     end
   end
 
@@ -283,7 +287,9 @@ module halfband (
   logic [48:0] partial_carry;
   logic [48:0] product;
   logic [53:0] accumulator;
+  logic [53:0] accumulator_sum;
   logic [53:0] accumulator_next;
+  logic [30:0] rounded_wide;
   logic        saturate;
   logic [23:0] rounded;
   logic        result_load;
@@ -298,11 +304,13 @@ module halfband (
     .carry(booth_carry)
   );
 
-  // rounding half enters with the first product
-  assign accumulator_next = (mac_first[2] ? 54'd1 << 22 : accumulator) + {{5{product[48]}}, product};
+  assign accumulator_sum = accumulator + {{5{product[48]}}, product};
+  assign accumulator_next = mac_first[2] ? {{5{product[48]}}, product} : accumulator_sum;
 
-  assign saturate = (accumulator[53:46] != {8{accumulator[46]}});
-  assign rounded = saturate ? {accumulator[53], {23{~accumulator[53]}}} : accumulator[46:23];
+  // round: add half, keep bits 53..23, saturate to 24 bits
+  assign rounded_wide = accumulator[53:23] + {30'd0, accumulator[22]};
+  assign saturate = rounded_wide[30:23] != {8{rounded_wide[23]}};
+  assign rounded = saturate ? {accumulator[53], {23{~accumulator[53]}}} : rounded_wide[23:0];
   assign result_load = mac_valid[3] & mac_last[3];
 
   always_ff @(posedge pipe_clk) begin

@@ -92,11 +92,17 @@ module mac_lane (
     product <= partial_sum + partial_carry;
   end
 
-  // split accumulate
-  assign low_next = {1'b0, accumulate_first ? 28'd0 : low} + {1'b0, product[27:0]};
-  assign high_next = (accumulate_first ? 28'd0 : high)
-                   + {{8{product[47]}}, product[47:28]}
-                   + {27'd0, ~accumulate_first & low_carry};
+  // split accumulate; the first-product select follows the adders, so its
+  // fan-out to 57 bits runs beside the carry chain instead of ahead of it
+  logic [28:0] low_sum;
+  logic [27:0] high_sum;
+  logic [27:0] high_product;
+
+  assign high_product = {{8{product[47]}}, product[47:28]};
+  assign low_sum = {1'b0, low} + {1'b0, product[27:0]};
+  assign high_sum = high + high_product + {27'd0, low_carry};
+  assign low_next = accumulate_first ? {1'b0, product[27:0]} : low_sum;
+  assign high_next = accumulate_first ? high_product : high_sum;
 
   always_ff @(posedge accumulate_clk) begin
     low <= low_next[27:0];

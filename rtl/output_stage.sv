@@ -80,6 +80,20 @@ module output_stage (
   logic                   push;
   logic                   load;
   logic [2:0]             load_channel;
+  logic [23:0]            head_sample;
+  logic [2:0]             head_channel;
+
+  // FIFO head; the pointer never passes DEPTH - 1
+  always_comb begin
+    head_sample = fifo_sample[0];
+    head_channel = fifo_channel[0];
+    for (int entry = 1; entry < DEPTH; entry++) begin
+      if (read_pointer == 3'(entry)) begin
+        head_sample = fifo_sample[entry];
+        head_channel = fifo_channel[entry];
+      end
+    end
+  end
 
   // after PORT_EN is set the stream starts with channel 0
   assign accept = rounded_valid & port_enable & (port_open | (rounded_channel == 3'd0));
@@ -88,7 +102,7 @@ module output_stage (
   assign bypass = accept & ~mod_valid & fifo_empty;
   assign push = accept & ~bypass & ((count != 3'(DEPTH)) | load_from_fifo);
   assign load = load_from_fifo | bypass;
-  assign load_channel = load_from_fifo ? fifo_channel[read_pointer] : rounded_channel;
+  assign load_channel = load_from_fifo ? head_channel : rounded_channel;
 
   function automatic logic [2:0] next_pointer(logic [2:0] pointer);
     return (pointer == 3'(DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
@@ -127,8 +141,8 @@ module output_stage (
           mod_valid <= load;
         end
         if (load_from_fifo) begin
-          mod_sample <= fifo_sample[read_pointer];
-          mod_channel <= fifo_channel[read_pointer];
+          mod_sample <= head_sample;
+          mod_channel <= head_channel;
         end else if (bypass) begin
           mod_sample <= rounded;
           mod_channel <= rounded_channel;
@@ -138,9 +152,11 @@ module output_stage (
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_sample[write_pointer] <= rounded;
-      fifo_channel[write_pointer] <= rounded_channel;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push & (write_pointer == 3'(entry))) begin
+        fifo_sample[entry] <= rounded;
+        fifo_channel[entry] <= rounded_channel;
+      end
     end
   end
 

@@ -17,6 +17,7 @@ module serial_divider #(
 );
 
   localparam int COUNT_WIDTH = $clog2(DIVIDEND_WIDTH + 1);
+  localparam int INDEX_RANGE = 2 ** COUNT_WIDTH;
 
   logic                     busy;
   logic [COUNT_WIDTH-1:0]   bit_index;
@@ -26,8 +27,10 @@ module serial_divider #(
   logic [DIVISOR_WIDTH+1:0] difference;
   logic                     quotient_bit;
   logic                     overflow;
+  logic [INDEX_RANGE-1:0]   dividend_wide;
 
-  assign shifted = {remainder, dividend[bit_index]};
+  assign dividend_wide = INDEX_RANGE'(dividend);
+  assign shifted = {remainder, dividend_wide[bit_index]};
   assign difference = {1'b0, shifted} - {2'b00, divisor};
   assign quotient_bit = ~difference[DIVISOR_WIDTH+1];
 
