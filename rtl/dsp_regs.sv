@@ -51,8 +51,8 @@ module dsp_regs (
   input  logic        muted
 );
 
-  // acquisition kp 11, ki 14; tracking kp 19, ki 31
-  localparam logic [19:0] LOOP_CTRL_RESET = 20'hfcdcb;
+  // acquisition kp 11, ki 15; tracking kp 17, ki 26
+  localparam logic [19:0] LOOP_CTRL_RESET = 20'hd45eb;
 
   localparam logic [3:0] DSP_CTRL = 4'h0;
   localparam logic [3:0] INPUT_CTRL = 4'h1;

@@ -58,6 +58,7 @@ module ratio_loop (
   // error bounds in units of 2^-25 sample / 432
   localparam logic signed [42:0] LOCK_IN = 43'sd432 <<< 24;
   localparam logic signed [42:0] LOCK_OUT = 43'sd432 <<< 27;
+  localparam logic signed [42:0] LIMIT = 43'sd432 <<< 27;
 
   // 4 * 432 * 8 * 2^25 = 27 * 2^34
   localparam logic [38:0] RATE_DIVIDEND = 39'd27 << 34;
@@ -184,6 +185,7 @@ module ratio_loop (
   // loop filter on one shifter and adder: integral first, then rate
   logic               tracking;
   logic [4:0]         shift;
+  logic signed [42:0] limited;
   logic signed [42:0] scaled;
   logic signed [44:0] filter_sum;
   logic [31:0]        filter_value;
@@ -193,7 +195,9 @@ module ratio_loop (
   logic [5:0]         lock_count;
 
   assign shift = detect_stage[1] ? (tracking ? loop_ctrl[19:15] : loop_ctrl[9:5]) : (tracking ? loop_ctrl[14:10] : loop_ctrl[4:0]);
-  assign scaled = error >>> shift;
+  // the filter sees e limited to four samples, the lock tests the raw e
+  assign limited = (error > LIMIT) ? LIMIT : ((error < -LIMIT) ? -LIMIT : error);
+  assign scaled = limited >>> shift;
   assign filter_sum = $signed({13'd0, integral}) + 45'(scaled);
 
   always_comb begin
@@ -272,7 +276,7 @@ module ratio_loop (
       end
 
       // measurement
-      if ((state == MEASURE) & (measured != 16'hffff)) begin
+      if ((state == MEASURE) & ~divide_start & (measured != 16'hffff)) begin
         measured <= measured + 16'd1;
       end
       if (new_frame & (state == MEASURE)) begin
