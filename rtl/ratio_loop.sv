@@ -343,7 +343,8 @@ module ratio_loop (
   // lock status and events
   logic locked_now;
 
-  assign locked_now = ((state == RUN) & lock) | (state == MANUAL_RUN);
+  // manual mode counts as locked, also while it waits for its load
+  assign locked_now = ((state == RUN) & lock) | manual_state;
 
   always_ff @(posedge clk or negedge restart_rst_n) begin
     if (!restart_rst_n) begin
