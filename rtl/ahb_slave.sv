@@ -1,9 +1,10 @@
 // AHB-Lite slave with the bus-side registers and the hclk end of the
 // register access handshake. Bus-side registers answer with no wait state. A
 // dsp-side access holds hreadyout low while its request crosses to dsp_clk,
-// and ends in ERROR if the handshake has not finished within 64 cycles. A
-// timed-out request stays on the handshake until the dsp side answers it, and
-// dsp-side accesses end in ERROR at once until then.
+// and ends in ERROR at once if its domain is in reset, or after 64 cycles if
+// the handshake has not finished. A timed-out request stays on the handshake
+// until the dsp side answers it, and dsp-side accesses end in ERROR at once
+// until then.
 `default_nettype none
 
 module ahb_slave (
@@ -86,22 +87,18 @@ module ahb_slave (
   logic dsp_register;
   logic coefficient;
   logic malformed;
-  logic clock_write;
+  logic refused;
 
   logic dsp_ready;
   logic input_ready;
   logic write_pending;
   logic [2:0] write_word;
-  logic access_clock;
   logic access_write;
   logic [11:0] access_address;
-  logic access_held;
   logic issued;
   logic [5:0] wait_count;
-  logic expired;
   logic launch;
   logic complete;
-  logic clock_written;
   logic timeout;
   logic stale;
 
@@ -126,7 +123,16 @@ module ahb_slave (
   assign dsp_register = (word >= WORD_DSP_FIRST) && (word <= WORD_DSP_LAST);
   assign coefficient = haddr[13];
   assign malformed = (hsize != 3'b010) || (haddr[1:0] != 2'b00) || !(bus_register || dsp_register || coefficient);
-  assign clock_write = bus_register && hwrite && (haddr[4:2] == WORD_CLOCK_CTRL);
+
+  // A domain in reset refuses its registers, and CLOCK_CTRL refuses writes
+  // while dsp_rst_n holds the family flop
+  always_comb begin
+    if (bus_register) begin
+      refused = hwrite && (haddr[4:2] == WORD_CLOCK_CTRL) && !dsp_ready;
+    end else begin
+      refused = stale || !dsp_ready || ((word == WORD_INPUT_CTRL) && !input_ready);
+    end
+  end
 
   // Domain resets as seen by the transfer logic, one cycle after the
   // synchronizers release them, so the handshake is already running
@@ -204,17 +210,11 @@ module ahb_slave (
     endcase
   end
 
-  // An access that finds its domain in reset waits for the reset to end. If
-  // it is still in reset after 64 cycles, the access ends in ERROR without
-  // having been issued, so it is not counted as a timeout.
-  assign access_held = access_clock ? !dsp_ready : (!dsp_ready || (access_address == WORD_INPUT_CTRL && !input_ready));
-  assign expired = (phase == PHASE_WAIT) && (wait_count == 6'd63);
-  assign launch = (phase == PHASE_WAIT) && !access_clock && !issued && !access_held && (handshake == HANDSHAKE_IDLE || handshake == HANDSHAKE_DRAIN);
-  assign complete = (phase == PHASE_WAIT) && !access_clock && issued && (handshake == HANDSHAKE_REQUEST) && acknowledge_seen;
-  assign clock_written = (phase == PHASE_WAIT) && access_clock && dsp_ready;
-  assign timeout = expired && !access_clock && !complete && dsp_ready && !(!issued && access_held);
-
   // Transfers
+  assign launch = (phase == PHASE_WAIT) && !issued && (handshake == HANDSHAKE_IDLE || handshake == HANDSHAKE_DRAIN);
+  assign complete = (phase == PHASE_WAIT) && issued && (handshake == HANDSHAKE_REQUEST) && acknowledge_seen;
+  assign timeout = (phase == PHASE_WAIT) && dsp_ready && !complete && (wait_count == 6'd63);
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       phase <= PHASE_IDLE;
@@ -223,7 +223,6 @@ module ahb_slave (
       hrdata <= '0;
       write_pending <= 1'b0;
       write_word <= '0;
-      access_clock <= 1'b0;
       access_write <= 1'b0;
       access_address <= '0;
       issued <= 1'b0;
@@ -241,10 +240,7 @@ module ahb_slave (
             phase <= PHASE_IDLE;
             hreadyout <= 1'b1;
             hrdata <= response_rdata;
-          end else if (clock_written) begin
-            phase <= PHASE_IDLE;
-            hreadyout <= 1'b1;
-          end else if (expired || (issued && !dsp_ready)) begin
+          end else if (timeout || !dsp_ready) begin
             phase <= PHASE_ERROR;
             hresp <= 1'b1;
           end
@@ -260,14 +256,13 @@ module ahb_slave (
           hreadyout <= 1'b1;
           hresp <= 1'b0;
           if (transfer) begin
-            if (malformed || (!bus_register && stale)) begin
+            if (malformed || refused) begin
               phase <= PHASE_ERROR;
               hreadyout <= 1'b0;
               hresp <= 1'b1;
-            end else if (!bus_register || (clock_write && !dsp_ready)) begin
+            end else if (!bus_register) begin
               phase <= PHASE_WAIT;
               hreadyout <= 1'b0;
-              access_clock <= bus_register;
               access_write <= hwrite;
               access_address <= word;
               issued <= 1'b0;
@@ -363,7 +358,7 @@ module ahb_slave (
   always_ff @(posedge hclk or negedge dsp_reset_n) begin
     if (!dsp_reset_n) begin
       family <= 1'b0;
-    end else if ((write_pending && write_word == WORD_CLOCK_CTRL) || clock_written) begin
+    end else if (write_pending && write_word == WORD_CLOCK_CTRL) begin
       family <= hwdata[0];
     end
   end
