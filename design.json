@@ -78,7 +78,35 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "asrc_tb",
+    "files": [
+      "tb/asrc_tb_pkg.sv",
+      "tb/ahb_master.sv",
+      "tb/audio_source.sv",
+      "tb/modulator_sink.sv",
+      "tb/asrc_test.sv",
+      "tb/asrc_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 34,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=bitexact",
+      "+test=fullscale",
+      "+test=resets",
+      "+test=switches",
+      "+test=stopped",
+      "+test=ahb",
+      "+test=slip"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/asrc_model.py",
   "macros": [

@@ -1,0 +1,1363 @@
+// Test sequences of the ASRC testbench
+`timescale 1ns/1ps
+interface asrc_harness_if;
+  import asrc_tb_pkg::*;
+
+  logic pll48_clk = 0;
+  logic pll44_clk = 0;
+  logic hclk = 0;
+  logic scan_clk = 0;
+  bit pll48_run = 1;
+  bit pll44_run = 1;
+  bit scan_run = 0;
+  logic pll48_stop_level = 0;
+  logic pll44_stop_level = 0;
+  logic irq;
+
+  // A stopped clock rests at its stop level and only polls its run flag
+  initial forever begin
+    #(PLL48_PERIOD / 2.0);
+    if (pll48_run || pll48_clk != pll48_stop_level)
+      pll48_clk = ~pll48_clk;
+    else
+      #(100.0);
+  end
+
+  initial begin
+    #(1.913);
+    forever begin
+      #(PLL44_PERIOD / 2.0);
+      if (pll44_run || pll44_clk != pll44_stop_level)
+        pll44_clk = ~pll44_clk;
+      else
+        #(100.0);
+    end
+  end
+
+  initial begin
+    #(3.1);
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // scan_clk runs only where a test asks for it
+  initial forever begin
+    #(SCAN_PERIOD / 2.0);
+    if (scan_run || scan_clk)
+      scan_clk = ~scan_clk;
+    else
+      #(1000.0);
+  end
+endinterface
+
+package asrc_test_pkg;
+  import asrc_tb_pkg::*;
+  import ahb_master_pkg::*;
+
+  class asrc_test;
+    virtual asrc_harness_if h;
+    virtual audio_source_if i2s;
+    virtual audio_source_if aes;
+    virtual modulator_sink_if sink;
+    ahb_master bus;
+
+    logic [31:0] coef_words [0:2047];
+    logic [23:0] case_input [0:4095];
+    logic [23:0] expected [0:8191];
+    logic [31:0] loop_ctrl_default;
+    int family_now = F48;
+    int failures = 0;
+    bit keep_going = 0;
+
+    function new(virtual asrc_harness_if harness, virtual ahb_if ahb, virtual audio_source_if i2s_source,
+                 virtual audio_source_if aes_source, virtual modulator_sink_if modulator);
+      h = harness;
+      i2s = i2s_source;
+      aes = aes_source;
+      sink = modulator;
+      bus = new(ahb);
+      aes.left_justified = 1;
+      $readmemh("tests/cases/coefficients.hex", coef_words);
+      keep_going = $test$plusargs("keep_going");
+    endfunction
+
+    // Interface subroutines are not called through the virtual interfaces,
+    // because the simulator can lose their writes; these write the members.
+    function void set_tones(virtual audio_source_if source, real level, real base, real step);
+      for (int c = 0; c < CHANNELS; c++) begin
+        source.amplitude[c] = level;
+        source.cycles_per_frame[c] = base + step * c;
+        source.start_phase[c] = 0.4 * c;
+      end
+      source.epoch_start = source.frame;
+      source.kind = 2;
+    endfunction
+
+    function void start_frames(virtual audio_source_if source, int unsigned first);
+      source.start_frame = first;
+      source.start_request = 1;
+    endfunction
+
+    function void resync_sink();
+      sink.expect_channel = -1;
+      sink.partial_good = 0;
+    endfunction
+
+    task wait_frame_written(int source);
+      int unsigned done;
+      if (source == SOURCE_AES) begin
+        done = aes.frames_done;
+        wait (aes.frames_done != done);
+      end else begin
+        done = i2s.frames_done;
+        wait (i2s.frames_done != done);
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // reporting
+
+    task fail(string message);
+      failures++;
+      $display("%0.1f ns ERROR %s", $realtime, message);
+      if (!keep_going) begin
+        $display("BENCH FAIL");
+        $error("%s", message);
+        $finish;
+      end
+    endtask
+
+    task note(string message);
+      $display("%0.1f ns %s", $realtime, message);
+    endtask
+
+    task check_components();
+      if (bus.vif.protocol_error) begin
+        bus.vif.protocol_error = 0;
+        fail({"AHB: ", bus.vif.protocol_message});
+      end
+      if (sink.violations > 0) begin
+        sink.violations = 0;
+        fail({"modulator port: ", sink.first_violation});
+      end
+    endtask
+
+    task wait_ns(real ns);
+      #(ns);
+      check_components();
+    endtask
+
+    function real output_frame_ns();
+      return CYCLES_PER_FRAME * (family_now == F44 ? PLL44_PERIOD : PLL48_PERIOD);
+    endfunction
+
+    task wait_frames(real frames);
+      wait_ns(frames * output_frame_ns());
+    endtask
+
+    // ------------------------------------------------------------------
+    // bus access
+
+    task bus_write(logic [13:0] address, logic [31:0] data);
+      bit resp;
+      bus.write(address, data, resp);
+      check_components();
+      if (resp)
+        fail($sformatf("write of %h to %h ended in ERROR", data, address));
+    endtask
+
+    task bus_read(logic [13:0] address, output logic [31:0] data);
+      bit resp;
+      bus.read(address, data, resp);
+      check_components();
+      if (resp)
+        fail($sformatf("read of %h ended in ERROR", address));
+    endtask
+
+    task expect_read(logic [13:0] address, logic [31:0] value, logic [31:0] mask, string what);
+      logic [31:0] data;
+      bus_read(address, data);
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("%s: %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+    endtask
+
+    // an access that must end in ERROR; at_once asks for no more than the two error cycles
+    task expect_error(bit write, logic [13:0] address, logic [31:0] data, bit at_once, string what);
+      bit resp;
+      logic [31:0] unused;
+      if (write)
+        bus.write(address, data, resp);
+      else
+        bus.read(address, unused, resp);
+      check_components();
+      if (!resp)
+        fail($sformatf("%s: access to %h answered OKAY, expected ERROR", what, address));
+      if (at_once && bus.last_waits > 3)
+        fail($sformatf("%s: ERROR came after %0d wait cycles, expected at once", what, bus.last_waits));
+    endtask
+
+    task expect_timeout(bit write, logic [13:0] address, logic [31:0] data, string what);
+      bit resp;
+      logic [31:0] unused;
+      if (write)
+        bus.write(address, data, resp);
+      else
+        bus.read(address, unused, resp);
+      check_components();
+      if (!resp)
+        fail($sformatf("%s: access to %h answered OKAY with dsp_clk stopped", what, address));
+      if (bus.last_waits < 63 || bus.last_waits > 70)
+        fail($sformatf("%s: timeout ERROR after %0d wait cycles, expected 64", what, bus.last_waits));
+    endtask
+
+    function logic [31:0] status_field(logic [31:0] value, int position);
+      return value >> position;
+    endfunction
+
+    task read_status(output logic [31:0] status);
+      bus_read(REG_STATUS, status);
+    endtask
+
+    task wait_bus_status(int position, bit value, real limit_ns, string what);
+      logic [31:0] data;
+      realtime start;
+      start = $realtime;
+      forever begin
+        bus_read(REG_BUS_STATUS, data);
+        if (data[position] == value)
+          break;
+        if ($realtime - start > limit_ns)
+          fail($sformatf("%s: BUS_STATUS bit %0d still %0d after %0.0f ns", what, position, !value, limit_ns));
+        wait_ns(200.0);
+      end
+    endtask
+
+    task wait_branch(int family, real limit_ns);
+      logic [31:0] data;
+      realtime start;
+      start = $realtime;
+      forever begin
+        bus_read(REG_BUS_STATUS, data);
+        if (int'(data[4:3]) == family + 1)
+          break;
+        if ($realtime - start > limit_ns)
+          fail($sformatf("dsp clock mux shows branch %0d, expected %0d", data[4:3], family + 1));
+        wait_ns(100.0);
+      end
+      family_now = family;
+      sink.family = family;
+    endtask
+
+    task wait_source(int source, real limit_ns);
+      logic [31:0] status;
+      realtime start;
+      start = $realtime;
+      forever begin
+        read_status(status);
+        if (!status[ST_SWITCHING] && status[ST_SOURCE] == source[0])
+          break;
+        if ($realtime - start > limit_ns)
+          fail($sformatf("STATUS %h: input still on source %0d (switching %0d), expected %0d",
+                         status, status[ST_SOURCE], status[ST_SWITCHING], source));
+        wait_ns(100.0);
+      end
+    endtask
+
+    // lock and, unless muted by intent, an audible output
+    task wait_lock(real limit_us, bit need_unmuted = 1);
+      logic [31:0] status, count, ratio_now, nco;
+      realtime start;
+      start = $realtime;
+      forever begin
+        read_status(status);
+        if (status[ST_LOCKED] && (!need_unmuted || !status[ST_MUTED]))
+          break;
+        if ($realtime - start > limit_us * 1000.0) begin
+          bus_read(REG_FRAME_COUNT, count);
+          bus_read(REG_RATIO_NOW, ratio_now);
+          bus_read(REG_NCO_LOAD, nco);
+          fail($sformatf("no lock after %0.0f us, STATUS %h, FRAME_COUNT %0d, RATIO_NOW %h, NCO_LOAD %h",
+                         limit_us, status, count, ratio_now, nco));
+        end
+        wait_ns(2000.0);
+      end
+      note($sformatf("locked after %0.1f us, RATIO_NOW follows", ($realtime - start) / 1000.0));
+    endtask
+
+    task clear_events();
+      bus_write(REG_IRQ_STATUS, EV_ALL);
+    endtask
+
+    task read_events(output logic [31:0] events);
+      bus_read(REG_IRQ_STATUS, events);
+    endtask
+
+    // ------------------------------------------------------------------
+    // bring-up
+
+    task load_coefficients();
+      for (int n = 0; n < 2048; n++)
+        bus_write(REG_COEF + 14'(4 * n), coef_words[n]);
+    endtask
+
+    task check_coefficients(int first, int count);
+      for (int n = first; n < first + count; n++)
+        expect_read(REG_COEF + 14'(4 * n), coef_words[n], 32'hFFFF_FFFF, "coefficient table");
+    endtask
+
+    task power_up();
+      asrc_tb_pins::dsp_rst_n = 0;
+      asrc_tb_pins::in_rst_n = 0;
+      asrc_tb_pins::hresetn = 0;
+      wait_ns(400.0);
+      bus.cycle();
+      asrc_tb_pins::hresetn = 1;
+      #(37.3);
+      asrc_tb_pins::in_rst_n = 1;
+      #(51.7);
+      asrc_tb_pins::dsp_rst_n = 1;
+      wait_bus_status(BS_DSP_RESET, 0, 2000.0, "power-up");
+      wait_bus_status(BS_IN_RESET, 0, 2000.0, "power-up");
+      wait_branch(F48, 2000.0);
+      sink.checking = 1;
+    endtask
+
+    task set_family(int family);
+      bus_write(REG_CLOCK_CTRL, family);
+      sink.checking = 0;
+      wait_branch(family, 4000.0);
+      sink.checking = 1;
+    endtask
+
+    task set_source(int source);
+      bus_write(REG_INPUT_CTRL, source);
+      wait_source(source, 4000.0);
+    endtask
+
+    task start_tones(int source, real rate_hz, real level, real base);
+      if (source == SOURCE_AES) begin
+        aes.left_justified = 1;
+        aes.period_ns = bclk_period(rate_hz);
+        set_tones(aes, level, base, 0.015);
+        aes.running = 1;
+        start_frames(aes, 0);
+      end else begin
+        i2s.period_ns = bclk_period(rate_hz);
+        set_tones(i2s, level, base, 0.015);
+        i2s.running = 1;
+        start_frames(i2s, 0);
+      end
+    endtask
+
+    // family, source, table and port; the loop runs on its own
+    task bring_up(int family, int source);
+      power_up();
+      if (family != F48)
+        set_family(family);
+      set_source(source);
+      load_coefficients();
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+    endtask
+
+    // ------------------------------------------------------------------
+    // output checks
+
+    function real input_bclk_ns(int source);
+      return source == SOURCE_AES ? aes.period_ns : i2s.period_ns;
+    endfunction
+
+    // A correct conversion of a tone is a tone: each output channel must
+    // satisfy y[m+1] + y[m-1] = 2 cos(w) y[m] to within the conversion error,
+    // with the amplitude and the frequency that the source sent.
+    task check_tones(int source, int first, int count, string what, bit spaced = 1);
+      real ratio_frames, tolerance, residual, worst, power, amplitude, angle;
+      real level, cycles, y0, y1, y2;
+      longint spacing;
+      if (first < 1 || first + count > sink.frame_count)
+        fail($sformatf("%s: frames %0d to %0d not received (%0d in all)", what, first, first + count - 1,
+                       sink.frame_count));
+      ratio_frames = (CYCLES_PER_FRAME * (family_now == F44 ? PLL44_PERIOD : PLL48_PERIOD))
+                     / (64.0 * input_bclk_ns(source));
+      tolerance = 1.0 / 2048.0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        level = source == SOURCE_AES ? aes.amplitude[c] : i2s.amplitude[c];
+        cycles = source == SOURCE_AES ? aes.cycles_per_frame[c] : i2s.cycles_per_frame[c];
+        angle = 2.0 * 3.14159265358979 * cycles * ratio_frames;
+        worst = 0.0;
+        power = 0.0;
+        for (int m = first; m < first + count - 2; m++) begin
+          y0 = real'(sink.frames[m][c]) / FULL_SCALE;
+          y1 = real'(sink.frames[m + 1][c]) / FULL_SCALE;
+          y2 = real'(sink.frames[m + 2][c]) / FULL_SCALE;
+          residual = y2 + y0 - 2.0 * $cos(angle) * y1;
+          if (residual < 0.0)
+            residual = -residual;
+          if (residual > worst)
+            worst = residual;
+          power += y1 * y1 - y0 * y2;
+        end
+        power = power / (count - 2);
+        amplitude = power > 0.0 ? $sqrt(power) / $sin(angle) : 0.0;
+        if (worst > tolerance)
+          fail($sformatf("%s: channel %0d departs from a %0.4f cycle/frame tone by %0.6f of full scale",
+                         what, c, cycles * ratio_frames, worst));
+        if (amplitude < 0.95 * level || amplitude > 1.05 * level)
+          fail($sformatf("%s: channel %0d tone amplitude %0.4f, sent %0.4f", what, c, amplitude, level));
+      end
+      if (spaced)
+        for (int m = first; m < first + count - 1; m++) begin
+          spacing = sink.frame_cycle[m + 1] - sink.frame_cycle[m];
+          if (spacing < CYCLES_PER_FRAME - 27 || spacing > CYCLES_PER_FRAME + 27)
+            fail($sformatf("%s: output frames %0d and %0d are %0d cycles apart", what, m, m + 1, spacing));
+        end
+    endtask
+
+    // frames received from now on, after the ones still in flight
+    task tone_window(int source, int frames, string what);
+      int first;
+      wait_frames(3);
+      first = sink.frame_count;
+      wait_frames(frames + 1);
+      check_tones(source, first, frames, what);
+    endtask
+
+    task check_muted_frames(int first, int count, string what);
+      for (int m = first; m < first + count; m++)
+        for (int c = 0; c < CHANNELS; c++)
+          if (sink.frames[m][c] != 0)
+            fail($sformatf("%s: frame %0d channel %0d is %06h, expected muted", what, m, c,
+                           sink.frames[m][c]));
+    endtask
+
+    // transfers a cycle against the stated rate of eight a frame
+    task check_rate(longint cycles, longint transfers, string what);
+      real expected_transfers;
+      expected_transfers = 8.0 * real'(cycles) / CYCLES_PER_FRAME;
+      if (real'(transfers) < expected_transfers - 9.0 || real'(transfers) > expected_transfers + 9.0)
+        fail($sformatf("%s: %0d channel-samples in %0d cycles, expected %0.1f", what, transfers, cycles,
+                       expected_transfers));
+    endtask
+
+    task check_ratio_near(int source, real ppm, string what);
+      logic [31:0] ratio_now;
+      real expected_ratio, error_ppm;
+      bus_read(REG_RATIO_NOW, ratio_now);
+      expected_ratio = ratio_of(input_bclk_ns(source), family_now == F44 ? PLL44_PERIOD : PLL48_PERIOD);
+      error_ppm = (real'(ratio_now) - expected_ratio) / expected_ratio * 1.0e6;
+      if (error_ppm > ppm || error_ppm < -ppm)
+        fail($sformatf("%s: RATIO_NOW %0d is %0.1f ppm from %0.1f", what, ratio_now, error_ppm, expected_ratio));
+    endtask
+
+    task expect_events(logic [31:0] required, logic [31:0] forbidden, string what);
+      logic [31:0] events;
+      read_events(events);
+      if ((events & required) != required)
+        fail($sformatf("%s: IRQ_STATUS %h lacks %h", what, events, required));
+      if ((events & forbidden) != 0)
+        fail($sformatf("%s: IRQ_STATUS %h shows %h", what, events, events & forbidden));
+    endtask
+
+    // frames the block has counted against the frames sent; 0 or 1 (the
+    // source's idle slot taken as a frame) are both fair readings of the
+    // interface
+    task frame_offset(int source, output int offset);
+      logic [31:0] count;
+      int unsigned sent;
+      real frame_ns;
+      frame_ns = 64.0 * input_bclk_ns(source);
+      wait_frame_written(source);
+      #(frame_ns / 4.0);
+      sent = source == SOURCE_AES ? aes.frames_done : i2s.frames_done;
+      bus_read(REG_FRAME_COUNT, count);
+      offset = int'((count[9:0] - sent) & 10'h3FF);
+      if (offset > 1)
+        fail($sformatf("FRAME_COUNT reads %0d after %0d frames sent", count[9:0], sent));
+      note($sformatf("FRAME_COUNT %0d after %0d frames sent", count[9:0], sent));
+    endtask
+
+    // ------------------------------------------------------------------
+    // workload: sustained conversion of eight channels with the loop locked
+    // to a 48 kHz source 20 ppm fast with word-clock jitter (DR-3)
+
+    task test_workload();
+      logic [31:0] perf, status, count0, count1, ratio_now;
+      longint cycles0, transfers0;
+      int first;
+      real expected_ratio, nominal_ratio, error_ppm, sum_ppm;
+      realtime locked_at;
+      i2s.jitter_ns = 5.0;
+      start_tones(SOURCE_I2S, 48000.0 * (1.0 + 20.0e-6), 0.5, 0.05);
+      bring_up(F48, SOURCE_I2S);
+      bus_write(REG_IRQ_ENABLE, EV_LOCK_GAINED);
+      wait_lock(3000.0);
+      locked_at = $realtime;
+      wait_ns(200.0);
+      if (h.irq !== 1'b1)
+        fail("irq is low with LOCK_GAINED pending and enabled");
+      expect_events(EV_LOCK_GAINED, EV_ALL & ~EV_LOCK_GAINED, "lock");
+      clear_events();
+      wait_ns(100.0);
+      if (h.irq !== 1'b0)
+        fail("irq stays high after LOCK_GAINED was cleared");
+
+      // throughput: eight channel-samples every 432 cycles, and the frame
+      // count follows the source at a quarter input frame an output frame
+      wait_frames(4);
+      $display("FIGURE steady_start_ns %0d", longint'($realtime));
+      first = sink.frame_count;
+      cycles0 = sink.cycles;
+      transfers0 = sink.transfers;
+      bus_read(REG_FRAME_COUNT, count0);
+      wait_frames(120);
+      bus_read(REG_FRAME_COUNT, count1);
+      check_rate(sink.cycles - cycles0, sink.transfers - transfers0, "workload");
+      check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "workload");
+      if (((count1[9:0] - count0[9:0]) & 10'h3FF) < 28 || ((count1[9:0] - count0[9:0]) & 10'h3FF) > 32)
+        fail($sformatf("FRAME_COUNT moved by %0d in 120 output frames, expected 30",
+                       (count1[9:0] - count0[9:0]) & 10'h3FF));
+
+      // the ratio bound holds from 2 ms after lock
+      wait_ns(2.0e6 - ($realtime - locked_at));
+      expected_ratio = ratio_of(i2s.period_ns, PLL48_PERIOD);
+      nominal_ratio = ratio_of(bclk_period(48000.0), PLL48_PERIOD);
+      first = sink.frame_count + 1;
+      sum_ppm = 0.0;
+      for (int n = 0; n < 16; n++) begin
+        wait_frames(5);
+        bus_read(REG_RATIO_NOW, ratio_now);
+        error_ppm = (real'(ratio_now) - expected_ratio) / expected_ratio * 1.0e6;
+        sum_ppm += error_ppm;
+        if (error_ppm > 100.0 || error_ppm < -100.0)
+          fail($sformatf("RATIO_NOW %0d is %0.1f ppm from %0.1f", ratio_now, error_ppm, expected_ratio));
+      end
+      note($sformatf("RATIO_NOW %0.2f ppm from the rate on average, %0.2f ppm above nominal",
+                     sum_ppm / 16.0, (expected_ratio * (1.0 + sum_ppm / 16.0e6) - nominal_ratio)
+                     / nominal_ratio * 1.0e6));
+      check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "tracking");
+      read_status(status);
+      if (status[4:0] != 5'b00001)
+        fail($sformatf("STATUS %h, expected locked and audible on I2S", status));
+      expect_events(0, EV_ALL, "steady state");
+
+      bus_read(REG_PERF, perf);
+      $display("FIGURE steady_end_ns %0d", longint'($realtime));
+      $display("FIGURE channel_sample_cycles %0d", perf[7:0]);
+      $display("FIGURE phase_to_output_cycles %0d", perf[15:8]);
+      if (perf[7:0] == 0 || perf[7:0] > 54)
+        fail($sformatf("PERF shows %0d MAC cycles a channel-sample, outside 1 to 54", perf[7:0]));
+      if (perf[15:8] == 0 || perf[15:8] > 54)
+        fail($sformatf("PERF shows a latency of %0d cycles", perf[15:8]));
+    endtask
+
+    // ------------------------------------------------------------------
+    // bit-exact cases against the reference model
+
+    task run_case(int family, int rate_hz, logic [31:0] ratio, int nf, int f0_min, int f0_max,
+                            int k_frames, string input_path, string expected_path, string what);
+      int offset, target, f0, f0_model, first, skipped, k0, received, compared;
+      logic [31:0] nco;
+      bit found;
+
+      $readmemh(input_path, case_input);
+      $readmemh(expected_path, expected);
+      for (int n = 0; n < 8 * nf; n++)
+        i2s.table_samples[n] = case_input[n];
+      i2s.table_frames = nf;
+      i2s.kind = 1;
+      i2s.period_ns = bclk_period(real'(rate_hz));
+      i2s.running = 1;
+      power_up();
+      if (family != F48)
+        set_family(family);
+      set_source(SOURCE_I2S);
+      start_frames(i2s, 0);
+
+      load_coefficients();
+      bus_write(REG_RATIO, ratio);
+      frame_offset(SOURCE_I2S, offset);
+
+      // enter manual mode so that the NCO loads in the middle of the case's range
+      target = (f0_min + f0_max) / 2 - 1;
+      while (int'(i2s.frames_done) + offset < target)
+        wait_frame_written(SOURCE_I2S);
+      #(64.0 * i2s.period_ns / 4.0);
+      bus_write(REG_DSP_CTRL, MANUAL);
+      wait_frames(2);
+      bus_read(REG_NCO_LOAD, nco);
+      if (nco[24:0] != 0)
+        fail($sformatf("%s: NCO_LOAD %h is not a whole sample", what, nco));
+      f0 = -1;
+      for (int f = f0_min + offset; f <= f0_max + offset; f++)
+        if (nco == 32'((4 * f - 32) << 25))
+          f0 = f;
+      if (f0 < 0)
+        fail($sformatf("%s: NCO_LOAD %h matches no frame count in %0d to %0d", what, nco, f0_min + offset,
+                       f0_max + offset));
+      f0_model = f0 - offset;
+      note($sformatf("%s: NCO loaded at frame count %0d, case frame %0d", what, f0, f0_model));
+
+      first = sink.frame_count;
+      bus_write(REG_DSP_CTRL, MANUAL | TABLE_VALID | PORT_EN);
+      wait_frames(k_frames);
+
+      // first audible frame, found among the model's frames for that load
+      skipped = 0;
+      while (first + skipped < sink.frame_count) begin
+        found = 0;
+        for (int c = 0; c < CHANNELS; c++)
+          if (sink.frames[first + skipped][c] != 0)
+            found = 1;
+        if (found)
+          break;
+        skipped++;
+      end
+      k0 = -1;
+      for (int k = 0; k < k_frames && k0 < 0; k++) begin
+        found = 1;
+        for (int c = 0; c < CHANNELS; c++)
+          if (sink.frames[first + skipped][c] != expected[((f0_model - f0_min) * k_frames + k) * 8 + c])
+            found = 0;
+        if (found)
+          k0 = k;
+      end
+      if (k0 < 0) begin
+        for (int c = 0; c < CHANNELS; c++)
+          note($sformatf("channel %0d: received %06h, model k=0..2 %06h %06h %06h", c,
+                         sink.frames[first + skipped][c],
+                         expected[((f0_model - f0_min) * k_frames) * 8 + c],
+                         expected[((f0_model - f0_min) * k_frames + 1) * 8 + c],
+                         expected[((f0_model - f0_min) * k_frames + 2) * 8 + c]));
+        fail($sformatf("%s: first audible frame (after %0d muted) is none of the model's %0d frames",
+                       what, skipped, k_frames));
+      end
+      received = sink.frame_count - first - skipped;
+      compared = 0;
+      for (int k = k0; k < k_frames && k - k0 < received; k++) begin
+        for (int c = 0; c < CHANNELS; c++)
+          if (sink.frames[first + skipped + k - k0][c] != expected[((f0_model - f0_min) * k_frames + k) * 8 + c])
+            fail($sformatf("%s: output frame k=%0d channel %0d is %06h, model %06h", what, k, c,
+                           sink.frames[first + skipped + k - k0][c],
+                           expected[((f0_model - f0_min) * k_frames + k) * 8 + c]));
+        compared++;
+      end
+      note($sformatf("%s: %0d frames match the model from k=%0d", what, compared, k0));
+      if (compared < k_frames - 16)
+        fail($sformatf("%s: only %0d frames compared", what, compared));
+    endtask
+
+    task test_bitexact();
+      import bitexact_case::*;
+      run_case(FAMILY, INPUT_RATE_HZ, RATIO, NF, F0_MIN, F0_MAX, K, "tests/cases/bitexact_input.hex",
+               "tests/cases/bitexact_expected.hex", "bit-exact case");
+    endtask
+
+    task test_fullscale();
+      import fullscale_case::*;
+      run_case(FAMILY, INPUT_RATE_HZ, RATIO, NF, F0_MIN, F0_MAX, K, "tests/cases/fullscale_input.hex",
+               "tests/cases/fullscale_expected.hex", "full-scale case");
+    endtask
+
+    // ------------------------------------------------------------------
+    // resets: each alone in mid-traffic, both orders, first-cycle accesses
+
+  
+    // write and read in the first hclk cycle after a reset port rises
+    task release_with_access(int which, logic [13:0] waddress, logic [31:0] wdata,
+                                       logic [13:0] raddress, output bit wresp, output logic [31:0] rdata,
+                                       output bit rresp);
+      bus.cycle();
+      case (which)
+        0: asrc_tb_pins::hresetn = 1;
+        1: asrc_tb_pins::in_rst_n = 1;
+        default: asrc_tb_pins::dsp_rst_n = 1;
+      endcase
+      bus.write_read(waddress, wdata, raddress, wresp, rdata, rresp, 1);
+      check_components();
+    endtask
+
+    task release_with_reads(int which, logic [13:0] first, logic [13:0] second,
+                                      output logic [31:0] first_data, output bit first_resp,
+                                      output logic [31:0] second_data, output bit second_resp);
+      bus.cycle();
+      case (which)
+        0: asrc_tb_pins::hresetn = 1;
+        1: asrc_tb_pins::in_rst_n = 1;
+        default: asrc_tb_pins::dsp_rst_n = 1;
+      endcase
+      bus.read_read(first, second, first_data, first_resp, second_data, second_resp, 1);
+      check_components();
+    endtask
+
+    // An access that ended in ERROR must have had no effect, one that was
+    // answered OKAY must have taken effect.
+    task check_taken(logic [13:0] address, logic [31:0] written, bit resp, logic [31:0] previous,
+                               logic [31:0] mask, string what);
+      logic [31:0] data;
+      int waits;
+      waits = bus.write_waits;
+      bus_read(address, data);
+      if (!resp && (data & mask) != (written & mask))
+        fail($sformatf("%s: write of %h answered OKAY but %h reads %h", what, written, address, data));
+      if (resp && (data & mask) != (previous & mask))
+        fail($sformatf("%s: write of %h ended in ERROR yet %h reads %h", what, written, address, data));
+      note($sformatf("%s: first-cycle write answered %s after %0d wait cycles", what, resp ? "ERROR" : "OKAY",
+                     waits));
+    endtask
+
+    task relock_after_reset(string what);
+      sink.silent_expected = 0;
+      resync_sink();
+      sink.zero_expected = 0;
+      sink.ready_mode = 0;
+      wait_lock(3000.0);
+      tone_window(SOURCE_AES, 24, what);
+    endtask
+
+    task test_resets();
+      logic [31:0] data, data2, previous;
+      bit wresp, rresp, resp2;
+      int first, last;
+      i2s.running = 1;
+      i2s.period_ns = bclk_period(48000.0);
+      set_tones(i2s, 0.25, 0.11, 0.013);
+      start_frames(i2s, 0);
+      start_tones(SOURCE_AES, 192000.0, 0.5, 0.05);
+      bring_up(F44, SOURCE_AES);
+      bus_read(REG_LOOP_CTRL, loop_ctrl_default);
+      wait_lock(3000.0);
+      tone_window(SOURCE_AES, 16, "resets start");
+
+      // hresetn alone, twice: audio must run on untouched
+      first = sink.frame_count;
+      bus_write(REG_IRQ_ENABLE, EV_SLIP);
+      bus.cycle();
+      asrc_tb_pins::hresetn = 0;
+      repeat (5) bus.cycle();
+      release_with_access(0, REG_IRQ_ENABLE, EV_LOCK_LOST | EV_SLIP | EV_OUT_OVERRUN, REG_IRQ_ENABLE,
+                          wresp, data, rresp);
+      if (wresp || rresp)
+        fail($sformatf("first cycle after hresetn: write answered %0d, read %0d", wresp, rresp));
+      expect_read(REG_IRQ_ENABLE, 32'h16, EV_ALL, "IRQ_ENABLE written in the first cycle after hresetn");
+      if (data[5:0] != 6'h16)
+        fail($sformatf("IRQ_ENABLE read right behind its write returns %h, not the value written", data));
+      expect_read(REG_IRQ_STATUS, 0, EV_ALL, "IRQ_STATUS after hresetn");
+      bus.cycle();
+      asrc_tb_pins::hresetn = 0;
+      repeat (3) bus.cycle();
+      release_with_reads(0, REG_ID, REG_IRQ_ENABLE, data, rresp, data2, resp2);
+      if (rresp || data != ID_VALUE || resp2 || data2[5:0] != 0)
+        fail($sformatf("first cycle after hresetn: ID %h (%0d), IRQ_ENABLE %h (%0d)", data, rresp, data2, resp2));
+      bus.cycle();
+      asrc_tb_pins::hresetn = 0;
+      repeat (4) bus.cycle();
+      release_with_access(0, REG_RATIO, 32'h1234_5678, REG_RATIO, wresp, data, rresp);
+      if (wresp || rresp || data != 32'h1234_5678)
+        fail($sformatf("first cycle after hresetn: dsp-side write %0d, read %0d gives %h", wresp, rresp, data));
+      expect_read(REG_CLOCK_CTRL, F44, 32'h1, "family kept through hresetn");
+      expect_read(REG_INPUT_CTRL, SOURCE_AES, 32'h1, "source kept through hresetn");
+      expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL kept through hresetn");
+      expect_read(REG_STATUS, 32'h9, 32'h1F, "STATUS through hresetn");
+      wait_frames(6);
+      last = sink.frame_count;
+      check_tones(SOURCE_AES, first, last - first, "output through hresetn");
+      expect_events(0, EV_LOCK_LOST | EV_SLIP, "hresetn");
+
+      // in_rst_n alone
+      set_tones(aes, 0.35, 0.054, 0.015);
+      #(1234.5);
+      asrc_tb_pins::in_rst_n = 0;
+      wait_ns(3000.0);
+      wait_bus_status(BS_IN_RESET, 1, 1000.0, "in_rst_n");
+      expect_error(0, REG_INPUT_CTRL, 0, 1, "INPUT_CTRL during in_rst_n");
+      expect_error(1, REG_INPUT_CTRL, SOURCE_AES, 1, "INPUT_CTRL write during in_rst_n");
+      expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL during in_rst_n");
+      release_with_access(1, REG_INPUT_CTRL, SOURCE_AES, REG_INPUT_CTRL, wresp, data, rresp);
+      wait_bus_status(BS_IN_RESET, 0, 2000.0, "in_rst_n release");
+      check_taken(REG_INPUT_CTRL, SOURCE_AES, wresp, SOURCE_I2S, 32'h1, "INPUT_CTRL after in_rst_n");
+      bus_write(REG_INPUT_CTRL, SOURCE_AES);
+      wait_source(SOURCE_AES, 4000.0);
+      expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL kept through in_rst_n");
+      relock_after_reset("output after in_rst_n");
+
+      // dsp_rst_n alone: the port stays silent until family and PORT_EN are set again
+      bus_write(REG_IRQ_ENABLE, EV_LOCK_LOST | EV_SLIP | EV_OUT_OVERRUN);
+      set_tones(aes, 0.5, 0.058, 0.015);
+      #(777.7);
+      asrc_tb_pins::dsp_rst_n = 0;
+      sink.silent_expected = 1;
+      sink.ready_mode = 1;
+      wait_ns(2000.0);
+      wait_bus_status(BS_DSP_RESET, 1, 1000.0, "dsp_rst_n");
+      expect_error(0, REG_DSP_CTRL, 0, 1, "DSP_CTRL during dsp_rst_n");
+      expect_error(1, REG_DSP_CTRL, PORT_EN, 1, "DSP_CTRL write during dsp_rst_n");
+      expect_error(1, REG_CLOCK_CTRL, F44, 1, "CLOCK_CTRL write during dsp_rst_n");
+      expect_error(0, REG_INPUT_CTRL, 0, 1, "INPUT_CTRL during dsp_rst_n");
+      expect_read(REG_IRQ_ENABLE, EV_LOCK_LOST | EV_SLIP | EV_OUT_OVERRUN, EV_ALL, "IRQ_ENABLE during dsp_rst_n");
+      release_with_access(2, REG_CLOCK_CTRL, F44, REG_CLOCK_CTRL, wresp, data, rresp);
+      wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
+      check_taken(REG_CLOCK_CTRL, F44, wresp, F48, 32'h1, "CLOCK_CTRL after dsp_rst_n");
+      expect_read(REG_DSP_CTRL, 0, 32'h7, "DSP_CTRL after dsp_rst_n");
+      expect_read(REG_RATIO, 0, 32'hFFFF_FFFF, "RATIO after dsp_rst_n");
+      expect_read(REG_LOOP_CTRL, LOOP_CTRL_RESET, 32'hF_FFFF, "LOOP_CTRL after dsp_rst_n");
+      expect_read(REG_INPUT_CTRL, SOURCE_AES, 32'h1, "INPUT_CTRL kept through dsp_rst_n");
+      set_family(F44);
+      wait_frames(3);
+      expect_read(REG_DSP_CTRL, 0, 32'h1, "PORT_EN after dsp_rst_n and a family write");
+      check_coefficients(0, 4);
+      check_coefficients(2044, 4);
+      first = sink.frame_count;
+      sink.silent_expected = 0;
+      resync_sink();
+      sink.zero_expected = 1;
+      sink.ready_mode = 0;
+      bus_write(REG_DSP_CTRL, PORT_EN);
+      wait_frames(5);
+      if (sink.frame_count - first < 3)
+        fail("port silent after PORT_EN was set again");
+      sink.zero_expected = 0;
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      relock_after_reset("output after dsp_rst_n");
+
+      // both, in_rst_n released ten input frames previous dsp_rst_n
+      set_tones(aes, 0.35, 0.062, 0.015);
+      #(311.1);
+      asrc_tb_pins::dsp_rst_n = 0;
+      asrc_tb_pins::in_rst_n = 0;
+      sink.silent_expected = 1;
+      wait_ns(1500.0);
+      release_with_reads(1, REG_INPUT_CTRL, REG_BUS_STATUS, data, rresp, data2, resp2);
+      if (!rresp || resp2 || !data2[BS_DSP_RESET])
+        fail($sformatf("first cycle after in_rst_n with dsp_rst_n held: INPUT_CTRL %0d, BUS_STATUS %h (%0d)",
+                       rresp, data2, resp2));
+      wait_ns(10.0 * 64.0 * aes.period_ns);
+      release_with_reads(2, REG_DSP_CTRL, REG_CLOCK_CTRL, data, rresp, data2, resp2);
+      if (!rresp && data[2:0] != 0)
+        fail($sformatf("DSP_CTRL reads %h in the first cycle after dsp_rst_n", data));
+      if (!resp2 && data2[0] != 0)
+        fail($sformatf("CLOCK_CTRL reads %h in the first cycle after dsp_rst_n", data2));
+      wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
+      set_family(F44);
+      set_source(SOURCE_AES);
+      sink.silent_expected = 0;
+      resync_sink();
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      relock_after_reset("output after in_rst_n then dsp_rst_n");
+
+      // both, dsp_rst_n released first
+      set_tones(aes, 0.5, 0.066, 0.015);
+      #(523.9);
+      asrc_tb_pins::in_rst_n = 0;
+      #(97.0);
+      asrc_tb_pins::dsp_rst_n = 0;
+      sink.silent_expected = 1;
+      wait_ns(2500.0);
+      release_with_access(2, REG_DSP_CTRL, TABLE_VALID, REG_DSP_CTRL, wresp, data, rresp);
+      wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
+      check_taken(REG_DSP_CTRL, TABLE_VALID, wresp, 0, 32'h7, "DSP_CTRL after dsp_rst_n");
+      expect_error(0, REG_INPUT_CTRL, 0, 1, "INPUT_CTRL while in_rst_n holds");
+      wait_ns(3.7 * 64.0 * aes.period_ns);
+      release_with_access(1, REG_INPUT_CTRL, SOURCE_AES, REG_INPUT_CTRL, wresp, data, rresp);
+      wait_bus_status(BS_IN_RESET, 0, 2000.0, "in_rst_n release");
+      check_taken(REG_INPUT_CTRL, SOURCE_AES, wresp, SOURCE_I2S, 32'h1, "INPUT_CTRL after in_rst_n");
+      set_family(F44);
+      set_source(SOURCE_AES);
+      sink.silent_expected = 0;
+      resync_sink();
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      relock_after_reset("output after dsp_rst_n then in_rst_n");
+    endtask
+
+    // ------------------------------------------------------------------
+    // switches of family and source under traffic
+
+    task test_switches();
+      bit resp, resp2, resp3;
+      longint cycles0, transfers0;
+      int first;
+      aes.left_justified = 1;
+      aes.running = 1;
+      aes.period_ns = bclk_period(176400.0);
+      set_tones(aes, 0.3, 0.07, 0.012);
+      start_frames(aes, 0);
+      start_tones(SOURCE_I2S, 192000.0, 0.5, 0.05);
+      bring_up(F48, SOURCE_I2S);
+      wait_lock(3000.0);
+      tone_window(SOURCE_I2S, 12, "I2S in F48");
+
+      // source switch with a second write while the bit-clock mux switches:
+      // the loop restarts and the port keeps running
+      first = sink.frame_count;
+      bus.write(REG_INPUT_CTRL, SOURCE_AES, resp, 0);
+      bus.write(REG_INPUT_CTRL, SOURCE_I2S, resp2, 0);
+      bus.write(REG_INPUT_CTRL, SOURCE_AES, resp3, 0);
+      check_components();
+      if (resp || resp2 || resp3)
+        fail("INPUT_CTRL writes during a switch ended in ERROR");
+      wait_ns(2000.0);
+      wait_source(SOURCE_AES, 3000.0);
+      wait_lock(3000.0);
+      if (sink.frame_count - first < 10)
+        fail("output stopped during the source switch");
+      tone_window(SOURCE_AES, 12, "AES in F48");
+
+      // family switch with a second write while the dsp clock mux switches:
+      // PORT_EN clears and the port stays silent until it is set again
+      sink.checking = 0;
+      bus.write(REG_CLOCK_CTRL, F44, resp, 0);
+      bus.write(REG_CLOCK_CTRL, F48, resp2, 0);
+      bus.write(REG_CLOCK_CTRL, F44, resp3, 0);
+      check_components();
+      if (resp || resp2 || resp3)
+        fail("CLOCK_CTRL writes during a switch ended in ERROR");
+      wait_ns(2000.0);
+      wait_branch(F44, 4000.0);
+      sink.silent_expected = 1;
+      sink.ready_mode = 1;
+      resync_sink();
+      sink.checking = 1;
+      wait_frames(3);
+      expect_read(REG_CLOCK_CTRL, F44, 32'h1, "family after three writes");
+      expect_read(REG_DSP_CTRL, TABLE_VALID, 32'h7, "DSP_CTRL after a family change");
+      sink.silent_expected = 0;
+      resync_sink();
+      sink.ready_mode = 0;
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      wait_lock(3000.0);
+      wait_frames(3);
+      cycles0 = sink.cycles;
+      transfers0 = sink.transfers;
+      first = sink.frame_count;
+      wait_frames(16);
+      check_rate(sink.cycles - cycles0, sink.transfers - transfers0, "F44 output rate");
+      check_tones(SOURCE_AES, first, 14, "AES in F44");
+
+      // family and source together, back to F48 from I2S
+      bus_write(REG_INPUT_CTRL, SOURCE_I2S);
+      bus_write(REG_CLOCK_CTRL, F48);
+      sink.checking = 0;
+      wait_branch(F48, 4000.0);
+      resync_sink();
+      sink.silent_expected = 1;
+      sink.checking = 1;
+      wait_source(SOURCE_I2S, 3000.0);
+      wait_frames(2);
+      sink.silent_expected = 0;
+      resync_sink();
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      wait_lock(3000.0);
+      tone_window(SOURCE_I2S, 12, "I2S in F48 again");
+      expect_events(0, EV_OUT_OVERRUN | EV_FIFO_OVERRUN | EV_TIMEOUT, "switches");
+    endtask
+
+    // ------------------------------------------------------------------
+    // stopped clocks: a PLL of the running family, then a bit clock
+
+    task test_stopped();
+      logic [31:0] data, events;
+      bit resp;
+      int first;
+      aes.left_justified = 1;
+      aes.running = 1;
+      aes.period_ns = bclk_period(176400.0);
+      set_tones(aes, 0.3, 0.07, 0.012);
+      start_frames(aes, 0);
+      start_tones(SOURCE_I2S, 192000.0, 0.5, 0.05);
+      bring_up(F48, SOURCE_I2S);
+      bus_write(REG_IRQ_ENABLE, EV_TIMEOUT);
+      wait_lock(3000.0);
+      tone_window(SOURCE_I2S, 8, "previous the PLL stops");
+      clear_events();
+
+      // pll48 stops high; a coefficient write times out and stays pending
+      sink.checking = 0;
+      h.pll48_stop_level = 1;
+      h.pll48_run = 0;
+      wait_ns(300.0);
+      expect_timeout(1, REG_COEF + 14'(4 * 5), 32'h0055_AA33, "COEF write with pll48 stopped");
+      expect_events(EV_TIMEOUT, 0, "timeout");
+      if (h.irq !== 1'b1)
+        fail("irq low with TIMEOUT pending and enabled");
+      wait_bus_status(BS_STALE, 1, 100.0, "pending write");
+      expect_error(0, REG_STATUS, 0, 1, "STATUS while a write is pending");
+      expect_error(0, REG_COEF + 14'(4 * 5), 0, 1, "COEF read while a write is pending");
+      expect_error(1, REG_DSP_CTRL, PORT_EN, 1, "DSP_CTRL write while a write is pending");
+      expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "bus side while a write is pending");
+
+      // move to the other PLL; the pending write then completes
+      bus_write(REG_CLOCK_CTRL, F44);
+      wait_branch(F44, 6000.0);
+      wait_bus_status(BS_STALE, 0, 4000.0, "pending write after the switch");
+      expect_read(REG_COEF + 14'(4 * 5), 32'h0055_AA33, 32'hFFFF_FFFF, "timed-out COEF write");
+      expect_read(REG_DSP_CTRL, TABLE_VALID, 32'h7, "DSP_CTRL after the switch");
+      bus_write(REG_COEF + 14'(4 * 5), coef_words[5]);
+      resync_sink();
+      sink.checking = 1;
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      h.pll48_run = 1;
+      wait_lock(3000.0);
+      tone_window(SOURCE_I2S, 8, "F44 after pll48 stopped");
+
+      // pll44 stops low and runs again; a write refused while stale has no effect
+      clear_events();
+      sink.checking = 0;
+      h.pll44_stop_level = 0;
+      h.pll44_run = 0;
+      wait_ns(300.0);
+      expect_timeout(0, REG_STATUS, 0, "STATUS read with pll44 stopped");
+      expect_error(1, REG_COEF + 14'(4 * 9), 32'h00AB_CDEF, 1, "COEF write while stale");
+      wait_bus_status(BS_STALE, 1, 100.0, "pending read");
+
+      // four frames fill the FIFO in 21 us at 192 kHz
+      wait_ns(30000.0);
+      h.pll44_run = 1;
+      wait_bus_status(BS_STALE, 0, 4000.0, "pending read after pll44 runs");
+      expect_events(EV_TIMEOUT | EV_FIFO_OVERRUN, 0, "pll44 stopped for 30 us");
+      expect_read(REG_COEF + 14'(4 * 9), coef_words[9], 32'hFFFF_FFFF, "COEF write refused while stale");
+      expect_read(REG_CLOCK_CTRL, F44, 32'h1, "family after pll44 ran again");
+      resync_sink();
+      sink.checking = 1;
+      wait_lock(3000.0);
+      tone_window(SOURCE_I2S, 8, "F44 after pll44 ran again");
+
+      // the I2S bit clock stops high: slip, then the mux leaves the dead clock
+      clear_events();
+      i2s.stop_level = 1;
+      i2s.running = 0;
+      wait_frames(30);
+      expect_events(EV_SLIP, 0, "stopped bit clock");
+      bus_write(REG_INPUT_CTRL, SOURCE_AES);
+      wait_source(SOURCE_AES, 3000.0);
+      wait_lock(3000.0);
+      tone_window(SOURCE_AES, 12, "AES after the I2S clock stopped");
+    endtask
+
+    // ------------------------------------------------------------------
+    // backpressure: stalls shorter than a frame lose nothing, a long one overruns
+
+    task backpressure();
+      int first;
+      bus_write(REG_IRQ_ENABLE, EV_OUT_OVERRUN);
+      clear_events();
+
+      // short random stalls
+      wait_frames(2);
+      first = sink.frame_count;
+      sink.ready_mode = 1;
+      sink.ready_percent = 30;
+      wait_frames(24);
+      sink.ready_mode = 0;
+      wait_frames(1);
+      check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "random stalls", 0);
+
+      // stalls up to nearly a frame, each followed by enough cycles to drain
+      first = sink.frame_count;
+      sink.stall_min = 100;
+      sink.stall_max = 424;
+      sink.run_min = 64;
+      sink.run_max = 200;
+      sink.ready_mode = 2;
+      wait_frames(48);
+      sink.ready_mode = 0;
+      wait_frames(1);
+      note($sformatf("longest stall %0d cycles", sink.longest_stall));
+      check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "long stalls", 0);
+      expect_events(0, EV_OUT_OVERRUN, "stalls shorter than a frame");
+      if (h.irq !== 1'b0)
+        fail("irq high with no enabled event");
+
+      // a stall of three frames drops channel-samples
+      sink.order_check = 0;
+      sink.ready_mode = 3;
+      wait_frames(3);
+      sink.ready_mode = 0;
+      wait_frames(1);
+      resync_sink();
+      sink.order_check = 1;
+      expect_events(EV_OUT_OVERRUN, 0, "stall of three frames");
+      if (h.irq !== 1'b1)
+        fail("irq low with OUT_OVERRUN pending and enabled");
+      clear_events();
+      wait_ns(100.0);
+      if (h.irq !== 1'b0)
+        fail("irq high after OUT_OVERRUN was cleared");
+      tone_window(SOURCE_I2S, 8, "after the overrun");
+    endtask
+
+    // ------------------------------------------------------------------
+    // bus: reset values, table, error responses, timeout
+
+    task test_ahb();
+      logic [31:0] data, pattern, perf;
+      bit resp2;
+      logic [31:0] patterns [4] = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0};
+      logic [13:0] misaligned [4] = '{14'h101, 14'h002, 14'h2003, 14'h00E};
+      logic [13:0] unmapped [6] = '{14'h014, 14'h0FC, 14'h124, 14'h1FC, 14'h1000, 14'h1FFC};
+      bit good, resp;
+      // during the datapath and input resets
+      asrc_tb_pins::dsp_rst_n = 0;
+      asrc_tb_pins::in_rst_n = 0;
+      wait_ns(300.0);
+      bus.cycle();
+      asrc_tb_pins::hresetn = 1;
+      expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      expect_read(REG_BUS_STATUS, 32'h3, 32'h1F, "BUS_STATUS in reset");
+      expect_read(REG_IRQ_STATUS, 0, EV_ALL, "IRQ_STATUS reset value");
+      expect_read(REG_IRQ_ENABLE, 0, EV_ALL, "IRQ_ENABLE reset value");
+      expect_error(0, REG_DSP_CTRL, 0, 1, "DSP_CTRL in reset");
+      expect_error(1, REG_DSP_CTRL, 32'h7, 1, "DSP_CTRL write in reset");
+      expect_error(1, REG_CLOCK_CTRL, F44, 1, "CLOCK_CTRL write in reset");
+      expect_error(0, REG_COEF, 0, 1, "COEF in reset");
+      expect_error(0, REG_INPUT_CTRL, 0, 1, "INPUT_CTRL in reset");
+      bus_write(REG_IRQ_ENABLE, 32'h2A);
+      expect_read(REG_IRQ_ENABLE, 32'h2A, EV_ALL, "IRQ_ENABLE in reset");
+      asrc_tb_pins::dsp_rst_n = 1;
+      wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
+      wait_branch(F48, 2000.0);
+      expect_error(0, REG_INPUT_CTRL, 0, 1, "INPUT_CTRL while in_rst_n holds");
+      expect_error(1, REG_INPUT_CTRL, 1, 1, "INPUT_CTRL write while in_rst_n holds");
+      expect_read(REG_DSP_CTRL, 0, 32'h7, "DSP_CTRL reset value");
+      asrc_tb_pins::in_rst_n = 1;
+      wait_bus_status(BS_IN_RESET, 0, 2000.0, "in_rst_n release");
+      sink.checking = 1;
+
+      // reset values
+      expect_read(REG_CLOCK_CTRL, 0, 32'h1, "CLOCK_CTRL reset value");
+      expect_read(REG_BUS_STATUS, 32'h08, 32'h1F, "BUS_STATUS after reset");
+      expect_read(REG_DSP_CTRL, 0, 32'h7, "DSP_CTRL reset value");
+      expect_read(REG_INPUT_CTRL, 0, 32'h1, "INPUT_CTRL reset value");
+      expect_read(REG_RATIO, 0, 32'hFFFF_FFFF, "RATIO reset value");
+      expect_read(REG_STATUS, 32'h2, 32'h0F, "STATUS with no input");
+      expect_read(REG_FRAME_COUNT, 0, 32'h3FF, "FRAME_COUNT with no input");
+      bus_read(REG_LOOP_CTRL, loop_ctrl_default);
+      if (loop_ctrl_default[19:0] != LOOP_CTRL_RESET[19:0])
+        fail($sformatf("LOOP_CTRL reset value %h, expected %h", loop_ctrl_default, LOOP_CTRL_RESET));
+
+      // read and write
+      foreach (patterns[i]) begin
+        pattern = patterns[i];
+        bus_write(REG_RATIO, pattern);
+        expect_read(REG_RATIO, pattern, 32'hFFFF_FFFF, "RATIO");
+        bus_write(REG_LOOP_CTRL, pattern);
+        expect_read(REG_LOOP_CTRL, pattern, 32'hF_FFFF, "LOOP_CTRL");
+        bus_write(REG_IRQ_ENABLE, pattern);
+        expect_read(REG_IRQ_ENABLE, pattern, EV_ALL, "IRQ_ENABLE");
+      end
+      bus_write(REG_LOOP_CTRL, loop_ctrl_default);
+      bus.write_read(REG_IRQ_ENABLE, 32'h15, REG_IRQ_ENABLE, resp, data, resp2);
+      check_components();
+      if (resp || resp2 || data[5:0] != 6'h15)
+        fail($sformatf("IRQ_ENABLE read right behind its write: %h (%0d, %0d)", data, resp, resp2));
+      bus.write_read(REG_RATIO, 32'h0BAD_F00D, REG_RATIO, resp, data, resp2);
+      check_components();
+      if (resp || resp2 || data != 32'h0BAD_F00D)
+        fail($sformatf("RATIO read right behind its write: %h (%0d, %0d)", data, resp, resp2));
+      bus_write(REG_IRQ_ENABLE, 0);
+      bus_write(REG_RATIO, 0);
+      bus_write(REG_DSP_CTRL, TABLE_VALID | MANUAL);
+      expect_read(REG_DSP_CTRL, TABLE_VALID | MANUAL, 32'h7, "DSP_CTRL");
+      bus_write(REG_DSP_CTRL, 0);
+      bus.write(REG_ID, 32'h0, resp);
+      check_components();
+      expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+
+      // error responses, none of which may take effect
+      for (int size = 0; size < 8; size++)
+        if (size != 2) begin
+          bus.transfer(1, REG_DSP_CTRL, 32'h7, 3'(size), data, resp);
+          check_components();
+          if (!resp)
+            fail($sformatf("size %0d write to DSP_CTRL answered OKAY", size));
+          bus.transfer(0, REG_ID, 0, 3'(size), data, resp);
+          check_components();
+          if (!resp)
+            fail($sformatf("size %0d read of ID answered OKAY", size));
+          bus.transfer(1, REG_IRQ_ENABLE, 32'h3F, 3'(size), data, resp);
+          check_components();
+          if (!resp)
+            fail($sformatf("size %0d write to IRQ_ENABLE answered OKAY", size));
+        end
+      expect_read(REG_DSP_CTRL, 0, 32'h7, "DSP_CTRL after refused writes");
+      expect_read(REG_IRQ_ENABLE, 0, EV_ALL, "IRQ_ENABLE after refused writes");
+      foreach (misaligned[i])
+        expect_error(1, misaligned[i], 32'h3F, 1, "misaligned address");
+      foreach (unmapped[i]) begin
+        expect_error(0, unmapped[i], 0, 1, "unmapped read");
+        expect_error(1, unmapped[i], 32'h3F, 1, "unmapped write");
+      end
+      expect_read(REG_IRQ_ENABLE, 0, EV_ALL, "IRQ_ENABLE after misaligned writes");
+      bus.idle_probe(2'b00, REG_DSP_CTRL, good);
+      if (!good)
+        fail("IDLE transfer not answered with a zero-wait OKAY");
+      bus.idle_probe(2'b01, REG_DSP_CTRL, good);
+      if (!good)
+        fail("BUSY transfer not answered with a zero-wait OKAY");
+      bus.unselected_write(REG_IRQ_ENABLE, 32'h3F);
+      bus.unselected_write(REG_DSP_CTRL, 32'h7);
+      bus.withheld_write(REG_IRQ_ENABLE);
+      bus.withheld_write(REG_RATIO);
+      check_components();
+      expect_read(REG_IRQ_ENABLE, 0, EV_ALL, "IRQ_ENABLE after untaken writes");
+      expect_read(REG_DSP_CTRL, 0, 32'h7, "DSP_CTRL after untaken writes");
+      expect_read(REG_RATIO, 0, 32'hFFFF_FFFF, "RATIO after untaken writes");
+
+      // coefficient table with all 32 bits, loaded and read while the lanes run
+      start_tones(SOURCE_I2S, 192000.0, 0.5, 0.05);
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      for (int n = 0; n < 2048; n++)
+        bus_write(REG_COEF + 14'(4 * n), {8'(n * 37 + 5), coef_words[n][23:0] ^ 24'(n * 40503)});
+      for (int n = 0; n < 2048; n++)
+        expect_read(REG_COEF + 14'(4 * n), {8'(n * 37 + 5), coef_words[n][23:0] ^ 24'(n * 40503)},
+                    32'hFFFF_FFFF, "coefficient read-back");
+
+      // events and the interrupt line
+      bus_write(REG_IRQ_ENABLE, 0);
+      wait_lock(3000.0);
+      wait_frames(2);
+      expect_events(EV_LOCK_GAINED, 0, "lock");
+      if (h.irq !== 1'b0)
+        fail("irq high with every event disabled");
+      bus_write(REG_IRQ_ENABLE, EV_LOCK_GAINED);
+      wait_ns(60.0);
+      if (h.irq !== 1'b1)
+        fail("irq low with LOCK_GAINED pending and enabled");
+      bus_write(REG_IRQ_STATUS, ~EV_LOCK_GAINED);
+      expect_events(EV_LOCK_GAINED, 0, "W1C of other bits");
+      bus_write(REG_IRQ_STATUS, EV_LOCK_GAINED);
+      expect_events(0, EV_LOCK_GAINED, "W1C");
+      wait_ns(60.0);
+      if (h.irq !== 1'b0)
+        fail("irq high after the event was cleared");
+
+      // PERF and the output
+      bus_read(REG_PERF, perf);
+      if (perf[7:0] == 0 || perf[15:8] == 0)
+        fail($sformatf("PERF %h after conversion", perf));
+      bus_write(REG_PERF, 0);
+
+      // timeout with pll48 stopped low
+      bus_write(REG_IRQ_ENABLE, EV_TIMEOUT);
+      sink.checking = 0;
+      h.pll48_stop_level = 0;
+      h.pll48_run = 0;
+      wait_ns(200.0);
+      expect_timeout(0, REG_STATUS, 0, "STATUS read with dsp_clk stopped");
+      expect_read(REG_BUS_STATUS, 32'h4, 32'h4, "STALE after a timeout");
+      expect_error(0, REG_RATIO, 0, 1, "RATIO while stale");
+      expect_events(EV_TIMEOUT, 0, "timeout");
+      if (h.irq !== 1'b1)
+        fail("irq low with TIMEOUT pending and enabled");
+      h.pll48_run = 1;
+      wait_bus_status(BS_STALE, 0, 4000.0, "handshake after dsp_clk runs");
+      expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL after the timeout");
+    endtask
+
+    // ------------------------------------------------------------------
+    // slip: muting without a table, rate jump and stopped input
+
+    task test_slip();
+      logic [31:0] status;
+      int first;
+      real samples;
+      start_tones(SOURCE_I2S, 48000.0, 0.5, 0.05);
+      power_up();
+      set_source(SOURCE_I2S);
+      load_coefficients();
+
+      // locked but without TABLE_VALID: zeros with mod_valid
+      sink.zero_expected = 1;
+      bus_write(REG_DSP_CTRL, PORT_EN);
+      wait_lock(4000.0, 0);
+      wait_frames(8);
+      read_status(status);
+      if (!status[ST_LOCKED] || !status[ST_MUTED])
+        fail($sformatf("STATUS %h with lock and no table, expected locked and muted", status));
+      if (sink.transfers < 64)
+        fail("no muted output with mod_valid while locked without a table");
+      sink.zero_expected = 0;
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      wait_frames(2);
+      read_status(status);
+      if (!status[ST_LOCKED] || status[ST_MUTED])
+        fail($sformatf("STATUS %h with lock and table", status));
+      tone_window(SOURCE_I2S, 8, "audible once the table is valid");
+      bus_write(REG_DSP_CTRL, PORT_EN);
+      wait_frames(2);
+      first = sink.frame_count;
+      wait_frames(6);
+      check_muted_frames(first, sink.frame_count - first, "table cleared while locked");
+      read_status(status);
+      if (!status[ST_LOCKED] || !status[ST_MUTED])
+        fail($sformatf("STATUS %h after TABLE_VALID was cleared", status));
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      tone_window(SOURCE_I2S, 8, "audible again");
+
+      // back-pressure on the locked output
+      backpressure();
+
+      // the source jumps from 48 kHz to 192 kHz while locked
+      clear_events();
+      i2s.period_ns = bclk_period(192000.0);
+      wait_slip($realtime, 0.0, 16.0, "rate jump");
+      wait_lock(3000.0);
+      tone_window(SOURCE_I2S, 12, "after the rate jump");
+
+      // the input stops: the read index reaches the newest sample after 24/R to 28/R frames
+      clear_events();
+      wait_frame_written(SOURCE_I2S);
+      #(64.0 * i2s.period_ns / 2.0);
+      i2s.running = 0;
+      samples = 4.0 * output_frame_ns() / (64.0 * i2s.period_ns);
+      wait_slip(i2s.last_write_time, 24.0 / samples - 1.0, 28.0 / samples + 2.0, "input stop");
+      read_status(status);
+      if (status[ST_LOCKED] || !status[ST_MUTED])
+        fail($sformatf("STATUS %h after the input stopped", status));
+      wait_frames(2);
+      first = sink.frame_count;
+      wait_frames(4);
+      check_muted_frames(first, sink.frame_count - first, "input stopped");
+      i2s.running = 1;
+      wait_lock(3000.0);
+      tone_window(SOURCE_I2S, 8, "input running again");
+    endtask
+
+    // SLIP between the given numbers of output frames from start, polled
+    // four times a frame
+    task wait_slip(realtime start, real earliest, real latest, string what);
+      logic [31:0] events;
+      realtime seen;
+      seen = 0;
+      while (seen == 0) begin
+        read_events(events);
+        if (events & EV_SLIP)
+          seen = $realtime;
+        else if ($realtime - start > latest * output_frame_ns())
+          fail($sformatf("%s: no SLIP within %0.1f output frames", what, latest));
+        else
+          wait_ns(output_frame_ns() / 4.0);
+      end
+      note($sformatf("%s: SLIP after %0.1f output frames", what,
+                     (seen - start) / output_frame_ns()));
+      if (seen - start < earliest * output_frame_ns())
+        fail($sformatf("%s: SLIP before %0.1f output frames", what, earliest));
+    endtask
+
+    task run(string name);
+      // pll44 rests in the runs that stay in F48
+      if (name != "resets" && name != "switches" && name != "stopped")
+        h.pll44_run = 0;
+      h.scan_run = name == "ahb";
+      case (name)
+        "workload": test_workload();
+        "bitexact": test_bitexact();
+        "fullscale": test_fullscale();
+        "resets": test_resets();
+        "switches": test_switches();
+        "stopped": test_stopped();
+        "ahb": test_ahb();
+        "slip": test_slip();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+      check_components();
+    endtask
+  endclass
+
+endpackage
