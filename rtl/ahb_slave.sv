@@ -93,6 +93,9 @@ module ahb_slave (
   logic input_ready;
   logic write_pending;
   logic [2:0] write_word;
+  logic read_pending;
+  logic [2:0] read_word;
+  logic [31:0] response_hold;
   logic access_write;
   logic [11:0] access_address;
   logic issued;
@@ -200,8 +203,10 @@ module ahb_slave (
 
   assign bus_status = {27'd0, active_branch, stale, !input_ready, !dsp_ready};
 
+  // Bus-side reads are answered from the registers during the data phase, so
+  // a read right behind a write sees the written value
   always_comb begin
-    case (haddr[4:2])
+    case (read_word)
       WORD_ID: bus_read_data = ID_VALUE;
       WORD_IRQ_STATUS: bus_read_data = {26'd0, irq_status};
       WORD_IRQ_ENABLE: bus_read_data = {26'd0, irq_enable};
@@ -209,6 +214,8 @@ module ahb_slave (
       default: bus_read_data = bus_status;
     endcase
   end
+
+  assign hrdata = read_pending ? bus_read_data : response_hold;
 
   // Transfers
   assign launch = (phase == PHASE_WAIT) && !issued && (handshake == HANDSHAKE_IDLE || handshake == HANDSHAKE_DRAIN);
@@ -220,15 +227,18 @@ module ahb_slave (
       phase <= PHASE_IDLE;
       hreadyout <= 1'b1;
       hresp <= 1'b0;
-      hrdata <= '0;
+      response_hold <= '0;
       write_pending <= 1'b0;
       write_word <= '0;
+      read_pending <= 1'b0;
+      read_word <= '0;
       access_write <= 1'b0;
       access_address <= '0;
       issued <= 1'b0;
       wait_count <= '0;
     end else begin
       write_pending <= 1'b0;
+      read_pending <= 1'b0;
 
       case (phase)
         PHASE_WAIT: begin
@@ -239,7 +249,7 @@ module ahb_slave (
           if (complete) begin
             phase <= PHASE_IDLE;
             hreadyout <= 1'b1;
-            hrdata <= response_rdata;
+            response_hold <= response_rdata;
           end else if (timeout || !dsp_ready) begin
             phase <= PHASE_ERROR;
             hresp <= 1'b1;
@@ -270,7 +280,8 @@ module ahb_slave (
             end else begin
               write_pending <= hwrite;
               write_word <= haddr[4:2];
-              hrdata <= bus_read_data;
+              read_pending <= !hwrite;
+              read_word <= haddr[4:2];
             end
           end
         end
