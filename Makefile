@@ -1,0 +1,151 @@
+# asrc: synthesis, layout and hand-off views
+
+include tools/flow.mk
+
+BUILD ?= build/flow
+THREADS ?= 6
+LANES ?= 4
+MODE ?= f48
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+KIT = $(PDK_ROOT)/sky130A/libs.ref
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+PLATFORM_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+RTL_FILES = $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC = constraints/asrc.sdc
+
+NETLIST = $(BUILD)/synth/asrc.v
+RESULTS = $(ORFS_RESULTS)
+REPORTS = $(BUILD)/reports/sky130hd/asrc/base
+MACROS = $(BUILD)/macros
+SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
+
+.PHONY: all synth lanes floorplan place cts route final views outline def picture timing triage check-floorplan clean
+
+all: final
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(SDC) $(wildcard design.json) tools/synth.tcl
+	$(call synthesize,$(LANES),$@)
+
+# Cell counts at both lane counts
+lanes: $(BUILD)/synth_lanes2/asrc.v $(NETLIST)
+	grep -h "FLOW-040" $(BUILD)/synth/synth.log $(BUILD)/synth_lanes2/synth.log
+
+$(BUILD)/synth_lanes2/asrc.v: $(RTL_FILES) $(SDC) $(wildcard design.json) tools/synth.tcl
+	$(call synthesize,2,$@)
+
+# Outline and macro placement, regenerated from the netlist on request only
+outline: $(NETLIST)
+	python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(SLOW_LIB) \
+	  --coefficient-lef $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+	  --history-lef $(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --outline flow/outline.mk --macros flow/macro_placement.tcl
+
+# Run-time copies of the SRAM views. The Liberty loses the 0.04 ns slew limit on
+# address and mask pins, which no cell meets (the constraints set one instead), and
+# every input pin of the LEF gets a gate area, so that antenna repair sees it.
+MACRO_VIEWS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram).lef $(MACROS)/$(sram)_TT_1p8V_25C.lib)
+
+$(MACROS)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
+	mkdir -p $(MACROS)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(MACROS)/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
+	mkdir -p $(MACROS)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# The netlist and constraints go in where the flow's own synthesis would leave them
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $@
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+
+# Each stage starts again when its own scripts or settings change
+FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/macro_placement.tcl flow/pins.tcl flow/pdn.tcl \
+	flow/scan_swap.tcl flow/scan_clocks.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/tie_padding.tcl
+CTS_INPUTS =
+ROUTE_INPUTS = flow/global_route.tcl
+
+$(BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS)
+	rm -f $(RESULTS)/2_1_floorplan.odb
+	mkdir -p $(dir $@) && touch $@
+
+$(BUILD)/stamps/place: $(PLACE_INPUTS) $(BUILD)/stamps/floorplan
+	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
+	touch $@
+
+$(BUILD)/stamps/cts: $(CTS_INPUTS) $(BUILD)/stamps/place
+	rm -f $(RESULTS)/4_1_cts.odb
+	touch $@
+
+$(BUILD)/stamps/route: $(ROUTE_INPUTS) $(BUILD)/stamps/cts
+	rm -f $(RESULTS)/5_1_grt.odb
+	touch $@
+
+# Layout stages
+floorplan: $(MACRO_VIEWS) $(RESULTS)/1_2_yosys.v $(BUILD)/stamps/floorplan
+	$(FLOW_MAKE) floorplan
+
+place: floorplan $(BUILD)/stamps/place
+	$(FLOW_MAKE) place
+
+cts: place $(BUILD)/stamps/cts
+	$(FLOW_MAKE) cts
+
+route: cts $(BUILD)/stamps/route
+	$(FLOW_MAKE) route
+
+final: route
+	$(FLOW_MAKE) finish
+
+# Hand-off views: GDS, LEF, Liberty a corner at a time, netlist, SPEF and SDC
+VIEWS = $(BUILD)/views
+
+views: final
+	$(FLOW_MAKE) generate_abstract CORNERS=slow
+	$(FLOW_MAKE) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/asrc.gds
+	cp $(RESULTS)/asrc.lef $(VIEWS)/asrc.lef
+	cp $(RESULTS)/asrc_slow.lib $(RESULTS)/asrc_fast.lib $(VIEWS)/
+	cp $(RESULTS)/6_final.v $(VIEWS)/asrc.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/asrc.spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/asrc.sdc
+
+# DEF of a stage (STAGE=3_place by default), for pictures and checks
+STAGE ?= 3_place
+def: $(RESULTS)/$(STAGE).def
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	$(call write_def,$<,$(abspath $@))
+
+picture: runs/layout.png
+
+runs/layout.png: $(RESULTS)/$(STAGE).def flow/picture.tcl
+	$(call picture,$<,$@)
+
+# Timing in each functional mode, and the worst paths grouped by unit
+timing: $(REPORTS)/timing_f48.txt $(REPORTS)/timing_f44.txt
+
+$(REPORTS)/timing_%.txt: $(RESULTS)/$(STAGE).odb flow/report_timing.tcl $(SRAM_RUNTIME_LIBS)
+	$(call report_timing,$<,$*,$@)
+
+triage: timing
+	python3 scripts/triage_paths.py $(REPORTS)/timing_f48.txt $(REPORTS)/timing_f44.txt
+
+# Floorplan and scan targets held against the placed design
+check-floorplan: $(RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $< --config flow/config.mk
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,254 @@
+#!/usr/bin/env python3
+"""Derive the asrc outline from the synthesized netlist and write the floorplan's Tcl.
+
+The core is sized so that standard cells, taps and the nine SRAMs fill 46% of it,
+in a die of 1.5:1. Cells are counted as they stand after the scan swap. The macro
+rows follow the plan: coefficient banks across the north, history banks below the
+lane band, the half-band memory in the south band.
+"""
+
+import argparse
+import math
+import re
+import sys
+from pathlib import Path
+
+UTILIZATION = 0.46
+ASPECT = 1.5
+MARGIN = 20.0
+SITE_WIDTH = 0.46
+ROW_HEIGHT = 2.72
+GRID = 0.005
+
+# Checkerboard taps every 14 um: one tap cell (0.46 x 2.72) per 28 um of row
+TAP_SHARE = SITE_WIDTH / 28.0
+
+# Clearances: met4 buses on the north and south edges, met3 pins on the sides
+BUS_CLEARANCE = 60.0
+SIDE_CLEARANCE = 30.0
+
+# Top edges of the macros sit this far above a multiple of the pitch
+EDGE_PITCH = 6.9
+EDGE_OFFSET = 0.8
+
+# Channels narrower than this between two macros, or a macro and the core edge, are kept free of cells
+CHANNEL_BLOCKAGE = 100.0
+
+COEFFICIENT = "sky130_sram_2kbyte_1rw1r_32x512_8"
+HISTORY = "sky130_sram_1kbyte_1rw1r_32x256_8"
+HALFBAND = COEFFICIENT
+
+# Instance name patterns, matched against the flat hierarchical name
+COEFFICIENT_NAME = "coef"
+HISTORY_NAME = "hist"
+HALFBAND_NAME = "hb_ram"
+
+SCAN_EXCLUDED = "u_dsp_clock_mux"
+
+
+def lef_size(lef, macro):
+    text = Path(lef).read_text()
+    match = re.search(rf"MACRO {macro}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S)
+    if not match:
+        sys.exit(f"floorplan: {macro} has no SIZE in {lef}")
+    return float(match.group(1)), float(match.group(2))
+
+
+def liberty_areas(path):
+    areas = {}
+    cell = None
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r'\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', line)
+        if found:
+            cell = found.group(1)
+            continue
+        found = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+        if found and cell and cell not in areas:
+            areas[cell] = float(found.group(1))
+    return areas
+
+
+def netlist_cells(path):
+    """Master and instance name of every cell instance in a flat netlist."""
+    text = Path(path).read_text()
+    body = text.split("endmodule")[0]
+    pattern = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    return [(m.group(1), m.group(2).lstrip("\\")) for m in pattern.finditer(body)]
+
+
+def scan_twin(master):
+    match = re.match(r"(sky130_fd_sc_hd__)(e?df\w+)$", master)
+    return match.group(1) + "s" + match.group(2) if match else None
+
+
+def snap(value, step, mode="nearest"):
+    count = value / step
+    count = {"down": math.floor, "up": math.ceil}.get(mode, round)(count + (1e-9 if mode == "down" else 0))
+    return round(count * step, 4)
+
+
+def top_edge(top, mode):
+    """Top edge moved onto the 6.9 um pattern, up or down."""
+    steps = (top - EDGE_OFFSET) / EDGE_PITCH
+    steps = math.floor(steps) if mode == "down" else math.ceil(steps)
+    return round(steps * EDGE_PITCH + EDGE_OFFSET, 3)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", required=True, help="standard cell Liberty with the areas")
+    parser.add_argument("--coefficient-lef", required=True)
+    parser.add_argument("--history-lef", required=True)
+    parser.add_argument("--outline", required=True, help="make include to write")
+    parser.add_argument("--macros", required=True, help="Tcl to write")
+    args = parser.parse_args()
+
+    areas = liberty_areas(args.liberty)
+    coefficient_w, coefficient_h = lef_size(args.coefficient_lef, COEFFICIENT)
+    history_w, history_h = lef_size(args.history_lef, HISTORY)
+    halfband_w, halfband_h = coefficient_w, coefficient_h
+
+    # Cell area after the scan swap
+    cell_area = 0.0
+    cell_count = 0
+    swapped = 0
+    macro_area = 0.0
+    macros = {COEFFICIENT: 0, HISTORY: 0}
+    for master, name in netlist_cells(args.netlist):
+        if master in macros:
+            macros[master] += 1
+            macro_area += coefficient_w * coefficient_h if master == COEFFICIENT else history_w * history_h
+            continue
+        if master not in areas:
+            sys.exit(f"floorplan: no Liberty area for {master}")
+        twin = scan_twin(master)
+        if twin and SCAN_EXCLUDED not in name:
+            master = twin
+            swapped += 1
+        cell_area += areas[master]
+        cell_count += 1
+    if macros != {COEFFICIENT: 5, HISTORY: 4}:
+        sys.exit(f"floorplan: expected five 32x512 and four 32x256 macros, found {macros}")
+
+    # Core from the utilization rule, taps counted in the free area
+    core_target = (cell_area + macro_area * (1 - TAP_SHARE)) / (UTILIZATION - TAP_SHARE)
+
+    # Smallest core that holds the macro rows and their clearances
+    row_width = 4 * coefficient_w + 5 * (SIDE_CLEARANCE + SITE_WIDTH)
+    stack_height = 4 * BUS_CLEARANCE + coefficient_h + history_h + halfband_h + 200.0
+    die_h = (2 * MARGIN * (ASPECT + 1) + math.sqrt((2 * MARGIN * (ASPECT + 1)) ** 2
+             - 4 * ASPECT * (4 * MARGIN * MARGIN - core_target))) / (2 * ASPECT)
+    die_h = max(die_h, (row_width + 2 * MARGIN) / ASPECT, stack_height + 2 * MARGIN)
+    die_h = snap(die_h, 0.01, "up")
+    die_w = round(die_h * ASPECT, 3)
+    rows = math.floor((die_h - 2 * MARGIN) / ROW_HEIGHT)
+    sites = math.floor((die_w - 2 * MARGIN) / SITE_WIDTH)
+    core_w = round(sites * SITE_WIDTH, 3)
+    core_h = round(rows * ROW_HEIGHT, 3)
+    core_x = snap((die_w - core_w) / 2, SITE_WIDTH, "down")
+    core_y = snap((die_h - core_h) / 2, ROW_HEIGHT, "down")
+    core_area = core_w * core_h
+    taps = (core_area - macro_area) * TAP_SHARE
+    utilization = (cell_area + taps + macro_area) / core_area
+
+    # Coefficient row across the north, mirrored so that the RW port faces the north channel
+    gap = (core_w - 4 * coefficient_w) / 5
+    coefficient_top = top_edge(core_y + core_h - BUS_CLEARANCE, "down")
+    coefficient_y = round(coefficient_top - coefficient_h, 3)
+    placements = []
+    for bank in range(4):
+        x = snap(core_x + gap + bank * (coefficient_w + gap), SITE_WIDTH)
+        placements.append(("coefficient", bank, COEFFICIENT, x, coefficient_y, "MX"))
+
+    # Half-band memory in the south band, west of the clock muxes
+    halfband_top = top_edge(core_y + BUS_CLEARANCE + halfband_h, "up")
+    halfband_y = round(halfband_top - halfband_h, 3)
+    halfband_x = snap(core_x + 0.3 * core_w - halfband_w / 2, SITE_WIDTH)
+    placements.append(("halfband", 0, HALFBAND, halfband_x, halfband_y, "R0"))
+
+    # History row under the lanes, R ports on the north edge
+    history_top = top_edge(halfband_top + BUS_CLEARANCE + history_h, "up")
+    history_y = round(history_top - history_h, 3)
+    for bank in range(4):
+        centre = placements[bank][3] + coefficient_w / 2
+        placements.append(("history", bank, HISTORY, snap(centre - history_w / 2, SITE_WIDTH), history_y, "R0"))
+
+    lane_band = coefficient_y - history_top
+    if lane_band < 4 * BUS_CLEARANCE:
+        sys.exit(f"floorplan: lane band of {lane_band:.1f} um is too low")
+
+    # Channels between macros, and between a macro and the core edge
+    blockages = []
+    edges = [core_x] + [p[3] for p in placements[:4]] + [core_x + core_w]
+    for index in range(5):
+        left = edges[index] + (coefficient_w if index > 0 else 0)
+        right = edges[index + 1]
+        if right - left < CHANNEL_BLOCKAGE:
+            blockages.append((left, coefficient_y, right, coefficient_top))
+    blockages.append((halfband_x, halfband_top, halfband_x + halfband_w, history_y))
+
+    print(f"cells {cell_count}, {swapped} to scan flops, area {cell_area:.0f} um2; macros {macro_area:.0f} um2")
+    print(f"die {die_w} x {die_h} um, core {core_w} x {core_h} um at ({core_x}, {core_y}), "
+          f"utilization {100 * utilization:.1f}% with {taps:.0f} um2 of taps")
+
+    write_outline(args.outline, die_w, die_h, core_x, core_y, core_w, core_h, cell_area, utilization)
+    write_macros(args.macros, placements, blockages, cell_area, utilization)
+
+
+def write_outline(path, die_w, die_h, core_x, core_y, core_w, core_h, cell_area, utilization):
+    text = f"""# Generated by flow/floorplan.py from the synthesized netlist; do not edit.
+# Cells after the scan swap {cell_area:.0f} um2, utilization {100 * utilization:.1f}% with taps and macros
+
+export DIE_AREA = 0 0 {die_w} {die_h}
+export CORE_AREA = {core_x} {core_y} {round(core_x + core_w, 3)} {round(core_y + core_h, 3)}
+"""
+    Path(path).write_text(text)
+
+
+def write_macros(path, placements, blockages, cell_area, utilization):
+    lines = [
+        "# Generated by flow/floorplan.py from the synthesized netlist; do not edit.",
+        f"# Cells after the scan swap {cell_area:.0f} um2, utilization {100 * utilization:.1f}% with taps and macros",
+        "",
+        "# Each macro is found by its master and by a part of its hierarchical name, and the bank",
+        "# number is the last number in that name.",
+        "proc find_macro { master part bank } {",
+        "  set found {}",
+        "  foreach inst [[ord::get_db_block] getInsts] {",
+        "    set name [$inst getName]",
+        "    if { [[$inst getMaster] getName] ne $master || [string first $part $name] < 0 } { continue }",
+        "    if { $bank ne \"\" && [lindex [regexp -all -inline {\\d+} $name] end] != $bank } { continue }",
+        "    lappend found $inst",
+        "  }",
+        "  if { [llength $found] != 1 } {",
+        "    utl::error FLW 1 \"$master $part $bank: [llength $found] instances match\"",
+        "  }",
+        "  return [lindex $found 0]",
+        "}",
+        "",
+        "proc place_sram { inst x y orient } {",
+        "  set units [[ord::get_db_block] getDbUnitsPerMicron]",
+        "  $inst setOrient $orient",
+        "  $inst setLocation [expr { round($x * $units) }] [expr { round($y * $units) }]",
+        "  $inst setPlacementStatus FIRM",
+        "}",
+    ]
+    parts = {"coefficient": COEFFICIENT_NAME, "history": HISTORY_NAME, "halfband": HALFBAND_NAME}
+    labels = {"coefficient": "Coefficient banks", "history": "History banks", "halfband": "Half-band histories"}
+    seen = set()
+    for role, bank, master, x, y, orient in placements:
+        if role not in seen:
+            lines += ["", f"# {labels[role]}"]
+            seen.add(role)
+        number = bank if role != "halfband" else '""'
+        lines.append(f"place_sram [find_macro {master} {parts[role]} {number}] {x} {y} {orient}")
+    lines += ["", "# Soft blockages over the channels", "set units [[ord::get_db_block] getDbUnitsPerMicron]"]
+    for x0, y0, x1, y1 in blockages:
+        box = " ".join(f"[expr {{ round({v:.3f} * $units) }}]" for v in (x0, y0, x1, y1))
+        lines.append(f"[odb::dbBlockage_create [ord::get_db_block] {box}] setSoft")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
