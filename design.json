@@ -102,9 +102,7 @@
       "+test=fullscale",
       "+test=resets",
       "+test=switches",
-      "+test=stopped",
-      "+test=ahb",
-      "+test=slip"
+      "+test=ahb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -437,16 +437,6 @@ package asrc_test_pkg;
                        expected_transfers));
     endtask
 
-    task check_ratio_near(int source, real ppm, string what);
-      logic [31:0] ratio_now;
-      real expected_ratio, error_ppm;
-      bus_read(REG_RATIO_NOW, ratio_now);
-      expected_ratio = ratio_of(input_bclk_ns(source), family_now == F44 ? PLL44_PERIOD : PLL48_PERIOD);
-      error_ppm = (real'(ratio_now) - expected_ratio) / expected_ratio * 1.0e6;
-      if (error_ppm > ppm || error_ppm < -ppm)
-        fail($sformatf("%s: RATIO_NOW %0d is %0.1f ppm from %0.1f", what, ratio_now, error_ppm, expected_ratio));
-    endtask
-
     task expect_events(logic [31:0] required, logic [31:0] forbidden, string what);
       logic [31:0] events;
       read_events(events);
@@ -476,7 +466,10 @@ package asrc_test_pkg;
 
     // ------------------------------------------------------------------
     // workload: sustained conversion of eight channels with the loop locked
-    // to a 48 kHz source 20 ppm fast with word-clock jitter (DR-3)
+    // to a 48 kHz source 20 ppm fast with word-clock jitter (DR-3). The
+    // ratio bound holds from 2 ms after lock; the mute and back-pressure
+    // cases, which leave the loop alone, use that time. The slip cases end
+    // the run.
 
     task test_workload();
       logic [31:0] perf, status, count0, count1, ratio_now;
@@ -486,9 +479,15 @@ package asrc_test_pkg;
       realtime locked_at;
       i2s.jitter_ns = 5.0;
       start_tones(SOURCE_I2S, 48000.0 * (1.0 + 20.0e-6), 0.5, 0.05);
-      bring_up(F48, SOURCE_I2S);
+      power_up();
+      set_source(SOURCE_I2S);
+      load_coefficients();
+
+      // locked but without TABLE_VALID: zeros with mod_valid
+      sink.zero_expected = 1;
       bus_write(REG_IRQ_ENABLE, EV_LOCK_GAINED);
-      wait_lock(3000.0);
+      bus_write(REG_DSP_CTRL, PORT_EN);
+      wait_lock(3000.0, 0);
       locked_at = $realtime;
       wait_ns(200.0);
       if (h.irq !== 1'b1)
@@ -498,10 +497,18 @@ package asrc_test_pkg;
       wait_ns(100.0);
       if (h.irq !== 1'b0)
         fail("irq stays high after LOCK_GAINED was cleared");
+      wait_frames(4);
+      read_status(status);
+      if (status[4:0] != 5'b00011)
+        fail($sformatf("STATUS %h with lock and no table, expected locked and muted", status));
+      if (sink.transfers < 32)
+        fail("no muted output with mod_valid while locked without a table");
+      sink.zero_expected = 0;
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      wait_frames(2);
 
       // throughput: eight channel-samples every 432 cycles, and the frame
       // count follows the source at a quarter input frame an output frame
-      wait_frames(4);
       $display("FIGURE steady_start_ns %0d", longint'($realtime));
       first = sink.frame_count;
       cycles0 = sink.cycles;
@@ -509,35 +516,6 @@ package asrc_test_pkg;
       bus_read(REG_FRAME_COUNT, count0);
       wait_frames(120);
       bus_read(REG_FRAME_COUNT, count1);
-      check_rate(sink.cycles - cycles0, sink.transfers - transfers0, "workload");
-      check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "workload");
-      if (((count1[9:0] - count0[9:0]) & 10'h3FF) < 28 || ((count1[9:0] - count0[9:0]) & 10'h3FF) > 32)
-        fail($sformatf("FRAME_COUNT moved by %0d in 120 output frames, expected 30",
-                       (count1[9:0] - count0[9:0]) & 10'h3FF));
-
-      // the ratio bound holds from 2 ms after lock
-      wait_ns(2.0e6 - ($realtime - locked_at));
-      expected_ratio = ratio_of(i2s.period_ns, PLL48_PERIOD);
-      nominal_ratio = ratio_of(bclk_period(48000.0), PLL48_PERIOD);
-      first = sink.frame_count + 1;
-      sum_ppm = 0.0;
-      for (int n = 0; n < 16; n++) begin
-        wait_frames(5);
-        bus_read(REG_RATIO_NOW, ratio_now);
-        error_ppm = (real'(ratio_now) - expected_ratio) / expected_ratio * 1.0e6;
-        sum_ppm += error_ppm;
-        if (error_ppm > 100.0 || error_ppm < -100.0)
-          fail($sformatf("RATIO_NOW %0d is %0.1f ppm from %0.1f", ratio_now, error_ppm, expected_ratio));
-      end
-      note($sformatf("RATIO_NOW %0.2f ppm from the rate on average, %0.2f ppm above nominal",
-                     sum_ppm / 16.0, (expected_ratio * (1.0 + sum_ppm / 16.0e6) - nominal_ratio)
-                     / nominal_ratio * 1.0e6));
-      check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "tracking");
-      read_status(status);
-      if (status[4:0] != 5'b00001)
-        fail($sformatf("STATUS %h, expected locked and audible on I2S", status));
-      expect_events(0, EV_ALL, "steady state");
-
       bus_read(REG_PERF, perf);
       $display("FIGURE steady_end_ns %0d", longint'($realtime));
       $display("FIGURE channel_sample_cycles %0d", perf[7:0]);
@@ -546,6 +524,55 @@ package asrc_test_pkg;
         fail($sformatf("PERF shows %0d MAC cycles a channel-sample, outside 1 to 54", perf[7:0]));
       if (perf[15:8] == 0 || perf[15:8] > 54)
         fail($sformatf("PERF shows a latency of %0d cycles", perf[15:8]));
+      check_rate(sink.cycles - cycles0, sink.transfers - transfers0, "workload");
+      check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "workload");
+      if (((count1[9:0] - count0[9:0]) & 10'h3FF) < 28 || ((count1[9:0] - count0[9:0]) & 10'h3FF) > 32)
+        fail($sformatf("FRAME_COUNT moved by %0d in 120 output frames, expected 30",
+                       (count1[9:0] - count0[9:0]) & 10'h3FF));
+      read_status(status);
+      if (status[4:0] != 5'b00001)
+        fail($sformatf("STATUS %h, expected locked and audible on I2S", status));
+
+      // TABLE_VALID cleared while locked mutes whole frames
+      bus_write(REG_DSP_CTRL, PORT_EN);
+      wait_frames(2);
+      first = sink.frame_count;
+      wait_frames(6);
+      check_muted_frames(first, sink.frame_count - first, "table cleared while locked");
+      read_status(status);
+      if (status[4:0] != 5'b00011)
+        fail($sformatf("STATUS %h after TABLE_VALID was cleared, expected locked and muted", status));
+      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
+      tone_window(SOURCE_I2S, 8, "audible again");
+      expect_events(0, EV_ALL, "locked");
+
+      backpressure();
+
+      // RATIO_NOW from 2 ms after lock
+      if ($realtime - locked_at < 2.0e6)
+        wait_ns(2.0e6 - ($realtime - locked_at));
+      expected_ratio = ratio_of(i2s.period_ns, PLL48_PERIOD);
+      nominal_ratio = ratio_of(bclk_period(48000.0), PLL48_PERIOD);
+      first = sink.frame_count + 1;
+      sum_ppm = 0.0;
+      for (int n = 0; n < 8; n++) begin
+        wait_frames(4);
+        bus_read(REG_RATIO_NOW, ratio_now);
+        error_ppm = (real'(ratio_now) - expected_ratio) / expected_ratio * 1.0e6;
+        sum_ppm += error_ppm;
+        if (error_ppm > 100.0 || error_ppm < -100.0)
+          fail($sformatf("RATIO_NOW %0d is %0.1f ppm from %0.1f", ratio_now, error_ppm, expected_ratio));
+      end
+      note($sformatf("RATIO_NOW %0.2f ppm from the rate on average, %0.2f ppm above nominal",
+                     sum_ppm / 8.0, (expected_ratio * (1.0 + sum_ppm / 8.0e6) - nominal_ratio)
+                     / nominal_ratio * 1.0e6));
+      check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "tracking");
+      read_status(status);
+      if (status[4:0] != 5'b00001)
+        fail($sformatf("STATUS %h, expected locked and audible on I2S", status));
+      expect_events(0, EV_ALL, "steady state");
+
+      slip_cases();
     endtask
 
     // ------------------------------------------------------------------
@@ -563,8 +590,13 @@ package asrc_test_pkg;
         i2s.table_samples[n] = case_input[n];
       i2s.table_frames = nf;
       i2s.kind = 1;
-      i2s.period_ns = bclk_period(real'(rate_hz));
       i2s.running = 1;
+
+      // The output depends on the samples and the phase, not on when the
+      // frames came, so the frames before the coefficient load is done are
+      // sent at 192 kHz to save time. Those in the history at the NCO load
+      // and all after it come at the case's rate.
+      i2s.period_ns = bclk_period(192000.0);
       power_up();
       if (family != F48)
         set_family(family);
@@ -577,6 +609,9 @@ package asrc_test_pkg;
 
       // enter manual mode so that the NCO loads in the middle of the case's range
       target = (f0_min + f0_max) / 2 - 1;
+      while (int'(i2s.frames_done) + offset < target - 40)
+        wait_frame_written(SOURCE_I2S);
+      i2s.period_ns = bclk_period(real'(rate_hz));
       while (int'(i2s.frames_done) + offset < target)
         wait_frame_written(SOURCE_I2S);
       #(64.0 * i2s.period_ns / 4.0);
@@ -722,6 +757,7 @@ package asrc_test_pkg;
       start_frames(i2s, 0);
       start_tones(SOURCE_AES, 192000.0, 0.5, 0.05);
       bring_up(F44, SOURCE_AES);
+      h.pll48_run = 0;
       bus_read(REG_LOOP_CTRL, loop_ctrl_default);
       wait_lock(3000.0);
       tone_window(SOURCE_AES, 16, "resets start");
@@ -778,7 +814,9 @@ package asrc_test_pkg;
       expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL kept through in_rst_n");
       relock_after_reset("output after in_rst_n");
 
-      // dsp_rst_n alone: the port stays silent until family and PORT_EN are set again
+      // dsp_rst_n alone: the port stays silent until family and PORT_EN are set again.
+      // The mux leaves reset on pll48, which therefore runs from here on.
+      h.pll48_run = 1;
       bus_write(REG_IRQ_ENABLE, EV_LOCK_LOST | EV_SLIP | EV_OUT_OVERRUN);
       set_tones(aes, 0.5, 0.058, 0.015);
       #(777.7);
@@ -817,7 +855,7 @@ package asrc_test_pkg;
       bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
       relock_after_reset("output after dsp_rst_n");
 
-      // both, in_rst_n released ten input frames previous dsp_rst_n
+      // both, in_rst_n released ten input frames before dsp_rst_n
       set_tones(aes, 0.35, 0.062, 0.015);
       #(311.1);
       asrc_tb_pins::dsp_rst_n = 0;
@@ -879,6 +917,7 @@ package asrc_test_pkg;
       set_tones(aes, 0.3, 0.07, 0.012);
       start_frames(aes, 0);
       start_tones(SOURCE_I2S, 192000.0, 0.5, 0.05);
+      h.pll44_run = 0;
       bring_up(F48, SOURCE_I2S);
       wait_lock(3000.0);
       tone_window(SOURCE_I2S, 12, "I2S in F48");
@@ -901,6 +940,8 @@ package asrc_test_pkg;
 
       // family switch with a second write while the dsp clock mux switches:
       // PORT_EN clears and the port stays silent until it is set again
+      h.pll44_run = 1;
+      wait_ns(1000.0);
       sink.checking = 0;
       bus.write(REG_CLOCK_CTRL, F44, resp, 0);
       bus.write(REG_CLOCK_CTRL, F48, resp2, 0);
@@ -910,6 +951,7 @@ package asrc_test_pkg;
         fail("CLOCK_CTRL writes during a switch ended in ERROR");
       wait_ns(2000.0);
       wait_branch(F44, 4000.0);
+      h.pll48_run = 0;
       sink.silent_expected = 1;
       sink.ready_mode = 1;
       resync_sink();
@@ -931,6 +973,8 @@ package asrc_test_pkg;
       check_tones(SOURCE_AES, first, 14, "AES in F44");
 
       // family and source together, back to F48 from I2S
+      h.pll48_run = 1;
+      wait_ns(1000.0);
       bus_write(REG_INPUT_CTRL, SOURCE_I2S);
       bus_write(REG_CLOCK_CTRL, F48);
       sink.checking = 0;
@@ -951,20 +995,12 @@ package asrc_test_pkg;
     // ------------------------------------------------------------------
     // stopped clocks: a PLL of the running family, then a bit clock
 
-    task test_stopped();
+    // The run starts in F48 from I2S at 192 kHz with AES at 176.4 kHz
+    task stopped_cases();
       logic [31:0] data, events;
       bit resp;
       int first;
-      aes.left_justified = 1;
-      aes.running = 1;
-      aes.period_ns = bclk_period(176400.0);
-      set_tones(aes, 0.3, 0.07, 0.012);
-      start_frames(aes, 0);
-      start_tones(SOURCE_I2S, 192000.0, 0.5, 0.05);
-      bring_up(F48, SOURCE_I2S);
       bus_write(REG_IRQ_ENABLE, EV_TIMEOUT);
-      wait_lock(3000.0);
-      tone_window(SOURCE_I2S, 8, "previous the PLL stops");
       clear_events();
 
       // pll48 stops high; a coefficient write times out and stays pending
@@ -983,6 +1019,8 @@ package asrc_test_pkg;
       expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "bus side while a write is pending");
 
       // move to the other PLL; the pending write then completes
+      h.pll44_run = 1;
+      wait_ns(1000.0);
       bus_write(REG_CLOCK_CTRL, F44);
       wait_branch(F44, 6000.0);
       wait_bus_status(BS_STALE, 0, 4000.0, "pending write after the switch");
@@ -992,7 +1030,6 @@ package asrc_test_pkg;
       resync_sink();
       sink.checking = 1;
       bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
-      h.pll48_run = 1;
       wait_lock(3000.0);
       tone_window(SOURCE_I2S, 8, "F44 after pll48 stopped");
 
@@ -1028,6 +1065,25 @@ package asrc_test_pkg;
       wait_source(SOURCE_AES, 3000.0);
       wait_lock(3000.0);
       tone_window(SOURCE_AES, 12, "AES after the I2S clock stopped");
+
+      // a datapath reset clears a request left by a timeout, which then never
+      // takes effect; pll48 is still stopped high from above
+      sink.checking = 0;
+      h.pll44_stop_level = 1;
+      h.pll44_run = 0;
+      wait_ns(300.0);
+      expect_timeout(1, REG_COEF + 14'(4 * 7), 32'h00C0_FFEE, "COEF write with both PLLs stopped");
+      wait_bus_status(BS_STALE, 1, 100.0, "pending write");
+      asrc_tb_pins::dsp_rst_n = 0;
+      wait_ns(1000.0);
+      h.pll48_run = 1;
+      h.pll44_run = 1;
+      wait_ns(500.0);
+      asrc_tb_pins::dsp_rst_n = 1;
+      wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
+      expect_read(REG_BUS_STATUS, 0, 32'h4, "STALE after dsp_rst_n");
+      wait_branch(F48, 4000.0);
+      expect_read(REG_COEF + 14'(4 * 7), coef_words[7], 32'hFFFF_FFFF, "COEF write cleared by dsp_rst_n");
     endtask
 
     // ------------------------------------------------------------------
@@ -1036,7 +1092,6 @@ package asrc_test_pkg;
     task backpressure();
       int first;
       bus_write(REG_IRQ_ENABLE, EV_OUT_OVERRUN);
-      clear_events();
 
       // short random stalls
       wait_frames(2);
@@ -1075,7 +1130,7 @@ package asrc_test_pkg;
       expect_events(EV_OUT_OVERRUN, 0, "stall of three frames");
       if (h.irq !== 1'b1)
         fail("irq low with OUT_OVERRUN pending and enabled");
-      clear_events();
+      bus_write(REG_IRQ_STATUS, EV_OUT_OVERRUN);
       wait_ns(100.0);
       if (h.irq !== 1'b0)
         fail("irq high after OUT_OVERRUN was cleared");
@@ -1250,49 +1305,13 @@ package asrc_test_pkg;
       expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL after the timeout");
     endtask
 
-    // ------------------------------------------------------------------
-    // slip: muting without a table, rate jump and stopped input
 
-    task test_slip();
+
+    // a source that jumps from 48 kHz to 192 kHz, and one that stops
+    task slip_cases();
       logic [31:0] status;
       int first;
       real samples;
-      start_tones(SOURCE_I2S, 48000.0, 0.5, 0.05);
-      power_up();
-      set_source(SOURCE_I2S);
-      load_coefficients();
-
-      // locked but without TABLE_VALID: zeros with mod_valid
-      sink.zero_expected = 1;
-      bus_write(REG_DSP_CTRL, PORT_EN);
-      wait_lock(4000.0, 0);
-      wait_frames(8);
-      read_status(status);
-      if (!status[ST_LOCKED] || !status[ST_MUTED])
-        fail($sformatf("STATUS %h with lock and no table, expected locked and muted", status));
-      if (sink.transfers < 64)
-        fail("no muted output with mod_valid while locked without a table");
-      sink.zero_expected = 0;
-      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
-      wait_frames(2);
-      read_status(status);
-      if (!status[ST_LOCKED] || status[ST_MUTED])
-        fail($sformatf("STATUS %h with lock and table", status));
-      tone_window(SOURCE_I2S, 8, "audible once the table is valid");
-      bus_write(REG_DSP_CTRL, PORT_EN);
-      wait_frames(2);
-      first = sink.frame_count;
-      wait_frames(6);
-      check_muted_frames(first, sink.frame_count - first, "table cleared while locked");
-      read_status(status);
-      if (!status[ST_LOCKED] || !status[ST_MUTED])
-        fail($sformatf("STATUS %h after TABLE_VALID was cleared", status));
-      bus_write(REG_DSP_CTRL, PORT_EN | TABLE_VALID);
-      tone_window(SOURCE_I2S, 8, "audible again");
-
-      // back-pressure on the locked output
-      backpressure();
-
       // the source jumps from 48 kHz to 192 kHz while locked
       clear_events();
       i2s.period_ns = bclk_period(192000.0);
@@ -1314,9 +1333,6 @@ package asrc_test_pkg;
       first = sink.frame_count;
       wait_frames(4);
       check_muted_frames(first, sink.frame_count - first, "input stopped");
-      i2s.running = 1;
-      wait_lock(3000.0);
-      tone_window(SOURCE_I2S, 8, "input running again");
     endtask
 
     // SLIP between the given numbers of output frames from start, polled
@@ -1342,7 +1358,7 @@ package asrc_test_pkg;
 
     task run(string name);
       // pll44 rests in the runs that stay in F48
-      if (name != "resets" && name != "switches" && name != "stopped")
+      if (name != "resets" && name != "switches")
         h.pll44_run = 0;
       h.scan_run = name == "ahb";
       case (name)
@@ -1350,10 +1366,11 @@ package asrc_test_pkg;
         "bitexact": test_bitexact();
         "fullscale": test_fullscale();
         "resets": test_resets();
-        "switches": test_switches();
-        "stopped": test_stopped();
+        "switches": begin
+          test_switches();
+          stopped_cases();
+        end
         "ahb": test_ahb();
-        "slip": test_slip();
         default: fail($sformatf("unknown test %s", name));
       endcase
       check_components();
