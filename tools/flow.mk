@@ -42,4 +42,5 @@ endef
 define picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	$(VIEWER_EXE) -no_init -exit flow/picture.tcl > $(1).picture.log 2>&1
+	convert $(2) -colors 32 PNG8:$(2)
 endef
