@@ -25,7 +25,8 @@ REPORTS = $(BUILD)/reports/sky130hd/asrc/base
 MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all synth lanes floorplan place cts route final views outline def picture timing triage check-floorplan clean
+.PHONY: all synth lanes floorplan place cts route final views outline def picture timing triage check-floorplan \
+	check-floorplan-case clean
 
 all: final
 
@@ -143,9 +144,14 @@ $(REPORTS)/timing_%.txt: $(RESULTS)/$(STAGE).odb flow/report_timing.tcl $(SRAM_R
 triage: timing
 	python3 scripts/triage_paths.py $(REPORTS)/timing_f48.txt $(REPORTS)/timing_f44.txt
 
-# Floorplan and scan targets held against the placed design
-check-floorplan: $(RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py --def $< --config flow/config.mk
+# Floorplan and scan targets held against the placed design, and seen to fail on
+# a floorplan with a quarter-turned macro
+check-floorplan: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
+	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def
+
+check-floorplan-case:
+	! python3 scripts/check_floorplan.py --def tests/cases/quarter_turned_macro.def > $(BUILD)/quarter_turned_macro.txt
+	grep "FAIL macro .* quarter turn" $(BUILD)/quarter_turned_macro.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -228,10 +228,14 @@ def write_macros(path, placements, blockages, cell_area, utilization):
         "}",
         "",
         "proc place_sram { inst x y orient } {",
-        "  set units [[ord::get_db_block] getDbUnitsPerMicron]",
         "  $inst setOrient $orient",
-        "  $inst setLocation [expr { round($x * $units) }] [expr { round($y * $units) }]",
+        "  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]",
         "  $inst setPlacementStatus FIRM",
+        "}",
+        "",
+        "proc soft_blockage { x0 y0 x1 y1 } {",
+        "  set box [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]",
+        "  [odb::dbBlockage_create [ord::get_db_block] {*}$box] setSoft",
         "}",
     ]
     parts = {"coefficient": COEFFICIENT_NAME, "history": HISTORY_NAME, "halfband": HALFBAND_NAME}
@@ -243,10 +247,9 @@ def write_macros(path, placements, blockages, cell_area, utilization):
             seen.add(role)
         number = bank if role != "halfband" else '""'
         lines.append(f"place_sram [find_macro {master} {parts[role]} {number}] {x} {y} {orient}")
-    lines += ["", "# Soft blockages over the channels", "set units [[ord::get_db_block] getDbUnitsPerMicron]"]
-    for x0, y0, x1, y1 in blockages:
-        box = " ".join(f"[expr {{ round({v:.3f} * $units) }}]" for v in (x0, y0, x1, y1))
-        lines.append(f"[odb::dbBlockage_create [ord::get_db_block] {box}] setSoft")
+    lines += ["", "# Soft blockages over the channels"]
+    for box in blockages:
+        lines.append("soft_blockage " + " ".join(f"{value:.3f}" for value in box))
     Path(path).write_text("\n".join(lines) + "\n")
 
 

@@ -5,7 +5,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 2.0 \
+save_image -resolution 2.5 \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   $::env(PICTURE)

@@ -24,10 +24,10 @@ proc clock_root { iterm } {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {__(clk)?(buf|dlygate|dlymetal)} $master] } {
-      set net [[$inst findITerm A] getNet]
-    } elseif { [regexp {__(clk)?inv} $master] } {
+    if { [regexp {__(clk)?inv|__bufinv} $master] } {
       set inverted [expr { !$inverted }]
+      set net [[$inst findITerm A] getNet]
+    } elseif { [regexp {__(clk)?(buf|dlygate|dlymetal|dlybuf)} $master] } {
       set net [[$inst findITerm A] getNet]
     } elseif { [regexp {__s?dlclkp} $master] } {
       set net [[$inst findITerm CLK] getNet]

@@ -79,6 +79,10 @@ proc compare_units { a b } {
   return [expr { $y_a < $y_b ? -1 : ($y_a > $y_b ? 1 : 0) }]
 }
 
+foreach key [lsort [array names group_of]] {
+  utl::report "Scan group [lindex $key 0] [lindex $key 1]: [llength $group_of($key)] flops"
+}
+
 # Falling-edge groups first, so that no rising-edge flop feeds a falling-edge one
 set ordered {}
 foreach edge {fall rise} {

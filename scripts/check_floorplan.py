@@ -250,14 +250,14 @@ def check_chains(layout):
                 reached.append((inst, pin, inverted))
             elif inst in seen or pin not in ("A", "D"):
                 continue
-            elif re.search(r"__(clk)?(buf|dlygate|dlxtn)", master):
-                seen.add(inst)
-                output = layout.pin_net.get((inst, "X")) or layout.pin_net.get((inst, "Q"))
-                reached += follow(output, seen, inverted) if output else []
-            elif re.search(r"__(clk)?inv_", master):
+            elif re.search(r"__(clk)?inv|__bufinv", master):
                 seen.add(inst)
                 output = layout.pin_net.get((inst, "Y"))
                 reached += follow(output, seen, not inverted) if output else []
+            elif re.search(r"__(clk)?(buf|dlygate|dlymetal|dlybuf)|__dlxtn", master):
+                seen.add(inst)
+                output = layout.pin_net.get((inst, "X")) or layout.pin_net.get((inst, "Q"))
+                reached += follow(output, seen, inverted) if output else []
         return reached
 
     lengths = []

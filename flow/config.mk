@@ -1,0 +1,60 @@
+# Flow settings for asrc on sky130hd
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR ?= $(abspath $(FLOW_DIR)/..)
+# Run-time copies of the SRAM views, made by the project's Makefile
+MACRO_VIEWS ?= $(PROJECT_DIR)/build/flow/macros
+
+export PLATFORM = sky130hd
+export DESIGN_NAME = asrc
+export DESIGN_NICKNAME = asrc
+
+# Synthesis runs ahead of the flow and hands over its netlist
+export SDC_FILE = $(PROJECT_DIR)/constraints/asrc.sdc
+export FLOW_SDC = $(SDC_FILE)
+export SIGNOFF_MODE ?= f48
+
+# Libraries and macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(MACRO_VIEWS)/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(MACRO_VIEWS)/$(sram)_TT_1p8V_25C.lib)
+
+# The SRAMs have a typical view only, so it serves both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Scan flops and lockup latches come from the scan scripts alone
+export DONT_USE_CELLS += sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlxtn*
+
+# Floorplan
+include $(FLOW_DIR)/outline.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
+export MACRO_PLACE_HALO = 2 2
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.45
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+export SKIP_REPORT_METRICS ?= 0
