@@ -78,10 +78,6 @@ package asrc_tb_pkg;
     return 4.0 * 33554432.0 * output_frame_ns / input_frame_ns;
   endfunction
 
-  function automatic string hex32(logic [31:0] value);
-    return $sformatf("%08h", value);
-  endfunction
-
 endpackage
 
 // Inputs of the block that the test classes drive. They are package

@@ -209,10 +209,6 @@ package asrc_test_pkg;
         fail($sformatf("%s: timeout ERROR after %0d wait cycles, expected 64", what, bus.last_waits));
     endtask
 
-    function logic [31:0] status_field(logic [31:0] value, int position);
-      return value >> position;
-    endfunction
-
     task read_status(output logic [31:0] status);
       bus_read(REG_STATUS, status);
     endtask
@@ -1066,13 +1062,28 @@ package asrc_test_pkg;
       wait_lock(3000.0);
       tone_window(SOURCE_AES, 12, "AES after the I2S clock stopped");
 
-      // a datapath reset clears a request left by a timeout, which then never
-      // takes effect; pll48 is still stopped high from above
+      // pll44, now the running family's PLL, stops high; the mux leaves it for
+      // pll48 and the pending write completes there
+      h.pll48_run = 1;
+      wait_ns(1000.0);
       sink.checking = 0;
       h.pll44_stop_level = 1;
       h.pll44_run = 0;
       wait_ns(300.0);
-      expect_timeout(1, REG_COEF + 14'(4 * 7), 32'h00C0_FFEE, "COEF write with both PLLs stopped");
+      expect_timeout(1, REG_COEF + 14'(4 * 7), 32'h00C0_FFEE, "COEF write with pll44 stopped");
+      wait_bus_status(BS_STALE, 1, 100.0, "pending write");
+      bus_write(REG_CLOCK_CTRL, F48);
+      wait_branch(F48, 6000.0);
+      wait_bus_status(BS_STALE, 0, 4000.0, "pending write after the switch");
+      expect_read(REG_COEF + 14'(4 * 7), 32'h00C0_FFEE, 32'hFFFF_FFFF, "timed-out COEF write");
+      bus_write(REG_COEF + 14'(4 * 7), coef_words[7]);
+
+      // a datapath reset clears a request left by a timeout, which then never
+      // takes effect
+      h.pll48_stop_level = 0;
+      h.pll48_run = 0;
+      wait_ns(300.0);
+      expect_timeout(1, REG_COEF + 14'(4 * 9), 32'h00BE_EF00, "COEF write with both PLLs stopped");
       wait_bus_status(BS_STALE, 1, 100.0, "pending write");
       asrc_tb_pins::dsp_rst_n = 0;
       wait_ns(1000.0);
@@ -1083,7 +1094,7 @@ package asrc_test_pkg;
       wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
       expect_read(REG_BUS_STATUS, 0, 32'h4, "STALE after dsp_rst_n");
       wait_branch(F48, 4000.0);
-      expect_read(REG_COEF + 14'(4 * 7), coef_words[7], 32'hFFFF_FFFF, "COEF write cleared by dsp_rst_n");
+      expect_read(REG_COEF + 14'(4 * 9), coef_words[9], 32'hFFFF_FFFF, "COEF write cleared by dsp_rst_n");
     endtask
 
     // ------------------------------------------------------------------

@@ -32,7 +32,6 @@ interface modulator_sink_if (
   int frame_count = 0;
   longint cycles = 0;
   longint transfers = 0;
-  longint nonzero_transfers = 0;
   longint longest_stall = 0;
   int violations = 0;
   string first_violation;
@@ -76,8 +75,6 @@ interface modulator_sink_if (
 
   function automatic void take(logic [23:0] sample, logic [2:0] channel);
     transfers++;
-    if (sample != 0)
-      nonzero_transfers++;
     if (zero_expected && sample != 0)
       violation($sformatf("channel %0d carries %06h while the output must be muted", channel, sample));
     if (expect_channel >= 0 && int'(channel) != expect_channel) begin
