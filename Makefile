@@ -74,7 +74,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/macro_placement.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/scan_swap.tcl flow/scan_clocks.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/tie_padding.tcl
-CTS_INPUTS =
+CTS_INPUTS = flow/post_cts.tcl
 ROUTE_INPUTS = flow/global_route.tcl
 
 $(BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS)

@@ -51,10 +51,13 @@ export TNS_END_PERCENT = 100
 
 # Clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
-export SKIP_REPORT_METRICS ?= 0
+# Metrics reports time paths from inputs that select a clock, which never end
+export SKIP_REPORT_METRICS = 1
