@@ -255,7 +255,6 @@ if {$functional} {
 # Scan chains in the functional modes
 # Links within one tree stay timed, so that the flow repairs their hold for shift as well.
 set stitched [llength [get_pins -quiet */SCD]]
-set lockup_latches [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__dlxtn*" *]
 if {$functional && $stitched} {
     # scan_in reaches only the scan inputs of flops, which no functional mode selects.
     set_max_delay $max_crossing -ignore_clock_latency -from [get_ports scan_in*]
@@ -263,11 +262,13 @@ if {$functional && $stitched} {
     # scan_out shows the last flop of its chain, which only the tester reads, and only in shift.
     set_max_delay $max_crossing -ignore_clock_latency -to [get_ports scan_out*]
     set_false_path -hold -to [get_ports scan_out*]
-}
-if {$functional && [llength $lockup_latches]} {
-    # A chain changes tree through a lockup latch, whose output reaches only the scan input of
-    # a flop on another clock. Those links carry nothing outside shift and keep the crossing
-    # bound here.
-    set_max_delay $max_crossing -ignore_clock_latency -from $lockup_latches
-    set_false_path -hold -from $lockup_latches
+
+    set lockup_latches [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__dlxtn*" *]
+    if {[llength $lockup_latches]} {
+        # A chain changes tree through a lockup latch, whose output reaches only the scan
+        # input of a flop on another clock. Those links carry nothing outside shift and keep
+        # the crossing bound here.
+        set_max_delay $max_crossing -ignore_clock_latency -from $lockup_latches
+        set_false_path -hold -from $lockup_latches
+    }
 }
