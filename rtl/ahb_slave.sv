@@ -1,10 +1,9 @@
 // AHB-Lite slave with the bus-side registers and the hclk end of the
-// register access handshake. Bus-side registers answer with no wait state. A
-// dsp-side access holds hreadyout low while its request crosses to dsp_clk,
-// and ends in ERROR at once if its domain is in reset, or after 64 cycles if
-// the handshake has not finished. A timed-out request stays on the handshake
-// until the dsp side answers it, and dsp-side accesses end in ERROR at once
-// until then.
+// register access handshake. A dsp-side access holds hreadyout low while its
+// request crosses to dsp_clk, and ends in ERROR at once if its domain is in
+// reset, or after 64 cycles without an answer. A timed-out request stays on
+// the handshake until the dsp side answers it, and dsp-side accesses end in
+// ERROR at once until then.
 `default_nettype none
 
 module ahb_slave (
