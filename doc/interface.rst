@@ -98,9 +98,11 @@ without taking effect, when:
 
 After a timeout the bus side keeps the timed-out request, with its address
 and data, unchanged until the dsp side has answered it and the handshake has
-returned to idle, or until a reset of either side clears it. Until then
+returned to idle, or until dsp_rst_n clears it; hresetn does not. Until then
 every dsp-side access ends in ERROR at once and BUS_STATUS.STALE reads 1.
-A reset of the dsp side while a request is outstanding clears the request.
+After hresetn STALE reads 0, and a new access waits for the handshake to be
+idle like any other access. A reset of the dsp side while a request is
+outstanding clears the request.
 
 Register map
 ------------

@@ -372,10 +372,12 @@ the acknowledge takes three hclk cycles back. That is about 360 ns or 18 hclk
 cycles in F44 (28 with two lanes), so the timeout of 64 hclk cycles fires only
 when dsp_clk has stopped.
 
-After hresetn the bus side treats the handshake as busy until its synchronizer
-shows the dsp side's acknowledge low, so an acknowledge left over from before
-the reset cannot complete a new access. An access in that time waits like any
-other dsp-side access. A request that timed out stays pending, with its
+hresetn ends the bus transfer in progress but leaves the handshake to the dsp
+side: a request already handed over is kept until the dsp side answers it,
+and the next dsp-side access waits until the handshake is idle again. The
+handshake's state is cleared only by dsp_rst_n. This way an acknowledge left
+over from before the reset can never complete a new access with an old
+response. A request that timed out stays pending, with its
 address and data, until the dsp side answers it or a reset clears it, and may
 still take effect then. The interface gives what the bus sees meanwhile.
 
@@ -437,15 +439,21 @@ cleared by in_rst_n. Each branch's enable is retimed in a flop on the falling
 edge of its own bit clock, so it settles during the low phase before the gate
 latch closes; that flop's state returns to dsp_clk through two flops, and
 the other branch opens only after the old one is seen closed. A switch then
-takes at most T_old + T_new + 4 dsp_clk cycles. A stopped old clock is
+takes at most T_old + 1.5 T_new + 2 dsp_clk cycles, counted to the first
+rising edge of the new clock at the output. A stopped old clock is
 handled as in the dsp mux, with the window counted in dsp_clk cycles (64,
 longer than the slowest bit-clock period of 488 ns).
 
 The worst case is a switch from 2.048 MHz (32 kHz I2S) to 12.288 MHz (192 kHz
-AES3) in F44, 488.3 + 81.4 + 52.5 ns, which is 7.6 cycles of the new clock
+AES3) in F44, 488.3 + 122.1 + 26.2 ns, which is 7.8 cycles of the new clock
 (DR-6). The retiming flop is the only driver of the gate's enable, and the
 gate latch is transparent only while the clock is low, so the enable can never
 change near the rising edge that the gate passes.
+
+scan_mode is a static test input. It may change only while dsp_rst_n and
+in_rst_n are asserted and scan_clk is low, which the test program ensures when
+it enters or leaves test mode. A change at any other time can cut a pulse
+short, since scan_mode drives the branch ANDs directly.
 
 A switch completes within eight cycles of the new clock, and no pulse at a
 mux output is narrower than half the 82.944 MHz period (6.028 ns). The eight
@@ -458,9 +466,9 @@ Resets
 =========  ============  ======================================================================
 Reset      Kind          What it resets alone
 =========  ============  ======================================================================
-hresetn    AHB, sync     AHB slave state, IRQ_STATUS, IRQ_ENABLE and the access handshake's bus
-                         side. Family, source, loop, port and table settings are kept, so audio
-                         continues unchanged (DR-8).
+hresetn    AHB, sync     AHB slave state, IRQ_STATUS and IRQ_ENABLE. A request already on the
+                         handshake completes. Family, source, loop, port and table settings are
+                         kept, so audio continues unchanged (DR-8).
 dsp_rst_n  async, sync   Datapath, loop, output stage, dsp clock mux (through synchronizers on
            release       both PLL clocks), CLOCK_CTRL, DSP_CTRL (PORT_EN, TABLE_VALID, MANUAL),
                          RATIO, LOOP_CTRL, PERF, and a restart of the FIFO, frame count,
