@@ -107,150 +107,150 @@ to = ["u_bclk_mux.u_and_i2s", "u_bclk_mux.u_and_aes"]
 reason = "A branch AND is cleared from dsp_clk only after its bit clock has shown no edge for 64 dsp_clk cycles, so the clear cannot cut a clock pulse."
 
 # Supply. The chip feeds both ends of every met5 strap, at the west and east edges. The points
-# follow the outline in flow/outline.mk (die 2924.7 x 1949.8 um) and the strap pitch in
+# follow the outline in flow/outline.mk (die 2933.9 x 1956.0 um) and the strap pitch in
 # flow/pdn.tcl, and move with either.
 [power]
 sources.VDD = [
-    ["met5", 0.8, 46.24], ["met5", 2923.9, 46.24],
-    ["met5", 0.8, 73.44], ["met5", 2923.9, 73.44],
-    ["met5", 0.8, 100.64], ["met5", 2923.9, 100.64],
-    ["met5", 0.8, 127.84], ["met5", 2923.9, 127.84],
-    ["met5", 0.8, 155.04], ["met5", 2923.9, 155.04],
-    ["met5", 0.8, 182.24], ["met5", 2923.9, 182.24],
-    ["met5", 0.8, 209.44], ["met5", 2923.9, 209.44],
-    ["met5", 0.8, 236.64], ["met5", 2923.9, 236.64],
-    ["met5", 0.8, 263.84], ["met5", 2923.9, 263.84],
-    ["met5", 0.8, 291.04], ["met5", 2923.9, 291.04],
-    ["met5", 0.8, 318.24], ["met5", 2923.9, 318.24],
-    ["met5", 0.8, 345.44], ["met5", 2923.9, 345.44],
-    ["met5", 0.8, 372.64], ["met5", 2923.9, 372.64],
-    ["met5", 0.8, 399.84], ["met5", 2923.9, 399.84],
-    ["met5", 0.8, 427.04], ["met5", 2923.9, 427.04],
-    ["met5", 0.8, 454.24], ["met5", 2923.9, 454.24],
-    ["met5", 0.8, 481.44], ["met5", 2923.9, 481.44],
-    ["met5", 0.8, 508.64], ["met5", 2923.9, 508.64],
-    ["met5", 0.8, 535.84], ["met5", 2923.9, 535.84],
-    ["met5", 0.8, 563.04], ["met5", 2923.9, 563.04],
-    ["met5", 0.8, 590.24], ["met5", 2923.9, 590.24],
-    ["met5", 0.8, 617.44], ["met5", 2923.9, 617.44],
-    ["met5", 0.8, 644.64], ["met5", 2923.9, 644.64],
-    ["met5", 0.8, 671.84], ["met5", 2923.9, 671.84],
-    ["met5", 0.8, 699.04], ["met5", 2923.9, 699.04],
-    ["met5", 0.8, 726.24], ["met5", 2923.9, 726.24],
-    ["met5", 0.8, 753.44], ["met5", 2923.9, 753.44],
-    ["met5", 0.8, 780.64], ["met5", 2923.9, 780.64],
-    ["met5", 0.8, 807.84], ["met5", 2923.9, 807.84],
-    ["met5", 0.8, 835.04], ["met5", 2923.9, 835.04],
-    ["met5", 0.8, 862.24], ["met5", 2923.9, 862.24],
-    ["met5", 0.8, 889.44], ["met5", 2923.9, 889.44],
-    ["met5", 0.8, 916.64], ["met5", 2923.9, 916.64],
-    ["met5", 0.8, 943.84], ["met5", 2923.9, 943.84],
-    ["met5", 0.8, 971.04], ["met5", 2923.9, 971.04],
-    ["met5", 0.8, 998.24], ["met5", 2923.9, 998.24],
-    ["met5", 0.8, 1025.44], ["met5", 2923.9, 1025.44],
-    ["met5", 0.8, 1052.64], ["met5", 2923.9, 1052.64],
-    ["met5", 0.8, 1079.84], ["met5", 2923.9, 1079.84],
-    ["met5", 0.8, 1107.04], ["met5", 2923.9, 1107.04],
-    ["met5", 0.8, 1134.24], ["met5", 2923.9, 1134.24],
-    ["met5", 0.8, 1161.44], ["met5", 2923.9, 1161.44],
-    ["met5", 0.8, 1188.64], ["met5", 2923.9, 1188.64],
-    ["met5", 0.8, 1215.84], ["met5", 2923.9, 1215.84],
-    ["met5", 0.8, 1243.04], ["met5", 2923.9, 1243.04],
-    ["met5", 0.8, 1270.24], ["met5", 2923.9, 1270.24],
-    ["met5", 0.8, 1297.44], ["met5", 2923.9, 1297.44],
-    ["met5", 0.8, 1324.64], ["met5", 2923.9, 1324.64],
-    ["met5", 0.8, 1351.84], ["met5", 2923.9, 1351.84],
-    ["met5", 0.8, 1379.04], ["met5", 2923.9, 1379.04],
-    ["met5", 0.8, 1406.24], ["met5", 2923.9, 1406.24],
-    ["met5", 0.8, 1433.44], ["met5", 2923.9, 1433.44],
-    ["met5", 0.8, 1460.64], ["met5", 2923.9, 1460.64],
-    ["met5", 0.8, 1487.84], ["met5", 2923.9, 1487.84],
-    ["met5", 0.8, 1515.04], ["met5", 2923.9, 1515.04],
-    ["met5", 0.8, 1542.24], ["met5", 2923.9, 1542.24],
-    ["met5", 0.8, 1569.44], ["met5", 2923.9, 1569.44],
-    ["met5", 0.8, 1596.64], ["met5", 2923.9, 1596.64],
-    ["met5", 0.8, 1623.84], ["met5", 2923.9, 1623.84],
-    ["met5", 0.8, 1651.04], ["met5", 2923.9, 1651.04],
-    ["met5", 0.8, 1678.24], ["met5", 2923.9, 1678.24],
-    ["met5", 0.8, 1705.44], ["met5", 2923.9, 1705.44],
-    ["met5", 0.8, 1732.64], ["met5", 2923.9, 1732.64],
-    ["met5", 0.8, 1759.84], ["met5", 2923.9, 1759.84],
-    ["met5", 0.8, 1787.04], ["met5", 2923.9, 1787.04],
-    ["met5", 0.8, 1814.24], ["met5", 2923.9, 1814.24],
-    ["met5", 0.8, 1841.44], ["met5", 2923.9, 1841.44],
-    ["met5", 0.8, 1868.64], ["met5", 2923.9, 1868.64],
-    ["met5", 0.8, 1895.84], ["met5", 2923.9, 1895.84],
-    ["met5", 0.8, 1923.04], ["met5", 2923.9, 1923.04]
+    ["met5", 0.8, 46.24], ["met5", 2933.1, 46.24],
+    ["met5", 0.8, 73.44], ["met5", 2933.1, 73.44],
+    ["met5", 0.8, 100.64], ["met5", 2933.1, 100.64],
+    ["met5", 0.8, 127.84], ["met5", 2933.1, 127.84],
+    ["met5", 0.8, 155.04], ["met5", 2933.1, 155.04],
+    ["met5", 0.8, 182.24], ["met5", 2933.1, 182.24],
+    ["met5", 0.8, 209.44], ["met5", 2933.1, 209.44],
+    ["met5", 0.8, 236.64], ["met5", 2933.1, 236.64],
+    ["met5", 0.8, 263.84], ["met5", 2933.1, 263.84],
+    ["met5", 0.8, 291.04], ["met5", 2933.1, 291.04],
+    ["met5", 0.8, 318.24], ["met5", 2933.1, 318.24],
+    ["met5", 0.8, 345.44], ["met5", 2933.1, 345.44],
+    ["met5", 0.8, 372.64], ["met5", 2933.1, 372.64],
+    ["met5", 0.8, 399.84], ["met5", 2933.1, 399.84],
+    ["met5", 0.8, 427.04], ["met5", 2933.1, 427.04],
+    ["met5", 0.8, 454.24], ["met5", 2933.1, 454.24],
+    ["met5", 0.8, 481.44], ["met5", 2933.1, 481.44],
+    ["met5", 0.8, 508.64], ["met5", 2933.1, 508.64],
+    ["met5", 0.8, 535.84], ["met5", 2933.1, 535.84],
+    ["met5", 0.8, 563.04], ["met5", 2933.1, 563.04],
+    ["met5", 0.8, 590.24], ["met5", 2933.1, 590.24],
+    ["met5", 0.8, 617.44], ["met5", 2933.1, 617.44],
+    ["met5", 0.8, 644.64], ["met5", 2933.1, 644.64],
+    ["met5", 0.8, 671.84], ["met5", 2933.1, 671.84],
+    ["met5", 0.8, 699.04], ["met5", 2933.1, 699.04],
+    ["met5", 0.8, 726.24], ["met5", 2933.1, 726.24],
+    ["met5", 0.8, 753.44], ["met5", 2933.1, 753.44],
+    ["met5", 0.8, 780.64], ["met5", 2933.1, 780.64],
+    ["met5", 0.8, 807.84], ["met5", 2933.1, 807.84],
+    ["met5", 0.8, 835.04], ["met5", 2933.1, 835.04],
+    ["met5", 0.8, 862.24], ["met5", 2933.1, 862.24],
+    ["met5", 0.8, 889.44], ["met5", 2933.1, 889.44],
+    ["met5", 0.8, 916.64], ["met5", 2933.1, 916.64],
+    ["met5", 0.8, 943.84], ["met5", 2933.1, 943.84],
+    ["met5", 0.8, 971.04], ["met5", 2933.1, 971.04],
+    ["met5", 0.8, 998.24], ["met5", 2933.1, 998.24],
+    ["met5", 0.8, 1025.44], ["met5", 2933.1, 1025.44],
+    ["met5", 0.8, 1052.64], ["met5", 2933.1, 1052.64],
+    ["met5", 0.8, 1079.84], ["met5", 2933.1, 1079.84],
+    ["met5", 0.8, 1107.04], ["met5", 2933.1, 1107.04],
+    ["met5", 0.8, 1134.24], ["met5", 2933.1, 1134.24],
+    ["met5", 0.8, 1161.44], ["met5", 2933.1, 1161.44],
+    ["met5", 0.8, 1188.64], ["met5", 2933.1, 1188.64],
+    ["met5", 0.8, 1215.84], ["met5", 2933.1, 1215.84],
+    ["met5", 0.8, 1243.04], ["met5", 2933.1, 1243.04],
+    ["met5", 0.8, 1270.24], ["met5", 2933.1, 1270.24],
+    ["met5", 0.8, 1297.44], ["met5", 2933.1, 1297.44],
+    ["met5", 0.8, 1324.64], ["met5", 2933.1, 1324.64],
+    ["met5", 0.8, 1351.84], ["met5", 2933.1, 1351.84],
+    ["met5", 0.8, 1379.04], ["met5", 2933.1, 1379.04],
+    ["met5", 0.8, 1406.24], ["met5", 2933.1, 1406.24],
+    ["met5", 0.8, 1433.44], ["met5", 2933.1, 1433.44],
+    ["met5", 0.8, 1460.64], ["met5", 2933.1, 1460.64],
+    ["met5", 0.8, 1487.84], ["met5", 2933.1, 1487.84],
+    ["met5", 0.8, 1515.04], ["met5", 2933.1, 1515.04],
+    ["met5", 0.8, 1542.24], ["met5", 2933.1, 1542.24],
+    ["met5", 0.8, 1569.44], ["met5", 2933.1, 1569.44],
+    ["met5", 0.8, 1596.64], ["met5", 2933.1, 1596.64],
+    ["met5", 0.8, 1623.84], ["met5", 2933.1, 1623.84],
+    ["met5", 0.8, 1651.04], ["met5", 2933.1, 1651.04],
+    ["met5", 0.8, 1678.24], ["met5", 2933.1, 1678.24],
+    ["met5", 0.8, 1705.44], ["met5", 2933.1, 1705.44],
+    ["met5", 0.8, 1732.64], ["met5", 2933.1, 1732.64],
+    ["met5", 0.8, 1759.84], ["met5", 2933.1, 1759.84],
+    ["met5", 0.8, 1787.04], ["met5", 2933.1, 1787.04],
+    ["met5", 0.8, 1814.24], ["met5", 2933.1, 1814.24],
+    ["met5", 0.8, 1841.44], ["met5", 2933.1, 1841.44],
+    ["met5", 0.8, 1868.64], ["met5", 2933.1, 1868.64],
+    ["met5", 0.8, 1895.84], ["met5", 2933.1, 1895.84],
+    ["met5", 0.8, 1923.04], ["met5", 2933.1, 1923.04]
 ]
 sources.VSS = [
-    ["met5", 0.8, 32.64], ["met5", 2923.9, 32.64],
-    ["met5", 0.8, 59.84], ["met5", 2923.9, 59.84],
-    ["met5", 0.8, 87.04], ["met5", 2923.9, 87.04],
-    ["met5", 0.8, 114.24], ["met5", 2923.9, 114.24],
-    ["met5", 0.8, 141.44], ["met5", 2923.9, 141.44],
-    ["met5", 0.8, 168.64], ["met5", 2923.9, 168.64],
-    ["met5", 0.8, 195.84], ["met5", 2923.9, 195.84],
-    ["met5", 0.8, 223.04], ["met5", 2923.9, 223.04],
-    ["met5", 0.8, 250.24], ["met5", 2923.9, 250.24],
-    ["met5", 0.8, 277.44], ["met5", 2923.9, 277.44],
-    ["met5", 0.8, 304.64], ["met5", 2923.9, 304.64],
-    ["met5", 0.8, 331.84], ["met5", 2923.9, 331.84],
-    ["met5", 0.8, 359.04], ["met5", 2923.9, 359.04],
-    ["met5", 0.8, 386.24], ["met5", 2923.9, 386.24],
-    ["met5", 0.8, 413.44], ["met5", 2923.9, 413.44],
-    ["met5", 0.8, 440.64], ["met5", 2923.9, 440.64],
-    ["met5", 0.8, 467.84], ["met5", 2923.9, 467.84],
-    ["met5", 0.8, 495.04], ["met5", 2923.9, 495.04],
-    ["met5", 0.8, 522.24], ["met5", 2923.9, 522.24],
-    ["met5", 0.8, 549.44], ["met5", 2923.9, 549.44],
-    ["met5", 0.8, 576.64], ["met5", 2923.9, 576.64],
-    ["met5", 0.8, 603.84], ["met5", 2923.9, 603.84],
-    ["met5", 0.8, 631.04], ["met5", 2923.9, 631.04],
-    ["met5", 0.8, 658.24], ["met5", 2923.9, 658.24],
-    ["met5", 0.8, 685.44], ["met5", 2923.9, 685.44],
-    ["met5", 0.8, 712.64], ["met5", 2923.9, 712.64],
-    ["met5", 0.8, 739.84], ["met5", 2923.9, 739.84],
-    ["met5", 0.8, 767.04], ["met5", 2923.9, 767.04],
-    ["met5", 0.8, 794.24], ["met5", 2923.9, 794.24],
-    ["met5", 0.8, 821.44], ["met5", 2923.9, 821.44],
-    ["met5", 0.8, 848.64], ["met5", 2923.9, 848.64],
-    ["met5", 0.8, 875.84], ["met5", 2923.9, 875.84],
-    ["met5", 0.8, 903.04], ["met5", 2923.9, 903.04],
-    ["met5", 0.8, 930.24], ["met5", 2923.9, 930.24],
-    ["met5", 0.8, 957.44], ["met5", 2923.9, 957.44],
-    ["met5", 0.8, 984.64], ["met5", 2923.9, 984.64],
-    ["met5", 0.8, 1011.84], ["met5", 2923.9, 1011.84],
-    ["met5", 0.8, 1039.04], ["met5", 2923.9, 1039.04],
-    ["met5", 0.8, 1066.24], ["met5", 2923.9, 1066.24],
-    ["met5", 0.8, 1093.44], ["met5", 2923.9, 1093.44],
-    ["met5", 0.8, 1120.64], ["met5", 2923.9, 1120.64],
-    ["met5", 0.8, 1147.84], ["met5", 2923.9, 1147.84],
-    ["met5", 0.8, 1175.04], ["met5", 2923.9, 1175.04],
-    ["met5", 0.8, 1202.24], ["met5", 2923.9, 1202.24],
-    ["met5", 0.8, 1229.44], ["met5", 2923.9, 1229.44],
-    ["met5", 0.8, 1256.64], ["met5", 2923.9, 1256.64],
-    ["met5", 0.8, 1283.84], ["met5", 2923.9, 1283.84],
-    ["met5", 0.8, 1311.04], ["met5", 2923.9, 1311.04],
-    ["met5", 0.8, 1338.24], ["met5", 2923.9, 1338.24],
-    ["met5", 0.8, 1365.44], ["met5", 2923.9, 1365.44],
-    ["met5", 0.8, 1392.64], ["met5", 2923.9, 1392.64],
-    ["met5", 0.8, 1419.84], ["met5", 2923.9, 1419.84],
-    ["met5", 0.8, 1447.04], ["met5", 2923.9, 1447.04],
-    ["met5", 0.8, 1474.24], ["met5", 2923.9, 1474.24],
-    ["met5", 0.8, 1501.44], ["met5", 2923.9, 1501.44],
-    ["met5", 0.8, 1528.64], ["met5", 2923.9, 1528.64],
-    ["met5", 0.8, 1555.84], ["met5", 2923.9, 1555.84],
-    ["met5", 0.8, 1583.04], ["met5", 2923.9, 1583.04],
-    ["met5", 0.8, 1610.24], ["met5", 2923.9, 1610.24],
-    ["met5", 0.8, 1637.44], ["met5", 2923.9, 1637.44],
-    ["met5", 0.8, 1664.64], ["met5", 2923.9, 1664.64],
-    ["met5", 0.8, 1691.84], ["met5", 2923.9, 1691.84],
-    ["met5", 0.8, 1719.04], ["met5", 2923.9, 1719.04],
-    ["met5", 0.8, 1746.24], ["met5", 2923.9, 1746.24],
-    ["met5", 0.8, 1773.44], ["met5", 2923.9, 1773.44],
-    ["met5", 0.8, 1800.64], ["met5", 2923.9, 1800.64],
-    ["met5", 0.8, 1827.84], ["met5", 2923.9, 1827.84],
-    ["met5", 0.8, 1855.04], ["met5", 2923.9, 1855.04],
-    ["met5", 0.8, 1882.24], ["met5", 2923.9, 1882.24],
-    ["met5", 0.8, 1909.44], ["met5", 2923.9, 1909.44]
+    ["met5", 0.8, 32.64], ["met5", 2933.1, 32.64],
+    ["met5", 0.8, 59.84], ["met5", 2933.1, 59.84],
+    ["met5", 0.8, 87.04], ["met5", 2933.1, 87.04],
+    ["met5", 0.8, 114.24], ["met5", 2933.1, 114.24],
+    ["met5", 0.8, 141.44], ["met5", 2933.1, 141.44],
+    ["met5", 0.8, 168.64], ["met5", 2933.1, 168.64],
+    ["met5", 0.8, 195.84], ["met5", 2933.1, 195.84],
+    ["met5", 0.8, 223.04], ["met5", 2933.1, 223.04],
+    ["met5", 0.8, 250.24], ["met5", 2933.1, 250.24],
+    ["met5", 0.8, 277.44], ["met5", 2933.1, 277.44],
+    ["met5", 0.8, 304.64], ["met5", 2933.1, 304.64],
+    ["met5", 0.8, 331.84], ["met5", 2933.1, 331.84],
+    ["met5", 0.8, 359.04], ["met5", 2933.1, 359.04],
+    ["met5", 0.8, 386.24], ["met5", 2933.1, 386.24],
+    ["met5", 0.8, 413.44], ["met5", 2933.1, 413.44],
+    ["met5", 0.8, 440.64], ["met5", 2933.1, 440.64],
+    ["met5", 0.8, 467.84], ["met5", 2933.1, 467.84],
+    ["met5", 0.8, 495.04], ["met5", 2933.1, 495.04],
+    ["met5", 0.8, 522.24], ["met5", 2933.1, 522.24],
+    ["met5", 0.8, 549.44], ["met5", 2933.1, 549.44],
+    ["met5", 0.8, 576.64], ["met5", 2933.1, 576.64],
+    ["met5", 0.8, 603.84], ["met5", 2933.1, 603.84],
+    ["met5", 0.8, 631.04], ["met5", 2933.1, 631.04],
+    ["met5", 0.8, 658.24], ["met5", 2933.1, 658.24],
+    ["met5", 0.8, 685.44], ["met5", 2933.1, 685.44],
+    ["met5", 0.8, 712.64], ["met5", 2933.1, 712.64],
+    ["met5", 0.8, 739.84], ["met5", 2933.1, 739.84],
+    ["met5", 0.8, 767.04], ["met5", 2933.1, 767.04],
+    ["met5", 0.8, 794.24], ["met5", 2933.1, 794.24],
+    ["met5", 0.8, 821.44], ["met5", 2933.1, 821.44],
+    ["met5", 0.8, 848.64], ["met5", 2933.1, 848.64],
+    ["met5", 0.8, 875.84], ["met5", 2933.1, 875.84],
+    ["met5", 0.8, 903.04], ["met5", 2933.1, 903.04],
+    ["met5", 0.8, 930.24], ["met5", 2933.1, 930.24],
+    ["met5", 0.8, 957.44], ["met5", 2933.1, 957.44],
+    ["met5", 0.8, 984.64], ["met5", 2933.1, 984.64],
+    ["met5", 0.8, 1011.84], ["met5", 2933.1, 1011.84],
+    ["met5", 0.8, 1039.04], ["met5", 2933.1, 1039.04],
+    ["met5", 0.8, 1066.24], ["met5", 2933.1, 1066.24],
+    ["met5", 0.8, 1093.44], ["met5", 2933.1, 1093.44],
+    ["met5", 0.8, 1120.64], ["met5", 2933.1, 1120.64],
+    ["met5", 0.8, 1147.84], ["met5", 2933.1, 1147.84],
+    ["met5", 0.8, 1175.04], ["met5", 2933.1, 1175.04],
+    ["met5", 0.8, 1202.24], ["met5", 2933.1, 1202.24],
+    ["met5", 0.8, 1229.44], ["met5", 2933.1, 1229.44],
+    ["met5", 0.8, 1256.64], ["met5", 2933.1, 1256.64],
+    ["met5", 0.8, 1283.84], ["met5", 2933.1, 1283.84],
+    ["met5", 0.8, 1311.04], ["met5", 2933.1, 1311.04],
+    ["met5", 0.8, 1338.24], ["met5", 2933.1, 1338.24],
+    ["met5", 0.8, 1365.44], ["met5", 2933.1, 1365.44],
+    ["met5", 0.8, 1392.64], ["met5", 2933.1, 1392.64],
+    ["met5", 0.8, 1419.84], ["met5", 2933.1, 1419.84],
+    ["met5", 0.8, 1447.04], ["met5", 2933.1, 1447.04],
+    ["met5", 0.8, 1474.24], ["met5", 2933.1, 1474.24],
+    ["met5", 0.8, 1501.44], ["met5", 2933.1, 1501.44],
+    ["met5", 0.8, 1528.64], ["met5", 2933.1, 1528.64],
+    ["met5", 0.8, 1555.84], ["met5", 2933.1, 1555.84],
+    ["met5", 0.8, 1583.04], ["met5", 2933.1, 1583.04],
+    ["met5", 0.8, 1610.24], ["met5", 2933.1, 1610.24],
+    ["met5", 0.8, 1637.44], ["met5", 2933.1, 1637.44],
+    ["met5", 0.8, 1664.64], ["met5", 2933.1, 1664.64],
+    ["met5", 0.8, 1691.84], ["met5", 2933.1, 1691.84],
+    ["met5", 0.8, 1719.04], ["met5", 2933.1, 1719.04],
+    ["met5", 0.8, 1746.24], ["met5", 2933.1, 1746.24],
+    ["met5", 0.8, 1773.44], ["met5", 2933.1, 1773.44],
+    ["met5", 0.8, 1800.64], ["met5", 2933.1, 1800.64],
+    ["met5", 0.8, 1827.84], ["met5", 2933.1, 1827.84],
+    ["met5", 0.8, 1855.04], ["met5", 2933.1, 1855.04],
+    ["met5", 0.8, 1882.24], ["met5", 2933.1, 1882.24],
+    ["met5", 0.8, 1909.44], ["met5", 2933.1, 1909.44]
 ]
