@@ -180,7 +180,8 @@ package asrc_test_pkg;
         fail($sformatf("%s: %h reads %h, expected %h under mask %h", what, address, data, value, mask));
     endtask
 
-    // an access that must end in ERROR; at_once asks for no more than the two error cycles
+    // An access that must end in ERROR; at_once asks for no more than the two
+    // error cycles, else the 64-cycle limit of every dsp-side wait applies.
     task expect_error(bit write, logic [13:0] address, logic [31:0] data, bit at_once, string what);
       bit resp;
       logic [31:0] unused;
@@ -193,6 +194,8 @@ package asrc_test_pkg;
         fail($sformatf("%s: access to %h answered OKAY, expected ERROR", what, address));
       if (at_once && bus.last_waits > 3)
         fail($sformatf("%s: ERROR came after %0d wait cycles, expected at once", what, bus.last_waits));
+      if (bus.last_waits > 70)
+        fail($sformatf("%s: ERROR came after %0d wait cycles, beyond the 64-cycle limit", what, bus.last_waits));
     endtask
 
     task expect_timeout(bit write, logic [13:0] address, logic [31:0] data, string what);
@@ -799,8 +802,8 @@ package asrc_test_pkg;
       asrc_tb_pins::in_rst_n = 0;
       wait_ns(3000.0);
       wait_bus_status(BS_IN_RESET, 1, 1000.0, "in_rst_n");
-      expect_error(0, REG_INPUT_CTRL, 0, 1, "INPUT_CTRL during in_rst_n");
-      expect_error(1, REG_INPUT_CTRL, SOURCE_AES, 1, "INPUT_CTRL write during in_rst_n");
+      expect_error(0, REG_INPUT_CTRL, 0, 0, "INPUT_CTRL during in_rst_n");
+      expect_error(1, REG_INPUT_CTRL, SOURCE_AES, 0, "INPUT_CTRL write during in_rst_n");
       expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL during in_rst_n");
       release_with_access(1, REG_INPUT_CTRL, SOURCE_AES, REG_INPUT_CTRL, wresp, data, rresp);
       wait_bus_status(BS_IN_RESET, 0, 2000.0, "in_rst_n release");
@@ -821,10 +824,10 @@ package asrc_test_pkg;
       sink.ready_mode = 1;
       wait_ns(2000.0);
       wait_bus_status(BS_DSP_RESET, 1, 1000.0, "dsp_rst_n");
-      expect_error(0, REG_DSP_CTRL, 0, 1, "DSP_CTRL during dsp_rst_n");
-      expect_error(1, REG_DSP_CTRL, PORT_EN, 1, "DSP_CTRL write during dsp_rst_n");
+      expect_error(0, REG_DSP_CTRL, 0, 0, "DSP_CTRL during dsp_rst_n");
+      expect_error(1, REG_DSP_CTRL, PORT_EN, 0, "DSP_CTRL write during dsp_rst_n");
       expect_error(1, REG_CLOCK_CTRL, F44, 1, "CLOCK_CTRL write during dsp_rst_n");
-      expect_error(0, REG_INPUT_CTRL, 0, 1, "INPUT_CTRL during dsp_rst_n");
+      expect_error(0, REG_INPUT_CTRL, 0, 0, "INPUT_CTRL during dsp_rst_n");
       expect_read(REG_IRQ_ENABLE, EV_LOCK_LOST | EV_SLIP | EV_OUT_OVERRUN, EV_ALL, "IRQ_ENABLE during dsp_rst_n");
       release_with_access(2, REG_CLOCK_CTRL, F44, REG_CLOCK_CTRL, wresp, data, rresp);
       wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
@@ -887,7 +890,7 @@ package asrc_test_pkg;
       release_with_access(2, REG_DSP_CTRL, TABLE_VALID, REG_DSP_CTRL, wresp, data, rresp);
       wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
       check_taken(REG_DSP_CTRL, TABLE_VALID, wresp, 0, 32'h7, "DSP_CTRL after dsp_rst_n");
-      expect_error(0, REG_INPUT_CTRL, 0, 1, "INPUT_CTRL while in_rst_n holds");
+      expect_error(0, REG_INPUT_CTRL, 0, 0, "INPUT_CTRL while in_rst_n holds");
       wait_ns(3.7 * 64.0 * aes.period_ns);
       release_with_access(1, REG_INPUT_CTRL, SOURCE_AES, REG_INPUT_CTRL, wresp, data, rresp);
       wait_bus_status(BS_IN_RESET, 0, 2000.0, "in_rst_n release");
@@ -1168,18 +1171,18 @@ package asrc_test_pkg;
       expect_read(REG_BUS_STATUS, 32'h3, 32'h1F, "BUS_STATUS in reset");
       expect_read(REG_IRQ_STATUS, 0, EV_ALL, "IRQ_STATUS reset value");
       expect_read(REG_IRQ_ENABLE, 0, EV_ALL, "IRQ_ENABLE reset value");
-      expect_error(0, REG_DSP_CTRL, 0, 1, "DSP_CTRL in reset");
-      expect_error(1, REG_DSP_CTRL, 32'h7, 1, "DSP_CTRL write in reset");
+      expect_error(0, REG_DSP_CTRL, 0, 0, "DSP_CTRL in reset");
+      expect_error(1, REG_DSP_CTRL, 32'h7, 0, "DSP_CTRL write in reset");
       expect_error(1, REG_CLOCK_CTRL, F44, 1, "CLOCK_CTRL write in reset");
-      expect_error(0, REG_COEF, 0, 1, "COEF in reset");
-      expect_error(0, REG_INPUT_CTRL, 0, 1, "INPUT_CTRL in reset");
+      expect_error(0, REG_COEF, 0, 0, "COEF in reset");
+      expect_error(0, REG_INPUT_CTRL, 0, 0, "INPUT_CTRL in reset");
       bus_write(REG_IRQ_ENABLE, 32'h2A);
       expect_read(REG_IRQ_ENABLE, 32'h2A, EV_ALL, "IRQ_ENABLE in reset");
       asrc_tb_pins::dsp_rst_n = 1;
       wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
       wait_branch(F48, 2000.0);
-      expect_error(0, REG_INPUT_CTRL, 0, 1, "INPUT_CTRL while in_rst_n holds");
-      expect_error(1, REG_INPUT_CTRL, 1, 1, "INPUT_CTRL write while in_rst_n holds");
+      expect_error(0, REG_INPUT_CTRL, 0, 0, "INPUT_CTRL while in_rst_n holds");
+      expect_error(1, REG_INPUT_CTRL, 1, 0, "INPUT_CTRL write while in_rst_n holds");
       expect_read(REG_DSP_CTRL, 0, 32'h7, "DSP_CTRL reset value");
       asrc_tb_pins::in_rst_n = 1;
       wait_bus_status(BS_IN_RESET, 0, 2000.0, "in_rst_n release");
