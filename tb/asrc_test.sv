@@ -1017,6 +1017,14 @@ package asrc_test_pkg;
       expect_error(1, REG_DSP_CTRL, PORT_EN, 1, "DSP_CTRL write while a write is pending");
       expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "bus side while a write is pending");
 
+      // hresetn clears STALE but leaves the request to the dsp side
+      bus.cycle();
+      asrc_tb_pins::hresetn = 0;
+      repeat (3) bus.cycle();
+      asrc_tb_pins::hresetn = 1;
+      expect_read(REG_BUS_STATUS, 0, 32'h4, "STALE after hresetn");
+      expect_read(REG_CLOCK_CTRL, F48, 32'h1, "family kept through hresetn");
+
       // move to the other PLL; the pending write then completes
       h.pll44_run = 1;
       wait_ns(1000.0);
