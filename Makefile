@@ -25,7 +25,7 @@ REPORTS = $(BUILD)/reports/sky130hd/asrc/base
 MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all synth lanes floorplan place cts route final views outline def picture timing triage check-floorplan \
+.PHONY: all synth lanes floorplan place cts grt route final views outline def picture timing triage check-floorplan \
 	check-floorplan-case clean
 
 all: final
@@ -108,6 +108,10 @@ route: cts $(BUILD)/stamps/route
 
 final: route
 	$(FLOW_MAKE) finish
+
+# Global routing alone, to judge congestion before detailed routing
+grt: cts $(BUILD)/stamps/route
+	$(FLOW_MAKE) $(RESULTS)/5_1_grt.odb
 
 # Hand-off views: GDS, LEF, Liberty a corner at a time, netlist, SPEF and SDC
 VIEWS = $(BUILD)/views

@@ -44,8 +44,8 @@ export MIN_CLK_ROUTING_LAYER = met3
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PLACE_DENSITY = 0.45
-export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.35
+export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export TNS_END_PERCENT = 100
 
