@@ -15,6 +15,11 @@ define synthesize
 	$(SYNTHESIS_EXE) --run-record $(dir $(2))run.json tools/synth.tcl 2>&1 | tee $(dir $(2))synth.log
 endef
 
+# Cell count of a synthesis log
+define cell_count
+	grep -h "FLOW-040" $(1)
+endef
+
 # Layout: the stock flow with the router as its OpenROAD, from the netlist of synthesis
 ORFS_RESULTS = $(abspath $(BUILD))/results/sky130hd/asrc/base
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
