@@ -38,7 +38,7 @@ $(NETLIST): $(RTL_FILES) $(SDC) $(wildcard design.json) tools/synth.tcl
 
 # Cell counts at both lane counts
 lanes: $(BUILD)/synth_lanes2/asrc.v $(NETLIST)
-	grep -h "FLOW-040" $(BUILD)/synth/synth.log $(BUILD)/synth_lanes2/synth.log
+	$(call cell_count,$(BUILD)/synth/synth.log $(BUILD)/synth_lanes2/synth.log)
 
 $(BUILD)/synth_lanes2/asrc.v: $(RTL_FILES) $(SDC) $(wildcard design.json) tools/synth.tcl
 	$(call synthesize,2,$@)
@@ -154,6 +154,7 @@ check-floorplan: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def
 
 check-floorplan-case:
+	mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py --def tests/cases/quarter_turned_macro.def > $(BUILD)/quarter_turned_macro.txt
 	grep "FAIL macro .* quarter turn" $(BUILD)/quarter_turned_macro.txt
 
