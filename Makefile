@@ -116,9 +116,14 @@ grt: cts $(BUILD)/stamps/route
 # Hand-off views: GDS, LEF, Liberty a corner at a time, netlist, SPEF and SDC
 VIEWS = $(BUILD)/views
 
+# The timing views are written from constraints without the ports' driving cells,
+# which name the slow library and would be counted into every arc of the view.
 views: final
-	$(FLOW_MAKE) generate_abstract CORNERS=slow
-	$(FLOW_MAKE) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/6_final.odb $(RESULTS)/7_views.odb
+	cp $(RESULTS)/6_final.spef $(RESULTS)/7_views.spef
+	grep -v set_driving_cell $(RESULTS)/6_final.sdc > $(RESULTS)/7_views.sdc
+	$(FLOW_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=slow
+	$(FLOW_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=fast
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/asrc.gds
 	cp $(RESULTS)/asrc.lef $(VIEWS)/asrc.lef

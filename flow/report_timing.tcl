@@ -5,10 +5,22 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(STAGE_DB)
 
+# After the tree, clocks propagate and port delays follow their mean arrival
+regexp {^(\d)} [file tail $::env(STAGE_DB)] -> stage
+set ::clock_tree_built [expr { $stage >= 4 }]
 set SIGNOFF_MODE $::env(SIGNOFF_MODE)
 read_sdc $::env(FLOW_SDC)
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+set spef [file rootname $::env(STAGE_DB)].spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORT)
 set out [open $report w]
