@@ -127,12 +127,33 @@ The ratio loop's phase error, the lanes' product stage (partial carry to
 product) and the coefficient interpolator are the deepest logic, as expected.
 The modulator port has 1.9 ns left before the clock tree adds its latency.
 
+Through to the views
+--------------------
+
+With the floorplan above, the flow was run on to the hand-off views (``make
+views``), on the RTL of a few commits later (24,626 cells). Detailed routing
+ended with no violations and no antenna faults, and the views (GDS, LEF, slow
+and fast Liberty, netlist, SPEF and SDC) were written. Setup at the slow
+corner, from the same script as above:
+
+=============================  ===============  ===============
+Stage                          f48 WNS (ns)     f44 WNS (ns)
+=============================  ===============  ===============
+Placed, ideal clocks           +1.320           +1.954
+Routed, extracted, propagated  +1.676           +2.227
+=============================  ===============  ===============
+
+TNS is zero in both. The clock tree builder gave dsp_clk 3.57 to 3.66 ns of
+latency by its own estimate. Hold, the insertion-delay table and sign-off
+were not run on this layout.
+
 Open
 ----
 
 The placer gathers the lanes and the loop in the middle of the lane band
 rather than under their own banks, because every lane reads all four history
 banks through the rotation. Timing does not suffer yet. A first clock tree on
-the earlier floorplan gave dsp_clk an insertion delay of 4.1 to 4.2 ns
-against the 3.0 to 3.6 ns required, 18 levels deep, so the tree still needs
-its own settings. Detailed routing and hold at sign-off were not run.
+the mirrored floorplan gave dsp_clk 4.1 to 4.2 ns of insertion delay against
+the 3.0 to 3.6 ns required, 18 levels deep. On the final floorplan it came to
+3.57 to 3.66 ns, still just over the window, so the tree needs settings of its
+own.
