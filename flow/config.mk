@@ -9,7 +9,7 @@ export PLATFORM = sky130hd
 export DESIGN_NAME = asrc
 export DESIGN_NICKNAME = asrc
 
-# Synthesis runs ahead of the flow and hands over its netlist
+# Constraints, in the mode that SIGNOFF_MODE names; synthesis runs ahead of the flow
 export SDC_FILE = $(PROJECT_DIR)/constraints/asrc.sdc
 export FLOW_SDC = $(SDC_FILE)
 export SIGNOFF_MODE ?= f48
