@@ -75,7 +75,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
@@ -121,6 +121,8 @@
   "goal": null,
   "lineage": {
     "kind": "own",
-    "documents": []
+    "documents": [
+      "A Digital Asynchronous Sample-Rate Converter for Video, Wenzel and Speidel, sections 3 and 4"
+    ]
   }
 }
