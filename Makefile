@@ -165,3 +165,8 @@ check-floorplan-case:
 
 clean:
 	rm -rf $(BUILD)
+
+# Checks of every landing
+include tools/ci.mk
+
+ci: ci-all
