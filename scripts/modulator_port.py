@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""Modulator port timed against a modulator clock fixed after the PLL pins, in f48 and f44."""
+
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+MODES = ["f48", "f44"]
+PORT = "mod_*"
+CLOCK = "dsp_clk"
+
+# The modulator's clock lands 3.3 ns after the PLL pins (specification, Clock trees)
+MODULATOR_LATENCY = 3.3
+
+
+def entries(limits, table, name, mode):
+    """Entries of a limits table that name NAME and cover MODE, the first one first."""
+    section = limits.get("timing", {}).get(table, [])
+    found = []
+    for entry in section:
+        names = entry.get("name", [])
+        names = [names] if isinstance(names, str) else names
+        if name in names and mode in entry.get("modes", [mode]):
+            found.append(entry)
+    return found
+
+
+def budgets(limits, mode):
+    port = [entry for entry in entries(limits, "port", PORT, mode) if "input_ns" in entry or "output_ns" in entry]
+    clock = [entry for entry in entries(limits, "clock", CLOCK, mode) if "uncertainty_ns" in entry]
+    if not port or not clock:
+        raise KeyError(f"the limits give no {PORT} port delays or {CLOCK} uncertainty for {mode}")
+    input_min, input_max = port[0]["input_ns"]
+    output_min, output_max = port[0]["output_ns"]
+    hold, setup = clock[0]["uncertainty_ns"]
+    return {"INPUT_MIN": input_min, "INPUT_MAX": input_max, "OUTPUT_MIN": output_min,
+            "OUTPUT_MAX": output_max, "HOLD_UNCERTAINTY": hold, "SETUP_UNCERTAINTY": setup}
+
+
+def run(options, mode, values):
+    report = (options.work / f"modulator_{mode}.txt").resolve()
+    log = options.work / f"modulator_{mode}.log"
+    report.unlink(missing_ok=True)
+    environment = dict(os.environ, TIMING_MODE=mode, TIMING_CORNER="ss",
+                       DATABASE=str(options.database.resolve()), SDC=str(options.sdc.resolve()),
+                       LIBERTY_FILES=" ".join([options.liberty] + options.macro_liberty),
+                       LEF_FILES=" ".join(options.lef), SPEF=str(options.spef or ""), REPORT=str(report),
+                       MODULATOR_LATENCY=str(options.latency), **{key: str(value) for key, value in values.items()})
+    script = Path(__file__).resolve().with_name("modulator_port.tcl")
+    with open(log, "w") as stream:
+        status = subprocess.run(shlex.split(options.timer) + [str(script)], env=environment,
+                                stdout=stream, stderr=subprocess.STDOUT).returncode
+    lines = report.read_text().splitlines() if report.exists() else []
+    if status != 0 or not lines or lines[-1] != "end":
+        tail = "".join(open(log).readlines()[-15:])
+        raise RuntimeError(f"the timer failed in {mode} (exit {status}); end of {log}:\n{tail}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
+    parser.add_argument("--database", required=True, type=Path, help="routed database or DEF")
+    parser.add_argument("--lef", nargs="*", default=[], help="LEF files, for a DEF")
+    parser.add_argument("--spef", type=Path, help="parasitics; estimated from placement when absent")
+    parser.add_argument("--sdc", required=True, type=Path)
+    parser.add_argument("--limits", required=True, type=Path)
+    parser.add_argument("--liberty", required=True, help="slow-corner cell library")
+    parser.add_argument("--macro-liberty", nargs="*", default=[])
+    parser.add_argument("--latency", type=float, default=MODULATOR_LATENCY,
+                        help="modulator clock edge after the PLL pins, ns")
+    parser.add_argument("--modes", nargs="*", default=MODES)
+    parser.add_argument("--work", type=Path, required=True)
+    options = parser.parse_args()
+
+    if not options.database.exists():
+        sys.exit(f"modulator_port: no database {options.database}")
+    options.work.mkdir(parents=True, exist_ok=True)
+    limits = tomllib.loads(options.limits.read_text())
+
+    failed = False
+    print(f"Modulator port against a clock {options.latency} ns after the PLL pins, at ss")
+    print(f"{'mode':6} {'check':6} {'port':16} {'endpoint':56} {'slack':>7}")
+    for mode in options.modes:
+        try:
+            values = budgets(limits, mode)
+            lines = run(options, mode, values)
+        except (KeyError, RuntimeError) as error:
+            sys.exit(f"modulator_port: {error}")
+        ports = next(line.split() for line in lines if line.startswith("ports "))
+        expected = int(ports[1]) + int(ports[3])
+
+        worst = {}
+        for line in lines:
+            words = line.split()
+            if words[0] != "path":
+                continue
+            side, port, finish, slack = words[1], words[2], words[4], float(words[5])
+            key = (side, port)
+            if key not in worst or slack < worst[key][1]:
+                worst[key] = (finish, slack)
+
+        print(f"{mode}: input delay {values['INPUT_MAX']} ns, output delay {values['OUTPUT_MAX']} ns,"
+              f" parasitics {lines[0].split()[1]}")
+        for side in ("max", "min"):
+            timed = {port: value for (path_side, port), value in worst.items() if path_side == side}
+            check = "setup" if side == "max" else "hold"
+            if len(timed) != expected:
+                print(f"{mode:6} {check:6} only {len(timed)} of {expected} ports are timed")
+                failed = True
+            for port, (finish, slack) in sorted(timed.items(), key=lambda item: item[1][1])[:3]:
+                mark = "" if slack >= 0 else "  VIOLATED"
+                print(f"{mode:6} {check:6} {port:16} {finish:56} {slack:7.3f}{mark}")
+            negative = [port for port, (finish, slack) in timed.items() if slack < 0]
+            if negative:
+                print(f"{mode:6} {check:6} {len(negative)} ports with negative slack")
+                failed = True
+
+    print("MODULATOR PORT FAIL" if failed else "MODULATOR PORT PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
