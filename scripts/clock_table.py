@@ -185,7 +185,7 @@ def main():
         "Clock table",
         "===========",
         "",
-        f"Routed database {options.database.name}, {source}. Slack is at ss_100C_1v60 and hold also at"
+        f"Database {options.database.name}, {source}. Slack is at ss_100C_1v60 and hold also at"
         " ff_n40C_1v95, the SRAMs on their typical view at both. Times are in ns. A clock's slack counts"
         " every endpoint that it captures, and the unclocked row holds the bounds set without a clock.",
         "",
