@@ -436,6 +436,19 @@ package asrc_test_pkg;
                        expected_transfers));
     endtask
 
+    // PERF against the fixed schedule of a channel-sample: 16 MAC cycles and
+    // a latency of exactly 27 with four lanes, 32 and at most 45 with two
+    task check_perf(logic [31:0] perf, string what);
+      if (perf[7:0] == 16) begin
+        if (perf[15:8] != 27)
+          fail($sformatf("%s: PERF shows a latency of %0d cycles with four lanes, expected 27", what, perf[15:8]));
+      end else if (perf[7:0] == 32) begin
+        if (perf[15:8] == 0 || perf[15:8] > 45)
+          fail($sformatf("%s: PERF shows a latency of %0d cycles with two lanes, limit 45", what, perf[15:8]));
+      end else
+        fail($sformatf("%s: PERF shows %0d MAC cycles a channel-sample, expected 16 or 32", what, perf[7:0]));
+    endtask
+
     task expect_events(logic [31:0] required, logic [31:0] forbidden, string what);
       logic [31:0] events;
       read_events(events);
@@ -519,10 +532,7 @@ package asrc_test_pkg;
       $display("FIGURE steady_end_ns %0d", longint'($realtime));
       $display("FIGURE channel_sample_cycles %0d", perf[7:0]);
       $display("FIGURE phase_to_output_cycles %0d", perf[15:8]);
-      if (perf[7:0] == 0 || perf[7:0] > 54)
-        fail($sformatf("PERF shows %0d MAC cycles a channel-sample, outside 1 to 54", perf[7:0]));
-      if (perf[15:8] == 0 || perf[15:8] > 54)
-        fail($sformatf("PERF shows a latency of %0d cycles", perf[15:8]));
+      check_perf(perf, "workload");
       check_rate(sink.cycles - cycles0, sink.transfers - transfers0, "workload");
       check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "workload");
       if (((count1[9:0] - count0[9:0]) & 10'h3FF) < 28 || ((count1[9:0] - count0[9:0]) & 10'h3FF) > 32)
@@ -1306,8 +1316,7 @@ package asrc_test_pkg;
 
       // PERF and the output
       bus_read(REG_PERF, perf);
-      if (perf[7:0] == 0 || perf[15:8] == 0)
-        fail($sformatf("PERF %h after conversion", perf));
+      check_perf(perf, "table loaded while converting");
       bus_write(REG_PERF, 0);
 
       // timeout with pll48 stopped low
@@ -1326,8 +1335,6 @@ package asrc_test_pkg;
       wait_bus_status(BS_STALE, 0, 4000.0, "handshake after dsp_clk runs");
       expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL after the timeout");
     endtask
-
-
 
     // a source that jumps from 48 kHz to 192 kHz, and one that stops
     task slip_cases();
