@@ -462,6 +462,13 @@ package asrc_test_pkg;
     // source's idle slot taken as a frame) are both fair readings of the
     // interface
     task frame_offset(int source, output int offset);
+      frame_lead(source, offset);
+      if (offset < 0 || offset > 1)
+        fail($sformatf("FRAME_COUNT leads the frames sent by %0d", offset));
+    endtask
+
+    // FRAME_COUNT minus the frames sent, a quarter frame after one was sent
+    task frame_lead(int source, output int lead);
       logic [31:0] count;
       int unsigned sent;
       real frame_ns;
@@ -470,9 +477,7 @@ package asrc_test_pkg;
       #(frame_ns / 4.0);
       sent = source == SOURCE_AES ? aes.frames_done : i2s.frames_done;
       bus_read(REG_FRAME_COUNT, count);
-      offset = int'((count[9:0] - sent) & 10'h3FF);
-      if (offset > 1)
-        fail($sformatf("FRAME_COUNT reads %0d after %0d frames sent", count[9:0], sent));
+      lead = int'((count[9:0] - sent + 10'd512) & 10'h3FF) - 512;
       note($sformatf("FRAME_COUNT %0d after %0d frames sent", count[9:0], sent));
     endtask
 
@@ -1008,7 +1013,8 @@ package asrc_test_pkg;
     task stopped_cases();
       logic [31:0] data, events;
       bit resp;
-      int first;
+      int first, lead_before, lead_after, sent_in_stop;
+      int unsigned sent_at_stop;
       bus_write(REG_IRQ_ENABLE, EV_TIMEOUT);
       clear_events();
 
@@ -1051,10 +1057,12 @@ package asrc_test_pkg;
       tone_window(SOURCE_I2S, 8, "F44 after pll48 stopped");
 
       // pll44 stops low and runs again; a write refused while stale has no effect
+      frame_lead(SOURCE_I2S, lead_before);
       clear_events();
       sink.checking = 0;
       h.pll44_stop_level = 0;
       h.pll44_run = 0;
+      sent_at_stop = i2s.frames_done;
       wait_ns(300.0);
       expect_timeout(0, REG_STATUS, 0, "STATUS read with pll44 stopped");
       expect_error(1, REG_COEF + 14'(4 * 9), 32'h00AB_CDEF, 1, "COEF write while stale");
@@ -1063,8 +1071,16 @@ package asrc_test_pkg;
       // four frames fill the FIFO in 21 us at 192 kHz
       wait_ns(30000.0);
       h.pll44_run = 1;
+      sent_in_stop = int'(i2s.frames_done - sent_at_stop);
       wait_bus_status(BS_STALE, 0, 4000.0, "pending read after pll44 runs");
       expect_events(EV_TIMEOUT | EV_FIFO_OVERRUN, 0, "pll44 stopped for 30 us");
+
+      // Dropped frames are not counted. At most one of the four slots was in
+      // use when dsp_clk stopped, so at least three of the frames sent fitted.
+      frame_lead(SOURCE_I2S, lead_after);
+      if (lead_before - lead_after < 1 || lead_before - lead_after > sent_in_stop - 3)
+        fail($sformatf("FRAME_COUNT fell behind by %0d frames over a FIFO overrun, %0d frames sent while stopped",
+                       lead_before - lead_after, sent_in_stop));
       expect_read(REG_COEF + 14'(4 * 9), coef_words[9], 32'hFFFF_FFFF, "COEF write refused while stale");
       expect_read(REG_CLOCK_CTRL, F44, 32'h1, "family after pll44 ran again");
       resync_sink();
@@ -1097,6 +1113,7 @@ package asrc_test_pkg;
       wait_branch(F48, 6000.0);
       wait_bus_status(BS_STALE, 0, 4000.0, "pending write after the switch");
       expect_read(REG_COEF + 14'(4 * 7), 32'h00C0_FFEE, 32'hFFFF_FFFF, "timed-out COEF write");
+      expect_read(REG_DSP_CTRL, TABLE_VALID, 32'h7, "PORT_EN after the switch away from a stopped pll44");
       bus_write(REG_COEF + 14'(4 * 7), coef_words[7]);
 
       // a datapath reset clears a request left by a timeout, which then never
