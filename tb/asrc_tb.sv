@@ -21,18 +21,21 @@ module asrc_tb;
   logic [23:0] mod_sample;
   logic [2:0] mod_channel;
   logic mod_valid;
+  logic scan_mode = 0;
+  logic bus_clk;
 
   ahb_if ahb (
-    .hclk      (harness.hclk),
+    .hclk      (bus_clk),
     .hrdata    (hrdata),
     .hreadyout (hreadyout),
     .hresp     (hresp)
   );
 
   // The block's inputs take the values that the test classes set at each
-  // falling edge of hclk; the classes set them after the rising edge. hready
-  // is the slave's own hreadyout while its data phase runs, as in a
-  // one-slave bus, and hold_ready_low stands for another slave's wait state.
+  // falling edge of the bus clock; the classes set them after the rising
+  // edge. hready is the slave's own hreadyout while its data phase runs, as
+  // in a one-slave bus, and hold_ready_low stands for another slave's wait
+  // state. In scan_mode the slave runs on scan_clk, and so does the bus.
   logic hresetn = 0;
   logic hsel = 0;
   logic [13:0] haddr = '0;
@@ -46,7 +49,16 @@ module asrc_tb;
   logic dsp_rst_n = 0;
   logic in_rst_n = 0;
 
+  assign bus_clk = scan_mode ? harness.scan_clk : harness.hclk;
+
+  // resets and scan_mode change while scan_clk may be stopped
   always @(negedge harness.hclk) begin
+    scan_mode = asrc_tb_pins::scan_mode;
+    dsp_rst_n = asrc_tb_pins::dsp_rst_n;
+    in_rst_n = asrc_tb_pins::in_rst_n;
+  end
+
+  always @(negedge bus_clk) begin
     hresetn = asrc_tb_pins::hresetn;
     hsel = asrc_tb_pins::hsel;
     haddr = asrc_tb_pins::haddr;
@@ -55,17 +67,15 @@ module asrc_tb;
     hsize = asrc_tb_pins::hsize;
     hwdata = asrc_tb_pins::hwdata;
     hold_ready_low = asrc_tb_pins::hold_ready_low;
-    dsp_rst_n = asrc_tb_pins::dsp_rst_n;
-    in_rst_n = asrc_tb_pins::in_rst_n;
   end
 
   assign hready = hold_ready_low ? 1'b0 : (data_phase ? hreadyout : 1'b1);
 
-  always @(posedge harness.hclk)
+  always @(posedge bus_clk)
     data_phase <= hresetn && (hsel && htrans[1] && hready || data_phase && !hreadyout);
 
   // an idle bus answers ready and OKAY
-  always @(negedge harness.hclk)
+  always @(negedge bus_clk)
     if (hresetn && !data_phase && !hold_ready_low && (hreadyout !== 1'b1 || hresp !== 1'b0))
       stop_on($sformatf("AHB: idle bus shows hreadyout %b hresp %b", hreadyout, hresp));
 
@@ -82,7 +92,7 @@ module asrc_tb;
     .pll44_clk   (harness.pll44_clk),
     .scan_clk    (harness.scan_clk),
     .dsp_rst_n   (dsp_rst_n),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_en     (1'b0),
     .scan_in     (8'h00),
     .scan_out    (scan_out),

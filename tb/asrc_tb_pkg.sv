@@ -94,6 +94,7 @@ package asrc_tb_pins;
   logic        hold_ready_low = 0;
   logic        dsp_rst_n = 0;
   logic        in_rst_n = 0;
+  logic        scan_mode = 0;
 endpackage
 
 // Parameters of the two bit-exact cases

@@ -1196,6 +1196,8 @@ package asrc_test_pkg;
       logic [13:0] misaligned [4] = '{14'h101, 14'h002, 14'h2003, 14'h00E};
       logic [13:0] unmapped [6] = '{14'h014, 14'h0FC, 14'h124, 14'h1FC, 14'h1000, 14'h1FFC};
       bit good, resp;
+      scan_capture();
+
       // during the datapath and input resets
       asrc_tb_pins::dsp_rst_n = 0;
       asrc_tb_pins::in_rst_n = 0;
@@ -1351,6 +1353,39 @@ package asrc_test_pkg;
       h.pll48_run = 1;
       wait_bus_status(BS_STALE, 0, 4000.0, "handshake after dsp_clk runs");
       expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL after the timeout");
+    endtask
+
+    // scan_mode with scan_en low: scan_clk clocks the bus side and the
+    // datapath, and every reset follows its port at once
+    task scan_capture();
+      // scan_mode changes only in reset, with scan_clk low
+      h.scan_run = 0;
+      wait_ns(100.0);
+      asrc_tb_pins::scan_mode = 1;
+      wait_ns(60.0);
+      h.scan_run = 1;
+      asrc_tb_pins::hresetn = 1;
+      asrc_tb_pins::dsp_rst_n = 1;
+      asrc_tb_pins::in_rst_n = 1;
+      wait_ns(100.0);
+
+      expect_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID in scan_mode");
+      expect_read(REG_BUS_STATUS, 0, 32'h3, "BUS_STATUS in scan_mode");
+      bus_write(REG_IRQ_ENABLE, 32'h15);
+      expect_read(REG_IRQ_ENABLE, 32'h15, EV_ALL, "IRQ_ENABLE in scan_mode");
+      expect_read(REG_DSP_CTRL, 0, 32'h7, "DSP_CTRL in scan_mode");
+      bus_write(REG_RATIO, 32'h5CA1_AB1E);
+      expect_read(REG_RATIO, 32'h5CA1_AB1E, 32'hFFFF_FFFF, "RATIO in scan_mode");
+
+      asrc_tb_pins::dsp_rst_n = 0;
+      asrc_tb_pins::in_rst_n = 0;
+      asrc_tb_pins::hresetn = 0;
+      wait_ns(200.0);
+      h.scan_run = 0;
+      wait_ns(100.0);
+      asrc_tb_pins::scan_mode = 0;
+      wait_ns(60.0);
+      h.scan_run = 1;
     endtask
 
     // a source that jumps from 48 kHz to 192 kHz, and one that stops
