@@ -12,6 +12,7 @@ interface asrc_harness_if;
   bit scan_run = 0;
   logic pll48_stop_level = 0;
   logic pll44_stop_level = 0;
+  real pll48_poll_ns = 100.0;
   logic irq;
 
   // A stopped clock rests at its stop level and only polls its run flag
@@ -20,7 +21,7 @@ interface asrc_harness_if;
     if (pll48_run || pll48_clk != pll48_stop_level)
       pll48_clk = ~pll48_clk;
     else
-      #(100.0);
+      #(pll48_poll_ns);
   end
 
   initial begin
@@ -1353,6 +1354,7 @@ package asrc_test_pkg;
       h.pll48_run = 1;
       wait_bus_status(BS_STALE, 0, 4000.0, "handshake after dsp_clk runs");
       expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL after the timeout");
+      timeout_limit();
     endtask
 
     // scan_mode with scan_en low: scan_clk clocks the bus side and the
@@ -1386,6 +1388,63 @@ package asrc_test_pkg;
       asrc_tb_pins::scan_mode = 0;
       wait_ns(60.0);
       h.scan_run = 1;
+    endtask
+
+    // pll48 stops and restarts a little later each time, until a read of
+    // RATIO times out. A read answered OKAY, even in the last cycle before
+    // the limit, leaves neither TIMEOUT nor STALE behind.
+    task timeout_limit();
+      logic [31:0] data, events, status;
+      bit resp, timed_out;
+      real restart_ns;
+      int answered, waits;
+      h.pll48_poll_ns = 1.0;
+      bus_write(REG_IRQ_ENABLE, 0);
+      bus_write(REG_RATIO, 32'h600D_CAFE);
+      restart_ns = 500.0;
+      answered = 0;
+      timed_out = 0;
+      for (int trial = 0; trial < 60 && !timed_out; trial++) begin
+        clear_events();
+        h.pll48_stop_level = 0;
+        h.pll48_run = 0;
+        wait_ns(100.0);
+        fork
+          begin
+            #(restart_ns);
+            h.pll48_run = 1;
+          end
+        join_none
+        bus.read(REG_RATIO, data, resp);
+        waits = bus.last_waits;
+        check_components();
+        if (!resp) begin
+          answered++;
+          if (data != 32'h600D_CAFE)
+            fail($sformatf("RATIO reads %h after %0d wait cycles", data, waits));
+          bus_read(REG_IRQ_STATUS, events);
+          bus_read(REG_BUS_STATUS, status);
+          if (events[3] || status[BS_STALE])
+            fail($sformatf("read answered OKAY after %0d wait cycles, then IRQ_STATUS %h and BUS_STATUS %h",
+                           waits, events, status));
+          // come close to the limit at once, then in steps of a quarter hclk cycle
+          restart_ns += (answered == 1 && waits < 58) ? 20.0 * (60 - waits) : 5.0;
+        end else begin
+          timed_out = 1;
+          if (answered == 0)
+            fail("the first read of the timeout sweep already timed out");
+          if (waits < 63 || waits > 70)
+            fail($sformatf("timeout ERROR after %0d wait cycles, expected 64", waits));
+          note($sformatf("timeout limit: OKAY up to %0.0f ns after the stop, ERROR after %0d wait cycles",
+                         restart_ns - 5.0, waits));
+          expect_events(EV_TIMEOUT, 0, "timeout at the limit");
+          wait_bus_status(BS_STALE, 0, 4000.0, "handshake after the timeout at the limit");
+        end
+        wait_ns(500.0);
+      end
+      if (!timed_out)
+        fail("the timeout sweep never reached the 64-cycle limit");
+      h.pll48_poll_ns = 100.0;
     endtask
 
     // a source that jumps from 48 kHz to 192 kHz, and one that stops
