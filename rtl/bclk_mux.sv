@@ -4,7 +4,7 @@
 // dsp_clk through two flops. The new branch is requested as soon as the old
 // one is seen closed, and a switch in progress is finished before the select
 // is followed again. A bit clock that shows no edge for 64 dsp_clk cycles is
-// treated as stopped: it no longer holds up a switch and its AND is cleared.
+// treated as stopped and its AND is cleared, and a reset clears both ANDs.
 `default_nettype none
 
 module bclk_mux (
@@ -25,9 +25,13 @@ module bclk_mux (
   logic enable_aes;
   logic beat_i2s;
   logic beat_aes;
+  logic fallen_i2s;
+  logic fallen_aes;
 
   logic seen_i2s;
   logic seen_aes;
+  logic fallen_seen_i2s;
+  logic fallen_seen_aes;
   logic beat_seen_i2s;
   logic beat_seen_aes;
   logic beat_last_i2s;
@@ -39,9 +43,13 @@ module bclk_mux (
   logic target_i2s;
   logic target_aes;
   logic steady;
+  logic awake;
+  logic [1:0] held;
 
   logic dead_i2s;
   logic dead_aes;
+  logic open_i2s;
+  logic open_aes;
   logic on_i2s;
   logic on_aes;
   logic settled;
@@ -62,9 +70,11 @@ module bclk_mux (
     if (!rst_n) begin
       enable_i2s <= 1'b0;
       beat_i2s <= 1'b0;
+      fallen_i2s <= 1'b0;
     end else begin
       enable_i2s <= request_i2s;
       beat_i2s <= ~beat_i2s;
+      fallen_i2s <= 1'b1;
     end
   end
 
@@ -72,9 +82,11 @@ module bclk_mux (
     if (!rst_n) begin
       enable_aes <= 1'b0;
       beat_aes <= 1'b0;
+      fallen_aes <= 1'b0;
     end else begin
       enable_aes <= request_aes;
       beat_aes <= ~beat_aes;
+      fallen_aes <= 1'b1;
     end
   end
 
@@ -91,6 +103,20 @@ module bclk_mux (
     .rst_n (rst_n),
     .d     (enable_aes),
     .q     (seen_aes)
+  );
+
+  sync_bit u_sync_fallen_i2s (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fallen_i2s),
+    .q     (fallen_seen_i2s)
+  );
+
+  sync_bit u_sync_fallen_aes (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (fallen_aes),
+    .q     (fallen_seen_aes)
   );
 
   sync_bit u_sync_beat_i2s (
@@ -135,11 +161,15 @@ module bclk_mux (
   assign dead_i2s = idle_i2s[6];
   assign dead_aes = idle_aes[6];
 
+  // A reset clears the enable, but the gate latch keeps passing a high level
+  // until the clock falls, so after reset a branch counts as open until then.
   // A blocked branch counts as closed. The block is lifted only after the
-  // clock runs again and its enable is seen low, so the AND never opens on
+  // clock runs again and the branch is seen closed, so the AND never opens on
   // a gate that still passes the clock.
-  assign on_i2s = seen_i2s & ~blocked_i2s;
-  assign on_aes = seen_aes & ~blocked_aes;
+  assign open_i2s = seen_i2s | ~fallen_seen_i2s;
+  assign open_aes = seen_aes | ~fallen_seen_aes;
+  assign on_i2s = open_i2s & ~blocked_i2s;
+  assign on_aes = open_aes & ~blocked_aes;
 
   always_comb begin
     if (target_i2s) begin
@@ -164,8 +194,6 @@ module bclk_mux (
       target_i2s <= 1'b0;
       target_aes <= 1'b0;
       steady <= 1'b0;
-      blocked_i2s <= 1'b0;
-      blocked_aes <= 1'b0;
     end else begin
       steady <= settled;
 
@@ -173,10 +201,30 @@ module bclk_mux (
         target_i2s <= ~select;
         target_aes <= select;
       end
-
-      blocked_i2s <= (dead_i2s & ~target_i2s) | (blocked_i2s & (dead_i2s | seen_i2s));
-      blocked_aes <= (dead_aes & ~target_aes) | (blocked_aes & (dead_aes | seen_aes));
     end
+  end
+
+  // Cycles spent in reset. Two cycles into a reset no gate can start a pulse
+  // any more, so both blocks are set there. They stay set for two cycles
+  // after the reset, while no branch can be requested yet, so that even a
+  // reset of two cycles sets them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awake <= 1'b0;
+    end else begin
+      awake <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held <= awake ? 2'b00 : {held[0], 1'b1};
+  end
+
+  // The blocks have no reset, because clearing one could reopen an AND on a
+  // gate that still passes a high level
+  always_ff @(posedge clk) begin
+    blocked_i2s <= held[1] | (dead_i2s & ~target_i2s) | (blocked_i2s & (dead_i2s | open_i2s));
+    blocked_aes <= held[1] | (dead_aes & ~target_aes) | (blocked_aes & (dead_aes | open_aes));
   end
 
   assign aes_enabled = enable_aes;

@@ -1,10 +1,11 @@
 // Glitch-free mux that makes dsp_clk from pll48_clk, pll44_clk or scan_clk.
-// The two PLL branches pass a token through two-flop synchronizers, and only
-// the branch that holds it may open its clock gate, so a branch opens only
-// after the other has closed and given the token away. A branch that waits
-// for the token and sees no edge of the other clock for 64 of its own cycles
-// takes it by force and clears the other branch's AND. scan_mode opens the
-// scan branch and closes both PLL branches at their ANDs.
+// The PLL branches pass a token through two-flop synchronizers, and a branch
+// opens its clock gate only while it holds the token and sees the other gate
+// closed, which each branch reports from a flop on its own falling edge. A
+// branch that waits and sees no edge of the other clock for 64 of its own
+// cycles clears the other branch's AND, as does a reset, and the AND is set
+// again once that branch is seen closed. scan_mode opens the scan branch and
+// closes both PLL branches at their ANDs.
 `default_nettype none
 
 module dsp_clock_mux (
@@ -30,8 +31,12 @@ module dsp_clock_mux (
   logic token_pll44;
   logic beat_pll48;
   logic beat_pll44;
-  logic forced_pll48;
-  logic forced_pll44;
+  logic closed_pll48;
+  logic free_pll48;
+  logic closed_pll44;
+  logic free_pll44;
+  logic [1:0] held_pll48;
+  logic [1:0] held_pll44;
 
   logic select_pll48;
   logic select_pll44;
@@ -39,6 +44,8 @@ module dsp_clock_mux (
   logic token_seen_pll44;
   logic blocked_seen_pll48;
   logic blocked_seen_pll44;
+  logic closed_seen_pll48;
+  logic closed_seen_pll44;
   logic beat_seen_pll48;
   logic beat_seen_pll44;
   logic beat_last_pll48;
@@ -46,14 +53,20 @@ module dsp_clock_mux (
   logic [6:0] idle_pll48;
   logic [6:0] idle_pll44;
 
+  logic token_ours_pll48;
+  logic token_ours_pll44;
   logic holds_pll48;
   logic holds_pll44;
+  logic clear_pll48;
+  logic clear_pll44;
   logic want_pll48;
   logic want_pll44;
   logic open_pll48;
   logic open_pll44;
   logic waiting_pll48;
+  logic stalled_pll48;
   logic waiting_pll44;
+  logic stalled_pll44;
   logic beat_change_pll48;
   logic beat_change_pll44;
 
@@ -103,6 +116,13 @@ module dsp_clock_mux (
     .q     (blocked_seen_pll48)
   );
 
+  sync_bit u_sync_closed_pll48 (
+    .clk   (pll48_clk),
+    .rst_n (rst_n_pll48),
+    .d     (closed_pll44),
+    .q     (closed_seen_pll48)
+  );
+
   sync_bit u_sync_beat_pll48 (
     .clk   (pll48_clk),
     .rst_n (rst_n_pll48),
@@ -110,11 +130,15 @@ module dsp_clock_mux (
     .q     (beat_seen_pll48)
   );
 
-  // pll48 holds the token while both token bits are equal
-  assign holds_pll48 = (token_pll48 == token_seen_pll48) | forced_pll48;
+  // pll48 has the token while both token bits are equal, and may also open
+  // once it has blocked pll44
+  assign token_ours_pll48 = token_pll48 == token_seen_pll48;
+  assign holds_pll48 = token_ours_pll48 | pll44_blocked;
+  assign clear_pll48 = closed_seen_pll48 | pll44_blocked;
   assign want_pll48 = ~select_pll48;
-  assign open_pll48 = running_pll48 & holds_pll48 & want_pll48 & ~blocked_seen_pll48;
-  assign waiting_pll48 = running_pll48 & want_pll48 & ~holds_pll48 & ~blocked_seen_pll48;
+  assign open_pll48 = running_pll48 & want_pll48 & holds_pll48 & clear_pll48 & ~blocked_seen_pll48;
+  assign waiting_pll48 = running_pll48 & want_pll48 & ~blocked_seen_pll48 & ~(holds_pll48 & clear_pll48);
+  assign stalled_pll48 = running_pll48 & want_pll48 & ~open_pll48;
   assign beat_change_pll48 = beat_seen_pll48 ^ beat_last_pll48;
 
   always_ff @(posedge pll48_clk or negedge rst_n_pll48) begin
@@ -124,9 +148,8 @@ module dsp_clock_mux (
       beat_last_pll48 <= 1'b0;
       pll48_on <= 1'b0;
       token_pll48 <= 1'b0;
-      forced_pll48 <= 1'b0;
-      pll44_blocked <= 1'b0;
       idle_pll48 <= '0;
+      free_pll48 <= 1'b0;
     end else begin
       running_pll48 <= 1'b1;
       beat_pll48 <= ~beat_pll48;
@@ -134,24 +157,54 @@ module dsp_clock_mux (
       pll48_on <= open_pll48;
 
       // Hand the token over one cycle after the gate enable fell
-      if ((token_pll48 == token_seen_pll48) && (!want_pll48 || blocked_seen_pll48)) begin
+      if (token_ours_pll48 && !want_pll48) begin
         token_pll48 <= ~token_pll48;
       end
 
       // Stopped pll44 clock
-      if (!waiting_pll48 || beat_change_pll48) begin
+      if (!stalled_pll48 || beat_change_pll48) begin
         idle_pll48 <= '0;
       end else if (!idle_pll48[6]) begin
         idle_pll48 <= idle_pll48 + 7'd1;
       end
 
-      if (waiting_pll48 && idle_pll48[6]) begin
-        forced_pll48 <= 1'b1;
-        pll44_blocked <= 1'b1;
-      end else if (forced_pll48 && token_pll48 == token_seen_pll48) begin
-        forced_pll48 <= 1'b0;
-        pll44_blocked <= 1'b0;
-      end
+      free_pll48 <= stalled_pll48 & blocked_seen_pll48 & idle_pll48[6];
+    end
+  end
+
+  // The enable only changes after a rising edge, so the value at the falling
+  // edge is what the gate latch passes at the next high phase
+  always_ff @(negedge pll48_clk or negedge rst_n_pll48) begin
+    if (!rst_n_pll48) begin
+      closed_pll48 <= 1'b0;
+    end else begin
+      closed_pll48 <= ~open_pll48;
+    end
+  end
+
+  // Cycles spent in reset, cleared when the reset ends. Two cycles into a
+  // reset no gate can start a pulse any more, so both blocks are set there.
+  always_ff @(posedge pll48_clk or posedge rst_n) begin
+    if (rst_n) begin
+      held_pll48 <= 2'b00;
+    end else begin
+      held_pll48 <= {held_pll48[0], 1'b1};
+    end
+  end
+
+  // Block of the pll44 branch. It has no reset, because clearing it could
+  // reopen the AND on a gate that still passes a high level. A block left by
+  // a stopped pll48 clock, such as its power-up value, is cleared from the
+  // pll44 side instead, once that side has seen no pll48 edge for 64 cycles
+  // and its own gate is closed. pll48 keeps the block while it is open
+  // without the token, since it then relies on it.
+  always_ff @(posedge pll48_clk or posedge free_pll44) begin
+    if (free_pll44) begin
+      pll44_blocked <= 1'b0;
+    end else if (held_pll48[1] || (waiting_pll48 && idle_pll48[6])) begin
+      pll44_blocked <= 1'b1;
+    end else if (closed_seen_pll48 && !(open_pll48 && !token_ours_pll48)) begin
+      pll44_blocked <= 1'b0;
     end
   end
 
@@ -177,6 +230,13 @@ module dsp_clock_mux (
     .q     (blocked_seen_pll44)
   );
 
+  sync_bit u_sync_closed_pll44 (
+    .clk   (pll44_clk),
+    .rst_n (rst_n_pll44),
+    .d     (closed_pll48),
+    .q     (closed_seen_pll44)
+  );
+
   sync_bit u_sync_beat_pll44 (
     .clk   (pll44_clk),
     .rst_n (rst_n_pll44),
@@ -184,11 +244,14 @@ module dsp_clock_mux (
     .q     (beat_seen_pll44)
   );
 
-  // pll44 holds the token while the token bits differ
-  assign holds_pll44 = (token_pll44 != token_seen_pll44) | forced_pll44;
+  // pll44 has the token while the token bits differ
+  assign token_ours_pll44 = token_pll44 != token_seen_pll44;
+  assign holds_pll44 = token_ours_pll44 | pll48_blocked;
+  assign clear_pll44 = closed_seen_pll44 | pll48_blocked;
   assign want_pll44 = select_pll44;
-  assign open_pll44 = running_pll44 & holds_pll44 & want_pll44 & ~blocked_seen_pll44;
-  assign waiting_pll44 = running_pll44 & want_pll44 & ~holds_pll44 & ~blocked_seen_pll44;
+  assign open_pll44 = running_pll44 & want_pll44 & holds_pll44 & clear_pll44 & ~blocked_seen_pll44;
+  assign waiting_pll44 = running_pll44 & want_pll44 & ~blocked_seen_pll44 & ~(holds_pll44 & clear_pll44);
+  assign stalled_pll44 = running_pll44 & want_pll44 & ~open_pll44;
   assign beat_change_pll44 = beat_seen_pll44 ^ beat_last_pll44;
 
   always_ff @(posedge pll44_clk or negedge rst_n_pll44) begin
@@ -198,33 +261,53 @@ module dsp_clock_mux (
       beat_last_pll44 <= 1'b0;
       pll44_on <= 1'b0;
       token_pll44 <= 1'b0;
-      forced_pll44 <= 1'b0;
-      pll48_blocked <= 1'b0;
       idle_pll44 <= '0;
+      free_pll44 <= 1'b0;
     end else begin
       running_pll44 <= 1'b1;
       beat_pll44 <= ~beat_pll44;
       beat_last_pll44 <= beat_seen_pll44;
       pll44_on <= open_pll44;
 
-      if ((token_pll44 != token_seen_pll44) && (!want_pll44 || blocked_seen_pll44)) begin
+      if (token_ours_pll44 && !want_pll44) begin
         token_pll44 <= ~token_pll44;
       end
 
       // Stopped pll48 clock
-      if (!waiting_pll44 || beat_change_pll44) begin
+      if (!stalled_pll44 || beat_change_pll44) begin
         idle_pll44 <= '0;
       end else if (!idle_pll44[6]) begin
         idle_pll44 <= idle_pll44 + 7'd1;
       end
 
-      if (waiting_pll44 && idle_pll44[6]) begin
-        forced_pll44 <= 1'b1;
-        pll48_blocked <= 1'b1;
-      end else if (forced_pll44 && token_pll44 != token_seen_pll44) begin
-        forced_pll44 <= 1'b0;
-        pll48_blocked <= 1'b0;
-      end
+      free_pll44 <= stalled_pll44 & blocked_seen_pll44 & idle_pll44[6];
+    end
+  end
+
+  always_ff @(negedge pll44_clk or negedge rst_n_pll44) begin
+    if (!rst_n_pll44) begin
+      closed_pll44 <= 1'b0;
+    end else begin
+      closed_pll44 <= ~open_pll44;
+    end
+  end
+
+  always_ff @(posedge pll44_clk or posedge rst_n) begin
+    if (rst_n) begin
+      held_pll44 <= 2'b00;
+    end else begin
+      held_pll44 <= {held_pll44[0], 1'b1};
+    end
+  end
+
+  // Block of the pll48 branch, cleared from the pll48 side as above
+  always_ff @(posedge pll44_clk or posedge free_pll48) begin
+    if (free_pll48) begin
+      pll48_blocked <= 1'b0;
+    end else if (held_pll44[1] || (waiting_pll44 && idle_pll44[6])) begin
+      pll48_blocked <= 1'b1;
+    end else if (closed_seen_pll44 && !(open_pll44 && !token_ours_pll44)) begin
+      pll48_blocked <= 1'b0;
     end
   end
 
