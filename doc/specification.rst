@@ -481,7 +481,23 @@ dsp_rst_n and in_rst_n are asserted asynchronously and released through
 two-flop reset synchronizers on every clock that their logic runs on. The
 clock muxes have their own synchronizers on the raw clocks they run on,
 because a mux's output is stopped while it is in reset; in reset neither
-branch of a mux is enabled (DR-4). hresetn resets the AHB slave directly,
+branch of a mux is enabled (DR-4).
+
+A reset must also respect a gate that is still passing a high level, since
+the gate latch closes only at its own clock's falling edge, which a stopped
+clock never gives. Each branch therefore keeps a flop on its own clock's
+falling edge that mirrors the gate latch, and a reset sets that flop to
+"open", so after a reset the other branch counts it as open until its clock
+has fallen once. Two cycles into a reset both functional ANDs are cleared,
+when no gate can start a new pulse and any level held from before has already
+lasted two cycles. A cleared AND is released only once its branch is seen
+closed. In the dsp clock mux a branch whose AND was cleared by the other PLL
+may clear that flag itself after 64 of its own cycles with no edge from the
+other PLL, and only while its own gate is closed, so a PLL that is off from
+power-up cannot keep the other branch blocked. The mux simulation covers
+resets at any phase with each clock running, stopped high and stopped low.
+
+hresetn resets the AHB slave directly,
 since AHB releases it synchronously with hclk, so a transfer in the first
 cycle after its release is taken (DR-5). In scan_mode every reset
 synchronizer's output follows its reset port.
