@@ -1,4 +1,6 @@
-# Checks of every landing, from an empty build folder: make ci. tools/README.rst says which tool runs each step.
+# Checks of every landing, from an empty build folder: make ci
+
+EQUIVALENCE_EXE ?= eqcheck
 
 CI_OUT ?= build/ci
 CI_THREADS ?= 3
@@ -88,7 +90,7 @@ ci-equivalence: $(PLACED).odb
 	  "report_json: report.json" \
 	  "log_file: equivalence.log" > $(EQUIVALENCE)/job.yaml
 	cd "$$(realpath $(EQUIVALENCE))" || exit 1; \
-	  eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
+	  $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -2 run.log; exit $$status
 
 # Early sign-off of the constraints and taps on the placed DEF
 ci-early: $(PLACED).def
