@@ -1126,14 +1126,24 @@ package asrc_test_pkg;
       wait_bus_status(BS_STALE, 1, 100.0, "pending write");
       asrc_tb_pins::dsp_rst_n = 0;
       wait_ns(1000.0);
+
+      // pll44 stays stopped high through the release, its gate last seen
+      // open, so dsp_clk comes from pll48 alone
       h.pll48_run = 1;
-      h.pll44_run = 1;
       wait_ns(500.0);
       asrc_tb_pins::dsp_rst_n = 1;
       wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
       expect_read(REG_BUS_STATUS, 0, 32'h4, "STALE after dsp_rst_n");
       wait_branch(F48, 4000.0);
       expect_read(REG_COEF + 14'(4 * 9), coef_words[9], 32'hFFFF_FFFF, "COEF write cleared by dsp_rst_n");
+
+      // pll44 runs again and can be selected
+      h.pll44_run = 1;
+      wait_ns(1000.0);
+      bus_write(REG_CLOCK_CTRL, F44);
+      wait_branch(F44, 4000.0);
+      expect_read(REG_CLOCK_CTRL, F44, 32'h1, "family after pll44 ran again");
+      expect_read(REG_DSP_CTRL, 0, 32'h7, "DSP_CTRL on pll44 after dsp_rst_n");
     endtask
 
     // ------------------------------------------------------------------
