@@ -36,7 +36,9 @@ module asrc_tb;
   // edge. hready is the slave's own hreadyout while its data phase runs, as
   // in a one-slave bus, and hold_ready_low stands for another slave's wait
   // state. In scan_mode the slave runs on scan_clk, and so does the bus.
-  logic hresetn = 0;
+  // The resets start high and fall at the first falling edge of hclk, so
+  // that every asynchronous reset sees an edge even from a random start.
+  logic hresetn = 1;
   logic hsel = 0;
   logic [13:0] haddr = '0;
   logic [1:0] htrans = '0;
@@ -46,8 +48,8 @@ module asrc_tb;
   logic data_phase = 0;
   logic hold_ready_low = 0;
   logic hready;
-  logic dsp_rst_n = 0;
-  logic in_rst_n = 0;
+  logic dsp_rst_n = 1;
+  logic in_rst_n = 1;
 
   assign bus_clk = scan_mode ? harness.scan_clk : harness.hclk;
 
