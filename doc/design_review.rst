@@ -4,20 +4,40 @@ ASRC block design review
 The architecture was reviewed before any design work by reviewers who had no
 part in it and saw only the requirements and the architecture itself. They
 worked concrete cases through it and reported only faults that they could show
-with a failing case. A second round
-on the specification and the interface worked five more cases (R2-1 to R2-5).
-Every finding below is fixed in the specification or the interface, except
-DR-12, which stands with its reason.
+with a failing case. A second round on the specification and the interface
+worked five more cases (R2-1 to R2-5). Every finding of the two rounds is
+fixed in the specification or the interface, except DR-12, which stands with
+its reason.
 
-Bench runs are named by their plusarg (``+test=NAME``). The mux simulation
-switches each clock mux 200 times at random phase and checks the narrowest
-output pulse and the switch time. The insertion-delay script writes the table
-of WNS, TNS, worst hold, insertion delay and skew for each mode and clock from
-the routed database.
+Four later cases (S-1 to S-4) were found by the clock mux switching
+simulation, not by a review. Three are reset faults of the clock muxes, fixed
+in the RTL. The fourth is a change of scan_mode at random phase, which cuts
+pulses and which the specification now forbids. The run record "Clock mux
+switching" gives the failing seeds and the figures before and after the fix.
+
+The last column names what covers each case:
+
+- A bench run is a run of the top-level testbench, named by its plusarg
+  (``+test=NAME``: workload, bitexact, fullscale, resets, switches or ahb).
+  Its tone check fits every output channel to the tone that was sent, with
+  the amplitude within 5% and the residual under 1/2048 of full scale, and
+  holds output frames to 432 cycles apart, give or take 27.
+- The mux simulation (``tb/clock_mux_tb.sv``) switches each clock mux 200
+  times a seed at random phase, with resets, stopped clocks and scan_mode
+  steps in between, and fails on any output pulse narrower than 6.028 ns or
+  any switch slower than the specification allows. Its figures in the last
+  column are from seeds 1 to 500 with scan_mode changed only in reset.
+- The clock table (``scripts/clock_table.py``) gives WNS, TNS, worst hold,
+  insertion delay and skew for each mode and clock of the routed database.
+  The floorplan check (``scripts/check_floorplan.py``) holds the placed
+  design to the floorplan and scan targets on every landing.
+
+No result of the clock table or of the sign-off timing on a routed layout is
+recorded yet, so the cases that name them are not yet covered.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 34 8 31 20
+   :widths: 6 29 7 29 29
 
    * - Id
      - Failing case
@@ -30,7 +50,9 @@ the routed database.
      - high
      - The half-band multiplier is 25 x 24 behind a 25-bit pre-adder, and the
        sum is kept in 54 bits.
-     - ``+test=fullscale``, bit-exact against the reference model
+     - ``+test=fullscale``, bit for bit against the reference model on a case
+       in which every expected sample changes if the pre-add wraps at 24 bits.
+       The model's own test of the full-scale pre-add.
    * - DR-2
      - The word clocks were counted in the input capture while the half-band
        wrote history at its own index. in_rst_n released 10 frames before
@@ -40,8 +62,12 @@ the routed database.
      - The FIFO's Gray write pointer, widened to 10 bits, is the one frame
        count. The half-band writes frame F at 4F, and a reset of either side
        restarts FIFO, history index, loop and mute together.
-     - ``+test=resets``, each reset alone in mid-traffic, released in both
-       orders and at different delays, output equal to the model after relock
+     - ``+test=resets``, in mid-traffic: in_rst_n released ten input frames
+       before dsp_rst_n, and dsp_rst_n released about four frames before
+       in_rst_n, each followed by relock and the tone check over 24 frames.
+       The output after a reset is not compared with the model.
+       ``+test=bitexact`` and ``+test=fullscale`` hold the frame count and the
+       4F mapping to the model through NCO_LOAD and the output.
    * - DR-3
      - Sampling the frame count once an output frame quantizes the phase to
        one output period. A 48 kHz input 20 ppm fast then gives a 3.84 Hz
@@ -51,8 +77,12 @@ the routed database.
      - The synchronized count is sampled every dsp_clk cycle and each new
        frame is time-stamped within the output frame, so the detector
        resolves 1/432 of an output frame.
-     - Reference model of the loop, and ``+test=tracking`` with a 20 ppm
-       offset against the specification's tracking bounds
+     - The loop model in this case: NCO phase within 0.82 ns peak-to-peak over
+       0.8 s, and a model test of lock and ripple. ``+test=workload`` with the
+       same input and up to 5 ns of random jitter on every bit-clock edge:
+       RATIO_NOW within 100 ppm at eight readings from 2 ms after lock, the
+       tone check and no event. The run lasts milliseconds, far less than one
+       period of the sawtooth, so only the model shows the fix itself.
    * - DR-4
      - dsp_rst_n cleared both clock muxes and was released by a synchronizer
        on the dsp_clk that the cleared mux had stopped, so the block never
@@ -61,25 +91,34 @@ the routed database.
      - high
      - Each mux's flops are reset through synchronizers on the raw clocks
        they run on, and in reset neither branch is enabled.
-     - ``+test=resets`` from power-up, and the mux simulation with resets
-       asserted at random phase
+     - Every bench run leaves the power-up reset with BUS_STATUS showing the
+       pll48 branch. ``+test=resets`` asserts dsp_rst_n alone in F44 in
+       mid-traffic, and the mux comes back on pll48. The mux simulation
+       asserts resets at random times, also with the selected clock stopped.
    * - DR-5
      - A write in the first cycle after hresetn rises met the slave's reset
        synchronizer still in reset, was answered OKAY and was lost.
      - high
      - The AHB slave is reset directly by hresetn, which has an input delay
        against hclk so that recovery and removal are timed.
-     - ``+test=ahb`` and ``+test=resets``, an access in the first cycle after
-       each reset
+     - ``+test=resets``: accesses to bus-side and dsp-side registers in the
+       first hclk cycle after hresetn rises, three times, each answered OKAY
+       and taken. After
+       in_rst_n and dsp_rst_n a first-cycle write may end either way, and its
+       effect must match its response.
    * - DR-6
      - A standard bit-clock mux switching from 32 kHz I2S (2.048 MHz) to
        192 kHz AES3 took 8 to 15 cycles of the new clock, against eight.
      - high
-     - The bit-clock mux is controlled from dsp_clk and each branch changes
-       just after a falling edge of its own clock. The worst switch is
-       T_old + T_new + 4 dsp_clk cycles, 7.6 new cycles.
-     - Mux simulation, 200 switches at random phase including the 32 and
-       192 kHz pairs both ways, and ``+test=switches``
+     - The bit-clock mux is controlled from dsp_clk and each branch's enable
+       is retimed on a falling edge of its own clock. The worst switch is
+       T_old + 1.5 T_new + 2 dsp_clk cycles, 7.8 new cycles.
+     - The mux simulation, with over 4,300 switches between 2.048 and
+       12.288 MHz each way in each family: 7.76 cycles at worst against
+       eight.
+       ``+test=switches`` changes the source under traffic (192 kHz I2S to
+       176.4 kHz AES3, three writes during the switch) and checks that the
+       output keeps running and relocks. It does not time the switch.
    * - DR-7
      - A clock that stops while high holds its gate's output high, so
        dsp_clk or in_bclk sticks and a dsp-side AHB wait hangs the bus.
@@ -87,8 +126,13 @@ the routed database.
      - An AND after each gate is cleared by a timeout once the old clock has
        shown no edge for 64 cycles, and every dsp-side AHB wait ends in ERROR
        after 64 hclk cycles.
-     - Mux simulation with the old clock stopped high and low, and
-       ``+test=stopped`` with the running family's PLL stopped
+     - The mux simulation, one switch in ten with the old clock stopped high
+       and one in ten stopped low: 68.87 of 72 cycles at worst in the dsp
+       clock mux, and 6.39 cycles of slack at least in the bit-clock mux.
+       ``+test=switches`` stops pll48 high, then pll44 low and high, sees
+       each dsp-side wait end in ERROR after 64 cycles and the mux leave a
+       stopped PLL for the other, and stops the I2S bit clock high before
+       moving to AES3. ``+test=ahb`` sweeps a read across the 64-cycle limit.
    * - DR-8
      - hresetn alone cleared the family and source selects, moving dsp_clk to
        pll48 under running audio in F44 and the input to a possibly absent
@@ -96,8 +140,10 @@ the routed database.
      - medium
      - Family, source, loop and table settings are cleared only by the
        datapath's resets. hresetn resets bus-side state only.
-     - ``+test=resets``, hresetn alone in mid-traffic in F44 from AES3 with
-       the output unchanged
+     - ``+test=resets``: hresetn alone, three times in mid-traffic in F44 from
+       AES3, with family, source and DSP_CTRL kept, the tone check across the
+       resets, and no LOCK_LOST or SLIP. ``+test=switches`` checks the family
+       kept through hresetn while an access is pending.
    * - DR-9
      - scan_clk bypassed the mux's gate and OR, so every sink arrived about
        0.5 ns earlier in shift, and 3.0 to 3.6 ns could hold in all modes
@@ -105,7 +151,8 @@ the routed database.
      - high
      - scan_clk is a third branch of each mux with the same cells, and
        scan_mode forces it on and the others off.
-     - Insertion-delay script in f48, f44 and shift on the routed database
+     - The clock table in f48, f44 and shift on the routed database. Not yet
+       run on a routed layout.
    * - DR-10
      - With 60 um on every side of each macro, the coefficient row was
        4 x 683.1 + 5 x 60 = 3,032 um, wider than the 2,959 um core.
@@ -113,23 +160,28 @@ the routed database.
      - 60 um where the met4 buses face and 30 um beside the met3 side pins
        make the row 2,882 um, which fits down to about 362,000 um2 of cells
        and taps. Utilization counts taps.
-     - Floorplan check (keep-outs, orientation, utilization)
+     - The floorplan check on the placed design (keep-outs, orientation,
+       utilization), which also fails as it should on a floorplan with a
+       quarter-turned bank
    * - DR-11
      - The locked goals of 16 cycles and 29 cycles of latency fail a two-lane
        build, which the requirements accept at 32 and 45.
      - medium
      - Two lanes are chosen only if the first synthesis puts four lanes
-       further from 38,000 cells. The goals are then re-locked at 32 and 45,
-       and stand as pending until then.
-     - Synthesis report of the first synthesis at both lane counts, with a
-       run record
+       further from 38,000 cells. That synthesis kept four lanes (24,511
+       cells against 17,882 with two), so the goals of 16 and 29 stand.
+     - The first synthesis at both lane counts (``make lanes``), in the run
+       record "First synthesis and placement". ``+test=workload`` and
+       ``+test=ahb`` hold PERF to 16 cycles and exactly 27 of latency with
+       four lanes, or 32 and at most 45 with two.
    * - DR-12
      - A size setting of 76,000 cells lets synthesis reach 114,000 logic
        cells before the sign-off size check fails.
      - medium
      - None. The planned count is an estimate, and synthesis settings alone
        move it by half, so the locked size bound is twice it.
-     - Synthesis report at every run, with the count in the run table
+     - The cell count in each synthesis log, and the sign-off size check,
+       which is still listed as pending
    * - R2-1
      - The mute depended on a FIFO slip, which cannot happen. What slips is
        the history, when the source jumps from 48 to 192 kHz or the input
@@ -139,8 +191,11 @@ the routed database.
      - A history distance check at every output frame holds (W - i) mod 128
        in 8 to 56. A failure drops lock, mutes, raises SLIP and restarts the
        loop.
-     - ``+test=slip``, source jump and input stop, with the mute and SLIP
-       inside the specified number of frames
+     - ``+test=workload``, at its end: a jump from 48 to 192 kHz raises SLIP
+       within 16 output frames, then relock and the tone check. An input stop
+       raises SLIP between 24/R - 1 and 28/R + 2 output frames after the last
+       frame, and STATUS then shows the loop unlocked and muted, with zeros at
+       the port.
    * - R2-2
      - The bit-clock mux's enable could change near the rising edge of the
        clock that it gates, so the gate latch could close on a changing
@@ -148,15 +203,20 @@ the routed database.
      - high
      - Each branch's enable is retimed in a flop on the falling edge of its
        own bit clock and settles during the low phase.
-     - Mux simulation at random phase, and the clock-gating check of the
-       timing in every mode
+     - The mux simulation at random phase, in which the flops have no delay,
+       so the race is only as good as the zero-delay ordering. Setup and hold
+       of each gate's enable in the sign-off timing of f48 and f44, not yet
+       run on a routed layout.
    * - R2-3
      - After power-up or a dsp reset the output was unmuted with random
        coefficients once the loop locked.
      - high
      - DSP_CTRL.TABLE_VALID is cleared by dsp_rst_n and is required for
        unmute.
-     - ``+test=resets``, zeros at the port until software sets TABLE_VALID
+     - ``+test=workload``: locked without TABLE_VALID, STATUS shows locked and
+       muted and the port carries zeros, and clearing TABLE_VALID while locked
+       mutes whole frames. ``+test=resets``: after dsp_rst_n, PORT_EN alone
+       gives zeros until TABLE_VALID is set.
    * - R2-4
      - A dsp reset alone returned the family to F48 and could restart the
        port on the wrong PLL while the modulator ran in F44.
@@ -164,8 +224,11 @@ the routed database.
      - DSP_CTRL.PORT_EN is cleared by dsp_rst_n and by any change of the
        active family, and the port stays silent until software enables it
        again.
-     - ``+test=resets`` and ``+test=switches``, mod_valid low after each until
-       PORT_EN is set
+     - ``+test=resets``: mod_valid stays low through dsp_rst_n and after it,
+       and PORT_EN still reads 0 once the family is set again.
+       ``+test=switches``: after a family switch mod_valid stays low and
+       DSP_CTRL shows PORT_EN clear until it is set, and PORT_EN also reads
+       clear after the mux leaves a stopped PLL.
    * - R2-5
      - A write that timed out stayed pending on the dsp side and could be
        taken with the data of the next access.
@@ -174,8 +237,62 @@ the routed database.
        handshake finishes or a reset clears it, BUS_STATUS.STALE reads 1 and
        every dsp-side access ends in ERROR. The timed-out write may still take
        effect.
-     - ``+test=stopped`` and ``+test=ahb``, a timeout, then ERROR and STALE,
-       then the write taking effect once the clock returns
+     - ``+test=switches``: a coefficient write times out with pll48 stopped,
+       STALE reads 1, dsp-side accesses end in ERROR at once, hresetn clears
+       STALE but keeps the request, and the write takes effect once the mux
+       has moved to pll44. A write refused while stale has no effect, and
+       dsp_rst_n clears a pending write, which never takes effect.
+       ``+test=ahb``: a read times out with pll48 stopped and STALE clears
+       once it runs again.
+   * - S-1
+     - dsp clock mux, reset with pll44 stopped high and its gate open. The
+       reset reopened pll44's AND, so dsp_clk stayed high until pll44 ran
+       again (347 cases in seeds 1 to 220). The same reopening gave runts of
+       0.106 ns after a forced takeover and 0.243 ns when pll44 restarted.
+     - high
+     - Each branch keeps a flop on its own clock's falling edge that mirrors
+       its gate, set to open by a reset, and the other branch opens only once
+       it has seen that branch closed or has cleared its AND. The flags that
+       clear the ANDs have no reset. They are set by the 64-cycle window or
+       two cycles into a reset and cleared once their branch is seen closed.
+       A flag left by a PLL that never runs is cleared by the blocked side
+       after 64 cycles.
+     - The mux simulation: no violation, and 6.028 ns as the narrowest pulse
+       at a reset (0.106 ns before the fix). ``+test=switches`` releases
+       dsp_rst_n with pll44 stopped high and its gate last open, and the dsp
+       side answers from pll48.
+   * - S-2
+     - Bit-clock mux, a short reset inside the high phase of a 2.048 MHz
+       aes_bclk. i2s_bclk opened while the aes_bclk gate still
+       passed its high phase, a 0.153 ns runt.
+     - high
+     - The retimed enable of each branch counts as open until its clock has
+       fallen once after the reset, and both ANDs are cleared two dsp_clk
+       cycles into a reset.
+     - The mux simulation, half of whose bit-clock mux resets last 2 to 4
+       dsp_clk cycles and start inside the selected clock's high phase:
+       24.688 ns as the narrowest pulse at a reset.
+   * - S-3
+     - Bit-clock mux, a reset with aes_bclk stopped high. The reset reopened
+       its AND until the 64-cycle window blocked it again at a random point,
+       a 0.801 ns runt.
+     - high
+     - As S-2. The flags that clear the ANDs have no reset and are cleared
+       only once their branch is seen closed.
+     - The mux simulation, with resets while the selected clock is stopped
+       high or low: no violation
+   * - S-4
+     - scan_mode drives the branch ANDs directly. Changed at random phase, it
+       cuts a high phase short on entry and can reopen a functional AND on
+       exit: 299 dsp and 99 bit-clock mux violations in seeds 1 to 20, down
+       to 0.114 ns.
+     - medium
+     - None in the logic. scan_mode is a static test input that may change
+       only while dsp_rst_n and in_rst_n are asserted and scan_clk is low
+       ("ASRC block specification", section Clocks).
+     - The mux simulation keeps the rule and passes. Its variant that breaks
+       the rule still fails and is kept as a record. ``+test=ahb`` enters and
+       leaves scan_mode in reset with scan_clk stopped low.
 
 The reviewers also recomputed the frame arithmetic (432 cycles, 54 a
 channel-sample, 16 used), one access a cycle on every coefficient and history
