@@ -54,19 +54,21 @@ two bit clocks following INPUT_CTRL.SOURCE. Either bit clock may stop at any
 time without harm.
 
 The modulator must run on the same PLL that CLOCK_CTRL.FAMILY selects, and its
-clock must land 3.3 ns after our PLL pins at ss. Our dsp_clk reaches every
-register 3.0 to 3.6 ns after the PLL pins, mux included, with its mean
-arrival placed at 3.3 ns, so the two sides of the port see nearly the same
-edge. The port budget assumes that match. Every 0.1 ns by which the
-modulator's clock lands early or late is taken from one side's budget.
+clock must land 3.3 ns after our PLL pins at ss. Our dsp_clk tree is built
+to reach every register 3.0 to 3.6 ns after the PLL pins, mux included, with
+its mean arrival at 3.3 ns, so that the two sides of the port see nearly the
+same edge (see Not yet available for what is measured). The port budget
+assumes that match. Every 0.1 ns by which the modulator's clock lands early
+or late is taken from one side's budget.
 
 At the modulator port the outside gets 7.8 ns of the 12.056 ns period in F48
 and 8.49 ns of the 13.122 ns period in F44. The block drives mod_sample,
 mod_channel and mod_valid at its pins within 4.26 ns (F48) or 4.63 ns (F44)
 of the common clock edge, which leaves 7.8 ns (8.49 ns) before the next edge
 for the chip's wires and the modulator's setup. mod_ready, launched by the
-modulator, may take up to 7.8 ns (8.49 ns) from that edge to reach our pin. The port follows the valid/ready rules of "ASRC block
-interface", section Modulator port.
+modulator, may take up to 7.8 ns (8.49 ns) from that edge to reach our pin.
+The port follows the valid/ready rules of "ASRC block interface", section
+Modulator port.
 
 The serial inputs are sampled on the rising edge of their bit clock. Data and
 word clock may change from a rising edge at our pin on, must be valid 45% of
@@ -85,27 +87,41 @@ Reset sequencing
 The three reset pins are independent, and each may be asserted alone at any
 time. At power-up all three must be asserted, so that the coefficient table
 is marked invalid and the port is disabled before any audio moves. dsp_rst_n
-is released through synchronizers on the PLL clocks, so the selected PLL (A
-after power-up) must run before the datapath leaves reset. in_rst_n and
-dsp_rst_n may be released in either order.
+and in_rst_n may be released in either order and at any distance. hresetn is
+released with hclk, and a transfer in the first hclk cycle after it is taken.
+
+The dsp clock mux leaves reset through synchronizers on the PLL clocks and
+then selects pll48, so PLL A must run before the datapath can leave reset.
+pll48 normally reaches dsp_clk within about ten of its cycles of the release.
+After a reset shorter than three pll48 cycles with pll44 stopped it can take
+up to about 70, because the mux first waits out its 64-cycle window (69
+cycles at worst in the mux switching simulation). The bit-clock mux is
+controlled from dsp_clk, so no input is captured before dsp_clk runs.
+
+While dsp_rst_n is asserted every dsp-side access ends in ERROR without
+effect, and while in_rst_n is asserted so does every access to INPUT_CTRL.
+Software therefore waits until BUS_STATUS shows DSP_RESET and IN_RESET clear
+before the steps below.
 
 ===========  ==============================================  ============================================================
 Reset        What it clears                                  What software must do after it
 ===========  ==============================================  ============================================================
-power-up     everything                                      Write CLOCK_CTRL.FAMILY if F44 is wanted and wait until
-(all three)                                                  BUS_STATUS.ACTIVE_BRANCH shows it. Write INPUT_CTRL.SOURCE
-                                                             if AES3 is wanted. Write LOOP_CTRL if other gains are
-                                                             wanted. Load COEF[0] to COEF[2047]. Write DSP_CTRL with
+power-up     everything                                      Wait until BUS_STATUS.ACTIVE_BRANCH shows pll48. Write
+(all three)                                                  CLOCK_CTRL.FAMILY if F44 is wanted and wait until
+                                                             ACTIVE_BRANCH shows pll44. Write INPUT_CTRL.SOURCE if
+                                                             AES3 is wanted. Write LOOP_CTRL if other gains are wanted.
+                                                             Load COEF[0] to COEF[2047]. Write DSP_CTRL with
                                                              TABLE_VALID and PORT_EN set. Enable LOCK_GAINED in
                                                              IRQ_ENABLE or poll STATUS.LOCKED.
 dsp_rst_n    family (back to F48), PORT_EN, TABLE_VALID,     As at power-up, except the source. The table contents
-             MANUAL, RATIO, LOOP_CTRL, PERF, the datapath    survive in the SRAMs, but software must either reload them
-             and the loop                                    or read them back and check them before setting TABLE_VALID.
+             MANUAL, RATIO, LOOP_CTRL, PERF, an access left  survive in the SRAMs, but software must either reload them
+             pending by a timeout, the datapath and the      or read them back and check them before setting TABLE_VALID.
+             loop                                            A write that had timed out never takes effect.
 in_rst_n     source (back to I2S), input capture, FIFO,      Write INPUT_CTRL.SOURCE again if AES3 was used. Nothing
              history index and loop                          else is needed, because the output stays enabled and carries
                                                              zeros until the loop has locked again.
-hresetn      IRQ_STATUS, IRQ_ENABLE and the bus side of      Write IRQ_ENABLE again. Audio continues unchanged.
-             the AHB slave
+hresetn      IRQ_STATUS, IRQ_ENABLE, STALE and the bus side  Write IRQ_ENABLE again. Audio continues unchanged. A request
+             of the AHB slave                                left by a timeout is kept and may still take effect.
 ===========  ==============================================  ============================================================
 
 A family change works like a datapath reset for the port. Software writes
@@ -113,9 +129,22 @@ CLOCK_CTRL.FAMILY, switches the modulator's clock with it, waits until
 BUS_STATUS.ACTIVE_BRANCH shows the new PLL, and then sets DSP_CTRL.PORT_EN
 again. The block clears PORT_EN when the new PLL takes over, so the port is
 silent until then, and the loop restarts and keeps the output muted until it
-has locked on the new family. If the selected PLL is not running, dsp-side
-accesses end in ERROR after the timeout of 64 hclk cycles. Software then
-reads BUS_STATUS and retries once STALE is clear.
+has locked on the new family.
+
+If the selected PLL is not running, a dsp-side access ends in ERROR after the
+timeout of 64 hclk cycles, and BUS_STATUS.STALE reads 1 until the access has
+been answered on the dsp side. Every dsp-side access meanwhile ends in ERROR
+at once, so software retries only once STALE is clear. If that PLL does not
+come back, software writes the other family. The mux takes the other PLL once
+it has counted 64 of that PLL's cycles without an edge from the stopped one,
+and the pending access completes there and may still take effect. PORT_EN
+must then be set again, as after any family change.
+
+scan_mode may change only while dsp_rst_n and in_rst_n are asserted and
+scan_clk is low. It drives the branch ANDs of both clock muxes directly, so a
+change at any other time can cut a clock pulse short. The test program
+therefore enters and leaves test mode with both resets asserted and scan_clk
+stopped low.
 
 Power
 -----
@@ -138,8 +167,8 @@ be narrower than the straps.
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final routed database of
-the block into ``build/flow/views/``.
+``make views`` runs the flow through to the final routed database and writes
+the hand-off views from it into ``build/flow/views/``.
 
 ================  =======================  ====================================================================
 View              File                     Content
@@ -155,30 +184,48 @@ SDC               asrc.sdc                 the constraints of the mode that the 
 ================  =======================  ====================================================================
 
 Each Liberty view is written in a run of its own, one corner at a time, so
-that each keeps its own corner's clock-to-output times. The constraints of all
-three modes are one file in the repository, ``constraints/asrc.sdc``, which is
-read with the Tcl variable ``mode`` set to f48, f44 or shift. The constraints
-give every exception with its reason, and the chip can use their port
-budgets and asynchronous bounds as they stand.
+that each keeps its own corner's clock-to-output times. Both are written from
+the constraints without the ports' driving cells, which name the slow library
+and would otherwise be counted into every arc. The constraints of all three
+modes are one file in the repository, ``constraints/asrc.sdc``, which is read
+with the Tcl variable ``mode`` (or the environment variable ``SIGNOFF_MODE``)
+set to f48, f44 or shift. The constraints give every exception with its
+reason, and the chip can use their port budgets and asynchronous bounds as
+they stand.
+
+The results of the clock mux switching simulation are in the run record
+"Clock mux switching". The table of WNS, TNS, worst hold, insertion delay and
+skew for each mode and clock is written from the routed database by
+``make -f tools/checks.mk checks``, which also times the modulator port and
+runs the scan shift simulation.
 
 Not yet available
 -----------------
 
-The layout has not been completed, so none of the views above has been built
-from a routed database, and there are no sign-off results yet. The block is
-not signed off. The following are pending:
+One trial run has gone through routing to the views above, on the floorplan
+of the run record "First synthesis and placement", section Through to the
+views. Detailed routing ended with no violations and no antenna faults, and
+setup at the slow corner met with extracted parasitics in f48 (+1.676 ns) and
+f44 (+2.227 ns). That layout is not final, and the block is not signed off.
+The following are pending:
 
-- the final outline and pin positions, estimated at about 3,000 x 2,000 um
-  for 0.5 mm2 of cells,
-- timing in f48, f44 and shift at every corner, and the insertion delay and
-  skew of each clock,
-- the clock mux switching simulation (narrowest pulse and switch time),
+- hold at the fast corner, and timing in shift,
+- the insertion delay and skew of each clock. The clock tree builder's own
+  estimate for dsp_clk in the trial run was 3.57 to 3.66 ns, just over the
+  3.0 to 3.6 ns window, so the tree needs settings of its own,
+- the modulator port timed against a modulator clock at 3.3 ns,
+- the scan shift simulation of the routed netlist,
 - power and static drop at the workload's activity,
-- DRC and LVS.
+- DRC and LVS,
+- the clock mux switching simulation of the routed netlist. The simulation
+  has run on the RTL with the kit's cell models and unit delays (run record
+  "Clock mux switching"), where every switch met its limit and no pulse was
+  narrower than 6.028 ns.
 
-The figures in the specification (outline, drop, SRAM read slack) are
-estimates from the floorplan arithmetic and the SRAMs' typical-only timing
-model, not results. The views target does not yet build a typical-corner
-Liberty view, a SPEF for each corner or a separate SDC file for each mode, so
-the chip reads the repository's constraints file for the other modes.
-Measured figures will be added here as they exist.
+The outline of the current floorplan is 2,954.3 x 1,969.5 um, with the pins
+in the stretches given above. The drop and the SRAM read slack in the
+specification are estimates from the floorplan arithmetic and the SRAMs'
+typical-only timing model, not results. The views target does not yet build a
+typical-corner Liberty view, a SPEF for each corner or a separate SDC file for
+each mode, so the chip reads the repository's constraints file for the other
+modes. Measured figures will be added here as they exist.
