@@ -7,9 +7,9 @@ the RTL and the testbench, ``asrc_model.py`` computes the datapath bit for bit
 as the specification states it, and ``loop_model.py`` runs the ratio loop and
 NCO at dsp_clk cycle resolution. ``make_cases.py`` turns the datapath model
 into the test cases in ``tests/cases/``, whose formats are described in
-``tests/cases/README.rst``. The tests of the model are in
+that folder's README, "Test cases". The tests of the model are in
 ``tests/test_model.py`` (``python3 -m pytest tests/test_model.py``, about
-2 s).
+2 s), and CI runs them on every landing.
 
 Every figure below comes from one of these scripts, run from the repository
 root with the arguments given in each section and nothing else changed.
@@ -122,8 +122,9 @@ dropped.
 With a 48 kHz input 20 ppm fast in F48 (design review DR-3) the loop locks in
 1.50 ms, and over the 0.8 s that follow 0.2 s after lock the NCO phase stays
 within 0.82 ns peak-to-peak (0.186 ns rms) of a straight line. R matches the
-true ratio to 0.0004 ppm on average. A once-per-frame detector gave a
-sawtooth of 5.2 us at 3.84 Hz in this case.
+true ratio to 0.0004 ppm on average. The 5.2 us sawtooth at 3.84 Hz that a
+once-per-frame detector gives in this case comes from the design review, not
+from the model, which has no such detector.
 
 Word-clock jitter is filtered by the tracking pair. The table gives the
 response of the NCO phase to 50 ns of sinusoidal jitter at 48 kHz, 20 ppm
