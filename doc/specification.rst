@@ -258,8 +258,8 @@ every input rate from 32 to 192 kHz in both families, with input offsets up to
 latest (32 kHz), and from 2 ms after lock a phase error of at most 0.124
 samples and R within 64 ppm of 4 fin/fout. For a steady input clock with an
 offset up to 200 ppm either way, the design must meet the bounds below, which
-the reference model checks in full and the bench through RATIO_NOW and the
-events:
+the reference model checks in full. The bench checks them through RATIO_NOW
+and the events for one input, 48 kHz and 20 ppm fast, in its workload run:
 
 - lock within 3 ms of the start of the measurement,
 - from 2 ms after lock, ``|e|`` below 432 * 2^23 (a quarter sample) and
