@@ -578,10 +578,11 @@ east.
             south edge: PLL and scan clock pins at the centre,
                    dsp_rst_n and scan ports beside them
 
-The four coefficient banks form the north row, mirrored top to bottom so that
-their RW ports, which take the AHB writes, face the north channel and their R
-ports face the lanes. The RW read data reaches the lanes through the side
-channels within the transport cycle. Spare core width goes into the gaps
+The four coefficient banks form the north row in R0, so that both their RW
+port (south edge) and their R port (north edge, reached round the bank's
+sides) lead to the lanes. Mirrored, the 78 pins of each RW port would face
+north and all of them would have to pass the gaps between the banks, which
+global routing could not do (recorded in the first placement run). Spare core width goes into the gaps
 between the coefficient banks, which carry that traffic. The four history
 banks form the row below the lanes in R0, each centred under its coefficient
 bank, with their R

@@ -138,7 +138,7 @@ Mutant   Change                                     Reason it is not caught
 
 Mutants 2, 12 and 107, like the other mux survivors of run 2, change only a
 clock glitch or a switch's timing. The mux switching simulation
-(``tb/clock_mux_tb.sv``, see ``runs/mux_switching.rst``) checks those. Its
+(``tb/clock_mux_tb.sv``, run record "Clock mux switching") checks those. Its
 bench has another top, so it does not count towards this check.
 
 Coverage

@@ -42,7 +42,8 @@ changing at any time, as it does from the hclk register. The bit-clock mux takes
 its select on a dsp_clk edge, with dsp_clk at either period. Its bit clocks run
 at 64 times 32, 44.1, 48, 88.2, 96, 176.4 or 192 kHz. A new bit clock is often
 taken from the far end of the range, so that 2.048 MHz to 12.288 MHz switches
-run about 2,000 times in each direction and family over the seeds below.
+run between 4,352 and 4,565 times in each direction and family over the
+seeds below (table under Results).
 The bench fails if a direction, a stopped-clock switch, a 2.048/12.288 MHz pair,
 a reset or a scan_mode step never ran.
 
@@ -267,7 +268,8 @@ on a dsp_clk edge: Verilator takes that edge as the first one out of reset,
 the reset then looks a cycle shorter and does not clear the ANDs, and i2s_bclk
 waits for a held aes_bclk level to fall (worst 6.40 cycles instead of 2.50).
 
-A second bench outside the repository covered what this one does not:
+A scratch bench, which is not kept in the repository and cannot be rerun
+from a checkout, covered what this one does not:
 power-up with one of the four clocks stopped high from time zero, resets of
 0.05 ns to 2 us at random phase with each clock running or stopped high or
 low, dsp_clk stopped during the bit-clock mux reset, and select changes from

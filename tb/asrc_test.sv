@@ -484,7 +484,7 @@ package asrc_test_pkg;
 
     // ------------------------------------------------------------------
     // workload: sustained conversion of eight channels with the loop locked
-    // to a 48 kHz source 20 ppm fast with word-clock jitter (DR-3). The
+    // to a 48 kHz source 20 ppm fast with jitter on its bit-clock edges (DR-3). The
     // ratio bound holds from 2 ms after lock; the mute and back-pressure
     // cases, which leave the loop alone, use that time. The slip cases end
     // the run.
