@@ -14,6 +14,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--delay", type=float, default=0.1, help="rise and fall delay in ns")
     parser.add_argument("--design", default="clock_mux_tb")
+    parser.add_argument("--gate-setup", type=float, default=0.0,
+                        help="setup of a clock gate's GATE before its CLK rises, in ns (0 leaves the check out)")
     parser.add_argument("output")
     args = parser.parse_args()
 
@@ -27,7 +29,14 @@ def main():
         for size in sizes:
             paths = " ".join(f"(IOPATH {pin} {output} ({args.delay}) ({args.delay}))" for pin in inputs)
             lines.append(f' (CELL (CELLTYPE "sky130_fd_sc_hd__{cell}_{size}") (INSTANCE *)')
-            lines.append(f"  (DELAY (ABSOLUTE {paths})))")
+            if cell == "dlclkp" and args.gate_setup > 0.0:
+                # Hold stays 0 because the RTL flops that drive GATE have no clock-to-output delay
+                checks = " ".join(f"(SETUPHOLD ({edge} GATE) (posedge CLK) ({args.gate_setup}) (0))"
+                                  for edge in ("posedge", "negedge"))
+                lines.append(f"  (DELAY (ABSOLUTE {paths}))")
+                lines.append(f"  (TIMINGCHECK {checks}))")
+            else:
+                lines.append(f"  (DELAY (ABSOLUTE {paths})))")
     lines.append(")")
 
     with open(args.output, "w") as handle:

@@ -13,6 +13,7 @@ module bench_clock #(
   real half_period = PERIOD / 2.0;
   real stretch = 0.0;
   bit running = 1'b1;
+  bit parked = 1'b0;
   logic stop_level = 1'b0;
 
   initial begin
@@ -23,12 +24,28 @@ module bench_clock #(
       stretch = 0.0;
       if (running || clk !== stop_level) begin
         clk = ~clk;
+      end else if (parked) begin
+        wait (!parked);
+        clk = ~clk;
       end
     end
   end
 
   function automatic real period();
     return 2.0 * half_period;
+  endfunction
+
+  // A parked clock stops at its level and restarts with an edge at the
+  // moment it is resumed, provided it has rested there for a half period
+  function automatic void park(logic level);
+    stop_level = level;
+    running = 1'b0;
+    parked = 1'b1;
+  endfunction
+
+  function automatic void resume();
+    running = 1'b1;
+    parked = 1'b0;
   endfunction
 
 endmodule
@@ -61,6 +78,10 @@ module clock_monitor #(
 
   realtime last_edge = 0.0;
   bit have_edge = 1'b0;
+  bit report_only = 1'b0;
+  int noted = 0;
+  real window_high = 1.0e9;
+  real window_low = 1.0e9;
   real narrowest_high[CATEGORIES];
   real narrowest_low[CATEGORIES];
   realtime narrowest_high_at[CATEGORIES];
@@ -81,10 +102,21 @@ module clock_monitor #(
   end
 
   function automatic void violation(string what);
+    if (report_only) begin
+      noted++;
+      if (noted <= REPORTED) $display("%s NOTE at %0.3f ns: %s (%s)", NAME, $realtime, what, step);
+      return;
+    end
     violations++;
     if (violations <= REPORTED) begin
       $display("%s VIOLATION seed %0d at %0.3f ns: %s (%s)", NAME, seed, $realtime, what, step);
     end
+  endfunction
+
+  // Narrowest pulses since the window was opened
+  function automatic void open_window();
+    window_high = 1.0e9;
+    window_low = 1.0e9;
   endfunction
 
   // Source rises and output edges
@@ -108,6 +140,8 @@ module clock_monitor #(
     if (have_edge) begin
       width = $realtime - last_edge;
       pulses++;
+      if (out && width < window_low) window_low = width;
+      if (!out && width < window_high) window_high = width;
       if (out) begin
         if (width < narrowest_low[category]) begin
           narrowest_low[category] = width;
@@ -351,13 +385,15 @@ module clock_mux_tb;
   bench_clock #(.PERIOD(FASTEST_BIT), .START(11.0)) u_i2s (.clk(i2s_bclk));
   bench_clock #(.PERIOD(FASTEST_BIT), .START(37.0)) u_aes (.clk(aes_bclk));
 
-  // The two muxes are stepped independently, so each has its own scan_mode
-  logic dsp_rst_n = 1'b0;
+  // The two muxes are stepped independently, so each has its own scan_mode.
+  // The resets fall at 0.5 ns rather than start low, so that flops on a clock
+  // that never runs still see their asynchronous reset.
+  logic dsp_rst_n = 1'b1;
   logic dsp_select = 1'b0;
   logic dsp_scan_mode = 1'b0;
   logic dsp_mux_clk;
 
-  logic bit_rst_n = 1'b0;
+  logic bit_rst_n = 1'b1;
   logic bit_select = 1'b0;
   logic bit_scan_mode = 1'b0;
   logic bit_mux_clk;
@@ -553,8 +589,9 @@ module clock_mux_tb;
   task automatic dsp_reset(bench_random rng, inout bit current);
     realtime t_assert;
     realtime t_release;
+    realtime t_check;
     realtime settled;
-    int stray;
+    real old_period;
 
     u_dsp_monitor.restart();
     u_dsp_monitor.category = RESET;
@@ -570,15 +607,14 @@ module clock_mux_tb;
     t_release = $realtime;
     dsp_rst_n = 1'b1;
     u_dsp_monitor.step = $sformatf("reset released at %0.3f ns", t_release);
+    old_period = pll_period(current);
     current = 1'b0;
     #(40.0 * PLL48_PERIOD + rng.uniform(0.0, 4.0 * PLL48_PERIOD));
 
-    stray = u_dsp_monitor.rises_between(t_assert + path_max, t_release);
-    if (stray > 0) begin
-      bench_error($sformatf("dsp clock mux: %0d output rises in reset from %0.3f to %0.3f ns", stray, t_assert,
-                            t_release));
-    end
-    settled = u_dsp_monitor.settle_time(t_release, $realtime, 0, mask_of(1'b0), "reset release");
+    check_quiet(1'b0, t_assert, t_release, old_period, "dsp clock mux");
+    t_check = t_assert + RESET_GRACE * old_period + path_max;
+    if (t_check < t_release) t_check = t_release;
+    settled = u_dsp_monitor.settle_time(t_check, $realtime, 0, mask_of(1'b0), "reset release");
     check_cycles("dsp clock mux", "reset release to pll48", t_release, settled, PLL48_PERIOD, -1.0, dsp_figures);
     dsp_steps[RESET]++;
   endtask
@@ -871,8 +907,9 @@ module clock_mux_tb;
     bit short;
     realtime t_assert;
     realtime t_release;
+    realtime t_check;
     realtime settled;
-    int stray;
+    real old_period;
 
     u_bit_monitor.restart();
     u_bit_monitor.category = RESET;
@@ -898,15 +935,14 @@ module clock_mux_tb;
     t_release = $realtime;
     bit_rst_n <= 1'b1;
     u_bit_monitor.step = $sformatf("reset released at %0.3f ns", t_release);
+    old_period = bit_period_of(current);
     current = 1'b0;
     #(12.0 * u_i2s.period() + 100.0 * PLL44_PERIOD);
 
-    stray = u_bit_monitor.rises_between(t_assert + path_max, t_release);
-    if (stray > 0) begin
-      bench_error($sformatf("bit-clock mux: %0d output rises in reset from %0.3f to %0.3f ns", stray, t_assert,
-                            t_release));
-    end
-    settled = u_bit_monitor.settle_time(t_release, $realtime, 0, mask_of(1'b0), "reset release");
+    check_quiet(1'b1, t_assert, t_release, old_period, "bit-clock mux");
+    t_check = t_assert + RESET_GRACE * old_period + path_max;
+    if (t_check < t_release) t_check = t_release;
+    settled = u_bit_monitor.settle_time(t_check, $realtime, 0, mask_of(1'b0), "reset release");
     check_cycles("bit-clock mux", "reset release to i2s", t_release, settled, u_i2s.period(), -1.0,
                  bit_figures);
     bit_steps[RESET]++;
@@ -1075,6 +1111,817 @@ module clock_mux_tb;
     u_bit_monitor.armed = 1'b0;
   endtask
 
+  // Directed cases, one a run, chosen with +case=NAME
+
+  localparam real RESET_GRACE = 1.0;
+  localparam int OFFSETS = 35;
+
+  string case_name = "";
+  int case_trials = 0;
+
+  // Reset offsets before a rising edge of the running clock: close to the
+  // edge first, then 23 points across the period, then just after the edge
+  function automatic real offset_before(int index, real period);
+    case (index)
+      0: return 0.001;
+      1: return 0.01;
+      2: return 0.05;
+      3: return 0.1;
+      4: return 0.2;
+      5: return 0.29;
+      6: return 0.31;
+      7: return 0.5;
+      8: return 1.0;
+      32: return -0.001;
+      33: return -0.05;
+      34: return -0.3;
+      default: return period * (index - 8) / 24.0;
+    endcase
+  endfunction
+
+  // Spread of the other clock's phase from trial to trial
+  function automatic real spread(int index);
+    real value;
+    value = index * 0.6180339887;
+    return value - $floor(value);
+  endfunction
+
+  function automatic int dsp_rises(realtime from, realtime upto);
+    return u_dsp_monitor.rises_between(from, upto);
+  endfunction
+
+  function automatic int bit_rises(realtime from, realtime upto);
+    return u_bit_monitor.rises_between(from, upto);
+  endfunction
+
+  // The output must still carry the target clock at the end of a step
+  function automatic void check_running(bit bit_side, int target, real period, string what);
+    int rises;
+    logic level;
+    if (bit_side) begin
+      rises = u_bit_monitor.rises_only_from($realtime - 8.0 * period, $realtime, target);
+      level = bit_mux_clk;
+    end else begin
+      rises = u_dsp_monitor.rises_only_from($realtime - 8.0 * period, $realtime, target);
+      level = dsp_mux_clk;
+    end
+    if (level !== 1'b0 && level !== 1'b1) begin
+      bench_error($sformatf("%s: output is %b at the end", what, level));
+    end else if (rises < 6) begin
+      bench_error($sformatf("%s: only %0d output rises from the selected clock in its last 8 cycles", what, rises));
+    end
+  endfunction
+
+  // A reset lets the running gate finish, so one rising edge within a
+  // period of the assertion is tolerated, and nothing after it
+  function automatic void check_quiet(bit bit_side, realtime t_assert, realtime t_release, real period, string what);
+    int stray;
+    realtime from;
+    from = t_assert + RESET_GRACE * period + path_max;
+    if (from >= t_release) return;
+    stray = bit_side ? bit_rises(from, t_release) : dsp_rises(from, t_release);
+    if (stray > 0) begin
+      bench_error($sformatf("%s: %0d output rises in reset between %0.3f and %0.3f ns", what, stray, from, t_release));
+    end
+  endfunction
+
+  // dsp clock mux from a long reset with both PLLs running
+  task automatic dsp_fresh();
+    realtime t_release;
+    realtime settled;
+    u_pll48.resume();
+    u_pll44.resume();
+    u_dsp_monitor.restart();
+
+    // Asserted in the low phase of the selected PLL, clear of its gate's setup
+    if (dsp_select) @(negedge pll44_clk);
+    else @(negedge pll48_clk);
+    #(1.0);
+    dsp_rst_n = 1'b0;
+    dsp_select = 1'b0;
+    u_dsp_monitor.step = "restart of a trial";
+    #(40.0 * PLL44_PERIOD);
+    t_release = $realtime;
+    dsp_rst_n = 1'b1;
+    #((STOP_WINDOW + 2 * SWITCH_CYCLES) * PLL48_PERIOD);
+    settled = u_dsp_monitor.settle_time(t_release, $realtime, 3, mask_of(1'b0), "restart of a trial");
+    check_running(1'b0, mask_of(1'b0), PLL48_PERIOD, "dsp clock mux, restart of a trial");
+    u_dsp_monitor.restart();
+    u_dsp_monitor.open_window();
+  endtask
+
+  // A select change of the dsp clock mux, checked against the switch limit
+  task automatic dsp_move(bit target, bit old_stopped, string what);
+    realtime t_select;
+    realtime settled;
+    real limit;
+    t_select = $realtime;
+    dsp_select = target;
+    u_dsp_monitor.step = $sformatf("%s, %s selected at %0.3f ns", what, pll_name(target), t_select);
+    limit = old_stopped ? STOP_WINDOW + SWITCH_CYCLES : SWITCH_CYCLES;
+    #((limit + 6.0) * pll_period(target));
+    settled = u_dsp_monitor.settle_time(t_select, $realtime, mask_of(~target), mask_of(target), what);
+    check_cycles("dsp clock mux", $sformatf("%s to %s, %s", pll_name(~target), pll_name(target),
+                                            old_stopped ? "old stopped" : "old running"),
+                 t_select, settled, pll_period(target), limit, dsp_figures);
+  endtask
+
+  // Bit-clock mux from a long reset with all clocks running at the given periods
+  task automatic bit_fresh(real i2s_period, real aes_period, real dsp_period);
+    realtime t_release;
+    realtime settled;
+    u_i2s.resume();
+    u_aes.resume();
+    u_bit_monitor.restart();
+    if (bit_select) @(negedge aes_bclk);
+    else @(negedge i2s_bclk);
+    #(1.0);
+    bit_rst_n = 1'b0;
+    bit_select = 1'b0;
+    u_bit_monitor.step = "restart of a trial";
+    u_i2s.half_period = i2s_period / 2.0;
+    u_aes.half_period = aes_period / 2.0;
+    u_dsp.half_period = dsp_period / 2.0;
+    #(2.0 * SLOWEST_BIT);
+    repeat (30) @(posedge dsp_clk);
+    t_release = $realtime;
+    bit_rst_n <= 1'b1;
+    #(STOP_WINDOW * dsp_period + (SWITCH_CYCLES + 6) * i2s_period);
+    settled = u_bit_monitor.settle_time(t_release, $realtime, 3, mask_of(1'b0), "restart of a trial");
+    check_running(1'b1, mask_of(1'b0), i2s_period, "bit-clock mux, restart of a trial");
+    u_bit_monitor.restart();
+    u_bit_monitor.open_window();
+  endtask
+
+  // INPUT_CTRL.SOURCE written on dsp_clk, checked against the switch limit
+  task automatic bit_move(bit target, bit old_stopped, string what);
+    realtime t_select;
+    realtime settled;
+    real limit_time;
+    real new_period;
+    new_period = bit_period_of(target);
+    @(posedge dsp_clk);
+    t_select = $realtime;
+    bit_select <= target;
+    u_bit_monitor.step = $sformatf("%s, %s selected at %0.3f ns", what, bit_name(target), t_select);
+    limit_time = SWITCH_CYCLES * new_period + (old_stopped ? STOP_WINDOW * u_dsp.period() : 0.0);
+    #(limit_time + 6.0 * new_period);
+    settled = u_bit_monitor.settle_time(t_select, $realtime, mask_of(~target), mask_of(target), what);
+    check_cycles("bit-clock mux", $sformatf("%s to %s, %s", bit_name(~target), bit_name(target),
+                                            old_stopped ? "old stopped" : "old running"),
+                 t_select, settled, new_period, limit_time / new_period, bit_figures);
+  endtask
+
+  function automatic void trial_line(bit bit_side, string what, realtime from, realtime settled, real period);
+    real high;
+    real low;
+    high = bit_side ? u_bit_monitor.window_high : u_dsp_monitor.window_high;
+    low = bit_side ? u_bit_monitor.window_low : u_dsp_monitor.window_low;
+    case_trials++;
+    if (settled >= 0.0) begin
+      $display("  %s: narrowest %0.3f / %0.3f ns, selected clock after %0.2f cycles", what, high, low,
+               (settled - from) / period);
+    end else begin
+      $display("  %s: narrowest %0.3f / %0.3f ns, selected clock never settled", what, high, low);
+    end
+  endfunction
+
+  // A selected bit clock that is silent through a reset of the bit-clock mux
+  // and starts long after it, or that runs on at any phase
+  task automatic late_source_trial(bit silent, logic level, real aes_period, real start_after, real phase);
+    realtime t_assert;
+    realtime t_release;
+    realtime t_from;
+    realtime settled;
+    real dsp_period;
+    real limit;
+    string label;
+
+    dsp_period = PLL48_PERIOD;
+    bit_fresh(SLOWEST_BIT, aes_period, dsp_period);
+    bit_move(1'b1, 1'b0, "aes selected before the reset");
+    if (silent) begin
+      u_i2s.park(level);
+      wait (i2s_bclk === level);
+      #(100.0 * dsp_period);
+      label = $sformatf("i2s silent %s, aes at %0.2f ns, i2s starts %0.1f us after the reset", level_name(level),
+                        aes_period, (start_after + phase) / 1000.0);
+    end else begin
+      u_i2s.stretch = phase;
+      #(2.0 * SLOWEST_BIT);
+      label = $sformatf("i2s running, aes at %0.2f ns, i2s shifted by %0.1f ns", aes_period, phase);
+    end
+
+    // in_rst_n alone, INPUT_CTRL.SOURCE cleared with it
+    t_assert = $realtime;
+    bit_rst_n = 1'b0;
+    bit_select = 1'b0;
+    u_bit_monitor.step = $sformatf("%s, reset at %0.3f ns", label, t_assert);
+    #(1000.0);
+    @(posedge dsp_clk);
+    t_release = $realtime;
+    bit_rst_n <= 1'b1;
+    t_from = t_release;
+    if (silent) begin
+      #(t_assert + start_after + phase - $realtime);
+      t_from = $realtime;
+      u_i2s.resume();
+      u_bit_monitor.step = $sformatf("%s, i2s started at %0.3f ns", label, t_from);
+    end
+    limit = SWITCH_CYCLES + STOP_WINDOW * dsp_period / SLOWEST_BIT;
+    #((limit + 6.0) * SLOWEST_BIT);
+
+    check_quiet(1'b1, t_assert, t_release, aes_period, label);
+    settled = u_bit_monitor.settle_time(t_release, $realtime, 0, mask_of(1'b0), label);
+    check_cycles("bit-clock mux", silent ? "late i2s start to i2s" : "reset release to i2s", t_from, settled,
+                 SLOWEST_BIT, limit, bit_figures);
+    check_running(1'b1, mask_of(1'b0), SLOWEST_BIT, label);
+    trial_line(1'b1, label, t_from, settled, SLOWEST_BIT);
+  endtask
+
+  task automatic case_late_source();
+    logic level;
+    late_source_trial(1'b1, 1'b0, FASTEST_BIT, 1.0e6, 0.0);
+    for (int i = 0; i < 8; i++) begin
+      level = i % 2;
+      late_source_trial(1'b1, level, i < 4 ? FASTEST_BIT : SLOWEST_BIT, 100.0e3, 37.0 * i);
+    end
+    for (int i = 0; i < 40; i++) begin
+      late_source_trial(1'b0, 1'b0, i < 32 ? FASTEST_BIT : SLOWEST_BIT, 0.0, SLOWEST_BIT * i / 40.0);
+    end
+  endtask
+
+  // The selected PLL stops, the family moves to the other PLL and back, and
+  // the first PLL restarts: dsp_clk must come from it again
+  task automatic restart_after_takeover_dsp(logic level, real phase);
+    realtime t_stop;
+    realtime t_back;
+    realtime t_restart;
+    realtime settled;
+    string label;
+
+    label = $sformatf("pll48 stopped %s, pll44 taken and left, pll48 restarted %0.3f ns into a pll44 cycle",
+                      level_name(level), phase);
+    dsp_fresh();
+    u_pll48.park(level);
+    wait (pll48_clk === level);
+    t_stop = $realtime;
+    u_dsp_monitor.step = $sformatf("%s, stopped at %0.3f ns", label, t_stop);
+    #(t_stop + 2000.0 - $realtime);
+    dsp_move(1'b1, 1'b1, label);
+    #(t_stop + 4000.0 - $realtime);
+    t_back = $realtime;
+    dsp_select = 1'b0;
+    u_dsp_monitor.step = $sformatf("%s, pll48 selected again at %0.3f ns", label, t_back);
+    #(t_stop + 10000.0 - $realtime);
+    @(posedge pll44_clk);
+    #(phase);
+    t_restart = $realtime;
+    u_pll48.resume();
+    u_dsp_monitor.step = $sformatf("%s, pll48 restarted at %0.3f ns", label, t_restart);
+    #((STOP_WINDOW + SWITCH_CYCLES + 6) * PLL48_PERIOD);
+
+    if (dsp_rises(t_back + PLL44_PERIOD * (SWITCH_CYCLES + 2), t_restart) > 0) begin
+      bench_error($sformatf("%s: output rises after pll44 was left and before pll48 restarted", label));
+    end
+    settled = u_dsp_monitor.settle_time(t_back, $realtime, mask_of(1'b1), mask_of(1'b0), label);
+    check_cycles("dsp clock mux", "pll48 restart after a takeover", t_restart, settled, PLL48_PERIOD,
+                 STOP_WINDOW + SWITCH_CYCLES, dsp_figures);
+    check_running(1'b0, mask_of(1'b0), PLL48_PERIOD, label);
+    trial_line(1'b0, label, t_restart, settled, PLL48_PERIOD);
+  endtask
+
+  // The same on the bit-clock mux: a cable pulled, the source moved to AES3
+  // and back, the cable plugged in again
+  task automatic restart_after_takeover_bit(logic level, real i2s_period, real phase);
+    realtime t_stop;
+    realtime t_back;
+    realtime t_restart;
+    realtime settled;
+    real limit;
+    string label;
+
+    label = $sformatf("i2s at %0.2f ns stopped %s, aes taken and left, i2s restarted %0.3f ns into a dsp_clk cycle",
+                      i2s_period, level_name(level), phase);
+    bit_fresh(i2s_period, FASTEST_BIT, PLL48_PERIOD);
+    u_i2s.park(level);
+    wait (i2s_bclk === level);
+    t_stop = $realtime;
+    u_bit_monitor.step = $sformatf("%s, stopped at %0.3f ns", label, t_stop);
+    #(t_stop + 2000.0 - $realtime);
+    bit_move(1'b1, 1'b1, label);
+    #(t_stop + 4000.0 - $realtime);
+    @(posedge dsp_clk);
+    t_back = $realtime;
+    bit_select <= 1'b0;
+    u_bit_monitor.step = $sformatf("%s, i2s selected again at %0.3f ns", label, t_back);
+    #(t_stop + 10000.0 - $realtime);
+    @(posedge dsp_clk);
+    #(phase);
+    t_restart = $realtime;
+    u_i2s.resume();
+    u_bit_monitor.step = $sformatf("%s, i2s restarted at %0.3f ns", label, t_restart);
+    limit = SWITCH_CYCLES + STOP_WINDOW * PLL48_PERIOD / i2s_period;
+    #((limit + 6.0) * i2s_period);
+
+    if (bit_rises(t_back + FASTEST_BIT * (SWITCH_CYCLES + 2), t_restart) > 0) begin
+      bench_error($sformatf("%s: output rises after aes was left and before i2s restarted", label));
+    end
+    settled = u_bit_monitor.settle_time(t_back, $realtime, mask_of(1'b1), mask_of(1'b0), label);
+    check_cycles("bit-clock mux", "i2s restart after a takeover", t_restart, settled, i2s_period, limit,
+                 bit_figures);
+    check_running(1'b1, mask_of(1'b0), i2s_period, label);
+    trial_line(1'b1, label, t_restart, settled, i2s_period);
+  endtask
+
+  task automatic case_restart_after_takeover();
+    for (int i = 0; i < 6; i++) begin
+      restart_after_takeover_dsp(i % 2, PLL44_PERIOD * spread(i + 1));
+    end
+    for (int i = 0; i < 8; i++) begin
+      restart_after_takeover_bit(i % 2, i < 4 ? SLOWEST_BIT : FASTEST_BIT, PLL48_PERIOD * spread(i + 1));
+    end
+  endtask
+
+  // Reset asserted at a given time before a rising edge of the selected,
+  // running clock, then released
+  task automatic reset_phase_dsp(bit selected, int index, bit short);
+    realtime t_assert;
+    realtime t_release;
+    realtime t_check;
+    realtime settled;
+    real period;
+    real ahead;
+    real hold;
+    string label;
+
+    period = pll_period(selected);
+    ahead = offset_before(index, period);
+    hold = short ? (1.5 + index % 3) * PLL48_PERIOD : 40.0 * PLL48_PERIOD;
+    label = $sformatf("%s selected, reset %0.3f ns before its rise for %0.1f ns", pll_name(selected), ahead,
+                      hold);
+    dsp_fresh();
+    if (selected) dsp_move(1'b1, 1'b0, label);
+    if (selected) u_pll48.stretch = spread(index) * PLL48_PERIOD;
+    else u_pll44.stretch = spread(index) * PLL44_PERIOD;
+    #(4.0 * PLL44_PERIOD);
+    if (selected) @(posedge pll44_clk);
+    else @(posedge pll48_clk);
+    #(period - ahead);
+
+    t_assert = $realtime;
+    dsp_rst_n = 1'b0;
+    dsp_select = 1'b0;
+    u_dsp_monitor.step = $sformatf("%s, asserted at %0.3f ns", label, t_assert);
+    #(hold);
+    t_release = $realtime;
+    dsp_rst_n = 1'b1;
+    u_dsp_monitor.step = $sformatf("%s, released at %0.3f ns", label, t_release);
+    #((STOP_WINDOW + 2 * SWITCH_CYCLES) * PLL48_PERIOD);
+
+    check_quiet(1'b0, t_assert, t_release, period, label);
+    t_check = t_assert + RESET_GRACE * period + path_max;
+    if (t_check < t_release) t_check = t_release;
+    settled = u_dsp_monitor.settle_time(t_check, $realtime, 0, mask_of(1'b0), label);
+    check_cycles("dsp clock mux", "reset release to pll48, both running", t_release, settled, PLL48_PERIOD, -1.0,
+                 dsp_figures);
+    check_running(1'b0, mask_of(1'b0), PLL48_PERIOD, label);
+    trial_line(1'b0, label, t_release, settled, PLL48_PERIOD);
+  endtask
+
+  task automatic reset_phase_bit(bit selected, real selected_period, int index, bit short);
+    realtime t_assert;
+    realtime t_release;
+    realtime t_check;
+    realtime settled;
+    real other_period;
+    real dsp_period;
+    real ahead;
+    string label;
+
+    other_period = selected_period > SLOWEST_BIT - 0.01 ? FASTEST_BIT : SLOWEST_BIT;
+    dsp_period = pll_period(index % 2);
+    ahead = offset_before(index, selected_period);
+    label = $sformatf("%s at %0.2f ns selected, %s, reset %0.3f ns before its rise, %s", bit_name(selected),
+                      selected_period, index % 2 ? "F44" : "F48", ahead, short ? "short" : "long");
+    if (selected) bit_fresh(other_period, selected_period, dsp_period);
+    else bit_fresh(selected_period, other_period, dsp_period);
+    if (selected) bit_move(1'b1, 1'b0, label);
+    if (selected) u_i2s.stretch = spread(index) * other_period;
+    else u_aes.stretch = spread(index) * other_period;
+    u_dsp.stretch = spread(index + 7) * dsp_period;
+    #(2.0 * other_period);
+    if (selected) @(posedge aes_bclk);
+    else @(posedge i2s_bclk);
+    #(selected_period - ahead);
+
+    // Short resets last 2 to 4 dsp_clk cycles and are released on dsp_clk
+    t_assert = $realtime;
+    bit_rst_n = 1'b0;
+    bit_select = 1'b0;
+    u_bit_monitor.step = $sformatf("%s, asserted at %0.3f ns", label, t_assert);
+    if (short) repeat (2 + index % 3) @(posedge dsp_clk);
+    else repeat (30) @(posedge dsp_clk);
+    @(posedge dsp_clk);
+    t_release = $realtime;
+    bit_rst_n <= 1'b1;
+    u_bit_monitor.step = $sformatf("%s, released at %0.3f ns", label, t_release);
+    #(STOP_WINDOW * dsp_period + (SWITCH_CYCLES + 6) * u_i2s.period());
+
+    check_quiet(1'b1, t_assert, t_release, selected_period, label);
+    t_check = t_assert + RESET_GRACE * selected_period + path_max;
+    if (t_check < t_release) t_check = t_release;
+    settled = u_bit_monitor.settle_time(t_check, $realtime, 0, mask_of(1'b0), label);
+    check_cycles("bit-clock mux", "reset release to i2s, both running", t_release, settled, u_i2s.period(), -1.0,
+                 bit_figures);
+    check_running(1'b1, mask_of(1'b0), u_i2s.period(), label);
+    trial_line(1'b1, label, t_release, settled, u_i2s.period());
+  endtask
+
+  task automatic case_reset_phase();
+    for (int selected = 0; selected < 2; selected++) begin
+      for (int index = 0; index < OFFSETS; index++) begin
+        reset_phase_dsp(selected, index, 1'b1);
+        reset_phase_dsp(selected, index, 1'b0);
+      end
+    end
+    for (int selected = 0; selected < 2; selected++) begin
+      for (int index = 0; index < OFFSETS; index++) begin
+        reset_phase_bit(selected, SLOWEST_BIT, index, 1'b1);
+        reset_phase_bit(selected, SLOWEST_BIT, index, 1'b0);
+      end
+    end
+    for (int index = 0; index < OFFSETS; index++) begin
+      reset_phase_bit(1'b0, FASTEST_BIT, index, 1'b1);
+    end
+  endtask
+
+  // An unselected PLL that is off through a reset and starts much later
+  // must leave dsp_clk running from the selected one
+  task automatic late_pll_check(realtime t_release, realtime t_start, bit selected, string label);
+    realtime settled;
+    settled = u_dsp_monitor.settle_time(t_release, $realtime, 0, mask_of(selected), label);
+    if (settled > t_start) begin
+      bench_error($sformatf("%s: %s reached the output only after %s started at %0.3f ns", label,
+                            pll_name(selected), pll_name(~selected), t_start));
+    end
+    check_running(1'b0, mask_of(selected), pll_period(selected), label);
+    trial_line(1'b0, label, t_release, settled, pll_period(selected));
+  endtask
+
+  task automatic late_pll_power_up();
+    realtime t_release;
+    realtime t_start;
+    realtime settled;
+    string label;
+
+    label = "power-up with pll44 off, pll44 started at 50 us";
+    u_dsp_monitor.step = label;
+    #(10000.0 - $realtime);
+    t_release = $realtime;
+    dsp_rst_n = 1'b1;
+    u_dsp_monitor.step = $sformatf("%s, reset released at %0.3f ns", label, t_release);
+    #(2.0 * (STOP_WINDOW + SWITCH_CYCLES) * PLL48_PERIOD);
+    settled = u_dsp_monitor.settle_time(t_release, $realtime, 0, mask_of(1'b0), label);
+    check_cycles("dsp clock mux", "power-up release to pll48, pll44 off", t_release, settled, PLL48_PERIOD, -1.0,
+                 dsp_figures);
+    #(50000.0 - $realtime);
+    t_start = $realtime;
+    u_pll44.resume();
+    u_dsp_monitor.step = $sformatf("%s, pll44 started at %0.3f ns", label, t_start);
+    #(20000.0);
+    late_pll_check(t_release, t_start, 1'b0, label);
+  endtask
+
+  // The unselected PLL stops, a reset comes and goes, and the PLL restarts
+  // 40 us later at a given phase of the running one. With takeover set, the
+  // stopped PLL is the reset's choice and the family moves to the other.
+  task automatic late_pll_trial(bit takeover, logic level, bit short, real phase);
+    realtime t_assert;
+    realtime t_release;
+    realtime t_from;
+    realtime t_start;
+    bit stopped;
+    bit selected;
+    string label;
+
+    stopped = takeover ? 1'b0 : 1'b1;
+    selected = ~stopped;
+    label = $sformatf("%s stopped %s across a %s reset%s, restarted %0.3f ns into a %s cycle", pll_name(stopped),
+                      level_name(level), short ? "short" : "long", takeover ? ", pll44 taken" : "", phase,
+                      pll_name(selected));
+    dsp_fresh();
+    if (stopped) u_pll44.park(level);
+    else u_pll48.park(level);
+    wait ((stopped ? pll44_clk : pll48_clk) === level);
+    #((1.0 + 7.0 * spread(int'(phase * 100.0))) * PLL44_PERIOD);
+
+    // Clear of the running gate's setup, which the reset_phase case covers
+    if (selected) @(negedge pll44_clk);
+    else @(negedge pll48_clk);
+    #(1.0);
+    t_assert = $realtime;
+    dsp_rst_n = 1'b0;
+    dsp_select = 1'b0;
+    u_dsp_monitor.step = $sformatf("%s, asserted at %0.3f ns", label, t_assert);
+    #((short ? 1.5 + 2.0 * spread(int'(phase * 10.0)) : 40.0) * PLL48_PERIOD);
+    t_release = $realtime;
+    dsp_rst_n = 1'b1;
+    u_dsp_monitor.step = $sformatf("%s, released at %0.3f ns", label, t_release);
+    t_from = t_release;
+    if (takeover) begin
+      #(200.0);
+      t_from = $realtime;
+      dsp_move(1'b1, 1'b1, label);
+    end
+    #(t_release + 40000.0 - $realtime);
+    if (stopped) @(posedge pll48_clk);
+    else @(posedge pll44_clk);
+    #(phase);
+    t_start = $realtime;
+    if (stopped) u_pll44.resume();
+    else u_pll48.resume();
+    u_dsp_monitor.step = $sformatf("%s, %s restarted at %0.3f ns", label, pll_name(stopped), t_start);
+    #(10000.0);
+    check_quiet(1'b0, t_assert, t_release, PLL48_PERIOD, label);
+    late_pll_check(t_from, t_start, selected, label);
+  endtask
+
+  task automatic case_late_pll();
+    for (int i = 0; i < 24; i++) begin
+      late_pll_trial(1'b0, i % 2, (i / 2) % 2, PLL48_PERIOD * spread(i + 3));
+    end
+    for (int i = 0; i < 24; i++) begin
+      late_pll_trial(1'b1, i % 2, (i / 2) % 2, PLL44_PERIOD * spread(i + 5));
+    end
+  endtask
+
+  // scan_mode entered and left 1 us after the resets were asserted, with
+  // scan_clk stopped low; the selected clock runs and the reset lands at a
+  // given phase of it
+  task automatic scan_after_reset_dsp(bit selected, real after_rise);
+    realtime t_assert;
+    realtime t_enter;
+    realtime t_leave;
+    realtime t_release;
+    realtime settled;
+    real period;
+    string label;
+
+    period = pll_period(selected);
+    label = $sformatf("%s selected, reset %0.3f ns after its rise, scan_mode 1 us later", pll_name(selected),
+                      after_rise);
+    dsp_fresh();
+    if (selected) dsp_move(1'b1, 1'b0, label);
+    u_scan.park(1'b0);
+    @(posedge pll48_clk);
+    if (selected) @(posedge pll44_clk);
+    #(after_rise);
+    t_assert = $realtime;
+    dsp_rst_n = 1'b0;
+    dsp_select = 1'b0;
+    #(1000.0);
+    t_enter = $realtime;
+    dsp_scan_mode = 1'b1;
+    u_dsp_monitor.step = $sformatf("%s, entered at %0.3f ns", label, t_enter);
+    #(100.0);
+    u_scan.resume();
+    #(2.0 * SCAN_PERIOD);
+    dsp_rst_n = 1'b1;
+    #(8.0 * SCAN_PERIOD);
+    dsp_rst_n = 1'b0;
+    u_scan.park(1'b0);
+    #(1000.0);
+    t_leave = $realtime;
+    dsp_scan_mode = 1'b0;
+    u_dsp_monitor.step = $sformatf("%s, left at %0.3f ns", label, t_leave);
+    #(100.0);
+    u_scan.resume();
+    #(4.0 * SCAN_PERIOD);
+    t_release = $realtime;
+    dsp_rst_n = 1'b1;
+    #((STOP_WINDOW + 2 * SWITCH_CYCLES) * PLL48_PERIOD);
+
+    check_quiet(1'b0, t_assert, t_enter, period, label);
+    if (u_dsp_monitor.rises_only_from(t_enter + path_max, t_leave, 3) > 0) begin
+      bench_error($sformatf("%s: functional rises in scan_mode", label));
+    end
+    if (u_dsp_monitor.rises_only_from(t_leave + path_max, $realtime, 4) > 0) begin
+      bench_error($sformatf("%s: scan_clk rises after scan_mode", label));
+    end
+    settled = u_dsp_monitor.settle_time(t_enter, t_leave, 0, 4, $sformatf("%s, entry", label));
+    settled = u_dsp_monitor.settle_time(t_leave, $realtime, 0, mask_of(1'b0), $sformatf("%s, exit", label));
+    check_running(1'b0, mask_of(1'b0), PLL48_PERIOD, label);
+    trial_line(1'b0, label, t_release, settled, PLL48_PERIOD);
+  endtask
+
+  task automatic scan_after_reset_bit(bit selected, real after_rise);
+    realtime t_assert;
+    realtime t_enter;
+    realtime t_leave;
+    realtime t_release;
+    realtime settled;
+    string label;
+
+    label = $sformatf("%s at 2.048 MHz selected, reset %0.3f ns after its rise, scan_mode 1 us later",
+                      bit_name(selected), after_rise);
+    if (selected) bit_fresh(FASTEST_BIT, SLOWEST_BIT, PLL48_PERIOD);
+    else bit_fresh(SLOWEST_BIT, FASTEST_BIT, PLL48_PERIOD);
+    if (selected) bit_move(1'b1, 1'b0, label);
+    u_scan.park(1'b0);
+    if (selected) @(posedge aes_bclk);
+    else @(posedge i2s_bclk);
+    #(after_rise);
+    t_assert = $realtime;
+    bit_rst_n = 1'b0;
+    bit_select = 1'b0;
+    #(1000.0);
+    t_enter = $realtime;
+    bit_scan_mode = 1'b1;
+    u_bit_monitor.step = $sformatf("%s, entered at %0.3f ns", label, t_enter);
+    #(100.0);
+    u_scan.resume();
+    #(2.0 * SCAN_PERIOD);
+    @(posedge dsp_clk);
+    bit_rst_n <= 1'b1;
+    #(8.0 * SCAN_PERIOD);
+    bit_rst_n = 1'b0;
+    u_scan.park(1'b0);
+    #(1000.0);
+    t_leave = $realtime;
+    bit_scan_mode = 1'b0;
+    u_bit_monitor.step = $sformatf("%s, left at %0.3f ns", label, t_leave);
+    #(100.0);
+    u_scan.resume();
+    #(4.0 * SCAN_PERIOD);
+    @(posedge dsp_clk);
+    t_release = $realtime;
+    bit_rst_n <= 1'b1;
+    #(STOP_WINDOW * PLL48_PERIOD + (SWITCH_CYCLES + 6) * u_i2s.period());
+
+    check_quiet(1'b1, t_assert, t_enter, SLOWEST_BIT, label);
+    if (u_bit_monitor.rises_only_from(t_enter + path_max, t_leave, 3) > 0) begin
+      bench_error($sformatf("%s: functional rises in scan_mode", label));
+    end
+    if (u_bit_monitor.rises_only_from(t_leave + path_max, $realtime, 4) > 0) begin
+      bench_error($sformatf("%s: scan_clk rises after scan_mode", label));
+    end
+    settled = u_bit_monitor.settle_time(t_enter, t_leave, 0, 4, $sformatf("%s, entry", label));
+    settled = u_bit_monitor.settle_time(t_leave, $realtime, 0, mask_of(1'b0), $sformatf("%s, exit", label));
+    check_running(1'b1, mask_of(1'b0), u_i2s.period(), label);
+    trial_line(1'b1, label, t_release, settled, u_i2s.period());
+  endtask
+
+  task automatic case_scan_after_reset();
+    for (int selected = 0; selected < 2; selected++) begin
+      for (int i = 0; i < 8; i++) begin
+        scan_after_reset_dsp(selected, i == 0 ? 0.01 : pll_period(selected) * i / 8.0);
+      end
+    end
+    for (int selected = 0; selected < 2; selected++) begin
+      for (int i = 0; i < 8; i++) begin
+        scan_after_reset_bit(selected, i == 0 ? 0.01 : SLOWEST_BIT * i / 8.0);
+      end
+    end
+  endtask
+
+  // A stopped clock that restarts close to the end of the 64-cycle window.
+  // The pulses are reported, not judged.
+  task automatic restart_probe_dsp(real offset, output real high, output real low, output int noted);
+    realtime t_stop;
+    dsp_fresh();
+    u_pll48.park(1'b0);
+    wait (pll48_clk === 1'b0);
+    @(posedge pll44_clk);
+    #(3.0);
+    u_pll48.resume();
+    #(8.25 * PLL48_PERIOD);
+    u_pll48.park(1'b0);
+    wait (pll48_clk === 1'b0);
+    t_stop = $realtime;
+    u_dsp_monitor.open_window();
+    u_dsp_monitor.noted = 0;
+    u_dsp_monitor.step = $sformatf("pll48 stopped low at %0.3f ns, restarted %0.1f ns later", t_stop, offset);
+    #(100.0);
+    dsp_select = 1'b1;
+    #(t_stop + offset - $realtime);
+    u_pll48.resume();
+    #((STOP_WINDOW + SWITCH_CYCLES + 6) * PLL44_PERIOD);
+    high = u_dsp_monitor.window_high;
+    low = u_dsp_monitor.window_low;
+    noted = u_dsp_monitor.noted;
+  endtask
+
+  task automatic restart_probe_bit(real offset, output real high, output real low, output int noted);
+    realtime t_stop;
+    bit_fresh(SLOWEST_BIT, FASTEST_BIT, PLL48_PERIOD);
+    u_i2s.park(1'b0);
+    wait (i2s_bclk === 1'b0);
+    @(posedge dsp_clk);
+    #(3.0);
+    u_i2s.resume();
+    #(4.25 * SLOWEST_BIT);
+    u_i2s.park(1'b0);
+    wait (i2s_bclk === 1'b0);
+    t_stop = $realtime;
+    u_bit_monitor.open_window();
+    u_bit_monitor.noted = 0;
+    u_bit_monitor.step = $sformatf("i2s stopped low at %0.3f ns, restarted %0.1f ns later", t_stop, offset);
+    #(100.0);
+    @(posedge dsp_clk);
+    bit_select <= 1'b1;
+    #(t_stop + offset - $realtime);
+    u_i2s.resume();
+    #(STOP_WINDOW * PLL48_PERIOD + (SWITCH_CYCLES + 6) * SLOWEST_BIT);
+    high = u_bit_monitor.window_high;
+    low = u_bit_monitor.window_low;
+    noted = u_bit_monitor.noted;
+  endtask
+
+  int probe_notes = 0;
+
+  task automatic case_restart_probe();
+    real high;
+    real low;
+    real worst;
+    real worst_at;
+    real first;
+    real last;
+    real offset;
+    int noted;
+    u_dsp_monitor.report_only = 1'b1;
+    u_bit_monitor.report_only = 1'b1;
+
+    for (int side = 0; side < 2; side++) begin
+      worst = 1.0e9;
+      worst_at = 0.0;
+      first = -1.0;
+      last = -1.0;
+      $display("  %s: restart offset (ns after the last fall), narrowest high and low (ns), notes",
+               side ? "bit-clock mux, i2s at 2.048 MHz stops, aes selected 0.1 us later" :
+                      "dsp clock mux, pll48 stops, pll44 selected 0.1 us later");
+      for (int step = 0; step <= 300; step++) begin
+        offset = (side ? 650.0 : 750.0) + step;
+        if (side) restart_probe_bit(offset, high, low, noted);
+        else restart_probe_dsp(offset, high, low, noted);
+        probe_notes += noted;
+        if (high < pulse_limit - 0.0005 || low < pulse_limit - 0.0005 || noted > 0) begin
+          $display("    %7.1f %9.3f %9.3f %4d", offset, high, low, noted);
+          if (first < 0.0) first = offset;
+          last = offset;
+        end
+        if (high < worst) begin
+          worst = high;
+          worst_at = offset;
+        end
+        if (low < worst) begin
+          worst = low;
+          worst_at = offset;
+        end
+        case_trials++;
+      end
+      if (first < 0.0) begin
+        $display("  %s: no pulse under %0.3f ns; narrowest %0.3f ns at offset %0.1f ns",
+                 side ? "bit-clock mux" : "dsp clock mux", pulse_limit, worst, worst_at);
+      end else begin
+        $display("  %s: pulses under %0.3f ns for restarts %0.1f to %0.1f ns after the stop; narrowest %0.3f ns at %0.1f ns",
+                 side ? "bit-clock mux" : "dsp clock mux", pulse_limit, first, last, worst, worst_at);
+      end
+    end
+
+    // Restarted after the output has moved
+    restart_probe_dsp(2000.0, high, low, noted);
+    probe_notes += noted;
+    $display("  dsp clock mux, restart 2 us after the stop: narrowest %0.3f / %0.3f ns, %0d notes", high, low, noted);
+    restart_probe_bit(3000.0, high, low, noted);
+    probe_notes += noted;
+    $display("  bit-clock mux, restart 3 us after the stop: narrowest %0.3f / %0.3f ns, %0d notes", high, low, noted);
+  endtask
+
+  // The monitors are armed once both resets have been held for a while,
+  // since no gate state is known before the first clock edges in reset
+  task automatic run_case();
+    fork
+      begin
+        #(200.0);
+        u_dsp_monitor.armed = 1'b1;
+        u_bit_monitor.armed = 1'b1;
+      end
+    join_none
+    case (case_name)
+      "late_source": case_late_source();
+      "restart_after_takeover": case_restart_after_takeover();
+      "reset_phase": case_reset_phase();
+      "power_up": late_pll_power_up();
+      "late_pll": case_late_pll();
+      "scan_after_reset": case_scan_after_reset();
+      "restart_probe": case_restart_probe();
+      default: bench_error($sformatf("no case named %s", case_name));
+    endcase
+    u_dsp_monitor.armed = 1'b0;
+    u_bit_monitor.armed = 1'b0;
+  endtask
+
   // Summary
 
   function automatic void summarize(string mux, int steps[5], figure_table figures, int violations,
@@ -1108,7 +1955,37 @@ module clock_mux_tb;
              narrowest_low, violations);
   endfunction
 
+  function automatic void case_summary(string mux, figure_table figures, int violations, int pulses, real high[5],
+                                       real low[5]);
+    real narrowest_high;
+    real narrowest_low;
+    narrowest_high = 1.0e9;
+    narrowest_low = 1.0e9;
+    for (int i = 0; i < 5; i++) begin
+      if (high[i] < narrowest_high) narrowest_high = high[i];
+      if (low[i] < narrowest_low) narrowest_low = low[i];
+    end
+    $display("");
+    $display("%s: %0d pulses measured", mux, pulses);
+    if (figures.labels.size() > 0) begin
+      $display("  Completion in cycles of the new clock (slack against the limit)");
+      figures.print();
+    end
+    if (pulses > 0) begin
+      $display("  %s narrowest high %0.3f ns, narrowest low %0.3f ns, %0d violations", mux, narrowest_high,
+               narrowest_low, violations);
+    end
+  endfunction
+
   initial begin
+    #(0.5);
+    dsp_rst_n = 1'b0;
+    bit_rst_n = 1'b0;
+  end
+
+  initial begin
+    void'($value$plusargs("case=%s", case_name));
+    if (case_name == "power_up") u_pll44.park(1'b0);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("switches=%d", switches));
     void'($value$plusargs("pulse_limit=%f", pulse_limit));
@@ -1123,6 +2000,27 @@ module clock_mux_tb;
     u_bit_monitor.pulse_limit = pulse_limit;
     u_bit_monitor.path_min = path_min;
     u_bit_monitor.path_max = path_max;
+    if (case_name != "") begin
+      $display("Clock mux switching: case %s, pulse limit %0.3f ns, path %0.3f to %0.3f ns", case_name, pulse_limit,
+               path_min, path_max);
+      run_case();
+      case_summary("dsp clock mux", dsp_figures, u_dsp_monitor.violations, u_dsp_monitor.pulses,
+                   u_dsp_monitor.narrowest_high, u_dsp_monitor.narrowest_low);
+      case_summary("bit-clock mux", bit_figures, u_bit_monitor.violations, u_bit_monitor.pulses,
+                   u_bit_monitor.narrowest_high, u_bit_monitor.narrowest_low);
+      $display("");
+      if (case_name == "restart_probe") begin
+        $display("BENCH PROBE DONE %s: %0d trials, %0d notes (reported, not judged), %0d bench errors", case_name,
+                 case_trials, probe_notes, bench_errors);
+      end else if (bench_errors + u_dsp_monitor.violations + u_bit_monitor.violations == 0) begin
+        $display("BENCH PASS case %s: %0d trials", case_name, case_trials);
+      end else begin
+        $error("BENCH FAIL case %s: %0d trials, %0d limit or check failures, %0d pulse or edge violations", case_name,
+               case_trials, bench_errors, u_dsp_monitor.violations + u_bit_monitor.violations);
+      end
+      $finish;
+    end
+
     $display("Clock mux switching: seed %0d, %0d timed switches a mux, pulse limit %0.3f ns, path %0.3f to %0.3f ns",
              seed, switches, pulse_limit, path_min, path_max);
     if (scan_in_reset) $display("scan_mode changes in reset while scan_clk is low");
