@@ -20,13 +20,32 @@ MUX_NETLIST ?=
 MUX_NETLIST_SDF ?=
 MUX_PATH ?= +path_min=0.25 +path_max=0.35
 
+# MUX_GATE_CHECK=1 gives the random runs the clock gates' setup check as well
+MUX_GATE_SETUP ?= 0.3
+MUX_GATE_CHECK ?= 0
+
 MUX_SOURCES = $(if $(MUX_NETLIST),$(MUX_NETLIST),$(MUX_RTL))
-MUX_SDF = $(if $(MUX_NETLIST_SDF),$(MUX_NETLIST_SDF),$(MUX_BUILD)/unit_delay.sdf)
+MUX_UNIT_SDF = $(MUX_BUILD)/unit_delay$(if $(filter 1,$(MUX_GATE_CHECK)),_gate_setup).sdf
+MUX_SDF = $(if $(MUX_NETLIST_SDF),$(MUX_NETLIST_SDF),$(MUX_UNIT_SDF))
 MUX_PLUSARGS = +switches=$(MUX_SWITCHES) $(MUX_OPTIONS)
+MUX_XGEN = $(if $(filter 1,$(MUX_GATE_CHECK)),-tchk_xgen)
 
 # The kit's timing models, whose specify paths take the SDF delays; the RTL flops have none
 MUX_SIM_FLAGS = --top clock_mux_tb -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	-sdf $(MUX_SDF) --threads 1 --build-threads 1 --error-exit 1
+	-sdf $(MUX_SDF) $(MUX_XGEN) --threads 1 --build-threads 1 --error-exit 1
+
+# Directed cases of the reset scheme, one run each. The clock gates get a
+# setup check on GATE, and a violation turns the gate's output unknown, which
+# the bench reports as an X at the mux output.
+MUX_CASES ?= late_source restart_after_takeover reset_phase power_up late_pll scan_after_reset
+MUX_START_SEEDS ?= $(shell seq 1 20)
+MUX_CASE_SDF = $(if $(MUX_NETLIST_SDF),$(MUX_NETLIST_SDF),$(MUX_BUILD)/unit_delay_gate_setup.sdf)
+MUX_CASE_FLAGS = --top clock_mux_tb -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	-sdf $(MUX_CASE_SDF) -tchk_xgen --threads 1 --build-threads 1 --error-exit 1
+
+# A flop on a PLL that never runs stays unknown in four states, so power-up
+# starts from zeros here and from random values in mux-sim-power-up
+MUX_CASE_FLAGS_power_up = --x-initial 0
 
 # A run passes only if the simulator exits 0 and the bench printed its pass line
 define mux_check
@@ -40,11 +59,54 @@ define mux_run
 	  $(MUX_PATH) > $(3) 2>&1; $(call mux_check,$(3))
 endef
 
-.PHONY: mux-sim mux-sim-seeds mux-sim-scan-in-reset mux-sim-fault mux-sim-verilator mux-lint
+# A case passes only if the simulator exits 0 and the bench printed its pass line
+define mux_case
+	mkdir -p $(MUX_BUILD)
+	$(MUX_SIMULATOR) sim $(MUX_CASE_FLAGS) $(MUX_CASE_FLAGS_$(1)) -tchk_report $(MUX_BUILD)/mux_case_$(1).tchk \
+	  $(MUX_BENCH) $(MUX_SOURCES) +case=$(1) $(MUX_PATH) > $(MUX_BUILD)/mux_case_$(1).log 2>&1; \
+	status=$$?; grep -m 20 -E "VIOLATION|NOTE|BENCH ERROR" $(MUX_BUILD)/mux_case_$(1).log; \
+	sed -n '/^dsp clock mux: [0-9]/,$$p' $(MUX_BUILD)/mux_case_$(1).log | grep -v "warning"; \
+	test $$status -eq 0 && grep -q "^$(2)" $(MUX_BUILD)/mux_case_$(1).log
+endef
+
+.PHONY: mux-sim mux-sim-seeds mux-sim-scan-in-reset mux-sim-fault mux-sim-verilator mux-lint mux-sim-review \
+	mux-sim-power-up mux-probe-restart
 
 $(MUX_BUILD)/unit_delay.sdf: scripts/unit_delay_sdf.py
 	mkdir -p $(MUX_BUILD)
 	python3 scripts/unit_delay_sdf.py --delay $(UNIT_DELAY) $@
+
+$(MUX_BUILD)/unit_delay_gate_setup.sdf: scripts/unit_delay_sdf.py
+	mkdir -p $(MUX_BUILD)
+	python3 scripts/unit_delay_sdf.py --delay $(UNIT_DELAY) --gate-setup $(MUX_GATE_SETUP) $@
+
+# Every case runs, and the target fails if any of them failed
+mux-sim-review:
+	$(MAKE) -f tools/mux.mk --no-print-directory -k $(addprefix mux-case-,$(MUX_CASES))
+
+mux-case-%: $(MUX_CASE_SDF)
+	$(call mux_case,$*,BENCH PASS)
+
+# Power-up with pll44 off in Verilator, with every register of the muxes
+# starting from random values, one run for each of MUX_START_SEEDS
+mux-sim-power-up:
+	mkdir -p $(MUX_BUILD)/verilator_random
+	$(MUX_VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-initial-edge --top-module clock_mux_tb -Mdir $(MUX_BUILD)/verilator_random \
+	  $(MUX_BENCH) $(MUX_SOURCES) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  > $(MUX_BUILD)/verilator_random/build.log 2>&1
+	failed=""; for seed in $(MUX_START_SEEDS); do \
+	  log=$(MUX_BUILD)/mux_power_up_start$$seed.log; \
+	  $(MUX_BUILD)/verilator_random/Vclock_mux_tb +case=power_up +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    +path_min=0 +path_max=0.05 > $$log 2>&1; status=$$?; \
+	  grep -E "^  power-up|VIOLATION|BENCH ERROR" $$log | head -5; \
+	  { test $$status -eq 0 && grep -q "^BENCH PASS" $$log; } || failed="$$failed $$seed"; \
+	done; test -z "$$failed" || { echo "power-up fails from start values$$failed"; exit 1; }
+
+# A stopped clock restarted close to the end of the 64-cycle window. The
+# pulses are reported and not judged, so the run only has to finish.
+mux-probe-restart: $(MUX_CASE_SDF)
+	$(call mux_case,restart_probe,BENCH PROBE DONE)
 
 mux-sim: $(MUX_SDF)
 	$(call mux_run,$(SEED),,$(MUX_BUILD)/mux_seed$(SEED).log)
