@@ -221,6 +221,27 @@ module clock_monitor #(
     return count;
   endfunction
 
+  function automatic int source_rises(int which, realtime from, realtime upto);
+    int count;
+    count = 0;
+    if (which == 0) begin
+      foreach (a_rises[i]) if (a_rises[i] > from && a_rises[i] <= upto) count++;
+    end else begin
+      foreach (b_rises[i]) if (b_rises[i] > from && b_rises[i] <= upto) count++;
+    end
+    return count;
+  endfunction
+
+  // Output rises that may come from the given sources, ambiguous ones included
+  function automatic int rises_from(realtime from, realtime upto, int sources);
+    int count;
+    count = 0;
+    foreach (out_rises[i]) begin
+      if (out_rises[i] > from && out_rises[i] <= upto && (source_of(out_rises[i]) & sources) != 0) count++;
+    end
+    return count;
+  endfunction
+
   function automatic int rises_between(realtime from, realtime upto);
     int count;
     count = 0;
@@ -1172,6 +1193,23 @@ module clock_mux_tb;
     end
   endfunction
 
+  // Every rise of the selected clock in the span must reach the output
+  function automatic void check_steady(bit bit_side, bit which, realtime from, realtime upto, string what);
+    int sent;
+    int passed;
+    if (bit_side) begin
+      sent = u_bit_monitor.source_rises(which, from, upto - path_max);
+      passed = u_bit_monitor.rises_from(from + path_min, upto, mask_of(which));
+    end else begin
+      sent = u_dsp_monitor.source_rises(which, from, upto - path_max);
+      passed = u_dsp_monitor.rises_from(from + path_min, upto, mask_of(which));
+    end
+    if (passed < sent) begin
+      bench_error($sformatf("%s: %0d of %0d rising edges missing at the output between %0.3f and %0.3f ns", what,
+                            sent - passed, sent, from, upto));
+    end
+  endfunction
+
   // A reset lets the running gate finish, so one rising edge within a
   // period of the assertion is tolerated, and nothing after it
   function automatic void check_quiet(bit bit_side, realtime t_assert, realtime t_release, real period, string what);
@@ -1335,6 +1373,7 @@ module clock_mux_tb;
     settled = u_bit_monitor.settle_time(t_release, $realtime, 0, mask_of(1'b0), label);
     check_cycles("bit-clock mux", silent ? "late i2s start to i2s" : "reset release to i2s", t_from, settled,
                  SLOWEST_BIT, limit, bit_figures);
+    if (settled >= 0.0) check_steady(1'b1, 1'b0, settled, $realtime, label);
     check_running(1'b1, mask_of(1'b0), SLOWEST_BIT, label);
     trial_line(1'b1, label, t_from, settled, SLOWEST_BIT);
   endtask
@@ -1387,6 +1426,7 @@ module clock_mux_tb;
     settled = u_dsp_monitor.settle_time(t_back, $realtime, mask_of(1'b1), mask_of(1'b0), label);
     check_cycles("dsp clock mux", "pll48 restart after a takeover", t_restart, settled, PLL48_PERIOD,
                  STOP_WINDOW + SWITCH_CYCLES, dsp_figures);
+    if (settled >= 0.0) check_steady(1'b0, 1'b0, settled, $realtime, label);
     check_running(1'b0, mask_of(1'b0), PLL48_PERIOD, label);
     trial_line(1'b0, label, t_restart, settled, PLL48_PERIOD);
   endtask
@@ -1430,6 +1470,7 @@ module clock_mux_tb;
     settled = u_bit_monitor.settle_time(t_back, $realtime, mask_of(1'b1), mask_of(1'b0), label);
     check_cycles("bit-clock mux", "i2s restart after a takeover", t_restart, settled, i2s_period, limit,
                  bit_figures);
+    if (settled >= 0.0) check_steady(1'b1, 1'b0, settled, $realtime, label);
     check_running(1'b1, mask_of(1'b0), i2s_period, label);
     trial_line(1'b1, label, t_restart, settled, i2s_period);
   endtask
@@ -1565,17 +1606,20 @@ module clock_mux_tb;
       bench_error($sformatf("%s: %s reached the output only after %s started at %0.3f ns", label,
                             pll_name(selected), pll_name(~selected), t_start));
     end
+    if (settled >= 0.0) check_steady(1'b0, selected, settled, $realtime, label);
     check_running(1'b0, mask_of(selected), pll_period(selected), label);
     trial_line(1'b0, label, t_release, settled, pll_period(selected));
   endtask
 
   task automatic late_pll_power_up();
+    real shift;
     realtime t_release;
     realtime t_start;
     realtime settled;
     string label;
 
-    label = "power-up with pll44 off, pll44 started at 50 us";
+    shift = spread(seed) * PLL48_PERIOD;
+    label = $sformatf("power-up with pll44 off, pll44 started at %0.3f ns", 50000.0 + shift);
     u_dsp_monitor.step = label;
     #(10000.0 - $realtime);
     t_release = $realtime;
@@ -1585,7 +1629,7 @@ module clock_mux_tb;
     settled = u_dsp_monitor.settle_time(t_release, $realtime, 0, mask_of(1'b0), label);
     check_cycles("dsp clock mux", "power-up release to pll48, pll44 off", t_release, settled, PLL48_PERIOD, -1.0,
                  dsp_figures);
-    #(50000.0 - $realtime);
+    #(50000.0 + shift - $realtime);
     t_start = $realtime;
     u_pll44.resume();
     u_dsp_monitor.step = $sformatf("%s, pll44 started at %0.3f ns", label, t_start);
