@@ -63,7 +63,7 @@ endef
 define mux_case
 	mkdir -p $(MUX_BUILD)
 	$(MUX_SIMULATOR) sim $(MUX_CASE_FLAGS) $(MUX_CASE_FLAGS_$(1)) -tchk_report $(MUX_BUILD)/mux_case_$(1).tchk \
-	  $(MUX_BENCH) $(MUX_SOURCES) +case=$(1) $(MUX_PATH) > $(MUX_BUILD)/mux_case_$(1).log 2>&1; \
+	  $(MUX_BENCH) $(MUX_SOURCES) +case=$(1) +seed=$(SEED) $(MUX_PATH) > $(MUX_BUILD)/mux_case_$(1).log 2>&1; \
 	status=$$?; grep -m 20 -E "VIOLATION|NOTE|BENCH ERROR" $(MUX_BUILD)/mux_case_$(1).log; \
 	sed -n '/^dsp clock mux: [0-9]/,$$p' $(MUX_BUILD)/mux_case_$(1).log | grep -v "warning"; \
 	test $$status -eq 0 && grep -q "^$(2)" $(MUX_BUILD)/mux_case_$(1).log
@@ -98,7 +98,7 @@ mux-sim-power-up:
 	failed=""; for seed in $(MUX_START_SEEDS); do \
 	  log=$(MUX_BUILD)/mux_power_up_start$$seed.log; \
 	  $(MUX_BUILD)/verilator_random/Vclock_mux_tb +case=power_up +verilator+rand+reset+2 +verilator+seed+$$seed \
-	    +path_min=0 +path_max=0.05 > $$log 2>&1; status=$$?; \
+	    +seed=$$seed +path_min=0 +path_max=0.05 > $$log 2>&1; status=$$?; \
 	  grep -E "^  power-up|VIOLATION|BENCH ERROR" $$log | head -5; \
 	  { test $$status -eq 0 && grep -q "^BENCH PASS" $$log; } || failed="$$failed $$seed"; \
 	done; test -z "$$failed" || { echo "power-up fails from start values$$failed"; exit 1; }
