@@ -1180,10 +1180,10 @@ module clock_mux_tb;
     int rises;
     logic level;
     if (bit_side) begin
-      rises = u_bit_monitor.rises_only_from($realtime - 8.0 * period, $realtime, target);
+      rises = u_bit_monitor.rises_from($realtime - 8.0 * period, $realtime, target);
       level = bit_mux_clk;
     end else begin
-      rises = u_dsp_monitor.rises_only_from($realtime - 8.0 * period, $realtime, target);
+      rises = u_dsp_monitor.rises_from($realtime - 8.0 * period, $realtime, target);
       level = dsp_mux_clk;
     end
     if (level !== 1'b0 && level !== 1'b1) begin
@@ -1836,6 +1836,7 @@ module clock_mux_tb;
     dsp_fresh();
     u_pll48.park(1'b0);
     wait (pll48_clk === 1'b0);
+    #(PLL48_PERIOD);
     @(posedge pll44_clk);
     #(3.0);
     u_pll48.resume();
@@ -1861,6 +1862,7 @@ module clock_mux_tb;
     bit_fresh(SLOWEST_BIT, FASTEST_BIT, PLL48_PERIOD);
     u_i2s.park(1'b0);
     wait (i2s_bclk === 1'b0);
+    #(SLOWEST_BIT);
     @(posedge dsp_clk);
     #(3.0);
     u_i2s.resume();
