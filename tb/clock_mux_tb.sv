@@ -373,6 +373,7 @@ module clock_mux_tb;
   localparam real SCAN_PERIOD = 40.0;
   localparam int SWITCH_CYCLES = 8;
   localparam int STOP_WINDOW = 64;
+  localparam real RESET_GRACE = 1.0;
 
   localparam int SWITCH = 0;
   localparam int STOPPED = 1;
@@ -613,6 +614,7 @@ module clock_mux_tb;
     realtime t_check;
     realtime settled;
     real old_period;
+    bit old_select;
 
     u_dsp_monitor.restart();
     u_dsp_monitor.category = RESET;
@@ -629,13 +631,15 @@ module clock_mux_tb;
     dsp_rst_n = 1'b1;
     u_dsp_monitor.step = $sformatf("reset released at %0.3f ns", t_release);
     old_period = pll_period(current);
+    old_select = current;
     current = 1'b0;
     #(40.0 * PLL48_PERIOD + rng.uniform(0.0, 4.0 * PLL48_PERIOD));
 
     check_quiet(1'b0, t_assert, t_release, old_period, "dsp clock mux");
     t_check = t_assert + RESET_GRACE * old_period + path_max;
     if (t_check < t_release) t_check = t_release;
-    settled = u_dsp_monitor.settle_time(t_check, $realtime, 0, mask_of(1'b0), "reset release");
+    check_no_old(1'b0, old_select, t_check, "dsp clock mux, reset release");
+    settled = u_dsp_monitor.settle_time(t_release, $realtime, mask_of(old_select), mask_of(1'b0), "reset release");
     check_cycles("dsp clock mux", "reset release to pll48", t_release, settled, PLL48_PERIOD, -1.0, dsp_figures);
     dsp_steps[RESET]++;
   endtask
@@ -729,6 +733,7 @@ module clock_mux_tb;
       dsp_rst_n = 1'b0;
       dsp_select = 1'b0;
       current = 1'b0;
+      u_dsp_monitor.step = $sformatf("reset asserted at %0.3f ns ahead of scan_mode", $realtime);
       #(rng.uniform(2.0, 4.0) * PLL44_PERIOD);
       @(negedge scan_clk);
       #(rng.uniform(0.5, 0.45 * SCAN_PERIOD));
@@ -743,6 +748,7 @@ module clock_mux_tb;
     #(rng.uniform(4.0, 16.0) * SCAN_PERIOD);
     if (scan_in_reset) begin
       dsp_rst_n = 1'b0;
+      u_dsp_monitor.step = $sformatf("reset asserted at %0.3f ns in scan_mode", $realtime);
       #(rng.uniform(2.0, 4.0) * PLL44_PERIOD);
       @(negedge scan_clk);
       #(rng.uniform(0.5, 0.45 * SCAN_PERIOD));
@@ -931,6 +937,7 @@ module clock_mux_tb;
     realtime t_check;
     realtime settled;
     real old_period;
+    bit old_select;
 
     u_bit_monitor.restart();
     u_bit_monitor.category = RESET;
@@ -957,13 +964,15 @@ module clock_mux_tb;
     bit_rst_n <= 1'b1;
     u_bit_monitor.step = $sformatf("reset released at %0.3f ns", t_release);
     old_period = bit_period_of(current);
+    old_select = current;
     current = 1'b0;
     #(12.0 * u_i2s.period() + 100.0 * PLL44_PERIOD);
 
     check_quiet(1'b1, t_assert, t_release, old_period, "bit-clock mux");
     t_check = t_assert + RESET_GRACE * old_period + path_max;
     if (t_check < t_release) t_check = t_release;
-    settled = u_bit_monitor.settle_time(t_check, $realtime, 0, mask_of(1'b0), "reset release");
+    check_no_old(1'b1, old_select, t_check, "bit-clock mux, reset release");
+    settled = u_bit_monitor.settle_time(t_release, $realtime, mask_of(old_select), mask_of(1'b0), "reset release");
     check_cycles("bit-clock mux", "reset release to i2s", t_release, settled, u_i2s.period(), -1.0,
                  bit_figures);
     bit_steps[RESET]++;
@@ -1061,6 +1070,7 @@ module clock_mux_tb;
       bit_rst_n = 1'b0;
       bit_select = 1'b0;
       current = 1'b0;
+      u_bit_monitor.step = $sformatf("reset asserted at %0.3f ns ahead of scan_mode", $realtime);
       #(2.0 * SLOWEST_BIT);
       @(negedge scan_clk);
       #(rng.uniform(0.5, 0.45 * SCAN_PERIOD));
@@ -1076,6 +1086,7 @@ module clock_mux_tb;
     #(rng.uniform(4.0, 16.0) * SCAN_PERIOD);
     if (scan_in_reset) begin
       bit_rst_n = 1'b0;
+      u_bit_monitor.step = $sformatf("reset asserted at %0.3f ns in scan_mode", $realtime);
       #(2.0 * SLOWEST_BIT);
       @(negedge scan_clk);
       #(rng.uniform(0.5, 0.45 * SCAN_PERIOD));
@@ -1134,7 +1145,6 @@ module clock_mux_tb;
 
   // Directed cases, one a run, chosen with +case=NAME
 
-  localparam real RESET_GRACE = 1.0;
   localparam int OFFSETS = 35;
 
   string case_name = "";
@@ -1207,6 +1217,17 @@ module clock_mux_tb;
     if (passed < sent) begin
       bench_error($sformatf("%s: %0d of %0d rising edges missing at the output between %0.3f and %0.3f ns", what,
                             sent - passed, sent, from, upto));
+    end
+  endfunction
+
+  // After a reset's grace, no output rise may come from the old clock alone
+  function automatic void check_no_old(bit bit_side, bit old, realtime from, string what);
+    int stray;
+    if (old == 1'b0) return;
+    stray = bit_side ? u_bit_monitor.rises_only_from(from, $realtime, mask_of(old)) :
+                       u_dsp_monitor.rises_only_from(from, $realtime, mask_of(old));
+    if (stray > 0) begin
+      bench_error($sformatf("%s: %0d output rises from the old clock after %0.3f ns", what, stray, from));
     end
   endfunction
 
@@ -1523,7 +1544,8 @@ module clock_mux_tb;
     check_quiet(1'b0, t_assert, t_release, period, label);
     t_check = t_assert + RESET_GRACE * period + path_max;
     if (t_check < t_release) t_check = t_release;
-    settled = u_dsp_monitor.settle_time(t_check, $realtime, 0, mask_of(1'b0), label);
+    check_no_old(1'b0, selected, t_check, label);
+    settled = u_dsp_monitor.settle_time(t_release, $realtime, mask_of(selected), mask_of(1'b0), label);
     check_cycles("dsp clock mux", "reset release to pll48, both running", t_release, settled, PLL48_PERIOD, -1.0,
                  dsp_figures);
     check_running(1'b0, mask_of(1'b0), PLL48_PERIOD, label);
@@ -1572,7 +1594,8 @@ module clock_mux_tb;
     check_quiet(1'b1, t_assert, t_release, selected_period, label);
     t_check = t_assert + RESET_GRACE * selected_period + path_max;
     if (t_check < t_release) t_check = t_release;
-    settled = u_bit_monitor.settle_time(t_check, $realtime, 0, mask_of(1'b0), label);
+    check_no_old(1'b1, selected, t_check, label);
+    settled = u_bit_monitor.settle_time(t_release, $realtime, mask_of(selected), mask_of(1'b0), label);
     check_cycles("bit-clock mux", "reset release to i2s, both running", t_release, settled, u_i2s.period(), -1.0,
                  bit_figures);
     check_running(1'b1, mask_of(1'b0), u_i2s.period(), label);
