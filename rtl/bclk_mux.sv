@@ -3,8 +3,8 @@
 // of its own bit clock, so it settles while that clock is low, and returns to
 // dsp_clk through two flops. The new branch is requested as soon as the old
 // one is seen closed, and a switch in progress is finished before the select
-// is followed again. A bit clock that shows no edge for 64 dsp_clk cycles is
-// treated as stopped and its AND is cleared, and a reset clears both ANDs.
+// is followed again. A branch that is seen open while its bit clock shows no
+// edge for 64 dsp_clk cycles has its AND cut until it is seen closed.
 `default_nettype none
 
 module bclk_mux (
@@ -25,13 +25,9 @@ module bclk_mux (
   logic enable_aes;
   logic beat_i2s;
   logic beat_aes;
-  logic fallen_i2s;
-  logic fallen_aes;
 
   logic seen_i2s;
   logic seen_aes;
-  logic fallen_seen_i2s;
-  logic fallen_seen_aes;
   logic beat_seen_i2s;
   logic beat_seen_aes;
   logic beat_last_i2s;
@@ -44,7 +40,6 @@ module bclk_mux (
   logic target_aes;
   logic steady;
   logic awake;
-  logic [1:0] held;
 
   logic dead_i2s;
   logic dead_aes;
@@ -65,58 +60,45 @@ module bclk_mux (
   logic branch_aes;
   logic branch_scan;
 
-  // Retiming on the bit clocks
+  // Retiming on the bit clocks. The enable has no reset: a reset drops the
+  // request, and the gate closes at its own clock's next falling edge.
+  always_ff @(negedge i2s_bclk) begin
+    enable_i2s <= request_i2s;
+  end
+
+  always_ff @(negedge aes_bclk) begin
+    enable_aes <= request_aes;
+  end
+
   always_ff @(negedge i2s_bclk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_i2s <= 1'b0;
       beat_i2s <= 1'b0;
-      fallen_i2s <= 1'b0;
     end else begin
-      enable_i2s <= request_i2s;
       beat_i2s <= ~beat_i2s;
-      fallen_i2s <= 1'b1;
     end
   end
 
   always_ff @(negedge aes_bclk or negedge rst_n) begin
     if (!rst_n) begin
-      enable_aes <= 1'b0;
       beat_aes <= 1'b0;
-      fallen_aes <= 1'b0;
     end else begin
-      enable_aes <= request_aes;
       beat_aes <= ~beat_aes;
-      fallen_aes <= 1'b1;
     end
   end
 
   // Branch state seen from dsp_clk
   sync_bit u_sync_enable_i2s (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (enable_i2s),
     .q     (seen_i2s)
   );
 
   sync_bit u_sync_enable_aes (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (enable_aes),
     .q     (seen_aes)
-  );
-
-  sync_bit u_sync_fallen_i2s (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (fallen_i2s),
-    .q     (fallen_seen_i2s)
-  );
-
-  sync_bit u_sync_fallen_aes (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (fallen_aes),
-    .q     (fallen_seen_aes)
   );
 
   sync_bit u_sync_beat_i2s (
@@ -133,41 +115,42 @@ module bclk_mux (
     .q     (beat_seen_aes)
   );
 
-  // Stopped bit clocks
+  // Stopped bit clocks. The beats stand still in a reset, where a running
+  // clock closes its gate within a period, so there the count runs only while
+  // the branch is seen open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_last_i2s <= 1'b0;
       beat_last_aes <= 1'b0;
-      idle_i2s <= '0;
-      idle_aes <= '0;
     end else begin
       beat_last_i2s <= beat_seen_i2s;
       beat_last_aes <= beat_seen_aes;
+    end
+  end
 
-      if (beat_seen_i2s != beat_last_i2s) begin
-        idle_i2s <= '0;
-      end else if (!idle_i2s[6]) begin
-        idle_i2s <= idle_i2s + 7'd1;
-      end
+  always_ff @(posedge clk) begin
+    if (beat_seen_i2s != beat_last_i2s || (!awake && !open_i2s)) begin
+      idle_i2s <= '0;
+    end else if (!idle_i2s[6]) begin
+      idle_i2s <= idle_i2s + 7'd1;
+    end
 
-      if (beat_seen_aes != beat_last_aes) begin
-        idle_aes <= '0;
-      end else if (!idle_aes[6]) begin
-        idle_aes <= idle_aes + 7'd1;
-      end
+    if (beat_seen_aes != beat_last_aes || (!awake && !open_aes)) begin
+      idle_aes <= '0;
+    end else if (!idle_aes[6]) begin
+      idle_aes <= idle_aes + 7'd1;
     end
   end
 
   assign dead_i2s = idle_i2s[6];
   assign dead_aes = idle_aes[6];
 
-  // A reset clears the enable, but the gate latch keeps passing a high level
-  // until the clock falls, so after reset a branch counts as open until then.
-  // A blocked branch counts as closed. The block is lifted only after the
-  // clock runs again and the branch is seen closed, so the AND never opens on
-  // a gate that still passes the clock.
-  assign open_i2s = seen_i2s | ~fallen_seen_i2s;
-  assign open_aes = seen_aes | ~fallen_seen_aes;
+  // A blocked branch counts as closed. The block is lifted only once the
+  // branch is seen closed, which it is as soon as its clock falls with the
+  // request held low by the block, so the AND never opens on a gate that
+  // still passes the clock.
+  assign open_i2s = seen_i2s;
+  assign open_aes = seen_aes;
   assign on_i2s = open_i2s & ~blocked_i2s;
   assign on_aes = open_aes & ~blocked_aes;
 
@@ -204,10 +187,6 @@ module bclk_mux (
     end
   end
 
-  // Cycles spent in reset. Two cycles into a reset no gate can start a pulse
-  // any more, so both blocks are set there. They stay set for two cycles
-  // after the reset, while no branch can be requested yet, so that even a
-  // reset of two cycles sets them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       awake <= 1'b0;
@@ -216,18 +195,16 @@ module bclk_mux (
     end
   end
 
+  // Blocks of a branch seen open while its clock stands still, one that is
+  // not the target or any in a reset. They have no reset, because clearing
+  // one could reopen an AND on a gate that still passes a high level.
   always_ff @(posedge clk) begin
-    held <= awake ? 2'b00 : {held[0], 1'b1};
+    blocked_i2s <= (dead_i2s & open_i2s & (~target_i2s | ~awake)) | (blocked_i2s & open_i2s);
+    blocked_aes <= (dead_aes & open_aes & (~target_aes | ~awake)) | (blocked_aes & open_aes);
   end
 
-  // The blocks have no reset, because clearing one could reopen an AND on a
-  // gate that still passes a high level
-  always_ff @(posedge clk) begin
-    blocked_i2s <= held[1] | (dead_i2s & ~target_i2s) | (blocked_i2s & (dead_i2s | open_i2s));
-    blocked_aes <= held[1] | (dead_aes & ~target_aes) | (blocked_aes & (dead_aes | open_aes));
-  end
-
-  assign aes_enabled = enable_aes;
+  // Input capture reads the AES3 lines only while that branch passes its clock
+  assign aes_enabled = enable_aes & ~blocked_aes;
   assign active = on_aes;
   assign switching = ~steady | (target_aes != select);
 

@@ -1,11 +1,10 @@
 // Glitch-free mux that makes dsp_clk from pll48_clk, pll44_clk or scan_clk.
-// The PLL branches pass a token through two-flop synchronizers, and a branch
-// opens its clock gate only while it holds the token and sees the other gate
-// closed, which each branch reports from a flop on its own falling edge. A
-// branch that waits and sees no edge of the other clock for 64 of its own
-// cycles clears the other branch's AND, as does a reset, and the AND is set
-// again once that branch is seen closed. scan_mode opens the scan branch and
-// closes both PLL branches at their ANDs.
+// Each PLL branch opens its clock gate, from a flop on its own falling edge,
+// only while it holds a token passed through synchronizers and sees the other
+// gate closed. A side that waits 64 of its own cycles without an edge from the
+// other PLL cuts that branch's AND, and lifts the cut once the branch has seen
+// it and parked closed. scan_mode opens the scan branch and closes both PLL
+// branches at their ANDs.
 `default_nettype none
 
 module dsp_clock_mux (
@@ -24,6 +23,8 @@ module dsp_clock_mux (
 
   logic rst_n_pll48;
   logic rst_n_pll44;
+  logic [1:0] resetting_pll48;
+  logic [1:0] resetting_pll44;
 
   logic running_pll48;
   logic running_pll44;
@@ -31,44 +32,54 @@ module dsp_clock_mux (
   logic token_pll44;
   logic beat_pll48;
   logic beat_pll44;
-  logic closed_pll48;
-  logic free_pll48;
-  logic closed_pll44;
-  logic free_pll44;
-  logic [1:0] held_pll48;
-  logic [1:0] held_pll44;
+  logic beat_last_pll48;
+  logic beat_last_pll44;
+  logic [6:0] idle_pll48;
+  logic [6:0] idle_pll44;
+  logic enable_pll48;
+  logic enable_pll44;
+  logic parked_pll48;
+  logic parked_pll44;
+  logic cut_pll48;
+  logic cut_pll44;
+  logic release_pll48;
+  logic release_pll44;
 
   logic select_pll48;
   logic select_pll44;
   logic token_seen_pll48;
   logic token_seen_pll44;
-  logic blocked_seen_pll48;
-  logic blocked_seen_pll44;
-  logic closed_seen_pll48;
-  logic closed_seen_pll44;
+  logic open_seen_pll48;
+  logic open_seen_pll44;
+  logic parked_seen_pll48;
+  logic parked_seen_pll44;
   logic beat_seen_pll48;
   logic beat_seen_pll44;
-  logic beat_last_pll48;
-  logic beat_last_pll44;
-  logic [6:0] idle_pll48;
-  logic [6:0] idle_pll44;
+  logic cut_seen_pll48;
+  logic cut_seen_pll44;
+  logic release_seen_pll48;
+  logic release_seen_pll44;
 
+  logic reset_seen_pll48;
+  logic reset_seen_pll44;
   logic token_ours_pll48;
   logic token_ours_pll44;
-  logic holds_pll48;
-  logic holds_pll44;
-  logic clear_pll48;
-  logic clear_pll44;
+  logic blocked_here_pll48;
+  logic blocked_here_pll44;
+  logic other_blocked_pll48;
+  logic other_blocked_pll44;
   logic want_pll48;
   logic want_pll44;
-  logic open_pll48;
-  logic open_pll44;
-  logic waiting_pll48;
+  logic request_pll48;
+  logic request_pll44;
   logic stalled_pll48;
-  logic waiting_pll44;
   logic stalled_pll44;
-  logic beat_change_pll48;
-  logic beat_change_pll44;
+  logic needed_pll48;
+  logic needed_pll44;
+  logic still_pll48;
+  logic still_pll44;
+  logic relies_pll48;
+  logic relies_pll44;
 
   logic gated_pll48;
   logic gated_pll44;
@@ -94,6 +105,28 @@ module dsp_clock_mux (
     .rst_n_out (rst_n_pll44)
   );
 
+  // A side acts on a reset only once it has counted two of its own edges in
+  // it, so a clock that starts long after a reset never acts on that reset or
+  // on the power-up contents of its synchronizers
+  always_ff @(posedge pll48_clk or posedge rst_n) begin
+    if (rst_n) begin
+      resetting_pll48 <= 2'b00;
+    end else begin
+      resetting_pll48 <= {resetting_pll48[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge pll44_clk or posedge rst_n) begin
+    if (rst_n) begin
+      resetting_pll44 <= 2'b00;
+    end else begin
+      resetting_pll44 <= {resetting_pll44[0], 1'b1};
+    end
+  end
+
+  assign reset_seen_pll48 = resetting_pll48[1];
+  assign reset_seen_pll44 = resetting_pll44[1];
+
   // pll48 side
   sync_bit u_sync_select_pll48 (
     .clk   (pll48_clk),
@@ -109,37 +142,54 @@ module dsp_clock_mux (
     .q     (token_seen_pll48)
   );
 
-  sync_bit u_sync_blocked_pll48 (
+  // Branch state of pll44, kept through a reset
+  sync_bit u_sync_open_pll48 (
     .clk   (pll48_clk),
-    .rst_n (rst_n_pll48),
-    .d     (pll48_blocked),
-    .q     (blocked_seen_pll48)
+    .rst_n (1'b1),
+    .d     (enable_pll44),
+    .q     (open_seen_pll48)
   );
 
-  sync_bit u_sync_closed_pll48 (
+  sync_bit u_sync_parked_pll48 (
     .clk   (pll48_clk),
-    .rst_n (rst_n_pll48),
-    .d     (closed_pll44),
-    .q     (closed_seen_pll48)
+    .rst_n (1'b1),
+    .d     (parked_pll44),
+    .q     (parked_seen_pll48)
   );
 
   sync_bit u_sync_beat_pll48 (
     .clk   (pll48_clk),
-    .rst_n (rst_n_pll48),
+    .rst_n (1'b1),
     .d     (beat_pll44),
     .q     (beat_seen_pll48)
   );
 
+  sync_bit u_sync_cut_pll48 (
+    .clk   (pll48_clk),
+    .rst_n (1'b1),
+    .d     (cut_pll48),
+    .q     (cut_seen_pll48)
+  );
+
+  sync_bit u_sync_release_pll48 (
+    .clk   (pll48_clk),
+    .rst_n (1'b1),
+    .d     (release_pll44),
+    .q     (release_seen_pll48)
+  );
+
   // pll48 has the token while both token bits are equal, and may also open
-  // once it has blocked pll44
+  // once it has cut pll44
   assign token_ours_pll48 = token_pll48 == token_seen_pll48;
-  assign holds_pll48 = token_ours_pll48 | pll44_blocked;
-  assign clear_pll48 = closed_seen_pll48 | pll44_blocked;
+  assign blocked_here_pll48 = cut_seen_pll48 ^ release_pll48;
+  assign other_blocked_pll48 = cut_pll44 ^ release_seen_pll48;
   assign want_pll48 = ~select_pll48;
-  assign open_pll48 = running_pll48 & want_pll48 & holds_pll48 & clear_pll48 & ~blocked_seen_pll48;
-  assign waiting_pll48 = running_pll48 & want_pll48 & ~blocked_seen_pll48 & ~(holds_pll48 & clear_pll48);
-  assign stalled_pll48 = running_pll48 & want_pll48 & ~open_pll48;
-  assign beat_change_pll48 = beat_seen_pll48 ^ beat_last_pll48;
+  assign request_pll48 = running_pll48 & want_pll48 & ~blocked_here_pll48 & (token_ours_pll48 | other_blocked_pll48) &
+                         (~open_seen_pll48 | other_blocked_pll48);
+  assign stalled_pll48 = running_pll48 & want_pll48 & ~request_pll48;
+  assign needed_pll48 = stalled_pll48 | (reset_seen_pll48 & open_seen_pll48);
+  assign still_pll48 = idle_pll48[6];
+  assign relies_pll48 = (request_pll48 | enable_pll48) & ~(token_ours_pll48 & ~open_seen_pll48);
 
   always_ff @(posedge pll48_clk or negedge rst_n_pll48) begin
     if (!rst_n_pll48) begin
@@ -148,63 +198,64 @@ module dsp_clock_mux (
       beat_last_pll48 <= 1'b0;
       pll48_on <= 1'b0;
       token_pll48 <= 1'b0;
-      idle_pll48 <= '0;
-      free_pll48 <= 1'b0;
     end else begin
       running_pll48 <= 1'b1;
       beat_pll48 <= ~beat_pll48;
       beat_last_pll48 <= beat_seen_pll48;
-      pll48_on <= open_pll48;
+      pll48_on <= request_pll48;
 
-      // Hand the token over one cycle after the gate enable fell
+      // Hand the token over one cycle after the request fell
       if (token_ours_pll48 && !want_pll48) begin
         token_pll48 <= ~token_pll48;
       end
-
-      // Stopped pll44 clock
-      if (!stalled_pll48 || beat_change_pll48) begin
-        idle_pll48 <= '0;
-      end else if (!idle_pll48[6]) begin
-        idle_pll48 <= idle_pll48 + 7'd1;
-      end
-
-      free_pll48 <= stalled_pll48 & blocked_seen_pll48 & idle_pll48[6];
     end
   end
 
-  // The enable only changes after a rising edge, so the value at the falling
-  // edge is what the gate latch passes at the next high phase
+  // Cycles without a pll44 edge while pll48 waits for it, or while pll44 is
+  // seen open in a reset
+  always_ff @(posedge pll48_clk) begin
+    if (!needed_pll48 || beat_seen_pll48 != beat_last_pll48) begin
+      idle_pll48 <= '0;
+    end else if (!idle_pll48[6]) begin
+      idle_pll48 <= idle_pll48 + 7'd1;
+    end
+  end
+
+  // Cut of the pll44 AND. A cut and its lifting are a change of cut_pll44
+  // against the release bit of pll44. The cut is lifted once pll44 has parked
+  // and pll48 no longer opens on it, or in a reset while pll44 is seen closed.
+  always_ff @(posedge pll48_clk) begin
+    if (needed_pll48 && still_pll48 && !other_blocked_pll48) begin
+      cut_pll44 <= ~release_seen_pll48;
+    end else if (reset_seen_pll48 && !open_seen_pll48) begin
+      cut_pll44 <= 1'b0;
+    end else if (running_pll48 && other_blocked_pll48 && parked_seen_pll48 && !relies_pll48) begin
+      cut_pll44 <= release_seen_pll48;
+    end
+  end
+
+  // Own release bit. It changes only while the gate is closed: it is cleared
+  // in a reset, as the other side clears its cut bit there, and it follows a
+  // cut that pll44 cannot lift itself because it has stopped.
+  always_ff @(posedge pll48_clk) begin
+    if (!enable_pll48 && reset_seen_pll48) begin
+      release_pll48 <= 1'b0;
+    end else if (!enable_pll48 && blocked_here_pll48 && stalled_pll48 && still_pll48) begin
+      release_pll48 <= cut_seen_pll48;
+    end
+  end
+
+  // The gate latch takes the enable during the low phase that follows, so
+  // the enable never changes near the rising edge that the gate passes
+  always_ff @(negedge pll48_clk) begin
+    enable_pll48 <= request_pll48;
+  end
+
   always_ff @(negedge pll48_clk or negedge rst_n_pll48) begin
     if (!rst_n_pll48) begin
-      closed_pll48 <= 1'b0;
+      parked_pll48 <= 1'b0;
     end else begin
-      closed_pll48 <= ~open_pll48;
-    end
-  end
-
-  // Cycles spent in reset, cleared when the reset ends. Two cycles into a
-  // reset no gate can start a pulse any more, so both blocks are set there.
-  always_ff @(posedge pll48_clk or posedge rst_n) begin
-    if (rst_n) begin
-      held_pll48 <= 2'b00;
-    end else begin
-      held_pll48 <= {held_pll48[0], 1'b1};
-    end
-  end
-
-  // Block of the pll44 branch. It has no reset, because clearing it could
-  // reopen the AND on a gate that still passes a high level. A block left by
-  // a stopped pll48 clock, such as its power-up value, is cleared from the
-  // pll44 side instead, once that side has seen no pll48 edge for 64 cycles
-  // and its own gate is closed. pll48 keeps the block while it is open
-  // without the token, since it then relies on it.
-  always_ff @(posedge pll48_clk or posedge free_pll44) begin
-    if (free_pll44) begin
-      pll44_blocked <= 1'b0;
-    end else if (held_pll48[1] || (waiting_pll48 && idle_pll48[6])) begin
-      pll44_blocked <= 1'b1;
-    end else if (closed_seen_pll48 && !(open_pll48 && !token_ours_pll48)) begin
-      pll44_blocked <= 1'b0;
+      parked_pll48 <= blocked_here_pll48;
     end
   end
 
@@ -223,36 +274,52 @@ module dsp_clock_mux (
     .q     (token_seen_pll44)
   );
 
-  sync_bit u_sync_blocked_pll44 (
+  sync_bit u_sync_open_pll44 (
     .clk   (pll44_clk),
-    .rst_n (rst_n_pll44),
-    .d     (pll44_blocked),
-    .q     (blocked_seen_pll44)
+    .rst_n (1'b1),
+    .d     (enable_pll48),
+    .q     (open_seen_pll44)
   );
 
-  sync_bit u_sync_closed_pll44 (
+  sync_bit u_sync_parked_pll44 (
     .clk   (pll44_clk),
-    .rst_n (rst_n_pll44),
-    .d     (closed_pll48),
-    .q     (closed_seen_pll44)
+    .rst_n (1'b1),
+    .d     (parked_pll48),
+    .q     (parked_seen_pll44)
   );
 
   sync_bit u_sync_beat_pll44 (
     .clk   (pll44_clk),
-    .rst_n (rst_n_pll44),
+    .rst_n (1'b1),
     .d     (beat_pll48),
     .q     (beat_seen_pll44)
   );
 
+  sync_bit u_sync_cut_pll44 (
+    .clk   (pll44_clk),
+    .rst_n (1'b1),
+    .d     (cut_pll44),
+    .q     (cut_seen_pll44)
+  );
+
+  sync_bit u_sync_release_pll44 (
+    .clk   (pll44_clk),
+    .rst_n (1'b1),
+    .d     (release_pll48),
+    .q     (release_seen_pll44)
+  );
+
   // pll44 has the token while the token bits differ
   assign token_ours_pll44 = token_pll44 != token_seen_pll44;
-  assign holds_pll44 = token_ours_pll44 | pll48_blocked;
-  assign clear_pll44 = closed_seen_pll44 | pll48_blocked;
+  assign blocked_here_pll44 = cut_seen_pll44 ^ release_pll44;
+  assign other_blocked_pll44 = cut_pll48 ^ release_seen_pll44;
   assign want_pll44 = select_pll44;
-  assign open_pll44 = running_pll44 & want_pll44 & holds_pll44 & clear_pll44 & ~blocked_seen_pll44;
-  assign waiting_pll44 = running_pll44 & want_pll44 & ~blocked_seen_pll44 & ~(holds_pll44 & clear_pll44);
-  assign stalled_pll44 = running_pll44 & want_pll44 & ~open_pll44;
-  assign beat_change_pll44 = beat_seen_pll44 ^ beat_last_pll44;
+  assign request_pll44 = running_pll44 & want_pll44 & ~blocked_here_pll44 & (token_ours_pll44 | other_blocked_pll44) &
+                         (~open_seen_pll44 | other_blocked_pll44);
+  assign stalled_pll44 = running_pll44 & want_pll44 & ~request_pll44;
+  assign needed_pll44 = stalled_pll44 | (reset_seen_pll44 & open_seen_pll44);
+  assign still_pll44 = idle_pll44[6];
+  assign relies_pll44 = (request_pll44 | enable_pll44) & ~(token_ours_pll44 & ~open_seen_pll44);
 
   always_ff @(posedge pll44_clk or negedge rst_n_pll44) begin
     if (!rst_n_pll44) begin
@@ -261,63 +328,67 @@ module dsp_clock_mux (
       beat_last_pll44 <= 1'b0;
       pll44_on <= 1'b0;
       token_pll44 <= 1'b0;
-      idle_pll44 <= '0;
-      free_pll44 <= 1'b0;
     end else begin
       running_pll44 <= 1'b1;
       beat_pll44 <= ~beat_pll44;
       beat_last_pll44 <= beat_seen_pll44;
-      pll44_on <= open_pll44;
+      pll44_on <= request_pll44;
 
       if (token_ours_pll44 && !want_pll44) begin
         token_pll44 <= ~token_pll44;
       end
-
-      // Stopped pll48 clock
-      if (!stalled_pll44 || beat_change_pll44) begin
-        idle_pll44 <= '0;
-      end else if (!idle_pll44[6]) begin
-        idle_pll44 <= idle_pll44 + 7'd1;
-      end
-
-      free_pll44 <= stalled_pll44 & blocked_seen_pll44 & idle_pll44[6];
     end
+  end
+
+  always_ff @(posedge pll44_clk) begin
+    if (!needed_pll44 || beat_seen_pll44 != beat_last_pll44) begin
+      idle_pll44 <= '0;
+    end else if (!idle_pll44[6]) begin
+      idle_pll44 <= idle_pll44 + 7'd1;
+    end
+  end
+
+  // Cut of the pll48 AND, as above
+  always_ff @(posedge pll44_clk) begin
+    if (needed_pll44 && still_pll44 && !other_blocked_pll44) begin
+      cut_pll48 <= ~release_seen_pll44;
+    end else if (reset_seen_pll44 && !open_seen_pll44) begin
+      cut_pll48 <= 1'b0;
+    end else if (running_pll44 && other_blocked_pll44 && parked_seen_pll44 && !relies_pll44) begin
+      cut_pll48 <= release_seen_pll44;
+    end
+  end
+
+  always_ff @(posedge pll44_clk) begin
+    if (!enable_pll44 && reset_seen_pll44) begin
+      release_pll44 <= 1'b0;
+    end else if (!enable_pll44 && blocked_here_pll44 && stalled_pll44 && still_pll44) begin
+      release_pll44 <= cut_seen_pll44;
+    end
+  end
+
+  always_ff @(negedge pll44_clk) begin
+    enable_pll44 <= request_pll44;
   end
 
   always_ff @(negedge pll44_clk or negedge rst_n_pll44) begin
     if (!rst_n_pll44) begin
-      closed_pll44 <= 1'b0;
+      parked_pll44 <= 1'b0;
     end else begin
-      closed_pll44 <= ~open_pll44;
+      parked_pll44 <= blocked_here_pll44;
     end
   end
 
-  always_ff @(posedge pll44_clk or posedge rst_n) begin
-    if (rst_n) begin
-      held_pll44 <= 2'b00;
-    end else begin
-      held_pll44 <= {held_pll44[0], 1'b1};
-    end
-  end
-
-  // Block of the pll48 branch, cleared from the pll48 side as above
-  always_ff @(posedge pll44_clk or posedge free_pll48) begin
-    if (free_pll48) begin
-      pll48_blocked <= 1'b0;
-    end else if (held_pll44[1] || (waiting_pll44 && idle_pll44[6])) begin
-      pll48_blocked <= 1'b1;
-    end else if (closed_seen_pll44 && !(open_pll44 && !token_ours_pll44)) begin
-      pll48_blocked <= 1'b0;
-    end
-  end
-
-  // Branch cells, identical in all three branches
+  // Branch cells, identical in all three branches. A branch's AND is cut
+  // while its cut and release bits differ.
+  assign pll48_blocked = cut_pll48 ^ release_pll48;
+  assign pll44_blocked = cut_pll44 ^ release_pll44;
   assign allow_pll48 = ~scan_mode & ~pll48_blocked;
   assign allow_pll44 = ~scan_mode & ~pll44_blocked;
 
   sky130_fd_sc_hd__dlclkp_4 u_gate_pll48 (
     .CLK  (pll48_clk),
-    .GATE (open_pll48),
+    .GATE (enable_pll48),
     .GCLK (gated_pll48)
   );
 
@@ -329,7 +400,7 @@ module dsp_clock_mux (
 
   sky130_fd_sc_hd__dlclkp_4 u_gate_pll44 (
     .CLK  (pll44_clk),
-    .GATE (open_pll44),
+    .GATE (enable_pll44),
     .GCLK (gated_pll44)
   );
 
