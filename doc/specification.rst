@@ -428,11 +428,24 @@ has only an upper bound on insertion delay.
 
 The dsp clock mux takes its select from CLOCK_CTRL.FAMILY, a flop on hclk
 cleared by dsp_rst_n, so the family can be written while dsp_clk is stopped.
-Each branch's enable passes a two-flop synchronizer on its own PLL clock; a
-branch opens only after the other has been seen closed. If the old PLL has
-stopped, the new side counts 64 of its own cycles with no edge seen from the
-old clock, then clears the old branch's AND, which cannot make a runt because
-the old clock has been still for the whole window (DR-7).
+Each PLL branch has its own half of the control, clocked by that PLL, and the
+select and the other half's state reach it through two-flop synchronizers. A
+branch opens only while it holds a token that the two halves pass between
+them and sees the other branch closed. If the old PLL has stopped, the new
+half counts 64 of its own cycles with no edge seen from the old clock and then
+cuts the old branch's AND, which cannot make a runt because the old clock has
+been still for the whole window (DR-7).
+
+A cut stays until the cut branch has acknowledged it. The branch sees the cut
+through its synchronizer, holds its request low and reports itself parked
+once its gate has closed. The other half lifts the cut only after that, and
+only when it no longer needs the cut to keep its own branch open, and the
+parked branch opens again only after it has seen the cut lifted. An AND is
+cut while two bits differ, one kept by each half, so that either half can
+change it. If the PLL that made a cut has stopped since, the cut branch lifts
+the cut itself, after 64 of its own cycles without an edge from that PLL and
+only while its own gate is closed. A PLL that is off, even from power-up,
+therefore never keeps the other branch from opening.
 
 The bit-clock mux takes its select from INPUT_CTRL.SOURCE, a dsp_clk flop
 cleared by in_rst_n. Each branch's enable is retimed in a flop on the falling
@@ -440,25 +453,47 @@ edge of its own bit clock, so it settles during the low phase before the gate
 latch closes; that flop's state returns to dsp_clk through two flops, and
 the other branch opens only after the old one is seen closed. A switch then
 takes at most T_old + 1.5 T_new + 2 dsp_clk cycles, counted to the first
-rising edge of the new clock at the output. A stopped old clock is
-handled as in the dsp mux, with the window counted in dsp_clk cycles (64,
-longer than the slowest bit-clock period of 488 ns).
+rising edge of the new clock at the output. A branch that is not selected and
+is still seen open after its bit clock has shown no edge for 64 dsp_clk cycles
+(longer than the slowest bit-clock period of 488 ns) has its AND cut. The cut
+holds the branch's request low, and it is lifted once the branch is seen
+closed, which happens at the first falling edge when the clock comes back.
 
 The worst case is a switch from 2.048 MHz (32 kHz I2S) to 12.288 MHz (192 kHz
 AES3) in F44, 488.3 + 122.1 + 26.2 ns, which is 7.8 cycles of the new clock
-(DR-6). The retiming flop is the only driver of the gate's enable, and the
-gate latch is transparent only while the clock is low, so the enable can never
-change near the rising edge that the gate passes.
+(DR-6). In both muxes the flop on the branch clock's falling edge is the only
+driver of the gate's enable, and the gate latch is transparent only while the
+clock is low, so the enable can never change near the rising edge that the
+gate passes.
 
-scan_mode is a static test input. It may change only while dsp_rst_n and
-in_rst_n are asserted and scan_clk is low, which the test program ensures when
-it enters or leaves test mode. A change at any other time can cut a pulse
-short, since scan_mode drives the branch ANDs directly.
+scan_mode is a static test input. It may change only while scan_clk is low
+and at least 1 us after dsp_rst_n, in_rst_n and hresetn have all been
+asserted, which the test program ensures when it enters or leaves test mode.
+By then every branch whose clock runs has closed its gate, since the slowest
+bit clock has a period of 488 ns, a stopped clock has held its level for at
+least 1 us, and the AHB slave is held in reset. A change at any other
+time can cut a pulse short, since scan_mode drives the branch ANDs and the
+hclk test mux directly.
 
 A switch completes within eight cycles of the new clock, and no pulse at a
-mux output is narrower than half the 82.944 MHz period (6.028 ns). The eight
-cycles hold while the old clock runs. With the old clock stopped, a switch
-completes within the 64-cycle window plus eight cycles of the new clock.
+mux output is narrower than half the 82.944 MHz period (6.028 ns). The width
+is measured with ideal sources of 50% duty cycle and equal rise and fall
+delays through the mux cells, where a steady pll48_clk gives exactly 6.028 ns.
+The eight cycles hold while the old clock runs. With the old clock stopped, a
+switch completes within the 64-cycle window plus eight cycles of the new
+clock.
+
+A cut cannot be made safe against a clock that starts again just as the
+window ends. The mux learns of an edge only through its synchronizers, two to
+three cycles of the counting clock later, and of a bit clock's edge only at
+its next falling edge. A PLL that starts again within that delay before its
+cut, or a bit clock within that delay plus half its period, can pass a pulse
+of any width. A PLL or bit clock that stops while its branch is open must
+therefore not start again until the mux has cut that branch. After a select
+change that is once BUS_STATUS.ACTIVE_BRANCH shows the other PLL, or once
+STATUS.ACTIVE_SOURCE shows the other source with STATUS.SWITCHING clear. In a
+reset it is once the reset has been asserted for 2 us with the other PLL, or
+for the bit-clock mux dsp_clk, running.
 
 Resets
 ------
@@ -480,22 +515,26 @@ in_rst_n   async, sync   Input capture, FIFO write side, bit-clock mux, INPUT_CT
 dsp_rst_n and in_rst_n are asserted asynchronously and released through
 two-flop reset synchronizers on every clock that their logic runs on. The
 clock muxes have their own synchronizers on the raw clocks they run on,
-because a mux's output is stopped while it is in reset; in reset neither
-branch of a mux is enabled (DR-4).
+because a mux's output is stopped while it is in reset. In reset neither
+branch of a mux is requested, and each closes at its own clock's next falling
+edge (DR-4).
 
-A reset must also respect a gate that is still passing a high level, since
-the gate latch closes only at its own clock's falling edge, which a stopped
-clock never gives. Each branch therefore keeps a flop on its own clock's
-falling edge that mirrors the gate latch, and a reset sets that flop to
-"open", so after a reset the other branch counts it as open until its clock
-has fallen once. Two cycles into a reset both functional ANDs are cleared,
-when no gate can start a new pulse and any level held from before has already
-lasted two cycles. A cleared AND is released only once its branch is seen
-closed. In the dsp clock mux a branch whose AND was cleared by the other PLL
-may clear that flag itself after 64 of its own cycles with no edge from the
-other PLL, and only while its own gate is closed, so a PLL that is off from
-power-up cannot keep the other branch blocked. The mux simulation covers
-resets at any phase with each clock running, stopped high and stopped low.
+A reset never reaches a gate's enable directly. It drops every branch's
+request at once, but the enable changes only at its own clock's falling edge,
+as in a switch, because an asynchronous clear could reach the gate latch just
+before a rising edge and cut that pulse. A running branch therefore passes at
+most the one high phase that starts within a period of the assertion. A
+branch that is still seen open 64 cycles into the reset, counted on the other
+PLL in the dsp clock mux and on dsp_clk in the bit-clock mux, has a stopped
+clock, and its AND is cut then. This can only end a level that has been held
+for that long. A cut stays while its branch is seen open, and the cut of a
+branch that is seen closed in the reset is lifted there. Each
+half of the dsp clock mux acts on a reset only after it has counted two of its
+own clock edges in it, so a PLL that starts long after a reset never acts on
+that reset or on what its synchronizers held from power-up. The gate enables
+have no reset, so in a four-state simulation the first reset must last until
+every running clock has fallen once. The mux simulation covers resets at any
+phase with each clock running, stopped high and stopped low.
 
 hresetn resets the AHB slave directly,
 since AHB releases it synchronously with hclk, so a transfer in the first
