@@ -5,7 +5,11 @@ set sdc_mode f48
 if {[info exists ::env(SIGNOFF_MODE)]} { set sdc_mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set sdc_mode $::SIGNOFF_MODE }
 if {[info exists ::mode]} { set sdc_mode $::mode }
-if {$sdc_mode ni {f48 f44 shift}} { error "asrc.sdc: unknown mode '$sdc_mode', expected f48, f44 or shift" }
+if {$sdc_mode ni {f48 f44 shift flow}} { error "asrc.sdc: unknown mode '$sdc_mode', expected f48, f44, shift or flow" }
+# The layout flow runs in f48 with scan_en left free, so that its timing repair also
+# sees the chain links that only shift uses and mends their hold.
+set flow_mode [expr {$sdc_mode eq "flow"}]
+if {$flow_mode} { set sdc_mode f48 }
 set functional [expr {$sdc_mode ne "shift"}]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
@@ -23,7 +27,11 @@ create_clock -name hclk -period $hclk_period [get_ports hclk]
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 
 # Test controls
-if {$functional} {
+if {$flow_mode} {
+    # The flow holds scan_mode low and leaves scan_en free, so that every flop's scan input
+    # is timed on its functional clock.
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$functional} {
     # The functional modes hold both test controls low, so every clock mux takes a functional
     # branch and every clock gate follows its enable.
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
@@ -144,6 +152,11 @@ if {$functional} {
     set outside [at_mean_arrival scan_clk]
     set_input_delay {*}$outside -max [expr {0.40 * $scan_period}] [get_ports {scan_en scan_mode}]
     set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_mode}]
+    if {$flow_mode} {
+        # Shift times scan_en against scan_clk. In the flow its loads sit on the functional
+        # clocks, so it is left to the design rules (slew and capacitance) alone.
+        set_false_path -from [get_ports scan_en]
+    }
 } else {
     # Every data port against scan_clk in shift
     set shift_inputs [concat $ahb_inputs $mod_inputs $scan_inputs $i2s_inputs $aes_inputs]
