@@ -20,19 +20,36 @@ proc span { low high } {
   return [format "%.2f-%.2f" $low $high]
 }
 
-# South centre: PLL clocks, scan and the datapath reset, next to the clock muxes
+# Clock pins, fixed so that each clock mux can stand beside its own. The three
+# inputs of the dsp clock mux sit side by side, so that its branches differ only
+# by a few micrometres of wire.
+set clock_pin_pitch 8.28
+place_pin -pin_name pll48_clk -layer met2 -force_to_die_boundary \
+  -location [list [expr { $width / 2 - $clock_pin_pitch }] 0]
+place_pin -pin_name scan_clk -layer met2 -force_to_die_boundary \
+  -location [list [expr { $width / 2 }] 0]
+place_pin -pin_name pll44_clk -layer met2 -force_to_die_boundary \
+  -location [list [expr { $width / 2 + $clock_pin_pitch }] 0]
+place_pin -pin_name i2s_bclk -layer met3 -force_to_die_boundary \
+  -location [list 0 [expr { 0.16 * $height }]]
+place_pin -pin_name aes_bclk -layer met3 -force_to_die_boundary \
+  -location [list 0 [expr { 0.16 * $height + $clock_pin_pitch }]]
+place_pin -pin_name hclk -layer met2 -force_to_die_boundary \
+  -location [list [expr { $width / 2 }] $height]
+
+# South centre: scan ports and the datapath reset, beside the clock pins
 set_io_pin_constraint \
-  -pin_names [port_names {pll48_clk pll44_clk scan_clk dsp_rst_n scan_mode scan_en scan_in[*] scan_out[*]}] \
+  -pin_names [port_names {dsp_rst_n scan_mode scan_en scan_in[*] scan_out[*]}] \
   -region bottom:[span [expr { $width / 2 - 150 }] [expr { $width / 2 + 150 }]]
 
 # West: serial audio inputs, at the height of the input capture in the south band
 set_io_pin_constraint \
-  -pin_names [port_names {i2s_* aes_* in_rst_n}] \
+  -pin_names [port_names {i2s_lrclk i2s_sd[*] aes_lrclk aes_sd[*] in_rst_n}] \
   -region left:[span 80 [expr { 0.28 * $height }]]
 
 # North: AHB-Lite slave, over the north channel
 set_io_pin_constraint \
-  -pin_names [port_names {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*] hrdata[*] hreadyout hresp irq}] \
+  -pin_names [port_names {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*] hrdata[*] hreadyout hresp irq}] \
   -region top:[span [expr { 0.2 * $width }] [expr { 0.8 * $width }]]
 
 # East: modulator port, at the output stage in the lane band
