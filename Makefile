@@ -6,11 +6,13 @@ BUILD ?= build/flow
 THREADS ?= 6
 LANES ?= 4
 MODE ?= f48
+LAYOUT_MODE ?= flow
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 KIT = $(PDK_ROOT)/sky130A/libs.ref
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SLOW_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEFS = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
@@ -25,10 +27,10 @@ REPORTS = $(BUILD)/reports/sky130hd/asrc/base
 MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: all synth lanes floorplan place cts grt route final views outline def picture timing triage check-floorplan \
+.PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
 	check-floorplan-case clean
 
-all: final
+all: views
 
 # Synthesis
 synth: $(NETLIST)
@@ -72,10 +74,10 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
 
 # Each stage starts again when its own scripts or settings change
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/macro_placement.tcl flow/pins.tcl flow/pdn.tcl \
-	flow/scan_swap.tcl flow/scan_clocks.tcl
+	flow/regions.tcl flow/scan_swap.tcl flow/scan_clocks.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/tie_padding.tcl
-CTS_INPUTS = flow/post_cts.tcl
-ROUTE_INPUTS = flow/global_route.tcl
+CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/clock_trim.tcl
+ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
 
 $(BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS)
 	rm -f $(RESULTS)/2_1_floorplan.odb
@@ -106,31 +108,56 @@ cts: place $(BUILD)/stamps/cts
 route: cts $(BUILD)/stamps/route
 	$(FLOW_MAKE) route
 
-final: route
+# ECO on the routed database, ahead of fill and the final reports. It times every
+# sign-off mode at once on parasitics extracted with sign-off's rules, sizes the
+# root of the dsp tree to the modulator's clock, repairs design rules and hold with
+# a margin, and routes the changed nets again.
+RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_MAX_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_MIN_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+ECO_HOLD_MARGIN ?= 0.05
+ECO_SLEW_MARGIN ?= 10
+ECO_CLOCK_TARGET ?= 3.3
+
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_trim.tcl $(SDC) $(SRAM_RUNTIME_LIBS)
+	$(call eco,$<,$@)
+	cp $@ $(RESULTS)/5_route.odb
+
+final: eco
 	$(FLOW_MAKE) finish
 
 # Global routing alone, to judge congestion before detailed routing
 grt: cts $(BUILD)/stamps/route
 	$(FLOW_MAKE) $(RESULTS)/5_1_grt.odb
 
-# Hand-off views: GDS, LEF, Liberty a corner at a time, netlist, SPEF and SDC
+# Hand-off views: GDS, LEF, Liberty a corner at a time, netlist, SPEF by corner and
+# SDC by mode
 VIEWS = $(BUILD)/views
 
-# The timing views are written from constraints without the ports' driving cells,
-# which name the slow library and would be counted into every arc of the view.
+# The timing views are written in f48 from constraints without the ports' driving
+# cells, which name the slow library and would be counted into every arc of the view.
+# Each corner's view is written in a session of its own, since with several corners
+# loaded the fast view would take the slow clock-to-output.
 views: final
-	cp $(RESULTS)/6_final.odb $(RESULTS)/7_views.odb
-	cp $(RESULTS)/6_final.spef $(RESULTS)/7_views.spef
-	grep -v set_driving_cell $(RESULTS)/6_final.sdc > $(RESULTS)/7_views.sdc
-	$(FLOW_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=slow
-	$(FLOW_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=fast
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/asrc.gds
+	$(call view,$(RESULTS)/6_final.odb,)
+	$(call view,$(RESULTS)/6_final.odb,f48)
+	$(call view,$(RESULTS)/6_final.odb,f44)
+	$(call view,$(RESULTS)/6_final.odb,shift)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/7_views.odb
+	cp $(VIEWS)/asrc_slow.spef $(RESULTS)/7_views.spef
+	grep -v set_driving_cell $(VIEWS)/asrc_f48.sdc > $(RESULTS)/7_views.sdc
+	$(FLOW_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=slow
+	$(FLOW_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=typ
+	$(FLOW_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=fast
+	$(call gds_pins,$(RESULTS)/6_final.gds,$(VIEWS)/asrc.gds)
 	cp $(RESULTS)/asrc.lef $(VIEWS)/asrc.lef
-	cp $(RESULTS)/asrc_slow.lib $(RESULTS)/asrc_fast.lib $(VIEWS)/
+	cp $(RESULTS)/asrc_slow.lib $(RESULTS)/asrc_typ.lib $(RESULTS)/asrc_fast.lib $(VIEWS)/
 	cp $(RESULTS)/6_final.v $(VIEWS)/asrc.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/asrc.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/asrc.sdc
 
 # DEF of a stage (STAGE=3_place by default), for pictures and checks
 STAGE ?= 3_place

@@ -9,10 +9,11 @@ export PLATFORM = sky130hd
 export DESIGN_NAME = asrc
 export DESIGN_NICKNAME = asrc
 
-# Constraints, in the mode that SIGNOFF_MODE names; synthesis runs ahead of the flow
+# Constraints, in the mode that SIGNOFF_MODE names: flow is f48 with scan_en left free.
+# Synthesis runs ahead of the flow.
 export SDC_FILE = $(PROJECT_DIR)/constraints/asrc.sdc
 export FLOW_SDC = $(SDC_FILE)
-export SIGNOFF_MODE ?= f48
+export SIGNOFF_MODE ?= flow
 
 # Libraries and macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -27,6 +28,8 @@ export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(MACRO_VIEWS)/$(sram)_TT_1p8V_
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+# The typical corner serves the hand-off views alone
+export TYP_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 
 # Scan flops and lockup latches come from the scan scripts alone
 export DONT_USE_CELLS += sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlxtn*
@@ -35,6 +38,7 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_
 include $(FLOW_DIR)/outline.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export MACRO_PLACE_HALO = 2 2
+export POST_TAPCELL_TCL = $(FLOW_DIR)/regions.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -49,15 +53,31 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree and repair
-export PRE_CTS_TCL = $(FLOW_DIR)/tie_padding.tcl
+# Clock tree and repair. CTS_CLUSTER_SIZES and CTS_MAX_SLEWS (in ns) are the sink
+# cluster sizes and leaf slews tried by flow/clock_tree.tcl, 0 for the tree builder's
+# own; 0.2 ns at the slow corner stays under the 150 ps that sign-off allows at the
+# typical one. The root is trimmed so that the mean arrival at the dsp_clk registers
+# reads CTS_TARGET_LATENCY on placement estimates, which lie about 0.1 ns below
+# sign-off's extraction, so that the mean lands on the modulator's 3.3 ns.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_CLUSTER_SIZES = 0 16 20 24 32 40 48
+export CTS_MAX_SLEWS = 0 0.2
+export CTS_TARGET_LATENCY = 3.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
+# Design rules keep a margin, since sign-off extracts with other rules than the flow
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# The final reports extract with the rules that sign-off uses for the slow corner
+export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # Metrics reports time paths from inputs that select a clock, which never end
 export SKIP_REPORT_METRICS = 1
