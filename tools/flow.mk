@@ -25,9 +25,32 @@ ORFS_RESULTS = $(abspath $(BUILD))/results/sky130hd/asrc/base
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
 	PROJECT_DIR=$(CURDIR) MACRO_VIEWS=$(abspath $(MACROS)) \
-	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) SIGNOFF_MODE=$(MODE) \
+	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) SIGNOFF_MODE=$(LAYOUT_MODE) \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC)) \
 	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# ECO on a routed database, in every sign-off mode at once
+define eco
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) RESULTS_DIR=$(ORFS_RESULTS) REPORTS_DIR=$(abspath $(REPORTS)) \
+	FLOW_SDC=$(abspath $(SDC)) PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(FILL_CELLS)" \
+	SLOW_LIB_FILES="$(SLOW_LIB) $(SRAM_RUNTIME_LIBS)" FAST_LIB_FILES="$(FAST_LIB) $(SRAM_RUNTIME_LIBS)" \
+	RCX_MAX_RULES=$(RCX_MAX_RULES) RCX_MIN_RULES=$(RCX_MIN_RULES) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_TARGET=$(ECO_CLOCK_TARGET) \
+	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/eco.tcl > $(2).log 2>&1
+endef
+
+# Parasitics (no mode given) or the constraints of one mode for the hand-off views
+define view
+	VIEWS_DB=$(1) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_MODE=$(2) FLOW_SDC=$(abspath $(SDC)) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIB) $(SRAM_RUNTIME_LIBS)" \
+	RCX_MAX_RULES=$(RCX_MAX_RULES) RCX_MIN_RULES=$(RCX_MIN_RULES) \
+	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/views.tcl > $(VIEWS)/view_$(or $(2),spef).log 2>&1
+endef
+
+# GDS with the top cell's pin shapes copied to drawn metal
+define gds_pins
+	klayout -zz -rd input_gds=$(1) -rd output_gds=$(2) -r flow/gds_pins.py
+endef
 
 # A stage's database as DEF, since the viewer cannot read the router's own
 define write_def
