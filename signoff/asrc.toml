@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/sky130hd/asrc/base/1_2_yosys.v"
 def = "build/flow/results/sky130hd/asrc/base/6_final.def"
-gds = "build/flow/results/sky130hd/asrc/base/6_final.gds"
+gds = "build/flow/views/asrc.gds"
 
 # Modes, the main one first
 [[mode]]
@@ -42,6 +42,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops and chains are added during layout. The RTL leaves scan_in unread and ties scan_out low."
+
+# Cells that the structure check questions
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (sky130_fd_sc_hd__dlxtn) where a scan chain passes from one clock tree to another, as the specification's Test section requires. They are transparent while the previous tree's clock is low and carry only scan data."
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "The AHB-Lite slave takes NONSEQ and SEQ alike, and IDLE and BUSY both get a zero-wait OKAY (ASRC block interface, section AHB-Lite slave), so only htrans[1] decides whether a transfer is taken. The port stays for the standard interface."
 
 # Crossings. The shift entry comes first in that mode.
 [[crossing]]
@@ -85,8 +96,8 @@ reason = "The retimed AES enable selects the lines that input capture reads. It 
 [[crossing]]
 scheme = "other"
 from = ["u_reset_dsp_input.*"]
-to = ["u_bclk_mux.enable_*", "u_bclk_mux.beat_*"]
-reason = "The retiming flops of the bit-clock mux are released by in_rst_n synchronized to dsp_clk. No branch is requested in reset, so a release near a bit-clock edge can only shift the first heartbeat toggle."
+to = ["u_bclk_mux.enable_*", "u_bclk_mux.beat_*", "u_bclk_mux.fallen_*"]
+reason = "The retiming flops of the bit-clock mux are released by in_rst_n synchronized to dsp_clk. No branch is requested in reset, so a release near a bit-clock edge can only shift the first heartbeat toggle, or the first falling edge that a branch records, by one bit-clock cycle."
 
 [[crossing]]
 scheme = "other"
