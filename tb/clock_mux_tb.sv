@@ -653,7 +653,10 @@ module clock_mux_tb;
     realtime t_assert;
     realtime t_release;
     realtime t_restart;
+    realtime t_check;
     realtime settled;
+    real old_period;
+    bit old_select;
     string label;
 
     u_dsp_monitor.restart();
@@ -689,6 +692,8 @@ module clock_mux_tb;
     t_release = $realtime;
     dsp_rst_n = 1'b1;
     u_dsp_monitor.step = $sformatf("reset released at %0.3f ns with %s stopped", t_release, pll_name(stopped));
+    old_select = current;
+    old_period = pll_period(current);
     current = 1'b0;
     #((STOP_WINDOW + 2 * SWITCH_CYCLES) * PLL48_PERIOD);
 
@@ -700,7 +705,11 @@ module clock_mux_tb;
 
     label = $sformatf("reset with %s stopped %s%s", pll_name(stopped), level_name(level),
                       after_switch(away));
-    settled = u_dsp_monitor.settle_time(t_release, $realtime, 0, mask_of(1'b0), label);
+    check_quiet(1'b0, t_assert, t_release, old_period, label);
+    t_check = t_assert + RESET_GRACE * old_period + path_max;
+    if (t_check < t_release) t_check = t_release;
+    check_no_old(1'b0, old_select, t_check, label);
+    settled = u_dsp_monitor.settle_time(t_release, $realtime, mask_of(old_select), mask_of(1'b0), label);
     if (stopped == 0) begin
       check_cycles("dsp clock mux", "restart of a stopped pll48 after reset", t_restart, settled, PLL48_PERIOD,
                    -1.0, dsp_figures);
@@ -988,7 +997,10 @@ module clock_mux_tb;
     realtime t_assert;
     realtime t_release;
     realtime t_restart;
+    realtime t_check;
     realtime settled;
+    real old_period;
+    bit old_select;
     string label;
 
     u_bit_monitor.restart();
@@ -1027,6 +1039,8 @@ module clock_mux_tb;
     t_release = $realtime;
     bit_rst_n <= 1'b1;
     u_bit_monitor.step = $sformatf("reset released at %0.3f ns with %s stopped", t_release, bit_name(stopped));
+    old_select = current;
+    old_period = bit_period_of(current);
     current = 1'b0;
     #(2.0 * STOP_WINDOW * dsp_period + 2.0 * SWITCH_CYCLES * u_i2s.period());
 
@@ -1038,7 +1052,11 @@ module clock_mux_tb;
 
     label = $sformatf("reset with %s stopped %s%s", bit_name(stopped), level_name(level),
                       after_switch(away));
-    settled = u_bit_monitor.settle_time(t_release, $realtime, 0, mask_of(1'b0), label);
+    check_quiet(1'b1, t_assert, t_release, old_period, label);
+    t_check = t_assert + RESET_GRACE * old_period + path_max;
+    if (t_check < t_release) t_check = t_release;
+    check_no_old(1'b1, old_select, t_check, label);
+    settled = u_bit_monitor.settle_time(t_release, $realtime, mask_of(old_select), mask_of(1'b0), label);
     if (stopped == 0) begin
       check_cycles("bit-clock mux", "restart of a stopped i2s after reset", t_restart, settled, u_i2s.period(),
                    -1.0, bit_figures);
@@ -1967,13 +1985,30 @@ module clock_mux_tb;
     $display("  bit-clock mux, restart 3 us after the stop: narrowest %0.3f / %0.3f ns, %0d notes", high, low, noted);
   endtask
 
-  // The monitors are armed once both resets have been held for a while,
-  // since no gate state is known before the first clock edges in reset
+  // Falls of each source since power-up
+  bit pll48_fallen = 1'b0;
+  bit pll44_fallen = 1'b0;
+  bit i2s_fallen = 1'b0;
+  bit aes_fallen = 1'b0;
+
+  always @(negedge pll48_clk) if ($realtime > 0.0) pll48_fallen = 1'b1;
+  always @(negedge pll44_clk) if ($realtime > 0.0) pll44_fallen = 1'b1;
+  always @(negedge i2s_bclk) if ($realtime > 0.0) i2s_fallen = 1'b1;
+  always @(negedge aes_bclk) if ($realtime > 0.0) aes_fallen = 1'b1;
+
+  // A gate's enable is unknown from power-up until its clock has fallen in
+  // reset, so a monitor is armed only after every running source has fallen
+  // once, or after 2 us for a source that is off
   task automatic run_case();
     fork
       begin
         #(200.0);
+        for (int i = 0; i < 180 && !(pll48_fallen && pll44_fallen); i++) #(10.0);
         u_dsp_monitor.armed = 1'b1;
+      end
+      begin
+        #(200.0);
+        for (int i = 0; i < 180 && !(i2s_fallen && aes_fallen); i++) #(10.0);
         u_bit_monitor.armed = 1'b1;
       end
     join_none
