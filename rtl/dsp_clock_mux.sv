@@ -379,12 +379,20 @@ module dsp_clock_mux (
     end
   end
 
+  // Cuts reported for the status, each from a flop of the side that makes
+  // it, so that the report of a stopped branch still follows its cut
+  always_ff @(posedge pll44_clk) begin
+    pll48_blocked <= other_blocked_pll44;
+  end
+
+  always_ff @(posedge pll48_clk) begin
+    pll44_blocked <= other_blocked_pll48;
+  end
+
   // Branch cells, identical in all three branches. A branch's AND is cut
   // while its cut and release bits differ.
-  assign pll48_blocked = cut_pll48 ^ release_pll48;
-  assign pll44_blocked = cut_pll44 ^ release_pll44;
-  assign allow_pll48 = ~scan_mode & ~pll48_blocked;
-  assign allow_pll44 = ~scan_mode & ~pll44_blocked;
+  assign allow_pll48 = ~scan_mode & ~(cut_pll48 ^ release_pll48);
+  assign allow_pll44 = ~scan_mode & ~(cut_pll44 ^ release_pll44);
 
   sky130_fd_sc_hd__dlclkp_4 u_gate_pll48 (
     .CLK  (pll48_clk),
