@@ -60,7 +60,7 @@ export TNS_END_PERCENT = 100
 # reads CTS_TARGET_LATENCY on placement estimates, which lie about 0.1 ns below
 # sign-off's extraction, so that the mean lands on the modulator's 3.3 ns.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_CLUSTER_SIZES = 0 16 20 24 32 40 48
+export CTS_CLUSTER_SIZES = 0 16 20 24 32 40 48 56 64
 export CTS_MAX_SLEWS = 0 0.2
 export CTS_TARGET_LATENCY = 3.2
 export SKIP_CTS_REPAIR_TIMING = 1
