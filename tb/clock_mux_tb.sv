@@ -420,6 +420,15 @@ module clock_mux_tb;
   logic bit_scan_mode = 1'b0;
   logic bit_mux_clk;
 
+  // Status that the registers report, at the mux ports
+  logic dsp_pll48_on;
+  logic dsp_pll44_on;
+  logic dsp_pll48_blocked;
+  logic dsp_pll44_blocked;
+  logic bit_aes_enabled;
+  logic bit_active;
+  logic bit_switching;
+
   dsp_clock_mux u_dsp_mux (
     .pll48_clk     (pll48_clk),
     .pll44_clk     (pll44_clk),
@@ -428,10 +437,10 @@ module clock_mux_tb;
     .rst_n         (dsp_rst_n),
     .select        (dsp_select),
     .clk_out       (dsp_mux_clk),
-    .pll48_on      (),
-    .pll44_on      (),
-    .pll48_blocked (),
-    .pll44_blocked ()
+    .pll48_on      (dsp_pll48_on),
+    .pll44_on      (dsp_pll44_on),
+    .pll48_blocked (dsp_pll48_blocked),
+    .pll44_blocked (dsp_pll44_blocked)
   );
 
   bclk_mux u_bit_mux (
@@ -443,9 +452,9 @@ module clock_mux_tb;
     .scan_mode   (bit_scan_mode),
     .select      (bit_select),
     .clk_out     (bit_mux_clk),
-    .aes_enabled (),
-    .active      (),
-    .switching   ()
+    .aes_enabled (bit_aes_enabled),
+    .active      (bit_active),
+    .switching   (bit_switching)
   );
 
   clock_monitor #(.NAME("dsp clock mux"), .NAME_A("pll48_clk"), .NAME_B("pll44_clk")) u_dsp_monitor (
@@ -737,13 +746,13 @@ module clock_mux_tb;
     previous = current;
     #(rng.uniform(0.0, 10.0 * pll_period(current)));
 
-    // With +scan_in_reset, scan_mode changes only in reset and while scan_clk is low
+    // With +scan_in_reset, scan_mode changes only 1 us into a reset and while scan_clk is low
     if (scan_in_reset) begin
       dsp_rst_n = 1'b0;
       dsp_select = 1'b0;
       current = 1'b0;
       u_dsp_monitor.step = $sformatf("reset asserted at %0.3f ns ahead of scan_mode", $realtime);
-      #(rng.uniform(2.0, 4.0) * PLL44_PERIOD);
+      #(1000.0 + rng.uniform(2.0, 4.0) * PLL44_PERIOD);
       @(negedge scan_clk);
       #(rng.uniform(0.5, 0.45 * SCAN_PERIOD));
     end
@@ -758,7 +767,7 @@ module clock_mux_tb;
     if (scan_in_reset) begin
       dsp_rst_n = 1'b0;
       u_dsp_monitor.step = $sformatf("reset asserted at %0.3f ns in scan_mode", $realtime);
-      #(rng.uniform(2.0, 4.0) * PLL44_PERIOD);
+      #(1000.0 + rng.uniform(2.0, 4.0) * PLL44_PERIOD);
       @(negedge scan_clk);
       #(rng.uniform(0.5, 0.45 * SCAN_PERIOD));
     end
@@ -1089,7 +1098,7 @@ module clock_mux_tb;
       bit_select = 1'b0;
       current = 1'b0;
       u_bit_monitor.step = $sformatf("reset asserted at %0.3f ns ahead of scan_mode", $realtime);
-      #(2.0 * SLOWEST_BIT);
+      #(1000.0);
       @(negedge scan_clk);
       #(rng.uniform(0.5, 0.45 * SCAN_PERIOD));
     end
@@ -1105,7 +1114,7 @@ module clock_mux_tb;
     if (scan_in_reset) begin
       bit_rst_n = 1'b0;
       u_bit_monitor.step = $sformatf("reset asserted at %0.3f ns in scan_mode", $realtime);
-      #(2.0 * SLOWEST_BIT);
+      #(1000.0);
       @(negedge scan_clk);
       #(rng.uniform(0.5, 0.45 * SCAN_PERIOD));
     end
@@ -1870,6 +1879,149 @@ module clock_mux_tb;
     end
   endtask
 
+  // A stopped clock restarted at a given time after the mux has cut its
+  // branch, which is when the registers show the other branch active, or
+  // 2 us into a reset. These restarts keep the rule and are judged.
+  function automatic bit dsp_shows_pll44();
+    return dsp_pll44_on === 1'b1 && dsp_pll44_blocked === 1'b0;
+  endfunction
+
+  function automatic bit bit_shows_aes();
+    return bit_active === 1'b1 && bit_switching === 1'b0;
+  endfunction
+
+  task automatic restart_after_cut_dsp(bit in_reset, logic level, real offset);
+    realtime t_select;
+    realtime t_assert;
+    realtime t_release;
+    realtime t_restart;
+    realtime settled;
+    string label;
+    int waited;
+
+    label = $sformatf("pll48 stopped %s, restarted %0.1f ns after %s", level_name(level), offset,
+                      in_reset ? "2 us of reset" : "pll44 shows active");
+    dsp_fresh();
+    u_pll48.park(level);
+    wait (pll48_clk === level);
+    #(PLL48_PERIOD);
+    u_dsp_monitor.step = label;
+    if (!in_reset) begin
+      t_select = $realtime;
+      dsp_select = 1'b1;
+      waited = 0;
+      while (!dsp_shows_pll44() && waited < 20000) begin
+        #(0.1);
+        waited++;
+      end
+      if (!dsp_shows_pll44()) bench_error($sformatf("%s: pll44 never showed active", label));
+      #(offset);
+      t_restart = $realtime;
+      u_pll48.resume();
+      u_dsp_monitor.step = $sformatf("%s, restarted at %0.3f ns", label, t_restart);
+      #(20.0 * PLL44_PERIOD);
+      settled = u_dsp_monitor.settle_time(t_select, $realtime, mask_of(1'b0), mask_of(1'b1), label);
+      check_cycles("dsp clock mux", "pll48 to pll44, old stopped", t_select, settled, PLL44_PERIOD,
+                   STOP_WINDOW + SWITCH_CYCLES, dsp_figures);
+      if (settled >= 0.0) check_steady(1'b0, 1'b1, settled, $realtime, label);
+      trial_line(1'b0, label, t_select, settled, PLL44_PERIOD);
+      dsp_move(1'b0, 1'b0, $sformatf("%s, back to pll48", label));
+      check_running(1'b0, mask_of(1'b0), PLL48_PERIOD, label);
+    end else begin
+      t_assert = $realtime;
+      dsp_rst_n = 1'b0;
+      dsp_select = 1'b0;
+      #(2000.0 + offset);
+      t_restart = $realtime;
+      u_pll48.resume();
+      u_dsp_monitor.step = $sformatf("%s, restarted at %0.3f ns", label, t_restart);
+      #(500.0);
+      t_release = $realtime;
+      dsp_rst_n = 1'b1;
+      #(2.0 * (STOP_WINDOW + SWITCH_CYCLES) * PLL48_PERIOD);
+      check_quiet(1'b0, t_assert, t_release, PLL48_PERIOD, label);
+      settled = u_dsp_monitor.settle_time(t_release, $realtime, 0, mask_of(1'b0), label);
+      check_cycles("dsp clock mux", "reset release to pll48, pll48 restarted in reset", t_release, settled,
+                   PLL48_PERIOD, -1.0, dsp_figures);
+      if (settled >= 0.0) check_steady(1'b0, 1'b0, settled, $realtime, label);
+      check_running(1'b0, mask_of(1'b0), PLL48_PERIOD, label);
+      trial_line(1'b0, label, t_release, settled, PLL48_PERIOD);
+    end
+  endtask
+
+  task automatic restart_after_cut_bit(bit in_reset, logic level, real offset);
+    realtime t_select;
+    realtime t_assert;
+    realtime t_release;
+    realtime t_restart;
+    realtime settled;
+    string label;
+    int waited;
+
+    label = $sformatf("i2s at 2.048 MHz stopped %s, restarted %0.1f ns after %s", level_name(level), offset,
+                      in_reset ? "2 us of reset" : "aes shows active");
+    bit_fresh(SLOWEST_BIT, FASTEST_BIT, PLL48_PERIOD);
+    u_i2s.park(level);
+    wait (i2s_bclk === level);
+    #(SLOWEST_BIT);
+    u_bit_monitor.step = label;
+    if (!in_reset) begin
+      @(posedge dsp_clk);
+      t_select = $realtime;
+      bit_select <= 1'b1;
+      #(1.0);
+      waited = 0;
+      while (!bit_shows_aes() && waited < 50000) begin
+        #(0.1);
+        waited++;
+      end
+      if (!bit_shows_aes()) bench_error($sformatf("%s: aes never showed active", label));
+      #(offset);
+      t_restart = $realtime;
+      u_i2s.resume();
+      u_bit_monitor.step = $sformatf("%s, restarted at %0.3f ns", label, t_restart);
+      #(4.0 * SLOWEST_BIT);
+      settled = u_bit_monitor.settle_time(t_select, $realtime, mask_of(1'b0), mask_of(1'b1), label);
+      check_cycles("bit-clock mux", "i2s to aes, old stopped", t_select, settled, FASTEST_BIT,
+                   SWITCH_CYCLES + STOP_WINDOW * PLL48_PERIOD / FASTEST_BIT, bit_figures);
+      if (settled >= 0.0) check_steady(1'b1, 1'b1, settled, $realtime, label);
+      trial_line(1'b1, label, t_select, settled, FASTEST_BIT);
+      bit_move(1'b0, 1'b0, $sformatf("%s, back to i2s", label));
+      check_running(1'b1, mask_of(1'b0), SLOWEST_BIT, label);
+    end else begin
+      t_assert = $realtime;
+      bit_rst_n = 1'b0;
+      bit_select = 1'b0;
+      #(2000.0 + offset);
+      t_restart = $realtime;
+      u_i2s.resume();
+      u_bit_monitor.step = $sformatf("%s, restarted at %0.3f ns", label, t_restart);
+      #(2.0 * SLOWEST_BIT);
+      @(posedge dsp_clk);
+      t_release = $realtime;
+      bit_rst_n <= 1'b1;
+      #(STOP_WINDOW * PLL48_PERIOD + (SWITCH_CYCLES + 6) * SLOWEST_BIT);
+      check_quiet(1'b1, t_assert, t_release, SLOWEST_BIT, label);
+      settled = u_bit_monitor.settle_time(t_release, $realtime, 0, mask_of(1'b0), label);
+      check_cycles("bit-clock mux", "reset release to i2s, i2s restarted in reset", t_release, settled,
+                   SLOWEST_BIT, -1.0, bit_figures);
+      if (settled >= 0.0) check_steady(1'b1, 1'b0, settled, $realtime, label);
+      check_running(1'b1, mask_of(1'b0), SLOWEST_BIT, label);
+      trial_line(1'b1, label, t_release, settled, SLOWEST_BIT);
+    end
+  endtask
+
+  task automatic case_restart_after_cut();
+    for (int level = 0; level < 2; level++) begin
+      for (int step = 0; step <= 40; step++) restart_after_cut_dsp(1'b0, level, 0.5 * step);
+      for (int step = 0; step <= 13; step++) restart_after_cut_dsp(1'b1, level, 1.0 * step);
+    end
+    for (int level = 0; level < 2; level++) begin
+      for (int step = 0; step <= 40; step++) restart_after_cut_bit(1'b0, level, 12.5 * step);
+      for (int step = 0; step <= 13; step++) restart_after_cut_bit(1'b1, level, 37.0 * step);
+    end
+  endtask
+
   // A stopped clock that restarts close to the end of the 64-cycle window.
   // The pulses are reported, not judged.
   task automatic restart_probe_dsp(real offset, output real high, output real low, output int noted);
@@ -1999,19 +2151,19 @@ module clock_mux_tb;
   // A gate's enable is unknown from power-up until its clock has fallen in
   // reset, so a monitor is armed only after every running source has fallen
   // once, or after 2 us for a source that is off
+  initial begin
+    #(200.0);
+    for (int i = 0; i < 180 && !(pll48_fallen && pll44_fallen); i++) #(10.0);
+    if (case_name != "") u_dsp_monitor.armed = 1'b1;
+  end
+
+  initial begin
+    #(200.0);
+    for (int i = 0; i < 180 && !(i2s_fallen && aes_fallen); i++) #(10.0);
+    if (case_name != "") u_bit_monitor.armed = 1'b1;
+  end
+
   task automatic run_case();
-    fork
-      begin
-        #(200.0);
-        for (int i = 0; i < 180 && !(pll48_fallen && pll44_fallen); i++) #(10.0);
-        u_dsp_monitor.armed = 1'b1;
-      end
-      begin
-        #(200.0);
-        for (int i = 0; i < 180 && !(i2s_fallen && aes_fallen); i++) #(10.0);
-        u_bit_monitor.armed = 1'b1;
-      end
-    join_none
     case (case_name)
       "late_source": case_late_source();
       "restart_after_takeover": case_restart_after_takeover();
@@ -2019,6 +2171,7 @@ module clock_mux_tb;
       "power_up": late_pll_power_up();
       "late_pll": case_late_pll();
       "scan_after_reset": case_scan_after_reset();
+      "restart_after_cut": case_restart_after_cut();
       "restart_probe": case_restart_probe();
       default: bench_error($sformatf("no case named %s", case_name));
     endcase
