@@ -37,7 +37,7 @@ MUX_SIM_FLAGS = --top clock_mux_tb -v $(CELL_MODELS)/primitives.v -v $(CELL_MODE
 # Directed cases of the reset scheme, one run each. The clock gates get a
 # setup check on GATE, and a violation turns the gate's output unknown, which
 # the bench reports as an X at the mux output.
-MUX_CASES ?= late_source restart_after_takeover reset_phase power_up late_pll scan_after_reset
+MUX_CASES ?= late_source restart_after_takeover reset_phase power_up late_pll scan_after_reset restart_after_cut
 MUX_START_SEEDS ?= $(shell seq 1 20)
 MUX_CASE_SDF = $(if $(MUX_NETLIST_SDF),$(MUX_NETLIST_SDF),$(MUX_BUILD)/unit_delay_gate_setup.sdf)
 MUX_CASE_FLAGS = --top clock_mux_tb -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
@@ -87,11 +87,16 @@ mux-sim-review:
 mux-case-%: $(MUX_CASE_SDF)
 	$(call mux_case,$*,BENCH PASS)
 
+# Verilator splits the bench's large initial block into functions that lose
+# the fork's shared state, so the split is turned off
+MUX_VERILATOR_FLAGS = --binary --timing -j 2 --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style \
+	-DFUNCTIONAL -DUNIT_DELAY=
+
 # Power-up with pll44 off in Verilator, with every register of the muxes
 # starting from random values, one run for each of MUX_START_SEEDS
 mux-sim-power-up:
 	mkdir -p $(MUX_BUILD)/verilator_random
-	$(MUX_VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	$(MUX_VERILATOR) $(MUX_VERILATOR_FLAGS) \
 	  --x-initial unique --x-initial-edge --top-module clock_mux_tb -Mdir $(MUX_BUILD)/verilator_random \
 	  $(MUX_BENCH) $(MUX_SOURCES) $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 	  > $(MUX_BUILD)/verilator_random/build.log 2>&1
@@ -125,7 +130,7 @@ mux-sim-fault: $(MUX_SDF)
 # Cross-check in Verilator, which takes no SDF and so runs every cell with zero delay
 mux-sim-verilator:
 	mkdir -p $(MUX_BUILD)/verilator
-	$(MUX_VERILATOR) --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	$(MUX_VERILATOR) $(MUX_VERILATOR_FLAGS) \
 	  --top-module clock_mux_tb -Mdir $(MUX_BUILD)/verilator $(MUX_BENCH) $(MUX_SOURCES) \
 	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v > $(MUX_BUILD)/verilator/build.log 2>&1
 	$(MUX_BUILD)/verilator/Vclock_mux_tb +seed=$(SEED) $(MUX_PLUSARGS) +path_min=0 +path_max=0.05 \
