@@ -93,7 +93,7 @@ proc trim_dsp_root { target adding } {
     foreach cell $trim_cells {
       begin_trial
       insert_buffer -buffer_cell $cell -net [mux_output_net] -location $mux_location \
-        -buffer_name dsp_clk_trim -net_name dsp_clk_trim
+        -buffer_name dsp_clk_trim -net_name dsp_clk_trim_net
       eval $::trim_parasitics
       set error [expr { abs($target - [mean_dsp_arrival]) }]
       end_trial -undo
@@ -106,7 +106,7 @@ proc trim_dsp_root { target adding } {
       break
     }
     set trim [insert_buffer -buffer_cell $best_cell -net [mux_output_net] -location $mux_location \
-      -buffer_name dsp_clk_trim -net_name dsp_clk_trim]
+      -buffer_name dsp_clk_trim -net_name dsp_clk_trim_net]
     set_dont_touch $trim
     eval $::trim_parasitics
   }

@@ -71,7 +71,7 @@ proc copy_cell { original name location } {
   set kind [expr { [regexp {inv} [[$original getMaster] getName]] ? "clkinv" : "clkbuf" }]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__${kind}_8]
   set copy [odb::dbInst_create $::post_block $master $name]
-  set net [odb::dbNet_create $::post_block $name]
+  set net [odb::dbNet_create $::post_block ${name}_net]
   $net setSigType CLOCK
   [signal_pin $copy OUTPUT] connect $net
   $copy setLocation {*}$location
