@@ -380,13 +380,24 @@ module dsp_clock_mux (
   end
 
   // Cuts reported for the status, each from a flop of the side that makes
-  // it, so that the report of a stopped branch still follows its cut
-  always_ff @(posedge pll44_clk) begin
-    pll48_blocked <= other_blocked_pll44;
+  // it, so that the report of a stopped branch still follows its cut. The
+  // flop is cleared by its own side's reset, because a PLL that is stopped
+  // stays in that reset and would otherwise report its power-up value for
+  // ever, while the running side lifts any stale cut itself.
+  always_ff @(posedge pll44_clk or negedge rst_n_pll44) begin
+    if (!rst_n_pll44) begin
+      pll48_blocked <= 1'b0;
+    end else begin
+      pll48_blocked <= other_blocked_pll44;
+    end
   end
 
-  always_ff @(posedge pll48_clk) begin
-    pll44_blocked <= other_blocked_pll48;
+  always_ff @(posedge pll48_clk or negedge rst_n_pll48) begin
+    if (!rst_n_pll48) begin
+      pll44_blocked <= 1'b0;
+    end else begin
+      pll44_blocked <= other_blocked_pll48;
+    end
   end
 
   // Branch cells, identical in all three branches. A branch's AND is cut
