@@ -936,6 +936,7 @@ package asrc_test_pkg;
       bring_up(F48, SOURCE_I2S);
       wait_lock(3000.0);
       tone_window(SOURCE_I2S, 12, "I2S in F48");
+      dead_source_select();
 
       // source switch with a second write while the bit-clock mux switches:
       // the loop restarts and the port keeps running
@@ -1007,12 +1008,34 @@ package asrc_test_pkg;
       expect_events(0, EV_OUT_OVERRUN | EV_FIFO_OVERRUN | EV_TIMEOUT, "switches");
     endtask
 
+    // AES is selected while its bit clock is stopped, then I2S again. The
+    // bit-clock mux gives the dead clock up after its 64-cycle window, so the
+    // second write is followed and I2S frames are counted again.
+    task dead_source_select();
+      logic [31:0] count0, count1;
+      aes.running = 0;
+      wait_ns(2000.0);
+      bus_write(REG_INPUT_CTRL, SOURCE_AES);
+      wait_ns(3000.0);
+      bus_write(REG_INPUT_CTRL, SOURCE_I2S);
+      wait_source(SOURCE_I2S, 3000.0);
+      bus_read(REG_FRAME_COUNT, count0);
+      wait_ns(4.0 * 64.0 * i2s.period_ns);
+      bus_read(REG_FRAME_COUNT, count1);
+      if (((count1[9:0] - count0[9:0]) & 10'h3FF) < 2)
+        fail($sformatf("FRAME_COUNT stays at %0d after I2S was selected again behind a dead AES clock",
+                       count1[9:0]));
+      aes.running = 1;
+    endtask
+
     // ------------------------------------------------------------------
     // stopped clocks: a PLL of the running family, then a bit clock
 
     // The run starts in F48 from I2S at 192 kHz with AES at 176.4 kHz
     task stopped_cases();
       logic [31:0] data, events;
+      realtime written_at;
+      real opened_ns;
       bit resp;
       int first, lead_before, lead_after, sent_in_stop;
       int unsigned sent_at_stop;
@@ -1111,6 +1134,18 @@ package asrc_test_pkg;
       expect_timeout(1, REG_COEF + 14'(4 * 7), 32'h00C0_FFEE, "COEF write with pll44 stopped");
       wait_bus_status(BS_STALE, 1, 100.0, "pending write");
       bus_write(REG_CLOCK_CTRL, F48);
+      written_at = $realtime;
+      do
+        bus_read(REG_BUS_STATUS, data);
+      while (data[4:3] != 2'd1 && $realtime - written_at < 6000.0);
+      opened_ns = $realtime - written_at;
+      note($sformatf("pll48 shown active %0.1f ns after the write, away from a stopped pll44", opened_ns));
+      if (opened_ns < 64.0 * PLL48_PERIOD)
+        fail($sformatf("pll48 opened %0.1f ns after the write, before its 64-cycle window on a stopped pll44",
+                       opened_ns));
+      if (opened_ns > 72.0 * PLL48_PERIOD + 200.0)
+        fail($sformatf("pll48 shown active %0.1f ns after the write, beyond 64 + 8 cycles and the crossings",
+                       opened_ns));
       wait_branch(F48, 6000.0);
       wait_bus_status(BS_STALE, 0, 4000.0, "pending write after the switch");
       expect_read(REG_COEF + 14'(4 * 7), 32'h00C0_FFEE, 32'hFFFF_FFFF, "timed-out COEF write");
@@ -1365,6 +1400,61 @@ package asrc_test_pkg;
       wait_bus_status(BS_STALE, 0, 4000.0, "handshake after dsp_clk runs");
       expect_read(REG_DSP_CTRL, PORT_EN | TABLE_VALID, 32'h7, "DSP_CTRL after the timeout");
       timeout_limit();
+      lock_after_load();
+    endtask
+
+    // Lock is declared after 64 consecutive new frames with |e| below half a
+    // sample. The source drops from 192 kHz to 96 kHz, which makes the loop
+    // restart. Its phase is then loaded with the newest frame's target at a
+    // frame boundary, and the bench stretches the frame in flight to end one
+    // input frame after that load. From then on every error is near zero, so
+    // lock must come with the 64th frame after the load.
+    task lock_after_load();
+      logic [31:0] status;
+      int unsigned loaded_frames, locked_frames;
+      realtime start, loaded_at;
+      real nominal, frame_ns;
+      i2s.jitter_ns = 0.0;
+      nominal = bclk_period(96000.0);
+      frame_ns = 64.0 * nominal;
+      i2s.period_ns = nominal;
+
+      // the restart, then the load, seen as RESTARTING rising and clearing
+      start = $realtime;
+      do begin
+        read_status(status);
+        if ($realtime - start > 500.0e3)
+          fail($sformatf("no restart within 500 us of a drop to 96 kHz, STATUS %h", status));
+        if (!status[ST_RESTARTING])
+          wait_ns(1000.0);
+      end while (!status[ST_RESTARTING]);
+      do begin
+        read_status(status);
+        if ($realtime - start > 1.0e6)
+          fail($sformatf("no load within 1000 us of a drop to 96 kHz, STATUS %h", status));
+        if (status[ST_RESTARTING])
+          wait_ns(100.0);
+      end while (status[ST_RESTARTING]);
+      loaded_at = $realtime - 200.0;
+      loaded_frames = i2s.frames_done;
+      i2s.period_ns = (loaded_at + frame_ns - $realtime) / real'(64 - i2s.position);
+      if (i2s.period_ns < 81.38 || i2s.period_ns > 488.3)
+        fail($sformatf("bit period of %0.1f ns needed to end the frame in flight", i2s.period_ns));
+      wait_frame_written(SOURCE_I2S);
+      i2s.period_ns = nominal;
+
+      start = $realtime;
+      do begin
+        read_status(status);
+        if ($realtime - start > 2.0e6)
+          fail($sformatf("no lock within 2000 us of the load, STATUS %h", status));
+        if (!status[ST_LOCKED])
+          wait_ns(200.0);
+      end while (!status[ST_LOCKED]);
+      locked_frames = i2s.frames_done;
+      note($sformatf("lock %0d frames after the load", locked_frames - loaded_frames));
+      if (locked_frames - loaded_frames < 63 || locked_frames - loaded_frames > 65)
+        fail($sformatf("lock declared %0d frames after the load, expected 64", locked_frames - loaded_frames));
     endtask
 
     // scan_mode with scan_en low: scan_clk clocks the bus side and the
@@ -1388,6 +1478,22 @@ package asrc_test_pkg;
       expect_read(REG_DSP_CTRL, 0, 32'h7, "DSP_CTRL in scan_mode");
       bus_write(REG_RATIO, 32'h5CA1_AB1E);
       expect_read(REG_RATIO, 32'h5CA1_AB1E, 32'hFFFF_FFFF, "RATIO in scan_mode");
+
+      // Manual mode counts as locked. A datapath reset given while scan_clk
+      // stands still resets the loop and its events, so no LOCK_LOST follows.
+      bus_write(REG_DSP_CTRL, MANUAL);
+      expect_read(REG_STATUS, 32'h1, 32'h1, "STATUS in manual mode");
+      clear_events();
+      h.scan_run = 0;
+      wait_ns(100.0);
+      asrc_tb_pins::dsp_rst_n = 0;
+      wait_ns(100.0);
+      asrc_tb_pins::dsp_rst_n = 1;
+      wait_ns(100.0);
+      h.scan_run = 1;
+      repeat (8) @(posedge h.scan_clk);
+      expect_events(0, EV_LOCK_LOST, "datapath reset in scan_mode after manual lock");
+      expect_read(REG_DSP_CTRL, 0, 32'h7, "DSP_CTRL after a datapath reset in scan_mode");
 
       asrc_tb_pins::dsp_rst_n = 0;
       asrc_tb_pins::in_rst_n = 0;
