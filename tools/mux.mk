@@ -20,9 +20,9 @@ MUX_NETLIST ?=
 MUX_NETLIST_SDF ?=
 MUX_PATH ?= +path_min=0.25 +path_max=0.35
 
-# MUX_GATE_CHECK=1 gives the random runs the clock gates' setup check as well
+# The random runs take the clock gates' setup check too, unless MUX_GATE_CHECK=0
 MUX_GATE_SETUP ?= 0.3
-MUX_GATE_CHECK ?= 0
+MUX_GATE_CHECK ?= 1
 
 MUX_SOURCES = $(if $(MUX_NETLIST),$(MUX_NETLIST),$(MUX_RTL))
 MUX_UNIT_SDF = $(MUX_BUILD)/unit_delay$(if $(filter 1,$(MUX_GATE_CHECK)),_gate_setup).sdf
