@@ -3,11 +3,15 @@ Clock mux switching
 
 Both glitch-free muxes meet the switching and pulse limits for every change
 of their select input and around every reset, in 100,000 timed switches each.
-All 500 seeds of the testbench pass with scan_mode changed in reset. The three
-reset faults of the first run, which gave runts down to 0.106 ns and could
-leave dsp_clk stuck high, are fixed in the RTL and described under Failures.
-scan_mode changed at random phase still gives runts, and the specification now
-forbids it, so that run is kept only as a record.
+All 500 seeds of the testbench pass with scan_mode changed in reset, now with a
+setup check on every clock gate. The three reset faults of the first run, which
+gave runts down to 0.106 ns and could leave dsp_clk stuck high, are fixed in the
+RTL and described under Failures. A later review of the reset scheme found
+that a reset could still reach a gate latch just before its clock rose. Its
+cases are now directed runs of the bench, and the fix that followed is
+described under Reset scheme review. scan_mode changed at random phase still
+gives runts, and the specification forbids it, so that run is kept only as a
+record.
 
 The limits come from "ASRC block specification", section Clocks. No pulse at a
 mux output may be narrower than half the 82.944 MHz period (6.028 ns). A switch
@@ -60,10 +64,20 @@ The cells are the kit's sky130_fd_sc_hd timing models, read in place. An SDF
 file from ``scripts/unit_delay_sdf.py`` gives every dlclkp, and2 and or3 a unit
 delay of 0.1 ns, rise and fall alike, so that a source reaches the output 0.3 ns
 later and the gate, the AND and the OR switch one after another rather than in
-one time step. The flops of the RTL have
-no delay, and the models' timing checks stay on with their zero limits (none
-fired). Because the rise and fall delays are equal, a steady pll48_clk gives
-6.028 ns pulses exactly, which is the limit.
+one time step. The flops of the RTL have no delay. The SDF file also gives each
+clock gate a setup limit of 0.3 ns for GATE before CLK rises, which is the
+kit's figure for sky130_fd_sc_hd__dlclkp_4 at ss, 100 C, 1.60 V with sharp
+slews (0.26 ns), rounded up. The simulator turns the gate's output unknown when
+that check fails, and the bench reports the unknown at the mux output. The hold
+limit stays at zero, because the RTL flops that drive GATE change in the same
+time step as the clock edge. Because the rise and fall delays are equal, a
+steady pll48_clk gives 6.028 ns pulses exactly, which is the limit.
+
+The resets of the bench fall at 0.5 ns rather than start low, so that a flop on
+a clock that never runs still takes its asynchronous reset. A reset lets a
+running gate finish, as "ASRC block specification", section Resets, allows, so
+one rising edge of the old clock within a period of the assertion is accepted
+and none after it.
 
 Running
 -------
@@ -75,16 +89,23 @@ folder):
 Target                        Run
 ============================  ====================================================================
 ``mux-sim SEED=n``            The bench with scan_mode changed at random phase.
-``mux-sim-scan-in-reset``     scan_mode changed only with the mux's reset asserted and scan_clk low.
+``mux-sim-scan-in-reset``     scan_mode changed only 1 us into the mux's reset and with scan_clk low.
 ``mux-sim-fault``             The same with the old branch's AND forced low at each select change.
 ``mux-sim-verilator``         A zero-delay run in Verilator with the functional cell models.
 ``mux-sim-seeds``             ``mux-sim`` for each seed in ``SEEDS``.
+``mux-sim-review``            Every directed case of the reset scheme review, one run each.
+``mux-case-NAME``             One directed case (``+case=NAME``).
+``mux-sim-power-up``          The power-up case in Verilator from random register values, one run
+                              for each of ``MUX_START_SEEDS`` (1 to 20).
+``mux-probe-restart``         Restarts of a stopped clock near the end of the 64-cycle window,
+                              reported and not judged.
 ============================  ====================================================================
 
 A run passes only if the simulator exits cleanly and the bench prints
 ``BENCH PASS``. ``mux-sim-verilator`` passes ``MUX_OPTIONS`` to the bench, so
 its cross-check of ``mux-sim-scan-in-reset`` is run with
-``MUX_OPTIONS=+scan_in_reset``. ``MUX_NETLIST`` replaces the RTL with netlist
+``MUX_OPTIONS=+scan_in_reset``. ``MUX_GATE_CHECK=0`` leaves the gates' setup
+check out of the random runs. ``MUX_NETLIST`` replaces the RTL with netlist
 files, ``MUX_NETLIST_SDF`` replaces the unit delays with back-annotation, and
 ``MUX_PATH`` (for example ``+path_min=0.8 +path_max=2.5``) gives the window of
 source-to-output delay that then applies. The netlist must keep
@@ -96,17 +117,17 @@ this bench reports as a violation.
 Results
 -------
 
-The figures are from seeds 1 to 500 of ``mux-sim-scan-in-reset``, 200 timed
-switches a mux each, and every run ends in ``BENCH PASS``. Seed 1 is the
-reference run:
+The figures are from seeds 1 to 500 of ``mux-sim-scan-in-reset`` on the RTL
+after the reset scheme review, with the gates' setup check, 200 timed switches a
+mux each, and every run ends in ``BENCH PASS``. Seed 1 is the reference run:
 
 .. code-block:: text
 
    dsp clock mux: 163 switches with the old clock running, 37 with it stopped, 14 reversal bursts,
-     15 resets, 17 scan_mode entries, 12538 pulses measured, 51 ambiguous output rises
+     15 resets, 17 scan_mode entries, 13542 pulses measured, 55 ambiguous output rises
      dsp clock mux narrowest high 6.028 ns, narrowest low 6.028 ns, 0 violations
    bit-clock mux: 163 switches with the old clock running, 37 with it stopped, 4 reversal bursts,
-     18 resets, 9 scan_mode entries, 12808 pulses measured, 16 ambiguous output rises
+     18 resets, 9 scan_mode entries, 12853 pulses measured, 18 ambiguous output rises
      bit-clock mux narrowest high 20.000 ns, narrowest low 20.000 ns, 0 violations
    BENCH PASS seed 1
 
@@ -115,12 +136,12 @@ Completion of the dsp clock mux, in cycles of the new clock:
 ==================================  ========  =====  =====  =====
 Switch                              Count     Mean   Worst  Limit
 ==================================  ========  =====  =====  =====
-pll48 to pll44, old running         42,793    4.79   5.77   8
-pll44 to pll48, old running         37,395    5.21   6.28   8
-pll48 to pll44, old stopped high    5,148     67.54  68.87  72
-pll48 to pll44, old stopped low     5,456     67.53  68.42  72
-pll44 to pll48, old stopped high    4,585     67.54  68.71  72
-pll44 to pll48, old stopped low     4,623     67.53  68.13  72
+pll48 to pll44, old running         42,793    4.80   5.78   8
+pll44 to pll48, old running         37,395    5.21   6.27   8
+pll48 to pll44, old stopped high    5,148     67.54  68.96  72
+pll48 to pll44, old stopped low     5,456     67.53  68.43  72
+pll44 to pll48, old stopped high    4,585     67.55  68.85  72
+pll44 to pll48, old stopped low     4,623     67.52  68.02  72
 ==================================  ========  =====  =====  =====
 
 Completion of the bit-clock mux, both directions between i2s_bclk and aes_bclk
@@ -131,20 +152,20 @@ given instead:
 ==============================  ======  =====  =====  ===============
 Switch                          Count   Mean   Worst  Limit or slack
 ==============================  ======  =====  =====  ===============
-2.048 to 12.288 MHz, F44        4,487   4.22   7.76   8
-2.048 to 12.288 MHz, F48        4,352   4.21   7.72   8
-12.288 to 2.048 MHz, F44        4,538   1.13   1.71   8
-12.288 to 2.048 MHz, F48        4,565   1.11   1.70   8
-other rate pairs, F44           31,051  1.83   7.11   8
-other rate pairs, F48           31,012  1.81   7.02   8
-old stopped high                10,139  2.85   11.48  slack 6.58
-old stopped low                 9,856   3.26   11.92  slack 6.39
+2.048 to 12.288 MHz, F44        4,487   4.24   7.67   8
+2.048 to 12.288 MHz, F48        4,352   4.24   7.72   8
+12.288 to 2.048 MHz, F44        4,538   1.13   1.72   8
+12.288 to 2.048 MHz, F48        4,565   1.12   1.70   8
+other rate pairs, F44           31,051  1.83   7.10   8
+other rate pairs, F48           31,012  1.82   7.20   8
+old stopped high                10,139  2.85   11.14  slack 6.51
+old stopped low                 9,856   3.26   11.97  slack 6.35
 ==============================  ======  =====  =====  ===============
 
 The slow-to-fast bit-clock switch is the tight one, as the specification
-expects. It measured up to 7.76 cycles, within the 7.8 that the
-specification's T_old + 1.5 T_new + 2 dsp_clk cycles gives, and leaves 0.24
-cycles (20 ns) to spare.
+expects. It measured up to 7.72 cycles (7.76 before the reset scheme review,
+with other phases), within the 7.8 that the specification's T_old + 1.5 T_new +
+2 dsp_clk cycles gives, and leaves 0.28 cycles (23 ns) to spare.
 
 Narrowest pulses at the outputs, in ns, over the same runs:
 
@@ -155,12 +176,13 @@ Switch               6.028           6.028           40.690          40.690
 Switch, old stopped  6.028           6.028           40.690          40.690
 Reversals            6.028           6.028           40.690          40.690
 scan_mode            6.028           6.028           20.000          20.000
-Reset                6.028           6.028           24.688          40.690
+Reset                6.028           6.028           40.690          40.690
 ===================  ==============  ==============  ==============  ==============
 
-A bit clock's high phase that is in progress when a reset starts is now cut two
-dsp_clk cycles into the reset, where the reset clears both branch ANDs. That
-gives the 24.688 ns pulse (seed 91, 932749.928 ns), still four times the limit.
+A running gate now finishes the high phase that is in progress when a reset
+starts, so a reset no longer shortens any pulse. Before the review a bit
+clock's high phase was cut two dsp_clk cycles into the reset (24.688 ns at
+worst).
 
 Times from a reset or a scan_mode exit to the reset value of the select
 (pll48_clk, i2s_bclk) at the output, in cycles of that clock:
@@ -168,36 +190,43 @@ Times from a reset or a scan_mode exit to the reset value of the select
 =======================================  =====  =====
 Step                                     Mean   Worst
 =======================================  =====  =====
-Reset release to pll48                   6.27   9.55
-Reset release to pll48, pll44 stopped    7.52   69.02
-Restart of a stopped pll48 after reset   7.05   8.02
-Scan exit to pll48                       11.06  13.77
-Reset release to i2s                     2.00   2.50
-Reset release to i2s, aes stopped        2.00   2.50
+Reset release to pll48                   3.49   4.02
+Reset release to pll48, pll44 stopped    34.99  69.02
+Restart of a stopped pll48 after reset   4.58   8.02
+Scan exit to pll48                       6.79   8.38
+Reset release to i2s                     1.38   6.59
+Reset release to i2s, aes stopped        1.66   10.43
 Restart of a stopped i2s after reset     2.01   2.50
-Scan exit to i2s                         2.31   3.24
+Scan exit to i2s                         1.38   2.40
 =======================================  =====  =====
 
-After a reset each branch now waits until the other has shown a low phase, so
-these times grew by three to four pll48 cycles and by about one i2s_bclk
-cycle. A reset shorter than three pll48
-cycles with pll44 stopped leaves the pll44 AND as it was, and pll48 then waits
-for the 64-cycle window (the worst case of 69.02 cycles). The specification
-sets no limit on these times.
+A reset now leaves a running branch to close by itself, so pll48 comes back
+about three cycles sooner than before the review (6.27 cycles on average). A
+branch whose clock stopped while it was open is cut only 64 cycles into the
+reset, and the reset value waits for that cut. The bench stops pll44 while
+it is the open branch, and half the time switches away from it before the
+reset, hence the mean of 34.99 and the worst case of 69.02 cycles. The bit-clock
+figures are in cycles of i2s_bclk, which may run at 12.288 MHz while the old
+aes_bclk closes at its next falling edge up to 488 ns later (6.59 cycles), or,
+stopped, is cut after 64 dsp_clk cycles (10.43). The specification sets no
+limit on these times.
 
 Failures
 --------
 
 **scan_mode at random phase.** ``mux-sim`` changes scan_mode at any time. The
 "ASRC block specification", section Clocks, now allows a change only while
-dsp_rst_n and in_rst_n are asserted and scan_clk is low. Seeds 1 to
-20 still fail on scan_mode steps alone, as before (299 dsp and 99 bit-clock
-violations, for example a 0.114 ns high pulse ending at 14347.054 ns in seed 8),
-and on nothing else. scan_mode drives the branch ANDs directly, so it cuts a
-high phase short on the way in and can reopen a functional AND on a gate that
-passes a high phase on the way out.
+scan_clk is low and at least 1 us after all three resets were asserted. Seeds
+1 to 20 still fail on scan_mode steps alone, as before (299 dsp and 99
+bit-clock violations, for example a 0.114 ns high pulse ending at 14347.054 ns
+in seed 8), and on nothing else, also after the reset scheme review. scan_mode
+drives the branch ANDs directly, so it cuts a high phase short on the way in
+and can reopen a functional AND on a gate that passes a high phase on the way
+out.
 
-**Resets, fixed.** The first run found three reset faults with one cause. A
+**Resets, fixed.** This is the first reset fix. The reset scheme review
+changed the scheme again, as described in the next section. The first run
+found three reset faults with one cause. A
 gate latch only closes on its own clock's falling edge, which a stopped clock
 never gives and a 2.048 MHz bit clock gives up to 244 ns later, but a reset
 made the other branch count it as closed at once, and cleared the block that
@@ -246,30 +275,158 @@ the dsp clock mux a branch's status flop reports it closed half a cycle before
 the token that it gives away, and the bit-clock mux reads the same retimed
 enable as before.
 
+Reset scheme review
+-------------------
+
+A design review of the clock mux reset scheme, which saw only the requirements,
+the specification and the interface, worked seven faults through them, each
+with a failing case. Cases 1 to 4 and 6 are now directed runs of the bench
+(``+case=NAME``), which drive the muxes through their ports only and hold them
+to the limits above. A clock that starts or restarts while it is selected is
+given the stopped-clock limit (64 window cycles plus eight of its own), counted
+from its first edge, since the specification sets no limit there. The cases
+also fail when the output stops, and those with a late or restarted clock when
+any rising edge of the selected clock does not reach the output.
+
+============================  =====  ======  ==============================================================
+Case                          Fault  Trials  What is driven
+============================  =====  ======  ==============================================================
+``late_source``               1 A    49      in_rst_n alone for 1 us with aes_bclk selected and running and
+                                             i2s_bclk silent low or high, released with SOURCE at I2S, then
+                                             i2s_bclk starts at 2.048 MHz 100 us or 1 ms later; also with
+                                             i2s_bclk running, at 40 phases against the release.
+``restart_after_takeover``    1 B    14      pll48 stops low or high in F48, FAMILY goes to 1 at 2 us and
+                                             back at 4 us, pll48 restarts at 10 us. The same on the
+                                             bit-clock mux with i2s_bclk and SOURCE.
+``reset_phase``               2      315     A reset asserted 0.001 to 1 ns before a rising edge of the
+                                             selected, running clock, at 23 further points of its period
+                                             and just after the edge, short or long, with either clock
+                                             selected on each mux, in F48 and F44.
+``power_up``                  3      1       Power-up with pll44 off, dsp_rst_n released at 10 us, pll44
+                                             started at 50 us. Registers start at zero, because a flop on a
+                                             PLL that never runs stays unknown in four states.
+                                             ``mux-sim-power-up`` repeats it from random register values.
+``late_pll``                  3      48      pll44 stopped across a short or long dsp_rst_n and restarted
+                                             40 us later at 12 phases of pll48; pll48 stopped across a
+                                             reset, FAMILY at 1, pll48 restarted 40 us later.
+``scan_after_reset``          6      32      scan_mode set and cleared 1 us after the reset, with scan_clk
+                                             stopped low, the reset landing at 8 phases of the selected
+                                             clock.
+``restart_after_cut``         4      220     A stopped clock restarted 0 to 500 ns after the status ports
+                                             show the other branch active, or 2 us into a reset.
+``restart_probe``             4      602     A stopped clock restarted 650 to 1050 ns after its last fall,
+                                             in 1 ns steps. Reported, not judged.
+============================  =====  ======  ==============================================================
+
+On the RTL before the fix only ``reset_phase`` failed. The old bit-clock mux
+already masked the request of a blocked branch, and the old dsp clock mux
+already kept a blocked branch's enable low and counted its reset cycles from
+the reset pin, so the cases of faults 1 and 3, which the review derived from
+the specification, pass there. Fault 2 showed as an unknown at the output in
+every trial whose reset reached a gate within its 0.3 ns setup window, that is
+at the six offsets from 0.001 to 0.29 ns before the rising edge in each of the
+nine settings, and in none at 0.31 ns or more:
+
+.. code-block:: text
+
+   dsp clock mux VIOLATION seed 1 at 1561.552 ns: output is x (pll48 selected, reset 0.001 ns before its rise for 18.1 ns, asserted at 1561.251 ns)
+   bit-clock mux VIOLATION seed 1 at 412404.490 ns: output is x (i2s at 488.28 ns selected, F48, reset 0.001 ns before its rise, short, asserted at 412404.188 ns)
+
+The cause is the asynchronous clear of the gate enables, which a reset drove
+straight into the gate latches. The same clear hit the random runs once the
+gates had their setup check, in 90 of 200 seeds. The RTL now changes a gate
+enable only at its own clock's falling edge and leaves the enable flops without
+a reset, so a reset only drops the requests and a running branch closes at its
+next falling edge. An AND is cut only after its branch has been seen open for
+64 cycles without an edge, in a reset as in a switch, and the cut is lifted in
+a handshake with the cut branch ("ASRC block specification", sections Clocks
+and Resets).
+
+=====================================================  ===================  ===================
+Run                                                    Before the fix       After the fix
+=====================================================  ===================  ===================
+``late_source``, ``restart_after_takeover``            pass, pass           pass, pass
+``reset_phase``                                        54 unknown outputs   pass
+``power_up``, ``late_pll``, ``scan_after_reset``       pass                 pass
+``restart_after_cut``                                  pass                 pass
+Power-up from random register values, 200 starts       200 pass             200 pass
+``mux-sim-scan-in-reset``, seeds 1 to 200              200 pass             200 pass
+The same with the gates' setup check                   110 pass             200 pass
+``mux-sim-scan-in-reset``, seeds 201 to 500, check     not run              300 pass
+Narrowest pulse at a reset, bit-clock mux              25.037 ns            40.690 ns
+Late i2s_bclk start to i2s, worst cycles               2.00                 1.00
+Reset release to pll48, both running, mean / worst     6.88 / 9.45          3.52 / 4.02
+Worst restart probe pulse, dsp / bit-clock mux         0.372 / 0.631 ns     0.372 / 0.631 ns
+=====================================================  ===================  ===================
+
+Switch completion is unchanged. The power-up case from random register values
+reaches pll48 after 3.04 cycles or, when the pll48 AND starts cut, after the
+window (68.04 cycles after the fix, 71.04 before), and pll44 starting later
+never disturbs it.
+
+Fault 4 cannot be closed in logic. The probe finds a band of restart times in
+which the restarted high phase is cut short, in the dsp clock mux for a pll48
+restart 953 to 958 ns or 965 to 970 ns after its last fall (the cut comes at
+970.7 ns, and a restart one period earlier has its second pulse cut), and in the
+bit-clock mux for an i2s_bclk restart 808 to 813 ns after it, down to 0.372 ns
+and 0.631 ns, the same before and after the fix:
+
+.. code-block:: text
+
+   dsp clock mux NOTE at 730077.388 ns: high pulse of 0.372 ns ending at 730077.388 ns (pll48 stopped low at 729106.660 ns, restarted 958.0 ns later)
+
+The specification therefore lets a stopped PLL or bit clock start again only
+after the mux has cut its branch, which software sees when BUS_STATUS or
+STATUS shows the other branch active, or 2 us into a reset. ``restart_after_cut``
+holds the mux to that rule at the earliest moment it allows, at the status
+ports rather than behind the register synchronizers, and passes.
+
+Faults 5 and 7 are not bench cases. Fault 5 bounds crossing paths in the
+constraints, and fault 7 is met by the bench's ideal sources with equal rise
+and fall delays, which the specification now names as the condition of the
+6.028 ns limit. The hclk test mux of fault 6 is a plain mux2 outside these two
+modules, so a pulse it cuts when scan_mode changes with hclk high is not seen
+here; the specification now asks for hresetn to be asserted 1 us as well.
+
 Check of the bench
 ------------------
 
 ``mux-sim-fault`` forces the old branch's AND low at each running switch, which
-is what a mux that drops the old clock too early would do. With the fixed RTL
-seed 1 still fails with 84 violations, all at switches, and seeds 2 and 3 with
-78 each, for example:
+is what a mux that drops the old clock too early would do. With the RTL after
+the reset scheme review seed 1 still fails with 89 violations, all at switches,
+and seeds 2 and 3 with 80 and 76, for example:
 
 .. code-block:: text
 
    dsp clock mux VIOLATION seed 1 at 590.606 ns: high pulse of 5.590 ns ending at 590.606 ns (switch from pll48 selected at 590.406 ns)
-   dsp clock mux narrowest high 0.160 ns, narrowest low 6.028 ns, 74 violations
-   bit-clock mux narrowest high 0.437 ns, narrowest low 20.000 ns, 10 violations
+   dsp clock mux narrowest high 0.112 ns, narrowest low 6.028 ns, 75 violations
+   bit-clock mux narrowest high 0.199 ns, narrowest low 20.000 ns, 14 violations
+
+The directed cases that pass on both RTL versions were run on scratch copies
+of the RTL with one fault each, which are not kept. Each fails:
+
+=====================================================  ===========================  ==========================================
+Fault put into the copy                                Case                         Result
+=====================================================  ===========================  ==========================================
+Bit-clock mux requests ignore the block                ``late_source``,             i2s_bclk never reaches the output;
+                                                       ``restart_after_takeover``   98 and 15 check failures
+dsp clock mux enable ignores its own block             ``restart_after_takeover``   5.002 ns pulse, pll48 never returns
+Reset cycles counted on the synchronized reset, so a   ``late_pll``, ``power_up``   runts down to 0.273 ns when pll44 starts,
+late PLL acts on an old reset (fault 3)                                             6 pll48 edges missing at power-up
+scan_mode left out of the functional ANDs              ``scan_after_reset``         functional rises in scan_mode, runts
+pll44 shown active one pll44 cycle before its cut      ``restart_after_cut``        runts down to 0.426 ns
+=====================================================  ===========================  ==========================================
 
 The same bench in Verilator (zero delay, functional models, edge window 0 to
-0.05 ns, ``MUX_OPTIONS=+scan_in_reset``) passes seeds 1 to 220 with the same
-steps and the same switch figures, shorter by the 0.3 ns path. Its reset
-figures differ in a few cases where the bench releases the bit-clock mux reset
-on a dsp_clk edge: Verilator takes that edge as the first one out of reset,
-the reset then looks a cycle shorter and does not clear the ANDs, and i2s_bclk
-waits for a held aes_bclk level to fall (worst 6.40 cycles instead of 2.50).
+0.05 ns, ``MUX_OPTIONS=+scan_in_reset``) passes seeds 1 to 220 on the RTL after
+the reset scheme review, with the same steps and the same counts. Its times are
+shorter by the 0.3 ns path, and its scan exits to i2s_bclk by up to 0.2 cycles
+(worst 2.22 against 2.40), because it takes the dsp_clk edge on which the bench
+releases the reset as the first one out of reset. The bench builds in Verilator
+only with the splitting of large functions turned off.
 
-A scratch bench, which is not kept in the repository and cannot be rerun
-from a checkout, covered what this one does not:
+For the first reset fix, a scratch bench, which is not kept in the repository
+and cannot be rerun from a checkout, covered what this one did not then:
 power-up with one of the four clocks stopped high from time zero, resets of
 0.05 ns to 2 us at random phase with each clock running or stopped high or
 low, dsp_clk stopped during the bit-clock mux reset, and select changes from
@@ -287,13 +444,15 @@ as modules or cut out with their ports. Pulse widths with real, unequal rise and
 fall delays are therefore unmeasured, and so is the 6.028 ns limit against
 duty-cycle distortion. The flops of the RTL have no clock-to-output delay, so
 races between an enable flop and its gate's clock are only as good as the
-zero-delay ordering (the gate closes before the flop changes). A switch towards
-a stopped clock, and a clock stopping during a switch, are not timed. The
-second bench selects a stopped PLL or bit clock after a reset and checks only
-the pulses and the return to a running clock. Power-up with a PLL stopped from
-time zero ran from random start values only, because in a four-state
-simulation the other branch's block, which sits on the stopped clock, stays
-unknown.
-Reversals have no completion limit in the specification and are only checked
-for pulses and for ending on the selected clock. The test clock mux on hclk is
-a plain mux2 and is not switched here.
+zero-delay ordering, and the gates' hold limit is left at zero. The setup limit
+of 0.3 ns is one figure for every slew and corner. A switch towards a stopped
+clock, and a clock stopping during a switch, are not timed, apart from the
+directed restarts above. The gate enables have no reset, so in four states a
+mux output is unknown after power-up until each running clock has fallen once
+in the reset; the directed cases arm their checks only after that, and what
+passes in that time is not checked. Power-up with a PLL stopped from time zero
+is judged from zero or random start values only, for the same reason.
+Restarts that break the specification's rule are reported by the probe, not
+judged. Reversals have no completion limit in the specification and are only
+checked for pulses and for ending on the selected clock. The test clock mux on
+hclk is a plain mux2 and is not switched here.
