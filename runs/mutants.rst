@@ -150,3 +150,83 @@ are the two forced clears of the dsp clock mux's blocks, the one-cycle branch
 of the MAC count, the loop filter's saturation at 0 and at 2^32 - 1, the
 default state of the ratio loop and the divider's overflow. The last of these
 is mutant 96.
+
+Second round
+------------
+
+A later whole run on the RTL with the clock mux fixes of commits 6eae19c
+and 9ad9083 caught 26 of 30 general mutants but only 13 of 20 control
+mutants, one short of the bar. Four checks were added to the existing runs,
+so the bench still has six runs. The RTL was not touched.
+
+===  ==================================  ============  ============  =======
+Run  Bench                               All           Control       Time
+===  ==================================  ============  ============  =======
+4    as after run 3                      26 of 30      13 of 20      --
+5    checks 6 to 9 (commit 1480a76)      26 of 30      17 of 20      435 s
+===  ==================================  ============  ============  =======
+
+Run 5 was started from the project's root with four cores, as above, and
+reported::
+
+   pass all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Its third item failed: ``nothing fails under the pending row asrc:mutants:
+remove the row``. The sign-off configuration still marks the mutation check
+as pending, and that row is not part of the testbench. Before run 5 each
+check was also tried alone against run 4's mutated design, with the same
+four mutants caught and the unmutated design passing. The sign-off bench
+check passes all six runs with ``rtl_simulation_s`` 29.4 s, against a limit
+of 40 s.
+
+=====  ========  ===============================================  =====================================
+Check  Run       What it asserts                                  Mutant it caught
+=====  ========  ===============================================  =====================================
+6      ahb       The source drops from 192 kHz to 96 kHz and the  Bit 2 of the lock counter inverted
+                 loop restarts. Once STATUS shows the load, the   after the error_large branch, which
+                 frame in flight is stretched to end one input    gives lock after 60 frames
+                 frame after it, so every error stays near zero.
+                 Lock must come with the 64th frame after the
+                 load (63 to 65 allowed for polling)
+7      ahb       In scan_mode, manual mode reads LOCKED, then     ``locked`` never reset
+                 dsp_rst_n is pulsed with scan_clk stopped. No
+                 LOCK_LOST may follow
+8      switches  AES is selected while its bit clock is stopped,  Bit-clock mux: AES idle count held
+                 then I2S again. SWITCHING must clear on I2S and  in every awake cycle, so the switch
+                 FRAME_COUNT must move                            to the dead clock never finished
+9      switches  Leaving a stopped pll44 for pll48, BUS_STATUS    dsp clock mux: pll48 idle count run
+                 shows pll48 no sooner than 64 pll48 cycles       without need, so the pll44 branch was
+                 after the write, and no later than 72 cycles     cut at once (80 ns against 880 ns)
+                 and 200 ns for the crossings
+=====  ========  ===============================================  =====================================
+
+Check 6 relies on the first error after the load being small. Without the
+stretch the first frame at 96 kHz arrives about two samples early and
+resets the count, and after any reset of the count to zero this mutant's
+permuted count needs 64 frames, just as the correct one. Check 8 reads the
+specification's rule for a switch in progress together with the stopped
+clock window: the specification gives no bound for a switch to a dead bit
+clock, so the check asks only that the next select is followed.
+
+Run 5 left these survivors:
+
+=======  =========================================  ==========================================================
+Mutant   Change                                     Reason it is not caught
+=======  =========================================  ==========================================================
+0        pll48 reset synchronizer, first stage      As mutant 0 of run 3. No release latency is specified.
+         stuck at 1
+2        bit-clock mux requests AES without         As mutant 2 of run 3.
+         waiting for I2S to be seen closed
+7        write-port clock of hist_ram 0 inverted    As mutant 7 of run 3.
+9        pll48 idle count, bit 1 inverted           The count runs through the same 64 values in another
+                                                    order and saturates in the same cycle. Equivalent.
+97       divider overflow never set by a large      As mutant 96 of run 3. Unreachable.
+         quotient
+98       lock counter not cleared when lock is      As mutant 97 of run 3. Equivalent.
+         lost
+102      stage valid of MAC lane 2 never reset      The flop follows the stage before it in the first cycle
+                                                    after reset. A stale value only clocks the idle
+                                                    accumulator once, and the first product of the next
+                                                    channel-sample overwrites it.
+=======  =========================================  ==========================================================
