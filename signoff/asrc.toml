@@ -89,15 +89,15 @@ reason = "A FIFO slot is read only after the synchronized Gray write pointer sho
 
 [[crossing]]
 scheme = "other"
-from = ["u_bclk_mux.enable_aes"]
+from = ["u_bclk_mux.enable_aes", "u_bclk_mux.blocked_aes"]
 to = ["u_input_capture.*"]
-reason = "The retimed AES enable selects the lines that input capture reads. It changes only while the bit-clock mux output is stopped, half a bit-clock period before the first edge of the new branch."
+reason = "The retimed AES enable, held off by the branch's block, selects the lines that input capture reads. The enable changes only while the bit-clock mux output is stopped, half a bit-clock period before the first edge of the new branch. The block rises only while the AES bit clock stands still, and falls only while that branch is closed, so input capture sees no edge of it while the selection changes."
 
 [[crossing]]
 scheme = "other"
 from = ["u_reset_dsp_input.*"]
-to = ["u_bclk_mux.enable_*", "u_bclk_mux.beat_*", "u_bclk_mux.fallen_*"]
-reason = "The retiming flops of the bit-clock mux are released by in_rst_n synchronized to dsp_clk. No branch is requested in reset, so a release near a bit-clock edge can only shift the first heartbeat toggle, or the first falling edge that a branch records, by one bit-clock cycle."
+to = ["u_bclk_mux.beat_*"]
+reason = "The heartbeat flops of the bit-clock mux run on the falling edge of each bit clock and are released by in_rst_n synchronized to dsp_clk. A release near a bit-clock edge can only shift the first heartbeat toggle by one bit-clock cycle."
 
 [[crossing]]
 scheme = "other"
