@@ -359,10 +359,13 @@ Reset release to pll48, both running, mean / worst     6.88 / 9.45          3.52
 Worst restart probe pulse, dsp / bit-clock mux         0.372 / 0.631 ns     0.372 / 0.631 ns
 =====================================================  ===================  ===================
 
-Switch completion is unchanged. The power-up case from random register values
-reaches pll48 after 3.04 cycles or, when the pll48 AND starts cut, after the
-window (68.04 cycles after the fix, 71.04 before), and pll44 starting later
-never disturbs it.
+The fix was followed by two changes to how the dsp clock mux reports its cuts
+at the status ports. Every run in the table, the random runs behind the Results
+tables and the Verilator cross-check were repeated after them, with the same
+figures. Switch completion is unchanged. The power-up case from random
+register values reaches pll48 after 3.04 cycles or, when the pll48 AND starts
+cut, after the window (68.04 cycles after the fix, 71.04 before), and pll44
+starting later never disturbs it.
 
 Fault 4 cannot be closed in logic. The probe finds a band of restart times in
 which the restarted high phase is cut short, in the dsp clock mux for a pll48
