@@ -294,6 +294,83 @@ recorded yet, so the cases that name them are not yet covered.
        the rule still fails and is kept as a record. ``+test=ahb`` enters and
        leaves scan_mode in reset with scan_clk stopped low.
 
+Review of the clock mux reset scheme
+------------------------------------
+
+The reset scheme that followed S-1 to S-3 changed the clock muxes, so it was
+reviewed in the same way, by a reviewer who saw only the requirements, the
+specification and the interface. Each case became a directed case of the mux
+simulation (``make -f tools/mux.mk mux-sim-review``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - A cut AND is never released if its branch reopens before it is seen
+       closed: in_rst_n alone with I2S silent, or pll48 stopping low, a
+       timeout switch to pll44 and back, then pll48 restarting.
+     - high
+     - A cut branch holds its request low and is lifted only once it is
+       closed; it reopens only after it has seen the lift. The RTL before
+       the fix already passed both cases.
+     - ``late_source`` and ``restart_after_takeover``: pass before and after
+   * - R3-2
+     - A reset cleared a gate's enable asynchronously, so the GATE pin could
+       change 50 ps before a rising edge (setup of the latch broken); a fixed
+       two-cycle clear would instead cut a slow bit clock's high phase.
+     - high
+     - The enable is driven only by a falling-edge flop of its own clock with
+       no reset; a reset drops the request, and an AND is cut only after its
+       branch has stood still for the 64-cycle window.
+     - ``reset_phase`` with a 0.3 ns setup check on the gates: 54 X outputs
+       before, none after
+   * - R3-3
+     - A PLL that starts long after the reset acts on the old reset and cuts
+       the running branch.
+     - high
+     - Each side counts a reset only on its own synchronized reset, and a
+       live side can lift a stale cut of a dead PLL.
+     - ``late_pll`` and ``power_up``, and the gate-level runs from random
+       starts
+   * - R3-4
+     - A stopped clock that restarts within a synchronizer delay of the
+       window's end leaves a runt (0.372 ns dsp, 0.631 ns bit-clock mux).
+     - medium
+     - Cannot be excluded in logic. The specification makes it an
+       integration rule: a stopped PLL or bit clock restarts only after the
+       switch has moved.
+     - ``restart_after_cut`` holds the rule; ``mux-probe-restart`` reports
+       the runts when it is broken
+   * - R3-5
+     - The bit-clock switch bound leaves out the crossing paths, each bounded
+       to 12 ns, which could add 36 ns (8.27 cycles).
+     - low
+     - Not yet fixed. The cells sit together and the measured worst switch
+       is 7.76 cycles, but the constraints do not yet bound these paths
+       tighter.
+     - Open
+   * - R3-6
+     - The scan_mode rule had no minimum time after the resets, and a bit
+       clock's gate can pass a high phase for up to 488 ns after in_rst_n.
+     - low
+     - scan_mode changes only at least 1 us after dsp_rst_n, in_rst_n and
+       hresetn are all asserted, with scan_clk low. The hclk test mux is
+       covered by the same rule.
+     - ``scan_after_reset``
+   * - R3-7
+     - The 6.028 ns limit equals pll48's nominal high phase, so any duty
+       error or unequal rise and fall flags every pulse.
+     - low
+     - The specification states the limit for ideal 50% sources and equal
+       rise and fall delays, which the mux simulation uses.
+     - The mux simulation's delay model
+
 The reviewers also recomputed the frame arithmetic (432 cycles, 54 a
 channel-sample, 16 used), one access a cycle on every coefficient and history
 port including phase 31, the NCO fields against the 128-sample history, the
