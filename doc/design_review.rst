@@ -294,6 +294,13 @@ recorded yet, so the cases that name them are not yet covered.
        the rule still fails and is kept as a record. ``+test=ahb`` enters and
        leaves scan_mode in reset with scan_clk stopped low.
 
+The reviewers also recomputed the frame arithmetic (432 cycles, 54 a
+channel-sample, 16 used), one access a cycle on every coefficient and history
+port including phase 31, the NCO fields against the 128-sample history, the
+half-band load of 248 of 397 cycles, the latency of 27 of 29 cycles, the
+56-bit accumulator, the SRAM read slack, the port budgets and the static drop
+with straps fed at both ends, and found them sound.
+
 Review of the clock mux reset scheme
 ------------------------------------
 
@@ -370,10 +377,3 @@ simulation (``make -f tools/mux.mk mux-sim-review``).
      - The specification states the limit for ideal 50% sources and equal
        rise and fall delays, which the mux simulation uses.
      - The mux simulation's delay model
-
-The reviewers also recomputed the frame arithmetic (432 cycles, 54 a
-channel-sample, 16 used), one access a cycle on every coefficient and history
-port including phase 31, the NCO fields against the 128-sample history, the
-half-band load of 248 of 397 cycles, the latency of 27 of 29 cycles, the
-56-bit accumulator, the SRAM read slack, the port budgets and the static drop
-with straps fed at both ends, and found them sound.
