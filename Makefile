@@ -143,6 +143,7 @@ VIEWS = $(BUILD)/views
 # Each corner's view is written in a session of its own, since with several corners
 # loaded the fast view would take the slow clock-to-output.
 views: final
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	$(call view,$(RESULTS)/6_final.odb,)
 	$(call view,$(RESULTS)/6_final.odb,f48)
