@@ -28,7 +28,7 @@ MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
-	check-floorplan-case clean
+	check-floorplan-case clean signoff
 
 all: views
 
@@ -193,6 +193,18 @@ check-floorplan-case:
 
 clean:
 	rm -rf $(BUILD)
+
+# Whole sign-off of the final layout, then the project's own checks: the
+# requirement 7 table and the modulator port on sign-off's own parasitics, the
+# scan shift through every chain, the requirement 6 mux simulation and the
+# four-state reset check
+SIGNOFF_OUT = build/signoff/asrc
+
+signoff: views
+	signoff run signoff/asrc.toml --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory -k -f tools/checks.mk checks CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+	$(MAKE) --no-print-directory -f tools/mux.mk mux-sim-scan-in-reset mux-sim-review
+	$(MAKE) --no-print-directory -f tools/sim.mk xcheck
 
 # Checks of every landing
 include tools/ci.mk
