@@ -7,7 +7,8 @@ other trees at most 3.5 ns with 0.8 ns of skew. On the trial route the tree
 builder estimated 3.57 to 3.66 ns, and sign-off measured a mean dsp_clk arrival
 of 3.68 ns. This record gives what we found in the tree, what changed in the
 flow, and where the figures stand. All figures are at ss_100C_1v60 without
-derates, on the parasitics that sign-off extracts, unless a row says otherwise.
+derates, on the parasitics that sign-off extracts, unless a row says otherwise;
+for each sink we take the middle of its early and late arrival.
 
 .. image:: layout.png
    :width: 600
@@ -89,21 +90,26 @@ Layout                           f48 mean      f44 mean      shift mean    f48 s
 Trial route                      3.68          3.70          3.69          not kept
 Mux at the pins, tree trials,    3.30          3.32          3.31          3.18 to 3.64
 SRAM pins hung (RTL 2934f43)
-Final (RTL 6eae19c), with ECO    3.55          3.59          3.63          3.41 to 3.77
+With ECO (RTL 6eae19c)           3.55          3.59          3.55          3.41 to 3.77
+RTL freeze, with ECO (9ad9083)   3.34      3.35      3.38      3.13 to 3.65
 ===============================  ============  ============  ============  ===================
 
-The modes now differ by 40 to 80 ps, where the trial route had separate
-buffering ahead of the mux for each. The other trees meet their ceiling in every
-mode: hclk 1.11 to 1.16 ns in f48 and f44 and 2.47 to 2.52 ns in shift, the bit
-clocks 2.36 to 2.72 ns. The clock-pin slew at the typical corner is 148 ps at
-most against 150.
+On the layout at RTL freeze, whose whole sign-off the record "Sign-off of the
+layout at RTL freeze" gives, the registers lie 3.25 to 3.65 ns after the PLL pins in
+f48 and 3.32 to 3.72 ns in shift, the SRAM clock pins 3.13 to 3.55 ns and 3.20
+to 3.62 ns. The modes differ by 10 to 70 ps, where the trial route had separate
+buffering ahead of the mux for each. The other trees stay under their ceiling
+in the functional modes: hclk 1.08 to 1.11 ns, the bit clocks 2.58 to 2.72 ns.
+In shift hclk reaches 2.41 to 2.44 ns and the bit-clock tree 3.36 to 3.50 ns,
+at its ceiling. The clock-pin slew at the typical corner is 144 ps at most
+against 150.
 
-The window is met on the layout of RTL 2934f43 for the registers (3.18 to
-3.57 ns) but not for three SRAM clock pins, and missed on the final layout,
-whose placement of the changed mux RTL gave the tree builder no setting under
-3.49 ns on estimates. The tree builder's spread from one placement to the next
-is the main obstacle: the fastest tree of the fourteen lay at 3.28 ns on one
-placement and 3.49 ns on the next. A tree of our own above the leaf clusters,
-four-way rather than binary, would take the latency some 0.5 ns lower by our
-estimate, and an AND-OR in the mux built as NAND-NAND about 0.2 ns; neither has
-been tried.
+The window is met for the mean in every mode, and for all but 6 of 3,941
+registers in f48 and 15 in shift, which lie up to 0.05 and 0.12 ns above it.
+The tree builder's spread from one placement to the next is the main obstacle:
+the fastest of its trees lay at 3.28, 3.49 and 3.35 ns on estimates on three
+placements of nearly the same netlist. Sizing up the leaves of the late tail in
+the ECO would take those registers in; a tree of our own above the leaf
+clusters, four-way rather than binary, would take the whole latency some
+0.5 ns lower by our estimate, and an AND-OR in the mux built as NAND-NAND about
+0.2 ns. None of these has been tried.

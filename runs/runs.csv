@@ -1,7 +1,7 @@
 run,commit,stage reached,WNS f48 (ns),WNS f44 (ns),TNS (ns),worst hold (ns),overflow (tracks),DRC count,cell area (um2),utilization (%)
-trial_route,8840b2c,whole sign-off,1.734,2.286,0.000,-0.081,0,0,366289,46.4
-muxes_at_pins,ee1e5ab,routed; slack electrical clocks,1.182,2.216,0.000,0.011,0,0,,
-eco_stage,f1fb8ee,routed with ECO; slack electrical clocks routing antenna,1.440,2.474,0.000,0.030,0,0,,
-tree_kept,88a2c82 (RTL 2934f43),routed with ECO; slack electrical clocks,1.115,1.115,0.000,0.093,0,0,,
-final,88a2c82,whole sign-off,0.720,0.859,0.000,0.096,0,0,374736,46.6
+trial_route,8840b2c,whole sign-off,1.734,2.286,0.000,-0.081,296,0,366289,46.4
+muxes_at_pins,ee1e5ab,routed; slack electrical clocks,1.182,2.216,0.000,0.011,,0,,
+eco_stage,f1fb8ee,routed with ECO; slack electrical clocks routing antenna,1.440,2.474,0.000,0.030,,0,,
+tree_kept,dadd51f (RTL 2934f43),routed with ECO; slack electrical clocks,1.115,1.115,0.000,0.093,,0,,
+rtl_6eae19c,88a2c82,whole sign-off,0.720,0.859,0.000,0.096,299,0,374736,46.6
 final_rtl_freeze,3bb3f71 (RTL 9ad9083),whole sign-off (SIGNOFF PASS),1.086,1.086,0.000,0.102,778,0,372370,46.5

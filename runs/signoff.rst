@@ -3,9 +3,10 @@ Sign-off of the trial route and of the final layout
 
 The first whole sign-off ran on the trial route of the first placement record,
 from the RTL before the clock mux fixes. This record takes each item that
-failed there, what the flow changed for it, and the whole run on the final
-layout that followed, with the ECO stage, the clock work of the clock tree
-record and the RTL of commit 6eae19c.
+failed there, what the flow changed for it, and the whole run that followed on
+the layout with the ECO stage, the clock work of the clock tree record and the
+RTL of commit 6eae19c. The run on the layout at RTL freeze, which passes every
+check, has a record of its own ("Sign-off of the layout at RTL freeze").
 
 .. image:: layout.png
    :width: 600
@@ -46,8 +47,8 @@ hclk tree behind its test mux ran 1.4 ns earlier. The flow repaired f48 only.
 The ECO now times f48, f44 and shift at both corners in one session and repairs
 hold with 50 ps in hand; in the final run shift hold keeps +0.03 ns or more.
 
-Final layout
-------------
+Layout of RTL 6eae19c
+---------------------
 
 ``signoff run signoff/asrc.toml -j 6 --record`` on the layout that ``make``
 builds from commit 88a2c82 (RTL 6eae19c).
@@ -69,19 +70,22 @@ The gate-level runs fail in the dsp clock mux when its flops start from random
 or all-one values, for the synthesized netlist as for the final one, while the
 RTL runs pass. The mux's RTL changed once more after this layout (commit
 9ad9083, each cut report cleared in its own side's reset), so that failure
-stands in the pending list until a layout of that RTL is signed off. The
-mutant score is the bench's, and later checks of the bench raise it to 17 of
-20 control mutants.
+stood in the pending list until the layout of that RTL passed it. The mutant
+score is the bench's, and later checks of the bench raise it to 17 of 20
+control mutants.
 
 Setup slack fell from 1.73 to 0.72 ns in f48. The worst path is the lanes'
 accumulate (lane 0, product[0] to low[27]), followed by the ratio loop's phase
 into the coefficient interpolator, both inside the dsp tree; the RTL of the
 later runs synthesizes to 226 more cells and the hold repair of three modes adds
 about 200 buffers. TNS is zero in every mode and corner, and every antenna,
-router and DRC marker count is zero.
+router and DRC marker count is zero. Global routing ends 299 tracks over the
+router's adjusted capacity on 289 gcell edges, every one with free tracks,
+mostly in the 60 um channel between the middle coefficient banks, and detailed
+routing leaves no marker.
 
 ===========================  =================  =================
-Figure                       Trial route        Final layout
+Figure                       Trial route        RTL 6eae19c
 ===========================  =================  =================
 Setup slack f48, ss (ns)     +1.734             +0.720
 Setup slack f44, ss (ns)     +2.286             +0.859
