@@ -242,5 +242,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 close $report
 
+# The lockup latches and chain buffers are new cells, so their supply pins join the
+# grid's nets here rather than at a later stage
+global_connect
+
 set sizes [lmap members $chains { llength $members }]
 utl::report "Scan stitch: [llength $chains] chains of $sizes flops, $lockups lockup latches"
