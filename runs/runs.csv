@@ -1,4 +1,5 @@
 run,commit,stage reached,WNS f48 (ns),WNS f44 (ns),TNS (ns),worst hold (ns),overflow (tracks),DRC count,cell area (um2),utilization (%)
+first_placement,ee9a523,placed (trial global route),1.320,1.954,0.000,,194,,,46.8
 trial_route,8840b2c,whole sign-off,1.734,2.286,0.000,-0.081,296,0,366289,46.4
 muxes_at_pins,ee1e5ab,routed; slack electrical clocks,1.182,2.216,0.000,0.011,,0,,
 eco_stage,f1fb8ee,routed with ECO; slack electrical clocks routing antenna,1.440,2.474,0.000,0.030,,0,,
