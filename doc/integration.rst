@@ -92,10 +92,11 @@ released with hclk, and a transfer in the first hclk cycle after it is taken.
 
 The dsp clock mux leaves reset through synchronizers on the PLL clocks and
 then selects pll48, so PLL A must run before the datapath can leave reset.
-pll48 normally reaches dsp_clk within about ten of its cycles of the release.
-After a reset shorter than three pll48 cycles with pll44 stopped it can take
-up to about 70, because the mux first waits out its 64-cycle window (69
-cycles at worst in the mux switching simulation). The bit-clock mux is
+pll48 normally reaches dsp_clk within about four of its cycles of the
+release. When pll44 was the open branch and has stopped, it takes up to about
+70, because the mux first waits out its 64-cycle window before it cuts the
+pll44 branch (35 cycles on average and 69 at worst in the mux switching
+simulation). The bit-clock mux is
 controlled from dsp_clk, so no input is captured before dsp_clk runs.
 
 While dsp_rst_n is asserted every dsp-side access ends in ERROR without
