@@ -133,3 +133,10 @@ max = 16
 [[goal]]
 figure = "bench_max_phase_to_output_cycles"
 max = 29
+
+# Outline at RTL freeze: the 1.5:1 die in which cells after the scan swap (309,772 um2),
+# taps and the nine macros (2,185,543 um2) fill 46% of the core, with a 20 um core margin,
+# is 2,933.9 x 1,956.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 5738800
