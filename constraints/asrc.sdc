@@ -244,6 +244,15 @@ if {$functional} {
     set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks {i2s_bclk aes_bclk}]
     set_false_path -hold -fall_from [get_clocks {i2s_bclk aes_bclk}] -to [get_clocks dsp_clk]
 
+    # A switch waits on three of these crossings in turn: the old branch's request into its
+    # enable flop, that enable into its synchronizer, and the new branch's request. At 12 ns
+    # each they could stretch the worst switch (2.048 to 12.288 MHz in f44) past eight cycles
+    # of the new clock, so they get 3.5, 2.0 and 3.5 ns, which keep it to 649.7 of 651.0 ns.
+    set_max_delay 3.5 -ignore_clock_latency -from [get_clocks dsp_clk] \
+        -to [get_pins {u_bclk_mux.enable_i2s*/D u_bclk_mux.enable_aes*/D}]
+    set_max_delay 2.0 -ignore_clock_latency -fall_from [get_clocks {i2s_bclk aes_bclk}] \
+        -to [get_pins {u_bclk_mux.u_sync_enable_i2s.stage1*/D u_bclk_mux.u_sync_enable_aes.stage1*/D}]
+
     # The block bits clear a branch AND only after its bit clock has shown no edge for 64
     # dsp_clk cycles, so these ANDs have no gating check to meet either. The clears keep the
     # crossing bound.

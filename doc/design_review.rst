@@ -358,10 +358,15 @@ simulation (``make -f tools/mux.mk mux-sim-review``).
      - The bit-clock switch bound leaves out the crossing paths, each bounded
        to 12 ns, which could add 36 ns (8.27 cycles).
      - low
-     - Not yet fixed. The cells sit together and the measured worst switch
-       is 7.76 cycles, but the constraints do not yet bound these paths
-       tighter.
-     - Open
+     - The three crossings of a switch are bounded on their own, the requests
+       into the enable flops to 3.5 ns and the enables into their
+       synchronizers to 2.0 ns. With the dsp_clk skew and bit-clock
+       insertion-delay limits the worst switch is then 649.69 ns, 7.98 cycles
+       ("ASRC block specification", section Clocks).
+     - Sign-off timing in f48 and f44, where the bounds are path delays. A
+       timing run on the routed layout of commit 5c4bbd5 with the flow's
+       parasitics at ss: +0.61 ns on the requests and +0.52 ns on the
+       enables in both modes, and the 12 ns bound kept in shift.
    * - R3-6
      - The scan_mode rule had no minimum time after the resets, and a bit
        clock's gate can pass a high phase for up to 488 ns after in_rst_n.

@@ -402,6 +402,8 @@ is the selected PLL, and in_bclk is two generated clocks, in_bclk_i2s and
 in_bclk_aes, which are physically exclusive. All other domains are
 asynchronous to each other. Every crossing passes a synchronizer and is
 bounded to 12 ns of data delay, ignoring clock latency, with no hold check.
+The three crossings that a bit-clock switch waits on have tighter bounds,
+derived below.
 The exclusive pair behind the bit-clock mux is the only clock group.
 
 The block is timed in three modes on one netlist and one layout.
@@ -451,20 +453,65 @@ The bit-clock mux takes its select from INPUT_CTRL.SOURCE, a dsp_clk flop
 cleared by in_rst_n. Each branch's enable is retimed in a flop on the falling
 edge of its own bit clock, so it settles during the low phase before the gate
 latch closes; that flop's state returns to dsp_clk through two flops, and
-the other branch opens only after the old one is seen closed. A switch then
-takes at most T_old + 1.5 T_new + 2 dsp_clk cycles, counted to the first
-rising edge of the new clock at the output. A branch that is not selected and
-is still seen open after its bit clock has shown no edge for 64 dsp_clk cycles
-(longer than the slowest bit-clock period of 488 ns) has its AND cut. The cut
-holds the branch's request low, and it is lifted once the branch is seen
-closed, which happens at the first falling edge when the clock comes back.
+the other branch opens only after the old one is seen closed. A branch that is
+not selected and is still seen open after its bit clock has shown no edge for
+64 dsp_clk cycles (longer than the slowest bit-clock period of 488 ns) has its
+AND cut. The cut holds the branch's request low, and it is lifted once the
+branch is seen closed, which happens at the first falling edge when the clock
+comes back.
+
+A switch from I2S to AES3 goes through the steps below, and a switch back is
+the same with the branches exchanged. We count it from the dsp_clk edge that
+changes the select at its register to the first rising edge of aes_bclk at
+the mux output, with nominal periods and bit clocks of 50% duty cycle. Each
+step ends at an edge of the register that takes the new value, and the bit
+clocks are asynchronous to dsp_clk, so once the value has arrived a step can
+take up to one period of that register's clock.
+
+====  ==========================================================  ===================
+Step  Event                                                       Longest time
+====  ==========================================================  ===================
+1     request_i2s falls and reaches the D pin of enable_i2s       d_request, 3.5 ns
+2     a falling edge of i2s_bclk takes it and closes the I2S      T_old
+      gate
+3     enable_i2s reaches the first flop of its synchronizer       d_return, 2.0 ns
+4     two dsp_clk edges bring it to seen_i2s, and request_aes     2 T_dsp + s
+      rises
+5     request_aes reaches the D pin of enable_aes                 d_request, 3.5 ns
+6     a falling edge of aes_bclk takes it and opens the AES gate  T_new
+7     the next rising edge of aes_bclk passes the gate, AND and   T_new / 2 + m
+      OR
+====  ==========================================================  ===================
+
+Steps 1, 3 and 5 are crossings. The constraints bound them as path delays
+from the clock pin of the launching register, setup included, with clock
+latency ignored. Latency does not belong in these bounds, because the step
+after each one is counted from the capturing register's own clock edge. The
+term s is the skew between the two synchronizer flops, at most the 0.6 ns
+skew limit of dsp_clk. The term m is the arrival of the rising edge at the mux
+output less that of the falling edge at the enable flop, both measured from
+the bit clock's pin. It is below the 3.5 ns insertion-delay limit of the
+bit-clock tree, since the mux output lies ahead of every in_bclk sink.
 
 The worst case is a switch from 2.048 MHz (32 kHz I2S) to 12.288 MHz (192 kHz
-AES3) in F44, 488.3 + 122.1 + 26.2 ns, which is 7.8 cycles of the new clock
-(DR-6). In both muxes the flop on the branch clock's falling edge is the only
-driver of the gate's enable, and the gate latch is transparent only while the
-clock is low, so the enable can never change near the rising edge that the
-gate passes.
+AES3) in F44 (DR-6):
+
+.. code-block:: none
+
+   T_switch = 2 d_request + d_return + T_old + 2 T_dsp + 1.5 T_new + s + m
+            = 7.0 + 2.0 + 488.28 + 26.24 + 122.07 + 0.6 + 3.5
+            = 649.69 ns
+
+This is 7.98 cycles of 81.38 ns, 1.35 ns inside the 651.04 ns of eight cycles.
+In F48 two dsp_clk cycles take 24.11 ns and the sum is 647.56 ns. Without the
+crossings, s and m the steps take 636.59 ns, which leaves 14.45 ns for those
+five terms together. At the 12 ns of the other crossings the three alone
+could take 36 ns (R3-5), so the constraints give them 3.5 and 2.0 ns instead.
+
+In both muxes the flop on the branch clock's falling edge is the only driver
+of the gate's enable, and the gate latch is transparent only while the clock
+is low, so the enable can never change near the rising edge that the gate
+passes.
 
 scan_mode is a static test input. It may change only while scan_clk is low
 and at least 1 us after dsp_rst_n, in_rst_n and hresetn have all been
