@@ -202,7 +202,8 @@ SIGNOFF_OUT = build/signoff/asrc
 
 signoff: views
 	signoff run signoff/asrc.toml --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory -k -f tools/checks.mk checks CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+	$(MAKE) --no-print-directory -k -f tools/checks.mk checks CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	  CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef CHECK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 	$(MAKE) --no-print-directory -f tools/mux.mk mux-sim-scan-in-reset mux-sim-review
 	$(MAKE) --no-print-directory -f tools/sim.mk xcheck
 

@@ -2,6 +2,7 @@
 """Modulator port timed against a modulator clock fixed after the PLL pins, in f48 and f44."""
 
 import argparse
+import concurrent.futures
 import os
 import shlex
 import subprocess
@@ -15,6 +16,9 @@ CLOCK = "dsp_clk"
 
 # The modulator's clock lands 3.3 ns after the PLL pins (specification, Clock trees)
 MODULATOR_LATENCY = 3.3
+
+# Setup is timed at the slow corner and hold at the fast one, each in a session of its own
+CORNERS = {"ss": ("max", "setup"), "ff": ("min", "hold")}
 
 
 def entries(limits, table, name, mode):
@@ -41,15 +45,17 @@ def budgets(limits, mode):
             "OUTPUT_MAX": output_max, "HOLD_UNCERTAINTY": hold, "SETUP_UNCERTAINTY": setup}
 
 
-def run(options, mode, values):
-    report = (options.work / f"modulator_{mode}.txt").resolve()
-    log = options.work / f"modulator_{mode}.log"
+def run(options, mode, corner, values):
+    liberty, spef = options.corners[corner]
+    report = (options.work / f"modulator_{mode}_{corner}.txt").resolve()
+    log = options.work / f"modulator_{mode}_{corner}.log"
     report.unlink(missing_ok=True)
-    environment = dict(os.environ, TIMING_MODE=mode, TIMING_CORNER="ss",
+    environment = dict(os.environ, TIMING_MODE=mode, TIMING_CORNER=corner, PATH_DELAYS=CORNERS[corner][0],
                        DATABASE=str(options.database.resolve()), SDC=str(options.sdc.resolve()),
-                       LIBERTY_FILES=" ".join([options.liberty] + options.macro_liberty),
-                       LEF_FILES=" ".join(options.lef), SPEF=str(options.spef or ""), REPORT=str(report),
-                       MODULATOR_LATENCY=str(options.latency), **{key: str(value) for key, value in values.items()})
+                       LIBERTY_FILES=" ".join([liberty] + options.macro_liberty),
+                       LEF_FILES=" ".join(options.lef), SPEF=str(spef.resolve() if spef else ""),
+                       REPORT=str(report), MODULATOR_LATENCY=str(options.latency),
+                       **{key: str(value) for key, value in values.items()})
     script = Path(__file__).resolve().with_name("modulator_port.tcl")
     with open(log, "w") as stream:
         status = subprocess.run(shlex.split(options.timer) + [str(script)], env=environment,
@@ -57,7 +63,7 @@ def run(options, mode, values):
     lines = report.read_text().splitlines() if report.exists() else []
     if status != 0 or not lines or lines[-1] != "end":
         tail = "".join(open(log).readlines()[-15:])
-        raise RuntimeError(f"the timer failed in {mode} (exit {status}); end of {log}:\n{tail}")
+        raise RuntimeError(f"the timer failed in {mode} at {corner} (exit {status}); end of {log}:\n{tail}")
     return lines
 
 
@@ -66,49 +72,65 @@ def main():
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--database", required=True, type=Path, help="routed database or DEF")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files, for a DEF")
-    parser.add_argument("--spef", type=Path, help="parasitics; estimated from placement when absent")
+    parser.add_argument("--spef", type=Path, help="parasitics at ss; estimated from placement when absent")
+    parser.add_argument("--fast-spef", type=Path, help="parasitics at ff; estimated from placement when absent")
     parser.add_argument("--sdc", required=True, type=Path)
     parser.add_argument("--limits", required=True, type=Path)
-    parser.add_argument("--liberty", required=True, help="slow-corner cell library")
-    parser.add_argument("--macro-liberty", nargs="*", default=[])
+    parser.add_argument("--slow-liberty", required=True, help="cell library at ss")
+    parser.add_argument("--fast-liberty", required=True, help="cell library at ff")
+    parser.add_argument("--macro-liberty", nargs="*", default=[], help="typical views, read at both corners")
     parser.add_argument("--latency", type=float, default=MODULATOR_LATENCY,
                         help="modulator clock edge after the PLL pins, ns")
     parser.add_argument("--modes", nargs="*", default=MODES)
     parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--jobs", type=int, default=2)
     options = parser.parse_args()
 
     if not options.database.exists():
         sys.exit(f"modulator_port: no database {options.database}")
+    for spef in (options.spef, options.fast_spef):
+        if spef and not spef.exists():
+            sys.exit(f"modulator_port: no parasitics {spef}")
+    options.corners = {"ss": (options.slow_liberty, options.spef), "ff": (options.fast_liberty, options.fast_spef)}
     options.work.mkdir(parents=True, exist_ok=True)
     limits = tomllib.loads(options.limits.read_text())
 
+    try:
+        values = {mode: budgets(limits, mode) for mode in options.modes}
+    except KeyError as error:
+        sys.exit(f"modulator_port: {error}")
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        for mode in options.modes:
+            for corner in CORNERS:
+                jobs[mode, corner] = pool.submit(run, options, mode, corner, values[mode])
+    runs = {}
+    for key, job in jobs.items():
+        try:
+            runs[key] = job.result()
+        except RuntimeError as error:
+            sys.exit(f"modulator_port: {error}")
+
     failed = False
-    print(f"Modulator port against a clock {options.latency} ns after the PLL pins, at ss")
+    print(f"Modulator port against a clock {options.latency} ns after the PLL pins, setup at ss and hold at ff")
     print(f"{'mode':6} {'check':6} {'port':16} {'endpoint':56} {'slack':>7}")
     for mode in options.modes:
-        try:
-            values = budgets(limits, mode)
-            lines = run(options, mode, values)
-        except (KeyError, RuntimeError) as error:
-            sys.exit(f"modulator_port: {error}")
-        ports = next(line.split() for line in lines if line.startswith("ports "))
-        expected = int(ports[1]) + int(ports[3])
+        print(f"{mode}: input delay {values[mode]['INPUT_MAX']} ns, output delay {values[mode]['OUTPUT_MAX']} ns")
+        for corner, (side, check) in CORNERS.items():
+            lines = runs[mode, corner]
+            ports = next(line.split() for line in lines if line.startswith("ports "))
+            expected = int(ports[1]) + int(ports[3])
 
-        worst = {}
-        for line in lines:
-            words = line.split()
-            if words[0] != "path":
-                continue
-            side, port, finish, slack = words[1], words[2], words[4], float(words[5])
-            key = (side, port)
-            if key not in worst or slack < worst[key][1]:
-                worst[key] = (finish, slack)
+            timed = {}
+            for line in lines:
+                words = line.split()
+                if words[0] != "path" or words[1] != side:
+                    continue
+                port, finish, slack = words[2], words[4], float(words[5])
+                if port not in timed or slack < timed[port][1]:
+                    timed[port] = (finish, slack)
 
-        print(f"{mode}: input delay {values['INPUT_MAX']} ns, output delay {values['OUTPUT_MAX']} ns,"
-              f" parasitics {lines[0].split()[1]}")
-        for side in ("max", "min"):
-            timed = {port: value for (path_side, port), value in worst.items() if path_side == side}
-            check = "setup" if side == "max" else "hold"
+            print(f"{mode:6} {check:6} at {corner}, parasitics {lines[0].split()[1]}")
             if len(timed) != expected:
                 print(f"{mode:6} {check:6} only {len(timed)} of {expected} ports are timed")
                 failed = True

@@ -26,8 +26,8 @@ puts $out "period $period"
 puts $out "ports [llength $inputs] inputs [llength $outputs] outputs"
 
 # Worst path through each port, launched by the modulator clock at the inputs
-# and captured by it at the outputs
-foreach side { max min } {
+# and captured by it at the outputs, for the checks of this corner
+foreach side $::env(PATH_DELAYS) {
   foreach direction { from to } {
     set ends [find_timing_paths -$direction [get_clocks modulator_clk] -path_delay $side \
       -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
