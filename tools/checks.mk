@@ -46,15 +46,21 @@ clock-table-case:
 	  --work $(CHECKS_DIR)/clock_table_case $(CHECKS_DIR)/clock_table_case.rst > $(CHECKS_DIR)/clock_table_case.txt
 	grep "dsp_clk at the dsp clock mux sinks spans" $(CHECKS_DIR)/clock_table_case.txt
 
-# Modulator port against the modulator's own clock
+# Modulator port against the modulator's own clock, setup at ss and hold at ff,
+# on sign-off's extraction of the same layout
+CHECK_SPEF_SS ?= build/signoff/asrc/parasitics/ss_100C_1v60.spef
+CHECK_SPEF_FF ?= build/signoff/asrc/parasitics/ff_n40C_1v95.spef
+PORT_LIBERTY = --slow-liberty $(SLOW_LIB) --fast-liberty $(FAST_LIB)
+
 modulator-port:
-	python3 scripts/modulator_port.py $(TIMING_INPUTS) --database $(CHECK_DATABASE) --spef $(CHECK_SPEF) \
-	  --limits $(LIMITS) --liberty $(SLOW_LIB) --work $(CHECKS_DIR)/modulator_port
+	python3 scripts/modulator_port.py $(TIMING_INPUTS) $(PORT_LIBERTY) --database $(CHECK_DATABASE) \
+	  --spef $(CHECK_SPEF_SS) --fast-spef $(CHECK_SPEF_FF) --limits $(LIMITS) --jobs $(CHECK_JOBS) \
+	  --work $(CHECKS_DIR)/modulator_port
 
 modulator-port-case:
 	mkdir -p $(CHECKS_DIR)
-	! python3 scripts/modulator_port.py $(TIMING_INPUTS) --database $(UNTREED_DATABASE) \
-	  --limits $(LIMITS) --liberty $(SLOW_LIB) --work $(CHECKS_DIR)/modulator_port_case \
+	! python3 scripts/modulator_port.py $(TIMING_INPUTS) $(PORT_LIBERTY) --database $(UNTREED_DATABASE) \
+	  --limits $(LIMITS) --jobs $(CHECK_JOBS) --work $(CHECKS_DIR)/modulator_port_case \
 	  > $(CHECKS_DIR)/modulator_port_case.txt
 	grep "ports with negative slack" $(CHECKS_DIR)/modulator_port_case.txt
 
