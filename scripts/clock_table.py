@@ -20,6 +20,11 @@ DSP_SKEW = 0.6
 OTHER_CEILING = 3.5
 OTHER_SKEW = 0.8
 
+# In shift the dsp tree carries scan_clk, which is one of the other domains, so
+# its sinks must also stay under their 3.5 ns ceiling. The window shrinks to 3.0
+# to 3.5 ns there, and the dsp tree keeps its 0.6 ns skew in every mode.
+DSP_WINDOWS = {"shift": (DSP_WINDOW[0], OTHER_CEILING)}
+
 TREE_NAMES = {
     "dsp_mux": "dsp clock mux",
     "bclk_mux": "bit-clock mux",
@@ -91,9 +96,10 @@ def mode_rows(mode, slow, fast, misses):
             low, high = min(delays), max(delays)
             skew = high - low
             if tree == DSP_TREE:
-                window = f"{DSP_WINDOW[0]:.1f} to {DSP_WINDOW[1]:.1f}"
+                bottom, top = DSP_WINDOWS.get(mode, DSP_WINDOW)
+                window = f"{bottom:.1f} to {top:.1f}"
                 skew_limit = DSP_SKEW
-                inside = DSP_WINDOW[0] <= low and high <= DSP_WINDOW[1]
+                inside = bottom <= low and high <= top
             else:
                 window = f"at most {OTHER_CEILING:.1f}"
                 skew_limit = OTHER_SKEW
@@ -136,7 +142,8 @@ def main():
     parser.add_argument("--timer", required=True, help="command that runs a Tcl script in the timer")
     parser.add_argument("--database", required=True, type=Path, help="routed database or DEF")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files, for a DEF")
-    parser.add_argument("--spef", type=Path, help="parasitics; estimated from placement when absent")
+    parser.add_argument("--spef", type=Path, help="parasitics at ss; estimated from placement when absent")
+    parser.add_argument("--fast-spef", type=Path, help="parasitics at ff; those at ss when absent")
     parser.add_argument("--sdc", required=True, type=Path)
     parser.add_argument("--slow-liberty", required=True)
     parser.add_argument("--fast-liberty", required=True)
@@ -144,22 +151,28 @@ def main():
     parser.add_argument("--modes", nargs="*", default=MODES)
     parser.add_argument("--work", type=Path, required=True, help="folder for the timer's reports and logs")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--generated-by", help="command named in the first lines of the table")
+    parser.add_argument("--commit", help="commit that the layout was built from")
     options = parser.parse_args()
 
     if not options.database.exists():
         sys.exit(f"clock_table: no database {options.database}")
+    options.fast_spef = options.fast_spef or options.spef
+    for spef in (options.spef, options.fast_spef):
+        if spef and not spef.exists():
+            sys.exit(f"clock_table: no parasitics {spef}")
     options.work.mkdir(parents=True, exist_ok=True)
     script = Path(__file__).resolve().with_name("clock_table.tcl")
-    corners = {"ss": options.slow_liberty, "ff": options.fast_liberty}
+    corners = {"ss": (options.slow_liberty, options.spef), "ff": (options.fast_liberty, options.fast_spef)}
 
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
         for mode in options.modes:
-            for corner, liberty in corners.items():
+            for corner, (liberty, spef) in corners.items():
                 environment = dict(os.environ, TIMING_MODE=mode, TIMING_CORNER=corner,
                                    DATABASE=str(options.database.resolve()), SDC=str(options.sdc.resolve()),
                                    LIBERTY_FILES=" ".join([liberty] + options.macro_liberty),
-                                   LEF_FILES=" ".join(options.lef), SPEF=str(options.spef or ""),
+                                   LEF_FILES=" ".join(options.lef), SPEF=str(spef.resolve() if spef else ""),
                                    REPORT=str((options.work / f"{mode}_{corner}.txt").resolve()))
                 jobs[mode, corner] = pool.submit(run_timer, options.timer, script, environment,
                                                  options.work / f"{mode}_{corner}.txt",
@@ -178,20 +191,36 @@ def main():
 
     header = ["Mode", "Clock", "Tree", "WNS", "TNS", "Hold ss", "Hold ff", "Sinks", "Min", "Mean", "Max",
               "Skew", "Insertion limit", "Skew limit", "Result"]
-    parasitics = runs[options.modes[0], "ss"]["parasitics"]
-    source = f"parasitics from {parasitics}" if parasitics != "estimated" else \
-        "parasitics estimated from placement, since no SPEF was found"
-    text = [
-        "Clock table",
-        "===========",
+    parasitics = {corner: runs[options.modes[0], corner]["parasitics"] for corner in corners}
+    if parasitics["ss"] == "estimated":
+        source = "parasitics estimated from placement, since no SPEF was given"
+    elif parasitics["ff"] == parasitics["ss"]:
+        source = f"parasitics from {parasitics['ss']} at both corners"
+    else:
+        source = f"parasitics from {parasitics['ss']} at ss and from {parasitics['ff']} at ff"
+    layout = f"{options.database.name} (layout of commit {options.commit})" if options.commit \
+        else options.database.name
+    text = []
+    if options.generated_by:
+        text += [
+            f".. Generated by ``{options.generated_by}`` with scripts/clock_table.py and scripts/clock_table.tcl",
+            f"   from {options.database}" + (f", the layout of commit {options.commit}," if options.commit else ","),
+            f"   with the parasitics {options.spef or 'estimated from placement'} (ss)",
+            f"   and {options.fast_spef or 'estimated from placement'} (ff). Run the target again to change it.",
+            "",
+        ]
+    text += [
+        "Timing by mode and clock",
+        "========================",
         "",
-        f"Database {options.database.name}, {source}. Slack is at ss_100C_1v60 and hold also at"
+        f"Database {layout}, {source}. Setup slack is at ss_100C_1v60, and hold at ss_100C_1v60 and"
         " ff_n40C_1v95, the SRAMs on their typical view at both. Times are in ns. A clock's slack counts"
         " every endpoint that it captures, and the unclocked row holds the bounds set without a clock.",
         "",
         "Insertion delay runs from the clock's source pin to each sink of the tree at ss, the clock mux"
         " included. It is taken midway between the early and late arrival, so the 5% derates cancel, and"
-        " skew is the spread of these figures over the tree.",
+        " skew is the spread of these figures over the tree. In shift the dsp tree carries scan_clk, so"
+        " its window closes at the 3.5 ns that holds for scan_clk as one of the other domains.",
         "",
         simple_table(header, rows),
         "",
