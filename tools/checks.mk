@@ -1,6 +1,7 @@
 # The project's own checks on the routed database, beside sign-off.
 #   make -f tools/checks.mk checks         clock table, modulator port and scan shift
 #   make -f tools/checks.mk checks-cases   each check on its bad input, where it must fail
+#   make -f tools/checks.mk timing-table   the requirement 7 table, committed in runs/timing_table.rst
 # CHECKS_DIR takes the reports; RESULTS, CHECK_DATABASE and CHECK_NETLIST pick other inputs.
 
 CHECKS_DIR ?= build/checks
@@ -42,9 +43,37 @@ clock-table:
 clock-table-case:
 	mkdir -p $(CHECKS_DIR)
 	! python3 scripts/clock_table.py $(TIMING_INPUTS) --database $(UNTREED_DATABASE) \
-	  --slow-liberty $(SLOW_LIB) --fast-liberty $(FAST_LIB) --jobs $(CHECK_JOBS) --modes f48 \
+	  --slow-liberty $(SLOW_LIB) --fast-liberty $(FAST_LIB) --jobs $(CHECK_JOBS) --modes f48 shift \
 	  --work $(CHECKS_DIR)/clock_table_case $(CHECKS_DIR)/clock_table_case.rst > $(CHECKS_DIR)/clock_table_case.txt
-	grep "dsp_clk at the dsp clock mux sinks spans" $(CHECKS_DIR)/clock_table_case.txt
+	grep "f48: dsp_clk at the dsp clock mux sinks spans" $(CHECKS_DIR)/clock_table_case.txt
+	grep "shift: scan_clk at the dsp clock mux sinks spans .* 3.0 to 3.5 ns window" $(CHECKS_DIR)/clock_table_case.txt
+
+# Requirement 7 table of the final layout, committed. It is timed on sign-off's
+# own extraction (CHECK_SPEF_SS for setup and insertion delay, CHECK_SPEF_FF for
+# hold) and is written even when a tree misses its limits, in which case the
+# target fails. TABLE_COMMIT names the commit that built the layout, and must be
+# given when the checkout has moved on since.
+TABLE_COMMIT ?= $(shell git rev-parse --short HEAD)
+TIMING_TABLE ?= runs/timing_table.rst
+
+.PHONY: timing-table timing-table-case
+checks-cases: timing-table-case
+
+define timing_table
+python3 scripts/clock_table.py $(TIMING_INPUTS) --database $(CHECK_DATABASE) \
+	  --spef $(1) --fast-spef $(2) --slow-liberty $(SLOW_LIB) --fast-liberty $(FAST_LIB) --jobs $(CHECK_JOBS) \
+	  --generated-by "make -f tools/checks.mk timing-table" --commit $(TABLE_COMMIT)
+endef
+
+timing-table:
+	$(call timing_table,$(CHECK_SPEF_SS),$(CHECK_SPEF_FF)) --work $(CHECKS_DIR)/timing_table $(TIMING_TABLE)
+
+# Without the ff parasitics the table must stop, not fall back on estimates
+timing-table-case:
+	mkdir -p $(CHECKS_DIR)
+	! $(call timing_table,$(CHECK_SPEF),$(CHECKS_DIR)/no_such.spef) --work $(CHECKS_DIR)/timing_table_case \
+	  $(CHECKS_DIR)/timing_table_case.rst > $(CHECKS_DIR)/timing_table_case.txt 2>&1
+	grep "no parasitics $(CHECKS_DIR)/no_such.spef" $(CHECKS_DIR)/timing_table_case.txt
 
 # Modulator port against the modulator's own clock, setup at ss and hold at ff,
 # on sign-off's extraction of the same layout
