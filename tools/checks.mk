@@ -52,8 +52,9 @@ clock-table-case:
 # own extraction (CHECK_SPEF_SS for setup and insertion delay, CHECK_SPEF_FF for
 # hold) and is written even when a tree misses its limits, in which case the
 # target fails. TABLE_COMMIT names the commit that built the layout, and must be
-# given when the checkout has moved on since.
+# given when the checkout has moved on since. The constraints are the checkout's.
 TABLE_COMMIT ?= $(shell git rev-parse --short HEAD)
+SDC_COMMIT = $(shell git log -1 --format=%h -- $(SDC))$(shell git diff --quiet HEAD -- $(SDC) || echo " with local changes")
 TIMING_TABLE ?= runs/timing_table.rst
 
 .PHONY: timing-table timing-table-case
@@ -62,7 +63,7 @@ checks-cases: timing-table-case
 define timing_table
 python3 scripts/clock_table.py $(TIMING_INPUTS) --database $(CHECK_DATABASE) \
 	  --spef $(1) --fast-spef $(2) --slow-liberty $(SLOW_LIB) --fast-liberty $(FAST_LIB) --jobs $(CHECK_JOBS) \
-	  --generated-by "make -f tools/checks.mk timing-table" --commit $(TABLE_COMMIT)
+	  --generated-by "make -f tools/checks.mk timing-table" --commit $(TABLE_COMMIT) --sdc-commit "$(SDC_COMMIT)"
 endef
 
 timing-table:
