@@ -39,12 +39,41 @@ define eco
 	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/eco.tcl > $(2).log 2>&1
 endef
 
-# Parasitics (no mode given) or the constraints of one mode for the hand-off views
+# Parasitics by corner and the abstract (no mode given), or the constraints of one
+# mode, for the hand-off views
 define view
 	VIEWS_DB=$(1) VIEWS_DIR=$(abspath $(VIEWS)) VIEW_MODE=$(2) FLOW_SDC=$(abspath $(SDC)) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_LIB) $(SRAM_RUNTIME_LIBS)" \
-	RCX_MAX_RULES=$(RCX_MAX_RULES) RCX_MIN_RULES=$(RCX_MIN_RULES) \
-	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/views.tcl > $(VIEWS)/view_$(or $(2),spef).log 2>&1
+	EXTRACTION_RULES="$(foreach corner,$(VIEW_CORNERS),$(corner) $(CORNER_RULES_$(corner)))" \
+	SLOW_CORNER=$(firstword $(VIEW_CORNERS)) \
+	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/views.tcl > $(VIEWS_WORK)/view_$(or $(2),spef).log 2>&1
+
+endef
+
+# Liberty model of one family (2) at one corner (3), in a session of its own
+define timing_model
+	VIEWS_DB=$(1) VIEWS_DIR=$(abspath $(VIEWS)) MODEL_WORK=$(abspath $(VIEWS_WORK)) MODEL_NAME=asrc_$(2)_$(3) \
+	MODEL_SDC=$(abspath $(VIEWS))/asrc_$(2).sdc MODEL_SPEF=$(abspath $(VIEWS))/asrc_$(3).spef \
+	MODEL_LIB_FILES="$(CORNER_LIB_$(3)) $(SRAM_RUNTIME_LIBS)" \
+	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/timing_model.tcl > $(VIEWS_WORK)/model_$(2)_$(3).log 2>&1
+
+endef
+
+# Models of the views folder (2), or those named by the options (3), against the
+# database (1), with reports in (4)
+define compare_models
+	python3 scripts/compare_models.py --timer "$(LAYOUT_EXE) -no_init -threads 1 -exit" \
+	  --database $(1) --views $(2) $(3) --macro-liberty $(SRAM_RUNTIME_LIBS) --jobs $(MODEL_JOBS) \
+	  --cell-liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(CORNER_LIB_$(corner))) --work $(4)
+endef
+
+# Each mode's written constraints (2) read with the netlist (1) in a fresh session,
+# with reports in (3). Only these warnings may appear: no LEF read, and a bound on
+# a pin that is no endpoint (the clock mux ANDs, explained in the constraints).
+define check_view_sdc
+	python3 scripts/check_view_sdc.py --timer "$(LAYOUT_EXE) -no_init -threads 1 -exit" \
+	  --netlist $(1) --liberty $(SLOW_LIB) $(SRAM_LIBS) --allowed-warnings LPN-0068 STA-3441 \
+	  --forbidden $(CURDIR) $(realpath $(BUILD)) /opt/signoff --work $(3) $(2)
 endef
 
 # GDS with the top cell's pin shapes copied to drawn metal
