@@ -134,31 +134,93 @@ final: eco
 grt: cts $(BUILD)/stamps/route
 	$(FLOW_MAKE) $(RESULTS)/5_1_grt.odb
 
-# Hand-off views: GDS, LEF, Liberty a corner at a time, netlist, SPEF by corner and
-# SDC by mode
+# Hand-off views: GDS, LEF, netlist, SPEF and Liberty by corner, SDC by mode
 VIEWS = $(BUILD)/views
+VIEWS_WORK = $(BUILD)/views_work
+VIEW_DATABASE = $(RESULTS)/6_final.odb
+VIEW_MODES = f48 f44 shift
 
-# The timing views are written in f48 from constraints without the ports' driving
-# cells, which name the slow library and would be counted into every arc of the view.
-# Each corner's view is written in a session of its own, since with several corners
-# loaded the fast view would take the slow clock-to-output.
+# Corners of the views, each with its cell library and extraction rules, the slow
+# one first. The SRAMs have a typical view only, which serves every corner.
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CORNER_LIB_ss_100C_1v60 = $(SLOW_LIB)
+CORNER_LIB_tt_025C_1v80 = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CORNER_LIB_ff_n40C_1v95 = $(FAST_LIB)
+CORNER_RULES_ss_100C_1v60 = $(RCX_MAX_RULES)
+CORNER_RULES_tt_025C_1v80 = $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+CORNER_RULES_ff_n40C_1v95 = $(RCX_MIN_RULES)
+
+# One timing model for each family at each corner, written in the family's mode so
+# that the modulator port is timed against that family's PLL clock
+MODEL_FAMILIES = f48 f44
+MODEL_JOBS ?= 3
+VIEW_CHECKS = $(BUILD)/view_checks
+
+.PHONY: view-files check-views check-views-cases compare-models compare-models-case check-view-sdc \
+	check-view-sdc-case
+
 views: final
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	$(call view,$(RESULTS)/6_final.odb,)
-	$(call view,$(RESULTS)/6_final.odb,f48)
-	$(call view,$(RESULTS)/6_final.odb,f44)
-	$(call view,$(RESULTS)/6_final.odb,shift)
-	cp $(RESULTS)/6_final.odb $(RESULTS)/7_views.odb
-	cp $(VIEWS)/asrc_slow.spef $(RESULTS)/7_views.spef
-	grep -v set_driving_cell $(VIEWS)/asrc_f48.sdc > $(RESULTS)/7_views.sdc
-	$(FLOW_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=slow
-	$(FLOW_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=typ
-	$(FLOW_MAKE) do-generate_abstract ABSTRACT_SOURCE=7_views CORNERS=fast
+	$(MAKE) --no-print-directory view-files
+
+# The views of the final database as it stands. Each model is written in a session
+# of its own, since with several corners loaded the fast model would take the slow
+# clock-to-output.
+view-files:
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	$(call view,$(VIEW_DATABASE),)
+	$(foreach mode,$(VIEW_MODES),$(call view,$(VIEW_DATABASE),$(mode)))
+	$(foreach family,$(MODEL_FAMILIES),$(foreach corner,$(VIEW_CORNERS),$(call timing_model,$(VIEW_DATABASE),$(family),$(corner))))
 	$(call gds_pins,$(RESULTS)/6_final.gds,$(VIEWS)/asrc.gds)
-	cp $(RESULTS)/asrc.lef $(VIEWS)/asrc.lef
-	cp $(RESULTS)/asrc_slow.lib $(RESULTS)/asrc_typ.lib $(RESULTS)/asrc_fast.lib $(VIEWS)/
 	cp $(RESULTS)/6_final.v $(VIEWS)/asrc.v
+
+# Checks of the views, and each on its bad input
+check-views: compare-models check-view-sdc
+
+check-views-cases: compare-models-case check-view-sdc-case
+
+# Every modulator and serial input arc of each model against a full timing run of
+# the final database on the same parasitics
+compare-models:
+	mkdir -p $(VIEW_CHECKS)
+	$(call compare_models,$(VIEW_DATABASE),$(VIEWS),,$(VIEW_CHECKS)/models) > $(VIEW_CHECKS)/models.txt \
+	  || (cat $(VIEW_CHECKS)/models.txt; false)
+	cat $(VIEW_CHECKS)/models.txt
+
+# The slow f48 model with the setup of mod_ready moved by 50 ps must fail on that arc
+DOCTORED_MODELS = $(VIEW_CHECKS)/doctored_models
+DOCTORED_OPTIONS = --models $(DOCTORED_MODELS) --families f48 --corners ss_100C_1v60
+
+compare-models-case:
+	mkdir -p $(DOCTORED_MODELS)
+	python3 scripts/shift_model_arc.py $(VIEWS)/asrc_f48_ss_100C_1v60.lib $(DOCTORED_MODELS)/asrc_f48_ss_100C_1v60.lib \
+	  --pin mod_ready --related-pin pll48_clk --timing-type setup_rising --shift 0.050
+	! $(call compare_models,$(VIEW_DATABASE),$(VIEWS),$(DOCTORED_OPTIONS),$(DOCTORED_MODELS)/work) \
+	  > $(DOCTORED_MODELS)/compare.txt
+	grep "mod_ready rise setup to pll48_clk rise is" $(DOCTORED_MODELS)/compare.txt
+
+# Each mode's written constraints must read on their own with the netlist
+VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(VIEWS)/asrc_$(mode).sdc)
+
+check-view-sdc:
+	mkdir -p $(VIEW_CHECKS)
+	$(call check_view_sdc,$(VIEWS)/asrc.v,$(VIEW_SDC),$(VIEW_CHECKS)/sdc) > $(VIEW_CHECKS)/sdc.txt \
+	  || (cat $(VIEW_CHECKS)/sdc.txt; false)
+	cat $(VIEW_CHECKS)/sdc.txt
+
+# Bad inputs: f48 constraints that source the sign-off helper, and f44 constraints
+# whose port delays refer to a register that the netlist lacks
+DOCTORED_SDC = $(VIEW_CHECKS)/doctored_sdc
+
+check-view-sdc-case:
+	mkdir -p $(DOCTORED_SDC)
+	(cat $(VIEWS)/asrc_f48.sdc; echo "source /opt/signoff/sdc.tcl") > $(DOCTORED_SDC)/asrc_f48.sdc
+	sed 's/-reference_pin \[get_pins {[^}]*}\]/-reference_pin [get_pins {u_missing.stage1\/CLK}]/' \
+	  $(VIEWS)/asrc_f44.sdc > $(DOCTORED_SDC)/asrc_f44.sdc
+	! $(call check_view_sdc,$(VIEWS)/asrc.v,$(DOCTORED_SDC)/asrc_f48.sdc $(DOCTORED_SDC)/asrc_f44.sdc,$(DOCTORED_SDC)/work) \
+	  > $(DOCTORED_SDC)/check.txt
+	grep "asrc_f48.sdc: line .* sources" $(DOCTORED_SDC)/check.txt
+	grep "asrc_f44.sdc: .*warning" $(DOCTORED_SDC)/check.txt
 
 # DEF of a stage (STAGE=3_place by default), for pictures and checks
 STAGE ?= 3_place

@@ -230,3 +230,126 @@ typical-only timing model, not results. The views target does not yet build a
 typical-corner Liberty view, a SPEF for each corner or a separate SDC file for
 each mode, so the chip reads the repository's constraints file for the other
 modes. Measured figures will be added here as they exist.
+
+Timing models
+-------------
+
+``make views`` writes one Liberty model of the block for each family at each
+corner, six in all. Each is written from the final database in a session that
+loads only its own corner's cell library and its own extracted parasitics, and
+from the written constraints of the family's mode without the ports' driving
+cells. In F48 the dsp clock mux is held on pll48_clk, so the F48 models relate
+the modulator port to pll48_clk and the F44 models relate it to pll44_clk. The
+chip times each family with the model of that family.
+
+=============================  ======  ===============  ===============================
+Model                          Mode    Cell library     Parasitics (extraction rules)
+=============================  ======  ===============  ===============================
+asrc_f48_ss_100C_1v60.lib      f48     ss_100C_1v60     asrc_ss_100C_1v60.spef (max)
+asrc_f48_tt_025C_1v80.lib      f48     tt_025C_1v80     asrc_tt_025C_1v80.spef (nom)
+asrc_f48_ff_n40C_1v95.lib      f48     ff_n40C_1v95     asrc_ff_n40C_1v95.spef (min)
+asrc_f44_ss_100C_1v60.lib      f44     ss_100C_1v60     asrc_ss_100C_1v60.spef (max)
+asrc_f44_tt_025C_1v80.lib      f44     tt_025C_1v80     asrc_tt_025C_1v80.spef (nom)
+asrc_f44_ff_n40C_1v95.lib      f44     ff_n40C_1v95     asrc_ff_n40C_1v95.spef (min)
+=============================  ======  ===============  ===============================
+
+The same folder holds the constraints of each mode (asrc_f48.sdc,
+asrc_f44.sdc, asrc_shift.sdc). Their port delays are resolved against the
+routed layout, so they read in any timer with the netlist alone. The reasons
+for their exceptions stand in ``constraints/asrc.sdc``.
+
+What a model covers
+~~~~~~~~~~~~~~~~~~~
+
+Every arc is taken at the block's pins and counts from the clock edge at the
+block's clock pin. The PLL's own delay and the chip's wire up to our pin come
+on top.
+
+========================================  =============================================  ==========================
+Pins                                      Arcs                                           Against
+========================================  =============================================  ==========================
+mod_ready                                 setup and hold                                 rising edge of the family's
+                                                                                         PLL clock pin
+mod_sample[23:0], mod_channel[2:0],       clock to output, early and late, as tables of  rising edge of the family's
+mod_valid                                 the clock's transition and the output load     PLL clock pin
+i2s_sd[3:0], i2s_lrclk                    setup and hold                                 rising edge of i2s_bclk
+aes_sd[3:0], aes_lrclk                    setup and hold                                 rising edge of aes_bclk
+AHB-Lite pins                             setup, hold and clock to output                rising edge of hclk
+clock pins                                insertion delay of the tree inside the block,  the pin itself
+                                          pulse width and period
+========================================  =============================================  ==========================
+
+Both bit clocks reach input capture through the same mux, so each serial
+input also carries setup and hold against the other bit clock. Those arcs
+only apply while that bit clock is selected, and they can be ignored for the
+other one.
+
+The table below gives the worst arc of each group at 0.2 ns transitions on
+every input and a 20 fF load, on the layout built from commit 5c4bbd5. A
+negative setup means that the data may arrive after the clock edge at our
+pin, because the clock takes about 3.3 ns to reach the registers at ss.
+
+======  ==============  =========  =========  ==========  ==========  =========  =========
+Family  Corner          mod_ready  mod_ready  Outputs,    Outputs,    Serial     Serial
+                        setup, ns  hold, ns   late, ns    early, ns   setup, ns  hold, ns
+======  ==============  =========  =========  ==========  ==========  =========  =========
+F48     ss_100C_1v60    -1.952     2.247      5.121       4.542       2.942      -2.223
+F48     tt_025C_1v80    -1.143     1.271      2.722       2.439       1.342      -1.054
+F48     ff_n40C_1v95    -0.782     0.868      1.773       1.598       0.850      -0.667
+F44     ss_100C_1v60    -1.970     2.265      5.139       4.560       2.942      -2.223
+F44     tt_025C_1v80    -1.152     1.280      2.730       2.448       1.342      -1.054
+F44     ff_n40C_1v95    -0.788     0.874      1.779       1.604       0.850      -0.667
+======  ==============  =========  =========  ==========  ==========  =========  =========
+
+The outputs are mod_sample, mod_channel and mod_valid, with the late time
+taken from the latest pin and the early time from the earliest.
+
+The models hold no on-chip variation derate and no clock uncertainty. The
+chip applies its own derates and uncertainty to them as to any other cell.
+Note that the clock-to-output arcs include the clock tree inside the block,
+and the models describe that tree with clock tree path arcs. The block must
+therefore be timed with propagated clocks. With an ideal clock, OpenSTA takes
+the tree's delay out of the clock-to-output arcs (mod_valid then read 1.33 ns
+at ss instead of 4.67 ns). The load axis of the output tables is the whole
+capacitance on the net, the model pin's own 2 to 14 fF included, which is how
+OpenSTA sums it.
+
+What a model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Path exceptions that name a pin with -to or -through, such as the crossing
+  bounds on the clock mux ANDs and on scan_out. They concern paths inside the
+  block or test only.
+- Scan shift. There is no shift model, and the chip times shift with the flat
+  netlist and asrc_shift.sdc.
+- The SRAMs have a typical timing view only, which serves every corner. No
+  port arc passes through an SRAM, but the internal figures that do are
+  estimates.
+- Power and noise.
+
+How the models are checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` compares every arc on the modulator and serial input
+pins of all six models with a full timing run of the final database on the
+same parasitics and constraints, at input transitions of 0 and 0.2 ns and a
+20 fF load. An arc passes within 1% or 5 ps, whichever is larger. The same
+target reads each mode's constraints with the netlist in a fresh session,
+where any warning beyond the expected bound on the mux ANDs fails. On the
+layout of commit 5c4bbd5 all six models passed, with 392 arc values each:
+
+==============  =============================  =============================
+Corner          Largest difference, F48        Largest difference, F44
+==============  =============================  =============================
+ss_100C_1v60    +7.6 ps (mod_sample[22] fall)  +7.6 ps (mod_sample[22] fall)
+tt_025C_1v80    +3.1 ps (mod_valid fall)       +3.4 ps (mod_valid rise)
+ff_n40C_1v95    +2.4 ps (mod_sample[1] fall)   +2.4 ps (mod_sample[1] fall)
+==============  =============================  =============================
+
+The setup and hold arcs matched to within 1 ps. The larger differences are
+all on clock-to-output arcs, where the model interpolates between load points
+at about 18 and 200 fF. ``make check-views-cases`` runs both checks on bad
+inputs: the slow F48 model with the setup of mod_ready moved by 50 ps, and
+two copies of the constraints, one that sources the sign-off helper and one
+whose port delays refer to a register that the netlist lacks. Each of them
+fails. The models have not been compared with sign-off's own extraction.
