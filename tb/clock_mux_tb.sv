@@ -390,7 +390,10 @@ module clock_mux_tb;
   real pulse_limit = 6.028;
   real path_min = 0.25;
   real path_max = 0.35;
+  real mux_path_min;
+  real mux_path_max;
   bit scan_in_reset = 1'b0;
+  bit hold_first_reset = 1'b0;
 
   // Clocks
   logic pll48_clk;
@@ -570,8 +573,8 @@ module clock_mux_tb;
     u_dsp_monitor.step = $sformatf("switch from %s selected at %0.3f ns", pll_name(current), t_select);
 `ifdef EARLY_AND_CUT
     if (kind == 0) begin
-      if (current) force u_dsp_mux.allow_pll44 = 1'b0;
-      else force u_dsp_mux.allow_pll48 = 1'b0;
+      if (current) force u_dsp_mux.u_and_pll44.B = 1'b0;
+      else force u_dsp_mux.u_and_pll48.B = 1'b0;
     end
 `endif
     limit = kind == 0 ? SWITCH_CYCLES : STOP_WINDOW + SWITCH_CYCLES;
@@ -584,8 +587,8 @@ module clock_mux_tb;
       #(rng.uniform(0.0, 4.0 * new_period) + 16.0 * new_period);
     end
 `ifdef EARLY_AND_CUT
-    release u_dsp_mux.allow_pll48;
-    release u_dsp_mux.allow_pll44;
+    release u_dsp_mux.u_and_pll48.B;
+    release u_dsp_mux.u_and_pll44.B;
 `endif
 
     label = $sformatf("%s to %s, %s", pll_name(current), pll_name(target), kind_name(kind));
@@ -896,8 +899,8 @@ module clock_mux_tb;
     u_bit_monitor.step = $sformatf("switch from %s selected at %0.3f ns", bit_name(current), t_select);
 `ifdef EARLY_AND_CUT
     if (kind == 0) begin
-      if (current) force u_bit_mux.allow_aes = 1'b0;
-      else force u_bit_mux.allow_i2s = 1'b0;
+      if (current) force u_bit_mux.u_and_aes.B = 1'b0;
+      else force u_bit_mux.u_and_i2s.B = 1'b0;
     end
 `endif
     limit_time = SWITCH_CYCLES * new_period + (kind == 0 ? 0.0 : STOP_WINDOW * dsp_period);
@@ -909,8 +912,8 @@ module clock_mux_tb;
       #(rng.uniform(0.0, 2.0 * old_period) + 8.0 * new_period + 100.0 * dsp_period);
     end
 `ifdef EARLY_AND_CUT
-    release u_bit_mux.allow_i2s;
-    release u_bit_mux.allow_aes;
+    release u_bit_mux.u_and_i2s.B;
+    release u_bit_mux.u_and_aes.B;
 `endif
 
     if (kind != 0) label = kind_name(kind);
@@ -1150,6 +1153,14 @@ module clock_mux_tb;
     current = 1'b0;
     timed = 0;
     #(rng.uniform(50.0, 80.0));
+
+    // A netlist's gate enables start unknown and have no reset, so with
+    // +hold_first_reset the first reset lasts until both bit clocks have
+    // fallen and the enables have reached dsp_clk through their synchronizers
+    if (hold_first_reset) begin
+      wait (i2s_fallen && aes_fallen);
+      repeat (3) @(posedge dsp_clk);
+    end
     @(posedge dsp_clk);
     bit_rst_n <= 1'b1;
     #(10.0 * FASTEST_BIT + 20.0 * PLL48_PERIOD);
@@ -2249,6 +2260,7 @@ module clock_mux_tb;
     void'($value$plusargs("path_min=%f", path_min));
     void'($value$plusargs("path_max=%f", path_max));
     scan_in_reset = $test$plusargs("scan_in_reset");
+    hold_first_reset = $test$plusargs("hold_first_reset");
     u_dsp_monitor.seed = seed;
     u_dsp_monitor.pulse_limit = pulse_limit;
     u_dsp_monitor.path_min = path_min;
@@ -2257,6 +2269,13 @@ module clock_mux_tb;
     u_bit_monitor.pulse_limit = pulse_limit;
     u_bit_monitor.path_min = path_min;
     u_bit_monitor.path_max = path_max;
+
+    // Windows of each mux, where they differ from the common one
+    if ($value$plusargs("dsp_path_min=%f", mux_path_min)) u_dsp_monitor.path_min = mux_path_min;
+    if ($value$plusargs("dsp_path_max=%f", mux_path_max)) u_dsp_monitor.path_max = mux_path_max;
+    if ($value$plusargs("bit_path_min=%f", mux_path_min)) u_bit_monitor.path_min = mux_path_min;
+    if ($value$plusargs("bit_path_max=%f", mux_path_max)) u_bit_monitor.path_max = mux_path_max;
+
     if (case_name != "") begin
       $display("Clock mux switching: case %s, pulse limit %0.3f ns, path %0.3f to %0.3f ns", case_name, pulse_limit,
                path_min, path_max);
@@ -2280,6 +2299,11 @@ module clock_mux_tb;
 
     $display("Clock mux switching: seed %0d, %0d timed switches a mux, pulse limit %0.3f ns, path %0.3f to %0.3f ns",
              seed, switches, pulse_limit, path_min, path_max);
+    if (u_dsp_monitor.path_min != path_min || u_dsp_monitor.path_max != path_max ||
+        u_bit_monitor.path_min != path_min || u_bit_monitor.path_max != path_max) begin
+      $display("Paths by mux: dsp clock mux %0.3f to %0.3f ns, bit-clock mux %0.3f to %0.3f ns",
+               u_dsp_monitor.path_min, u_dsp_monitor.path_max, u_bit_monitor.path_min, u_bit_monitor.path_max);
+    end
     if (scan_in_reset) $display("scan_mode changes in reset while scan_clk is low");
     else $display("scan_mode changes at random phase");
 
