@@ -138,3 +138,81 @@ mux-sim-verilator:
 
 mux-lint:
 	$(MUX_SIMULATOR) sim --lint-only $(MUX_SIM_FLAGS) $(MUX_BENCH) $(MUX_SOURCES) rtl/test_clock_mux.sv
+
+# Routed netlist at one corner (MUX_CORNER=ss or ff). The router writes the
+# SDF from the routed database and sign-off's parasitics of that corner, and
+# scripts/cut_clock_muxes.py cuts both muxes out of the flat netlist, with the
+# cells in front of them, into modules that the bench instantiates.
+# MUX_EDGES=equal gives every arc the mean of its rise and fall delays, the
+# specification's condition for the 6.028 ns limit. MUX_EDGES=extracted keeps
+# them apart and reports the pulse widths without judging them.
+MUX_CORNER ?= ss
+MUX_EDGES ?= equal
+MUX_RESULTS ?= build/flow/results/sky130hd/asrc/base
+MUX_DATABASE ?= $(MUX_RESULTS)/6_final.odb
+MUX_FLAT_NETLIST ?= $(MUX_RESULTS)/6_final.v
+MUX_PARASITICS ?= build/signoff/asrc/parasitics
+MUX_CORNER_NAME = $(if $(filter ff,$(MUX_CORNER)),ff_n40C_1v95,ss_100C_1v60)
+MUX_SPEF ?= $(MUX_PARASITICS)/$(MUX_CORNER_NAME).spef
+MUX_ROUTER ?= laypnr
+MUX_ROUTED = $(MUX_BUILD)/routed_$(MUX_CORNER)
+MUX_ROUTED_SEEDS ?= $(shell seq 1 20)
+
+MUX_KIT = $(PDK_ROOT)/sky130A/libs.ref
+MUX_LIBERTY = $(MUX_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(MUX_CORNER_NAME).lib
+MUX_SRAM_LIBS = $(foreach sram,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
+	$(MUX_KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+
+# The gate enables have no reset and start unknown in four states, so the
+# bit-clock mux's first reset is held until both bit clocks have fallen.
+# Pulses are not judged on extracted edges.
+MUX_ROUTED_SDF = $(MUX_ROUTED)/clock_muxes_$(MUX_EDGES).sdf
+MUX_ROUTED_FLAGS = --top clock_mux_tb -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	-sdf max:$(MUX_ROUTED_SDF) -tchk_xgen --threads 1 --build-threads 1 --error-exit 1
+MUX_ROUTED_OPTIONS = +switches=$(MUX_SWITCHES) +scan_in_reset +hold_first_reset \
+	$(if $(filter extracted,$(MUX_EDGES)),+pulse_limit=0) $(MUX_OPTIONS)
+
+# A run passes only if every cell took its SDF entry and the bench passed
+define mux_routed_run
+	mkdir -p $(MUX_ROUTED)
+	$(MUX_SIMULATOR) sim $(MUX_ROUTED_FLAGS) $(2) -tchk_report $(basename $(3)).tchk $(MUX_BENCH) \
+	  $(MUX_ROUTED)/clock_muxes.v +seed=$(1) $(MUX_ROUTED_OPTIONS) $$(cat $(MUX_ROUTED)/window_$(MUX_EDGES)) \
+	  > $(3) 2>&1; status=$$?; \
+	grep -q "^\[sdf\] .*(0 not found, 0 CELLTYPE mismatch).* 0 unresolved).* parse errors 0;" $(3) || \
+	  { echo "$(3): the SDF did not annotate every cell"; exit 1; }; \
+	(exit $$status); $(call mux_check,$(3))
+endef
+
+.PHONY: mux-sim-routed mux-sim-routed-seeds mux-sim-routed-fault mux-routed-files
+
+$(MUX_ROUTED)/asrc.sdf: $(MUX_DATABASE) $(MUX_SPEF) scripts/mux_sdf.tcl
+	mkdir -p $(MUX_ROUTED)
+	DATABASE=$(MUX_DATABASE) SPEF=$(MUX_SPEF) SDF=$@ LIBERTY_FILES="$(MUX_LIBERTY) $(MUX_SRAM_LIBS)" \
+	  $(MUX_ROUTER) -no_init -threads 4 -exit scripts/mux_sdf.tcl > $(MUX_ROUTED)/sdf.log 2>&1 || \
+	  { tail -20 $(MUX_ROUTED)/sdf.log; rm -f $@; exit 1; }
+
+$(MUX_ROUTED)/clock_muxes_%.sdf: $(MUX_ROUTED)/asrc.sdf $(MUX_FLAT_NETLIST) scripts/cut_clock_muxes.py
+	python3 scripts/cut_clock_muxes.py --netlist $(MUX_FLAT_NETLIST) --sdf $< --liberty $(MUX_LIBERTY) \
+	  --out-netlist $(MUX_ROUTED)/clock_muxes.v --out-sdf $@ --out-window $(MUX_ROUTED)/window_$* \
+	  $(if $(filter equal,$*),--equal-edges) --command "make -f tools/mux.mk MUX_CORNER=$(MUX_CORNER)" \
+	  > $(MUX_ROUTED)/cut_$*.txt || { rm -f $@; exit 1; }
+	cat $(MUX_ROUTED)/cut_$*.txt
+
+mux-routed-files: $(MUX_ROUTED_SDF)
+
+mux-sim-routed: $(MUX_ROUTED_SDF)
+	$(call mux_routed_run,$(SEED),,$(MUX_ROUTED)/mux_$(MUX_EDGES)_seed$(SEED).log)
+
+# Every seed runs, and the summary fails if any of them failed
+mux-sim-routed-seeds: $(MUX_ROUTED_SDF)
+	$(MAKE) -f tools/mux.mk --no-print-directory -k $(addprefix mux-routed-seed-,$(MUX_ROUTED_SEEDS)) > /dev/null; \
+	python3 scripts/mux_summary.py --title "Routed netlist, $(MUX_CORNER_NAME), $(MUX_EDGES) edges" \
+	  $(foreach seed,$(MUX_ROUTED_SEEDS),$(MUX_ROUTED)/mux_$(MUX_EDGES)_seed$(seed).log) \
+	  > $(MUX_ROUTED)/summary_$(MUX_EDGES).txt; status=$$?; cat $(MUX_ROUTED)/summary_$(MUX_EDGES).txt; exit $$status
+
+mux-routed-seed-%: $(MUX_ROUTED_SDF)
+	$(call mux_routed_run,$*,,$(MUX_ROUTED)/mux_$(MUX_EDGES)_seed$*.log)
+
+# The old branch's AND is forced low at each select change, so this run must fail
+mux-sim-routed-fault: $(MUX_ROUTED_SDF)
+	$(call mux_routed_run,$(SEED),-DEARLY_AND_CUT,$(MUX_ROUTED)/mux_fault_seed$(SEED).log)
