@@ -13,26 +13,54 @@ Pins by edge
 ------------
 
 Each interface has its own edge, and its pins sit in a stretch of that edge
-next to the logic that serves them. The LEF view gives the exact pin shapes
-and layers.
+next to the logic that serves them. The pin script places them by fractions
+of the outline, so the stretches below follow the outline if it changes. The
+LEF view gives the exact pin shapes.
 
-=====  ==============================================================  ==========================================
-Edge   Pins                                                            Stretch of the edge
-=====  ==============================================================  ==========================================
-South  pll48_clk, pll44_clk, scan_clk, dsp_rst_n, scan_mode, scan_en,  300 um at the centre, beside the clock muxes
-       scan_in[7:0], scan_out[7:0]
-West   i2s_bclk, i2s_lrclk, i2s_sd[3:0], aes_bclk, aes_lrclk,          from 80 um up to 28% of the height, at the
-       aes_sd[3:0], in_rst_n                                           input capture
-North  hclk, hresetn, hsel, haddr[13:0], htrans[1:0], hwrite,          20% to 80% of the width, over the AHB slave
-       hsize[2:0], hready, hwdata[31:0], hrdata[31:0], hreadyout,
-       hresp, irq
-East   mod_sample[23:0], mod_channel[2:0], mod_valid, mod_ready        52% to 68% of the height, at the output
-                                                                       stage
-=====  ==============================================================  ==========================================
+=====  =====  ========================================================  ==========================================
+Edge   Layer  Pins                                                      Stretch of the edge
+=====  =====  ========================================================  ==========================================
+South  met2   pll48_clk, scan_clk, pll44_clk, dsp_rst_n, scan_mode,     300 um at the centre, beside the dsp clock
+              scan_en, scan_in[7:0], scan_out[7:0]                      mux
+West   met3   i2s_bclk, aes_bclk, i2s_lrclk, i2s_sd[3:0], aes_lrclk,    from 80 um up to 28% of the height, at the
+              aes_sd[3:0], in_rst_n                                     input capture
+North  met2   hclk, hresetn, hsel, haddr[13:0], htrans[1:0], hwrite,    20% to 80% of the width, over the AHB slave
+              hsize[2:0], hready, hwdata[31:0], hrdata[31:0],
+              hreadyout, hresp, irq
+East   met3   mod_sample[23:0], mod_channel[2:0], mod_valid, mod_ready  52% to 68% of the height, at the output
+                                                                        stage
+=====  =====  ========================================================  ==========================================
 
 Every input is budgeted for a sky130_fd_sc_hd__buf_4 driver, and every output
-for a 20 fF load. The supply pins are the met5 straps, which the chip joins at
-their ends on the west and east edges (see Power).
+for a 20 fF load. Signal pins use met2 and met3 only, and the block routes
+its own signals on met1 to met4. The supply pins are the met5 straps, which
+the chip joins at their ends on the west and east edges (see Power).
+
+Clock pins
+~~~~~~~~~~
+
+The six clock pins have fixed places, each next to the mux that it feeds.
+The three inputs of the dsp clock mux sit side by side at the centre of the
+south edge, pll48_clk, scan_clk and pll44_clk from west to east, 8.28 um
+apart, with scan_clk on the centre line. Their wires to the mux then differ by
+only a few micrometres, which is what lets one tree serve f48, f44 and shift.
+The bit clocks enter on the west edge next to the bit-clock mux, i2s_bclk at
+16% of the height and aes_bclk 8.28 um above it. hclk enters at the centre of
+the north edge.
+
+In the layout of commit 5c4bbd5, whose die is 2,954.25 x 1,969.5 um, the DEF
+gives these pin centres:
+
+==========  =====  =====  ==============  =================
+Pin         Edge   Layer  Centre (um)     Shape (um)
+==========  =====  =====  ==============  =================
+pll48_clk   south  met2   x = 1,469.01    0.14 x 0.49
+scan_clk    south  met2   x = 1,477.29    0.14 x 0.49
+pll44_clk   south  met2   x = 1,485.57    0.14 x 0.49
+i2s_bclk    west   met3   y = 315.18      0.8 x 0.3
+aes_bclk    west   met3   y = 323.34      0.8 x 0.3
+hclk        north  met2   x = 1,477.29    0.14 x 0.49
+==========  =====  =====  ==============  =================
 
 Clocks
 ------
@@ -51,15 +79,20 @@ scan_clk    tester clock, 25 MHz                 shift only, held low in functio
 All clocks are asynchronous to each other. The block selects between the two
 PLLs in its own glitch-free mux, following CLOCK_CTRL.FAMILY, and between the
 two bit clocks following INPUT_CTRL.SOURCE. Either bit clock may stop at any
-time without harm.
+time without harm. A PLL or bit clock that has stopped may start again only as
+section Clock restarts allows.
 
-The modulator must run on the same PLL that CLOCK_CTRL.FAMILY selects, and its
-clock must land 3.3 ns after our PLL pins at ss. Our dsp_clk tree is built
-to reach every register 3.0 to 3.6 ns after the PLL pins, mux included, with
-its mean arrival at 3.3 ns, so that the two sides of the port see nearly the
-same edge (see Not yet available for what is measured). The port budget
-assumes that match. Every 0.1 ns by which the modulator's clock lands early
-or late is taken from one side's budget.
+Modulator clock
+~~~~~~~~~~~~~~~
+
+The modulator must run on the PLL that CLOCK_CTRL.FAMILY selects, and its
+clock must reach the modulator's port registers 3.3 ns after that PLL reaches
+our pin, at ss. We build our dsp_clk tree around the same point. Every
+register on it sees the clock 3.0 to 3.6 ns after the PLL pin, mux included,
+and the root of the tree is trimmed so that the mean arrival is 3.3 ns. The
+two sides of the port then act on nearly the same edge, and the port budget
+below assumes that match. Every 0.1 ns by which the modulator's clock lands
+early or late is taken from one side's budget.
 
 At the modulator port the outside gets 7.8 ns of the 12.056 ns period in F48
 and 8.49 ns of the 13.122 ns period in F44. The block drives mod_sample,
@@ -70,6 +103,15 @@ modulator, may take up to 7.8 ns (8.49 ns) from that edge to reach our pin.
 The port follows the valid/ready rules of "ASRC block interface", section
 Modulator port.
 
+The sign-off of the layout of commit 3bb3f71 found the mean dsp_clk arrival
+at 3.34 ns in F48, and the port, timed against a modulator clock fixed 3.3 ns
+after the PLL pins, kept +1.97 ns of setup and +0.84 ns of hold (run record
+"Sign-off of the layout at RTL freeze"). The table of every clock tree of the
+current layout is in the run table "Timing by mode and clock".
+
+Other inputs
+~~~~~~~~~~~~
+
 The serial inputs are sampled on the rising edge of their bit clock. Data and
 word clock may change from a rising edge at our pin on, must be valid 45% of
 the bit-clock period after it (40% for AES3), and are sampled on the next
@@ -77,9 +119,50 @@ rising edge. The AHB inputs, hresetn included, must be valid 9 ns after hclk
 at the block, and the block's AHB outputs are valid 12 ns after it, which
 leaves the fabric 8 ns.
 
-scan_mode and scan_en must be tied low, or driven low by the test controller,
-in functional use. In scan_mode every scan flop runs on scan_clk, and every
-reset follows its pin.
+Clock restarts
+~~~~~~~~~~~~~~
+
+To leave a clock that has stopped, a mux waits until that clock has shown no
+edge for 64 cycles of the clock it counts on (the other PLL in the dsp clock
+mux, dsp_clk in the bit-clock mux) and then cuts its branch. The mux
+learns of an edge only through its synchronizers, so a clock that starts
+again just as that window ends can pass a pulse of any width, and no logic in
+the mux can prevent it. The chip must therefore keep this rule: a PLL or bit
+clock that stops while its branch is open starts again only after the mux has
+cut that branch. Software sees the cut as follows.
+
+=================  ==========================================================================
+Cause of the cut   The stopped clock may start again once
+=================  ==========================================================================
+family change      BUS_STATUS.ACTIVE_BRANCH shows the other PLL
+source change      STATUS.ACTIVE_SOURCE shows the other source and STATUS.SWITCHING is clear
+dsp_rst_n          dsp_rst_n has been asserted for 2 us with the other PLL running
+in_rst_n           in_rst_n has been asserted for 2 us with dsp_clk running
+=================  ==========================================================================
+
+This is finding R3-4 of "ASRC block design review". When the rule is broken on
+purpose, the restart probe of the mux simulation finds pulses down to
+0.372 ns at the dsp clock mux output and 0.631 ns at the bit-clock mux output
+(run record "Clock mux switching").
+
+Test mode
+~~~~~~~~~
+
+scan_mode and scan_en must be tied low, or driven low by the test
+controller, in functional use. In scan_mode every scan flop runs on scan_clk,
+and every reset follows its pin. In shift, scan_clk must reach every register
+of the dsp tree 3.0 to 3.5 ns after its pin with at most 0.6 ns of skew, and
+every register of the bit-clock and hclk trees within 3.5 ns with at most
+0.8 ns of skew.
+
+scan_mode drives the branch ANDs of both clock muxes and the hclk test mux
+directly, so a change at the wrong moment can cut a clock pulse short. The
+test program enters and leaves test mode in these steps (finding R3-6):
+
+1. Assert dsp_rst_n, in_rst_n and hresetn, and hold scan_clk low.
+2. Wait at least 1 us. By then every mux branch whose clock runs has closed
+   its gate, since the slowest bit clock has a period of 488 ns.
+3. Change scan_mode while the resets are still asserted and scan_clk is low.
 
 Reset sequencing
 ----------------
@@ -125,12 +208,31 @@ hresetn      IRQ_STATUS, IRQ_ENABLE, STALE and the bus side  Write IRQ_ENABLE ag
              of the AHB slave                                left by a timeout is kept and may still take effect.
 ===========  ==============================================  ============================================================
 
-A family change works like a datapath reset for the port. Software writes
-CLOCK_CTRL.FAMILY, switches the modulator's clock with it, waits until
-BUS_STATUS.ACTIVE_BRANCH shows the new PLL, and then sets DSP_CTRL.PORT_EN
-again. The block clears PORT_EN when the new PLL takes over, so the port is
-silent until then, and the loop restarts and keeps the output muted until it
-has locked on the new family.
+Coefficient table
+~~~~~~~~~~~~~~~~~
+
+The SRAMs keep the coefficients through every reset, but dsp_rst_n clears
+DSP_CTRL.TABLE_VALID, and the output carries zeros until software sets it
+again. After a dsp_rst_n alone, software either loads COEF[0] to COEF[2047]
+again, or reads them back and compares them with its own copy, and only then
+writes DSP_CTRL with TABLE_VALID and PORT_EN set. To reload the table in
+operation, software first clears TABLE_VALID, because the output would
+otherwise be computed from a partly new table.
+
+Family change
+~~~~~~~~~~~~~
+
+A family change works like a datapath reset for the port:
+
+1. Write CLOCK_CTRL.FAMILY and switch the modulator's clock to the same PLL.
+2. Wait until BUS_STATUS.ACTIVE_BRANCH shows the new PLL. The block clears
+   PORT_EN and empties its output buffer in the first dsp_clk cycle from the
+   new PLL, so the port is silent from then on.
+3. Set DSP_CTRL.PORT_EN again. Set earlier, it would be cleared by the
+   switch.
+
+The loop restarts with the switch and keeps the output muted until it has
+locked on the new family.
 
 If the selected PLL is not running, a dsp-side access ends in ERROR after the
 timeout of 64 hclk cycles, and BUS_STATUS.STALE reads 1 until the access has
@@ -139,31 +241,45 @@ at once, so software retries only once STALE is clear. If that PLL does not
 come back, software writes the other family. The mux takes the other PLL once
 it has counted 64 of that PLL's cycles without an edge from the stopped one,
 and the pending access completes there and may still take effect. PORT_EN
-must then be set again, as after any family change.
-
-scan_mode may change only while dsp_rst_n and in_rst_n are asserted and
-scan_clk is low. It drives the branch ANDs of both clock muxes directly, so a
-change at any other time can cut a clock pulse short. The test program
-therefore enters and leaves test mode with both resets asserted and scan_clk
-stopped low.
+must then be set again, as after any family change, and the stopped PLL may
+start again only once ACTIVE_BRANCH shows the other PLL (see Clock restarts).
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, which also feeds the nine SRAMs.
 Its grid ends in met5 straps that run the full width of the block, 1.6 um
-wide at a pitch of 27.2 um, and the chip must feed every strap at both ends,
-on the west and the east edge. A strap fed at one end only would drop four
-times as much at its far end.
+wide at a pitch of 27.2 um for each rail, and the chip must feed every strap
+at both ends, on the west and the east edge. A strap fed at one end only would
+drop four times as much at its far end. The layout of commit 5c4bbd5 has 70
+VDD and 71 VSS straps.
 
-The static drop inside the block, from those feed points to any cell, is held
-to 3% of the typical supply of 1.80 V, 54 mV on each rail, counting 4 mW for
-each SRAM. Drops add across levels, so the chip's own drop from its pads or
-bumps to the strap ends comes on top and must fit in what remains of the
-chip's budget after our 54 mV. For a chip budget of 5% of 1.80 V, that leaves
-the chip 36 mV on each rail up to our feed points. The via stacks at the
-strap ends carry the most current, so the chip's connections there should not
-be narrower than the straps.
+The specification limits the static drop inside the block, from those feed
+points to any cell, to 3% of the typical supply of 1.80 V, which is 54 mV on
+each rail, counting 4 mW for each SRAM. Drops add across levels, so the
+chip's own drop from its pads to our strap ends comes on top and must fit in
+what remains of the chip's budget after our 54 mV. For example, a chip budget
+of 5% of 1.80 V leaves the chip 36 mV on each rail up to our feed points. The
+via stacks at the strap ends carry the most current, so the chip's
+connections there should not be narrower than the straps.
+
+The sign-off of the layout of commit 3bb3f71 found a worst drop of 5.1 mV
+(0.28%) inside the block, with every strap fed at both ends. That figure is an
+estimate, because the SRAMs are counted at a flat 4 mW each on their
+typical view (see SRAM timing views). We hold the block to the 54 mV
+limit, not to the measured figure, so the chip should keep the full 54 mV in
+its budget.
+
+SRAM timing views
+-----------------
+
+The kit gives the nine SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8 and
+sky130_sram_1kbyte_1rw1r_32x256_8) a timing view at the typical corner only.
+We use that view at ss and at ff, with a 10% derate on the macros' delays
+in place of the 5% on cells. Every figure whose path passes through a macro
+is therefore an estimate: the SRAM read paths in setup and hold, the power,
+and the static drop. Where these notes and the run records give such a
+figure, they say so.
 
 Hand-off views
 --------------
@@ -171,65 +287,47 @@ Hand-off views
 ``make views`` runs the flow through to the final routed database and writes
 the hand-off views from it into ``build/flow/views/``.
 
-================  =======================  ====================================================================
-View              File                     Content
-================  =======================  ====================================================================
-GDS               asrc.gds                 layout with the standard cells and the nine SRAM macros merged
-LEF               asrc.lef                 abstract with pins, obstructions and the met5 supply straps
-Liberty, slow     asrc_slow.lib            timing model at ss_100C_1v60, including the modulator and input
-                                           ports
-Liberty, fast     asrc_fast.lib            timing model at ff_n40C_1v95
-Netlist           asrc.v                   final gate-level Verilog
-SPEF              asrc.spef                parasitics of the final layout
-SDC               asrc.sdc                 the constraints of the mode that the flow ran in (f48 by default)
-================  =======================  ====================================================================
+=======  ===================================================  ==================================================
+View     Files                                                Content
+=======  ===================================================  ==================================================
+GDS      asrc.gds                                             layout with the standard cells and the nine SRAM
+                                                              macros merged
+LEF      asrc.lef                                             abstract with pins, obstructions and the met5
+                                                              supply straps
+Netlist  asrc.v                                               final gate-level Verilog
+SPEF     asrc_ss_100C_1v60.spef, asrc_tt_025C_1v80.spef,      parasitics of the final layout, extracted with the
+         asrc_ff_n40C_1v95.spef                               kit's max, nominal and min rules
+SDC      asrc_f48.sdc, asrc_f44.sdc, asrc_shift.sdc           constraints of each mode, with the port delays
+                                                              resolved against the layout
+Liberty  asrc_f48_ss_100C_1v60.lib and five more              a timing model for each family and corner (see
+                                                              Timing models)
+=======  ===================================================  ==================================================
 
-Each Liberty view is written in a run of its own, one corner at a time, so
-that each keeps its own corner's clock-to-output times. Both are written from
-the constraints without the ports' driving cells, which name the slow library
-and would otherwise be counted into every arc. The constraints of all three
-modes are one file in the repository, ``constraints/asrc.sdc``, which is read
-with the Tcl variable ``mode`` (or the environment variable ``SIGNOFF_MODE``)
-set to f48, f44 or shift. The constraints give every exception with its
-reason, and the chip can use their port budgets and asynchronous bounds as
-they stand.
+In the repository the constraints of all three modes are one file,
+``constraints/asrc.sdc``, which is read with the Tcl variable ``mode`` (or the
+environment variable ``SIGNOFF_MODE``) set to f48, f44 or shift. It gives
+every exception with its reason.
 
 The results of the clock mux switching simulation are in the run record
 "Clock mux switching". The table of WNS, TNS, worst hold, insertion delay and
-skew for each mode and clock is written from the routed database by
-``make -f tools/checks.mk checks``, which also times the modulator port and
-runs the scan shift simulation.
+skew for each mode and clock is written from the final routed database by
+``make -f tools/checks.mk timing-table`` into the run table "Timing by mode
+and clock" (``runs/timing_table.rst``).
 
-Not yet available
------------------
+Status
+------
 
-One trial run has gone through routing to the views above, on the floorplan
-of the run record "First synthesis and placement", section Through to the
-views. Detailed routing ended with no violations and no antenna faults, and
-setup at the slow corner met with extracted parasitics in f48 (+1.676 ns) and
-f44 (+2.227 ns). That layout is not final, and the block is not signed off.
-The following are pending:
+The whole sign-off passed on the layout of commit 3bb3f71 (run record
+"Sign-off of the layout at RTL freeze"), but the block is not yet signed off.
+The dsp_clk tree of that layout reached its registers 3.13 to 3.65 ns after
+pll48_clk, over the top of its window. The following are still open:
 
-- hold at the fast corner, and timing in shift,
-- the insertion delay and skew of each clock. The clock tree builder's own
-  estimate for dsp_clk in the trial run was 3.57 to 3.66 ns, just over the
-  3.0 to 3.6 ns window, so the tree needs settings of its own,
-- the modulator port timed against a modulator clock at 3.3 ns,
-- the scan shift simulation of the routed netlist,
-- power and static drop at the workload's activity,
-- DRC and LVS,
-- the clock mux switching simulation of the routed netlist. The simulation
-  has run on the RTL with the kit's cell models and unit delays (run record
-  "Clock mux switching"), where every switch met its limit and no pulse was
-  narrower than 6.028 ns.
-
-The outline of the current floorplan is 2,954.3 x 1,969.5 um, with the pins
-in the stretches given above. The drop and the SRAM read slack in the
-specification are estimates from the floorplan arithmetic and the SRAMs'
-typical-only timing model, not results. The views target does not yet build a
-typical-corner Liberty view, a SPEF for each corner or a separate SDC file for
-each mode, so the chip reads the repository's constraints file for the other
-modes. Measured figures will be added here as they exist.
+- the insertion-delay window of the dsp_clk tree, whose figures for the
+  current layout are in the run table "Timing by mode and clock",
+- the clock mux simulation of the routed netlist. The simulation has run on
+  the RTL with the kit's cell models (run record "Clock mux switching"), where
+  every switch met its limit and no pulse was narrower than 6.028 ns,
+- every figure that rests on the SRAMs' typical view (see SRAM timing views).
 
 Timing models
 -------------
