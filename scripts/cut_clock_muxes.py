@@ -435,6 +435,8 @@ def main():
     parser.add_argument("--design", default="clock_mux_tb")
     parser.add_argument("--equal-edges", action="store_true",
                         help="give each arc the mean of its rise and fall delays")
+    parser.add_argument("--keep-flop-checks", action="store_true",
+                        help="keep the flops' own timing checks, for a run that reports them")
     parser.add_argument("--margin", type=float, default=0.05, help="added to each side of the window, in ns")
     parser.add_argument("--command", default="", help="make target named in the first lines of the outputs")
     options = parser.parse_args()
@@ -510,7 +512,7 @@ def main():
         # synchronizers' business, and their own paths are timed at sign-off.
         # Their limits are set to zero rather than left out, since the cell
         # models would otherwise check 1 ns widths of their own.
-        if not re.search(r"__dlclkp|__sdlclkp", kind):
+        if not options.keep_flop_checks and not re.search(r"__dlclkp|__sdlclkp", kind):
             for item in node:
                 if isinstance(item, list) and item[0] == "TIMINGCHECK":
                     for check in item[1:]:
