@@ -167,8 +167,9 @@ MUX_SRAM_LIBS = $(foreach sram,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kb
 # bit-clock mux's first reset is held until both bit clocks have fallen.
 # Pulses are not judged on extracted edges.
 MUX_ROUTED_SDF = $(MUX_ROUTED)/clock_muxes_$(MUX_EDGES).sdf
+MUX_ROUTED_XGEN = -tchk_xgen
 MUX_ROUTED_FLAGS = --top clock_mux_tb -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	-sdf max:$(MUX_ROUTED_SDF) -tchk_xgen --threads 1 --build-threads 1 --error-exit 1
+	-sdf max:$(MUX_ROUTED_SDF) $(MUX_ROUTED_XGEN) --threads 1 --build-threads 1 --error-exit 1
 MUX_ROUTED_OPTIONS = +switches=$(MUX_SWITCHES) +scan_in_reset +hold_first_reset \
 	$(if $(filter extracted,$(MUX_EDGES)),+pulse_limit=0) $(MUX_OPTIONS)
 
@@ -183,7 +184,7 @@ define mux_routed_run
 	(exit $$status); $(call mux_check,$(3))
 endef
 
-.PHONY: mux-sim-routed mux-sim-routed-seeds mux-sim-routed-fault mux-routed-files
+.PHONY: mux-sim-routed mux-sim-routed-seeds mux-sim-routed-fault mux-sim-routed-checks mux-routed-files
 
 $(MUX_ROUTED)/asrc.sdf: $(MUX_DATABASE) $(MUX_SPEF) scripts/mux_sdf.tcl
 	mkdir -p $(MUX_ROUTED)
@@ -191,11 +192,12 @@ $(MUX_ROUTED)/asrc.sdf: $(MUX_DATABASE) $(MUX_SPEF) scripts/mux_sdf.tcl
 	  $(MUX_ROUTER) -no_init -threads 4 -exit scripts/mux_sdf.tcl > $(MUX_ROUTED)/sdf.log 2>&1 || \
 	  { tail -20 $(MUX_ROUTED)/sdf.log; rm -f $@; exit 1; }
 
+# The stem is the edges, with _checks where the flops keep their own checks
 $(MUX_ROUTED)/clock_muxes_%.sdf: $(MUX_ROUTED)/asrc.sdf $(MUX_FLAT_NETLIST) scripts/cut_clock_muxes.py
 	python3 scripts/cut_clock_muxes.py --netlist $(MUX_FLAT_NETLIST) --sdf $< --liberty $(MUX_LIBERTY) \
-	  --out-netlist $(MUX_ROUTED)/clock_muxes.v --out-sdf $@ --out-window $(MUX_ROUTED)/window_$* \
-	  $(if $(filter equal,$*),--equal-edges) --command "make -f tools/mux.mk MUX_CORNER=$(MUX_CORNER)" \
-	  > $(MUX_ROUTED)/cut_$*.txt || { rm -f $@; exit 1; }
+	  --out-netlist $(MUX_ROUTED)/clock_muxes.v --out-sdf $@ --out-window $(MUX_ROUTED)/window_$(subst _checks,,$*) \
+	  $(if $(filter equal%,$*),--equal-edges) $(if $(filter %_checks,$*),--keep-flop-checks) \
+	  --command "make -f tools/mux.mk MUX_CORNER=$(MUX_CORNER)" > $(MUX_ROUTED)/cut_$*.txt || { rm -f $@; exit 1; }
 	cat $(MUX_ROUTED)/cut_$*.txt
 
 mux-routed-files: $(MUX_ROUTED_SDF)
@@ -216,3 +218,12 @@ mux-routed-seed-%: $(MUX_ROUTED_SDF)
 # The old branch's AND is forced low at each select change, so this run must fail
 mux-sim-routed-fault: $(MUX_ROUTED_SDF)
 	$(call mux_routed_run,$(SEED),-DEARLY_AND_CUT,$(MUX_ROUTED)/mux_fault_seed$(SEED).log)
+
+# The flops keep their own checks, which are reported by instance and not
+# enforced, so that a violation can be told apart from the crossings that the
+# synchronizers are there for
+mux-sim-routed-checks: MUX_ROUTED_SDF = $(MUX_ROUTED)/clock_muxes_$(MUX_EDGES)_checks.sdf
+mux-sim-routed-checks: MUX_ROUTED_XGEN =
+mux-sim-routed-checks: $(MUX_ROUTED)/clock_muxes_$(MUX_EDGES)_checks.sdf
+	$(call mux_routed_run,$(SEED),,$(MUX_ROUTED)/mux_checks_seed$(SEED).log)
+	tail -n +2 $(MUX_ROUTED)/mux_checks_seed$(SEED).tchk | awk '{ print $$2, $$4 }' | sort | uniq -c | sort -rn
