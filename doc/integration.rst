@@ -444,9 +444,13 @@ tt_025C_1v80    +3.1 ps (mod_valid fall)       +3.4 ps (mod_valid rise)
 ff_n40C_1v95    +2.4 ps (mod_sample[1] fall)   +2.4 ps (mod_sample[1] fall)
 ==============  =============================  =============================
 
-The setup and hold arcs matched to within 1 ps. The larger differences are
+The setup and hold arcs matched to within 1.5 ps. The larger differences are
 all on clock-to-output arcs, where the model interpolates between load points
-at about 18 and 200 fF. ``make check-views-cases`` runs both checks on bad
+at about 18 and 200 fF. They fall on the safe side, with the model's late
+times later than the timing run and its early times earlier. A clean
+checkout of the commit that added these checks built its own layout and views
+with ``make views``, and both checks passed there as well, with the largest
+difference at 8.8 ps (ss). ``make check-views-cases`` runs both checks on bad
 inputs: the slow F48 model with the setup of mod_ready moved by 50 ps, and
 two copies of the constraints, one that sources the sign-off helper and one
 whose port delays refer to a register that the netlist lacks. Each of them

@@ -203,7 +203,7 @@ def reference(options, family, corner, work):
     log = work / "reference.log"
     report.unlink(missing_ok=True)
     environment = dict(os.environ, DATABASE=str(options.database.resolve()),
-                       SPEF=str((options.views / f"asrc_{corner}.spef").resolve()),
+                       SPEF=str(Path(options.spef.get(corner, options.views / f"asrc_{corner}.spef")).resolve()),
                        SDC=str((options.views / f"asrc_{family}.sdc").resolve()),
                        LIBERTY_FILES=" ".join([options.cell_liberty[corner]] + options.macro_liberty),
                        INPUT_PORTS=" ".join(INPUT_PORTS), OUTPUT_PORTS=" ".join(OUTPUT_PORTS),
@@ -313,7 +313,8 @@ def compare(options, family, corner):
                                 f" {expected:.4f} ns in the timing run ({where}), {difference * 1000:+.1f} ps"
                                 f" against a limit of {limit * 1000:.1f} ps")
                 failed = True
-    summary = f"{name}: {compared} arc values at slews {' '.join(str(slew) for slew in sorted(measured))} ns"
+    parasitics = next((line.split()[1] for line in lines if line.startswith("spef ")), "?")
+    summary = f"{name}: on {parasitics}, {compared} arc values at slews {' '.join(str(slew) for slew in sorted(measured))} ns"
     if worst[1]:
         summary += f", largest difference {worst[0] * 1000:+.1f} ps ({format_key(worst[1])})"
     if not compared:
@@ -338,6 +339,8 @@ def main():
     parser.add_argument("--cell-liberty", nargs="+", required=True, metavar="CORNER=FILE",
                         help="cell library of each corner")
     parser.add_argument("--macro-liberty", nargs="*", default=[])
+    parser.add_argument("--spef", nargs="*", default=[], metavar="CORNER=FILE",
+                        help="parasitics of the timing run in place of the views' own")
     parser.add_argument("--families", nargs="+", default=list(FAMILY_CLOCKS))
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--slews", nargs="+", type=float, default=SLEWS, help="input transitions, ns")
@@ -348,6 +351,7 @@ def main():
 
     options.models = options.models or options.views
     options.cell_liberty = dict(entry.split("=", 1) for entry in options.cell_liberty)
+    options.spef = dict(entry.split("=", 1) for entry in options.spef)
     missing = [corner for corner in options.corners if corner not in options.cell_liberty]
     if missing:
         sys.exit(f"compare_models: no cell library for {' '.join(missing)}")

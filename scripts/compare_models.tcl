@@ -56,10 +56,6 @@ foreach port [concat $inputs $outputs] {
   puts $out "port [get_full_name $port] [get_property $port direction]"
 }
 
-proc to_ns { seconds } {
-  return [format %.5f [expr { $seconds * 1e9 }]]
-}
-
 foreach slew $::env(SLEWS) {
   set_input_transition $slew [all_inputs]
   puts $out "slew $slew"
