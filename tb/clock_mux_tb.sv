@@ -375,6 +375,12 @@ module clock_mux_tb;
   localparam int STOP_WINDOW = 64;
   localparam real RESET_GRACE = 1.0;
 
+  // A netlist's gate enables, and the cut and release bits behind them, have
+  // no reset and start unknown in four states. They reach known values only
+  // after several cycles of each clock in reset and through the
+  // synchronizers, so +hold_first_reset makes the first reset 1 us longer.
+  localparam real FIRST_RESET = 1000.0;
+
   localparam int SWITCH = 0;
   localparam int STOPPED = 1;
   localparam int REVERSAL = 2;
@@ -805,6 +811,7 @@ module clock_mux_tb;
     current = 1'b0;
     timed = 0;
     #(rng.uniform(50.0, 80.0));
+    if (hold_first_reset) #(FIRST_RESET);
     dsp_rst_n = 1'b1;
     #(40.0 * PLL48_PERIOD);
     u_dsp_monitor.armed = 1'b1;
@@ -1153,14 +1160,7 @@ module clock_mux_tb;
     current = 1'b0;
     timed = 0;
     #(rng.uniform(50.0, 80.0));
-
-    // A netlist's gate enables start unknown and have no reset, so with
-    // +hold_first_reset the first reset lasts until both bit clocks have
-    // fallen and the enables have reached dsp_clk through their synchronizers
-    if (hold_first_reset) begin
-      wait (i2s_fallen && aes_fallen);
-      repeat (3) @(posedge dsp_clk);
-    end
+    if (hold_first_reset) #(FIRST_RESET);
     @(posedge dsp_clk);
     bit_rst_n <= 1'b1;
     #(10.0 * FASTEST_BIT + 20.0 * PLL48_PERIOD);
