@@ -207,7 +207,7 @@ mux-sim-routed: $(MUX_ROUTED_SDF)
 
 # Every seed runs, and the summary fails if any of them failed
 mux-sim-routed-seeds: $(MUX_ROUTED_SDF)
-	$(MAKE) -f tools/mux.mk --no-print-directory -k $(addprefix mux-routed-seed-,$(MUX_ROUTED_SEEDS)) > /dev/null; \
+	@$(MAKE) -f tools/mux.mk --no-print-directory -k $(addprefix mux-routed-seed-,$(MUX_ROUTED_SEEDS)) > /dev/null; \
 	python3 scripts/mux_summary.py --title "Routed netlist, $(MUX_CORNER_NAME), $(MUX_EDGES) edges" \
 	  $(foreach seed,$(MUX_ROUTED_SEEDS),$(MUX_ROUTED)/mux_$(MUX_EDGES)_seed$(seed).log) \
 	  > $(MUX_ROUTED)/summary_$(MUX_EDGES).txt; status=$$?; cat $(MUX_ROUTED)/summary_$(MUX_EDGES).txt; exit $$status
