@@ -163,9 +163,9 @@ MUX_LIBERTY = $(MUX_KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(MUX_CORNER_NAME)
 MUX_SRAM_LIBS = $(foreach sram,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
 	$(MUX_KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 
-# The gate enables have no reset and start unknown in four states, so the
-# bit-clock mux's first reset is held until both bit clocks have fallen.
-# Pulses are not judged on extracted edges.
+# The gate enables and the cut bits have no reset and start unknown in four
+# states, so each mux's first reset is held 1 us longer. Pulses are not judged
+# on extracted edges.
 MUX_ROUTED_SDF = $(MUX_ROUTED)/clock_muxes_$(MUX_EDGES).sdf
 MUX_ROUTED_XGEN = -tchk_xgen
 MUX_ROUTED_FLAGS = --top clock_mux_tb -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
