@@ -21,8 +21,8 @@ BUS_CLEARANCE = 60.0
 SIDE_CLEARANCE = 30.0
 
 # The channel between coefficient banks 1 and 2 carries the AHB slave's handshake
-# and half the R port data of both banks, so it gets more than the side clearance
-CENTRE_CHANNEL = 60.0
+# and half the R port data of both banks, so it gets what the row leaves over
+MIN_CENTRE_CHANNEL = 36.0
 
 # Least height of the lane band between the coefficient and history rows
 LANE_BAND = 200.0
@@ -81,6 +81,13 @@ def scan_twin(master):
     return match.group(1) + "s" + match.group(2) if match else None
 
 
+def die_area_goal(path):
+    match = re.search(r'figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([\d.]+)', Path(path).read_text())
+    if not match:
+        sys.exit(f"floorplan: no die_area_um2 goal in {path}")
+    return float(match.group(1))
+
+
 def snap(value, step, mode="nearest"):
     count = value / step
     count = {"down": math.floor, "up": math.ceil}.get(mode, round)(count + (1e-9 if mode == "down" else 0))
@@ -102,6 +109,7 @@ def main():
     parser.add_argument("--history-lef", required=True)
     parser.add_argument("--outline", required=True, help="make include to write")
     parser.add_argument("--macros", required=True, help="Tcl to write")
+    parser.add_argument("--limits", required=True, help="locked limits with the die-area goal")
     args = parser.parse_args()
 
     areas = liberty_areas(args.liberty)
@@ -135,14 +143,20 @@ def main():
     # taps take a fixed share of the area that the macros leave free
     core_target = (cell_area + macro_area * (1 - TAP_SHARE)) / (UTILIZATION - TAP_SHARE)
 
-    # Smallest core that holds the macro rows and their clearances
-    side_gap = SIDE_CLEARANCE + SITE_WIDTH
-    row_width = 4 * coefficient_w + 4 * side_gap + CENTRE_CHANNEL
-    stack_height = 4 * BUS_CLEARANCE + coefficient_h + history_h + halfband_h + LANE_BAND
+    # The die from the utilization rule, and no larger than the die-area goal
     die_h = (2 * MARGIN * (ASPECT + 1) + math.sqrt((2 * MARGIN * (ASPECT + 1)) ** 2
              - 4 * ASPECT * (4 * MARGIN * MARGIN - core_target))) / (2 * ASPECT)
-    die_h = max(die_h, (row_width + 2 * MARGIN) / ASPECT, stack_height + 2 * MARGIN)
     die_h = snap(die_h, 0.01, "up")
+    goal = die_area_goal(args.limits)
+    if die_h * die_h * ASPECT > goal:
+        die_h = snap(math.sqrt(goal / ASPECT), 0.01, "down")
+
+    # The macro rows and their clearances must fit that die
+    side_gap = SIDE_CLEARANCE + SITE_WIDTH
+    row_width = 4 * coefficient_w + 3 * MIN_CENTRE_CHANNEL
+    stack_height = 4 * BUS_CLEARANCE + coefficient_h + history_h + halfband_h + LANE_BAND
+    if die_h * ASPECT - 2 * MARGIN < row_width or die_h - 2 * MARGIN < stack_height:
+        sys.exit(f"floorplan: the macro rows do not fit a die {die_h} um high")
     die_w = round(die_h * ASPECT, 3)
     rows = math.floor((die_h - 2 * MARGIN) / ROW_HEIGHT)
     sites = math.floor((die_w - 2 * MARGIN) / SITE_WIDTH)
@@ -158,15 +172,18 @@ def main():
     # address and mask, 78 pins) faces the lanes and only the R port's 34 pins face
     # the north channel. Mirrored, the RW pins had to pass the channels between the
     # banks, and global routing could not finish there.
-    # The side gaps share what the centre channel leaves
-    centre = max(CENTRE_CHANNEL, (core_w - 4 * coefficient_w) / 5)
-    gap = (core_w - 4 * coefficient_w - centre) / 4
+    # The outer banks stand flush with the core's edges, and the three channels
+    # between the banks share the rest of the row equally
+    gap = 0.0
+    centre_channel = (core_w - 4 * coefficient_w) / 3
     coefficient_top = top_edge(core_y + core_h - BUS_CLEARANCE, "down")
     coefficient_y = round(coefficient_top - coefficient_h, 3)
     placements = []
     for bank in range(4):
-        x = core_x + gap + bank * (coefficient_w + gap) + (centre - gap if bank >= 2 else 0)
-        placements.append(("coefficient", bank, COEFFICIENT, snap(x, SITE_WIDTH), coefficient_y, "R0"))
+        x = core_x + bank * (coefficient_w + centre_channel)
+        if bank == 3:
+            x = core_x + core_w - coefficient_w
+        placements.append(("coefficient", bank, COEFFICIENT, snap(x, SITE_WIDTH, "down" if bank == 3 else "nearest"), coefficient_y, "R0"))
 
     # Half-band memory in the south band, west of the clock muxes
     halfband_top = top_edge(core_y + BUS_CLEARANCE + halfband_h, "up")
@@ -191,13 +208,14 @@ def main():
     for index in range(5):
         left = edges[index] + (coefficient_w if index > 0 else 0)
         right = edges[index + 1]
-        if right - left < CHANNEL_BLOCKAGE:
+        if 0 < right - left < CHANNEL_BLOCKAGE:
             blockages.append((left, coefficient_y, right, coefficient_top))
     blockages.append((halfband_x, halfband_top, halfband_x + halfband_w, history_y))
 
     print(f"cells {cell_count}, {swapped} to scan flops, area {cell_area:.0f} um2; macros {macro_area:.0f} um2")
-    print(f"die {die_w} x {die_h} um, core {core_w} x {core_h} um at ({core_x}, {core_y}), "
-          f"utilization {100 * utilization:.1f}% with {taps:.0f} um2 of taps")
+    print(f"die {die_w} x {die_h} um ({die_w * die_h:.0f} um2), core {core_w} x {core_h} um at "
+          f"({core_x}, {core_y}), utilization {100 * utilization:.1f}% with {taps:.0f} um2 of taps, "
+          f"centre channel {centre_channel:.1f} um")
 
     write_outline(args.outline, die_w, die_h, core_x, core_y, core_w, core_h, cell_area, utilization)
     write_macros(args.macros, placements, blockages, cell_area, utilization)

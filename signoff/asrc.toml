@@ -118,7 +118,7 @@ to = ["u_bclk_mux.u_and_i2s", "u_bclk_mux.u_and_aes"]
 reason = "A branch AND is cleared from dsp_clk only after its bit clock has shown no edge for 64 dsp_clk cycles, so the clear cannot cut a clock pulse."
 
 # Supply. The chip feeds both ends of every met5 strap, at the west and east edges. The points
-# follow the outline in flow/outline.mk (die 2933.9 x 1956.0 um) and the strap pitch in
+# follow the outline in flow/outline.mk (die 2933.97 x 1955.98 um) and the strap pitch in
 # flow/pdn.tcl, and move with either.
 [power]
 sources.VDD = [
