@@ -1,4 +1,4 @@
-# Clock tree: scan clock distribution and the choice of tree, ahead of the tree builder
+# Clock trees: scan clock distribution and the top of the dsp_clk tree, ahead of the tree builder
 
 source [file join [file dirname [info script]] tie_padding.tcl]
 
@@ -81,10 +81,7 @@ set_cts_config -skip_nets $skipped
 utl::report "scan_clk: [llength $far_loads] far loads on repeater chains, nets left to the chains: $skipped"
 
 # SRAM clock pins
-# The clock pins of the nine macros lie at the far ends of the coefficient and
-# history rows, and as sinks of the tree they make it deeper for every register.
-# They are taken off here and hung on the finished tree by flow/post_cts.tcl, each
-# behind a copy of the leaf cell nearest to it.
+# They are taken off the mux output here and hung on branches of their own below.
 set ::detached_pins {}
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
@@ -95,56 +92,371 @@ foreach pin [all_registers -clock_pins] {
   lappend ::detached_pins $iterm
   $iterm disconnect
 }
-utl::report "[llength $::detached_pins] SRAM clock pins taken off the tree"
 
-# Choice of tree
-# The tree builder's latency moves by several tenths of a nanosecond with the size of
-# its sink clusters and the slew it aims at, from one placement to the next and even
-# from one call to the next. Each pair from CTS_CLUSTER_SIZES and CTS_MAX_SLEWS (0 for
-# the tree builder's own) builds a tree on this placement, and the one whose latest
-# dsp_clk sink comes earliest stands. The post-tree script then trims its root to the
-# target mean.
-proc latest_dsp_arrival { } {
-  set latest 0.0
-  foreach pin [all_registers -clock dsp_clk -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if { [string is double -strict $arrival] && $arrival > $latest && $arrival < 1e3 } {
-      set latest $arrival
+# dsp_clk tree
+# The top of the tree is our own, four cells deep from the mux to the leaf clusters,
+# since every clock buffer costs about 0.27 ns at the slow corner and the wire
+# between them costs little: the mux at the south centre drives a trunk up the
+# channel between the middle history banks to a hub at mid-height of the lane band,
+# the hub drives four column nodes at the centres of the band's quarters, and each
+# column node drives the groups of sinks in its column. A group is the registers of
+# a column in the lane band or below it, behind a tap at their median point, or
+# one clock gate, or one SRAM clock pin behind a buffer beside it. The tree builder
+# only clusters the registers under each tap and each gate, and flow/post_cts.tcl
+# puts pad cells in front of the early groups so that every group lands at the same
+# mean.
+set ::tree_core [$::tree_block getCoreArea]
+set ::tree_cells {}
+
+proc microns { value } {
+  return [expr { $value / double($::tree_units) }]
+}
+
+proc signal_iterm { inst direction } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] ni {POWER GROUND} && [$iterm getIoType] eq $direction } {
+      return $iterm
     }
   }
-  # Late derate off, so that the figure is the nominal arrival
-  return [expr { $latest / 1.05 }]
+  return ""
+}
+
+proc iterm_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+    [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+}
+
+# A clock buffer at a point, driven from a net, with a net of its own on its output.
+# The point is kept inside the core; the detailed placer moves it to a free site.
+proc tree_buffer { name master point input } {
+  lassign $point x y
+  set x [expr { max([microns [$::tree_core xMin]] + 5, min([microns [$::tree_core xMax]] - 5, $x)) }]
+  set y [expr { max([microns [$::tree_core yMin]] + 2, min([microns [$::tree_core yMax]] - 5, $y)) }]
+  set inst [odb::dbInst_create $::tree_block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+  set net [odb::dbNet_create $::tree_block ${name}_net]
+  $net setSigType CLOCK
+  [signal_iterm $inst INPUT] connect $input
+  [signal_iterm $inst OUTPUT] connect $net
+  $inst setLocation [expr { round($x * $::tree_units) }] [expr { round($y * $::tree_units) }]
+  $inst setPlacementStatus PLACED
+  lappend ::tree_cells $inst
+  return $net
+}
+
+proc move_loads { loads net } {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
 
 repair_clock_inverters
-set base_args [expr { [info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : "" }]
-set best_args ""
-set best_latest 1e9
-foreach size $::env(CTS_CLUSTER_SIZES) {
-  foreach slew $::env(CTS_MAX_SLEWS) {
-    set args $base_args
-    if { $size > 0 } {
-      lappend args -sink_clustering_size $size
+set mux_or [$::tree_block findInst u_dsp_clock_mux.u_or]
+set root_net [[$mux_or findITerm X] getNet]
+lassign [instance_centre u_dsp_clock_mux.u_or] mux_x mux_y
+
+# Sinks on the mux output, by kind
+set registers {}
+set gates {}
+foreach iterm [$root_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  if { [regexp {dlclkp} [[[$iterm getInst] getMaster] getName]] } {
+    lappend gates $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+utl::report "dsp_clk: [llength $registers] registers and latches, [llength $gates] clock gates and [llength $::detached_pins] SRAM clock pins"
+
+# Hub at mid-height of the lane band, between the history row's top edge and the
+# coefficient row's bottom edge, over the core's centre line
+set history_top 0
+set coefficient_bottom 1e9
+foreach inst [$::tree_block getInsts] {
+  set box [$inst getBBox]
+  if { [string match *hist_ram* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK" } {
+    set history_top [expr { max($history_top, [microns [$box yMax]]) }]
+  }
+  if { [string match *coef_ram* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK" } {
+    set coefficient_bottom [expr { min($coefficient_bottom, [microns [$box yMin]]) }]
+  }
+}
+set hub_y [expr { ($history_top + $coefficient_bottom) / 2 }]
+set core_x0 [microns [$::tree_core xMin]]
+set core_width [microns [$::tree_core dx]]
+set hub_x [expr { $core_x0 + $core_width / 2 }]
+
+# Trunk and hubs. An inverter beside the mux drives the trunk to the hub
+# inverters at the band's centre, so that the hub nets are in phase with the
+# mux: one for the registers of each column, below which our own subtree
+# spreads, and one for the clock gates of each half.
+foreach iterm [concat $registers $gates] {
+  $iterm disconnect
+}
+$mux_or setDoNotTouch 0
+set trunk_net [tree_buffer dsp_tree_root clkinv_16 [list $mux_x [expr { $mux_y + 5 }]] $root_net]
+$mux_or setDoNotTouch 1
+set hub_nets {}
+foreach column {0 1 2 3} {
+  lappend hub_nets [tree_buffer dsp_tree_hub$column clkinv_16 [list $hub_x $hub_y] $trunk_net]
+}
+set gate_hub_nets {}
+foreach side {0 1} {
+  lappend gate_hub_nets [tree_buffer dsp_tree_hub_gates$side clkinv_16 [list $hub_x $hub_y] $trunk_net]
+}
+set column_nets $hub_nets
+
+proc column_of { x } {
+  set column [expr { int(($x - [microns [$::tree_core xMin]]) / ([microns [$::tree_core dx]] / 4.0)) }]
+  return [expr { max(0, min(3, $column)) }]
+}
+
+# Sinks split in two at the median of the longer side of their box
+proc bisect { sinks } {
+  set points {}
+  foreach iterm $sinks {
+    lappend points [concat [iterm_centre $iterm] [list $iterm]]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr { [llength $sorted] / 2 }]
+  return [list [lmap point [lrange $sorted 0 $half-1] { lindex $point 2 }] \
+    [lmap point [lrange $sorted $half end] { lindex $point 2 }]]
+}
+
+proc centroid { sinks } {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [iterm_centre $iterm] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  return [list [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]]
+}
+
+# Our own subtree below a net. Sinks are split by halves of the longer side into
+# leaves of at most 40, each behind a clkbuf_16 at its centre. A net drives up to
+# six leaves; more are first split into two, four or eight parts behind a
+# clkbuf_16 each, as few as leave six leaves and 400 um of spread a part, since a clkbuf_16 on a light
+# net takes 0.3 ns at the slow corner and twice that on a net across a column.
+set ::leaf_size 40
+set ::tree_fanout 6
+set ::part_span 400.0
+
+proc span { sinks } {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [iterm_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+proc split_into { sinks count } {
+  set parts [list $sinks]
+  while { [llength $parts] < $count } {
+    set split {}
+    foreach part $parts {
+      lappend split {*}[bisect $part]
     }
-    if { $slew > 0 } {
-      lappend args -max_slew $slew
+    set parts $split
+  }
+  return $parts
+}
+
+# Parts made compact: starting from the halves, each sink goes to the nearest
+# part's centre and the centres follow, for a fixed number of rounds
+proc compact_parts { sinks count } {
+  set parts [split_into $sinks $count]
+  for { set round 0 } { $round < 10 } { incr round } {
+    set centres [lmap part $parts { centroid $part }]
+    set parts [lrepeat [llength $centres] {}]
+    foreach iterm $sinks {
+      lassign [iterm_centre $iterm] x y
+      set best 0
+      set best_distance 1e12
+      set index 0
+      foreach centre $centres {
+        set distance [expr { abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) }]
+        if { $distance < $best_distance } {
+          set best_distance $distance
+          set best $index
+        }
+        incr index
+      }
+      lset parts $best [concat [lindex $parts $best] [list $iterm]]
     }
-    begin_trial
-    clock_tree_synthesis {*}$args
-    estimate_parasitics -placement
-    set latest [latest_dsp_arrival]
-    utl::report [format "Tree with %s: latest dsp_clk sink %.3f ns" \
-      [expr { [llength $args] ? $args : "the tree builder's own settings" }] $latest]
-    if { $latest < $best_latest } {
-      end_trial -keep
-      set best_latest $latest
-      set best_args $args
-    } else {
-      end_trial -undo
+    set parts [lsearch -all -inline -not -exact $parts {}]
+  }
+  return $parts
+}
+
+proc subtree { name net sinks } {
+  set leaves [expr { int(ceil([llength $sinks] / double($::leaf_size))) }]
+  if { $leaves <= 1 } {
+    move_loads $sinks $net
+    return
+  }
+  set index 0
+  if { $leaves <= $::tree_fanout } {
+    foreach part [split_into $sinks [expr { 2 ** int(ceil(log($leaves) / log(2))) }]] {
+      set leaf [tree_buffer ${name}_$index clkbuf_16 [centroid $part] $net]
+      move_loads $part $leaf
+      incr index
+    }
+    return
+  }
+  set parts 2
+  while { $parts < 8 && ($leaves > $parts * $::tree_fanout || [span $sinks] > $parts * $::part_span) } {
+    set parts [expr { 2 * $parts }]
+  }
+  foreach part [compact_parts $sinks $parts] {
+    subtree ${name}_$index [tree_buffer ${name}_$index clkbuf_16 [centroid $part] $net] $part
+    incr index
+  }
+}
+
+# Registers and latches on the node of their column, below our own subtree
+set counts {0 0 0 0}
+set by_column [dict create]
+foreach iterm $registers {
+  dict lappend by_column [column_of [lindex [iterm_centre $iterm] 0]] $iterm
+}
+foreach column [lsort [dict keys $by_column]] {
+  subtree dsp_tree_c$column [lindex $column_nets $column] [dict get $by_column $column]
+  utl::report "dsp_clk column $column: [llength [dict get $by_column $column]] registers and latches"
+}
+set ::tree_tap_nets {}
+
+# Clock gates on the hub of their half. Each gate moves to the centre of its
+# registers and drives a clkbuf_16 beside it, with our own subtree below that. The gates join the hub nets once the tree
+# builder is done, so that it does not see them.
+set ::tree_late_loads {}
+foreach iterm $gates {
+  set gate_net [[signal_iterm [$iterm getInst] OUTPUT] getNet]
+  set gated {}
+  foreach load [$gate_net getITerms] {
+    if { [$load isInputSignal] } {
+      lappend gated $load
+    }
+  }
+  foreach load $gated {
+    $load disconnect
+  }
+  set name dsp_tree_g_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
+  lassign [centroid $gated] x y
+  set gate [$iterm getInst]
+  $gate setLocation [expr { round($x * $::tree_units) }] [expr { round($y * $::tree_units) }]
+  subtree $name [tree_buffer $name clkbuf_16 [list $x $y] $gate_net] $gated
+  lappend ::tree_late_loads [list $iterm [lindex $gate_hub_nets [expr { [column_of [lindex [iterm_centre $iterm] 0]] / 2 }]]]
+  utl::report "dsp_clk gate [[$iterm getInst] getName]: [llength $gated] registers"
+}
+
+# SRAM clock pins, each on a branch of its own from the hub of its column: a
+# clkbuf_16 at the hub drives the wire to a clkbuf_8 beside the pin, with one
+# more halfway where the pin lies over 700 um away
+set index 0
+foreach iterm $::detached_pins {
+  lassign [iterm_centre $iterm] x y
+  set net [tree_buffer dsp_tree_sram${index}_0 clkbuf_16 [list $hub_x $hub_y] [lindex $hub_nets [column_of $x]]]
+  if { abs($x - $hub_x) + abs($y - $hub_y) > 700 } {
+    set net [tree_buffer dsp_tree_sram${index}_1 clkbuf_16 [list [expr { ($x + $hub_x) / 2 }] [expr { ($y + $hub_y) / 2 }]] $net]
+  }
+  $iterm connect [tree_buffer dsp_tree_sram${index}_2 clkbuf_8 [list $x $y] $net]
+  incr index
+}
+
+# The top of the tree is legalized and then held
+detailed_placement
+foreach inst $::tree_cells {
+  $inst setDoNotTouch 1
+}
+utl::report "dsp_clk top: [llength $::tree_cells] cells"
+
+# Trees on the other clocks' nets as found at their sources, and on each dsp
+# group's tap and gate output. The nets of the top are left alone.
+set other_nets {}
+foreach pin [all_registers -clock_pins] {
+  set net [get_nets -quiet -of_objects $pin]
+  if { $net eq "" } {
+    continue
+  }
+  set name [get_full_name $net]
+  if { [string match dsp_tree_* $name] || $name in $::tree_tap_nets || $name in $skipped } {
+    continue
+  }
+  set db_net [$::tree_block findNet $name]
+  set driver ""
+  foreach iterm [$db_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  if { [string match dsp_tree_* $driver] } {
+    continue
+  }
+  if { $name ni $other_nets } {
+    lappend other_nets $name
+  }
+}
+utl::report "Tree builder on [llength $::tree_tap_nets] dsp_clk nets and [llength $other_nets] other clock nets: $other_nets"
+
+# The clock muxes' gates stand at the clock pins and take the raw clocks straight
+# from the pins. They are off their nets while the trees are built, so that the
+# tree builder neither buffers the wire ahead of the dsp and bit-clock muxes nor
+# delays the muxes' own flops to balance them against the trees behind the muxes.
+set mux_gates {}
+foreach inst [$::tree_block getInsts] {
+  if { [regexp {^u_(dsp_clock|bclk)_mux\.u_gate_} [$inst getName]] } {
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getName] in $other_nets } {
+      lappend mux_gates [list $iterm $net]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $inst setDoNotTouch 1
     }
   }
 }
-utl::report [format "Tree kept: %s, latest dsp_clk sink %.3f ns" $best_args $best_latest]
+
+set base_args [expr { [info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : "" }]
+clock_tree_synthesis {*}$base_args -clk_nets [concat $::tree_tap_nets $other_nets]
+foreach pair $mux_gates {
+  lassign $pair iterm net
+  [$iterm getInst] setDoNotTouch 0
+  $iterm connect $net
+  [$iterm getInst] setDoNotTouch 1
+}
+utl::report "[llength $mux_gates] mux gates kept on their clock pins"
+# The PLL pins drive the mux gates and the tree builder's first buffer of the mux
+# flops. That buffer becomes a clkbuf_1, so that both pins carry the same light
+# load ahead of the dsp clock mux.
+foreach port {pll48_clk pll44_clk} {
+  foreach iterm [[$::tree_block findNet $port] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {__(clk)?buf} [[$inst getMaster] getName]] } {
+      replace_cell [$inst getName] sky130_fd_sc_hd__clkbuf_1
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+foreach pair $::tree_late_loads {
+  lassign $pair iterm net
+  set held [[$iterm getInst] isDoNotTouch]
+  [$iterm getInst] setDoNotTouch 0
+  $iterm connect $net
+  [$iterm getInst] setDoNotTouch $held
+}
 
 # The flow's own call only keeps the standing tree. It calls repair_clock_inverters
 # once more ahead of that, which would copy the tree's inverters out to their loads,

@@ -48,7 +48,7 @@ proc size_to_target { inst measure target } {
       set best_master $master
     }
   }
-  $inst swapMaster $best_master
+  replace_cell [$inst getName] [$best_master getName]
   $inst setDoNotTouch $held
   eval $::trim_parasitics
   return $best_error
@@ -122,4 +122,173 @@ proc trim_dsp_root { target adding } {
   utl::report [format "%s as %s: dsp_clk mean arrival %.3f ns" [$first getName] \
     [[$first getMaster] getName] [mean_dsp_arrival]]
   return $first
+}
+
+# Groups of the dsp tree
+# Each load of a hub (dsp_tree_hub*) starts a group: behind any pad cells
+# (dsp_tree_pad*) stands the group's first buffer, clock gate or SRAM branch.
+# Its sinks are the clock pins of registers, latches and macros found below that
+# through buffers, inverters and clock gates.
+proc output_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc single_load { inst } {
+  set output [output_iterm $inst]
+  foreach load [[$output getNet] getITerms] {
+    if { [$load isInputSignal] } {
+      return $load
+    }
+  }
+  return ""
+}
+
+proc tree_groups { } {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![regexp {^dsp_tree_hub} [$inst getName]] } {
+      continue
+    }
+    foreach load [[[output_iterm $inst] getNet] getITerms] {
+      if { ![$load isInputSignal] } {
+        continue
+      }
+      set pads {}
+      while { [string match dsp_tree_pad* [[$load getInst] getName]] } {
+        lappend pads [$load getInst]
+        set load [single_load [$load getInst]]
+      }
+      dict set groups [[$load getInst] getName] [list $load $pads]
+    }
+  }
+  return $groups
+}
+
+proc tree_sinks_below { inst } {
+  set sinks {}
+  set cells [list $inst]
+  while { [llength $cells] } {
+    set cell [lindex $cells end]
+    set cells [lrange $cells 0 end-1]
+    foreach output [$cell getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        if { [$master getType] ne "BLOCK" && [regexp {__(clk)?(buf|inv|dlygate|dlymetal)|dlclkp} [$master getName]] } {
+          lappend cells [$load getInst]
+        } else {
+          lappend sinks "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_sink_arrival { sinks } {
+  set sum 0.0
+  set count 0
+  foreach sink $sinks {
+    set arrival [get_property [get_pins $sink] arrival_max_rise]
+    if { [string is double -strict $arrival] && abs($arrival) < 1e3 } {
+      set sum [expr { $sum + $arrival / 1.05 }]
+      incr count
+    }
+  }
+  return [expr { $count ? $sum / $count : 0.0 }]
+}
+
+# Pad cells from fastest to slowest
+set ::pad_cells {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1 clkdlybuf4s15_2 clkdlybuf4s18_2
+  clkdlybuf4s25_2 clkdlybuf4s50_2}
+
+# Every group's mean arrival is brought to the target, or to the latest group's
+# mean if no target is given: by the size of its pads and, where adding is
+# allowed, by new pads in front of it. A group later than the target is left as
+# it stands. Returns the target.
+proc balance_tree_groups { target adding } {
+  set groups [tree_groups]
+  set sinks [dict create]
+  set means [dict create]
+  dict for { entry record } $groups {
+    set inst [[lindex $record 0] getInst]
+    dict set sinks $entry [tree_sinks_below $inst]
+    dict set means $entry [mean_sink_arrival [dict get $sinks $entry]]
+  }
+  if { $target eq "" } {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  set count 0
+  dict for { entry record } $groups {
+    lassign $record entry_pin pads
+    set measure [list mean_sink_arrival [dict get $sinks $entry]]
+    if { [dict get $means $entry] >= $target && [llength $pads] == 0 } {
+      continue
+    }
+    for { set round 0 } { $round < 4 } { incr round } {
+      if { [llength $pads] } {
+        pad_to_target [lindex $pads end] $measure $target
+      }
+      if { !$adding || $target - [eval $measure] < 0.02 } {
+        break
+      }
+      # Another pad, beside the group's entry
+      set name dsp_tree_pad[incr ::tree_pad_count]
+      set location [lmap value [[$entry_pin getInst] getLocation] { expr { $value / 1000.0 } }]
+      set held [[$entry_pin getInst] isDoNotTouch]
+      [$entry_pin getInst] setDoNotTouch 0
+      set pad [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -load_pins [get_pins $entry/[[$entry_pin getMTerm] getName]] -location $location \
+        -buffer_name $name -net_name ${name}_net]
+      [$entry_pin getInst] setDoNotTouch $held
+      set pad [sta::sta_to_db_inst $pad]
+      $pad setDoNotTouch 1
+      set pads [linsert $pads 0 $pad]
+      eval $::trim_parasitics
+    }
+    # Each pad once more, from the first, since a new pad leaves the earlier ones
+    # sized for less
+    if { [llength $pads] > 1 } {
+      foreach pad $pads {
+        pad_to_target $pad $measure $target
+      }
+    }
+    utl::report [format "dsp_clk group %s: %d sinks, mean %.3f ns (was %.3f), pads %s" $entry \
+      [llength [dict get $sinks $entry]] [eval $measure] [dict get $means $entry] \
+      [lmap cell $pads { regsub {sky130_fd_sc_hd__} [[$cell getMaster] getName] {} }]]
+  }
+  return $target
+}
+set ::tree_pad_count 0
+
+# The pad size that brings the measure nearest the target
+proc pad_to_target { inst measure target } {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set best_master [$inst getMaster]
+  set best_error [expr { abs($target - [eval $measure]) }]
+  foreach cell $::pad_cells {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__$cell]
+    replace_cell [$inst getName] sky130_fd_sc_hd__$cell
+    eval $::trim_parasitics
+    set error [expr { abs($target - [eval $measure]) }]
+    if { $error < $best_error } {
+      set best_error $error
+      set best_master $master
+    }
+  }
+  replace_cell [$inst getName] [$best_master getName]
+  $inst setDoNotTouch $held
+  eval $::trim_parasitics
+  return $best_error
 }

@@ -53,15 +53,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree and repair. CTS_CLUSTER_SIZES and CTS_MAX_SLEWS (in ns) are the sink
-# cluster sizes and leaf slews tried by flow/clock_tree.tcl, 0 for the tree builder's
-# own; 0.2 ns at the slow corner stays under the 150 ps that sign-off allows at the
-# typical one. The root is trimmed so that the mean arrival at the dsp_clk registers
-# reads CTS_TARGET_LATENCY on placement estimates, which lie about 0.1 ns below
-# sign-off's extraction, so that the mean lands on the modulator's 3.3 ns.
+# Clock tree and repair. flow/clock_tree.tcl builds the dsp tree and the tree
+# builder the others; flow/post_cts.tcl balances the dsp tree's groups and brings
+# the mean arrival at its registers to CTS_TARGET_LATENCY on placement estimates,
+# which lie about 0.1 ns below sign-off's extraction, if the tree lands earlier.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_CLUSTER_SIZES = 0 16 20 24 32 40 48 56 64
-export CTS_MAX_SLEWS = 0 0.2
 export CTS_TARGET_LATENCY = 3.2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

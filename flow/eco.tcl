@@ -70,24 +70,10 @@ set ::trim_parasitics {}
 set_mode f48
 trim_dsp_root $::env(ECO_CLOCK_TARGET) 0
 
-# The last copy in front of each SRAM clock pin takes the size that brings the pin
-# nearest the registers' mean
-set mean [mean_dsp_arrival]
-foreach inst [[ord::get_db_block] getInsts] {
-  if { ![string match dsp_clk_sram_* [$inst getName]] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if { [[[$load getInst] getMaster] getType] eq "BLOCK" && abs([pin_arrival $load] - $mean) > 0.05 } {
-        size_to_target $inst [list pin_arrival $load] $mean
-      }
-    }
-  }
-}
+# The dsp tree's groups that land earlier than the modulator's clock get pads up
+# to it on these parasitics. A new pad stands beside its group's first cell, so
+# its short net costs little that the estimate misses.
+balance_tree_groups $::env(ECO_CLOCK_TARGET) 1
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
