@@ -264,7 +264,9 @@ via stacks at the strap ends carry the most current, so the chip's
 connections there should not be narrower than the straps.
 
 The sign-off of the layout of commit 3bb3f71 found a worst drop of 5.1 mV
-(0.28%) inside the block, with every strap fed at both ends. That figure is an
+(0.28%) inside the block. It fed both ends of the straps that the sign-off
+configuration names, which are all 70 VDD straps and 70 of the 71 VSS
+straps, the northernmost VSS strap being left out. That figure is an
 estimate, because the SRAMs are counted at a flat 4 mW each on their
 typical view (see SRAM timing views). We hold the block to the 54 mV
 limit, not to the measured figure, so the chip should keep the full 54 mV in
