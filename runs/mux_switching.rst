@@ -11,7 +11,8 @@ that a reset could still reach a gate latch just before its clock rose. Its
 cases are now directed runs of the bench, and the fix that followed is
 described under Reset scheme review. scan_mode changed at random phase still
 gives runts, and the specification forbids it, so that run is kept only as a
-record.
+record. On the routed netlist of the layout of commit 5c4bbd5 both muxes meet
+both limits at ss and at ff in 100 seeds each (section Routed netlist).
 
 The limits come from "ASRC block specification", section Clocks. No pulse at a
 mux output may be narrower than half the 82.944 MHz period (6.028 ns). A switch
@@ -99,6 +100,13 @@ Target                        Run
                               for each of ``MUX_START_SEEDS`` (1 to 20).
 ``mux-probe-restart``         Restarts of a stopped clock near the end of the 64-cycle window,
                               reported and not judged.
+``mux-sim-routed``            The bench on the two muxes cut out of the routed netlist, with SDF
+                              of the corner ``MUX_CORNER`` (``ss`` or ``ff``), scan_mode in reset.
+``mux-sim-routed-seeds``      ``mux-sim-routed`` for each of ``MUX_ROUTED_SEEDS``, then the
+                              narrowest pulses and slowest switches over all of them.
+``mux-sim-routed-fault``      ``mux-sim-routed`` with the old branch's AND forced low.
+``mux-sim-routed-checks``     ``mux-sim-routed`` with the flops' own timing checks, reported by
+                              instance and not enforced.
 ============================  ====================================================================
 
 A run passes only if the simulator exits cleanly and the bench prints
@@ -439,16 +447,177 @@ the old RTL's stuck dsp_clk and its runts, and a copy of the fixed RTL without
 the stale-block clearing left pll48_clk off the output after power-up with
 pll44 stopped in 8 of 10 random starts.
 
+Routed netlist
+--------------
+
+The bench has run on the routed netlist of the layout that ``make`` built from
+commit 5c4bbd5, at ss_100C_1v60 and at ff_n40C_1v95. Both muxes meet both
+limits at both corners, in seeds 1 to 100 with 200 timed switches a mux each,
+and their slowest switches with the old clock running are within 0.03 cycles
+of the RTL's. The SDF comes from the flow's own extraction of that layout (the hand-off views'
+slow and fast SPEF), because sign-off's extraction of it was not available when
+these runs were made. That layout is not the final one: the outline and the
+clock trees have changed since, and the runs will be repeated on the final
+layout with sign-off's parasitics.
+
+The netlist is flat, and synthesis has given the logic gates of the muxes new
+names, so only their flops, clock gates, ANDs and OR are still named
+``u_dsp_clock_mux.*`` and ``u_bclk_mux.*``. ``scripts/cut_clock_muxes.py``
+starts from those cells and takes in every gate and buffer in front of them,
+back to a top-level port, a register outside the mux or the dsp_clk tree. It
+writes the two muxes as modules with their RTL ports, in which each such stop
+becomes a port:
+
+=============================  ==================================================================
+Port                           Driven in the layout by
+=============================  ==================================================================
+pll48_clk, pll44_clk,          the top-level port of the same name
+i2s_bclk, aes_bclk,
+scan_clk, scan_mode
+rst_n, dsp clock mux           the dsp_rst_n port
+select, dsp clock mux          the CLOCK_CTRL.FAMILY register (``u_ahb_slave.family``)
+rst_n, bit-clock mux           in_rst_n and the last stage of ``u_reset_dsp_input``, the two
+                               inputs of that synchronizer's scan bypass
+select, bit-clock mux          the INPUT_CTRL.SOURCE register (``u_dsp_core.u_regs.source_select``)
+clk, bit-clock mux             each leaf of the dsp_clk tree that reaches a bit-clock mux flop
+clk_out                        the OR3 of the mux
+pll48_on and the other status  their flops in the dsp clock mux
+=============================  ==================================================================
+
+The dsp clock mux is cut with 239 cells, 158 of them unnamed: its logic gates,
+the pll48_clk and pll44_clk trees, and the buffers that placement and repair
+put in front of it. The bit-clock mux is cut with 200 cells, 158 unnamed. Its
+flops are scan flops, and their scan enables are tied low. The bench's dsp_clk
+drives the leaves of the dsp_clk tree directly, because it stands for a leaf
+clock, on which the select and reset registers of the bit-clock mux run too.
+The gates behind aes_enabled, active and switching of the bit-clock mux lie
+outside the cut, so those ports are left undriven, and the directed cases,
+which read them, are not run on the netlist.
+
+``scripts/mux_sdf.tcl`` reads the routed database with the corner's cell
+Liberty and parasitics and writes SDF for the whole block, and the cut keeps
+the entries of its own cells and of the wires between them. The clock gates
+keep their setup, hold and width limits, and a violation turns a gate's output
+unknown as in the RTL runs. The flops' limits are set to zero, because their
+inputs come from the bench or from another clock, where a violation is what the
+synchronizers are there for, while their own paths are timed at sign-off.
+
+The cells' rise and fall delays differ. The OR3 of the dsp clock mux falls
+slowly into the root buffer of the dsp_clk tree (at ss 0.25 ns rising and
+0.80 ns falling from A to X), so a steady clock leaves the mux with a longer
+high phase:
+
+===================  ================  ================  ================  ================
+Source to clk_out    ss rise / fall    ss high phase     ff rise / fall    ff high phase
+===================  ================  ================  ================  ================
+pll48_clk            0.876 / 1.375 ns  +0.500 ns         0.273 / 0.447 ns  +0.174 ns
+pll44_clk            0.894 / 1.356 ns  +0.462 ns         0.278 / 0.439 ns  +0.161 ns
+scan_clk, dsp mux    0.949 / 1.328 ns  +0.379 ns         0.300 / 0.429 ns  +0.129 ns
+i2s_bclk             1.019 / 1.981 ns  +0.962 ns         0.328 / 0.536 ns  +0.208 ns
+aes_bclk             1.108 / 1.994 ns  +0.886 ns         0.354 / 0.539 ns  +0.186 ns
+scan_clk, bit mux    1.848 / 2.654 ns  +0.806 ns         0.642 / 0.806 ns  +0.164 ns
+===================  ================  ================  ================  ================
+
+At ss a steady pll48_clk therefore leaves the mux 6.53 ns high and 5.53 ns
+low. The specification states its 6.028 ns limit for equal rise and fall
+delays ("ASRC block specification", section Clocks), so the judged runs give
+every arc the mean of its rise and fall delays (``MUX_EDGES=equal``), where a
+steady pll48_clk gives 6.028 ns again. Runs with ``MUX_EDGES=extracted`` keep
+the delays apart and report the widths without judging them. The source
+windows come from the same delays, 0.05 ns wider on each side: with equal
+edges 1.074 to 1.189 ns for the dsp clock mux and 1.450 to 2.301 ns for the
+bit-clock mux at ss, 0.309 to 0.415 ns and 0.382 to 0.774 ns at ff.
+
+The first runs failed in seed 18 at ss, where the dsp clock mux output stayed
+unknown from the start. The gate enables and the cut and release bits have no
+reset, and in four states they start unknown. After the 67 ns first reset of
+that seed the pll48 side still saw the cut bit of pll44 unknown through its
+synchronizer, and the gates kept it unknown from then on. The RTL hides this,
+because its if statements take an unknown condition as false. Real flops start
+at 0 or 1, from which ``mux-sim-power-up`` passes, so the routed runs make each
+mux's first reset 1 us longer (``+hold_first_reset``), after which seeds 1 to
+100 pass.
+
+Results with equal edges, seeds 1 to 100 at each corner (``make -j4 -f
+tools/mux.mk mux-sim-routed-seeds MUX_CORNER=ss MUX_ROUTED_SEEDS="$(seq 1
+100)"``), in cycles of the new clock where not given in ns. The RTL column is
+the 500 seeds of the Results section:
+
+=====================================================  ===============  ===============  ===============
+Figure                                                 ss               ff               RTL
+=====================================================  ===============  ===============  ===============
+Runs ending in ``BENCH PASS``                          100 of 100       100 of 100       500 of 500
+Narrowest pulse, dsp clock mux, high / low             6.028 / 6.028    6.028 / 6.028    6.028 / 6.028
+Narrowest pulse, bit-clock mux, high / low             20.000 / 20.000  20.000 / 20.000  20.000 / 20.000
+Slowest switch, dsp clock mux, old running (limit 8)   6.24             6.25             6.27
+Slowest switch, dsp clock mux, old stopped (limit 72)  68.63            68.57            68.96
+Slowest switch, bit-clock mux, old running (limit 8)   7.73             7.70             7.72
+Slowest switch, bit-clock mux, old stopped             11.20            11.18            11.97
+Least slack, bit-clock mux                             0.27             0.30             0.28
+Gate timing violations                                 0                0                0
+=====================================================  ===============  ===============  ===============
+
+The slowest switches are 2.048 MHz to 12.288 MHz in F44 for the bit-clock mux
+and pll44 to pll48 for the dsp clock mux, as on the RTL. Seed 1 at ss, for
+example:
+
+.. code-block:: text
+
+   dsp clock mux: 163 switches with the old clock running, 37 with it stopped, 14 reversal bursts,
+     15 resets, 17 scan_mode entries, 13516 pulses measured, 64 ambiguous output rises
+     dsp clock mux narrowest high 6.028 ns, narrowest low 6.028 ns, 0 violations
+   bit-clock mux: 163 switches with the old clock running, 37 with it stopped, 4 reversal bursts,
+     18 resets, 9 scan_mode entries, 12844 pulses measured, 141 ambiguous output rises
+     bit-clock mux narrowest high 20.000 ns, narrowest low 20.000 ns, 0 violations
+   BENCH PASS seed 1
+
+With the extracted edges (seeds 1 to 20 at each corner) every run passes its
+switch limits, and the narrowest pulses are those of a steady clock through
+the mux, so a switch never makes a pulse narrower than the mux makes of a
+running clock:
+
+=============================  ==================  ==================
+Narrowest pulse, high / low    ss                  ff
+=============================  ==================  ==================
+dsp clock mux                  6.528 / 5.528 ns    6.202 / 5.854 ns
+bit-clock mux (scan_clk)       20.806 / 19.194 ns  20.165 / 19.835 ns
+=============================  ==================  ==================
+
+``mux-sim-routed-checks`` runs seed 1 with the flops' own limits reported and
+not enforced. At ss 2,201 of its 2,216 violations are setup violations at the
+first stage of a synchronizer. The other 15 come within 2.5 ns of an edge of a
+reset or of the bit-clock select, which reach those flops from another clock
+by design: in scan_mode every reset passes its synchronizer, the bit-clock
+mux's beat flops take their reset directly, a reset drops a gate's request at
+once, and the bit-clock select reaches the enable flops through gates alone. At
+ff 396 of 399 are at a first stage, and the other three follow reset edges in
+the same way. None falls on a path within one clock.
+
+``mux-sim-routed-fault`` forces the old branch's AND low at each running switch
+and fails at both corners, with 69 violations at ss and 74 at ff in seed 1:
+
+.. code-block:: text
+
+   dsp clock mux VIOLATION seed 1 at 1591.252 ns: high pulse of 4.762 ns ending at 1591.252 ns (switch from pll48 selected at 1590.406 ns)
+   dsp clock mux narrowest high 0.547 ns, narrowest low 6.028 ns, 63 violations
+   bit-clock mux narrowest high 0.838 ns, narrowest low 20.000 ns, 6 violations
+
+Not run on the netlist: the directed cases of the reset scheme review and the
+restart probe, which need the status ports; power-up from random register
+values; scan_mode changed at random phase; the Verilator cross-check; and the
+typical corner. Nothing was run with sign-off's own parasitics yet.
+
 Not checked
 -----------
 
-The routed netlist has not been run. It is flat, so the muxes must first be kept
-as modules or cut out with their ports. Pulse widths with real, unequal rise and
-fall delays are therefore unmeasured, and so is the 6.028 ns limit against
-duty-cycle distortion. The flops of the RTL have no clock-to-output delay, so
-races between an enable flop and its gate's clock are only as good as the
-zero-delay ordering, and the gates' hold limit is left at zero. The setup limit
-of 0.3 ns is one figure for every slew and corner. A switch towards a stopped
+The routed netlist has run only on the layout of commit 5c4bbd5, with the
+flow's own extraction and not sign-off's, and only in the random runs. Its
+pulse widths with unequal rise and fall delays are reported and not judged,
+since the specification's limit assumes equal delays. On the RTL the flops
+have no clock-to-output delay, so races between an enable flop and its gate's
+clock are only as good as the zero-delay ordering there, the gates' hold limit
+is left at zero, and the setup limit of 0.3 ns is one figure for every slew
+and corner. A switch towards a stopped
 clock, and a clock stopping during a switch, are not timed, apart from the
 directed restarts above. The gate enables have no reset, so in four states a
 mux output is unknown after power-up until each running clock has fallen once
