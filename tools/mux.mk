@@ -184,10 +184,16 @@ define mux_routed_run
 	(exit $$status); $(call mux_check,$(3))
 endef
 
-.PHONY: mux-sim-routed mux-sim-routed-seeds mux-sim-routed-fault mux-sim-routed-checks mux-routed-files
+.PHONY: mux-sim-routed mux-sim-routed-seeds mux-sim-routed-fault mux-sim-routed-checks mux-routed-files FORCE
 
-$(MUX_ROUTED)/asrc.sdf: $(MUX_DATABASE) $(MUX_SPEF) scripts/mux_sdf.tcl
+# The SDF is written again whenever another database, netlist or SPEF is named
+MUX_ROUTED_INPUTS = $(MUX_DATABASE) $(MUX_FLAT_NETLIST) $(MUX_SPEF)
+
+$(MUX_ROUTED)/inputs: FORCE
 	mkdir -p $(MUX_ROUTED)
+	echo "$(MUX_ROUTED_INPUTS)" | cmp -s - $@ || echo "$(MUX_ROUTED_INPUTS)" > $@
+
+$(MUX_ROUTED)/asrc.sdf: $(MUX_DATABASE) $(MUX_SPEF) $(MUX_ROUTED)/inputs scripts/mux_sdf.tcl
 	DATABASE=$(MUX_DATABASE) SPEF=$(MUX_SPEF) SDF=$@ LIBERTY_FILES="$(MUX_LIBERTY) $(MUX_SRAM_LIBS)" \
 	  $(MUX_ROUTER) -no_init -threads 4 -exit scripts/mux_sdf.tcl > $(MUX_ROUTED)/sdf.log 2>&1 || \
 	  { tail -20 $(MUX_ROUTED)/sdf.log; rm -f $@; exit 1; }
