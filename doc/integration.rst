@@ -103,11 +103,14 @@ modulator, may take up to 7.8 ns (8.49 ns) from that edge to reach our pin.
 The port follows the valid/ready rules of "ASRC block interface", section
 Modulator port.
 
-The sign-off of the layout of commit 3bb3f71 found the mean dsp_clk arrival
-at 3.34 ns in F48, and the port, timed against a modulator clock fixed 3.3 ns
-after the PLL pins, kept +1.97 ns of setup and +0.84 ns of hold (run record
-"Sign-off of the layout at RTL freeze"). The table of every clock tree of the
-current layout is in the run table "Timing by mode and clock".
+On the layout of commit 5c4bbd5, with sign-off's extraction at ss, the
+dsp_clk registers see the clock 3.13 to 3.65 ns after pll48_clk in F48 (mean
+3.34 ns) and 3.14 to 3.66 ns after pll44_clk in F44 (mean 3.35 ns), so the
+latest of them lie up to 66 ps above the window (run table "Timing by mode and
+clock"). The sign-off of the layout of commit 3bb3f71 timed the port against a
+modulator clock fixed 3.3 ns after the PLL pins, on the flow's parasitics, and
+found +1.97 ns of setup and +0.84 ns of hold (run record "Sign-off of the
+layout at RTL freeze").
 
 Other inputs
 ~~~~~~~~~~~~
@@ -321,11 +324,13 @@ Status
 
 The whole sign-off passed on the layout of commit 3bb3f71 (run record
 "Sign-off of the layout at RTL freeze"), but the block is not yet signed off.
-The dsp_clk tree of that layout reached its registers 3.13 to 3.65 ns after
-pll48_clk, over the top of its window. The following are still open:
+The layout of commit 5c4bbd5 gives the same clock tree figures on sign-off's
+extraction (run table "Timing by mode and clock"), and these are still open:
 
-- the insertion-delay window of the dsp_clk tree, whose figures for the
-  current layout are in the run table "Timing by mode and clock",
+- the dsp_clk tree reaches its registers up to 3.66 ns after the PLL pins in
+  F48 and F44, over the 3.6 ns top of its window, and up to 3.72 ns after
+  scan_clk in shift, over the 3.5 ns that holds there,
+- in shift the bit-clock tree reaches 3.502 ns, 2 ps over its limit,
 - the clock mux simulation of the routed netlist. The simulation has run on
   the RTL with the kit's cell models (run record "Clock mux switching"), where
   every switch met its limit and no pulse was narrower than 6.028 ns,
