@@ -331,9 +331,10 @@ extraction (run table "Timing by mode and clock"), and these are still open:
   F48 and F44, over the 3.6 ns top of its window, and up to 3.72 ns after
   scan_clk in shift, over the 3.5 ns that holds there,
 - in shift the bit-clock tree reaches 3.502 ns, 2 ps over its limit,
-- the clock mux simulation of the routed netlist. The simulation has run on
-  the RTL with the kit's cell models (run record "Clock mux switching"), where
-  every switch met its limit and no pulse was narrower than 6.028 ns,
+- the clock mux simulation on sign-off's extraction. It has run on the
+  routed netlist of the layout of commit 5c4bbd5 with the flow's own
+  extraction at ss and ff, where both muxes met both limits in 100 seeds each
+  (run record "Clock mux switching", section Routed netlist),
 - every figure that rests on the SRAMs' typical view (see SRAM timing views).
 
 Timing models
