@@ -180,10 +180,14 @@ check-views: compare-models check-view-sdc
 check-views-cases: compare-models-case check-view-sdc-case
 
 # Every modulator and serial input arc of each model against a full timing run of
-# the final database on the same parasitics
+# the final database on the same parasitics. MODEL_COMPARE_OPTIONS can name other
+# parasitics (--spef CORNER=FILE) or fewer families and corners.
+MODEL_COMPARE_OPTIONS ?=
+
 compare-models:
 	mkdir -p $(VIEW_CHECKS)
-	$(call compare_models,$(VIEW_DATABASE),$(VIEWS),,$(VIEW_CHECKS)/models) > $(VIEW_CHECKS)/models.txt \
+	$(call compare_models,$(VIEW_DATABASE),$(VIEWS),$(MODEL_COMPARE_OPTIONS),$(VIEW_CHECKS)/models) \
+	  > $(VIEW_CHECKS)/models.txt \
 	  || (cat $(VIEW_CHECKS)/models.txt; false)
 	cat $(VIEW_CHECKS)/models.txt
 

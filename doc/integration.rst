@@ -462,4 +462,18 @@ difference at 8.8 ps (ss). ``make check-views-cases`` runs both checks on bad
 inputs: the slow F48 model with the setup of mod_ready moved by 50 ps, and
 two copies of the constraints, one that sources the sign-off helper and one
 whose port delays refer to a register that the netlist lacks. Each of them
-fails. The models have not been compared with sign-off's own extraction.
+fails.
+
+The models have not been compared with sign-off's own extraction. Note that
+two extractions of the same database with the same rules disagree. The
+layout flow's final extraction (6_final.spef of commit 5c4bbd5) gives 6% less
+net capacitance in total than the extraction of the views (412.5 against
+440.5 pF). Timed
+on it, the dsp clock tree is about 110 ps faster. The slow F48 model's
+clock-to-output arcs then read 120 to 167 ps later than the timing run, its
+mod_ready setup 109 ps looser and its hold 109 ps tighter, and the serial
+inputs move by up to 61 ps. Until sign-off's parasitics settle which
+extraction holds, the modulator arcs at ss are uncertain by about 170 ps, and
+the early clock-to-output and the mod_ready setup are the optimistic ones if
+the lighter extraction is right. ``make compare-models MODEL_COMPARE_OPTIONS="--spef
+ss_100C_1v60=FILE"`` repeats the comparison on other parasitics.
