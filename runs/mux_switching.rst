@@ -122,6 +122,12 @@ bench drives only those ports. Note that a netlist with unequal rise and fall
 delays shortens one phase of a steady 82.944 MHz clock below 6.028 ns, which
 this bench reports as a violation.
 
+The routed targets read the database and netlist in ``MUX_RESULTS`` (the
+flow's results by default) and the corner's SPEF from ``MUX_PARASITICS``
+(sign-off's output folder by default), or from ``MUX_SPEF``. ``MUX_EDGES``
+chooses equal or extracted rise and fall delays, as described under Routed
+netlist, and each run must also find an SDF entry for every cell.
+
 Results
 -------
 
@@ -454,11 +460,10 @@ The bench has run on the routed netlist of the layout that ``make`` built from
 commit 5c4bbd5, at ss_100C_1v60 and at ff_n40C_1v95. Both muxes meet both
 limits at both corners, in seeds 1 to 100 with 200 timed switches a mux each,
 and their slowest switches with the old clock running are within 0.03 cycles
-of the RTL's. The SDF comes from the flow's own extraction of that layout (the hand-off views'
-slow and fast SPEF), because sign-off's extraction of it was not available when
-these runs were made. That layout is not the final one: the outline and the
-clock trees have changed since, and the runs will be repeated on the final
-layout with sign-off's parasitics.
+of the RTL's. The SDF comes from sign-off's own extraction of that layout, the
+same parasitics as the requirement 7 table of that commit. That layout is not
+the final one: the outline and the dsp_clk tree have changed since, and the
+runs will be repeated on the final layout.
 
 The netlist is flat, and synthesis has given the logic gates of the muxes new
 names, so only their flops, clock gates, ANDs and OR are still named
@@ -481,7 +486,8 @@ rst_n, bit-clock mux           in_rst_n and the last stage of ``u_reset_dsp_inpu
 select, bit-clock mux          the INPUT_CTRL.SOURCE register (``u_dsp_core.u_regs.source_select``)
 clk, bit-clock mux             each leaf of the dsp_clk tree that reaches a bit-clock mux flop
 clk_out                        the OR3 of the mux
-pll48_on and the other status  their flops in the dsp clock mux
+pll48_on, pll44_on,            their flops in the dsp clock mux
+pll48_blocked, pll44_blocked
 =============================  ==================================================================
 
 The dsp clock mux is cut with 239 cells, 158 of them unnamed: its logic gates,
@@ -503,19 +509,19 @@ inputs come from the bench or from another clock, where a violation is what the
 synchronizers are there for, while their own paths are timed at sign-off.
 
 The cells' rise and fall delays differ. The OR3 of the dsp clock mux falls
-slowly into the root buffer of the dsp_clk tree (at ss 0.25 ns rising and
-0.80 ns falling from A to X), so a steady clock leaves the mux with a longer
-high phase:
+slowly into the root buffer of the dsp_clk tree (from A to X 0.25 ns rising
+and 0.79 ns falling at ss, 0.09 and 0.24 ns at ff), so a steady clock leaves
+the mux with a longer high phase:
 
 ===================  ================  ================  ================  ================
 Source to clk_out    ss rise / fall    ss high phase     ff rise / fall    ff high phase
 ===================  ================  ================  ================  ================
-pll48_clk            0.876 / 1.375 ns  +0.500 ns         0.273 / 0.447 ns  +0.174 ns
-pll44_clk            0.894 / 1.356 ns  +0.462 ns         0.278 / 0.439 ns  +0.161 ns
-scan_clk, dsp mux    0.949 / 1.328 ns  +0.379 ns         0.300 / 0.429 ns  +0.129 ns
-i2s_bclk             1.019 / 1.981 ns  +0.962 ns         0.328 / 0.536 ns  +0.208 ns
-aes_bclk             1.108 / 1.994 ns  +0.886 ns         0.354 / 0.539 ns  +0.186 ns
-scan_clk, bit mux    1.848 / 2.654 ns  +0.806 ns         0.642 / 0.806 ns  +0.164 ns
+pll48_clk            0.866 / 1.367 ns  +0.501 ns         0.270 / 0.445 ns  +0.174 ns
+pll44_clk            0.880 / 1.345 ns  +0.465 ns         0.275 / 0.436 ns  +0.161 ns
+scan_clk, dsp mux    0.937 / 1.319 ns  +0.382 ns         0.297 / 0.427 ns  +0.130 ns
+i2s_bclk             1.014 / 1.976 ns  +0.962 ns         0.331 / 0.538 ns  +0.207 ns
+aes_bclk             1.104 / 1.990 ns  +0.886 ns         0.358 / 0.542 ns  +0.184 ns
+scan_clk, bit mux    1.846 / 2.654 ns  +0.808 ns         0.646 / 0.809 ns  +0.163 ns
 ===================  ================  ================  ================  ================
 
 At ss a steady pll48_clk therefore leaves the mux 6.53 ns high and 5.53 ns
@@ -525,23 +531,29 @@ every arc the mean of its rise and fall delays (``MUX_EDGES=equal``), where a
 steady pll48_clk gives 6.028 ns again. Runs with ``MUX_EDGES=extracted`` keep
 the delays apart and report the widths without judging them. The source
 windows come from the same delays, 0.05 ns wider on each side: with equal
-edges 1.074 to 1.189 ns for the dsp clock mux and 1.450 to 2.301 ns for the
-bit-clock mux at ss, 0.309 to 0.415 ns and 0.382 to 0.774 ns at ff.
+edges 1.062 to 1.177 ns for the dsp clock mux and 1.445 to 2.300 ns for the
+bit-clock mux at ss, 0.306 to 0.412 ns and 0.384 to 0.778 ns at ff. The
+bit-clock window is the wider one, because scan_clk reaches that mux through
+repeaters added in the layout. Up to 1.1% of the output rises fit two sources
+and count for both.
 
-The first runs failed in seed 18 at ss, where the dsp clock mux output stayed
-unknown from the start. The gate enables and the cut and release bits have no
-reset, and in four states they start unknown. After the 67 ns first reset of
-that seed the pll48 side still saw the cut bit of pll44 unknown through its
-synchronizer, and the gates kept it unknown from then on. The RTL hides this,
-because its if statements take an unknown condition as false. Real flops start
-at 0 or 1, from which ``mux-sim-power-up`` passes, so the routed runs make each
+The first runs failed with outputs that stayed unknown from the start. The
+gate enables and the cut and release bits have no reset, and in four states
+they start unknown. In seed 1 aes_bclk had not yet fallen when the bit-clock
+mux left its first reset, and in seed 18 the first reset of the dsp clock mux
+ended after 67 ns, before the pll48 side had seen its own cut bit through the
+synchronizer, so its release bit turned unknown and held the request of pll48
+unknown from then on. The RTL hides this, because its if statements take an
+unknown condition as false. Real flops start at 0 or 1, and from random
+start values the RTL passes ``mux-sim-power-up``, so the routed runs make each
 mux's first reset 1 us longer (``+hold_first_reset``), after which seeds 1 to
 100 pass.
 
 Results with equal edges, seeds 1 to 100 at each corner (``make -j4 -f
 tools/mux.mk mux-sim-routed-seeds MUX_CORNER=ss MUX_ROUTED_SEEDS="$(seq 1
-100)"``), in cycles of the new clock where not given in ns. The RTL column is
-the 500 seeds of the Results section:
+100)" MUX_PARASITICS=...``, and the same with ``MUX_CORNER=ff``), in cycles of
+the new clock where not given in ns. The RTL column is the 500 seeds of the
+Results section:
 
 =====================================================  ===============  ===============  ===============
 Figure                                                 ss               ff               RTL
@@ -564,10 +576,10 @@ example:
 .. code-block:: text
 
    dsp clock mux: 163 switches with the old clock running, 37 with it stopped, 14 reversal bursts,
-     15 resets, 17 scan_mode entries, 13516 pulses measured, 64 ambiguous output rises
+     15 resets, 17 scan_mode entries, 13516 pulses measured, 66 ambiguous output rises
      dsp clock mux narrowest high 6.028 ns, narrowest low 6.028 ns, 0 violations
    bit-clock mux: 163 switches with the old clock running, 37 with it stopped, 4 reversal bursts,
-     18 resets, 9 scan_mode entries, 12844 pulses measured, 141 ambiguous output rises
+     18 resets, 9 scan_mode entries, 12844 pulses measured, 144 ambiguous output rises
      bit-clock mux narrowest high 20.000 ns, narrowest low 20.000 ns, 0 violations
    BENCH PASS seed 1
 
@@ -579,18 +591,18 @@ running clock:
 =============================  ==================  ==================
 Narrowest pulse, high / low    ss                  ff
 =============================  ==================  ==================
-dsp clock mux                  6.528 / 5.528 ns    6.202 / 5.854 ns
-bit-clock mux (scan_clk)       20.806 / 19.194 ns  20.165 / 19.835 ns
+dsp clock mux                  6.529 / 5.527 ns    6.203 / 5.853 ns
+bit-clock mux (scan_clk)       20.808 / 19.192 ns  20.163 / 19.837 ns
 =============================  ==================  ==================
 
 ``mux-sim-routed-checks`` runs seed 1 with the flops' own limits reported and
-not enforced. At ss 2,201 of its 2,216 violations are setup violations at the
+not enforced. At ss 2,204 of its 2,219 violations are setup violations at the
 first stage of a synchronizer. The other 15 come within 2.5 ns of an edge of a
 reset or of the bit-clock select, which reach those flops from another clock
 by design: in scan_mode every reset passes its synchronizer, the bit-clock
 mux's beat flops take their reset directly, a reset drops a gate's request at
 once, and the bit-clock select reaches the enable flops through gates alone. At
-ff 396 of 399 are at a first stage, and the other three follow reset edges in
+ff 395 of 398 are at a first stage, and the other three follow reset edges in
 the same way. None falls on a path within one clock.
 
 ``mux-sim-routed-fault`` forces the old branch's AND low at each running switch
@@ -598,20 +610,20 @@ and fails at both corners, with 69 violations at ss and 74 at ff in seed 1:
 
 .. code-block:: text
 
-   dsp clock mux VIOLATION seed 1 at 1591.252 ns: high pulse of 4.762 ns ending at 1591.252 ns (switch from pll48 selected at 1590.406 ns)
-   dsp clock mux narrowest high 0.547 ns, narrowest low 6.028 ns, 63 violations
-   bit-clock mux narrowest high 0.838 ns, narrowest low 20.000 ns, 6 violations
+   dsp clock mux VIOLATION seed 1 at 1591.246 ns: high pulse of 4.766 ns ending at 1591.246 ns (switch from pll48 selected at 1590.406 ns)
+   dsp clock mux narrowest high 0.550 ns, narrowest low 6.028 ns, 63 violations
+   bit-clock mux narrowest high 0.837 ns, narrowest low 20.000 ns, 6 violations
 
 Not run on the netlist: the directed cases of the reset scheme review and the
 restart probe, which need the status ports; power-up from random register
 values; scan_mode changed at random phase; the Verilator cross-check; and the
-typical corner. Nothing was run with sign-off's own parasitics yet.
+typical corner.
 
 Not checked
 -----------
 
-The routed netlist has run only on the layout of commit 5c4bbd5, with the
-flow's own extraction and not sign-off's, and only in the random runs. Its
+The routed netlist has run only on the layout of commit 5c4bbd5, and only in
+the random runs. Its
 pulse widths with unequal rise and fall delays are reported and not judged,
 since the specification's limit assumes equal delays. On the RTL the flops
 have no clock-to-output delay, so races between an enable flop and its gate's
