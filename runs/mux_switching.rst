@@ -11,8 +11,9 @@ that a reset could still reach a gate latch just before its clock rose. Its
 cases are now directed runs of the bench, and the fix that followed is
 described under Reset scheme review. scan_mode changed at random phase still
 gives runts, and the specification forbids it, so that run is kept only as a
-record. On the routed netlist of the layout of commit 5c4bbd5 both muxes meet
-both limits at ss and at ff in 100 seeds each (section Routed netlist).
+record. On the routed netlists of the layouts of commits 5c4bbd5 and ab82330
+both muxes meet both limits at ss and at ff in 100 seeds each (section Routed
+netlist).
 
 The limits come from "ASRC block specification", section Clocks. No pulse at a
 mux output may be narrower than half the 82.944 MHz period (6.028 ns). A switch
@@ -456,14 +457,15 @@ pll44 stopped in 8 of 10 random starts.
 Routed netlist
 --------------
 
-The bench has run on the routed netlist of the layout that ``make`` built from
-commit 5c4bbd5, at ss_100C_1v60 and at ff_n40C_1v95. Both muxes meet both
-limits at both corners, in seeds 1 to 100 with 200 timed switches a mux each,
-and their slowest switches with the old clock running are within 0.03 cycles
-of the RTL's. The SDF comes from sign-off's own extraction of that layout, the
-same parasitics as the requirement 7 table of that commit. That layout is not
-the final one: the outline and the dsp_clk tree have changed since, and the
-runs will be repeated on the final layout.
+The bench has run on the routed netlists of two layouts, at ss_100C_1v60 and
+at ff_n40C_1v95: the layout that ``make`` built from commit 5c4bbd5, and the
+layout of commit ab82330, which has the outline at the die-area goal and the
+project's own dsp_clk tree. The SDF comes from sign-off's own extraction of
+each layout (for commit 5c4bbd5 the same parasitics as its requirement 7
+table). Both muxes meet both limits on both layouts at both corners, in seeds 1
+to 100 with 200 timed switches a mux each. Neither layout is yet the final
+one, and the runs will be repeated on the final layout. The figures below are
+of the layout of commit 5c4bbd5 unless the layout of commit ab82330 is named.
 
 The netlist is flat, and synthesis has given the logic gates of the muxes new
 names, so only their flops, clock gates, ANDs and OR are still named
@@ -492,7 +494,8 @@ pll48_blocked, pll44_blocked
 
 The dsp clock mux is cut with 239 cells, 158 of them unnamed: its logic gates,
 the pll48_clk and pll44_clk trees, and the buffers that placement and repair
-put in front of it. The bit-clock mux is cut with 200 cells, 158 unnamed. Its
+put in front of it. The bit-clock mux is cut with 200 cells, 158 unnamed. On
+the layout of commit ab82330 they have 216 and 171 cells. Its
 flops are scan flops, and their scan enables are tied low. The bench's dsp_clk
 drives the leaves of the dsp_clk tree directly, because it stands for a leaf
 clock, on which the select and reset registers of the bit-clock mux run too.
@@ -525,7 +528,8 @@ scan_clk, bit mux    1.846 / 2.654 ns  +0.808 ns         0.646 / 0.809 ns  +0.16
 ===================  ================  ================  ================  ================
 
 At ss a steady pll48_clk therefore leaves the mux 6.53 ns high and 5.53 ns
-low. The specification states its 6.028 ns limit for equal rise and fall
+low. On the layout of commit ab82330 the pll48_clk path takes 1.016 ns rising
+and 1.488 ns falling at ss, 0.472 ns apart. The specification states its 6.028 ns limit for equal rise and fall
 delays ("ASRC block specification", section Clocks), so the judged runs give
 every arc the mean of its rise and fall delays (``MUX_EDGES=equal``), where a
 steady pll48_clk gives 6.028 ns again. Runs with ``MUX_EDGES=extracted`` keep
@@ -551,27 +555,31 @@ mux's first reset 1 us longer (``+hold_first_reset``), after which seeds 1 to
 
 Results with equal edges, seeds 1 to 100 at each corner (``make -j4 -f
 tools/mux.mk mux-sim-routed-seeds MUX_CORNER=ss MUX_ROUTED_SEEDS="$(seq 1
-100)" MUX_PARASITICS=...``, and the same with ``MUX_CORNER=ff``), in cycles of
-the new clock where not given in ns. The RTL column is the 500 seeds of the
-Results section:
+100)" MUX_RESULTS=... MUX_PARASITICS=...``, and the same with
+``MUX_CORNER=ff``), in cycles of the new clock where not given in ns. The RTL
+column is the 500 seeds of the Results section:
 
-=====================================================  ===============  ===============  ===============
-Figure                                                 ss               ff               RTL
-=====================================================  ===============  ===============  ===============
-Runs ending in ``BENCH PASS``                          100 of 100       100 of 100       500 of 500
-Narrowest pulse, dsp clock mux, high / low             6.028 / 6.028    6.028 / 6.028    6.028 / 6.028
-Narrowest pulse, bit-clock mux, high / low             20.000 / 20.000  20.000 / 20.000  20.000 / 20.000
-Slowest switch, dsp clock mux, old running (limit 8)   6.24             6.25             6.27
-Slowest switch, dsp clock mux, old stopped (limit 72)  68.63            68.57            68.96
-Slowest switch, bit-clock mux, old running (limit 8)   7.73             7.70             7.72
-Slowest switch, bit-clock mux, old stopped             11.20            11.18            11.97
-Least slack, bit-clock mux                             0.27             0.30             0.28
-Gate timing violations                                 0                0                0
-=====================================================  ===============  ===============  ===============
+=====================================================  ===============  ===============  ===============  ===============  ===============
+Figure                                                 5c4bbd5, ss      5c4bbd5, ff      ab82330, ss      ab82330, ff      RTL
+=====================================================  ===============  ===============  ===============  ===============  ===============
+Runs ending in ``BENCH PASS``                          100 of 100       100 of 100       100 of 100       100 of 100       500 of 500
+Narrowest pulse, dsp clock mux, high / low             6.028 / 6.028    6.028 / 6.028    6.028 / 6.028    6.028 / 6.028    6.028 / 6.028
+Narrowest pulse, bit-clock mux, high / low             20.000 / 20.000  20.000 / 20.000  20.000 / 20.000  20.000 / 20.000  20.000 / 20.000
+Slowest switch, dsp clock mux, old running (limit 8)   6.24             6.25             6.50             6.33             6.27
+Slowest switch, dsp clock mux, old stopped (limit 72)  68.63            68.57            68.64            68.58            68.96
+Slowest switch, bit-clock mux, old running (limit 8)   7.73             7.70             7.75             7.70             7.72
+Slowest switch, bit-clock mux, old stopped             11.20            11.18            11.20            11.18            11.97
+Least slack, bit-clock mux                             0.27             0.30             0.25             0.30             0.28
+Gate timing violations                                 0                0                0                0                0
+=====================================================  ===============  ===============  ===============  ===============  ===============
 
-The slowest switches are 2.048 MHz to 12.288 MHz in F44 for the bit-clock mux
-and pll44 to pll48 for the dsp clock mux, as on the RTL. Seed 1 at ss, for
-example:
+The slowest switches are 2.048 MHz to 12.288 MHz for the bit-clock mux and
+pll44 to pll48 for the dsp clock mux, as on the RTL. The dsp clock mux
+switches about a quarter cycle later on the layout of commit ab82330. There the
+mux flops take their PLL clock 0.5 to 0.6 ns after the gates do, against about
+3.2 ns on the layout of commit 5c4bbd5 (at ss), where a select change can come
+up to 2.6 ns later and still be taken in the same cycle. Seed 1 at ss on the
+layout of commit 5c4bbd5, for example:
 
 .. code-block:: text
 
@@ -588,25 +596,29 @@ switch limits, and the narrowest pulses are those of a steady clock through
 the mux, so a switch never makes a pulse narrower than the mux makes of a
 running clock:
 
-=============================  ==================  ==================
-Narrowest pulse, high / low    ss                  ff
-=============================  ==================  ==================
-dsp clock mux                  6.529 / 5.527 ns    6.203 / 5.853 ns
-bit-clock mux (scan_clk)       20.808 / 19.192 ns  20.163 / 19.837 ns
-=============================  ==================  ==================
+=============================  ==================  ==================  ==================  ==================
+Narrowest pulse, high / low    5c4bbd5, ss         5c4bbd5, ff         ab82330, ss         ab82330, ff
+=============================  ==================  ==================  ==================  ==================
+dsp clock mux                  6.529 / 5.527 ns    6.203 / 5.853 ns    6.501 / 5.555 ns    6.183 / 5.873 ns
+bit-clock mux (scan_clk)       20.808 / 19.192 ns  20.163 / 19.837 ns  20.758 / 19.242 ns  20.146 / 19.854 ns
+=============================  ==================  ==================  ==================  ==================
 
 ``mux-sim-routed-checks`` runs seed 1 with the flops' own limits reported and
 not enforced. At ss 2,204 of its 2,219 violations are setup violations at the
-first stage of a synchronizer. The other 15 come within 2.5 ns of an edge of a
+first stage of a synchronizer. The other 15 come within 5 ns of an edge of a
 reset or of the bit-clock select, which reach those flops from another clock
 by design: in scan_mode every reset passes its synchronizer, the bit-clock
 mux's beat flops take their reset directly, a reset drops a gate's request at
 once, and the bit-clock select reaches the enable flops through gates alone. At
 ff 395 of 398 are at a first stage, and the other three follow reset edges in
-the same way. None falls on a path within one clock.
+the same way. On the layout of commit ab82330 2,193 of 2,208 at ss and 408 of
+412 at ff are at a first stage, and the others follow a reset edge within
+5 ns. None falls on a path within one clock.
 
 ``mux-sim-routed-fault`` forces the old branch's AND low at each running switch
-and fails at both corners, with 69 violations at ss and 74 at ff in seed 1:
+and fails at both corners on both layouts, in seed 1 with 69 violations at ss
+and 74 at ff on the layout of commit 5c4bbd5, and 70 and 75 on that of commit
+ab82330:
 
 .. code-block:: text
 
@@ -622,8 +634,8 @@ typical corner.
 Not checked
 -----------
 
-The routed netlist has run only on the layout of commit 5c4bbd5, and only in
-the random runs. Its
+The routed netlist has run only on the layouts of commits 5c4bbd5 and ab82330,
+and only in the random runs. Its
 pulse widths with unequal rise and fall delays are reported and not judged,
 since the specification's limit assumes equal delays. On the RTL the flops
 have no clock-to-output delay, so races between an enable flop and its gate's
