@@ -364,9 +364,11 @@ simulation (``make -f tools/mux.mk mux-sim-review``).
        insertion-delay limits the worst switch is then 649.69 ns, 7.98 cycles
        ("ASRC block specification", section Clocks).
      - Sign-off timing in f48 and f44, where the bounds are path delays. A
-       timing run on the routed layout of commit 5c4bbd5 with the flow's
-       parasitics at ss: +0.61 ns on the requests and +0.52 ns on the
-       enables in both modes, and the 12 ns bound kept in shift.
+       timing run on the routed layout of commit 5c4bbd5 with sign-off's
+       extraction at ss: +0.56 ns on the requests and +0.51 ns on the
+       enables in both modes, the 12 ns bound kept in shift, and 7.89 cycles
+       for the worst switch from the measured paths (run record "Bit-clock
+       switch crossings").
    * - R3-6
      - The scan_mode rule had no minimum time after the resets, and a bit
        clock's gate can pass a high phase for up to 488 ns after in_rst_n.
