@@ -403,8 +403,8 @@ in_bclk_aes, which are physically exclusive. All other domains are
 asynchronous to each other. Every crossing passes a synchronizer and is
 bounded to 12 ns of data delay, ignoring clock latency, with no hold check.
 The three crossings that a bit-clock switch waits on have tighter bounds,
-derived below.
-The exclusive pair behind the bit-clock mux is the only clock group.
+derived below. The exclusive pair behind the bit-clock mux is the only clock
+group.
 
 The block is timed in three modes on one netlist and one layout.
 
@@ -463,10 +463,11 @@ comes back.
 A switch from I2S to AES3 goes through the steps below, and a switch back is
 the same with the branches exchanged. We count it from the dsp_clk edge that
 changes the select at its register to the first rising edge of aes_bclk at
-the mux output, with nominal periods and bit clocks of 50% duty cycle. Each
-step ends at an edge of the register that takes the new value, and the bit
-clocks are asynchronous to dsp_clk, so once the value has arrived a step can
-take up to one period of that register's clock.
+the mux output, with nominal periods and bit clocks of 50% duty cycle. T_old
+and T_new are the periods of the old and the new bit clock, and T_dsp that of
+dsp_clk. Each step ends at an edge of the register that takes the new value,
+and the bit clocks are asynchronous to dsp_clk, so once the value has arrived
+a step can take up to one period of that register's clock.
 
 ====  ==========================================================  ===================
 Step  Event                                                       Longest time
