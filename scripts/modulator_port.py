@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Modulator port timed against a modulator clock fixed after the PLL pins, in f48 and f44."""
+"""Modulator port timed against the modulator's clock in f48 and f44, setup at ss and hold at ff."""
 
 import argparse
 import concurrent.futures
@@ -14,10 +14,12 @@ MODES = ["f48", "f44"]
 PORT = "mod_*"
 CLOCK = "dsp_clk"
 
-# The modulator's clock lands 3.3 ns after the PLL pins (specification, Clock trees)
+# The modulator's clock lands 3.3 ns after the PLL pins at ss (specification, Clock trees)
 MODULATOR_LATENCY = 3.3
 
-# Setup is timed at the slow corner and hold at the fast one, each in a session of its own
+# Setup is timed at the slow corner and hold at the fast one, each in a session of
+# its own. The ss session runs first, because the modulator's latency at ff is
+# scaled by our own mean arrival at the port registers at ss.
 CORNERS = {"ss": ("max", "setup"), "ff": ("min", "hold")}
 
 
@@ -45,7 +47,7 @@ def budgets(limits, mode):
             "OUTPUT_MAX": output_max, "HOLD_UNCERTAINTY": hold, "SETUP_UNCERTAINTY": setup}
 
 
-def run(options, mode, corner, values):
+def run(options, mode, corner, values, slow_arrival=""):
     liberty, spef = options.corners[corner]
     report = (options.work / f"modulator_{mode}_{corner}.txt").resolve()
     log = options.work / f"modulator_{mode}_{corner}.log"
@@ -54,7 +56,7 @@ def run(options, mode, corner, values):
                        DATABASE=str(options.database.resolve()), SDC=str(options.sdc.resolve()),
                        LIBERTY_FILES=" ".join([liberty] + options.macro_liberty),
                        LEF_FILES=" ".join(options.lef), SPEF=str(spef.resolve() if spef else ""),
-                       REPORT=str(report), MODULATOR_LATENCY=str(options.latency),
+                       REPORT=str(report), MODULATOR_LATENCY=str(options.latency), SLOW_ARRIVAL=str(slow_arrival),
                        **{key: str(value) for key, value in values.items()})
     script = Path(__file__).resolve().with_name("modulator_port.tcl")
     with open(log, "w") as stream:
@@ -65,6 +67,24 @@ def run(options, mode, corner, values):
         tail = "".join(open(log).readlines()[-15:])
         raise RuntimeError(f"the timer failed in {mode} at {corner} (exit {status}); end of {log}:\n{tail}")
     return lines
+
+
+def field(lines, name):
+    found = [line.split()[1:] for line in lines if line.split()[:1] == [name]]
+    if len(found) != 1:
+        raise RuntimeError(f"the report has {len(found)} '{name}' lines, expected one")
+    return found[0]
+
+
+def port_registers(lines, mode, corner):
+    """Count and mean dsp_clk arrival of the port registers, which must all be on dsp_clk."""
+    stray = [line.split()[1] for line in lines if line.startswith("stray ")]
+    if stray:
+        raise RuntimeError(f"{mode} at {corner}: port registers not on the rising edge of dsp_clk: {' '.join(stray)}")
+    count, mean = field(lines, "arrival")
+    if int(count) == 0 or float(mean) <= 0:
+        raise RuntimeError(f"{mode} at {corner}: no dsp_clk arrival at the port registers ({count} found)")
+    return int(count), float(mean)
 
 
 def main():
@@ -99,27 +119,37 @@ def main():
         values = {mode: budgets(limits, mode) for mode in options.modes}
     except KeyError as error:
         sys.exit(f"modulator_port: {error}")
-    jobs = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        for mode in options.modes:
-            for corner in CORNERS:
-                jobs[mode, corner] = pool.submit(run, options, mode, corner, values[mode])
     runs = {}
-    for key, job in jobs.items():
-        try:
-            runs[key] = job.result()
-        except RuntimeError as error:
-            sys.exit(f"modulator_port: {error}")
+    registers = {}
+    try:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+            slow = {mode: pool.submit(run, options, mode, "ss", values[mode]) for mode in options.modes}
+            fast = {}
+            for mode in options.modes:
+                runs[mode, "ss"] = slow[mode].result()
+                registers[mode, "ss"] = port_registers(runs[mode, "ss"], mode, "ss")
+                fast[mode] = pool.submit(run, options, mode, "ff", values[mode], registers[mode, "ss"][1])
+            for mode in options.modes:
+                runs[mode, "ff"] = fast[mode].result()
+                registers[mode, "ff"] = port_registers(runs[mode, "ff"], mode, "ff")
+                if registers[mode, "ff"][0] != registers[mode, "ss"][0]:
+                    raise RuntimeError(f"{mode}: {registers[mode, 'ss'][0]} port registers at ss "
+                                       f"but {registers[mode, 'ff'][0]} at ff")
+    except RuntimeError as error:
+        sys.exit(f"modulator_port: {error}")
 
     failed = False
-    print(f"Modulator port against a clock {options.latency} ns after the PLL pins, setup at ss and hold at ff")
+    print(f"Modulator port, setup at ss against a modulator clock {options.latency} ns after the PLL pins, "
+          f"hold at ff against that latency scaled by our own mean arrival at the port registers")
     print(f"{'mode':6} {'check':6} {'port':16} {'endpoint':56} {'slack':>7}")
     for mode in options.modes:
         print(f"{mode}: input delay {values[mode]['INPUT_MAX']} ns, output delay {values[mode]['OUTPUT_MAX']} ns")
         for corner, (side, check) in CORNERS.items():
             lines = runs[mode, corner]
-            ports = next(line.split() for line in lines if line.startswith("ports "))
-            expected = int(ports[1]) + int(ports[3])
+            ports = field(lines, "ports")
+            expected = int(ports[0]) + int(ports[2])
+            count, mean = registers[mode, corner]
+            latency = float(field(lines, "latency")[0])
 
             timed = {}
             for line in lines:
@@ -131,6 +161,8 @@ def main():
                     timed[port] = (finish, slack)
 
             print(f"{mode:6} {check:6} at {corner}, parasitics {lines[0].split()[1]}")
+            print(f"{mode:6} {check:6} dsp_clk mean arrival {mean:.3f} ns at {count} port registers, "
+                  f"modulator clock {latency:.3f} ns after the PLL pins")
             if len(timed) != expected:
                 print(f"{mode:6} {check:6} only {len(timed)} of {expected} ports are timed")
                 failed = True
