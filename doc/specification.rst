@@ -744,9 +744,20 @@ any port (shift)         its clock            40%                     40%
 The modulator port keeps the same fraction of the period in both families
 (64.7%). Its registers sit at the east edge. mod_ready enters only the next
 state of the mod_valid register, which drops after each transfer, so the
-buffer sees the transfer one cycle later. A script of our own also times the port against a modulator clock fixed at
-3.3 ns at ss. The path then loses whatever the port registers' insertion delay
-lies above 3.3 ns, so at the top of the window it keeps 3.59 ns in F48.
+buffer sees the transfer one cycle later.
+
+A script of our own also times the port against the modulator's clock itself,
+setup at ss and hold at ff. At ss that clock lands 3.3 ns after the PLL pins.
+An output path then loses whatever the port registers' insertion delay lies
+above 3.3 ns, so at the top of the window it keeps 3.59 ns in F48. At ff the
+modulator's own tree is faster too, so we take it to be built to the same
+3.3 ns at ss and to track the corner as our tree does. Its latency at ff is
+then 3.3 ns times our mean dsp_clk arrival at the port registers at ff over
+that at ss, both measured by the script on the layout in each mode. For
+example, means of 3.251 ns at ss and 1.189 ns at ff put the modulator's edge
+at 1.207 ns. Held at 3.3 ns, that edge would come some 2.1 ns after our own
+port registers see the clock at ff, and every output would fail hold by about
+1.8 ns.
 
 Every minimum delay is zero with a hold uncertainty of 50 ps. For the serial
 inputs, timed against the pin, this means the path from pin to capture flop
