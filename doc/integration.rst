@@ -94,6 +94,16 @@ two sides of the port then act on nearly the same edge, and the port budget
 below assumes that match. Every 0.1 ns by which the modulator's clock lands
 early or late is taken from one side's budget.
 
+At ff both trees are faster. We assume that the modulator's tree tracks the
+corner as ours does, so its clock lands 3.3 ns times the ratio of our own mean
+dsp_clk arrival at the port registers at ff to that at ss. On the layout of
+commit ab82330 that is 1.207 ns in F48 and 1.208 ns in F44, and against that
+edge the port keeps +0.28 ns of hold on the outputs and +0.21 ns on mod_ready
+(run record "Modulator port at ss and ff on sign-off's extraction"). At ff the
+modulator's clock must therefore land no more than 0.21 ns before and 0.28 ns
+after that point. A modulator tree that stayed at 3.3 ns at ff would miss hold
+on every output by about 1.8 ns.
+
 At the modulator port the outside gets 7.8 ns of the 12.056 ns period in F48
 and 8.49 ns of the 13.122 ns period in F44. The block drives mod_sample,
 mod_channel and mod_valid at its pins within 4.26 ns (F48) or 4.63 ns (F44)
