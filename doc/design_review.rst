@@ -112,7 +112,9 @@ recorded yet, so the cases that name them are not yet covered.
      - high
      - The bit-clock mux is controlled from dsp_clk and each branch's enable
        is retimed on a falling edge of its own clock. The worst switch is
-       T_old + 1.5 T_new + 2 dsp_clk cycles, 7.8 new cycles.
+       2 d_request + d_return + T_old + 2 T_dsp + 1.5 T_new + s + m,
+       649.69 ns or 7.98 new cycles in F44 ("ASRC block specification",
+       section Clocks).
      - The mux simulation, with over 4,300 switches between 2.048 and
        12.288 MHz each way in each family: 7.76 cycles at worst against
        eight.
