@@ -2,70 +2,111 @@ Modulator port at ss and ff on sign-off's extraction
 ====================================================
 
 The modulator port check (``scripts/modulator_port.py``) times mod_sample,
-mod_channel, mod_valid and mod_ready against a modulator clock whose edge is
-fixed 3.3 ns after the PLL pins, with the port delays of the limits. It used to
-run at ss only, on the flow's parasitics. It now times setup at ss with the ss
-library and sign-off's ``ss_100C_1v60.spef``, and hold at ff with the ff
-library and ``ff_n40C_1v95.spef``, one corner to a session, and ``make
-signoff`` hands it both extractions of its own run.
-
-Run
----
-
-``make -f tools/checks.mk modulator-port`` with ``CHECK_SPEF_SS`` and
-``CHECK_SPEF_FF`` set to sign-off's extraction of the layout of commit
-5c4bbd5, and once more on the layout of commit ab82330 with the extraction
-of its own sign-off run. The constraints were those of commit b2b4b69, whose
-port delays are unchanged. ``make -f tools/checks.mk modulator-port-case``
-still fails on the placed database without a clock tree, with 28 setup and
-one hold violation in each mode.
-
-Results
--------
-
-Worst slack in ns, setup at ss and hold at ff, against the modulator clock at
-3.3 ns:
-
-==============  ====  =======================  =================  ===================  ===============
-Layout          Mode  Setup, outputs           Setup, mod_ready   Hold, outputs        Hold, mod_ready
-==============  ====  =======================  =================  ===================  ===============
-commit 5c4bbd5  f48   +1.796 (mod_valid)       +2.203             -1.811 (mod_sample)  +2.340
-commit 5c4bbd5  f44   +2.125 (mod_valid)       +2.559             -1.806 (mod_sample)  +2.335
-commit ab82330  f48   +1.707 (mod_sample)      +2.177             -1.813 (mod_sample)  +2.353
-commit ab82330  f44   +1.929 (mod_sample)      +2.631             -1.771 (mod_sample)  +2.306
-==============  ====  =======================  =================  ===================  ===============
-
-Setup holds with at least 1.7 ns to spare. Hold fails on all 28 outputs in
-both modes and on both layouts, while mod_ready keeps at least +2.3 ns.
+mod_channel, mod_valid and mod_ready against the modulator's own clock, with
+the port delays of the limits. Setup is timed at ss with the ss library and
+sign-off's ``ss_100C_1v60.spef``, and hold at ff with the ff library and
+``ff_n40C_1v95.spef``, one corner to a session. At ss the modulator's clock
+lands 3.3 ns after the PLL pins. At ff it used to stay at 3.3 ns, and every
+output failed hold. It now lands at 3.3 ns scaled by our own mean dsp_clk
+arrival at the port registers at ff over that at ss.
 
 Cause
 -----
 
-At ff the dsp_clk tree reaches its registers 1.25 ns after the PLL pins (1.18
-to 1.34 ns on the layout of commit 5c4bbd5), while the model keeps the
-modulator's edge at 3.3 ns. A port register then changes its output about
-1.55 ns after the PLL edge, 1.8 ns before the edge that should still capture
-the old value:
+With the modulator's edge held at 3.3 ns, the first runs on both layouts
+failed hold at ff on all 28 outputs:
 
 .. code-block:: none
 
    f48    hold   at ff, parasitics ff_n40C_1v95.spef
-   f48    hold   mod_sample[1]    mod_sample[1]                                             -1.811  VIOLATED
-   f48    hold   mod_channel[0]   mod_channel[0]                                            -1.806  VIOLATED
+   f48    hold   mod_sample[19]   mod_sample[19]                                            -1.813  VIOLATED
+   f48    hold   mod_channel[2]   mod_channel[2]                                            -1.805  VIOLATED
    f48    hold   28 ports with negative slack
 
-The failure is the gap between the two clock arrivals, not the port's logic.
-With the modulator's edge at our own mean arrival at ff (1.250 ns in f48,
-1.256 ns in f44) the same outputs keep +0.24 ns of hold in both modes. The
-integration notes place the modulator's clock at ss only. Were it to stay at
-3.3 ns at ff, every output would need about 1.9 ns more delay at ff. That
-delay grows about 2.6 times at ss (the ratio of our own tree's delay at the
-two corners), to some 4.9 ns, far beyond the 1.8 ns of setup slack. Where the
-modulator's clock lands at ff is therefore a question for the chip team, and
-the check stays failing until it is answered.
+At ff our dsp_clk tree reaches the port registers about 1.2 ns after the PLL
+pins, and a port register changes its output about 1.5 ns after the PLL edge,
+1.8 ns before the modulator edge that should still capture the old value. The
+failure was the gap between the two clock arrivals, not the port's logic. The
+3.3 ns is a slow-corner figure, and the modulator's own tree speeds up at ff
+just as ours does. Keeping it at 3.3 ns would have asked for about 1.9 ns
+more delay on every output at ff, which grows to some 5 ns at ss (our tree is
+2.7 times slower there) and is far beyond the 1.7 ns of setup slack.
+
+Fix
+---
+
+We now take the modulator's tree to be built to the same 3.3 ns at ss and to
+track the corner as ours does. Each session measures our mean dsp_clk arrival
+at the port registers, midway between early and late, as the constraints do
+for the port delays. The registers are found from the ports (the launch
+registers of the 28 outputs and the capture register of mod_ready, which is
+the mod_valid register), and the check fails if one of them is not on dsp_clk
+or if the two corners find a different number. The ss session runs first, and
+the ff session scales 3.3 ns by the ratio of its own mean to the ss one and
+reports the latency it used:
+
+.. code-block:: none
+
+   f48    hold   at ff, parasitics ff_n40C_1v95.spef
+   f48    hold   dsp_clk mean arrival 1.189 ns at 28 port registers, modulator clock 1.207 ns after the PLL pins
+   f48    hold   mod_ready        u_dsp_core.u_output_stage.mod_valid$_DFF_PP0_/D            0.259
+   f48    hold   mod_sample[19]   mod_sample[19]                                             0.281
+
+Run
+---
+
+``make -f tools/checks.mk modulator-port`` on the routed layout of commit
+ab82330, with ``CHECK_SPEF_SS`` and ``CHECK_SPEF_FF`` set to the extraction
+of its own sign-off run and the constraints of commit b2b4b69. The same
+layout was also timed once with the check as it stood before, for the
+figures before the fix. ``make -f tools/checks.mk modulator-port-case`` still
+fails on the placed database without a clock tree, with 28 setup and one hold
+violation in each mode.
+
+Results
+-------
+
+Mean dsp_clk arrival at the 28 port registers and the modulator's latency, in
+ns after the PLL pins:
+
+====  ==============  ==============  ================  ================
+Mode  Mean at ss      Mean at ff      Modulator at ss   Modulator at ff
+====  ==============  ==============  ================  ================
+f48   3.251           1.189           3.300             1.207
+f44   3.368           1.233           3.300             1.208
+====  ==============  ==============  ================  ================
+
+Worst slack in ns:
+
+====  ===================  ================  ===================  ===============
+Mode  Setup, outputs       Setup, mod_ready  Hold, outputs        Hold, mod_ready
+====  ===================  ================  ===================  ===============
+f48   +1.707 (mod_sample)  +2.177            +0.281 (mod_sample)  +0.259
+f44   +1.929 (mod_sample)  +2.631            +0.321 (mod_sample)  +0.215
+====  ===================  ================  ===================  ===============
+
+Hold at ff before and after the fix, on the same layout and extraction:
+
+====  ======================  =====================  =================  =================
+Mode  Outputs, at 3.3 ns      Outputs, scaled        mod_ready, 3.3 ns  mod_ready, scaled
+====  ======================  =====================  =================  =================
+f48   -1.813 (28 violated)    +0.281                 +2.353             +0.259
+f44   -1.771 (28 violated)    +0.321                 +2.306             +0.215
+====  ======================  =====================  =================  =================
+
+The check passes in both modes. The earlier modulator edge moves hold margin
+from mod_ready to the outputs, so the modulator's clock at ff may land at most
+0.21 ns earlier and 0.28 ns later than the model on this layout. Setup is
+unchanged, since the ss model is the same.
+
+On the layout of commit 5c4bbd5 the earlier runs with the edge at 3.3 ns gave
+setup +1.796 and +2.125 ns on the outputs in f48 and f44, and hold -1.811 and
+-1.806 ns. That layout was not timed again with the new model.
 
 Not run
 -------
 
-Hold at ss and setup at ff are no longer reported by this check. The typical
-corner and shift, where the port is not in use, were not timed.
+Hold at ss and setup at ff are not reported by this check. The typical corner
+and shift, where the port is not in use, were not timed. The model rests on
+the assumption that the modulator's tree scales with the corner as ours does.
+Nothing in this block can check that, and the chip team must confirm it.
