@@ -59,9 +59,11 @@ Run
 ab82330, with ``CHECK_SPEF_SS`` and ``CHECK_SPEF_FF`` set to the extraction
 of its own sign-off run and the constraints of commit b2b4b69. The same
 layout was also timed once with the check as it stood before, for the
-figures before the fix. ``make -f tools/checks.mk modulator-port-case`` still
-fails on the placed database without a clock tree, with 28 setup and one hold
-violation in each mode.
+figures before the fix. With OpenROAD as the timer (``CHECK_TIMER``) on the
+DEF of the same layout, the check gave the same figures within 1 ps.
+``make -f tools/checks.mk modulator-port-case`` still fails on the placed
+database without a clock tree, with 28 setup and one hold violation in each
+mode.
 
 Results
 -------
