@@ -118,7 +118,7 @@ RCX_MIN_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 10
-ECO_CLOCK_TARGET ?= 3.3
+ECO_CLOCK_TARGET ?= 3.2
 
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb

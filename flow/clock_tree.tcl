@@ -17,7 +17,10 @@ proc instance_centre { name } {
 }
 
 # A chain of repeaters in front of one load pin, built from the load back to the
-# source through the given points. Returns the nets of the chain. The mux cells are
+# source through the given points. The hclk chain starts with a clkbuf_8, whose
+# input loads the scan_clk pin less, since every femtofarad there moves shift
+# against f48; the bit-clock chain keeps its clkbuf_16, since the bit-clock tree
+# has the least room in shift. Returns the nets of the chain. The mux cells are
 # dont_touch, which also bars new cells at their pins, so the load is freed meanwhile.
 proc repeater_chain { load points } {
   set nets {}
@@ -29,7 +32,8 @@ proc repeater_chain { load points } {
   set index 0
   foreach point [lreverse $points] {
     set name scan_clk_repeater_[string map {. _ / _} [lindex [split $load /] 0]]_$index
-    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $pin \
+    set cell [expr { $index == [llength $points] - 1 && [string match u_hclk_mux* $load] ? "clkbuf_8" : "clkbuf_16" }]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins $pin \
       -location $point -buffer_name $name -net_name ${name}_net]
     lappend buffers $buffer
     lappend nets [get_name [get_nets -of_objects [get_pins [get_name $buffer]/X]]]
@@ -144,6 +148,15 @@ proc tree_buffer { name master point input } {
   return $net
 }
 
+proc output_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc move_loads { loads net } {
   foreach iterm $loads {
     $iterm disconnect
@@ -192,42 +205,34 @@ set hub_x [expr { $core_x0 + $core_width / 2 }]
 # Trunk and hubs. An inverter beside the mux drives the trunk to the hub
 # inverters at the band's centre, so that the hub nets are in phase with the
 # mux: one for the registers of each column, below which our own subtree
-# spreads, and one for the clock gates of each half.
+# spreads, one for the clock gates of the west half and one each for those of
+# the two east columns, and one for the SRAM clock pins of each half.
 foreach iterm [concat $registers $gates] {
   $iterm disconnect
 }
 $mux_or setDoNotTouch 0
 set trunk_net [tree_buffer dsp_tree_root clkinv_16 [list $mux_x [expr { $mux_y + 5 }]] $root_net]
 $mux_or setDoNotTouch 1
+# The hubs load the trunk with their inputs, so the light ones (column 0, the
+# SRAM branches) are clkinv_8
 set hub_nets {}
 foreach column {0 1 2 3} {
-  lappend hub_nets [tree_buffer dsp_tree_hub$column clkinv_16 [list $hub_x $hub_y] $trunk_net]
+  set cell [expr { $column == 0 ? "clkinv_8" : "clkinv_16" }]
+  lappend hub_nets [tree_buffer dsp_tree_hub$column $cell [list $hub_x $hub_y] $trunk_net]
 }
 set gate_hub_nets {}
+foreach group {0 1 2} {
+  lappend gate_hub_nets [tree_buffer dsp_tree_hub_gates$group clkinv_16 [list $hub_x $hub_y] $trunk_net]
+}
+set sram_hub_nets {}
 foreach side {0 1} {
-  lappend gate_hub_nets [tree_buffer dsp_tree_hub_gates$side clkinv_16 [list $hub_x $hub_y] $trunk_net]
+  lappend sram_hub_nets [tree_buffer dsp_tree_hub_srams$side clkinv_8 [list $hub_x $hub_y] $trunk_net]
 }
 set column_nets $hub_nets
 
 proc column_of { x } {
   set column [expr { int(($x - [microns [$::tree_core xMin]]) / ([microns [$::tree_core dx]] / 4.0)) }]
   return [expr { max(0, min(3, $column)) }]
-}
-
-# Sinks split in two at the median of the longer side of their box
-proc bisect { sinks } {
-  set points {}
-  foreach iterm $sinks {
-    lappend points [concat [iterm_centre $iterm] [list $iterm]]
-  }
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
-  set sorted [lsort -real -index $axis $points]
-  set half [expr { [llength $sorted] / 2 }]
-  return [list [lmap point [lrange $sorted 0 $half-1] { lindex $point 2 }] \
-    [lmap point [lrange $sorted $half end] { lindex $point 2 }]]
 }
 
 proc centroid { sinks } {
@@ -241,13 +246,13 @@ proc centroid { sinks } {
   return [list [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]]
 }
 
-# Our own subtree below a net. Sinks are split by halves of the longer side into
-# leaves of at most 40, each behind a clkbuf_16 at its centre. A net drives up to
-# six leaves; more are first split into two, four or eight parts behind a
-# clkbuf_16 each, as few as leave six leaves and 400 um of spread a part, since a clkbuf_16 on a light
-# net takes 0.3 ns at the slow corner and twice that on a net across a column.
-set ::leaf_size 40
-set ::tree_fanout 6
+# Our own subtree below a net, down to leaves each behind a clkbuf_16 at its
+# centre. A net drives up to twelve leaves within 800 um; more are first split
+# into two, four or eight compact parts behind a clkbuf_16 each, as few as let
+# every part drive its leaves, since each level costs about 0.3 ns at the slow
+# corner.
+set ::leaf_size 24
+set ::tree_fanout 12
 set ::part_span 400.0
 
 proc span { sinks } {
@@ -262,15 +267,22 @@ proc span { sinks } {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
 }
 proc split_into { sinks count } {
-  set parts [list $sinks]
-  while { [llength $parts] < $count } {
-    set split {}
-    foreach part $parts {
-      lappend split {*}[bisect $part]
-    }
-    set parts $split
+  if { $count <= 1 } {
+    return [list $sinks]
   }
-  return $parts
+  set points {}
+  foreach iterm $sinks {
+    lappend points [concat [iterm_centre $iterm] [list $iterm]]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set sorted [lmap point [lsort -real -index $axis $points] { lindex $point 2 }]
+  set first [expr { $count / 2 }]
+  set cut [expr { round([llength $sorted] * double($first) / $count) }]
+  return [concat [split_into [lrange $sorted 0 $cut-1] $first] \
+    [split_into [lrange $sorted $cut end] [expr { $count - $first }]]]
 }
 
 # Parts made compact: starting from the halves, each sink goes to the nearest
@@ -300,26 +312,58 @@ proc compact_parts { sinks count } {
   return $parts
 }
 
-proc subtree { name net sinks } {
-  set leaves [expr { int(ceil([llength $sinks] / double($::leaf_size))) }]
-  if { $leaves <= 1 } {
-    move_loads $sinks $net
-    return
+# Leaves: the sinks halved along the longer side until each half holds at most
+# 24 sinks within 150 um, so that a clkbuf_16 drives them well under the slew limit
+set ::leaf_span 150.0
+proc leaves_of { sinks } {
+  if { [llength $sinks] <= $::leaf_size && [span $sinks] <= $::leaf_span } {
+    return [list $sinks]
   }
+  set leaves {}
+  foreach half [split_into $sinks 2] {
+    lappend leaves {*}[leaves_of $half]
+  }
+  return $leaves
+}
+
+proc leaf_count { sinks } {
+  return [llength [leaves_of $sinks]]
+}
+
+proc direct { sinks } {
+  return [expr { [leaf_count $sinks] <= $::tree_fanout && [span $sinks] <= 2 * $::part_span }]
+}
+
+# The fewest compact parts, two, four or eight, whose leaves can each hang on
+# one net
+proc parts_of { sinks } {
+  foreach count {2 4 8} {
+    set parts [compact_parts $sinks $count]
+    set ready 1
+    foreach part $parts {
+      if { ![direct $part] } {
+        set ready 0
+        break
+      }
+    }
+    if { $ready } {
+      return $parts
+    }
+  }
+  return $parts
+}
+
+proc subtree { name net sinks { count 0 } } {
+  set leaves [leaves_of $sinks]
   set index 0
-  if { $leaves <= $::tree_fanout } {
-    foreach part [split_into $sinks [expr { 2 ** int(ceil(log($leaves) / log(2))) }]] {
-      set leaf [tree_buffer ${name}_$index clkbuf_16 [centroid $part] $net]
-      move_loads $part $leaf
+  if { $count == 0 && [direct $sinks] } {
+    foreach part $leaves {
+      move_loads $part [tree_buffer ${name}_$index clkbuf_16 [centroid $part] $net]
       incr index
     }
     return
   }
-  set parts 2
-  while { $parts < 8 && ($leaves > $parts * $::tree_fanout || [span $sinks] > $parts * $::part_span) } {
-    set parts [expr { 2 * $parts }]
-  }
-  foreach part [compact_parts $sinks $parts] {
+  foreach part [expr { $count ? [compact_parts $sinks $count] : [parts_of $sinks] }] {
     subtree ${name}_$index [tree_buffer ${name}_$index clkbuf_16 [centroid $part] $net] $part
     incr index
   }
@@ -337,8 +381,10 @@ foreach column [lsort [dict keys $by_column]] {
 }
 set ::tree_tap_nets {}
 
-# Clock gates on the hub of their half. Each gate moves to the centre of its
-# registers and drives a clkbuf_16 beside it, with our own subtree below that. The gates join the hub nets once the tree
+# Clock gates on their hubs. Each gate moves to the middle of its registers and
+# drives a clkbuf_16 beside it, with our own subtree below that,
+# or, where its registers need more than one part, a clkbuf_16 beside it for each
+# part, which saves the parts' own level. The gates join the hub nets once the tree
 # builder is done, so that it does not see them.
 set ::tree_late_loads {}
 foreach iterm $gates {
@@ -353,33 +399,102 @@ foreach iterm $gates {
     $load disconnect
   }
   set name dsp_tree_g_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
-  lassign [centroid $gated] x y
+  # The gate stands at the middle of its registers' box, which keeps its farthest
+  # part as near as its nearest
+  set xs [lmap sink $gated { lindex [iterm_centre $sink] 0 }]
+  set ys [lmap sink $gated { lindex [iterm_centre $sink] 1 }]
+  set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
   set gate [$iterm getInst]
   $gate setLocation [expr { round($x * $::tree_units) }] [expr { round($y * $::tree_units) }]
-  subtree $name [tree_buffer $name clkbuf_16 [list $x $y] $gate_net] $gated
-  lappend ::tree_late_loads [list $iterm [lindex $gate_hub_nets [expr { [column_of [lindex [iterm_centre $iterm] 0]] / 2 }]]]
+  if { [direct $gated] } {
+    subtree $name [tree_buffer $name clkbuf_16 [list $x $y] $gate_net] $gated
+  } else {
+    set index 0
+    foreach part [parts_of $gated] {
+      subtree ${name}_$index [tree_buffer ${name}_$index clkbuf_16 [list $x $y] $gate_net] $part
+      incr index
+    }
+  }
+  lappend ::tree_late_loads [list $iterm [lindex $gate_hub_nets [expr { max(0, [column_of [lindex [iterm_centre $iterm] 0]] - 1) }]]]
   utl::report "dsp_clk gate [[$iterm getInst] getName]: [llength $gated] registers"
 }
 
-# SRAM clock pins, each on a branch of its own from the hub of its column: a
-# clkbuf_16 at the hub drives the wire to a clkbuf_8 beside the pin, with one
-# more halfway where the pin lies over 700 um away
+# SRAM clock pins, each on a branch of its own from the SRAM hub of its half: a
+# clkinv_16 at the hub drives the wire to a clkinv_8 beside the pin, or, where
+# the pin lies over 700 um away, to a second clkinv_16 halfway and a clkbuf_8
+# beside the pin
 set index 0
 foreach iterm $::detached_pins {
   lassign [iterm_centre $iterm] x y
-  set net [tree_buffer dsp_tree_sram${index}_0 clkbuf_16 [list $hub_x $hub_y] [lindex $hub_nets [column_of $x]]]
+  set net [tree_buffer dsp_tree_sram${index}_0 clkinv_16 [list $hub_x $hub_y] [lindex $sram_hub_nets [expr { [column_of $x] / 2 }]]]
   if { abs($x - $hub_x) + abs($y - $hub_y) > 700 } {
-    set net [tree_buffer dsp_tree_sram${index}_1 clkbuf_16 [list [expr { ($x + $hub_x) / 2 }] [expr { ($y + $hub_y) / 2 }]] $net]
+    set net [tree_buffer dsp_tree_sram${index}_1 clkinv_16 [list [expr { ($x + $hub_x) / 2 }] [expr { ($y + $hub_y) / 2 }]] $net]
+    $iterm connect [tree_buffer dsp_tree_sram${index}_2 clkbuf_8 [list $x $y] $net]
+  } else {
+    $iterm connect [tree_buffer dsp_tree_sram${index}_2 clkinv_8 [list $x $y] $net]
   }
-  $iterm connect [tree_buffer dsp_tree_sram${index}_2 clkbuf_8 [list $x $y] $net]
   incr index
 }
+
+# Bit-clock tree, our own as well: a clkbuf_16 beside the bit-clock mux and a
+# subtree over the input capture and the sample FIFO
+set bclk_or [$::tree_block findInst u_bclk_mux.u_or]
+set bclk_net [[$bclk_or findITerm X] getNet]
+set bclk_loads {}
+foreach iterm [$bclk_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend bclk_loads $iterm
+  }
+}
+foreach iterm $bclk_loads {
+  $iterm disconnect
+}
+lassign [instance_centre u_bclk_mux.u_or] bclk_x bclk_y
+$bclk_or setDoNotTouch 0
+set bclk_root_net [tree_buffer bclk_tree_root clkbuf_16 [list $bclk_x $bclk_y] $bclk_net]
+$bclk_or setDoNotTouch 1
+subtree bclk_tree $bclk_root_net $bclk_loads
+utl::report "Bit-clock tree: [llength $bclk_loads] sinks"
 
 # The top of the tree is legalized and then held
 detailed_placement
 foreach inst $::tree_cells {
   $inst setDoNotTouch 1
 }
+
+# Wires above the leaves run up to 2 mm at twice the width and spacing, which
+# halves their resistance and cuts their coupling. The SRAM branches, which land
+# early and pass the channels between the banks, and the nets below the clock
+# gates, which pass the narrow gaps at hb_ram, keep the default rule: there the
+# wide rule made them detour.
+create_ndr -name tree_wide -width {met3:met4 *2} -spacing {met3:met4 *2}
+set wide 0
+foreach inst $::tree_cells {
+  set net [[output_pin $inst] getNet]
+  if { [regexp {^dsp_tree_(sram|g_)} [$inst getName]] } {
+    continue
+  }
+  set upper 1
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] && ![string match *_tree_* [[$load getInst] getName]] &&
+         ![regexp {dlclkp} [[[$load getInst] getMaster] getName]] } {
+      set upper 0
+      break
+    }
+  }
+  if { $upper } {
+    assign_ndr -ndr tree_wide -net [$net getName]
+    incr wide
+  }
+}
+foreach net $skipped {
+  if { $net ne "scan_clk" } {
+    assign_ndr -ndr tree_wide -net $net
+    incr wide
+  }
+}
+utl::report "$wide tree and scan_clk repeater nets above the leaves get the wide rule"
 utl::report "dsp_clk top: [llength $::tree_cells] cells"
 
 # Trees on the other clocks' nets as found at their sources, and on each dsp
@@ -391,7 +506,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set name [get_full_name $net]
-  if { [string match dsp_tree_* $name] || $name in $::tree_tap_nets || $name in $skipped } {
+  if { [string match *_tree_* $name] || $name in $::tree_tap_nets || $name in $skipped } {
     continue
   }
   set db_net [$::tree_block findNet $name]
@@ -401,7 +516,7 @@ foreach pin [all_registers -clock_pins] {
       set driver [[$iterm getInst] getName]
     }
   }
-  if { [string match dsp_tree_* $driver] } {
+  if { [string match *_tree_* $driver] } {
     continue
   }
   if { $name ni $other_nets } {
@@ -437,14 +552,14 @@ foreach pair $mux_gates {
   [$iterm getInst] setDoNotTouch 1
 }
 utl::report "[llength $mux_gates] mux gates kept on their clock pins"
-# The PLL pins drive the mux gates and the tree builder's first buffer of the mux
-# flops. That buffer becomes a clkbuf_1, so that both pins carry the same light
-# load ahead of the dsp clock mux.
+# The PLL pins drive the mux gates and the tree builder's first cell for the mux
+# flops. That cell becomes a clkbuf_1 or clkinv_1, so that both pins carry the
+# same light load ahead of the dsp clock mux.
 foreach port {pll48_clk pll44_clk} {
   foreach iterm [[$::tree_block findNet $port] getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {__(clk)?buf} [[$inst getMaster] getName]] } {
-      replace_cell [$inst getName] sky130_fd_sc_hd__clkbuf_1
+    if { [$iterm isInputSignal] && [regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName] -> - kind] } {
+      replace_cell [$inst getName] [expr { $kind eq "buf" ? "sky130_fd_sc_hd__clkbuf_1" : "sky130_fd_sc_hd__clkinv_1" }]
       $inst setDoNotTouch 1
     }
   }

@@ -125,10 +125,9 @@ proc trim_dsp_root { target adding } {
 }
 
 # Groups of the dsp tree
-# Each load of a hub (dsp_tree_hub*) starts a group: behind any pad cells
-# (dsp_tree_pad*) stands the group's first buffer, clock gate or SRAM branch.
-# Its sinks are the clock pins of registers, latches and macros found below that
-# through buffers, inverters and clock gates.
+# Each leaf of the tree, a cell named dsp_tree_* that drives clock pins of
+# registers, latches or macros, is a group. Pad cells (dsp_tree_pad*) stand
+# in front of it, and its sinks are the clock pins that it drives.
 proc output_iterm { inst } {
   foreach iterm [$inst getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -138,33 +137,58 @@ proc output_iterm { inst } {
   return ""
 }
 
-proc single_load { inst } {
-  set output [output_iterm $inst]
-  foreach load [[$output getNet] getITerms] {
-    if { [$load isInputSignal] } {
-      return $load
+proc input_iterm { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND} } {
+      return $iterm
     }
   }
   return ""
 }
 
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_cell { master } {
+  return [expr { [$master getType] ne "BLOCK" && [regexp {__(clk)?(buf|inv|dlybuf|dlygate|dlymetal)|dlclkp} [$master getName]] }]
+}
+
+# Antenna diodes hang on long tree nets and are no sinks
+proc antenna_cell { master } {
+  return [regexp {__diode} [$master getName]]
+}
+
 proc tree_groups { } {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![regexp {^dsp_tree_hub} [$inst getName]] } {
+    set name [$inst getName]
+    if { ![string match dsp_tree_* $name] || [string match dsp_tree_pad* $name] } {
       continue
     }
+    set leaf 0
     foreach load [[[output_iterm $inst] getNet] getITerms] {
-      if { ![$load isInputSignal] } {
-        continue
+      if { [$load isInputSignal] && ![clock_cell [[$load getInst] getMaster]] && ![antenna_cell [[$load getInst] getMaster]] } {
+        set leaf 1
+        break
       }
-      set pads {}
-      while { [string match dsp_tree_pad* [[$load getInst] getName]] } {
-        lappend pads [$load getInst]
-        set load [single_load [$load getInst]]
-      }
-      dict set groups [[$load getInst] getName] [list $load $pads]
     }
+    if { !$leaf } {
+      continue
+    }
+    set entry [input_iterm $inst]
+    set pads {}
+    set driver [net_driver [$entry getNet]]
+    while { $driver ne "" && [string match dsp_tree_pad* [$driver getName]] } {
+      set pads [linsert $pads 0 $driver]
+      set driver [net_driver [[input_iterm $driver] getNet]]
+    }
+    dict set groups $name [list $entry $pads]
   }
   return $groups
 }
@@ -180,11 +204,11 @@ proc tree_sinks_below { inst } {
         continue
       }
       foreach load [[$output getNet] getITerms] {
-        if { ![$load isInputSignal] } {
+        if { ![$load isInputSignal] || [antenna_cell [[$load getInst] getMaster]] } {
           continue
         }
         set master [[$load getInst] getMaster]
-        if { [$master getType] ne "BLOCK" && [regexp {__(clk)?(buf|inv|dlygate|dlymetal)|dlclkp} [$master getName]] } {
+        if { [$master getType] ne "BLOCK" && [regexp {__(clk)?(buf|inv|dlybuf|dlygate|dlymetal)|dlclkp} [$master getName]] } {
           lappend cells [$load getInst]
         } else {
           lappend sinks "[[$load getInst] getName]/[[$load getMTerm] getName]"
@@ -232,7 +256,7 @@ proc balance_tree_groups { target adding } {
   dict for { entry record } $groups {
     lassign $record entry_pin pads
     set measure [list mean_sink_arrival [dict get $sinks $entry]]
-    if { [dict get $means $entry] >= $target && [llength $pads] == 0 } {
+    if { [dict get $means $entry] >= $target - 0.02 && [llength $pads] == 0 } {
       continue
     }
     for { set round 0 } { $round < 4 } { incr round } {

@@ -58,7 +58,7 @@ export TNS_END_PERCENT = 100
 # the mean arrival at its registers to CTS_TARGET_LATENCY on placement estimates,
 # which lie about 0.1 ns below sign-off's extraction, if the tree lands earlier.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_TARGET_LATENCY = 3.2
+export CTS_TARGET_LATENCY = 3.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
