@@ -172,12 +172,17 @@ def check_macros(layout, sizes):
         fail("keep-outs: the DEF has no rows")
         return
     cx0, cy0, cx1, cy1 = layout.core
+    # A macro may stand flush with the core's west or east edge, where the die's
+    # margin carries the wires to its side pins, but never closer than the side
+    # clearance without being flush
     for name, (x0, y0, x1, y1) in boxes.items():
         gaps = {"south": y0 - cy0, "north": cy1 - y1, "west": x0 - cx0, "east": cx1 - x1}
         for side, gap in gaps.items():
             need = BUS_CLEARANCE if side in ("north", "south") else SIDE_CLEARANCE
+            if side in ("west", "east") and abs(gap) <= 1e-3:
+                continue
             if gap < need - 1e-3:
-                fail(f"macro {name} is {gap:.1f} um from the core's {side} edge, needs {need}")
+                fail(f"macro {name} is {gap:.1f} um from the core's {side} edge, needs {need} or flush")
 
     names = sorted(boxes)
     for index, first in enumerate(names):
