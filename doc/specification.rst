@@ -624,8 +624,9 @@ apart while the output is not muted.
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle sized at the first synthesis so that
-standard cells, taps and macros fill 46% of the core:
+The outline is a 1.5:1 rectangle sized so that standard cells, taps and
+macros fill 46% of the core, and no larger than the die-area goal of
+5,738,800 um2 set at RTL freeze:
 
 .. code-block:: none
 
@@ -636,16 +637,22 @@ The macros are five 683.1 x 416.54 um banks (coef_ram and hb_ram) and four
 479.78 x 397.5 um banks (hist_ram). Cell area includes the taps, one
 0.46 x 2.72 um cell every 28 um of row, staggered between rows, so that every
 cell lies within 14 um of a tap (the limit is 15 um). They take about 1.6% of
-the free core. With
-0.5 mm2 of cells and taps (about 60,000 um2 of them taps) the core is
-5.84 mm2, 2,959 x 1,973 um, in a die of about 3,000 x 2,000 um.
+the free core. At the frozen RTL the cells after the scan swap take
+313,946 um2, which asks for a die of 5,748,163 um2. The goal caps it at
+2,933.97 x 1,955.98 um (5,738,787 um2), a core of 2,893.86 x 1,914.88 um with
+a 20 um margin, where cells, taps and macros fill 46.1%
+(``flow/floorplan.py`` derives both from the netlist and the locked limits).
 
 Macros keep R0 or mirrored orientations, never a quarter turn, because their
 met4 pins face up or down. Their met4 buses on the north and south edges face
-at least 60 um of free core, and their met3 pins on the west and east edges
-at least 30 um. The coefficient row is then 4 x 683.1 + 5 x 30 = 2,882 um
-wide, which fits a core of at least 2,882 um, that is down to about 362,000
-um2 of cells and taps. A smaller design keeps that width and runs below 46%.
+at least 60 um of free core. The coefficient row takes 4 x 683.1 = 2,732.4 um
+of the core's width and leaves 161.5 um. The outer banks stand flush with the
+core's west and east edges, so that all of it goes into the three channels
+between the banks, 53.8 um each, which carry the R ports' data and the AHB
+traffic to the lanes. With 30 um gaps at the outer edges, as the history row
+has, the centre channel would keep only 39.6 um, and global routing then
+overflowed there by 361 tracks against 258 (recorded in the run record of the
+closure at the die-area goal).
 
 The floorplan follows the data flow from the input pins on the west through
 the south band, the history row and the lanes to the output stage on the
@@ -669,8 +676,7 @@ The four coefficient banks form the north row in R0, so that both their RW
 port (south edge) and their R port (north edge, reached round the bank's
 sides) lead to the lanes. Mirrored, the 78 pins of each RW port would face
 north and all of them would have to pass the gaps between the banks, which
-global routing could not do (recorded in the first placement run). Spare core width goes into the gaps
-between the coefficient banks, which carry that traffic. The four history
+global routing could not do (recorded in the first placement run). The four history
 banks form the row below the lanes in R0, each centred under its coefficient
 bank, with their R
 ports facing the lanes and their RW ports facing the south band, where the
@@ -693,31 +699,74 @@ met1 to met4, and the power grid uses met4 and met5.
 Clock trees
 -----------
 
-The dsp tree is driven from the mux at the south centre. It goes north in a
-trunk to the centre of the lane band and branches from there to the four lane
-columns, to the south band and to the clock pins of all nine macros. The
-farthest sinks, the coefficient banks at the north corners, lie about 3.1 mm
-of wire from the mux. The tree is balanced to them and its root delay is
-trimmed so that the mean arrival lands at 3.3 ns.
+The dsp tree and the bit-clock tree are our own design
+(``flow/clock_tree.tcl``); the tree builder builds only hclk's tree and the
+small trees of the muxes' own flops on the raw clocks. At the slow corner a
+clkbuf_16 takes about 0.27 ns on a light net and twice that on a net across a
+column, and a clkinv_16 about 0.2 ns, so the dsp tree is planned for few
+levels, each on a net of bounded length:
+
+=====  ===========================================  =====================  ================  ==============
+Level  Cells                                        Cell                   Wire              Delay (ss)
+=====  ===========================================  =====================  ================  ==============
+0      dsp clock mux, PLL pin to OR output          mux cells              tens of um        0.9 to 1.0 ns
+1      root beside the mux, trunk north             clkinv_16              1,190 um          0.45 ns
+2      nine hubs side by side at the band centre    clkinv_16 or clkinv_8  up to 1,500 um    0.4 to 0.55 ns
+3      parts, or clock gate and part buffers         clkbuf_16              up to 800 um      0.3 to 0.5 ns
+4      leaves of at most 24 sinks within 150 um      clkbuf_16              about 400 um      0.3 to 0.45 ns
+=====  ===========================================  =====================  ================  ==============
+
+The trunk runs from the mux at the south centre up the channel between the
+middle history banks to the centre of the lane band, 1,190 um, where the hubs
+stand side by side. Four hubs serve the registers of the four columns of the
+band's quarters, three serve the clock gates (the west half, column 2 and
+column 3), and two the SRAM clock pins of each half; the light ones are
+clkinv_8, so that the trunk carries less input load. Below a column hub the
+registers are split into leaves of at most 24 sinks within 150 um, which a
+clkbuf_16 drives under the 150 ps clock slew limit at the typical corner. A net
+drives up to twelve leaves within 800 um; more are first split into two, four
+or eight compact parts behind a clkbuf_16 each. A clock gate moves to the
+middle of its registers' box and drives a clkbuf_16 beside it for each of its
+parts. Each SRAM clock pin gets a branch of its own: a clkinv_16 at the hub
+drives the wire to a clkinv_8 beside the pin, or, past 700 um, to a second
+clkinv_16 halfway and a clkbuf_8 at the pin. The nets above the leaves, except
+the SRAM branches, which land early and pass the channels between the banks,
+are routed at twice the width and spacing on met3 and met4, which halves their
+resistance. Parts and leaves are found by halving the sinks along the longer
+side of their box and moving each sink to the nearest part's centre, so the
+same placement always gives the same tree, and one tree serves all three
+modes.
+
+Every leaf whose mean arrival lies below the target gets pad cells (clkbuf
+and clkdlybuf4s sizes) in front of it: 3.0 ns on placement estimates after the
+tree, and 3.2 ns in the ECO on parasitics extracted with sign-off's rules,
+where every pad is sized again. Leaves later than the target keep their
+arrival. The flow's placement estimates read 0.15 to 0.2 ns below sign-off's
+extraction on these long nets, so the final balance is the ECO's.
+
+The bit-clock tree is built the same way: a clkbuf_16 beside the bit-clock mux
+and our own subtree over the input capture and the sample FIFO. The clock
+muxes' gates take the raw clocks straight from the pins, so neither the tree
+builder nor the muxes' own flops add to the trees behind the muxes, and both
+PLL pins carry the same light load (the first cell of the mux flops' tree is a
+clkbuf_1 or clkinv_1).
 
 Every sink's insertion delay from the PLL pins, mux included, lies in 3.0 to
-3.6 ns at ss, with 0.6 ns skew, in f48, f44 and in shift from scan_clk. One
-tree serves all three modes with no mode-specific buffers. The three mux
-branches have the same cells and the three clock pins sit side by side at the
-south centre, so the modes differ only by the few tens of micrometres of wire
-from each pin to its branch.
+3.6 ns at ss with at most 0.6 ns of skew in f48 and f44. In shift, scan_clk
+is one of the other domains of the requirements (insertion at most 3.5 ns,
+skew at most 0.8 ns) while the dsp tree's own skew limit holds in every mode,
+so in shift every sink of the dsp tree lies 3.0 to 3.5 ns after the scan_clk
+pin with at most 0.6 ns of skew. The three mux branches have the same cells and
+their pins sit side by side at the south centre, so the modes differ by a few
+tens of picoseconds.
 
 The window sits around the modulator's clock, which lands 3.3 ns after the
 PLL pins, so the port registers launch and capture within 0.3 ns of the
-modulator's edge.
-
-The other trees (both bit clocks, hclk, and scan_clk into the bit-clock and
-hclk trees in shift) have at most 3.5 ns of insertion delay and 0.8 ns of
-skew. The bit-clock mux sits next to the serial input pins, which keeps its
-tree short and limits the hold delay that the serial inputs need (see Port
-budgets). The project's own scripts measure insertion delay and skew on the
-routed database and write one table of WNS, TNS, worst hold, insertion delay
-and skew for each mode and clock.
+modulator's edge. Every other tree has at most 3.5 ns of insertion delay and
+0.8 ns of skew, scan_clk into the bit-clock and hclk trees in shift included.
+The project's own scripts measure insertion delay and skew on the routed
+database and write one table of WNS, TNS, worst hold, insertion delay and skew
+for each mode and clock (``runs/timing_table.rst``).
 
 Port budgets
 ------------
