@@ -265,13 +265,22 @@ clean:
 # scan shift through every chain, the requirement 6 mux simulation and the
 # four-state reset check
 SIGNOFF_OUT = build/signoff/asrc
+SIGNOFF_OPTIONS ?=
 
 signoff: views
-	signoff run signoff/asrc.toml --out $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory -k -f tools/checks.mk checks CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	  CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef CHECK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
-	$(MAKE) --no-print-directory -f tools/mux.mk mux-sim-scan-in-reset mux-sim-review
-	$(MAKE) --no-print-directory -f tools/sim.mk xcheck
+	status=0; \
+	signoff run signoff/asrc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory -k -f tools/checks.mk checks timing-table \
+	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	  CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	  CHECK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef || status=1; \
+	for corner in ss ff; do \
+	  $(MAKE) --no-print-directory -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=$$corner \
+	    MUX_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -f tools/mux.mk mux-sim-scan-in-reset mux-sim-review || status=1; \
+	$(MAKE) --no-print-directory -f tools/sim.mk xcheck || status=1; \
+	exit $$status
 
 # Checks of every landing
 include tools/ci.mk
