@@ -9,6 +9,17 @@ controlled over AHB-Lite on its north edge. Its function and registers are
 given in "ASRC block specification" and "ASRC block interface". These notes
 give what the chip team needs to place it, clock it, power it and bring it up.
 
+Outline
+-------
+
+The block is a rectangle of 2,933.97 x 1,955.98 um (5,738,787 um2), the
+largest 1.5:1 die within the die-area goal of 5,738,800 um2. Its core,
+2,893.86 x 1,914.88 um, lies about 20 um inside every edge. The four
+coefficient banks form the north row, and the outer two stand flush with the
+core's west and east edges, so that the channels between the banks keep all of
+the row's spare width. The derivation of the outline and the macro rows is
+given in "ASRC block specification", section Floorplan.
+
 Pins by edge
 ------------
 
@@ -45,21 +56,21 @@ south edge, pll48_clk, scan_clk and pll44_clk from west to east, 8.28 um
 apart, with scan_clk on the centre line. Their wires to the mux then differ by
 only a few micrometres, which is what lets one tree serve f48, f44 and shift.
 The bit clocks enter on the west edge next to the bit-clock mux, i2s_bclk at
-16% of the height and aes_bclk 8.28 um above it. hclk enters at the centre of
-the north edge.
+16% of the height and aes_bclk on the met3 track 8.16 um above it. hclk
+enters at the centre of the north edge.
 
-In the layout of commit 5c4bbd5, whose die is 2,954.25 x 1,969.5 um, the DEF
+In the layout of commit a5764b3, whose die is 2,933.97 x 1,955.98 um, the DEF
 gives these pin centres:
 
 ==========  =====  =====  ==============  =================
 Pin         Edge   Layer  Centre (um)     Shape (um)
 ==========  =====  =====  ==============  =================
-pll48_clk   south  met2   x = 1,469.01    0.14 x 0.49
-scan_clk    south  met2   x = 1,477.29    0.14 x 0.49
-pll44_clk   south  met2   x = 1,485.57    0.14 x 0.49
-i2s_bclk    west   met3   y = 315.18      0.8 x 0.3
-aes_bclk    west   met3   y = 323.34      0.8 x 0.3
-hclk        north  met2   x = 1,477.29    0.14 x 0.49
+pll48_clk   south  met2   x = 1,458.89    0.14 x 0.49
+scan_clk    south  met2   x = 1,467.17    0.14 x 0.49
+pll44_clk   south  met2   x = 1,475.45    0.14 x 0.49
+i2s_bclk    west   met3   y = 313.14      0.8 x 0.3
+aes_bclk    west   met3   y = 321.30      0.8 x 0.3
+hclk        north  met2   x = 1,467.17    0.14 x 0.49
 ==========  =====  =====  ==============  =================
 
 Clocks
@@ -88,8 +99,9 @@ Modulator clock
 The modulator must run on the PLL that CLOCK_CTRL.FAMILY selects, and its
 clock must reach the modulator's port registers 3.3 ns after that PLL reaches
 our pin, at ss. We build our dsp_clk tree around the same point. Every
-register on it sees the clock 3.0 to 3.6 ns after the PLL pin, mux included,
-and the root of the tree is trimmed so that the mean arrival is 3.3 ns. The
+register on it must see the clock 3.0 to 3.6 ns after the PLL pin, mux
+included, and the final ECO pads every leaf that lands earlier than 3.2 ns up
+to that time, on parasitics extracted with sign-off's rules. The
 two sides of the port then act on nearly the same edge, and the port budget
 below assumes that match. Every 0.1 ns by which the modulator's clock lands
 early or late is taken from one side's budget.
@@ -264,8 +276,9 @@ The block has one supply pair, VDD and VSS, which also feeds the nine SRAMs.
 Its grid ends in met5 straps that run the full width of the block, 1.6 um
 wide at a pitch of 27.2 um for each rail, and the chip must feed every strap
 at both ends, on the west and the east edge. A strap fed at one end only would
-drop four times as much at its far end. The layout of commit 5c4bbd5 has 70
-VDD and 71 VSS straps.
+drop four times as much at its far end. The layout of commit a5764b3 has 70
+VDD and 70 VSS straps, and the sign-off configuration feeds every one of them
+at both ends.
 
 The specification limits the static drop inside the block, from those feed
 points to any cell, to 3% of the typical supply of 1.80 V, which is 54 mV on
@@ -278,7 +291,7 @@ connections there should not be narrower than the straps.
 
 The sign-off of the layout of commit 3bb3f71 found a worst drop of 5.1 mV
 (0.28%) inside the block. It fed both ends of the straps that the sign-off
-configuration names, which are all 70 VDD straps and 70 of the 71 VSS
+configuration named then, which were all 70 VDD straps and 70 of the 71 VSS
 straps, the northernmost VSS strap being left out. That figure is an
 estimate, because the SRAMs are counted at a flat 4 mW each on their
 typical view (see SRAM timing views). We hold the block to the 54 mV
@@ -332,20 +345,30 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-The whole sign-off passed on the layout of commit 3bb3f71 (run record
-"Sign-off of the layout at RTL freeze"), but the block is not yet signed off.
-The layout of commit 5c4bbd5 gives the same clock tree figures on sign-off's
-extraction (run table "Timing by mode and clock"), and these are still open:
+The block is not yet signed off. The whole sign-off passed on the layout of
+commit 3bb3f71 (run record "Sign-off of the layout at RTL freeze"), but on
+that layout and on the layout of commit 5c4bbd5 the dsp_clk tree, which the
+tree builder made, reached some registers after the top of its window. On the
+layout of commit 5c4bbd5, with sign-off's extraction, it reached them up to
+3.66 ns after the PLL pins in F48 and F44 and up to 3.72 ns after scan_clk in
+shift, and the bit-clock tree reached 3.502 ns in shift against its 3.5 ns
+limit (run table "Timing by mode and clock").
 
-- the dsp_clk tree reaches its registers up to 3.66 ns after the PLL pins in
-  F48 and F44, over the 3.6 ns top of its window, and up to 3.72 ns after
-  scan_clk in shift, over the 3.5 ns that holds there,
-- in shift the bit-clock tree reaches 3.502 ns, 2 ps over its limit,
-- the clock mux simulation on sign-off's extraction. It has run on the
-  routed netlist of the layout of commit 5c4bbd5 with the flow's own
-  extraction at ss and ff, where both muxes met both limits in 100 seeds each
-  (run record "Clock mux switching", section Routed netlist),
-- every figure that rests on the SRAMs' typical view (see SRAM timing views).
+The final layout is built from commit a5764b3. It has the outline of section
+Outline and, in place of the tree builder's, the planned dsp_clk and
+bit-clock trees of "ASRC block specification", section Clock trees. The pin
+centres and supply straps in these notes are those of this layout. The
+figures of its whole sign-off will be given in the run record of the closure
+at the die-area goal (``runs/closure_signoff.rst``), together with its timing
+table and the routed mux simulation at ss and ff on sign-off's extraction,
+which ``make signoff`` runs after the sign-off command. Until then no timing
+figure in these notes is of the final layout.
+
+The routed mux simulation has run on sign-off's extraction of the layouts of
+commits 5c4bbd5 and ab82330, where both muxes met both limits in 100 seeds
+each (run record "Clock mux switching", section Routed netlist). Every figure
+that rests on the SRAMs' typical view stays an estimate (see SRAM timing
+views).
 
 Timing models
 -------------
