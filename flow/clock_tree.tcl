@@ -553,13 +553,14 @@ foreach pair $mux_gates {
 }
 utl::report "[llength $mux_gates] mux gates kept on their clock pins"
 # The PLL pins drive the mux gates and the tree builder's first cell for the mux
-# flops. That cell becomes a clkbuf_1 or clkinv_1, so that both pins carry the
-# same light load ahead of the dsp clock mux.
+# flops. That cell becomes a clkbuf_4 or clkinv_4, so that both pins carry the
+# same light load ahead of the dsp clock mux; a size 1 left 1.16 ns of slew on
+# the flops' tree at the slow corner.
 foreach port {pll48_clk pll44_clk} {
   foreach iterm [[$::tree_block findNet $port] getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isInputSignal] && [regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName] -> - kind] } {
-      replace_cell [$inst getName] [expr { $kind eq "buf" ? "sky130_fd_sc_hd__clkbuf_1" : "sky130_fd_sc_hd__clkinv_1" }]
+      replace_cell [$inst getName] [expr { $kind eq "buf" ? "sky130_fd_sc_hd__clkbuf_4" : "sky130_fd_sc_hd__clkinv_4" }]
       $inst setDoNotTouch 1
     }
   }
