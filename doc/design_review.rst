@@ -386,3 +386,63 @@ simulation (``make -f tools/mux.mk mux-sim-review``).
      - The specification states the limit for ideal 50% sources and equal
        rise and fall delays, which the mux simulation uses.
      - The mux simulation's delay model
+
+Closure at the die-area goal
+----------------------------
+
+The outline at the die-area goal and the planned dsp_clk tree changed the
+floorplan and the clocking, so their plan was worked through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - C-1
+     - At the goal the coefficient row keeps 161.5 um of gaps. With 30 um
+       outer gaps the centre channel, which carries the AHB traffic and half
+       the R-port data of banks 1 and 2, narrows to 39.6 um.
+     - medium
+     - The outer banks stand flush with the core's edges, and the three
+       channels share the 161.5 um (53.8 um each). The die margin carries the
+       wires to the outer banks' side pins.
+     - Global route: 361 against 250 to 270 tracks of overflow; sign-off's
+       LVS and DRC on the flush floorplan (record "Closure at the die-area
+       goal")
+   * - C-2
+     - A tree whose leaves drive 40 to 54 sinks over 580 um breaks the
+       150 ps clock slew limit at the typical corner (319 ps on 546 pins).
+     - high
+     - Leaves of at most 24 sinks within 150 um.
+     - Sign-off's clocks check
+   * - C-3
+     - The flow's placement estimates and its final SPEF read 0.15 to
+       0.19 ns below sign-off's extraction on the tree's long nets, so a tree
+       balanced on them lands late and uneven.
+     - high
+     - The tree pads only up to 3.0 ns on estimates; the ECO pads every early
+       leaf to 3.2 ns on parasitics extracted with sign-off's rules.
+     - Clock table on sign-off's parasitics
+   * - C-4
+     - The clock gates' registers sit a level deeper than the others, and the
+       half-band gate's 32 registers at hb_ram's south-west corner are reached
+       only through the gap between hb_ram and hist_ram0.
+     - medium
+     - Gates hang on hubs of their own and stand at the middle of their
+       registers' box, with a buffer beside the gate for each part; the nets
+       below the gates keep the default rule, since the wide rule made them
+       detour in that gap.
+     - Clock table on sign-off's parasitics
+   * - C-5
+     - The modulator port check held the modulator's clock at 3.3 ns also at
+       ff, where every output then fails hold by 1.8 ns.
+     - medium
+     - At ff the modulator's clock is taken to scale with the corner as our
+       own tree does (3.3 ns times our mean arrival at ff over that at ss).
+       The chip team has to confirm this.
+     - ``make -f tools/checks.mk modulator-port`` (record "Modulator port at
+       two corners")
