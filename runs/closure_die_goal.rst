@@ -52,17 +52,17 @@ development builds of the tree script that became commit 4a0dc74, with the
 constraints from before the bit-clock switch bounds (R3-5), each a full run of
 ``make views``:
 
-===================================================================  ==============  ==============  ============  =====================
-Tree                                                                 f48 dsp_clk     shift dsp tree  Clock slew    Bit-clock tree, shift
-===================================================================  ==============  ==============  ============  =====================
-Tree builder, fastest of 28 trials (RTL freeze, sign-off SPEF)       3.13 to 3.65    3.20 to 3.72    met           3.36 to 3.50
-Own tree, trunk and hubs, leaves of 40 sinks (sign-off SPEF)         3.15 to 3.80    3.15 to 3.80    546 pins over  not measured
-Leaves of 24 within 150 um, fanout 12, wide upper nets               3.22 to 3.60    3.27 to 3.66    met           3.43 to 3.66
-Gates with a hub per east column, clkinv_8 light hubs, ECO to 3.2    3.08 to 3.52    3.11 to 3.56    met           3.43 to 3.66
-Bit-clock root at its sinks' centre, four parts                      3.06 to 3.42    3.09 to 3.45    met           3.72 to 3.91
-Bit-clock root back at its mux, gates at their box middle            3.08 to 3.57    3.13 to 3.63    met           3.38 to 3.62
-Default rule below the clock gates                                  3.07 to 3.47    3.13 to 3.53    met           3.38 to 3.62
-===================================================================  ==============  ==============  ============  =====================
+=================================================================  ============  ==============  =============  =====================
+Tree                                                               f48 dsp_clk   shift dsp tree  Clock slew     Bit-clock tree, shift
+=================================================================  ============  ==============  =============  =====================
+Tree builder, fastest of 28 trials (RTL freeze, sign-off SPEF)     3.13 to 3.65  3.20 to 3.72    met            3.36 to 3.50
+Own tree, trunk and hubs, leaves of 40 sinks (sign-off SPEF)       3.15 to 3.80  3.15 to 3.80    546 pins over  not measured
+Leaves of 24 within 150 um, fanout 12, wide upper nets             3.22 to 3.60  3.27 to 3.66    met            3.43 to 3.66
+Gates with a hub per east column, clkinv_8 light hubs, ECO to 3.2  3.08 to 3.52  3.11 to 3.56    met            3.43 to 3.66
+Bit-clock root at its sinks' centre, four parts                    3.06 to 3.42  3.09 to 3.45    met            3.72 to 3.91
+Bit-clock root back at its mux, gates at their box middle          3.08 to 3.57  3.13 to 3.63    met            3.38 to 3.62
+Default rule below the clock gates                                 3.07 to 3.47  3.13 to 3.53    met            3.38 to 3.62
+=================================================================  ============  ==============  =============  =====================
 
 What the rows found:
 
