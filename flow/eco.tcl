@@ -79,6 +79,10 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 repair_timing -setup -setup_margin 0
 
+# The hold buffers join nets that repair_design has not seen, and one of them
+# drove 93 fF against its 81 fF limit once routed (layout of commit 21545f4)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
