@@ -213,12 +213,12 @@ foreach iterm [concat $registers $gates] {
 $mux_or setDoNotTouch 0
 set trunk_net [tree_buffer dsp_tree_root clkinv_16 [list $mux_x [expr { $mux_y + 5 }]] $root_net]
 $mux_or setDoNotTouch 1
-# The hubs load the trunk with their inputs, so the light ones (column 0, the
-# SRAM branches) are clkinv_8
+# The hubs load the trunk with their inputs, so the light ones, those of the
+# SRAM branches, are clkinv_8. Column 0's hub drives 1,100 um to its column, and
+# as a clkinv_8 it left 1.1 ns of slew there (layout of commit 1de6288).
 set hub_nets {}
 foreach column {0 1 2 3} {
-  set cell [expr { $column == 0 ? "clkinv_8" : "clkinv_16" }]
-  lappend hub_nets [tree_buffer dsp_tree_hub$column $cell [list $hub_x $hub_y] $trunk_net]
+  lappend hub_nets [tree_buffer dsp_tree_hub$column clkinv_16 [list $hub_x $hub_y] $trunk_net]
 }
 set gate_hub_nets {}
 foreach group {0 1 2} {
