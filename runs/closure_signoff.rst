@@ -1,0 +1,90 @@
+Sign-off at the die-area goal
+=============================
+
+Four layouts of the closure went through sign-off, each built by ``make``
+from a clean checkout of its commit. The outline and the tree behind them are
+in the record "Closure at the die-area goal".
+
+.. image:: layout.png
+   :width: 600
+
+Runs
+----
+
+===========  ==============================  ========================================================
+Commit       Run                             Verdict and what failed
+===========  ==============================  ========================================================
+ab82330      whole sign-off                  FAIL: clocks (546 clock pins over 150 ps of slew at tt),
+                                             record (figures of the old layout)
+21545f4      whole sign-off, stopped         electrical: a hold buffer drove 93 fF against 81 fF and
+                                             left 1.71 ns of slew on its net; stopped at that
+1de6288      whole sign-off (``make          electrical: column 0's hub, a clkinv_8, left 1.10 ns of
+             signoff SIGNOFF_OPTIONS=        slew on five clock pins against 0.75 ns; every other
+             --record``)                     check passed, LVS included
+c2c82e3      ``--only electrical,clocks,     PARTIAL, all five passed
+             slack,routing,antenna``
+===========  ==============================  ========================================================
+
+From the electrical check of 1de6288:
+
+.. code-block:: none
+
+   FAIL  electrical   25 of 28 items passed, 358 s
+         fail slew/f48/ss_100C_1v60: 5 pins over; worst dsp_tree_c0_2/A 1.097 ns (at most 0.75)
+
+The ECO now repairs design rules once more after its hold and setup repair
+(commit 1de6288), and column 0's hub is a clkinv_16 again (commit c2c82e3).
+The partial run of c2c82e3:
+
+.. code-block:: none
+
+   PASS  antenna      1 of 1 items passed, 159 s
+   PASS  electrical   28 of 28 items passed, 310 s
+   PASS  slack        72 of 72 items passed, 311 s
+   PASS  clocks       33 of 33 items passed, 530 s
+   PASS  routing      6 of 6 items passed, 625 s
+   figures: wire_length_um=2.5242e+06 period_ns=12.056 setup_slack_ns=0.6719 hold_slack_ns=0.079586
+
+The whole sign-off has not run on c2c82e3, whose only change from 1de6288 is
+the size of one hub inverter.
+
+Project's own checks
+--------------------
+
+On sign-off's ss and ff extraction of the layout of commit c2c82e3 (from the
+partial run), with ``make -f tools/checks.mk clock-table timing-table
+modulator-port``. The requirement 7 table is ``runs/timing_table.rst``.
+
+=====  ===================  ================  ====  ====  ====  =====  =================  =======
+Mode   Tree                 Window or limit   Min   Mean  Max   Skew   Setup WNS          Result
+=====  ===================  ================  ====  ====  ====  =====  =================  =======
+f48    dsp_clk              3.0 to 3.6        3.09  3.27  3.53  0.44   +0.67              met
+f44    dsp_clk              3.0 to 3.6        3.14  3.31  3.57  0.44   +0.67              met
+shift  dsp tree, scan_clk   3.0 to 3.5        3.11  3.28  3.55  0.44                      missed
+shift  bit-clock tree       at most 3.5       3.37  3.45  3.55  0.18                      missed
+f48    bit-clock tree       at most 3.5       2.30  2.38  2.48  0.18                      met
+f48    hclk                 at most 3.5       1.21  1.23  1.30  0.09                      met
+=====  ===================  ================  ====  ====  ====  =====  =================  =======
+
+The modulator port passes at both corners: setup at ss against a clock 3.3 ns
+after the PLL pins, with our mean arrival at the 28 port registers 3.138 ns
+(f48) and 3.182 ns (f44), and hold at ff against 1.206 ns, our mean arrival
+there being 1.147 and 1.163 ns; the worst hold is +0.271 ns on mod_sample[10]
+in f44.
+
+Global routing of c2c82e3 ended with 1,087 tracks of overflow on 587 gcell
+edges, more than the development builds of the same scripts (250 to 450
+tracks) that ran with the constraints from before the bit-clock switch bounds;
+detailed routing resolved it, and sign-off's routing and antenna checks
+passed. On 1de6288, whose floorplan and routing are the same but for that hub,
+sign-off's LVS passed.
+
+Not run
+-------
+
+The whole sign-off, and so DRC, LVS, IR drop, mutants and the record, did not
+run on commit c2c82e3. The scan shift simulation, the routed mux simulation
+and the four-state reset check of ``make signoff`` ran only in the run of
+1de6288 if its log says so (``make signoff`` runs them after sign-off). The
+figures of ``runs/signoff.csv`` are still those of the layout of commit
+3bb3f71.
