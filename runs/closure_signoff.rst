@@ -72,11 +72,12 @@ after the PLL pins, with our mean arrival at the 28 port registers 3.138 ns
 there being 1.147 and 1.163 ns; the worst hold is +0.271 ns on mod_sample[10]
 in f44.
 
-Global routing of c2c82e3 ended with 1,087 tracks of overflow on 587 gcell
-edges, more than the development builds of the same scripts (250 to 450
-tracks) that ran with the constraints from before the bit-clock switch bounds;
-detailed routing resolved it, and sign-off's routing and antenna checks
-passed. On 1de6288, whose floorplan and routing are the same but for that hub,
+Global routing ended with 1,254 tracks of overflow on ab82330, 733 on
+1de6288 and 1,087 on 587 gcell edges on c2c82e3, more than the development
+builds of the same scripts (250 to 450 tracks), which ran with the
+constraints from before the bit-clock switch bounds and so with another
+synthesized netlist. Detailed routing resolved it each time, and sign-off's
+routing and antenna checks passed. On 1de6288, whose floorplan and routing are the same but for that hub,
 sign-off's LVS passed.
 
 Not run

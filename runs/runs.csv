@@ -6,3 +6,9 @@ eco_stage,f1fb8ee,routed with ECO; slack electrical clocks routing antenna,1.440
 tree_kept,dadd51f (RTL 2934f43),routed with ECO; slack electrical clocks,1.115,1.115,0.000,0.093,,0,,
 rtl_6eae19c,88a2c82,whole sign-off,0.720,0.859,0.000,0.096,299,0,374736,46.6
 final_rtl_freeze,3bb3f71 (RTL 9ad9083),whole sign-off (SIGNOFF PASS),1.086,1.086,0.000,0.102,778,0,372370,46.5
+outline_centre_39um,branch build before 4a0dc74,global route,,,,,361,,,46.1
+outline_flush_53um,branch build before 4a0dc74,global route,,,,,250,,,46.1
+own_tree_first,ab82330,whole sign-off (FAIL: clocks slew),0.696,,0.000,0.062,1254,0,377470,46.3
+leaves_of_24,21545f4,whole sign-off stopped (electrical),,,,,,,,
+eco_design_rules,1de6288,whole sign-off (FAIL: electrical only),,,0.000,,733,,,46.1
+hub0_clkinv16,c2c82e3,partial sign-off (electrical clocks slack routing antenna: PASS),0.672,0.672,0.000,0.080,1087,,,46.1
