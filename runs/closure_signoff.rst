@@ -69,8 +69,8 @@ f48    hclk                 at most 3.5       1.21  1.23  1.30  0.09            
 The modulator port passes at both corners: setup at ss against a clock 3.3 ns
 after the PLL pins, with our mean arrival at the 28 port registers 3.138 ns
 (f48) and 3.182 ns (f44), and hold at ff against 1.206 ns, our mean arrival
-there being 1.147 and 1.163 ns; the worst hold is +0.271 ns on mod_sample[10]
-in f44.
+there being 1.147 and 1.163 ns. The worst slacks are +1.811 ns of setup and
++0.246 ns of hold, both in f48.
 
 Global routing ended with 1,254 tracks of overflow on ab82330, 733 on
 1de6288 and 1,087 on 587 gcell edges on c2c82e3, more than the development
