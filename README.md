@@ -16,42 +16,56 @@ routed database.
 
 ## Status
 
-The whole sign-off run passes (**SIGNOFF PASS**) on the layout that `make`
-builds from commit 3bb3f71, at the RTL freeze of commit 9ad9083. The block is
-**not yet signed off**, because the project's own clock table still finds the
-dsp_clk insertion delay 50 to 120 ps outside its 3.0 to 3.6 ns window
-(`signoff/pending`). The figures below come from that run; the record is
-`runs/final_signoff.rst`.
+The block is **not signed off**. It is built at the die-area goal (a
+2,933.97 x 1,955.98 um die) with a dsp_clk tree of our own design. The last
+whole sign-off ran on the layout of commit 1de6288 (`make signoff
+SIGNOFF_OPTIONS=--record` from a clean checkout) and failed only its
+electrical check, on five clock pins below column 0's hub. Commit c2c82e3
+makes that hub a larger inverter; on its layout the sign-off command ran with
+`--only electrical,clocks,slack,routing,antenna` and gave **SIGNOFF PARTIAL**
+with all five passed, but the whole sign-off has not run on it. The project's
+own clock table meets the dsp_clk window in f48 and f44 and misses the 3.5 ns
+ceiling in shift by about 50 ps, for the dsp tree and the bit-clock tree
+(`signoff/pending`). Unless a row says otherwise, figures come from the layout
+of commit c2c82e3 on sign-off's own extraction; the records are
+`runs/closure_signoff.rst` and `runs/closure_die_goal.rst`, and the
+requirement 7 table is `runs/timing_table.rst`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| Setup slack at ss_100C_1v60, f48 / f44 / shift | >= 0 | +1.086 / +1.086 / +1.086 ns |
-| Hold slack, every corner | >= 0 | +0.102 ns (ff_n40C_1v95) |
-| dsp_clk insertion delay, mux included (ss) | 3.0 to 3.6 ns, skew 0.6 ns | f48 3.13 to 3.65, f44 3.14 to 3.66, shift 3.20 to 3.72 ns; skew 0.52 ns (**missed**) |
-| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.76 ns, hclk 1.11 ns; in shift 3.50 and 2.44 ns (bit clock **missed** by 2 ps) |
-| Modulator port against a clock 3.3 ns after the PLL pins | >= 0 | setup +1.97 ns, hold +0.84 ns |
-| Static IR drop, 4 mW an SRAM | <= 3% | 0.28% (5.1 mV, estimate: typical SRAM view) |
-| Narrowest pulse at a mux output (requirement 6) | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux |
-| Switch time (requirement 6) | <= 8 new-clock cycles | 6.28 dsp mux, 7.76 bit-clock mux |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | 1de6288: FAIL, electrical only (1.10 ns of slew on 5 clock pins); c2c82e3: PARTIAL, electrical, clocks, slack, routing and antenna passed |
+| Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 |
+| Setup slack at ss_100C_1v60, every mode | >= 0 | +0.672 ns |
+| Hold slack, every corner | >= 0 | +0.080 ns (ff_n40C_1v95) |
+| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns | f48 3.09 to 3.53, f44 3.14 to 3.57 ns, skew 0.44 ns |
+| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns | 3.11 to 3.55 ns (**missed** by 47 ps), skew 0.44 ns |
+| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.48 ns, hclk 1.30 ns; in shift 3.55 ns (bit clock, **missed** by 52 ps) and 2.74 ns |
+| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.811 ns, hold +0.246 ns |
+| Static IR drop, 4 mW an SRAM | <= 3% | passed on 1de6288 (estimate: typical SRAM view) |
+| Narrowest pulse at a mux output (requirement 6), routed netlist at ss and ff | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (layout of ab82330, `runs/mux_switching.rst`) |
+| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.50 dsp mux, 7.75 bit-clock mux (ab82330) |
 | MAC cycles a channel-sample | <= 16 | 16 |
 | Phase sample to output register | <= 29 cycles | 27 |
-| Cells | planned 38,000, at most 76,000 | 24,982 synthesized, 34,007 placed |
-| Utilization | 46% at the start | 45.4% at the floorplan, 46.5% routed |
-| Scan | eight balanced chains | 8 chains of 637 and 638 flops, flushed on the final netlist |
-| Mutants, coverage | 85% / 70%, 90% | 86.7% / 85%, 98.9% lines, 98.3% branches |
+| Cells | planned 38,000, at most 76,000 | 24,923 synthesized |
+| Utilization | 46% at the start | 46.1% at the floorplan |
+| Mutants, coverage | 85% / 70%, 90% | sign-off's mutants and coverage checks passed on 1de6288 |
 
 Open items:
 
-- The dsp_clk tree's spread of 0.52 ns is not centred in the 3.0 to 3.6 ns
-  window, and in shift the bit-clock tree reaches 3.502 ns (clock table,
-  `runs/final_signoff.rst`).
-- The crossing paths of the bit-clock mux switch are bounded to 12 ns, not the
-  3 ns that the review of the mux reset scheme asks for (`doc/design_review.rst`, R3-5).
-- The mux simulation of requirement 6 has run on the RTL with the kit's cell
-  models, not yet on the routed netlist.
-- Figures through the SRAMs rest on their typical timing view, derated by 10%.
-
+- In shift the dsp tree reaches 3.55 ns and the bit-clock tree 3.55 ns
+  against 3.5 ns. The half-band gate's registers at hb_ram's south-west corner
+  and the clock gates' extra level set the latest sinks; three trees of our
+  own were tried (`runs/closure_die_goal.rst`).
+- The whole sign-off has not run on commit c2c82e3, and `runs/signoff.csv`
+  still holds the figures of the layout of commit 3bb3f71.
+- Global routing ends with 700 to 1,300 tracks of overflow in the centre
+  channel's mouth and at hb_ram's top-left corner; detailed routing resolves
+  it.
+- The modulator port's hold at ff assumes that the modulator's clock tree
+  scales with the corner as ours does (`doc/integration.rst`).
+- The requirement 6 simulation on the routed netlist ran on the layout of
+  commit ab82330, not on c2c82e3. Figures through the SRAMs rest on their
+  typical timing view, derated by 10%.
 
 ## Documents
 
@@ -102,9 +116,26 @@ placed design and the floorplan check. Everything else:
 |---|---|
 | `make` | synthesis, floorplan, placement, clock tree, routing and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
-| `make signoff` | rebuilds the design and runs the whole sign-off and the project's own checks |
-| `make -f tools/checks.mk checks` | the requirement 7 table, the modulator port check and the scan shift simulation |
-| `make -f tools/mux.mk mux-sim-scan-in-reset` | the requirement 6 clock mux simulation |
+| `make signoff` | rebuilds the design and runs the whole sign-off and the project's own checks (`SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv`) |
+| `make -f tools/checks.mk checks` | the clock table, the modulator port check at ss and ff, and the scan shift simulation |
+| `make -f tools/checks.mk timing-table` | the requirement 7 table, written to `runs/timing_table.rst` |
+| `make -f tools/mux.mk mux-sim-scan-in-reset` | the requirement 6 clock mux simulation on the RTL |
+| `make -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=ss` | the same on the routed netlist with SDF from sign-off's parasitics (also `ff`) |
+| `make check-views` | compares the timing models with the routed database and reads each written SDC alone |
 
 `build/` holds every result; in a working checkout it can be a link to a
 larger disk.
+
+## Hand-off views
+
+`make views` writes them from a clean checkout into `build/flow/views/`;
+`doc/integration.rst` says what each covers and leaves out.
+
+| View | File |
+|---|---|
+| GDS, pins on drawn metal | `asrc.gds` |
+| Abstract | `asrc.lef` |
+| Timing models, f48 and f44 at ss, tt and ff | `asrc_f48_ss_100C_1v60.lib` and the five others (`asrc_{f48,f44}_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib`) |
+| Netlist | `asrc.v` |
+| Parasitics by corner | `asrc_ss_100C_1v60.spef`, `asrc_tt_025C_1v80.spef`, `asrc_ff_n40C_1v95.spef` |
+| Constraints by mode | `asrc_f48.sdc`, `asrc_f44.sdc`, `asrc_shift.sdc` |
