@@ -720,8 +720,8 @@ The trunk runs from the mux at the south centre up the channel between the
 middle history banks to the centre of the lane band, 1,190 um, where the hubs
 stand side by side. Four hubs serve the registers of the four columns of the
 band's quarters, three serve the clock gates (the west half, column 2 and
-column 3), and two the SRAM clock pins of each half; the light ones are
-clkinv_8, so that the trunk carries less input load. Below a column hub the
+column 3), and two the SRAM clock pins of each half; those two are clkinv_8,
+so that the trunk carries less input load. Below a column hub the
 registers are split into leaves of at most 24 sinks within 150 um, which a
 clkbuf_16 drives under the 150 ps clock slew limit at the typical corner. A net
 drives up to twelve leaves within 800 um; more are first split into two, four
