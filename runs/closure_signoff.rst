@@ -85,16 +85,14 @@ Also on the layout of commit c2c82e3, from its clean checkout:
 - ``make -f tools/checks.mk scan-shift``: SCAN SHIFT PASS, eight chains of
   637 and 638 flops, no wrong bit.
 - ``make -f tools/sim.mk xcheck``: XCHECK PASS.
-- ``make -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=ss`` on the partial
-  run's extraction, 20 seeds: narrowest pulse 6.028 ns at the dsp mux and
-  20.000 ns at the bit-clock mux, slowest switch with the old clock running
-  6.47 and 7.63 new-clock cycles.
+- ``make -f tools/mux.mk mux-sim-routed-seeds`` at ss and ff on the partial
+  run's extraction, 20 seeds each: narrowest pulse 6.028 ns at the dsp mux and
+  20.000 ns at the bit-clock mux at both corners, slowest switch with the old
+  clock running 6.47 and 7.63 new-clock cycles at ss, 6.30 and 7.61 at ff.
 
 Not run
 -------
 
 The whole sign-off of commit c2c82e3 was started after the partial run; its
-verdict is given below where it finished. The routed mux simulation at ff
-ran on the layouts of commits 5c4bbd5 and ab82330 (``runs/mux_switching.rst``).
-The figures of ``runs/signoff.csv`` are still those of the layout of commit
+verdict is given below where it finished. The figures of ``runs/signoff.csv`` are still those of the layout of commit
 3bb3f71 unless the whole run below recorded new ones.

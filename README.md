@@ -42,8 +42,8 @@ requirement 7 table is `runs/timing_table.rst`.
 | Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.48 ns, hclk 1.30 ns; in shift 3.55 ns (bit clock, **missed** by 52 ps) and 2.74 ns |
 | Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.811 ns, hold +0.246 ns |
 | Static IR drop, 4 mW an SRAM | <= 3% | passed on 1de6288 (estimate: typical SRAM view) |
-| Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss, 20 seeds; ff on the layout of ab82330, `runs/mux_switching.rst`) |
-| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.47 dsp mux, 7.63 bit-clock mux (ss) |
+| Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) |
+| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.47 dsp mux, 7.63 bit-clock mux (ss); 6.30 and 7.61 (ff) |
 | Scan | eight balanced chains | 8 chains of 637 and 638 flops, flushed on the routed netlist |
 | MAC cycles a channel-sample | <= 16 | 16 |
 | Phase sample to output register | <= 29 cycles | 27 |
@@ -64,9 +64,8 @@ Open items:
   it.
 - The modulator port's hold at ff assumes that the modulator's clock tree
   scales with the corner as ours does (`doc/integration.rst`).
-- The requirement 6 simulation on the routed netlist of c2c82e3 ran at ss; at
-  ff it ran on the layouts of commits 5c4bbd5 and ab82330. Figures through the
-  SRAMs rest on their typical timing view, derated by 10%.
+- Figures through the SRAMs rest on their typical timing view, derated by
+  10%.
 
 ## Documents
 
