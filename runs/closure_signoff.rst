@@ -1,7 +1,7 @@
 Sign-off at the die-area goal
 =============================
 
-Four layouts of the closure went through sign-off, each built by ``make``
+Four layouts of the closure went through sign-off, the last one twice, each built by ``make``
 from a clean checkout of its commit. The outline and the tree behind them are
 in the record "Closure at the die-area goal".
 
@@ -23,6 +23,7 @@ ab82330      whole sign-off                  FAIL: clocks (546 clock pins over 1
              --record``)                     check passed, LVS included
 c2c82e3      ``--only electrical,clocks,     PARTIAL, all five passed
              slack,routing,antenna``
+c2c82e3      whole sign-off, ``--record``    SIGNOFF PASS, 29 checks, DRC and LVS included
 ===========  ==============================  ========================================================
 
 From the electrical check of 1de6288:
@@ -93,6 +94,16 @@ Also on the layout of commit c2c82e3, from its clean checkout:
 Not run
 -------
 
-The whole sign-off of commit c2c82e3 was started after the partial run; its
-verdict is given below where it finished. The figures of ``runs/signoff.csv`` are still those of the layout of commit
-3bb3f71 unless the whole run below recorded new ones.
+The whole sign-off of commit c2c82e3 then ran on the same build with
+``--record``:
+
+.. code-block:: none
+
+   PASS  lvs          11 of 11 items passed, 1490 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=24914 die_area_um2=5.7388e+06 core_area_um2=5.5414e+06 cell_area_um2=3.8702e+05
+            wire_length_um=2.5242e+06 power_mw=99.466 period_ns=12.056 setup_slack_ns=0.6719 hold_slack_ns=0.079586
+   SIGNOFF PASS asrc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The whole run through ``make signoff`` (with the own checks in one go) did
+not run on c2c82e3; its own checks ran separately as listed above.

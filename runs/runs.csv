@@ -12,3 +12,4 @@ own_tree_first,ab82330,whole sign-off (FAIL: clocks slew),0.696,,0.000,0.062,125
 leaves_of_24,21545f4,whole sign-off stopped (electrical),,,,,,,,
 eco_design_rules,1de6288,whole sign-off (FAIL: electrical only),,,0.000,,733,,,46.1
 hub0_clkinv16,c2c82e3,partial sign-off (electrical clocks slack routing antenna: PASS),0.672,0.672,0.000,0.080,1087,,,46.1
+whole_signoff,c2c82e3,whole sign-off (SIGNOFF PASS),0.672,0.672,0.000,0.080,1087,0,387020,46.4

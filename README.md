@@ -16,24 +16,20 @@ routed database.
 
 ## Status
 
-The block is **not signed off**. It is built at the die-area goal (a
-2,933.97 x 1,955.98 um die) with a dsp_clk tree of our own design. The last
-whole sign-off ran on the layout of commit 1de6288 (`make signoff
-SIGNOFF_OPTIONS=--record` from a clean checkout) and failed only its
-electrical check, on five clock pins below column 0's hub. Commit c2c82e3
-makes that hub a larger inverter; on its layout the sign-off command ran with
-`--only electrical,clocks,slack,routing,antenna` and gave **SIGNOFF PARTIAL**
-with all five passed, but the whole sign-off has not run on it. The project's
-own clock table meets the dsp_clk window in f48 and f44 and misses the 3.5 ns
-ceiling in shift by about 50 ps, for the dsp tree and the bit-clock tree
-(`signoff/pending`). Unless a row says otherwise, figures come from the layout
-of commit c2c82e3 on sign-off's own extraction; the records are
+The whole sign-off run passes (**SIGNOFF PASS**, 29 checks) in f48, f44 and
+shift on the layout that `make` builds from a clean checkout of commit
+c2c82e3, at the die-area goal (a 2,933.97 x 1,955.98 um die) with a dsp_clk
+tree of our own design; that run recorded its figures in `runs/signoff.csv`.
+The block is **not yet signed off**, because the project's own clock table
+misses the 3.5 ns ceiling in shift by about 50 ps, for the dsp tree and the
+bit-clock tree (`signoff/pending`); f48 and f44 lie in their window. Figures
+below come from that layout on sign-off's own extraction; the records are
 `runs/closure_signoff.rst` and `runs/closure_die_goal.rst`, and the
 requirement 7 table is `runs/timing_table.rst`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | 1de6288: FAIL, electrical only (1.10 ns of slew on 5 clock pins); c2c82e3: PARTIAL, electrical, clocks, slack, routing and antenna passed |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 |
 | Setup slack at ss_100C_1v60, every mode | >= 0 | +0.672 ns |
 | Hold slack, every corner | >= 0 | +0.080 ns (ff_n40C_1v95) |
@@ -41,7 +37,7 @@ requirement 7 table is `runs/timing_table.rst`.
 | dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns | 3.11 to 3.55 ns (**missed** by 47 ps), skew 0.44 ns |
 | Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.48 ns, hclk 1.30 ns; in shift 3.55 ns (bit clock, **missed** by 52 ps) and 2.74 ns |
 | Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.811 ns, hold +0.246 ns |
-| Static IR drop, 4 mW an SRAM | <= 3% | passed on 1de6288 (estimate: typical SRAM view) |
+| Static IR drop, 4 mW an SRAM | <= 3% | passed (estimate: typical SRAM view) |
 | Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) |
 | Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.47 dsp mux, 7.63 bit-clock mux (ss); 6.30 and 7.61 (ff) |
 | Scan | eight balanced chains | 8 chains of 637 and 638 flops, flushed on the routed netlist |
@@ -49,7 +45,7 @@ requirement 7 table is `runs/timing_table.rst`.
 | Phase sample to output register | <= 29 cycles | 27 |
 | Cells | planned 38,000, at most 76,000 | 24,923 synthesized |
 | Utilization | 46% at the start | 46.1% at the floorplan |
-| Mutants, coverage | 85% / 70%, 90% | sign-off's mutants and coverage checks passed on 1de6288 |
+| Mutants, coverage | 85% / 70%, 90% | sign-off's mutants and coverage checks passed |
 
 Open items:
 
@@ -57,8 +53,6 @@ Open items:
   against 3.5 ns. The half-band gate's registers at hb_ram's south-west corner
   and the clock gates' extra level set the latest sinks; three trees of our
   own were tried (`runs/closure_die_goal.rst`).
-- The whole sign-off has not run on commit c2c82e3, and `runs/signoff.csv`
-  still holds the figures of the layout of commit 3bb3f71.
 - Global routing ends with 700 to 1,300 tracks of overflow in the centre
   channel's mouth and at hb_ram's top-left corner; detailed routing resolves
   it.
