@@ -43,7 +43,7 @@ requirement 7 table is `runs/timing_table.rst`.
 | Scan | eight balanced chains | 8 chains of 637 and 638 flops, flushed on the routed netlist |
 | MAC cycles a channel-sample | <= 16 | 16 |
 | Phase sample to output register | <= 29 cycles | 27 |
-| Cells | planned 38,000, at most 76,000 | 24,923 synthesized |
+| Cells | planned 38,000, at most 76,000 | 24,914 synthesized (sign-off's count) |
 | Utilization | 46% at the start | 46.1% at the floorplan |
 | Mutants, coverage | 85% / 70%, 90% | sign-off's mutants and coverage checks passed |
 
