@@ -109,16 +109,17 @@ route: cts $(BUILD)/stamps/route
 	$(FLOW_MAKE) route
 
 # ECO on the routed database, ahead of fill and the final reports. It times every
-# sign-off mode at once on parasitics extracted with sign-off's rules, sizes the
-# root of the dsp tree to the modulator's clock, repairs design rules and hold with
-# a margin, and routes the changed nets again.
+# sign-off mode at once on parasitics extracted with sign-off's rules, pads the dsp
+# tree's early groups up to ECO_CLOCK_TARGET (sign-off's clock table has read
+# them about 0.1 ns lower), repairs design rules and hold with a margin, and
+# routes the changed nets again.
 RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 RCX_MAX_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RCX_MIN_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SLEW_MARGIN ?= 10
-ECO_CLOCK_TARGET ?= 3.2
+ECO_CLOCK_TARGET ?= 3.25
 
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb

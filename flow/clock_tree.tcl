@@ -187,11 +187,18 @@ utl::report "dsp_clk: [llength $registers] registers and latches, [llength $gate
 # Hub at mid-height of the lane band, between the history row's top edge and the
 # coefficient row's bottom edge, over the core's centre line
 set history_top 0
+set history_bottom 1e9
 set coefficient_bottom 1e9
+set south_band_top 0
 foreach inst [$::tree_block getInsts] {
   set box [$inst getBBox]
+  if { [string match *hb_ram* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK" } {
+    set south_band_top [microns [$box yMax]]
+    set south_band_x [list [microns [$box xMin]] [microns [$box xMax]]]
+  }
   if { [string match *hist_ram* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK" } {
     set history_top [expr { max($history_top, [microns [$box yMax]]) }]
+    set history_bottom [expr { min($history_bottom, [microns [$box yMin]]) }]
   }
   if { [string match *coef_ram* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK" } {
     set coefficient_bottom [expr { min($coefficient_bottom, [microns [$box yMin]]) }]
@@ -202,33 +209,44 @@ set core_x0 [microns [$::tree_core xMin]]
 set core_width [microns [$::tree_core dx]]
 set hub_x [expr { $core_x0 + $core_width / 2 }]
 
-# Trunk and hubs. An inverter beside the mux drives the trunk to the hub
-# inverters at the band's centre, so that the hub nets are in phase with the
-# mux: one for the registers of each column, below which our own subtree
-# spreads, one for the clock gates of the west half and one each for those of
-# the two east columns, and one for the SRAM clock pins of each half.
+# Trunk and hubs. An inverter beside the mux drives the trunk up the centre
+# channel to the hub inverters at the band's centre, so that the hub nets are in
+# phase with the mux: one for the SRAM clock pins of each half here, and below
+# one for the registers of each column, one for those of each column's south
+# part, and one for each group of clock gates.
 foreach iterm [concat $registers $gates] {
   $iterm disconnect
 }
 $mux_or setDoNotTouch 0
 set trunk_net [tree_buffer dsp_tree_root clkinv_16 [list $mux_x [expr { $mux_y + 5 }]] $root_net]
 $mux_or setDoNotTouch 1
+set trunk_bottom [expr { $mux_y + 20 }]
+
+# South branches: a clkbuf_16 beside the mux drives the wire straight to what
+# lies south of the history row's middle, out of the trunk's way: one for the
+# clock gates there (the half-band's) and one for the parts at hb_ram's foot.
+# Each is made on first use. On one branch together with column 0's parts, the
+# half-band's gate landed latest of all (run F of the run record "Closure of
+# the shift window").
+set ::south_branch_source [list $mux_or $mux_x $mux_y $root_net]
+proc south_branch { kind } {
+  lassign $::south_branch_source mux_or mux_x mux_y root_net
+  if { ![info exists ::south_branch_nets($kind)] } {
+    $mux_or setDoNotTouch 0
+    set offset [expr { $kind eq "gates" ? 15 : 20 }]
+    set ::south_branch_nets($kind) [tree_buffer dsp_tree_south_$kind clkbuf_16 [list $mux_x [expr { $mux_y + $offset }]] $root_net]
+    $mux_or setDoNotTouch 1
+  }
+  return $::south_branch_nets($kind)
+}
 # The hubs load the trunk with their inputs, so the light ones, those of the
 # SRAM branches, are clkinv_8. Column 0's hub drives 1,100 um to its column, and
-# as a clkinv_8 it left 1.1 ns of slew there (layout of commit 1de6288).
-set hub_nets {}
-foreach column {0 1 2 3} {
-  lappend hub_nets [tree_buffer dsp_tree_hub$column clkinv_16 [list $hub_x $hub_y] $trunk_net]
-}
-set gate_hub_nets {}
-foreach group {0 1 2} {
-  lappend gate_hub_nets [tree_buffer dsp_tree_hub_gates$group clkinv_16 [list $hub_x $hub_y] $trunk_net]
-}
+# as a clkinv_8 it left 1.1 ns of slew there (layout of commit 1de6288), so the
+# register hubs are clkinv_16.
 set sram_hub_nets {}
 foreach side {0 1} {
   lappend sram_hub_nets [tree_buffer dsp_tree_hub_srams$side clkinv_8 [list $hub_x $hub_y] $trunk_net]
 }
-set column_nets $hub_nets
 
 proc column_of { x } {
   set column [expr { int(($x - [microns [$::tree_core xMin]]) / ([microns [$::tree_core dx]] / 4.0)) }]
@@ -254,6 +272,37 @@ proc centroid { sinks } {
 set ::leaf_size 24
 set ::tree_fanout 12
 set ::part_span 400.0
+
+# A point on a macro (with a 5 um margin) moves to the macro's edge on the side
+# of the given centroid; a point off every macro stays
+proc off_macros { x y centroid } {
+  lassign $centroid cx cy
+  foreach inst [$::tree_block getInsts] {
+    if { [[$inst getMaster] getType] ne "BLOCK" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr { [microns [$box xMin]] - 5 }]
+    set x1 [expr { [microns [$box xMax]] + 5 }]
+    set y0 [expr { [microns [$box yMin]] - 5 }]
+    set y1 [expr { [microns [$box yMax]] + 5 }]
+    if { $x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1 } {
+      continue
+    }
+    if { $cx < $x0 || $cx > $x1 } {
+      set x [expr { $cx < $x0 ? $x0 : $x1 }]
+    } elseif { $cy < $y0 || $cy > $y1 } {
+      set y [expr { $cy < $y0 ? $y0 : $y1 }]
+    } else {
+      # The centroid lies on the macro too: the nearest edge
+      set moves [list [list [expr { $x - $x0 }] $x0 $y] [list [expr { $x1 - $x }] $x1 $y] \
+        [list [expr { $y - $y0 }] $x $y0] [list [expr { $y1 - $y }] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+    break
+  }
+  return [list $x $y]
+}
 
 proc span { sinks } {
   set xs {}
@@ -375,9 +424,61 @@ set by_column [dict create]
 foreach iterm $registers {
   dict lappend by_column [column_of [lindex [iterm_centre $iterm] 0]] $iterm
 }
+# An inner column's parts whose centres lie below the middle of the history row
+# hang on a hub of their own, on the trunk at their mean height, the others on
+# the column's hub at the band's centre. With one hub at the centre for the
+# whole column, the part of column 1 beside the half-band's registers took its
+# clock up the trunk and 700 um back, and its leaves landed latest of all (run
+# A). The outer columns' parts keep their column hub: from a hub on the trunk at
+# their height, column 0's wires ran round hb_ram and left 1.03 ns of slew at
+# its far parts against 0.75 ns (run C). Parts at hb_ram's foot, below its top
+# edge and within its width, hang on a south branch from the mux: from column
+# 0's hub at the band's centre, the wire to its part there left 0.751 ns of slew
+# (run E).
+set south_line [expr { ($history_bottom + $history_top) / 2 }]
 foreach column [lsort [dict keys $by_column]] {
-  subtree dsp_tree_c$column [lindex $column_nets $column] [dict get $by_column $column]
-  utl::report "dsp_clk column $column: [llength [dict get $by_column $column]] registers and latches"
+  set sinks [dict get $by_column $column]
+  set north {}
+  set south {}
+  set band {}
+  set parts [expr { [direct $sinks] ? [leaves_of $sinks] : [parts_of $sinks] }]
+  foreach part $parts {
+    set part_y [lindex [centroid $part] 1]
+    set part_x [lindex [centroid $part] 0]
+    if { $part_y < $south_band_top && $part_x >= [lindex $south_band_x 0] && $part_x <= [lindex $south_band_x 1] } {
+      lappend band $part
+    } elseif { $column in {1 2} && $part_y < $south_line } {
+      lappend south $part
+    } else {
+      lappend north $part
+    }
+  }
+  set index 0
+  foreach side {north south band} {
+    set side_parts [set $side]
+    if { [llength $side_parts] == 0 } {
+      continue
+    }
+    if { $side eq "north" } {
+      set hub [tree_buffer dsp_tree_hub$column clkinv_16 [list $hub_x $hub_y] $trunk_net]
+    } elseif { $side eq "band" } {
+      set hub [south_branch band]
+    } else {
+      set y [expr { max($trunk_bottom, [tcl::mathfunc::double [lindex [centroid [concat {*}$side_parts]] 1]]) }]
+      set hub [tree_buffer dsp_tree_hub${column}_south clkinv_16 [list $hub_x $y] $trunk_net]
+    }
+    foreach part $side_parts {
+      set name dsp_tree_c${column}_$index
+      if { [direct $sinks] } {
+        move_loads $part [tree_buffer $name clkbuf_16 [centroid $part] $hub]
+      } else {
+        subtree $name [tree_buffer $name clkbuf_16 [centroid $part] $hub] $part
+      }
+      incr index
+    }
+    utl::report "dsp_clk column $column, $side: [llength $side_parts] parts"
+  }
+  utl::report "dsp_clk column $column: [llength $sinks] registers and latches"
 }
 set ::tree_tap_nets {}
 
@@ -400,39 +501,101 @@ foreach iterm $gates {
   }
   set name dsp_tree_g_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
   # The gate stands at the middle of its registers' box, which keeps its farthest
-  # part as near as its nearest
+  # part as near as its nearest. Where that point falls on a macro, the gate
+  # stands at the macro's edge on the side of its registers' centroid: the
+  # placer had put lane 1's product gate at hist_ram 2's far edge from most of
+  # its registers, and its leaves landed latest of all (run C).
   set xs [lmap sink $gated { lindex [iterm_centre $sink] 0 }]
   set ys [lmap sink $gated { lindex [iterm_centre $sink] 1 }]
   set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
   set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  lassign [off_macros $x $y [centroid $gated]] x y
   set gate [$iterm getInst]
   $gate setLocation [expr { round($x * $::tree_units) }] [expr { round($y * $::tree_units) }]
-  if { [direct $gated] } {
-    subtree $name [tree_buffer $name clkbuf_16 [list $x $y] $gate_net] $gated
+  # Leaves more than a part's span (400 um) from the gate go on parts of their
+  # own, four leaves to a part, so that their long wires load no near leaf, and
+  # one buffer beside the gate serves the near leaves only within a part's span.
+  # Lane 1's accumulate gate drove eight leaves, one of them across hist_ram 2,
+  # through one buffer with 0.28 pF and 0.44 ns of slew (run D), and then that
+  # one register, 750 um of wire away, on the part of its five nearest leaves
+  # (run E); both times its leaves landed latest of all.
+  set near {}
+  set far {}
+  foreach leaf [leaves_of $gated] {
+    lassign [centroid $leaf] leaf_x leaf_y
+    if { abs($leaf_x - $x) + abs($leaf_y - $y) > $::part_span } {
+      lappend far $leaf
+    } else {
+      lappend near {*}$leaf
+    }
+  }
+  set parts {}
+  if { [llength $near] && [direct $near] && [span $near] <= $::part_span } {
+    lappend parts $near
+  } elseif { [llength $near] } {
+    lappend parts {*}[parts_of $near]
+  }
+  if { [llength $far] } {
+    set far_sinks [concat {*}$far]
+    lappend parts {*}[compact_parts $far_sinks [expr { int(ceil([llength $far] / 4.0)) }]]
+    utl::report "dsp_clk gate [[$iterm getInst] getName]: [llength $far] leaves beyond [format %.0f $::part_span] um"
+  }
+  if { [llength $parts] == 1 } {
+    subtree $name [tree_buffer $name clkbuf_16 [list $x $y] $gate_net] [lindex $parts 0]
   } else {
     set index 0
-    foreach part [parts_of $gated] {
+    foreach part $parts {
       subtree ${name}_$index [tree_buffer ${name}_$index clkbuf_16 [list $x $y] $gate_net] $part
       incr index
     }
   }
-  lappend ::tree_late_loads [list $iterm [lindex $gate_hub_nets [expr { max(0, [column_of [lindex [iterm_centre $iterm] 0]] - 1) }]]]
   utl::report "dsp_clk gate [[$iterm getInst] getName]: [llength $gated] registers"
 }
 
-# SRAM clock pins, each on a branch of its own from the SRAM hub of its half: a
-# clkinv_16 at the hub drives the wire to a clkinv_8 beside the pin, or, where
-# the pin lies over 700 um away, to a second clkinv_16 halfway and a clkbuf_8
-# beside the pin
+# Gate hubs: the gates, now at their registers, in compact groups, one for every
+# three gates, each behind a hub of its own on the trunk at the mean height of
+# its gates. With all hubs at the band's centre, the half-band's gate, south-west
+# of the trunk's middle, took its clock up the trunk and 1,360 um back, and one
+# hub drove nine gates, 0.4 pF, in 0.61 ns (layout of commit c2c82e3). A group
+# south of the history row's middle takes its clock from the south branch
+# instead, which drives the wire to its gates straight: on the trunk's root and
+# a hub of its own, the half-band's gate, whose registers reach from under
+# hb_ram up into the lane band, landed latest of all (run B).
+set index 0
+foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 3.0)) }]] {
+  set y [lindex [centroid $group] 1]
+  if { $y < $south_line } {
+    set hub_net [south_branch gates]
+    utl::report [format "dsp_clk gate group %d at %.0f um: %d gates, on a branch from the mux" $index $y [llength $group]]
+  } else {
+    set y [expr { max($trunk_bottom, min($hub_y, $y)) }]
+    set hub_net [tree_buffer dsp_tree_hub_gates$index clkinv_16 [list $hub_x $y] $trunk_net]
+    utl::report [format "dsp_clk gate hub %d at %.0f um: %d gates" $index $y [llength $group]]
+  }
+  foreach iterm $group {
+    lappend ::tree_late_loads [list $iterm $hub_net]
+  }
+  incr index
+}
+
+# SRAM clock pins, each on a branch of its own from the SRAM hub of its half. A
+# pin within 700 um of the hub gets a clkinv_8 at the hub, which drives the wire
+# to a clkinv_8 beside the pin; a farther one gets a clkinv_16 at the hub and a
+# second clkinv_16 two thirds of the way, which drives the pin. With a clkbuf_8
+# beside the far pins as well, they landed latest of all on the tree step's
+# estimates, and the hub's clkinv_8 drove nine clkinv_16 inputs, 0.34 pF (trial
+# t3 of the run record).
 set index 0
 foreach iterm $::detached_pins {
   lassign [iterm_centre $iterm] x y
-  set net [tree_buffer dsp_tree_sram${index}_0 clkinv_16 [list $hub_x $hub_y] [lindex $sram_hub_nets [expr { [column_of $x] / 2 }]]]
+  set hub_net [lindex $sram_hub_nets [expr { [column_of $x] / 2 }]]
   if { abs($x - $hub_x) + abs($y - $hub_y) > 700 } {
-    set net [tree_buffer dsp_tree_sram${index}_1 clkinv_16 [list [expr { ($x + $hub_x) / 2 }] [expr { ($y + $hub_y) / 2 }]] $net]
-    $iterm connect [tree_buffer dsp_tree_sram${index}_2 clkbuf_8 [list $x $y] $net]
+    set net [tree_buffer dsp_tree_sram${index}_0 clkinv_16 [list $hub_x $hub_y] $hub_net]
+    $iterm connect [tree_buffer dsp_tree_sram${index}_1 clkinv_16 \
+      [list [expr { ($x * 2 + $hub_x) / 3 }] [expr { ($y * 2 + $hub_y) / 3 }]] $net]
   } else {
-    $iterm connect [tree_buffer dsp_tree_sram${index}_2 clkinv_8 [list $x $y] $net]
+    set net [tree_buffer dsp_tree_sram${index}_0 clkinv_8 [list $hub_x $hub_y] $hub_net]
+    $iterm connect [tree_buffer dsp_tree_sram${index}_1 clkinv_8 [list $x $y] $net]
   }
   incr index
 }
@@ -451,10 +614,29 @@ foreach iterm $bclk_loads {
   $iterm disconnect
 }
 lassign [instance_centre u_bclk_mux.u_or] bclk_x bclk_y
+# The bit-clock mux's gates, ANDs and OR take the size 4 of the dsp clock mux's
+# cells, the same functions with twice the drive: at size 2 they took 1.15 ns in
+# shift against 0.86 ns at the dsp clock mux, and the bit-clock tree reached
+# 3.51 ns on the ECO's extraction (run A)
+foreach inst [$::tree_block getInsts] {
+  if { [regexp {^u_bclk_mux\.u_(gate|and|or)} [$inst getName]] &&
+       [regsub {_2$} [[$inst getMaster] getName] {_4} larger] } {
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $larger
+    $inst setDoNotTouch 1
+  }
+}
 $bclk_or setDoNotTouch 0
-set bclk_root_net [tree_buffer bclk_tree_root clkbuf_16 [list $bclk_x $bclk_y] $bclk_net]
+# Two roots, one for each compact half of the sinks: one root drove all eight
+# parts, 0.36 pF, in 0.61 ns with 0.54 ns of slew, and the bit-clock tree
+# reached 3.55 ns in shift against 3.5 (layout of commit c2c82e3)
+set index 0
+foreach half [compact_parts $bclk_loads 2] {
+  set bclk_root_net [tree_buffer bclk_tree_root$index clkbuf_16 [list $bclk_x $bclk_y] $bclk_net]
+  subtree bclk_tree_$index $bclk_root_net $half
+  incr index
+}
 $bclk_or setDoNotTouch 1
-subtree bclk_tree $bclk_root_net $bclk_loads
 utl::report "Bit-clock tree: [llength $bclk_loads] sinks"
 
 # The top of the tree is legalized and then held

@@ -1,4 +1,4 @@
-# Root trim of the dsp tree, shared by the clock tree step and the ECO
+# Pads on the groups of the dsp tree, shared by the clock tree step and the ECO
 
 # Parasitics are estimated again after each change, unless the caller sets
 # ::trim_parasitics otherwise, as the ECO does with extracted ones
@@ -23,105 +23,6 @@ proc mean_dsp_arrival { } {
     }
   }
   return [expr { $sum / $count }]
-}
-
-# Gives a buffer or inverter the size of its family that brings the measure nearest
-# the target, and returns the error left
-proc size_to_target { inst measure target } {
-  if { ![regexp {^(sky130_fd_sc_hd__(clk)?(buf|inv))_\d+$} [[$inst getMaster] getName] -> family] } {
-    return [expr { abs($target - [eval $measure]) }]
-  }
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  set best_master [$inst getMaster]
-  set best_error [expr { abs($target - [eval $measure]) }]
-  foreach size {1 2 4 6 8 12 16} {
-    set master [[ord::get_db] findMaster ${family}_$size]
-    if { $master eq "NULL" } {
-      continue
-    }
-    $inst swapMaster $master
-    eval $::trim_parasitics
-    set error [expr { abs($target - [eval $measure]) }]
-    if { $error < $best_error } {
-      set best_error $error
-      set best_master $master
-    }
-  }
-  replace_cell [$inst getName] [$best_master getName]
-  $inst setDoNotTouch $held
-  eval $::trim_parasitics
-  return $best_error
-}
-
-proc pin_arrival { iterm } {
-  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  return [expr { [get_property $pin arrival_max_rise] / 1.05 }]
-}
-
-proc mux_output_net { } {
-  return [get_nets -of_objects [get_pins u_dsp_clock_mux.u_or/X]]
-}
-
-# The tree is built to balance its sinks, not to a latency. Cells between the dsp
-# clock mux and the root of the tree bring the mean arrival up to the target, where
-# the modulator's clock lands: each round tries every cell and keeps the one that
-# comes nearest, if any comes nearer than the tree stands. A whole cell moves the
-# mean by 0.15 ns or more, so the first cell behind the mux then takes the size of
-# its family that lands nearest the target. Cells are added only where
-# adding is allowed, since the ECO prices new nets only by estimates.
-proc trim_dsp_root { target adding } {
-  set block [ord::get_db_block]
-  set trim_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_2
-    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
-  set mux_or [$block findInst u_dsp_clock_mux.u_or]
-  set mux_location [lmap value [$mux_or getLocation] {
-    expr { $value / double([$block getDbUnitsPerMicron]) }
-  }]
-
-  # The mux cells are dont_touch, which also bars new cells at their pins
-  $mux_or setDoNotTouch 0
-  for { set round 0 } { $adding && $round < 8 } { incr round } {
-    set mean [mean_dsp_arrival]
-    utl::report [format "dsp_clk mean arrival %.3f ns, target %.3f ns" $mean $target]
-    set best_cell ""
-    set best_error [expr { abs($target - $mean) }]
-    if { $best_error < 0.02 } {
-      break
-    }
-    foreach cell $trim_cells {
-      begin_trial
-      insert_buffer -buffer_cell $cell -net [mux_output_net] -location $mux_location \
-        -buffer_name dsp_clk_trim -net_name dsp_clk_trim_net
-      eval $::trim_parasitics
-      set error [expr { abs($target - [mean_dsp_arrival]) }]
-      end_trial -undo
-      if { $error < $best_error } {
-        set best_error $error
-        set best_cell $cell
-      }
-    }
-    if { $best_cell eq "" } {
-      break
-    }
-    set trim [insert_buffer -buffer_cell $best_cell -net [mux_output_net] -location $mux_location \
-      -buffer_name dsp_clk_trim -net_name dsp_clk_trim_net]
-    set_dont_touch $trim
-    eval $::trim_parasitics
-  }
-  $mux_or setDoNotTouch 1
-
-  set first ""
-  foreach iterm [[[$mux_or findITerm X] getNet] getITerms] {
-    if { [$iterm isInputSignal] } {
-      set first [$iterm getInst]
-    }
-  }
-  size_to_target $first mean_dsp_arrival $target
-  utl::report [format "%s as %s: dsp_clk mean arrival %.3f ns" [$first getName] \
-    [[$first getMaster] getName] [mean_dsp_arrival]]
-  return $first
 }
 
 # Groups of the dsp tree
@@ -164,6 +65,17 @@ proc antenna_cell { master } {
   return [regexp {__diode} [$master getName]]
 }
 
+# Pads in front of a group's entry, from the first to the one at the entry
+proc pads_before { entry } {
+  set pads {}
+  set driver [net_driver [$entry getNet]]
+  while { $driver ne "" && [string match dsp_tree_pad* [$driver getName]] } {
+    set pads [linsert $pads 0 $driver]
+    set driver [net_driver [[input_iterm $driver] getNet]]
+  }
+  return $pads
+}
+
 proc tree_groups { } {
   set groups [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -182,13 +94,7 @@ proc tree_groups { } {
       continue
     }
     set entry [input_iterm $inst]
-    set pads {}
-    set driver [net_driver [$entry getNet]]
-    while { $driver ne "" && [string match dsp_tree_pad* [$driver getName]] } {
-      set pads [linsert $pads 0 $driver]
-      set driver [net_driver [[input_iterm $driver] getNet]]
-    }
-    dict set groups $name [list $entry $pads]
+    dict set groups $name [list $entry [pads_before $entry]]
   }
   return $groups
 }
@@ -287,13 +193,83 @@ proc balance_tree_groups { target adding } {
         pad_to_target $pad $measure $target
       }
     }
-    utl::report [format "dsp_clk group %s: %d sinks, mean %.3f ns (was %.3f), pads %s" $entry \
+    # A pad that leaves the group further from the target than the group stands
+    # without it goes again: the fastest pad adds about 0.15 ns, and kept pads
+    # carried some groups 0.2 ns past the target (layout of commit c2c82e3)
+    while { [drop_pad_if_nearer $entry_pin $measure $target] } {}
+    set pads [pads_before $entry_pin]
+    # A group still short of the target with no pad takes a clkbuf_8 for its
+    # clkbuf_16 leaf, a step of some 20 ps, if it drives twelve sinks at most
+    # (more would near the 150 ps of clock slew at the typical corner) and if
+    # that lands it nearer the target
+    set leaf [$entry_pin getInst]
+    if { [llength $pads] == 0 && $target - [eval $measure] >= 0.02 &&
+         [llength [dict get $sinks $entry]] <= 12 &&
+         [[$leaf getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16" } {
+      set error_before [expr { abs($target - [eval $measure]) }]
+      set held [$leaf isDoNotTouch]
+      $leaf setDoNotTouch 0
+      replace_cell [$leaf getName] sky130_fd_sc_hd__clkbuf_8
+      eval $::trim_parasitics
+      if { abs($target - [eval $measure]) >= $error_before } {
+        replace_cell [$leaf getName] sky130_fd_sc_hd__clkbuf_16
+        eval $::trim_parasitics
+      }
+      $leaf setDoNotTouch $held
+    }
+    utl::report [format "dsp_clk group %s (%s): %d sinks, mean %.3f ns (was %.3f), pads %s" $entry \
+      [regsub {sky130_fd_sc_hd__} [[$leaf getMaster] getName] {}] \
       [llength [dict get $sinks $entry]] [eval $measure] [dict get $means $entry] \
       [lmap cell $pads { regsub {sky130_fd_sc_hd__} [[$cell getMaster] getName] {} }]]
   }
   return $target
 }
 set ::tree_pad_count 0
+set ::dropped_pad_nets {}
+set ::readded_pads {}
+
+# Takes out the pad that drives a group's entry if the group then lands nearer the
+# target, and puts it back otherwise. Returns 1 if it went. The net that the pad
+# was driven from now reaches the entry, so it is noted for routing again.
+proc drop_pad_if_nearer { entry_pin measure target } {
+  set entry_net [$entry_pin getNet]
+  set pad [net_driver $entry_net]
+  if { $pad eq "" || ![string match dsp_tree_pad* [$pad getName]] } {
+    return 0
+  }
+  set error_with [expr { abs($target - [eval $measure]) }]
+  set name [$pad getName]
+  set master [[$pad getMaster] getName]
+  set location [lmap value [$pad getLocation] { expr { $value / 1000.0 } }]
+  set input_net [[input_iterm $pad] getNet]
+  set entry_inst [$entry_pin getInst]
+  set held [$entry_inst isDoNotTouch]
+  $entry_inst setDoNotTouch 0
+  foreach load [$entry_net getITerms] {
+    if { [$load isInputSignal] } {
+      $load disconnect
+      $load connect $input_net
+    }
+  }
+  $pad setDoNotTouch 0
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $entry_net
+  eval $::trim_parasitics
+  set error_without [expr { abs($target - [eval $measure]) }]
+  if { $error_without < $error_with } {
+    $entry_inst setDoNotTouch $held
+    lappend ::dropped_pad_nets [$input_net getName]
+    utl::report [format "dsp_clk pad %s out: error %.3f ns without it, %.3f with it" $name $error_without $error_with]
+    return 1
+  }
+  set pad [insert_buffer -buffer_cell $master -load_pins [get_pins "[$entry_inst getName]/[[$entry_pin getMTerm] getName]"] \
+    -location $location -buffer_name $name -net_name ${name}_net]
+  [sta::sta_to_db_inst $pad] setDoNotTouch 1
+  lappend ::readded_pads [get_name $pad]
+  $entry_inst setDoNotTouch $held
+  eval $::trim_parasitics
+  return 0
+}
 
 # The pad size that brings the measure nearest the target
 proc pad_to_target { inst measure target } {

@@ -54,9 +54,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree and repair. flow/clock_tree.tcl builds the dsp tree and the tree
-# builder the others; flow/post_cts.tcl balances the dsp tree's groups and brings
-# the mean arrival at its registers to CTS_TARGET_LATENCY on placement estimates,
-# which lie about 0.1 ns below sign-off's extraction, if the tree lands earlier.
+# builder the others; flow/post_cts.tcl pads the dsp tree's early groups up to
+# CTS_TARGET_LATENCY on placement estimates, which lie about 0.1 ns below
+# sign-off's extraction.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_TARGET_LATENCY = 3.0
 export SKIP_CTS_REPAIR_TIMING = 1

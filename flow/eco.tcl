@@ -62,17 +62,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 
-# The root of the dsp tree takes the size that brings the mean arrival nearest the
-# modulator's clock, now that the parasitics are sign-off's. Only sizes are tried,
-# since a new cell's net would be priced by estimates alone.
+# The dsp tree's mean arrival at its registers, now that the parasitics are sign-off's
 source [file join [file dirname [info script]] clock_trim.tcl]
 set ::trim_parasitics {}
 set_mode f48
-trim_dsp_root $::env(ECO_CLOCK_TARGET) 0
+utl::report [format "dsp_clk mean arrival %.3f ns" [mean_dsp_arrival]]
 
-# The dsp tree's groups that land earlier than the modulator's clock get pads up
-# to it on these parasitics. A new pad stands beside its group's first cell, so
-# its short net costs little that the estimate misses.
+# The dsp tree's groups that land earlier than the target get pads up to it on
+# these parasitics, and pads that overshoot it go. A new pad stands beside its
+# group's first cell, so its short net costs little that the estimate misses.
 balance_tree_groups $::env(ECO_CLOCK_TARGET) 1
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
@@ -86,7 +84,8 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] } {
+  if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] ||
+       $name in $::readded_pads } {
     lappend changed $inst
   }
 }
@@ -118,6 +117,14 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+# Nets that a dropped pad was driven from now reach its group's entry
+foreach name $::dropped_pad_nets {
+  set net [[ord::get_db_block] findNet $name]
+  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
 }
 utl::report "ECO: $rerouted nets routed again"
