@@ -649,12 +649,15 @@ foreach inst $::tree_cells {
 # halves their resistance and cuts their coupling. The SRAM branches, which land
 # early and pass the channels between the banks, and the nets below the clock
 # gates, which pass the narrow gaps at hb_ram, keep the default rule: there the
-# wide rule made them detour.
+# wide rule made them detour. So do the south branches: on the half-band gate's
+# 1,300 um of wide wire the ECO's extraction read 0.20 pF where sign-off's read
+# 0.11 pF, and the ECO padded the half-band's leaves to land 0.19 ns early on
+# sign-off's parasitics (run H of the run record "Closure of the shift window").
 create_ndr -name tree_wide -width {met3:met4 *2} -spacing {met3:met4 *2}
 set wide 0
 foreach inst $::tree_cells {
   set net [[output_pin $inst] getNet]
-  if { [regexp {^dsp_tree_(sram|g_)} [$inst getName]] } {
+  if { [regexp {^dsp_tree_(sram|g_|south_)} [$inst getName]] } {
     continue
   }
   set upper 1
