@@ -98,17 +98,14 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # dsp_clk tree
-# The top of the tree is our own, four cells deep from the mux to the leaf clusters,
-# since every clock buffer costs about 0.27 ns at the slow corner and the wire
-# between them costs little: the mux at the south centre drives a trunk up the
-# channel between the middle history banks to a hub at mid-height of the lane band,
-# the hub drives four column nodes at the centres of the band's quarters, and each
-# column node drives the groups of sinks in its column. A group is the registers of
-# a column in the lane band or below it, behind a tap at their median point, or
-# one clock gate, or one SRAM clock pin behind a buffer beside it. The tree builder
-# only clusters the registers under each tap and each gate, and flow/post_cts.tcl
-# puts pad cells in front of the early groups so that every group lands at the same
-# mean.
+# The whole tree is our own, with few levels, since every clock buffer costs
+# about 0.25 ns at the slow corner and the wire between them costs less: a root
+# beside the mux at the south centre drives a trunk up the channel between the
+# middle history banks, hubs on the trunk drive the parts of each column, the
+# clock gates and the SRAM branches, and two south branches from the mux serve
+# what lies south of the history row out of the trunk's way. Parts drive leaves
+# of at most 24 sinks, and flow/post_cts.tcl and the ECO put pad cells in front
+# of the early leaves (specification, section Clock trees).
 set ::tree_core [$::tree_block getCoreArea]
 set ::tree_cells {}
 
@@ -210,10 +207,10 @@ set core_width [microns [$::tree_core dx]]
 set hub_x [expr { $core_x0 + $core_width / 2 }]
 
 # Trunk and hubs. An inverter beside the mux drives the trunk up the centre
-# channel to the hub inverters at the band's centre, so that the hub nets are in
-# phase with the mux: one for the SRAM clock pins of each half here, and below
-# one for the registers of each column, one for those of each column's south
-# part, and one for each group of clock gates.
+# channel to the hub inverters, so that the hub nets are in phase with the mux:
+# one for the SRAM clock pins of each half here, and below one for the registers
+# of each column, one for each inner column's south parts, and one for each
+# group of clock gates.
 foreach iterm [concat $registers $gates] {
   $iterm disconnect
 }
