@@ -32,8 +32,10 @@ The last column names what covers each case:
   The floorplan check (``scripts/check_floorplan.py``) holds the placed
   design to the floorplan and scan targets on every landing.
 
-No result of the clock table or of the sign-off timing on a routed layout is
-recorded yet, so the cases that name them are not yet covered.
+Cases that name the clock table or sign-off's timing are covered by the whole
+sign-off of the layout of commit 40ac967 and the clock table on its
+parasitics (run records "Closure of the shift window" and "Sign-off at the
+die-area goal").
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +155,8 @@ recorded yet, so the cases that name them are not yet covered.
      - high
      - scan_clk is a third branch of each mux with the same cells, and
        scan_mode forces it on and the others off.
-     - The clock table in f48, f44 and shift on the routed database. Not yet
-       run on a routed layout.
+     - The clock table in f48, f44 and shift on the routed database, on
+       sign-off's parasitics of the layout of commit 40ac967.
    * - DR-10
      - With 60 um on every side of each macro, the coefficient row was
        4 x 683.1 + 5 x 60 = 3,032 um, wider than the 2,959 um core.
@@ -425,7 +427,8 @@ floorplan and the clocking, so their plan was worked through the same way.
        balanced on them lands late and uneven.
      - high
      - The tree pads only up to 3.0 ns on estimates; the ECO pads every early
-       leaf to 3.2 ns on parasitics extracted with sign-off's rules.
+       leaf to 3.25 ns on parasitics extracted with sign-off's rules (3.2 ns
+       until commit f8488c5).
      - Clock table on sign-off's parasitics
    * - C-4
      - The clock gates' registers sit a level deeper than the others, and the
@@ -446,3 +449,37 @@ floorplan and the clocking, so their plan was worked through the same way.
        The chip team has to confirm this.
      - ``make -f tools/checks.mk modulator-port`` (record "Modulator port at
        two corners")
+   * - C-6
+     - In shift the dsp tree lands 18 ps after f48, so the shift window's top
+       is the f48 tree's top, and on the layout of commit c2c82e3 that was
+       3.53 ns. The latest leaves hung below clock gates, a level deeper than
+       the rest, on hubs at the band's centre: the half-band's gate,
+       south-west of the trunk's middle, took its clock up the trunk and back,
+       one hub drove nine gates (0.40 pF), and the root drove nine clkinv_16
+       inputs (0.47 pF).
+     - high
+     - Gate hubs stand on the trunk at their gates' height, one for every
+       three gates; a south branch from the mux serves the half-band's gate;
+       gates stand off macros and their far leaves get parts of their own;
+       pads that overshoot go, and nothing stands behind the mux, so the
+       latest leaves set the window's top and the ECO's target its floor.
+     - Clock table on sign-off's parasitics (record "Closure of the shift
+       window")
+   * - C-7
+     - The ECO's own extraction read the half-band's 1,300 um south branch,
+       on the wide rule, at 0.20 pF where sign-off's read 0.11 pF, so the ECO
+       padded the half-band's leaves to land 0.19 ns early at sign-off and the
+       f48 tree fell to 2.98 ns (run H of that record).
+     - high
+     - The south branches keep the default rule, on which both extractions
+       agree.
+     - Clock table on sign-off's parasitics (run I and the whole sign-off)
+   * - C-8
+     - In shift the bit-clock tree took 0.83 ns of repeater chain, 1.15 ns in
+       the bit-clock mux's size-2 cells and a root that drove 0.36 pF, and
+       reached 3.55 ns against 3.5 ns.
+     - medium
+     - The bit-clock mux's cells take size 4 in layout (same function) and the
+       tree has two roots, one for each half of its sinks.
+     - Clock table on sign-off's parasitics; the routed mux simulation at ss
+       and ff on the layout with the larger cells

@@ -100,8 +100,9 @@ The modulator must run on the PLL that CLOCK_CTRL.FAMILY selects, and its
 clock must reach the modulator's port registers 3.3 ns after that PLL reaches
 our pin, at ss. We build our dsp_clk tree around the same point. Every
 register on it must see the clock 3.0 to 3.6 ns after the PLL pin, mux
-included, and the final ECO pads every leaf that lands earlier than 3.2 ns up
-to that time, on parasitics extracted with sign-off's rules. The
+included, and the final ECO pads every leaf that lands earlier than 3.25 ns
+up to that time, on parasitics extracted with sign-off's rules (sign-off's
+own extraction reads those leaves about 0.1 ns earlier). The
 two sides of the port then act on nearly the same edge, and the port budget
 below assumes that match. Every 0.1 ns by which the modulator's clock lands
 early or late is taken from one side's budget.
@@ -345,30 +346,30 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-The block is not yet signed off. The whole sign-off passed on the layout of
-commit 3bb3f71 (run record "Sign-off of the layout at RTL freeze"), but on
-that layout and on the layout of commit 5c4bbd5 the dsp_clk tree, which the
-tree builder made, reached some registers after the top of its window. On the
-layout of commit 5c4bbd5, with sign-off's extraction, it reached them up to
-3.66 ns after the PLL pins in F48 and F44 and up to 3.72 ns after scan_clk in
-shift, and the bit-clock tree reached 3.502 ns in shift against its 3.5 ns
-limit (run table "Timing by mode and clock").
+The whole sign-off passes on the layout that ``make`` builds from a clean
+checkout of commit 40ac967 (SIGNOFF PASS, DRC and LVS included), and the
+project's own checks pass on that run's parasitics (run record "Sign-off at
+the die-area goal", section Layout of commit 40ac967). Every dsp tree sink
+lies 3.05 to 3.43 ns after the PLL pin in F48, 3.09 to 3.47 ns in F44 and
+3.07 to 3.45 ns after the scan_clk pin in shift, with 0.38 ns of skew; the
+bit-clock tree reaches 3.28 ns in shift and the hclk tree 2.75 ns. The tree is
+described in "ASRC block specification", section Clock trees, and the changes
+that brought shift inside its window in the run record "Closure of the shift
+window". The pin centres and supply straps in these notes are those of this
+layout.
 
-The final layout is built from commit a5764b3. It has the outline of section
-Outline and, in place of the tree builder's, the planned dsp_clk and
-bit-clock trees of "ASRC block specification", section Clock trees. The pin
-centres and supply straps in these notes are those of this layout. The
-figures of its whole sign-off will be given in the run record of the closure
-at the die-area goal (``runs/closure_signoff.rst``), together with its timing
-table and the routed mux simulation at ss and ff on sign-off's extraction,
-which ``make signoff`` runs after the sign-off command. Until then no timing
-figure in these notes is of the final layout.
-
-The routed mux simulation has run on sign-off's extraction of the layouts of
-commits 5c4bbd5 and ab82330, where both muxes met both limits in 100 seeds
-each (run record "Clock mux switching", section Routed netlist). Every figure
-that rests on the SRAMs' typical view stays an estimate (see SRAM timing
-views).
+On this layout the modulator port keeps +1.781 ns of setup at ss and
++0.259 ns of hold at ff in F48 (+2.085 and +0.272 ns in F44), with our mean
+dsp_clk arrival at the 28 port registers 3.198 ns at ss and 1.181 ns at ff in
+F48, so that the modulator's edge is taken at 1.219 ns at ff (see Modulator
+clock). The routed mux simulation at ss and ff on sign-off's extraction met
+both limits in 20 seeds of 200 switches each (narrowest pulse 6.028 ns at the
+dsp clock mux and 20.0 ns at the bit-clock mux, slowest switch 6.47 and 7.62
+cycles of the new clock). In layout the bit-clock mux's cells are the size-4
+versions of the cells that the RTL names; the routed simulation covers them.
+Every figure that rests on the SRAMs' typical view stays an estimate (see SRAM
+timing views). ``make check-views`` passed on the views of this layout (see
+How the models are checked).
 
 Timing models
 -------------
@@ -496,6 +497,12 @@ inputs: the slow F48 model with the setup of mod_ready moved by 50 ps, and
 two copies of the constraints, one that sources the sign-off helper and one
 whose port delays refer to a register that the netlist lacks. Each of them
 fails.
+
+On the layout of commit 40ac967, from the clean checkout of the whole
+sign-off run, ``make check-views`` passed again: all six models with 392 arc
+values each, largest differences +7.6 ps at ss (mod_sample[17] fall, both
+families), +4.0 and +3.9 ps at tt and +2.4 ps at ff, and each mode's written
+constraints read alone with no other warning.
 
 The models have not been compared with sign-off's own extraction. Note that
 two extractions of the same database with the same rules disagree. The

@@ -702,54 +702,72 @@ Clock trees
 The dsp tree and the bit-clock tree are our own design
 (``flow/clock_tree.tcl``); the tree builder builds only hclk's tree and the
 small trees of the muxes' own flops on the raw clocks. At the slow corner a
-clkbuf_16 takes about 0.27 ns on a light net and twice that on a net across a
-column, and a clkinv_16 about 0.2 ns, so the dsp tree is planned for few
-levels, each on a net of bounded length:
+clkbuf_16 takes about 0.25 ns on a light net and twice that on a net across a
+column, and a clkinv_16 loads its input with 38 fF, five times a clkbuf_16, so
+the dsp tree is planned for few levels, each on a net of bounded length, with
+few inverters on any one net. Delays are early arrivals at ss on sign-off's
+extraction of the layout of commit 40ac967 (partial run, run I of the run
+record "Closure of the shift window"):
 
-=====  ===========================================  =====================  ================  ==============
-Level  Cells                                        Cell                   Wire              Delay (ss)
-=====  ===========================================  =====================  ================  ==============
-0      dsp clock mux, PLL pin to OR output          mux cells              tens of um        0.9 to 1.0 ns
-1      root beside the mux, trunk north             clkinv_16              1,190 um          0.45 ns
-2      nine hubs side by side at the band centre    clkinv_16 or clkinv_8  up to 1,500 um    0.4 to 0.55 ns
-3      parts, or clock gate and part buffers         clkbuf_16              up to 800 um      0.3 to 0.5 ns
-4      leaves of at most 24 sinks within 150 um      clkbuf_16              about 400 um      0.3 to 0.45 ns
-=====  ===========================================  =====================  ================  ==============
+=====  ===============================================  =====================  ================  ==============
+Level  Cells                                            Cell                   Wire              Delay (ss)
+=====  ===============================================  =====================  ================  ==============
+0      dsp clock mux, PLL pin to OR output              mux cells              tens of um        0.97 ns
+1      root beside the mux, trunk north                 clkinv_16              1,190 um          0.46 ns
+1      south branches beside the mux                    clkbuf_16              up to 1,300 um    0.44 ns
+2      hubs on the trunk                                clkinv_16 or clkinv_8  up to 1,500 um    0.48 to 0.68 ns
+3      parts, or clock gate and part buffers            clkbuf_16, sdlclkp_4   up to 800 um      0.43 to 0.59 ns
+4      leaves of at most 24 sinks within 150 um         clkbuf_16 or clkbuf_8  about 400 um      0.22 to 0.40 ns
+=====  ===============================================  =====================  ================  ==============
 
 The trunk runs from the mux at the south centre up the channel between the
-middle history banks to the centre of the lane band, 1,190 um, where the hubs
-stand side by side. Four hubs serve the registers of the four columns of the
-band's quarters, three serve the clock gates (the west half, column 2 and
-column 3), and two the SRAM clock pins of each half; those two are clkinv_8,
-so that the trunk carries less input load. Below a column hub the
-registers are split into leaves of at most 24 sinks within 150 um, which a
-clkbuf_16 drives under the 150 ps clock slew limit at the typical corner. A net
-drives up to twelve leaves within 800 um; more are first split into two, four
-or eight compact parts behind a clkbuf_16 each. A clock gate moves to the
-middle of its registers' box and drives a clkbuf_16 beside it for each of its
-parts. Each SRAM clock pin gets a branch of its own: a clkinv_16 at the hub
-drives the wire to a clkinv_8 beside the pin, or, past 700 um, to a second
-clkinv_16 halfway and a clkbuf_8 at the pin. The nets above the leaves, except
-the SRAM branches, which land early and pass the channels between the banks,
-are routed at twice the width and spacing on met3 and met4, which halves their
-resistance. Parts and leaves are found by halving the sinks along the longer
-side of their box and moving each sink to the nearest part's centre, so the
-same placement always gives the same tree, and one tree serves all three
-modes.
+middle history banks to the centre of the lane band, 1,190 um. The hubs stand
+on it: at the band's centre one for the registers of each column's band part
+and one for the SRAM clock pins of each half (clkinv_8, so that the trunk
+carries less input load); one for each inner column's parts south of the
+history row's middle, at their mean height; and one for each group of clock
+gates, one group for every three gates, at the group's mean height. Two south
+branches, a clkbuf_16 each beside the mux, drive straight to what lies out of
+the trunk's way south of the history row's middle: the half-band's clock gate,
+whose registers reach from hb_ram's foot up into the lane band, and the parts
+at hb_ram's foot. Below a hub the registers are split into leaves of at most
+24 sinks within 150 um, which a clkbuf_16 drives under the 150 ps clock slew
+limit at the typical corner. A net drives up to twelve leaves within 800 um;
+more are first split into two, four or eight compact parts behind a clkbuf_16
+each. A clock gate moves to the middle of its registers' box, or, where that
+falls on a macro, to the macro's edge on the side of its registers' centroid.
+It drives a clkbuf_16 beside it for each of its parts; leaves more than 400 um
+from the gate go on parts of their own, four to a part, and one buffer serves
+the near leaves only within 400 um. Each SRAM clock pin gets a branch of its
+own: a clkinv_8 at the hub drives the wire to a clkinv_8 beside the pin, or,
+past 700 um, a clkinv_16 at the hub drives a second clkinv_16 two thirds of
+the way, which drives the pin. The nets above the leaves are routed at twice
+the width and spacing on met3 and met4, which halves their resistance, except
+the SRAM branches, the nets below the clock gates and the south branches,
+which keep the default rule. Parts and leaves are found by halving the sinks
+along the longer side of their box and moving each sink to the nearest part's
+centre, so the same placement always gives the same tree, and one tree serves
+all three modes.
 
 Every leaf whose mean arrival lies below the target gets pad cells (clkbuf
 and clkdlybuf4s sizes) in front of it: 3.0 ns on placement estimates after the
-tree, and 3.2 ns in the ECO on parasitics extracted with sign-off's rules,
-where every pad is sized again. Leaves later than the target keep their
-arrival. The flow's placement estimates read 0.15 to 0.2 ns below sign-off's
-extraction on these long nets, so the final balance is the ECO's.
+tree, and 3.25 ns in the ECO on parasitics extracted with sign-off's rules,
+where every pad is sized again. A pad that leaves its leaf further from the
+target than the leaf stands without it is taken out again, and a leaf of at
+most twelve sinks that no pad serves may take a clkbuf_8 for its clkbuf_16
+where that lands it nearer. Leaves later than the target keep their arrival,
+and nothing stands between the mux and the root, so the latest leaves set the
+top of the window and the target its floor. The ECO's target reads about
+0.1 ns higher than sign-off's clock table reads the same leaves.
 
-The bit-clock tree is built the same way: a clkbuf_16 beside the bit-clock mux
-and our own subtree over the input capture and the sample FIFO. The clock
-muxes' gates take the raw clocks straight from the pins, so neither the tree
-builder nor the muxes' own flops add to the trees behind the muxes, and both
-PLL pins carry the same light load (the first cell of the mux flops' tree is a
-clkbuf_1 or clkinv_1).
+The bit-clock tree is built the same way: two clkbuf_16 roots beside the
+bit-clock mux, one for each compact half of the sinks, and our own subtree over
+the input capture and the sample FIFO. The bit-clock mux's gates, ANDs and OR
+take size 4 in layout, the drive of the dsp clock mux's cells; the RTL names
+size 2, and the function is the same. The clock muxes' gates take the raw
+clocks straight from the pins, so neither the tree builder nor the muxes' own
+flops add to the trees behind the muxes, and both PLL pins carry the same
+light load (the first cell of the mux flops' tree is a clkbuf_4 or clkinv_4).
 
 Every sink's insertion delay from the PLL pins, mux included, lies in 3.0 to
 3.6 ns at ss with at most 0.6 ns of skew in f48 and f44. In shift, scan_clk

@@ -13,3 +13,6 @@ leaves_of_24,21545f4,whole sign-off stopped (electrical),,,,,,,,
 eco_design_rules,1de6288,whole sign-off (FAIL: electrical only),,,0.000,,733,,,46.1
 hub0_clkinv16,c2c82e3,partial sign-off (electrical clocks slack routing antenna: PASS),0.672,0.672,0.000,0.080,1087,,,46.1
 whole_signoff,c2c82e3,whole sign-off (SIGNOFF PASS),0.672,0.672,0.000,0.080,1087,0,387020,46.4
+south_branch,f8488c5,partial sign-off (antenna electrical slack routing clocks: PASS; own clock table missed at the floor),0.673,0.673,0.000,0.056,,,,
+south_default_rule,40ac967,partial sign-off (electrical clocks slack: PASS; own clock table met),0.675,0.675,0.000,0.063,1013,,,
+whole_signoff_shift_window,40ac967,whole sign-off through make signoff (SIGNOFF PASS; own checks passed),0.675,0.675,0.000,0.063,1013,0,383868,46.4

@@ -16,50 +16,54 @@ routed database.
 
 ## Status
 
-The whole sign-off run passes (**SIGNOFF PASS**, 29 checks) in f48, f44 and
-shift on the layout that `make` builds from a clean checkout of commit
-c2c82e3, at the die-area goal (a 2,933.97 x 1,955.98 um die) with a dsp_clk
-tree of our own design; that run recorded its figures in `runs/signoff.csv`.
-The block is **not yet signed off**, because the project's own clock table
-misses the 3.5 ns ceiling in shift by about 50 ps, for the dsp tree and the
-bit-clock tree (`signoff/pending`); f48 and f44 lie in their window. Figures
-below come from that layout on sign-off's own extraction; the records are
-`runs/closure_signoff.rst` and `runs/closure_die_goal.rst`, and the
-requirement 7 table is `runs/timing_table.rst`.
+The whole sign-off run passes (**SIGNOFF PASS**, 28 checks, DRC and LVS
+included) in f48, f44 and shift on the layout that `make` builds from a clean
+checkout of commit 40ac967, at the die-area goal (a 2,933.97 x 1,955.98 um
+die), and the project's own checks pass on that run's parasitics: the clock
+table meets every window in every mode, with at least 52 ps to spare at each
+end, and the modulator port, scan shift, routed mux simulation and four-state
+reset check pass. `signoff/pending` is empty. That run recorded its figures in
+`runs/signoff.csv`; the figures below come from it, on sign-off's own
+extraction. The records are `runs/closure_signoff.rst` (sign-off runs),
+`runs/closure_shift_window.rst` (the clock tree changes that closed shift)
+and `runs/closure_die_goal.rst` (outline), and the requirement 7 table is
+`runs/timing_table.rst`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
 | Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 |
-| Setup slack at ss_100C_1v60, every mode | >= 0 | +0.672 ns |
-| Hold slack, every corner | >= 0 | +0.080 ns (ff_n40C_1v95) |
-| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns | f48 3.09 to 3.53, f44 3.14 to 3.57 ns, skew 0.44 ns |
-| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns | 3.11 to 3.55 ns (**missed** by 47 ps), skew 0.44 ns |
-| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.48 ns, hclk 1.30 ns; in shift 3.55 ns (bit clock, **missed** by 52 ps) and 2.74 ns |
-| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.811 ns, hold +0.246 ns |
+| Setup slack at ss_100C_1v60, every mode | >= 0 | +0.675 ns |
+| Hold slack, every corner | >= 0 | +0.063 ns (ff_n40C_1v95) |
+| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns | f48 3.05 to 3.43, f44 3.09 to 3.47 ns, skew 0.38 ns |
+| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns | 3.07 to 3.45 ns, skew 0.38 ns |
+| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.26 ns, hclk 1.30 ns; in shift 3.28 ns (bit clock) and 2.75 ns (hclk) |
+| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.781 ns, hold +0.259 ns |
 | Static IR drop, 4 mW an SRAM | <= 3% | passed (estimate: typical SRAM view) |
 | Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) |
-| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.47 dsp mux, 7.63 bit-clock mux (ss); 6.30 and 7.61 (ff) |
+| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.47 dsp mux, 7.62 bit-clock mux (ss); 6.30 and 7.61 (ff) |
 | Scan | eight balanced chains | 8 chains of 637 and 638 flops, flushed on the routed netlist |
 | MAC cycles a channel-sample | <= 16 | 16 |
 | Phase sample to output register | <= 29 cycles | 27 |
 | Cells | planned 38,000, at most 76,000 | 24,914 synthesized (sign-off's count) |
-| Utilization | 46% at the start | 46.1% at the floorplan |
+| Utilization | 46% at the start | 46.1% at the floorplan, 46.4% routed |
+| Power (sign-off's estimate) | | 98.6 mW |
 | Mutants, coverage | 85% / 70%, 90% | sign-off's mutants and coverage checks passed |
 
 Open items:
 
-- In shift the dsp tree reaches 3.55 ns and the bit-clock tree 3.55 ns
-  against 3.5 ns. The half-band gate's registers at hb_ram's south-west corner
-  and the clock gates' extra level set the latest sinks; three trees of our
-  own were tried (`runs/closure_die_goal.rst`).
-- Global routing ends with 700 to 1,300 tracks of overflow in the centre
+- Release 1.0 is not made yet: `signoff run signoff/asrc.toml --release` has
+  not run.
+- Global routing ends with about 1,000 tracks of overflow in the centre
   channel's mouth and at hb_ram's top-left corner; detailed routing resolves
-  it.
+  it, and the routing, antenna, DRC and LVS checks pass.
 - The modulator port's hold at ff assumes that the modulator's clock tree
   scales with the corner as ours does (`doc/integration.rst`).
 - Figures through the SRAMs rest on their typical timing view, derated by
   10%.
+- The timing models are compared arc by arc with the routed database on the
+  views' own extraction (`make check-views`, passed on the layout of commit
+  40ac967, within 7.6 ps), not on sign-off's extraction.
 
 ## Documents
 
