@@ -346,8 +346,9 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-The whole sign-off passes on the layout that ``make`` builds from a clean
-checkout of commit 40ac967 (SIGNOFF PASS, DRC and LVS included), and the
+Release 1.0 is commit 749e262: from a clean checkout of it the whole
+sign-off with the release bars passes (SIGNOFF PASS, DRC and LVS included) on
+the layout that it builds, the same as that of commit 40ac967, and the
 project's own checks pass on that run's parasitics (run record "Sign-off at
 the die-area goal", section Layout of commit 40ac967). Every dsp tree sink
 lies 3.05 to 3.43 ns after the PLL pin in F48, 3.09 to 3.47 ns in F44 and

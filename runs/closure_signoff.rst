@@ -28,6 +28,8 @@ c2c82e3      ``--only electrical,clocks,     PARTIAL, all five passed
 c2c82e3      whole sign-off, ``--record``    SIGNOFF PASS, 29 checks, DRC and LVS included
 40ac967      ``make signoff SIGNOFF_OPTIONS  SIGNOFF PASS, 28 checks, DRC and LVS included (lock not
              =--record``                     applicable in that checkout); every own check passed
+749e262      ``make signoff SIGNOFF_OPTIONS  SIGNOFF PASS with the release bars, 30 checks (lock and
+             =--release`` (release 1.0)      record included); every own check passed
 ===========  ==============================  ========================================================
 
 From the electrical check of 1de6288:
@@ -102,6 +104,30 @@ f48    hclk                 at most 3.5       1.21  1.24  1.30  0.09            
 
 Global routing ended with 1,013 tracks of overflow; detailed routing resolved
 it, and sign-off's routing, antenna, DRC and LVS checks passed.
+
+Release 1.0
+-----------
+
+Commit 749e262 adds only comments and records to 40ac967. From a clean
+checkout of it, in a folder beside the locked limits, ``make signoff THREADS=6
+SIGNOFF_OPTIONS=--release`` rebuilt the layout (the same as 40ac967's: setup,
+hold, cell area, wire length and power equal to the recorded figures) and ran
+the whole sign-off with the release bars, then the project's own checks:
+
+.. code-block:: none
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          11 of 11 items passed, 1137 s
+   PASS  drc          3 of 3 items passed, 2190 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS asrc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The clock table met every window again (f48, f44 and shift), and the
+modulator port, scan shift, routed mux simulation at ss and ff (20 seeds each,
+0 violations), the RTL mux cases and the four-state reset check passed. CI
+(``.ci/run`` with CI=true and an empty HOME, from a fresh clone of 749e262)
+passed its seven steps: function (lock, design, bench, mutants), tests, flow,
+flow-logs, equivalence, early and floorplan.
 
 Project's own checks on the layout of commit c2c82e3
 ----------------------------------------------------

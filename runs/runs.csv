@@ -16,3 +16,4 @@ whole_signoff,c2c82e3,whole sign-off (SIGNOFF PASS),0.672,0.672,0.000,0.080,1087
 south_branch,f8488c5,partial sign-off (antenna electrical slack routing clocks: PASS; own clock table missed at the floor),0.673,0.673,0.000,0.056,,,,
 south_default_rule,40ac967,partial sign-off (electrical clocks slack: PASS; own clock table met),0.675,0.675,0.000,0.063,1013,,,
 whole_signoff_shift_window,40ac967,whole sign-off through make signoff (SIGNOFF PASS; own checks passed),0.675,0.675,0.000,0.063,1013,0,383868,46.4
+release_1_0,749e262,whole sign-off with --release through make signoff (SIGNOFF PASS; own checks passed),0.675,0.675,0.000,0.063,1013,0,383868,46.4

@@ -16,22 +16,25 @@ routed database.
 
 ## Status
 
-The whole sign-off run passes (**SIGNOFF PASS**, 28 checks, DRC and LVS
-included) in f48, f44 and shift on the layout that `make` builds from a clean
-checkout of commit 40ac967, at the die-area goal (a 2,933.97 x 1,955.98 um
-die), and the project's own checks pass on that run's parasitics: the clock
-table meets every window in every mode, with at least 52 ps to spare at each
-end, and the modulator port, scan shift, routed mux simulation and four-state
-reset check pass. `signoff/pending` is empty. That run recorded its figures in
-`runs/signoff.csv`; the figures below come from it, on sign-off's own
-extraction. The records are `runs/closure_signoff.rst` (sign-off runs),
-`runs/closure_shift_window.rst` (the clock tree changes that closed shift)
-and `runs/closure_die_goal.rst` (outline), and the requirement 7 table is
-`runs/timing_table.rst`.
+**Release 1.0 is commit 749e262.** From a clean checkout of that commit,
+`make signoff SIGNOFF_OPTIONS=--release` rebuilt the layout and gave
+**SIGNOFF PASS** with the release bars (30 checks, the lock, DRC, LVS and the
+comparison with the recorded figures included), and the project's own checks
+passed on its parasitics: the clock table meets every window in every mode,
+with at least 52 ps to spare at each end, and the modulator port, scan shift,
+routed mux simulation and four-state reset check pass. `signoff/pending` is
+empty. The layout is the one first built and signed off from commit 40ac967
+(whose later commits change only comments and records), at the die-area goal
+(a 2,933.97 x 1,955.98 um die); that run recorded the figures in
+`runs/signoff.csv`, and the figures below come from it, on sign-off's own
+extraction; the release run's figures equal them. The records are
+`runs/closure_signoff.rst` (sign-off runs), `runs/closure_shift_window.rst`
+(the clock tree changes that closed shift) and `runs/closure_die_goal.rst`
+(outline), and the requirement 7 table is `runs/timing_table.rst`.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` (749e262) |
 | Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 |
 | Setup slack at ss_100C_1v60, every mode | >= 0 | +0.675 ns |
 | Hold slack, every corner | >= 0 | +0.063 ns (ff_n40C_1v95) |
@@ -52,8 +55,6 @@ and `runs/closure_die_goal.rst` (outline), and the requirement 7 table is
 
 Open items:
 
-- Release 1.0 is not made yet: `signoff run signoff/asrc.toml --release` has
-  not run.
 - Global routing ends with about 1,000 tracks of overflow in the centre
   channel's mouth and at hb_ram's top-left corner; detailed routing resolves
   it, and the routing, antenna, DRC and LVS checks pass.
