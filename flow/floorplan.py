@@ -20,9 +20,17 @@ TAP_SHARE = SITE_WIDTH / 28.0
 BUS_CLEARANCE = 60.0
 SIDE_CLEARANCE = 30.0
 
-# The channel between coefficient banks 1 and 2 carries the AHB slave's handshake
-# and half the R port data of both banks, so it gets what the row leaves over
-MIN_CENTRE_CHANNEL = 36.0
+# The channel between coefficient banks 1 and 2 carries the AHB slave's traffic
+# to the register block and the R port data of both banks, about five times what
+# each outer channel carries (the R port data of one bank and a half), so the
+# outer channels keep a fixed width and the centre one gets the rest of the row
+OUTER_CHANNEL = 36.0
+MIN_CENTRE_CHANNEL = 60.0
+
+# The gap between hb_ram and the history row carries hb_ram's R port data, the
+# half-band's writes into the history banks' south edges and its addresses to
+# hb_ram's west pins, beside the sample FIFO's read side
+HALFBAND_GAP = 95.0
 
 # Least height of the lane band between the coefficient and history rows
 LANE_BAND = 200.0
@@ -153,8 +161,8 @@ def main():
 
     # The macro rows and their clearances must fit that die
     side_gap = SIDE_CLEARANCE + SITE_WIDTH
-    row_width = 4 * coefficient_w + 3 * MIN_CENTRE_CHANNEL
-    stack_height = 4 * BUS_CLEARANCE + coefficient_h + history_h + halfband_h + LANE_BAND
+    row_width = 4 * coefficient_w + 2 * OUTER_CHANNEL + MIN_CENTRE_CHANNEL
+    stack_height = 3 * BUS_CLEARANCE + HALFBAND_GAP + coefficient_h + history_h + halfband_h + LANE_BAND
     if die_h * ASPECT - 2 * MARGIN < row_width or die_h - 2 * MARGIN < stack_height:
         sys.exit(f"floorplan: the macro rows do not fit a die {die_h} um high")
     die_w = round(die_h * ASPECT, 3)
@@ -172,15 +180,16 @@ def main():
     # address and mask, 78 pins) faces the lanes and only the R port's 34 pins face
     # the north channel. Mirrored, the RW pins had to pass the channels between the
     # banks, and global routing could not finish there.
-    # The outer banks stand flush with the core's edges, and the three channels
-    # between the banks share the rest of the row equally
-    gap = 0.0
-    centre_channel = (core_w - 4 * coefficient_w) / 3
+    # The outer banks stand flush with the core's edges
+    centre_channel = core_w - 4 * coefficient_w - 2 * OUTER_CHANNEL
+    if centre_channel < MIN_CENTRE_CHANNEL:
+        sys.exit(f"floorplan: a centre channel of {centre_channel:.1f} um is too narrow")
+    channels = [OUTER_CHANNEL, centre_channel, OUTER_CHANNEL]
     coefficient_top = top_edge(core_y + core_h - BUS_CLEARANCE, "down")
     coefficient_y = round(coefficient_top - coefficient_h, 3)
     placements = []
     for bank in range(4):
-        x = core_x + bank * (coefficient_w + centre_channel)
+        x = core_x + bank * coefficient_w + sum(channels[:bank])
         if bank == 3:
             x = core_x + core_w - coefficient_w
         placements.append(("coefficient", bank, COEFFICIENT, snap(x, SITE_WIDTH, "down" if bank == 3 else "nearest"), coefficient_y, "R0"))
@@ -192,7 +201,7 @@ def main():
     placements.append(("halfband", 0, HALFBAND, halfband_x, halfband_y, "R0"))
 
     # History row under the lanes, R ports on the north edge
-    history_top = top_edge(halfband_top + BUS_CLEARANCE + history_h, "up")
+    history_top = top_edge(halfband_top + HALFBAND_GAP + history_h, "up")
     history_y = round(history_top - history_h, 3)
     for bank in range(4):
         centre = placements[bank][3] + coefficient_w / 2
@@ -208,9 +217,10 @@ def main():
     for index in range(5):
         left = edges[index] + (coefficient_w if index > 0 else 0)
         right = edges[index + 1]
-        if 0 < right - left < CHANNEL_BLOCKAGE:
+        if 0.5 < right - left < CHANNEL_BLOCKAGE:
             blockages.append((left, coefficient_y, right, coefficient_top))
     blockages.append((halfband_x, halfband_top, halfband_x + halfband_w, history_y))
+
 
     print(f"cells {cell_count}, {swapped} to scan flops, area {cell_area:.0f} um2; macros {macro_area:.0f} um2")
     print(f"die {die_w} x {die_h} um ({die_w * die_h:.0f} um2), core {core_w} x {core_h} um at "

@@ -94,6 +94,46 @@ proc mux_region { name pins rows } {
   return $box
 }
 
+# Synthesis leaves the gates of a unit without its name, so only its registers
+# match the unit's name. Gates whose signal nets lead mostly to the given cells
+# join them, one level of logic a round, so that a region takes its unit's logic
+# too rather than leaving it piled at the region's edge.
+proc attached_logic { insts rounds } {
+  set taken [dict create]
+  foreach inst $insts {
+    dict set taken [$inst getName] 1
+  }
+  set added {}
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set joined {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if { [dict exists $taken [$inst getName]] || [$inst getGroup] ne "NULL" } { continue }
+      if { [[$inst getMaster] getType] ne "CORE" || [$inst isFixed] } { continue }
+      set inside 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+        set terms [$net getITerms]
+        if { [llength $terms] > 24 } { continue }
+        foreach other $terms {
+          set other_inst [$other getInst]
+          if { $other_inst eq $inst } { continue }
+          if { [dict exists $taken [$other_inst getName]] } { incr inside } else { incr outside }
+        }
+      }
+      if { $inside >= 2 && $inside >= 2 * $outside } {
+        lappend joined $inst
+      }
+    }
+    foreach inst $joined {
+      dict set taken [$inst getName] 1
+    }
+    set added [concat $added $joined]
+  }
+  return $added
+}
+
 # Places a cell, centred as near the given x as the row's free sites allow
 proc place_in_row { inst x row_index } {
   set block [ord::get_db_block]
@@ -157,7 +197,9 @@ set history_row_bottom [tcl::mathfunc::min {*}[lmap bank [members_of *u_hist_ram
   microns [[$bank getBBox] yMin]
 }]]
 set channel 30.0
-make_region input_side [concat [members_of u_input_capture.*] [members_of u_sample_fifo.*]] \
+set input_side [concat [members_of u_input_capture.*] [members_of u_sample_fifo.*]]
+set input_side [concat $input_side [attached_logic $input_side 4]]
+make_region input_side $input_side \
   [list [lindex $bclk_box 2] [microns [$core yMin]] \
     [expr { [microns [[$hb_ram getBBox] xMin]] - $channel }] \
     [expr { $history_row_bottom - $channel }]]
