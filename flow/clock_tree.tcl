@@ -432,13 +432,35 @@ foreach iterm $registers {
 # edge and within its width, hang on a south branch from the mux: from column
 # 0's hub at the band's centre, the wire to its part there left 0.751 ns of slew
 # (run E).
+# Parts farther than this from the band's centre hang on a second hub beside the
+# column's own. Column 0's hub drove six parts from the west edge to the north
+# strip and left 0.97 ns of slew at the far ones (run r2 of the run record
+# "Global routing overflow").
+set ::far_part_distance 1500.0
 set south_line [expr { ($history_bottom + $history_top) / 2 }]
 foreach column [lsort [dict keys $by_column]] {
   set sinks [dict get $by_column $column]
   set north {}
   set south {}
   set band {}
-  set parts [expr { [direct $sinks] ? [leaves_of $sinks] : [parts_of $sinks] }]
+  # Registers north of the coefficient row (the R ports' capture registers) form
+  # parts of their own. Mixed with the ratio loop's registers under the row, a
+  # part spanned the row, took a level more, and its leaves landed 0.44 ns later
+  # (run r2 of the run record "Global routing overflow").
+  set strip {}
+  set rest {}
+  foreach iterm $sinks {
+    if { [lindex [iterm_centre $iterm] 1] > $coefficient_bottom } {
+      lappend strip $iterm
+    } else {
+      lappend rest $iterm
+    }
+  }
+  if { [llength $strip] > 0 && [llength $rest] > 0 } {
+    set parts [concat [parts_of $strip] [parts_of $rest]]
+  } else {
+    set parts [expr { [direct $sinks] ? [leaves_of $sinks] : [parts_of $sinks] }]
+  }
   foreach part $parts {
     set part_y [lindex [centroid $part] 1]
     set part_x [lindex [centroid $part] 0]
@@ -464,12 +486,21 @@ foreach column [lsort [dict keys $by_column]] {
       set y [expr { max($trunk_bottom, [tcl::mathfunc::double [lindex [centroid [concat {*}$side_parts]] 1]]) }]
       set hub [tree_buffer dsp_tree_hub${column}_south clkinv_16 [list $hub_x $y] $trunk_net]
     }
+    set far_hub ""
     foreach part $side_parts {
       set name dsp_tree_c${column}_$index
+      set part_hub $hub
+      lassign [centroid $part] part_x part_y
+      if { $side eq "north" && abs($part_x - $hub_x) + abs($part_y - $hub_y) > $::far_part_distance } {
+        if { $far_hub eq "" } {
+          set far_hub [tree_buffer dsp_tree_hub${column}_far clkinv_16 [list $hub_x $hub_y] $trunk_net]
+        }
+        set part_hub $far_hub
+      }
       if { [direct $sinks] } {
-        move_loads $part [tree_buffer $name clkbuf_16 [centroid $part] $hub]
+        move_loads $part [tree_buffer $name clkbuf_16 [centroid $part] $part_hub]
       } else {
-        subtree $name [tree_buffer $name clkbuf_16 [centroid $part] $hub] $part
+        subtree $name [tree_buffer $name clkbuf_16 [centroid $part] $part_hub] $part
       }
       incr index
     }
