@@ -117,7 +117,10 @@ RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 RCX_MAX_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RCX_MIN_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
-ECO_HOLD_MARGIN ?= 0.05
+# Hold keeps 0.15 ns on the ECO's own timing: in shift at ff it read a path from the
+# bit-clock tree into the dsp tree at +0.08 ns where sign-off read -0.02 ns (run r2
+# of the run record "Global routing overflow").
+ECO_HOLD_MARGIN ?= 0.15
 ECO_SLEW_MARGIN ?= 10
 ECO_CLOCK_TARGET ?= 3.25
 
