@@ -4,7 +4,7 @@ EQUIVALENCE_EXE ?= eqcheck
 
 CI_OUT ?= build/ci
 CI_THREADS ?= 3
-CI_STEPS = function tests flow flow-logs equivalence early floorplan
+CI_STEPS = function tests flow synth-log flow-logs equivalence early floorplan
 PLACED = $(RESULTS)/3_place
 
 .PHONY: ci ci-all $(addprefix ci-,$(CI_STEPS))
@@ -36,6 +36,10 @@ ci-tests:
 # Synthesis, floorplan, scan swap, global placement, scan stitch and detailed placement
 ci-flow:
 	$(MAKE) --no-print-directory place
+
+# Synthesis warnings against their list, and the check seen to fail on its bad inputs
+ci-synth-log:
+	$(MAKE) --no-print-directory check-synth-log check-synth-log-case
 
 # Constraints in every mode, legal placement and connected supplies on the placed design
 CHECK_MODES = f48 f44 shift

@@ -20,6 +20,14 @@ define cell_count
 	grep -h "FLOW-040" $(1)
 endef
 
+# Synthesis logs (1) held to the list of expected warnings
+SYNTH_WARNINGS = tools/synthesis_warnings.txt
+SYNTH_LOG_CASE = tools/cases/synthesis_unlisted_warning.log
+
+define check_synthesis_log
+	python3 tools/check_synthesis_log.py --expected $(SYNTH_WARNINGS) $(1)
+endef
+
 # Layout: the stock flow with the router as its OpenROAD, from the netlist of synthesis
 ORFS_RESULTS = $(abspath $(BUILD))/results/sky130hd/asrc/base
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
