@@ -28,7 +28,7 @@ MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
-	check-floorplan-case clean signoff
+	check-floorplan-case check-synth-log check-synth-log-case clean signoff
 
 all: views
 
@@ -258,19 +258,38 @@ check-floorplan-case:
 	! python3 scripts/check_floorplan.py --def tests/cases/quarter_turned_macro.def > $(BUILD)/quarter_turned_macro.txt
 	grep "FAIL macro .* quarter turn" $(BUILD)/quarter_turned_macro.txt
 
+# Synthesis log held to the list of expected warnings, and seen to fail on a log with a
+# warning class that the list lacks, on the same log one message short, and on no log
+check-synth-log:
+	$(call check_synthesis_log,$(BUILD)/synth/synth.log)
+
+SYNTH_LOG_CASES = $(BUILD)/synth_log_cases
+
+check-synth-log-case:
+	mkdir -p $(SYNTH_LOG_CASES)
+	! $(call check_synthesis_log,$(SYNTH_LOG_CASE)) > $(SYNTH_LOG_CASES)/unlisted.txt
+	grep "FAIL .* is a warning class not on the list" $(SYNTH_LOG_CASES)/unlisted.txt
+	sed 2d $(SYNTH_LOG_CASE) > $(SYNTH_LOG_CASES)/short.log
+	! $(call check_synthesis_log,$(SYNTH_LOG_CASES)/short.log) > $(SYNTH_LOG_CASES)/short.txt
+	grep "FAIL .* messages where the list has" $(SYNTH_LOG_CASES)/short.txt
+	rm -f $(SYNTH_LOG_CASES)/missing.log
+	! $(call check_synthesis_log,$(SYNTH_LOG_CASES)/missing.log) > $(SYNTH_LOG_CASES)/missing.txt
+	grep "FAIL .* is missing" $(SYNTH_LOG_CASES)/missing.txt
+
 clean:
 	rm -rf $(BUILD)
 
 # Whole sign-off of the final layout, then the project's own checks: the
-# requirement 7 table and the modulator port on sign-off's own parasitics, the
-# scan shift through every chain, the requirement 6 mux simulation and the
-# four-state reset check
+# synthesis log, the requirement 7 table and the modulator port on sign-off's own
+# parasitics, the scan shift through every chain, the requirement 6 mux
+# simulation and the four-state reset check
 SIGNOFF_OUT = build/signoff/asrc
 SIGNOFF_OPTIONS ?=
 
 signoff: views
 	status=0; \
 	signoff run signoff/asrc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory check-synth-log || status=1; \
 	$(MAKE) --no-print-directory -k -f tools/checks.mk checks timing-table \
 	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
