@@ -28,7 +28,7 @@ MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
-	check-floorplan-case clean signoff
+	check-floorplan-case mux-summary-case clean signoff
 
 all: views
 
@@ -257,6 +257,15 @@ check-floorplan-case:
 	mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py --def tests/cases/quarter_turned_macro.def > $(BUILD)/quarter_turned_macro.txt
 	grep "FAIL macro .* quarter turn" $(BUILD)/quarter_turned_macro.txt
+
+# A switching low pulse 0.242 ns under the steady low phase, which the mux
+# summary must name
+mux-summary-case:
+	mkdir -p $(BUILD)
+	! python3 scripts/mux_summary.py --steady tests/cases/mux_steady_case.txt \
+	  tests/cases/mux_short_pulse_seed.txt > $(BUILD)/mux_summary_case.txt
+	grep "FAIL dsp clock mux, reversals: low pulse of 5.318 ns (seed 1) is narrower than the steady low phase" \
+	  $(BUILD)/mux_summary_case.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -226,8 +226,10 @@ module clock_monitor #(
     count = 0;
     if (which == 0) begin
       foreach (a_rises[i]) if (a_rises[i] > from && a_rises[i] <= upto) count++;
-    end else begin
+    end else if (which == 1) begin
       foreach (b_rises[i]) if (b_rises[i] > from && b_rises[i] <= upto) count++;
+    end else begin
+      foreach (scan_rises[i]) if (scan_rises[i] > from && scan_rises[i] <= upto) count++;
     end
     return count;
   endfunction
@@ -2148,6 +2150,111 @@ module clock_mux_tb;
     $display("  bit-clock mux, restart 3 us after the stop: narrowest %0.3f / %0.3f ns, %0d notes", high, low, noted);
   endtask
 
+  // Phases of each mux output with one source running steadily. The
+  // switching runs are held to these on netlists whose rise and fall delays
+  // differ, where a steady clock already leaves the mux with unequal phases.
+  localparam int STEADY_CYCLES = 200;
+
+  task automatic steady_window(bit bit_side, int which, string source, real period);
+    realtime from;
+    int first_pulse;
+    int measured;
+    int sent;
+    int passed;
+    real high;
+    real low;
+    string mux;
+
+    mux = bit_side ? "bit-clock mux" : "dsp clock mux";
+    if (bit_side) begin
+      u_bit_monitor.step = $sformatf("steady %s", source);
+      u_bit_monitor.open_window();
+      first_pulse = u_bit_monitor.pulses;
+    end else begin
+      u_dsp_monitor.step = $sformatf("steady %s", source);
+      u_dsp_monitor.open_window();
+      first_pulse = u_dsp_monitor.pulses;
+    end
+    from = $realtime;
+    #(STEADY_CYCLES * period);
+
+    if (bit_side) begin
+      measured = u_bit_monitor.pulses - first_pulse;
+      high = u_bit_monitor.window_high;
+      low = u_bit_monitor.window_low;
+      sent = u_bit_monitor.source_rises(which, from, $realtime - path_max);
+      passed = u_bit_monitor.rises_from(from + path_min, $realtime, 1 << which);
+    end else begin
+      measured = u_dsp_monitor.pulses - first_pulse;
+      high = u_dsp_monitor.window_high;
+      low = u_dsp_monitor.window_low;
+      sent = u_dsp_monitor.source_rises(which, from, $realtime - path_max);
+      passed = u_dsp_monitor.rises_from(from + path_min, $realtime, 1 << which);
+    end
+    if (measured < 2 * STEADY_CYCLES - 2 || passed < sent) begin
+      bench_error($sformatf("%s, steady %s: %0d pulses, %0d of %0d rising edges at the output", mux, source,
+                            measured, passed, sent));
+    end
+    $display("  %s steady %s: high %0.3f ns, low %0.3f ns, %0d pulses", mux, source, high, low, measured);
+    case_trials++;
+  endtask
+
+  // scan_mode entered and left 1 us into a reset with scan_clk low, as the
+  // specification asks, and the reset released in between
+  task automatic steady_scan(bit bit_side);
+    if (bit_side) bit_rst_n = 1'b0;
+    else dsp_rst_n = 1'b0;
+    #(1000.0);
+    @(negedge scan_clk);
+    #(5.0);
+    if (bit_side) bit_scan_mode = 1'b1;
+    else dsp_scan_mode = 1'b1;
+    #(2.0 * SCAN_PERIOD);
+    if (bit_side) begin
+      @(posedge dsp_clk);
+      bit_rst_n <= 1'b1;
+    end else begin
+      dsp_rst_n = 1'b1;
+    end
+    #(10.0 * SCAN_PERIOD);
+    steady_window(bit_side, 2, "scan_clk", SCAN_PERIOD);
+
+    if (bit_side) bit_rst_n = 1'b0;
+    else dsp_rst_n = 1'b0;
+    #(1000.0);
+    @(negedge scan_clk);
+    #(5.0);
+    if (bit_side) bit_scan_mode = 1'b0;
+    else dsp_scan_mode = 1'b0;
+    #(3.0 * PLL44_PERIOD);
+    if (bit_side) begin
+      @(posedge dsp_clk);
+      bit_rst_n <= 1'b1;
+    end else begin
+      dsp_rst_n = 1'b1;
+    end
+  endtask
+
+  task automatic case_steady();
+    if (hold_first_reset) #(FIRST_RESET);
+
+    // dsp clock mux
+    dsp_fresh();
+    steady_window(1'b0, 0, "pll48_clk", PLL48_PERIOD);
+    dsp_move(1'b1, 1'b0, "steady pll44_clk");
+    #(10.0 * PLL44_PERIOD);
+    steady_window(1'b0, 1, "pll44_clk", PLL44_PERIOD);
+    steady_scan(1'b0);
+
+    // Bit-clock mux, both bit clocks at 12.288 MHz
+    bit_fresh(FASTEST_BIT, FASTEST_BIT, PLL48_PERIOD);
+    steady_window(1'b1, 0, "i2s_bclk", FASTEST_BIT);
+    bit_move(1'b1, 1'b0, "steady aes_bclk");
+    #(10.0 * FASTEST_BIT);
+    steady_window(1'b1, 1, "aes_bclk", FASTEST_BIT);
+    steady_scan(1'b1);
+  endtask
+
   // Falls of each source since power-up
   bit pll48_fallen = 1'b0;
   bit pll44_fallen = 1'b0;
@@ -2184,6 +2291,7 @@ module clock_mux_tb;
       "scan_after_reset": case_scan_after_reset();
       "restart_after_cut": case_restart_after_cut();
       "restart_probe": case_restart_probe();
+      "steady": case_steady();
       default: bench_error($sformatf("no case named %s", case_name));
     endcase
     u_dsp_monitor.armed = 1'b0;
