@@ -145,7 +145,8 @@ mux-lint:
 # cells in front of them, into modules that the bench instantiates.
 # MUX_EDGES=equal gives every arc the mean of its rise and fall delays, the
 # specification's condition for the 6.028 ns limit. MUX_EDGES=extracted keeps
-# them apart and reports the pulse widths without judging them.
+# them apart, and its pulses are held to the phases that a steady clock of
+# each source leaves at the output rather than to the limit.
 MUX_CORNER ?= ss
 MUX_EDGES ?= equal
 MUX_RESULTS ?= build/flow/results/sky130hd/asrc/base
@@ -164,8 +165,8 @@ MUX_SRAM_LIBS = $(foreach sram,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kb
 	$(MUX_KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 
 # The gate enables and the cut bits have no reset and start unknown in four
-# states, so each mux's first reset is held 1 us longer. Pulses are not judged
-# on extracted edges.
+# states, so each mux's first reset is held 1 us longer. On extracted edges the
+# bench's limit is off, and the summary compares the pulses with the steady case.
 MUX_ROUTED_SDF = $(MUX_ROUTED)/clock_muxes_$(MUX_EDGES).sdf
 MUX_ROUTED_XGEN = -tchk_xgen
 MUX_ROUTED_FLAGS = --top clock_mux_tb -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
@@ -184,7 +185,8 @@ define mux_routed_run
 	(exit $$status); $(call mux_check,$(3))
 endef
 
-.PHONY: mux-sim-routed mux-sim-routed-seeds mux-sim-routed-fault mux-sim-routed-checks mux-routed-files FORCE
+.PHONY: mux-sim-routed mux-sim-routed-seeds mux-sim-routed-fault mux-sim-routed-checks mux-routed-files \
+	mux-routed-steady FORCE
 
 # The SDF is written again whenever another database, netlist or SPEF is named
 MUX_ROUTED_INPUTS = $(MUX_DATABASE) $(MUX_FLAT_NETLIST) $(MUX_SPEF)
@@ -211,15 +213,23 @@ mux-routed-files: $(MUX_ROUTED_SDF)
 mux-sim-routed: $(MUX_ROUTED_SDF)
 	$(call mux_routed_run,$(SEED),,$(MUX_ROUTED)/mux_$(MUX_EDGES)_seed$(SEED).log)
 
-# Every seed runs, and the summary fails if any of them failed
+# Every seed runs with the steady case, and the summary fails if any of them
+# failed or if a switch left a pulse narrower than a steady phase
 mux-sim-routed-seeds: $(MUX_ROUTED_SDF)
-	@$(MAKE) -f tools/mux.mk --no-print-directory -k $(addprefix mux-routed-seed-,$(MUX_ROUTED_SEEDS)) > /dev/null; \
+	@$(MAKE) -f tools/mux.mk --no-print-directory -k mux-routed-steady \
+	  $(addprefix mux-routed-seed-,$(MUX_ROUTED_SEEDS)) > /dev/null; \
 	python3 scripts/mux_summary.py --title "Routed netlist, $(MUX_CORNER_NAME), $(MUX_EDGES) edges" \
+	  --steady $(MUX_ROUTED)/mux_$(MUX_EDGES)_steady.log \
 	  $(foreach seed,$(MUX_ROUTED_SEEDS),$(MUX_ROUTED)/mux_$(MUX_EDGES)_seed$(seed).log) \
 	  > $(MUX_ROUTED)/summary_$(MUX_EDGES).txt; status=$$?; cat $(MUX_ROUTED)/summary_$(MUX_EDGES).txt; exit $$status
 
 mux-routed-seed-%: $(MUX_ROUTED_SDF)
 	$(call mux_routed_run,$*,,$(MUX_ROUTED)/mux_$(MUX_EDGES)_seed$*.log)
+
+# Each source held steady on its mux for 200 cycles, bit clocks at 12.288 MHz
+mux-routed-steady: MUX_OPTIONS += +case=steady
+mux-routed-steady: $(MUX_ROUTED_SDF)
+	$(call mux_routed_run,1,,$(MUX_ROUTED)/mux_$(MUX_EDGES)_steady.log)
 
 # The old branch's AND is forced low at each select change, so this run must fail
 mux-sim-routed-fault: $(MUX_ROUTED_SDF)
