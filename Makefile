@@ -272,8 +272,8 @@ clean:
 
 # Whole sign-off of the final layout, then the project's own checks: the
 # requirement 7 table and the modulator port on sign-off's own parasitics, the
-# scan shift through every chain, the requirement 6 mux simulation and the
-# four-state reset check
+# scan shift through every chain, the requirement 6 mux simulation on equal and
+# on extracted edges and the four-state reset check
 SIGNOFF_OUT = build/signoff/asrc
 SIGNOFF_OPTIONS ?=
 
@@ -284,10 +284,10 @@ signoff: views
 	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  CHECK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef || status=1; \
-	for corner in ss ff; do \
-	  $(MAKE) --no-print-directory -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=$$corner \
+	for corner in ss ff; do for edges in equal extracted; do \
+	  $(MAKE) --no-print-directory -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=$$corner MUX_EDGES=$$edges \
 	    MUX_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
-	done; \
+	done; done; \
 	$(MAKE) --no-print-directory -f tools/mux.mk mux-sim-scan-in-reset mux-sim-review || status=1; \
 	$(MAKE) --no-print-directory -f tools/sim.mk xcheck || status=1; \
 	exit $$status

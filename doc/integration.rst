@@ -366,8 +366,35 @@ F48, so that the modulator's edge is taken at 1.219 ns at ff (see Modulator
 clock). The routed mux simulation at ss and ff on sign-off's extraction met
 both limits in 20 seeds of 200 switches each (narrowest pulse 6.028 ns at the
 dsp clock mux and 20.0 ns at the bit-clock mux, slowest switch 6.47 and 7.62
-cycles of the new clock). In layout the bit-clock mux's cells are the size-4
-versions of the cells that the RTL names; the routed simulation covers them.
+cycles of the new clock). These widths are measured as the specification
+states the limit, with every mux cell given the mean of its rise and fall
+delays and 50% sources, so a steady pll48_clk gives 6.028 ns in each phase.
+
+With the layout's own rise and fall delays the mux output is not at 50% duty,
+because the OR3 of the dsp clock mux falls more slowly than it rises into the
+root buffer of the tree. The table gives the phases that a steady source
+leaves at each mux output and the narrowest pulses of seeds 1 to 20 run again
+with those delays (run record "Clock mux switching", section Release 1.0 on
+extracted edges). No switch makes a pulse narrower than the steady phase of
+its polarity.
+
+======================================  ===================  ===================
+Widths, high / low (ns)                 ss_100C_1v60         ff_n40C_1v95
+======================================  ===================  ===================
+dsp clock mux, steady pll48_clk         6.496 / 5.560        6.181 / 5.875
+dsp clock mux, steady pll44_clk         6.986 / 6.136        6.697 / 6.425
+dsp clock mux, narrowest switching      6.496 / 5.560        6.181 / 5.875
+bit-clock mux, steady 12.288 MHz        41.143 / 40.214      40.845 / 40.522
+bit-clock mux, narrowest switching      41.143 / 40.214      40.845 / 40.522
+bit-clock mux, steady scan_clk          20.282 / 19.718      20.112 / 19.888
+======================================  ===================  ===================
+
+The bit-clock rows at 12.288 MHz take the narrower of i2s_bclk and aes_bclk in
+each phase, and the scan_clk row is also the narrowest pulse of its scan_mode
+steps.
+
+In layout the bit-clock mux's cells are the size-4 versions of the cells that
+the RTL names; the routed simulation covers them.
 Every figure that rests on the SRAMs' typical view stays an estimate (see SRAM
 timing views). ``make check-views`` passed on the views of this layout (see
 How the models are checked).

@@ -13,7 +13,9 @@ described under Reset scheme review. scan_mode changed at random phase still
 gives runts, and the specification forbids it, so that run is kept only as a
 record. On the routed netlists of the layouts of commits 5c4bbd5 and ab82330
 both muxes meet both limits at ss and at ff in 100 seeds each (section Routed
-netlist).
+netlist). On the routed netlist of release 1.0 with the layout's own rise and
+fall delays, no switch leaves a pulse narrower than the mux makes of a steady
+clock (section Release 1.0 on extracted edges).
 
 The limits come from "ASRC block specification", section Clocks. No pulse at a
 mux output may be narrower than half the 82.944 MHz period (6.028 ns). A switch
@@ -106,6 +108,8 @@ Target                        Run
 ``mux-sim-routed-seeds``      ``mux-sim-routed`` for each of ``MUX_ROUTED_SEEDS``, then the
                               narrowest pulses and slowest switches over all of them.
 ``mux-sim-routed-fault``      ``mux-sim-routed`` with the old branch's AND forced low.
+``mux-routed-steady``         Each source held steady on its mux for 200 cycles (``+case=steady``),
+                              the bit clocks at 12.288 MHz, on the routed netlist.
 ``mux-sim-routed-checks``     ``mux-sim-routed`` with the flops' own timing checks, reported by
                               instance and not enforced.
 ============================  ====================================================================
@@ -533,7 +537,8 @@ and 1.488 ns falling at ss, 0.472 ns apart. The specification states its 6.028 n
 delays ("ASRC block specification", section Clocks), so the judged runs give
 every arc the mean of its rise and fall delays (``MUX_EDGES=equal``), where a
 steady pll48_clk gives 6.028 ns again. Runs with ``MUX_EDGES=extracted`` keep
-the delays apart and report the widths without judging them. The source
+the delays apart and hold the widths to the steady phases instead (section
+Release 1.0 on extracted edges). The source
 windows come from the same delays, 0.05 ns wider on each side: with equal
 edges 1.062 to 1.177 ns for the dsp clock mux and 1.445 to 2.300 ns for the
 bit-clock mux at ss, 0.306 to 0.412 ns and 0.384 to 0.778 ns at ff. The
@@ -631,13 +636,92 @@ restart probe, which need the status ports; power-up from random register
 values; scan_mode changed at random phase; the Verilator cross-check; and the
 typical corner.
 
+Release 1.0 on extracted edges
+------------------------------
+
+The 6.028 ns that the README gives for the dsp clock mux is measured as the
+specification states its limit. Every arc of the muxes takes the mean of its
+rise and fall delays (``MUX_EDGES=equal``) and the sources run at 50% duty, so
+a steady pll48_clk leaves the mux exactly 6.028 ns high and 6.028 ns low. The
+layout's own delays differ by edge. On the release layout the pll48_clk path to
+clk_out rises in 1.046 ns and falls in 1.515 ns at ss, mostly because the OR3
+falls slowly into the root buffer of the dsp_clk tree, so a steady pll48_clk
+leaves the mux 6.496 ns high and 5.560 ns low. That duty distortion belongs to
+the mux and the tree's root, and it is there whether or not the mux switches.
+What requirement 6 asks of the switching logic is that a switch adds no
+narrower pulse.
+
+The bench's steady case measures the distortion. It holds each source on its
+mux for 200 cycles, the bit clocks at 12.288 MHz, and reports the narrowest
+high and low phase at the output. ``mux-sim-routed-seeds`` runs it beside the
+seeds, and ``scripts/mux_summary.py`` prints each step's narrowest pulse next
+to the narrowest steady phase of the same polarity among the sources that can
+reach the output in that step (scan_clk only for the scan_mode steps). A pulse
+more than 1 ps under that phase, the simulator's time step, is a miss, and the
+run fails. ``make mux-summary-case`` shows that failure on a seed whose low
+pulse under reversals was lowered by 0.242 ns. ``make signoff`` now runs both
+edge settings at both corners.
+
+The runs below are on the routed database of release 1.0 (commit 749e262,
+whose layout is that of commit 40ac967), with SDF written from it and from
+the sign-off parasitics of the release run at each corner, with the steady
+case and summary described above. Each column is seeds 1 to 20 with 200 timed switches a mux, and
+the steady case, all ending in ``BENCH PASS``::
+
+   make -j4 -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=ss MUX_EDGES=extracted
+
+and the same with ``MUX_CORNER=ff`` and with ``MUX_EDGES=equal``. Widths are in
+ns, high / low, and the switching columns are the narrowest over every step
+and seed:
+
+========================================  ===============  ===============  ===============  ===============
+Figure                                    ss, equal        ss, extracted    ff, equal        ff, extracted
+========================================  ===============  ===============  ===============  ===============
+dsp clock mux, steady pll48_clk           6.028 / 6.028    6.496 / 5.560    6.028 / 6.028    6.181 / 5.875
+dsp clock mux, steady pll44_clk           6.561 / 6.561    6.986 / 6.136    6.561 / 6.561    6.697 / 6.425
+dsp clock mux, steady scan_clk            20.000 / 20.000  20.371 / 19.629  20.000 / 20.000  20.115 / 19.885
+dsp clock mux, narrowest while switching  6.028 / 6.028    6.496 / 5.560    6.028 / 6.028    6.181 / 5.875
+bit-clock mux, steady i2s_bclk            40.690 / 40.690  41.166 / 40.214  40.690 / 40.690  40.858 / 40.522
+bit-clock mux, steady aes_bclk            40.690 / 40.690  41.143 / 40.237  40.690 / 40.690  40.845 / 40.535
+bit-clock mux, steady scan_clk            20.000 / 20.000  20.282 / 19.718  20.000 / 20.000  20.112 / 19.888
+bit-clock mux, narrowest while switching  40.690 / 40.690  41.143 / 40.214  40.690 / 40.690  40.845 / 40.522
+bit-clock mux, narrowest in scan_mode     20.000 / 20.000  20.282 / 19.718  20.000 / 20.000  20.112 / 19.888
+Slowest switch, old running, dsp / bit    6.47 / 7.62      6.45 / 7.62      6.30 / 7.61      6.29 / 7.61
+Pulses under the steady phase (misses)    0                0                0                0
+========================================  ===============  ===============  ===============  ===============
+
+At every step and corner the narrowest switching pulse equals the narrowest
+steady phase of its polarity to the picosecond. The bit-clock mux's
+narrowest pulse outside the scan_mode steps takes its high phase from aes_bclk
+and its low phase from i2s_bclk. The equal-edges figures are those that
+the release sign-off recorded, and the slowest switches are within 0.02 cycles
+of them with extracted edges. The summary at ss with extracted edges reads:
+
+.. code-block:: text
+
+   dsp clock mux: 20 runs, 4000 timed switches, 0 violations
+     steady phase, high / low: pll48_clk 6.496 / 5.560 ns, pll44_clk 6.986 / 6.136 ns, scan_clk 20.371 / 19.629 ns
+       step                       switching high / low (ns)   steady high / low (ns)
+       switch, old running                  6.496 /   5.560          6.496 /   5.560
+       switch, old stopped                  6.496 /   5.560          6.496 /   5.560
+       reversals                            6.496 /   5.560          6.496 /   5.560
+       reset                                6.496 /   5.560          6.496 /   5.560
+       scan_mode                            6.496 /   5.560          6.496 /   5.560
+     no switching pulse narrower than the steady phase of the same polarity (tolerance 0.001 ns)
+
+These runs were made one by one with the commands above, not by a whole
+``make signoff``. The steady case, like the random
+runs, was not run at the typical corner.
+
 Not checked
 -----------
 
-The routed netlist has run only on the layouts of commits 5c4bbd5 and ab82330,
-and only in the random runs. Its
-pulse widths with unequal rise and fall delays are reported and not judged,
-since the specification's limit assumes equal delays. On the RTL the flops
+The routed netlist has run only on the layouts of commits 5c4bbd5 and ab82330
+and on that of release 1.0, and only in the random runs and the steady case.
+With unequal rise and fall delays its pulses are held to the steady phases of
+the same netlist and not to 6.028 ns, since the specification's limit assumes
+equal delays. The steady case runs the bit clocks at 12.288 MHz only, the
+fastest rate and so the narrowest phase that the random runs use. On the RTL the flops
 have no clock-to-output delay, so races between an enable flop and its gate's
 clock are only as good as the zero-delay ordering there, the gates' hold limit
 is left at zero, and the setup limit of 0.3 ns is one figure for every slew
