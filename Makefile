@@ -28,7 +28,7 @@ MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
-	check-floorplan-case check-synth-log check-synth-log-case clean signoff
+	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case clean signoff
 
 all: views
 
@@ -276,13 +276,22 @@ check-synth-log-case:
 	! $(call check_synthesis_log,$(SYNTH_LOG_CASES)/missing.log) > $(SYNTH_LOG_CASES)/missing.txt
 	grep "FAIL .* is missing" $(SYNTH_LOG_CASES)/missing.txt
 
+# A switching low pulse 0.242 ns under the steady low phase, which the mux
+# summary must name
+mux-summary-case:
+	mkdir -p $(BUILD)
+	! python3 scripts/mux_summary.py --steady tests/cases/mux_steady_case.txt \
+	  tests/cases/mux_short_pulse_seed.txt > $(BUILD)/mux_summary_case.txt
+	grep "FAIL dsp clock mux, reversals: low pulse of 5.318 ns (seed 1) is narrower than the steady low phase" \
+	  $(BUILD)/mux_summary_case.txt
+
 clean:
 	rm -rf $(BUILD)
 
 # Whole sign-off of the final layout, then the project's own checks: the
 # synthesis log, the requirement 7 table and the modulator port on sign-off's own
-# parasitics, the scan shift through every chain, the requirement 6 mux
-# simulation and the four-state reset check
+# parasitics, the scan shift through every chain, the requirement 6 mux simulation
+# on equal and on extracted edges and the four-state reset check
 SIGNOFF_OUT = build/signoff/asrc
 SIGNOFF_OPTIONS ?=
 
@@ -294,10 +303,10 @@ signoff: views
 	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  CHECK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef || status=1; \
-	for corner in ss ff; do \
-	  $(MAKE) --no-print-directory -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=$$corner \
+	for corner in ss ff; do for edges in equal extracted; do \
+	  $(MAKE) --no-print-directory -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=$$corner MUX_EDGES=$$edges \
 	    MUX_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
-	done; \
+	done; done; \
 	$(MAKE) --no-print-directory -f tools/mux.mk mux-sim-scan-in-reset mux-sim-review || status=1; \
 	$(MAKE) --no-print-directory -f tools/sim.mk xcheck || status=1; \
 	exit $$status
