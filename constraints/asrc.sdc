@@ -172,10 +172,18 @@ if {$functional} {
 set max_crossing 12.0
 
 # Asynchronous resets
-# dsp_rst_n and in_rst_n are asserted at any time and released through the reset
-# synchronizers, so their paths keep only the crossing bound.
-set_max_delay $max_crossing -ignore_clock_latency -from [get_ports {dsp_rst_n in_rst_n}]
-set_false_path -hold -from [get_ports {dsp_rst_n in_rst_n}]
+if {$functional} {
+    # dsp_rst_n and in_rst_n are asserted at any time and released through the reset
+    # synchronizers, so their paths keep only the crossing bound.
+    set_max_delay $max_crossing -ignore_clock_latency -from [get_ports {dsp_rst_n in_rst_n}]
+    set_false_path -hold -from [get_ports {dsp_rst_n in_rst_n}]
+} else {
+    # In shift every reset synchronizer passes its port straight through, so each reset
+    # reaches the reset pin of every flop in its domain. The tester holds both resets
+    # released for the whole shift, so these paths keep only the crossing bound.
+    set_max_delay $max_crossing -ignore_clock_latency -from [get_ports {dsp_rst_n in_rst_n}]
+    set_false_path -hold -from [get_ports {dsp_rst_n in_rst_n}]
+}
 
 # Clock mux handshakes
 # The two halves of the dsp clock mux pass token, block and heartbeat bits through two-flop
@@ -228,12 +236,13 @@ if {$functional} {
 
     # Sample FIFO
     # The Gray write pointer crosses to dsp_clk through synchronizers, and the frame it counts
-    # is read from storage that stays unchanged until the read pointer has come back. The
-    # overrun event crosses to hclk as a toggle.
+    # is read from storage that stays unchanged until the read pointer has come back through
+    # synchronizers of its own. The overrun event crosses to hclk as a toggle.
+    set read_pointer_sync [get_pins u_sample_fifo.g_read_sync*.u_sync.stage1*/D]
     set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks in_bclk_*] -to [get_clocks {dsp_clk hclk}]
-    set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks in_bclk_*]
+    set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks dsp_clk] -to $read_pointer_sync
     set_false_path -hold -from [get_clocks in_bclk_*] -to [get_clocks {dsp_clk hclk}]
-    set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks in_bclk_*]
+    set_false_path -hold -from [get_clocks dsp_clk] -to $read_pointer_sync
 
     # Bit-clock mux control
     # Branch requests and the mux reset come from dsp_clk into flops on the falling edge of
@@ -259,15 +268,21 @@ if {$functional} {
     set_max_delay $max_crossing -ignore_clock_latency -to [get_pins {u_bclk_mux.u_and_i2s/B u_bclk_mux.u_and_aes/B}]
     set_disable_inferred_clock_gating [get_pins {u_bclk_mux.u_and_i2s/B u_bclk_mux.u_and_aes/B}]
 
-    # The retimed AES enable also tells input capture which lines to read. It changes only
-    # while the mux output is stopped, so it is static for capture on the I2S clock.
+    # The retimed AES enable, held off by the branch's block bit on dsp_clk, also tells input
+    # capture which lines to read and where a slot starts, so it reaches the line samples, the
+    # shift registers and the framing flops. The enable changes only while the mux output is
+    # stopped, so it is static for capture on the I2S clock. The block rises only while the AES
+    # bit clock stands still and falls only while that branch is closed, so it is static for
+    # capture on either bit clock.
     set_max_delay $max_crossing -ignore_clock_latency -fall_from [get_clocks aes_bclk] -to [get_clocks in_bclk_i2s]
     set_false_path -hold -fall_from [get_clocks aes_bclk] -to [get_clocks in_bclk_i2s]
+    set_max_delay $max_crossing -ignore_clock_latency -from [get_cells u_bclk_mux.blocked_aes*] -to [get_clocks in_bclk_*]
+    set_false_path -hold -from [get_cells u_bclk_mux.blocked_aes*] -to [get_clocks in_bclk_*]
 } else {
     # Mux control in shift
     # scan_clk clocks every register but the flops of the two clock muxes, which stay on the
     # raw PLL and bit clocks. Their synchronizers and retiming flops are crossings as in the
-    # functional modes.
+    # functional modes, the retimed AES enable into input capture included.
     set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {pll48_clk pll44_clk i2s_bclk aes_bclk}]
     set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks {pll48_clk pll44_clk i2s_bclk aes_bclk}] -to [get_clocks scan_clk]
     set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {pll48_clk pll44_clk i2s_bclk aes_bclk}]
