@@ -1,7 +1,9 @@
 # The project's own checks on the routed database, beside sign-off.
-#   make -f tools/checks.mk checks         clock table, modulator port and scan shift
-#   make -f tools/checks.mk checks-cases   each check on its bad input, where it must fail
-#   make -f tools/checks.mk timing-table   the requirement 7 table, committed in runs/timing_table.rst
+#   make -f tools/checks.mk checks             clock table, modulator port and scan shift
+#   make -f tools/checks.mk checks-cases       each check on its bad input, where it must fail
+#   make -f tools/checks.mk timing-table       the requirement 7 table, committed in runs/timing_table.rst
+#   make -f tools/checks.mk exception-counts   endpoints under each exception group, committed in
+#                                              runs/exception_counts.rst
 # CHECKS_DIR takes the reports; RESULTS, CHECK_DATABASE and CHECK_NETLIST pick other inputs.
 
 CHECKS_DIR ?= build/checks
@@ -132,3 +134,35 @@ scan-shift-case:
 	! $(call scan_run,$(CHECKS_DIR)/scan_shift_case/broken_chain.v,$(CHECKS_DIR)/scan_shift_case)
 	grep "^chain\|SCAN SHIFT" $(CHECKS_DIR)/scan_shift_case/scan_shift.log
 	grep -q "^chain 3: .*, [1-9][0-9]* wrong$$" $(CHECKS_DIR)/scan_shift_case/scan_shift.log
+
+# Endpoints that each exception group of the constraints covers in each mode, on
+# sign-off's ss extraction, committed in runs/exception_counts.rst. Each group
+# is timed alone against the mode without exceptions, one router session of one
+# thread a run. The target fails when a group covers nothing or more than its
+# bound in scripts/exception_counts.py.
+EXCEPTION_COUNTS ?= runs/exception_counts.rst
+EXCEPTION_JOBS ?= 4
+
+.PHONY: exception-counts exception-counts-case
+checks-cases: exception-counts-case
+
+define exception_counts
+python3 scripts/exception_counts.py --timer "$(CHECK_TIMER)" --macro-liberty $(SRAM_LIBS) \
+	  $(if $(CHECK_LEFS),--lef $(CHECK_LEFS)) --database $(CHECK_DATABASE) --spef $(CHECK_SPEF_SS) \
+	  --liberty $(SLOW_LIB) --jobs $(EXCEPTION_JOBS)
+endef
+
+exception-counts:
+	$(exception_counts) --sdc $(SDC) --generated-by "make -f tools/checks.mk exception-counts" \
+	  --commit $(TABLE_COMMIT) --sdc-commit "$(SDC_COMMIT)" --work $(CHECKS_DIR)/exception_counts $(EXCEPTION_COUNTS)
+
+# The scan_out bounds widened to every output, which would also drop the hold
+# checks of the modulator and AHB outputs, so scan_out must go over its bound
+exception-counts-case:
+	mkdir -p $(CHECKS_DIR)/exception_counts_case
+	patch -s -o $(CHECKS_DIR)/exception_counts_case/wide_scan_out.sdc $(SDC) tests/cases/wide_scan_out.patch
+	! $(exception_counts) --sdc $(CHECKS_DIR)/exception_counts_case/wide_scan_out.sdc --modes f48 \
+	  --work $(CHECKS_DIR)/exception_counts_case $(CHECKS_DIR)/exception_counts_case.rst \
+	  > $(CHECKS_DIR)/exception_counts_case.txt
+	grep "^- f48: scan_out covers [0-9]* endpoints with a check, over its bound of 8$$" \
+	  $(CHECKS_DIR)/exception_counts_case.txt
