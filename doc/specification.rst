@@ -833,6 +833,55 @@ router meets with delay cells on the ten serial inputs. dsp_rst_n and in_rst_n
 are asynchronous inputs bounded to 12 ns. hresetn has an input delay against
 hclk like the other AHB inputs, so its recovery and removal are timed.
 
+Timing exceptions
+-----------------
+
+Every exception in the constraints stands under a comment that gives its
+reason, and the commands under one comment form a group. Most groups bound a
+crossing to 12 ns with no hold check. The others cut the checks that the clock
+muxes' ANDs would otherwise get, keep the two bit clocks behind the mux apart,
+and bound the reset and scan ports, which have no input or output delay in
+the modes where those groups apply.
+
+A group covers an endpoint in a mode when the endpoint is timed differently
+with the group alone than with no exception at all. For some launching clock
+edge, or from an input port, and for setup or hold, its worst path then has
+another required time, becomes a path-delay bound or loses its check. We time
+each mode of the routed database with sign-off's ss extraction once without
+exceptions, once with each group alone and once with each command alone
+(``make -f tools/checks.mk exception-counts``). The flow column is the layout
+tool's own mode, f48 with scan_en free. A bound that only names ports to start
+from also ends at pins that have no check of their own, namely the antenna
+diodes on those ports' nets and the scan bypass inputs of the reset
+synchronizers, which case analysis cuts in the functional modes. The table gives those
+pins in parentheses. The bound of each group is the count of what its reason
+names, without them, and the target fails when a group covers no endpoint or
+more than its bound.
+
+.. include:: ../runs/exception_counts.rst
+
+Two scan links are covered twice. Each lockup latch feeds the scan input of a
+flop on another tree, so the crossing bound of that clock pair (register
+access or sample FIFO) reaches it as well as the lockup latch group, whose
+bound from the latch takes precedence. The hold cuts from the reset, scan_in
+and scan_out ports change nothing on their own, because those ports have no
+input or output delay in the modes where the cuts are read, and the bounds
+beside them already leave hold unchecked.
+
+Sign-off counts 39,409 timed endpoints over f48, f44 and shift, the same as
+the timed rows here, and 11,498 excepted ones on the constraints of release
+1.0. Its figure is a sum over single commands, so an endpoint under a bound
+and a hold cut counts twice. Our sum over single commands on the same
+constraints is 10,098. Sign-off also counts the hold cuts from the reset,
+scan_in and scan_out ports, which change no check (60 endpoints in each
+functional mode and 1,298 in shift, 1,418 in all). It does not count the mux
+ANDs that the clock-to-clock bounds also reach, nor the two commands that cut
+the ANDs' inferred gating checks (9 in each functional mode, 18 in all), and
+1,418 less 18 is the difference of 1,400. Moving the AES block bit from the
+sample FIFO group to the AES select group leaves the sum over commands as it
+was, and takes 199 endpoints in each functional mode off the sum over groups,
+because both groups covered them before.
+
 Power grid
 ----------
 
