@@ -160,7 +160,7 @@ exception-counts:
 # checks of the modulator and AHB outputs, so scan_out must go over its bound
 exception-counts-case:
 	mkdir -p $(CHECKS_DIR)/exception_counts_case
-	patch -s -o $(CHECKS_DIR)/exception_counts_case/wide_scan_out.sdc $(SDC) tests/cases/wide_scan_out.patch
+	patch -s -o - $(SDC) tests/cases/wide_scan_out.patch > $(CHECKS_DIR)/exception_counts_case/wide_scan_out.sdc
 	! $(exception_counts) --sdc $(CHECKS_DIR)/exception_counts_case/wide_scan_out.sdc --modes f48 \
 	  --work $(CHECKS_DIR)/exception_counts_case $(CHECKS_DIR)/exception_counts_case.rst \
 	  > $(CHECKS_DIR)/exception_counts_case.txt
