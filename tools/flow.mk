@@ -28,14 +28,19 @@ define check_synthesis_log
 	python3 tools/check_synthesis_log.py --expected $(SYNTH_WARNINGS) $(1)
 endef
 
-# Layout: the stock flow with the router as its OpenROAD, from the netlist of synthesis
+# Layout: the stock flow with the router as its OpenROAD, from the netlist of synthesis.
+# ORFS decides by file dates, so the synthesis results and the stage scripts are given
+# as old files (-o) and the Makefile's content keys start the stages instead. Its GDS
+# merge depends on the phony check-klayout and would run on every call, so that is
+# given as old too.
 ORFS_RESULTS = $(abspath $(BUILD))/results/sky130hd/asrc/base
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(BUILD)) \
 	PROJECT_DIR=$(CURDIR) MACRO_VIEWS=$(abspath $(MACROS)) \
 	OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) SIGNOFF_MODE=$(LAYOUT_MODE) \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) SDC_FILE=$(abspath $(SDC)) \
-	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc \
+	$(addprefix -o ,$(abspath $(LAYOUT_INPUTS) $(SDC))) -o check-klayout
 
 # ECO on a routed database, in every sign-off mode at once
 define eco

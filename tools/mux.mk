@@ -72,11 +72,23 @@ endef
 .PHONY: mux-sim mux-sim-seeds mux-sim-scan-in-reset mux-sim-fault mux-sim-verilator mux-lint mux-sim-review \
 	mux-sim-power-up mux-probe-restart
 
-$(MUX_BUILD)/unit_delay.sdf: scripts/unit_delay_sdf.py
+# Content keys of the scripts and settings behind each generated file, written
+# again only when they change, so that a checkout's new file dates start nothing
+MUX_KEYS = $(MUX_BUILD)/keys
+
+$(MUX_KEYS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(KEY_FILES_$*) && printf 'settings %s\n' '$(strip $(KEY_SETTINGS_$*))'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+KEY_FILES_unit_delay = scripts/unit_delay_sdf.py
+KEY_SETTINGS_unit_delay = $(UNIT_DELAY) $(MUX_GATE_SETUP)
+
+$(MUX_BUILD)/unit_delay.sdf: $(MUX_KEYS)/unit_delay.sha
 	mkdir -p $(MUX_BUILD)
 	python3 scripts/unit_delay_sdf.py --delay $(UNIT_DELAY) $@
 
-$(MUX_BUILD)/unit_delay_gate_setup.sdf: scripts/unit_delay_sdf.py
+$(MUX_BUILD)/unit_delay_gate_setup.sdf: $(MUX_KEYS)/unit_delay.sha
 	mkdir -p $(MUX_BUILD)
 	python3 scripts/unit_delay_sdf.py --delay $(UNIT_DELAY) --gate-setup $(MUX_GATE_SETUP) $@
 
@@ -195,13 +207,18 @@ $(MUX_ROUTED)/inputs: FORCE
 	mkdir -p $(MUX_ROUTED)
 	echo "$(MUX_ROUTED_INPUTS)" | cmp -s - $@ || echo "$(MUX_ROUTED_INPUTS)" > $@
 
-$(MUX_ROUTED)/asrc.sdf: $(MUX_DATABASE) $(MUX_SPEF) $(MUX_ROUTED)/inputs scripts/mux_sdf.tcl
+KEY_FILES_mux_sdf = scripts/mux_sdf.tcl
+KEY_SETTINGS_mux_sdf = $(MUX_KIT)
+
+$(MUX_ROUTED)/asrc.sdf: $(MUX_DATABASE) $(MUX_SPEF) $(MUX_ROUTED)/inputs $(MUX_KEYS)/mux_sdf.sha
 	DATABASE=$(MUX_DATABASE) SPEF=$(MUX_SPEF) SDF=$@ LIBERTY_FILES="$(MUX_LIBERTY) $(MUX_SRAM_LIBS)" \
 	  $(MUX_ROUTER) -no_init -threads 4 -exit scripts/mux_sdf.tcl > $(MUX_ROUTED)/sdf.log 2>&1 || \
 	  { tail -20 $(MUX_ROUTED)/sdf.log; rm -f $@; exit 1; }
 
 # The stem is the edges, with _checks where the flops keep their own checks
-$(MUX_ROUTED)/clock_muxes_%.sdf: $(MUX_ROUTED)/asrc.sdf $(MUX_FLAT_NETLIST) scripts/cut_clock_muxes.py
+KEY_FILES_cut = scripts/cut_clock_muxes.py
+
+$(MUX_ROUTED)/clock_muxes_%.sdf: $(MUX_ROUTED)/asrc.sdf $(MUX_FLAT_NETLIST) $(MUX_KEYS)/cut.sha
 	python3 scripts/cut_clock_muxes.py --netlist $(MUX_FLAT_NETLIST) --sdf $< --liberty $(MUX_LIBERTY) \
 	  --out-netlist $(MUX_ROUTED)/clock_muxes.v --out-sdf $@ --out-window $(MUX_ROUTED)/window_$(subst _checks,,$*) \
 	  $(if $(filter equal%,$*),--equal-edges) $(if $(filter %_checks,$*),--keep-flop-checks) \

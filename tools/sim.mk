@@ -32,12 +32,22 @@ $(SIM_DIR)/models/%.v: $(SRAM_VERILOG)/%.v
 
 BENCH_BIN = $(SIM_DIR)/obj/V$(BENCH_TOP)
 
-$(BENCH_BIN): $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) design.json
+# The bench is built again when the content of its sources changes, not their dates
+BENCH_HEADERS = $(wildcard $(patsubst -I%,%/*.svh,$(RTL_INC) $(BENCH_INC)))
+BENCH_KEY = $(SIM_DIR)/keys/bench.sha
+
+$(BENCH_KEY): FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(RTL_FILES) $(BENCH_FILES) $(BENCH_HEADERS) design.json && \
+	  printf 'settings %s\n' '$(BENCH_TOP) $(RTL_INC) $(BENCH_INC)'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BENCH_BIN): $(SRAM_MODELS) $(BENCH_KEY)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(SIM_JOBS) \
 	  --top-module $(BENCH_TOP) $(RTL_INC) $(BENCH_INC) -Mdir $(SIM_DIR)/obj \
 	  $(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1 || (tail -30 $(SIM_DIR)/build.log; exit 1)
 
-.PHONY: bench-build run bench xcheck xcheck-fault
+.PHONY: bench-build run bench xcheck xcheck-fault FORCE
 
 bench-build: $(BENCH_BIN)
 
