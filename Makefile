@@ -32,17 +32,41 @@ SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 all: views
 
+# Content keys. A key lists the hashes of a step's input files and the settings
+# that the step reads, and is written again only when they change. Steps depend on
+# keys rather than on the committed files, since a checkout dates every file anew.
+KEYS = $(BUILD)/keys
+
+$(KEYS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(KEY_FILES_$*) && printf 'settings %s\n' '$(strip $(KEY_SETTINGS_$*))'; } > $@.new
+	@if ! cmp -s $@.new $@; then \
+	  echo "key $*: $$(test -f $@ && diff $@ $@.new | sed -n 's/^> [0-9a-f]*  //p; s/^> settings.*/settings/p' | tr '\n' ' ' || echo new)"; \
+	  mv $@.new $@; \
+	fi
+	@rm -f $@.new
+
+.PHONY: FORCE
+FORCE:
+
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC) $(wildcard design.json) tools/synth.tcl
+KEY_FILES_synth = $(RTL_FILES) $(SDC) design.json tools/synth.tcl
+SYNTH_SETTINGS = $(MODE) $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DONT_USE)
+KEY_SETTINGS_synth = $(LANES) $(SYNTH_SETTINGS)
+
+$(NETLIST): $(KEYS)/synth.sha
 	$(call synthesize,$(LANES),$@)
 
 # Cell counts at both lane counts
 lanes: $(BUILD)/synth_lanes2/asrc.v $(NETLIST)
 	$(call cell_count,$(BUILD)/synth/synth.log $(BUILD)/synth_lanes2/synth.log)
 
-$(BUILD)/synth_lanes2/asrc.v: $(RTL_FILES) $(SDC) $(wildcard design.json) tools/synth.tcl
+KEY_FILES_synth_lanes2 = $(KEY_FILES_synth)
+KEY_SETTINGS_synth_lanes2 = $(SYNTH_SETTINGS)
+
+$(BUILD)/synth_lanes2/asrc.v: $(KEYS)/synth_lanes2.sha
 	$(call synthesize,2,$@)
 
 # Outline and macro placement, regenerated from the netlist on request only
@@ -55,43 +79,65 @@ outline: $(NETLIST)
 # Run-time copies of the SRAM views. The Liberty loses the 0.04 ns slew limit on
 # address and mask pins, which no cell meets (the constraints set one instead), and
 # every input pin of the LEF gets a gate area, so that antenna repair sees it.
+# The flow compares their dates with its results, so a copy is replaced only when
+# its content changes.
 MACRO_VIEWS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram).lef $(MACROS)/$(sram)_TT_1p8V_25C.lib)
+MACRO_LEF_EDIT = /DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;
+MACRO_LIB_EDIT = /max_transition *: *0.04 *;/d
+KEY_FILES_macros = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef \
+	$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+KEY_SETTINGS_macros = $(MACRO_LEF_EDIT) $(MACRO_LIB_EDIT)
+
+$(MACRO_VIEWS): $(KEYS)/macros.sha
 
 $(MACROS)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 	mkdir -p $(MACROS)
-	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	sed '$(MACRO_LEF_EDIT)' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(MACROS)/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
 	mkdir -p $(MACROS)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed '$(MACRO_LIB_EDIT)' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# The netlist and constraints go in where the flow's own synthesis would leave them
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
+# The netlist and constraints go in where the flow's own synthesis would leave them.
+# A copy that differs starts the layout again from its first stage.
+KEY_FILES_constraints = $(SDC)
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(KEYS)/constraints.sha
 	mkdir -p $(RESULTS)
-	cp $(NETLIST) $@
-	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
-	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+	cmp -s $(NETLIST) $@ && cmp -s $(SDC) $(RESULTS)/1_2_yosys.sdc || \
+	  { cp $(NETLIST) $@ && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; }
 
-# Each stage starts again when its own scripts or settings change
+# Each stage starts again when the content of its own scripts or settings changes.
+# The flow itself is told to take these files as old (tools/flow.mk), so that their
+# dates start nothing.
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/macro_placement.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/regions.tcl flow/scan_swap.tcl flow/scan_clocks.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/clock_trim.tcl
 ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
+LAYOUT_INPUTS = $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS)
 
-$(BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS)
+KEY_FILES_floorplan = $(FLOORPLAN_INPUTS)
+KEY_SETTINGS_floorplan = $(LAYOUT_MODE)
+KEY_FILES_place = $(PLACE_INPUTS)
+KEY_FILES_cts = $(CTS_INPUTS)
+KEY_FILES_route = $(ROUTE_INPUTS)
+
+$(BUILD)/stamps/floorplan: $(KEYS)/floorplan.sha
 	rm -f $(RESULTS)/2_1_floorplan.odb
 	mkdir -p $(dir $@) && touch $@
 
-$(BUILD)/stamps/place: $(PLACE_INPUTS) $(BUILD)/stamps/floorplan
+$(BUILD)/stamps/place: $(KEYS)/place.sha $(BUILD)/stamps/floorplan
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
-$(BUILD)/stamps/cts: $(CTS_INPUTS) $(BUILD)/stamps/place
+$(BUILD)/stamps/cts: $(KEYS)/cts.sha $(BUILD)/stamps/place
 	rm -f $(RESULTS)/4_1_cts.odb
 	touch $@
 
-$(BUILD)/stamps/route: $(ROUTE_INPUTS) $(BUILD)/stamps/cts
+$(BUILD)/stamps/route: $(KEYS)/route.sha $(BUILD)/stamps/cts
 	rm -f $(RESULTS)/5_1_grt.odb
 	touch $@
 
@@ -124,7 +170,11 @@ ECO_CLOCK_TARGET ?= 3.25
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_trim.tcl $(SDC) $(SRAM_RUNTIME_LIBS)
+KEY_FILES_eco = flow/eco.tcl flow/clock_trim.tcl $(SDC)
+KEY_SETTINGS_eco = $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_TARGET) $(FILL_CELLS) $(RCX_MAX_RULES) \
+	$(RCX_MIN_RULES) $(SLOW_LIB) $(FAST_LIB)
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(SRAM_RUNTIME_LIBS) $(KEYS)/eco.sha
 	$(call eco,$<,$@)
 	cp $@ $(RESULTS)/5_route.odb
 
@@ -161,13 +211,22 @@ VIEW_CHECKS = $(BUILD)/view_checks
 	check-view-sdc-case
 
 views: final
+	$(MAKE) --no-print-directory $(BUILD)/stamps/views
+
+KEY_FILES_views = flow/views.tcl flow/timing_model.tcl flow/gds_pins.py $(SDC)
+KEY_SETTINGS_views = $(VIEW_MODES) $(MODEL_FAMILIES) \
+	$(foreach corner,$(VIEW_CORNERS),$(corner) $(CORNER_LIB_$(corner)) $(CORNER_RULES_$(corner)))
+
+$(BUILD)/stamps/views: $(VIEW_DATABASE) $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(SRAM_RUNTIME_LIBS) \
+	$(KEYS)/views.sha
 	$(MAKE) --no-print-directory view-files
+	mkdir -p $(dir $@) && touch $@
 
 # The views of the final database as it stands. Each model is written in a session
 # of its own, since with several corners loaded the fast model would take the slow
 # clock-to-output.
 view-files:
-	rm -rf $(VIEWS) $(VIEWS_WORK)
+	rm -rf $(VIEWS) $(VIEWS_WORK) $(BUILD)/stamps/views
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	$(call view,$(VIEW_DATABASE),)
 	$(foreach mode,$(VIEW_MODES),$(call view,$(VIEW_DATABASE),$(mode)))
@@ -236,13 +295,19 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 
 picture: runs/layout.png
 
-runs/layout.png: $(RESULTS)/$(STAGE).def flow/picture.tcl
+KEY_FILES_picture = flow/picture.tcl
+KEY_SETTINGS_picture = $(STAGE) $(TECH_LEF) $(CELL_LEFS)
+
+runs/layout.png: $(RESULTS)/$(STAGE).def $(KEYS)/picture.sha
 	$(call picture,$<,$@)
 
 # Timing in each functional mode, and the worst paths grouped by unit
 timing: $(REPORTS)/timing_f48.txt $(REPORTS)/timing_f44.txt
 
-$(REPORTS)/timing_%.txt: $(RESULTS)/$(STAGE).odb flow/report_timing.tcl $(SRAM_RUNTIME_LIBS)
+KEY_FILES_timing = flow/report_timing.tcl $(SDC)
+KEY_SETTINGS_timing = $(STAGE) $(SLOW_LIB)
+
+$(REPORTS)/timing_%.txt: $(RESULTS)/$(STAGE).odb $(SRAM_RUNTIME_LIBS) $(KEYS)/timing.sha
 	$(call report_timing,$<,$*,$@)
 
 triage: timing

@@ -123,7 +123,10 @@ placed design and the floorplan check. Everything else:
 | `make check-views` | compares the timing models with the routed database and reads each written SDC alone |
 
 `build/` holds every result; in a working checkout it can be a link to a
-larger disk.
+larger disk. A step runs again when the content of its inputs or its settings
+changes, not their dates, so a new checkout can take over an existing build
+folder and redo nothing. The hashes of the flow's steps are kept in
+`build/flow/keys`.
 
 ## Hand-off views
 
