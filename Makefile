@@ -28,7 +28,7 @@ MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
-	check-floorplan-case clean signoff
+	check-floorplan-case cell-kinds clean signoff
 
 all: views
 
@@ -75,7 +75,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
 # Each stage starts again when its own scripts or settings change
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/macro_placement.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/regions.tcl flow/scan_swap.tcl flow/scan_clocks.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/tie_padding.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/spare_cells.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/clock_trim.tcl
 ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
 
@@ -238,6 +238,10 @@ picture: runs/layout.png
 
 runs/layout.png: $(RESULTS)/$(STAGE).def flow/picture.tcl
 	$(call picture,$<,$@)
+
+# Cells of the final database by kind: logic, spares, taps, fill, antenna diodes
+cell-kinds: $(RESULTS)/6_final.def
+	python3 scripts/cell_kinds.py --def $<
 
 # Timing in each functional mode, and the worst paths grouped by unit
 timing: $(REPORTS)/timing_f48.txt $(REPORTS)/timing_f44.txt

@@ -696,6 +696,69 @@ smallest core.
 Utilization counts standard cells, taps and macros over the core. Signals use
 met1 to met4, and the power grid uses met4 and met5.
 
+Spare cells
+~~~~~~~~~~~
+
+A functional fix found after the base layers are made has to be done in metal
+only, on cells that are already there. ``flow/spare_cells.tcl`` places 324
+spare cells after global placement, about 1% of the 35,000 or so logic cells
+of the routed layout, in 27 clusters of twelve. Every cluster holds the same mix:
+
+==========================  =====  ======================================================
+Cells                       Count  Use in a fix
+==========================  =====  ======================================================
+inv_2                       2      an inverted enable or select, a polarity fix
+nand2_2, nor2_2             2 + 2  a gating term, or with the inverters any small function
+a21oi_2, o21ai_2, a22oi_2   3      a term added to or taken from a sum of products
+mux2_2                      1      a register's next state chosen between old and new
+buf_2, buf_4                2      more fanout, or a long wire to a moved load
+==========================  =====  ======================================================
+
+Size 2 lets a spare drive a net across its unit, and a fix seldom spans more.
+The clusters sit where fixes land, each found by the names of its unit's cells:
+
+============  ========  ======================================  ===============================================
+Place         Clusters  Units (name prefix)                     Why
+============  ========  ======================================  ===============================================
+``ahb``       2         ``u_ahb_slave``                         AHB decode and response, next to the north pins
+``regs``      2         ``u_dsp_core.u_regs``, ``u_dsp_port``   control and status registers, access port
+``lane0-3``   3 each    ``u_dsp_core.g_lane[L]``,               MAC lane, table address and phase of each lane
+                        ``u_dsp_core.u_polyphase.g_lane[L]``
+``loop``      2         ``u_dsp_core.u_ratio_loop``             loop filter, lock test and NCO
+``input``     3         ``u_input_capture``, ``u_sample_fifo``  frame capture and FIFO, in the input region
+``halfband``  3         ``u_dsp_core.u_halfband``               half-band sequencing and rounding
+``output``    2         ``u_dsp_core.u_output_stage``           rounding, saturation and output sequencing
+``port``      1         ``u_dsp_core.u_output_stage.mod_``      modulator port registers and handshake
+============  ========  ======================================  ===============================================
+
+The script takes the cells of a place as global placement left them, halves
+them along the longer side of their box until there is one group for each
+cluster, and puts each cluster at its group's median point, so the clusters
+follow the floorplan when it changes. A cluster fills two adjacent rows from
+the nearest free sites, passing over taps, fixed cells, macro halos,
+placement blockages and region edges, and one that lands in a region joins
+its group. The cells are placed FIRM, so that legalization moves the
+surrounding logic instead. Each cluster has its own tie cell (conb_1) in its
+first row with a free site on either side, as every tie cell keeps, and every
+spare input is tied low to it. Outputs are left open. The cells, the tie
+cell and its net are dont_touch, so that no repair, the ECO's included, sizes,
+buffers or removes them.
+
+Names follow ``spare_<place>_<cluster>_<n>``, with n from 0 to 11 in the
+order of the mix above (``spare_lane2_1_9`` is the mux of lane 2's second
+cluster). The tie cell is ``spare_<place>_<cluster>_tie`` and its net
+``spare_<place>_<cluster>_low``, so a fix script finds the free cells near a
+unit by name and master. The clusters take 2,432 um2, 0.04% of the core.
+``make cell-kinds`` counts the cells of the final database by kind (logic,
+spare cells and their ties, taps, fill and antenna diodes).
+
+There are no spare flip-flops. A flop with its clock pin tied is an
+unclocked register, which the timer's setup check reports and sign-off does
+not pass. A flop on a live clock has to be a scan flop on one of the eight
+balanced chains, with its clock, scan data and scan enable wired and timed,
+so it is neither free nor tied. A dont_touch flop would also stop the tree
+builder. A fix that needs a new register therefore changes the base layers.
+
 Clock trees
 -----------
 
