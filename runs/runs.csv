@@ -17,3 +17,4 @@ south_branch,f8488c5,partial sign-off (antenna electrical slack routing clocks: 
 south_default_rule,40ac967,partial sign-off (electrical clocks slack: PASS; own clock table met),0.675,0.675,0.000,0.063,1013,,,
 whole_signoff_shift_window,40ac967,whole sign-off through make signoff (SIGNOFF PASS; own checks passed),0.675,0.675,0.000,0.063,1013,0,383868,46.4
 release_1_0,749e262,whole sign-off with --release through make signoff (SIGNOFF PASS; own checks passed),0.675,0.675,0.000,0.063,1013,0,383868,46.4
+spare_cells,8815226,whole sign-off (SIGNOFF FAIL on record only: excepted endpoints 11430 against 11498; own clock table and modulator port met),0.678,0.678,0.000,0.058,1113,0,389197,
