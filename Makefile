@@ -28,7 +28,7 @@ MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
-	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case clean signoff
+	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case cell-kinds clean signoff
 
 all: views
 
@@ -114,7 +114,7 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(KEYS)/constraints.sha
 # dates start nothing.
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/macro_placement.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/regions.tcl flow/scan_swap.tcl flow/scan_clocks.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/tie_padding.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/spare_cells.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/clock_trim.tcl
 ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
 LAYOUT_INPUTS = $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS)
@@ -300,6 +300,10 @@ KEY_SETTINGS_picture = $(STAGE) $(TECH_LEF) $(CELL_LEFS)
 
 runs/layout.png: $(RESULTS)/$(STAGE).def $(KEYS)/picture.sha
 	$(call picture,$<,$@)
+
+# Cells of the final database by kind: logic, spares, taps, fill, antenna diodes
+cell-kinds: $(RESULTS)/6_final.def
+	python3 scripts/cell_kinds.py --def $<
 
 # Timing in each functional mode, and the worst paths grouped by unit
 timing: $(REPORTS)/timing_f48.txt $(REPORTS)/timing_f44.txt
