@@ -28,21 +28,45 @@ MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
-	check-floorplan-case clean signoff
+	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case cell-kinds clean signoff
 
 all: views
+
+# Content keys. A key lists the hashes of a step's input files and the settings
+# that the step reads, and is written again only when they change. Steps depend on
+# keys rather than on the committed files, since a checkout dates every file anew.
+KEYS = $(BUILD)/keys
+
+$(KEYS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(KEY_FILES_$*) && printf 'settings %s\n' '$(strip $(KEY_SETTINGS_$*))'; } > $@.new
+	@if ! cmp -s $@.new $@; then \
+	  echo "key $*: $$(test -f $@ && diff $@ $@.new | sed -n 's/^> [0-9a-f]*  //p; s/^> settings.*/settings/p' | tr '\n' ' ' || echo new)"; \
+	  mv $@.new $@; \
+	fi
+	@rm -f $@.new
+
+.PHONY: FORCE
+FORCE:
 
 # Synthesis
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC) $(wildcard design.json) tools/synth.tcl
+KEY_FILES_synth = $(RTL_FILES) $(SDC) design.json tools/synth.tcl
+SYNTH_SETTINGS = $(MODE) $(SLOW_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DONT_USE)
+KEY_SETTINGS_synth = $(LANES) $(SYNTH_SETTINGS)
+
+$(NETLIST): $(KEYS)/synth.sha
 	$(call synthesize,$(LANES),$@)
 
 # Cell counts at both lane counts
 lanes: $(BUILD)/synth_lanes2/asrc.v $(NETLIST)
 	$(call cell_count,$(BUILD)/synth/synth.log $(BUILD)/synth_lanes2/synth.log)
 
-$(BUILD)/synth_lanes2/asrc.v: $(RTL_FILES) $(SDC) $(wildcard design.json) tools/synth.tcl
+KEY_FILES_synth_lanes2 = $(KEY_FILES_synth)
+KEY_SETTINGS_synth_lanes2 = $(SYNTH_SETTINGS)
+
+$(BUILD)/synth_lanes2/asrc.v: $(KEYS)/synth_lanes2.sha
 	$(call synthesize,2,$@)
 
 # Outline and macro placement, regenerated from the netlist on request only
@@ -55,43 +79,65 @@ outline: $(NETLIST)
 # Run-time copies of the SRAM views. The Liberty loses the 0.04 ns slew limit on
 # address and mask pins, which no cell meets (the constraints set one instead), and
 # every input pin of the LEF gets a gate area, so that antenna repair sees it.
+# The flow compares their dates with its results, so a copy is replaced only when
+# its content changes.
 MACRO_VIEWS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram).lef $(MACROS)/$(sram)_TT_1p8V_25C.lib)
+MACRO_LEF_EDIT = /DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;
+MACRO_LIB_EDIT = /max_transition *: *0.04 *;/d
+KEY_FILES_macros = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef \
+	$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
+KEY_SETTINGS_macros = $(MACRO_LEF_EDIT) $(MACRO_LIB_EDIT)
+
+$(MACRO_VIEWS): $(KEYS)/macros.sha
 
 $(MACROS)/%.lef: $(KIT)/sky130_sram_macros/lef/%.lef
 	mkdir -p $(MACROS)
-	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	sed '$(MACRO_LEF_EDIT)' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(MACROS)/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
 	mkdir -p $(MACROS)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed '$(MACRO_LIB_EDIT)' $< > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# The netlist and constraints go in where the flow's own synthesis would leave them
-$(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC)
+# The netlist and constraints go in where the flow's own synthesis would leave them.
+# A copy that differs starts the layout again from its first stage.
+KEY_FILES_constraints = $(SDC)
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(KEYS)/constraints.sha
 	mkdir -p $(RESULTS)
-	cp $(NETLIST) $@
-	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
-	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
+	cmp -s $(NETLIST) $@ && cmp -s $(SDC) $(RESULTS)/1_2_yosys.sdc || \
+	  { cp $(NETLIST) $@ && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; }
 
-# Each stage starts again when its own scripts or settings change
+# Each stage starts again when the content of its own scripts or settings changes.
+# The flow itself is told to take these files as old (tools/flow.mk), so that their
+# dates start nothing.
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/macro_placement.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/regions.tcl flow/scan_swap.tcl flow/scan_clocks.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/tie_padding.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/spare_cells.tcl flow/tie_padding.tcl
 CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/clock_trim.tcl
 ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
+LAYOUT_INPUTS = $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS)
 
-$(BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS)
+KEY_FILES_floorplan = $(FLOORPLAN_INPUTS)
+KEY_SETTINGS_floorplan = $(LAYOUT_MODE)
+KEY_FILES_place = $(PLACE_INPUTS)
+KEY_FILES_cts = $(CTS_INPUTS)
+KEY_FILES_route = $(ROUTE_INPUTS)
+
+$(BUILD)/stamps/floorplan: $(KEYS)/floorplan.sha
 	rm -f $(RESULTS)/2_1_floorplan.odb
 	mkdir -p $(dir $@) && touch $@
 
-$(BUILD)/stamps/place: $(PLACE_INPUTS) $(BUILD)/stamps/floorplan
+$(BUILD)/stamps/place: $(KEYS)/place.sha $(BUILD)/stamps/floorplan
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
-$(BUILD)/stamps/cts: $(CTS_INPUTS) $(BUILD)/stamps/place
+$(BUILD)/stamps/cts: $(KEYS)/cts.sha $(BUILD)/stamps/place
 	rm -f $(RESULTS)/4_1_cts.odb
 	touch $@
 
-$(BUILD)/stamps/route: $(ROUTE_INPUTS) $(BUILD)/stamps/cts
+$(BUILD)/stamps/route: $(KEYS)/route.sha $(BUILD)/stamps/cts
 	rm -f $(RESULTS)/5_1_grt.odb
 	touch $@
 
@@ -127,7 +173,11 @@ ECO_CLOCK_TARGET ?= 3.25
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/clock_trim.tcl $(SDC) $(SRAM_RUNTIME_LIBS)
+KEY_FILES_eco = flow/eco.tcl flow/clock_trim.tcl $(SDC)
+KEY_SETTINGS_eco = $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_TARGET) $(FILL_CELLS) $(RCX_MAX_RULES) \
+	$(RCX_MIN_RULES) $(SLOW_LIB) $(FAST_LIB)
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(SRAM_RUNTIME_LIBS) $(KEYS)/eco.sha
 	$(call eco,$<,$@)
 	cp $@ $(RESULTS)/5_route.odb
 
@@ -164,13 +214,22 @@ VIEW_CHECKS = $(BUILD)/view_checks
 	check-view-sdc-case
 
 views: final
+	$(MAKE) --no-print-directory $(BUILD)/stamps/views
+
+KEY_FILES_views = flow/views.tcl flow/timing_model.tcl flow/gds_pins.py $(SDC)
+KEY_SETTINGS_views = $(VIEW_MODES) $(MODEL_FAMILIES) \
+	$(foreach corner,$(VIEW_CORNERS),$(corner) $(CORNER_LIB_$(corner)) $(CORNER_RULES_$(corner)))
+
+$(BUILD)/stamps/views: $(VIEW_DATABASE) $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(SRAM_RUNTIME_LIBS) \
+	$(KEYS)/views.sha
 	$(MAKE) --no-print-directory view-files
+	mkdir -p $(dir $@) && touch $@
 
 # The views of the final database as it stands. Each model is written in a session
 # of its own, since with several corners loaded the fast model would take the slow
 # clock-to-output.
 view-files:
-	rm -rf $(VIEWS) $(VIEWS_WORK)
+	rm -rf $(VIEWS) $(VIEWS_WORK) $(BUILD)/stamps/views
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	$(call view,$(VIEW_DATABASE),)
 	$(foreach mode,$(VIEW_MODES),$(call view,$(VIEW_DATABASE),$(mode)))
@@ -239,13 +298,23 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 
 picture: runs/layout.png
 
-runs/layout.png: $(RESULTS)/$(STAGE).def flow/picture.tcl
+KEY_FILES_picture = flow/picture.tcl
+KEY_SETTINGS_picture = $(STAGE) $(TECH_LEF) $(CELL_LEFS)
+
+runs/layout.png: $(RESULTS)/$(STAGE).def $(KEYS)/picture.sha
 	$(call picture,$<,$@)
+
+# Cells of the final database by kind: logic, spares, taps, fill, antenna diodes
+cell-kinds: $(RESULTS)/6_final.def
+	python3 scripts/cell_kinds.py --def $<
 
 # Timing in each functional mode, and the worst paths grouped by unit
 timing: $(REPORTS)/timing_f48.txt $(REPORTS)/timing_f44.txt
 
-$(REPORTS)/timing_%.txt: $(RESULTS)/$(STAGE).odb flow/report_timing.tcl $(SRAM_RUNTIME_LIBS)
+KEY_FILES_timing = flow/report_timing.tcl $(SDC)
+KEY_SETTINGS_timing = $(STAGE) $(SLOW_LIB)
+
+$(REPORTS)/timing_%.txt: $(RESULTS)/$(STAGE).odb $(SRAM_RUNTIME_LIBS) $(KEYS)/timing.sha
 	$(call report_timing,$<,$*,$@)
 
 triage: timing
@@ -261,27 +330,55 @@ check-floorplan-case:
 	! python3 scripts/check_floorplan.py --def tests/cases/quarter_turned_macro.def > $(BUILD)/quarter_turned_macro.txt
 	grep "FAIL macro .* quarter turn" $(BUILD)/quarter_turned_macro.txt
 
+# Synthesis log held to the list of expected warnings, and seen to fail on a log with a
+# warning class that the list lacks, on the same log one message short, and on no log
+check-synth-log:
+	$(call check_synthesis_log,$(BUILD)/synth/synth.log)
+
+SYNTH_LOG_CASES = $(BUILD)/synth_log_cases
+
+check-synth-log-case:
+	mkdir -p $(SYNTH_LOG_CASES)
+	! $(call check_synthesis_log,$(SYNTH_LOG_CASE)) > $(SYNTH_LOG_CASES)/unlisted.txt
+	grep "FAIL .* is a warning class not on the list" $(SYNTH_LOG_CASES)/unlisted.txt
+	sed 2d $(SYNTH_LOG_CASE) > $(SYNTH_LOG_CASES)/short.log
+	! $(call check_synthesis_log,$(SYNTH_LOG_CASES)/short.log) > $(SYNTH_LOG_CASES)/short.txt
+	grep "FAIL .* messages where the list has" $(SYNTH_LOG_CASES)/short.txt
+	rm -f $(SYNTH_LOG_CASES)/missing.log
+	! $(call check_synthesis_log,$(SYNTH_LOG_CASES)/missing.log) > $(SYNTH_LOG_CASES)/missing.txt
+	grep "FAIL .* is missing" $(SYNTH_LOG_CASES)/missing.txt
+
+# A switching low pulse 0.242 ns under the steady low phase, which the mux
+# summary must name
+mux-summary-case:
+	mkdir -p $(BUILD)
+	! python3 scripts/mux_summary.py --steady tests/cases/mux_steady_case.txt \
+	  tests/cases/mux_short_pulse_seed.txt > $(BUILD)/mux_summary_case.txt
+	grep "FAIL dsp clock mux, reversals: low pulse of 5.318 ns (seed 1) is narrower than the steady low phase" \
+	  $(BUILD)/mux_summary_case.txt
+
 clean:
 	rm -rf $(BUILD)
 
 # Whole sign-off of the final layout, then the project's own checks: the
-# requirement 7 table and the modulator port on sign-off's own parasitics, the
-# scan shift through every chain, the requirement 6 mux simulation and the
-# four-state reset check
+# synthesis log, the requirement 7 table and the modulator port on sign-off's own
+# parasitics, the scan shift through every chain, the requirement 6 mux simulation
+# on equal and on extracted edges and the four-state reset check
 SIGNOFF_OUT = build/signoff/asrc
 SIGNOFF_OPTIONS ?=
 
 signoff: views
 	status=0; \
 	signoff run signoff/asrc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory check-synth-log || status=1; \
 	$(MAKE) --no-print-directory -k -f tools/checks.mk checks timing-table \
 	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  CHECK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef || status=1; \
-	for corner in ss ff; do \
-	  $(MAKE) --no-print-directory -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=$$corner \
+	for corner in ss ff; do for edges in equal extracted; do \
+	  $(MAKE) --no-print-directory -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=$$corner MUX_EDGES=$$edges \
 	    MUX_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
-	done; \
+	done; done; \
 	$(MAKE) --no-print-directory -f tools/mux.mk mux-sim-scan-in-reset mux-sim-review || status=1; \
 	$(MAKE) --no-print-directory -f tools/sim.mk xcheck || status=1; \
 	exit $$status
