@@ -396,7 +396,17 @@ proc parts_of { sinks } {
       return $parts
     }
   }
-  return $parts
+  # Eight parts that still leave one too large: that part is halved, beside the
+  # others, rather than given a level of its own
+  set flat {}
+  foreach part $parts {
+    if { [direct $part] } {
+      lappend flat $part
+    } else {
+      lappend flat {*}[compact_parts $part 2]
+    }
+  }
+  return $flat
 }
 
 proc subtree { name net sinks { count 0 } } {
@@ -437,6 +447,9 @@ foreach iterm $registers {
 # strip and left 0.97 ns of slew at the far ones (run r2 of the run record
 # "Global routing overflow").
 set ::far_part_distance 1500.0
+# A column hub drives at most seven parts, as many as column 1's hub drove at
+# 0.44 pF on the layout of release 1.0; the farther ones share the second hub
+set ::hub_parts 7
 set south_line [expr { ($history_bottom + $history_top) / 2 }]
 foreach column [lsort [dict keys $by_column]] {
   set sinks [dict get $by_column $column]
@@ -457,7 +470,10 @@ foreach column [lsort [dict keys $by_column]] {
     }
   }
   if { [llength $strip] > 0 && [llength $rest] > 0 } {
-    set parts [concat [parts_of $strip] [parts_of $rest]]
+    set parts {}
+    foreach group [list $strip $rest] {
+      lappend parts {*}[expr { [direct $group] ? [list $group] : [parts_of $group] }]
+    }
   } else {
     set parts [expr { [direct $sinks] ? [leaves_of $sinks] : [parts_of $sinks] }]
   }
@@ -486,12 +502,25 @@ foreach column [lsort [dict keys $by_column]] {
       set y [expr { max($trunk_bottom, [tcl::mathfunc::double [lindex [centroid [concat {*}$side_parts]] 1]]) }]
       set hub [tree_buffer dsp_tree_hub${column}_south clkinv_16 [list $hub_x $y] $trunk_net]
     }
+    # The nearest parts, at most seven, share the column's hub
+    if { $side eq "north" } {
+      set side_parts [lsort -real -index 0 [lmap part $side_parts {
+        lassign [centroid $part] part_x part_y
+        list [expr { abs($part_x - $hub_x) + abs($part_y - $hub_y) }] $part
+      }]]
+      set side_parts [lmap pair $side_parts { lindex $pair 1 }]
+    }
     set far_hub ""
+    set near_count 0
     foreach part $side_parts {
       set name dsp_tree_c${column}_$index
       set part_hub $hub
       lassign [centroid $part] part_x part_y
-      if { $side eq "north" && abs($part_x - $hub_x) + abs($part_y - $hub_y) > $::far_part_distance } {
+      set far [expr { abs($part_x - $hub_x) + abs($part_y - $hub_y) > $::far_part_distance }]
+      if { $side eq "north" && !$far } {
+        incr near_count
+      }
+      if { $side eq "north" && ($far || $near_count > $::hub_parts) } {
         if { $far_hub eq "" } {
           set far_hub [tree_buffer dsp_tree_hub${column}_far clkinv_16 [list $hub_x $hub_y] $trunk_net]
         }
