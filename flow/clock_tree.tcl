@@ -236,6 +236,21 @@ proc south_branch { kind } {
   }
   return $::south_branch_nets($kind)
 }
+# The gate hubs hang on a second root beside the mux, an inverter too, with its
+# own wire up the channel. Gated registers sit a level deeper than the rest and
+# set the window's top, and one root for every hub drove thirteen inputs
+# (0.62 pF) in 0.50 ns and left 0.76 ns of slew at the far hubs (layouts of the
+# run record "Global routing overflow").
+proc gate_trunk { } {
+  lassign $::south_branch_source mux_or mux_x mux_y root_net
+  if { ![info exists ::gate_trunk_net] } {
+    $mux_or setDoNotTouch 0
+    set ::gate_trunk_net [tree_buffer dsp_tree_root_gates clkinv_16 [list $mux_x [expr { $mux_y + 10 }]] $root_net]
+    $mux_or setDoNotTouch 1
+  }
+  return $::gate_trunk_net
+}
+
 # The hubs load the trunk with their inputs, so the light ones, those of the
 # SRAM branches, are clkinv_8. Column 0's hub drives 1,100 um to its column, and
 # as a clkinv_8 it left 1.1 ns of slew there (layout of commit 1de6288), so the
@@ -626,7 +641,7 @@ foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 3.0)) }]
     utl::report [format "dsp_clk gate group %d at %.0f um: %d gates, on a branch from the mux" $index $y [llength $group]]
   } else {
     set y [expr { max($trunk_bottom, min($hub_y, $y)) }]
-    set hub_net [tree_buffer dsp_tree_hub_gates$index clkinv_16 [list $hub_x $y] $trunk_net]
+    set hub_net [tree_buffer dsp_tree_hub_gates$index clkinv_16 [list $hub_x $y] [gate_trunk]]
     utl::report [format "dsp_clk gate hub %d at %.0f um: %d gates" $index $y [llength $group]]
   }
   foreach iterm $group {
