@@ -28,7 +28,7 @@ MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
-	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case cell-kinds clean signoff
+	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case cell-kinds congestion-map clean signoff
 
 all: views
 
@@ -303,6 +303,15 @@ KEY_SETTINGS_picture = $(STAGE) $(TECH_LEF) $(CELL_LEFS)
 
 runs/layout.png: $(RESULTS)/$(STAGE).def $(KEYS)/picture.sha
 	$(call picture,$<,$@)
+
+# Overflowed gcell edges of the global route over the macros, as a picture
+# (CONGESTION_MAP names the picture, runs/congestion.png by default)
+CONGESTION_MAP ?= runs/congestion.png
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+
+congestion-map: $(RESULTS)/6_final.def
+	python3 scripts/congestion_map.py --report $(REPORTS)/congestion.rpt --def $< \
+	  --lef $(SRAM_LEFS) --title "$(CONGESTION_MAP)" --output $(CONGESTION_MAP)
 
 # Cells of the final database by kind: logic, spares, taps, fill, antenna diodes
 cell-kinds: $(RESULTS)/6_final.def
