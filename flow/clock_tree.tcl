@@ -236,19 +236,19 @@ proc south_branch { kind } {
   }
   return $::south_branch_nets($kind)
 }
-# The gate hubs hang on a second root beside the mux, an inverter too, with its
-# own wire up the channel. Gated registers sit a level deeper than the rest and
-# set the window's top, and one root for every hub drove thirteen inputs
-# (0.62 pF) in 0.50 ns and left 0.76 ns of slew at the far hubs (layouts of the
-# run record "Global routing overflow").
-proc gate_trunk { } {
+# Every group of clock gates hangs on a branch of its own from the mux, a
+# clkbuf_16 beside it that drives the wire straight to its gates, as the
+# half-band's does. Gated registers sit a level deeper than the rest and set the
+# window's top: on gate hubs behind the trunk's root, which drove thirteen inputs
+# (0.62 pF) in 0.50 ns, they landed latest of all, and on a second root
+# inverter the mux's OR, driving 0.11 pF, took 0.13 ns longer for every sink
+# (layouts of the run record "Global routing overflow").
+proc gate_branch { index } {
   lassign $::south_branch_source mux_or mux_x mux_y root_net
-  if { ![info exists ::gate_trunk_net] } {
-    $mux_or setDoNotTouch 0
-    set ::gate_trunk_net [tree_buffer dsp_tree_root_gates clkinv_16 [list $mux_x [expr { $mux_y + 10 }]] $root_net]
-    $mux_or setDoNotTouch 1
-  }
-  return $::gate_trunk_net
+  $mux_or setDoNotTouch 0
+  set net [tree_buffer dsp_tree_branch_gates$index clkbuf_16 [list $mux_x [expr { $mux_y + 25 + 5 * $index }]] $root_net]
+  $mux_or setDoNotTouch 1
+  return $net
 }
 
 # The hubs load the trunk with their inputs, so the light ones, those of the
@@ -624,15 +624,12 @@ foreach iterm $gates {
   utl::report "dsp_clk gate [[$iterm getInst] getName]: [llength $gated] registers"
 }
 
-# Gate hubs: the gates, now at their registers, in compact groups, one for every
-# three gates, each behind a hub of its own on the trunk at the mean height of
-# its gates. With all hubs at the band's centre, the half-band's gate, south-west
-# of the trunk's middle, took its clock up the trunk and 1,360 um back, and one
-# hub drove nine gates, 0.4 pF, in 0.61 ns (layout of commit c2c82e3). A group
-# south of the history row's middle takes its clock from the south branch
-# instead, which drives the wire to its gates straight: on the trunk's root and
-# a hub of its own, the half-band's gate, whose registers reach from under
-# hb_ram up into the lane band, landed latest of all (run B).
+# Gate groups: the gates, now at their registers, in compact groups, one for
+# every three gates, each on a branch of its own from the mux; a group south of
+# the history row's middle takes the south branch. With all hubs at the band's
+# centre, the half-band's gate, south-west of the trunk's middle, took its clock
+# up the trunk and 1,360 um back, and one hub drove nine gates, 0.4 pF, in
+# 0.61 ns (layout of commit c2c82e3).
 set index 0
 foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 3.0)) }]] {
   set y [lindex [centroid $group] 1]
@@ -640,9 +637,8 @@ foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 3.0)) }]
     set hub_net [south_branch gates]
     utl::report [format "dsp_clk gate group %d at %.0f um: %d gates, on a branch from the mux" $index $y [llength $group]]
   } else {
-    set y [expr { max($trunk_bottom, min($hub_y, $y)) }]
-    set hub_net [tree_buffer dsp_tree_hub_gates$index clkinv_16 [list $hub_x $y] [gate_trunk]]
-    utl::report [format "dsp_clk gate hub %d at %.0f um: %d gates" $index $y [llength $group]]
+    set hub_net [gate_branch $index]
+    utl::report [format "dsp_clk gate group %d at %.0f um: %d gates, on a branch from the mux" $index $y [llength $group]]
   }
   foreach iterm $group {
     lappend ::tree_late_loads [list $iterm $hub_net]
@@ -724,12 +720,13 @@ foreach inst $::tree_cells {
 # wide rule made them detour. So do the south branches: on the half-band gate's
 # 1,300 um of wide wire the ECO's extraction read 0.20 pF where sign-off's read
 # 0.11 pF, and the ECO padded the half-band's leaves to land 0.19 ns early on
-# sign-off's parasitics (run H of the run record "Closure of the shift window").
+# sign-off's parasitics (run H of the run record "Closure of the shift window"),
+# and the other gates' branches keep it for the same reason.
 create_ndr -name tree_wide -width {met3:met4 *2} -spacing {met3:met4 *2}
 set wide 0
 foreach inst $::tree_cells {
   set net [[output_pin $inst] getNet]
-  if { [regexp {^dsp_tree_(sram|g_|south_)} [$inst getName]] } {
+  if { [regexp {^dsp_tree_(sram|g_|south_|branch_)} [$inst getName]] } {
     continue
   }
   set upper 1
