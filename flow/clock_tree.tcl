@@ -471,27 +471,7 @@ foreach column [lsort [dict keys $by_column]] {
   set north {}
   set south {}
   set band {}
-  # Registers north of the coefficient row (the R ports' capture registers) form
-  # parts of their own. Mixed with the ratio loop's registers under the row, a
-  # part spanned the row, took a level more, and its leaves landed 0.44 ns later
-  # (run r2 of the run record "Global routing overflow").
-  set strip {}
-  set rest {}
-  foreach iterm $sinks {
-    if { [lindex [iterm_centre $iterm] 1] > $coefficient_bottom } {
-      lappend strip $iterm
-    } else {
-      lappend rest $iterm
-    }
-  }
-  if { [llength $strip] > 0 && [llength $rest] > 0 } {
-    set parts {}
-    foreach group [list $strip $rest] {
-      lappend parts {*}[expr { [direct $group] ? [list $group] : [parts_of $group] }]
-    }
-  } else {
-    set parts [expr { [direct $sinks] ? [leaves_of $sinks] : [parts_of $sinks] }]
-  }
+  set parts [expr { [direct $sinks] ? [leaves_of $sinks] : [parts_of $sinks] }]
   foreach part $parts {
     set part_y [lindex [centroid $part] 1]
     set part_x [lindex [centroid $part] 0]
@@ -612,6 +592,15 @@ foreach iterm $gates {
     lappend parts {*}[compact_parts $far_sinks [expr { int(ceil([llength $far] / 4.0)) }]]
     utl::report "dsp_clk gate [[$iterm getInst] getName]: [llength $far] leaves beyond [format %.0f $::part_span] um"
   }
+  # A part drives at most four leaves: the half-band gate's parts drove up to
+  # seven on 0.26 pF in 0.58 ns and their leaves landed latest of all (runs t5
+  # and t6 of the run record "Global routing overflow").
+  set split {}
+  foreach part $parts {
+    set count [leaf_count $part]
+    lappend split {*}[expr { $count > 4 ? [compact_parts $part [expr { int(ceil($count / 4.0)) }]] : [list $part] }]
+  }
+  set parts $split
   if { [llength $parts] == 1 } {
     subtree $name [tree_buffer $name clkbuf_16 [list $x $y] $gate_net] [lindex $parts 0]
   } else {
@@ -631,7 +620,7 @@ foreach iterm $gates {
 # up the trunk and 1,360 um back, and one hub drove nine gates, 0.4 pF, in
 # 0.61 ns (layout of commit c2c82e3).
 set index 0
-foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 3.0)) }]] {
+foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 4.0)) }]] {
   set y [lindex [centroid $group] 1]
   if { $y < $south_line } {
     set hub_net [south_branch gates]
