@@ -614,7 +614,7 @@ foreach iterm $gates {
 }
 
 # Gate groups: the gates, now at their registers, in compact groups, one for
-# every three gates, each on a branch of its own from the mux; a group south of
+# every four gates, each on a branch of its own from the mux; a group south of
 # the history row's middle takes the south branch. With all hubs at the band's
 # centre, the half-band's gate, south-west of the trunk's middle, took its clock
 # up the trunk and 1,360 um back, and one hub drove nine gates, 0.4 pF, in
