@@ -483,3 +483,99 @@ floorplan and the clocking, so their plan was worked through the same way.
        tree has two roots, one for each half of its sinks.
      - Clock table on sign-off's parasitics; the routed mux simulation at ss
        and ff on the layout with the larger cells
+
+Base layout of release 1.1
+--------------------------
+
+Release 1.1 changes the floorplan, the input side's region, the dsp tree's
+hubs and the ECO's hold margin, and adds spare cells, on the frozen netlist.
+The plan was worked through the same way, by a reviewer who saw only the
+requirements, the changed specification and the run record "Global routing
+overflow"; the cases marked with a run were found in the runs themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - B-1
+     - Three equal 53.8 um channels: 149 nets cross the centre one (86 of
+       the AHB traffic, 51 of the R ports of banks 1 and 2) against about
+       93 met2 and 52 met4 tracks, while the outer ones carry 28 and 30.
+       Global routing overflowed by 868 tracks there.
+     - medium
+     - Outer channels of 36 um, the centre one takes the rest (89.7 um).
+     - Global route, runs 1.0 and r1 of that record
+   * - B-2
+     - The input side's region held only the units' registers, and the
+       placer put 361 of their gates and 252 repair cells in the 30 um
+       channel west of hb_ram; 194 nets crossed under hb_ram's foot.
+     - medium
+     - Gates whose nets lead mostly to the units' registers join the region.
+     - Global route, run r1
+   * - B-3
+     - With the gates in their region, the 64.8 um gap under the history
+       row overflowed by 130 tracks at hb_ram's north-west corner.
+     - medium
+     - The history row stands 34.5 um higher (99.3 um gap), and the lane
+       band keeps 460 um.
+     - Global route, run r2
+   * - B-4
+     - Column 0's hub drove six parts from the west edge to the north strip,
+       and the far ones saw 0.97 ns of slew against 0.75 ns.
+     - high
+     - Parts beyond 1,500 um from the band's centre hang on a second hub.
+       The reviewer showed that this hub drives the same long wire and adds
+       38 fF to the trunk; sign-off's electrical check on the rebuilt tree
+       decides it.
+     - Sign-off's electrical check; clock table
+   * - B-5
+     - A part that mixed the north strip's capture registers with the ratio
+       loop spanned the coefficient row, took a third level and landed
+       0.44 ns late; on the next layout a lane-band part did the same. The
+       gated registers, a level deeper, then set the top behind gate hubs on
+       a root that drove thirteen inputs, and the half-band gate's parts of
+       seven leaves after that.
+     - high
+     - A part that eight parts leave too large is halved beside the others, a
+       column hub drives at most seven parts, each group of four gates hangs
+       on a branch of its own from the mux, and a gate's part drives at most
+       four leaves. The shift window's top is still missed by 16 ps.
+     - Clock table on sign-off's parasitics (runs t1 to t7 of the record
+       "Global routing overflow"); open in ``signoff/pending``
+   * - B-6
+     - In shift at ff the ECO read the FIFO's write pointer into its
+       synchronizer, from the bit-clock tree into the dsp tree, at +0.08 ns
+       of hold where sign-off read -0.02 ns.
+     - medium
+     - The ECO keeps 0.15 ns of hold on its own timing.
+     - Sign-off's slack check
+   * - B-7
+     - A functional fix after the base layers are made needs gates where it
+       lands, or every mask is made again.
+     - medium
+     - 324 spare cells in 27 clusters at the units where fixes land, inputs
+       tied, dont_touch and placed FIRM; no spare flops (a tied clock is an
+       unclocked register).
+     - ``make cell-kinds``; sign-off's structure, equivalence and LVS checks
+       with the spares in place
+   * - B-8
+     - The outline files still gave 313,946 um2 of cells, from a netlist
+       before the freeze; the frozen netlist takes 314,178 um2.
+     - low
+     - The generated files and the specification give the frozen netlist's
+       figure; the die is the goal's either way.
+     - ``make outline``
+   * - B-9
+     - After the floorplan changes global routing still overflows by one or
+       two tracks on about twenty gcell edges along the coefficient row's
+       foot and at hist_ram2's upper corners, with raw tracks free on each.
+     - low
+     - Five more plans did no better (runs r3 to r7). It stays open with its
+       figure in ``signoff/pending``; detailed routing, DRC and LVS are
+       clean.
+     - Global route of the release layout

@@ -638,7 +638,9 @@ The macros are five 683.1 x 416.54 um banks (coef_ram and hb_ram) and four
 0.46 x 2.72 um cell every 28 um of row, staggered between rows, so that every
 cell lies within 14 um of a tap (the limit is 15 um). They take about 1.6% of
 the free core. At the frozen RTL the cells after the scan swap take
-313,946 um2, which asks for a die of 5,748,163 um2. The goal caps it at
+314,178 um2, which asks for a die of about 5,748,700 um2 (the outline files of
+release 1.0 still gave 313,946 um2, counted on a netlist from before the
+freeze, for the same die). The goal caps it at
 2,933.97 x 1,955.98 um (5,738,787 um2), a core of 2,893.86 x 1,914.88 um with
 a 20 um margin, where cells, taps and macros fill 46.1%
 (``flow/floorplan.py`` derives both from the netlist and the locked limits).
@@ -648,11 +650,13 @@ met4 pins face up or down. Their met4 buses on the north and south edges face
 at least 60 um of free core. The coefficient row takes 4 x 683.1 = 2,732.4 um
 of the core's width and leaves 161.5 um. The outer banks stand flush with the
 core's west and east edges, so that all of it goes into the three channels
-between the banks, 53.8 um each, which carry the R ports' data and the AHB
-traffic to the lanes. With 30 um gaps at the outer edges, as the history row
-has, the centre channel would keep only 39.6 um, and global routing then
-overflowed there by 361 tracks against 258 (recorded in the run record of the
-closure at the die-area goal).
+between the banks. The centre channel carries the AHB traffic to the register
+block and the R ports of banks 1 and 2, about five times what an outer channel
+carries (149 nets crossed it on the layout of release 1.0, against 28 and 30
+across the outer ones). The outer channels therefore keep 36 um each (35.88 on
+the site grid) and the centre one takes the remaining 89.7 um. With three equal channels of 53.8 um
+the centre one overflowed by 868 tracks in global routing (run record "Global
+routing overflow").
 
 The floorplan follows the data flow from the input pins on the west through
 the south band, the history row and the lanes to the output stage on the
@@ -662,10 +666,10 @@ east.
 
                          north edge: AHB pins
          +----------------------------------------------------------------+
-         | north channel: AHB slave, coefficient write path               |
+         | north channel: AHB slave, R port capture registers             |
          |  [coef_ram0]     [coef_ram1]     [coef_ram2]     [coef_ram3]   |
-         |  lane 0          lane 1    loop, NCO,    lane 2       lane 3   | east
-         |                            MAC control          output stage   | mod_ pins
+         |          loop, NCO   registers    lanes 0 to 3,                 | east
+         |                                           MAC control  output  | mod_ pins
    west  |    [hist_ram0]     [hist_ram1]     [hist_ram2]     [hist_ram3] |
    pins  | bit mux, capture, FIFO  [hb_ram]  half-band MAC  dsp clock mux |
          +----------------------------------------------------------------+
@@ -676,22 +680,30 @@ The four coefficient banks form the north row in R0, so that both their RW
 port (south edge) and their R port (north edge, reached round the bank's
 sides) lead to the lanes. Mirrored, the 78 pins of each RW port would face
 north and all of them would have to pass the gaps between the banks, which
-global routing could not do (recorded in the first placement run). The four history
-banks form the row below the lanes in R0, each centred under its coefficient
-bank, with their R
-ports facing the lanes and their RW ports facing the south band, where the
-half-band unit writes them. Lane L sits between coef_ram L and hist_ram L.
-The ratio loop, the NCO and the MAC control sit at the centre of the lane
-band, and the output stage at its east end next to the ``mod_`` pins, whose
-port registers sit at the edge. The south band holds, from west to east, the
-bit-clock mux, the input capture and the FIFO next to the serial input pins,
-hb_ram and the half-band MAC, and the dsp clock mux at the PLL pins.
+global routing could not do (recorded in the first placement run). The four
+history banks form the row below the lanes in R0, each centred under its
+coefficient bank, with their R ports facing the lanes and their RW ports
+facing the south band, where the half-band unit writes them. The lanes, the
+interpolators, the ratio loop, the NCO and the MAC control share the lane
+band, and the placer keeps the lanes together east of the centre, where they
+meet the output stage next to the ``mod_`` pins. A lane under each
+coefficient bank would shorten the banks' read data, but every lane shares the
+MAC control and the lane sum, and such a placement missed timing by far (run
+r7 of the run record "Global routing overflow"). The south band holds, from
+west to east, the bit-clock mux, the input capture and the FIFO next to the
+serial input pins, hb_ram and the half-band MAC, and the dsp clock mux at the
+PLL pins. The input capture and the FIFO stand in a region between the
+bit-clock mux and hb_ram. Synthesis leaves their gates without the unit's
+name, so every gate whose nets lead mostly to the units' registers joins the
+region too (``flow/regions.tcl``).
 
-From north to south the north channel (60 um), the coefficient row (416.54),
-a 60 um channel, the lane band, another 60, the history row (397.5), 60,
-hb_ram (416.54) and 60 to the south edge take 1,531 um plus the lane band.
-That leaves a lane band of 442 um at the 0.5 mm2 example and 391 um at the
-smallest core.
+From north to south the north channel (63.2 um), the coefficient row
+(416.54), the lane band (459.8), the history row (397.5), the gap under it
+(99.3), hb_ram (416.54) and 62.0 um to the south edge fill the core's
+1,914.88 um. The gap under the history row carries hb_ram's R port
+data, the half-band's writes into the history banks' south edges and its
+addresses to hb_ram's west pins, and at the 64.8 um of release 1.0 it
+overflowed at hb_ram's north-west corner.
 
 Utilization counts standard cells, taps and macros over the core. Signals use
 met1 to met4, and the power grid uses met4 and met5.
@@ -787,26 +799,33 @@ The trunk runs from the mux at the south centre up the channel between the
 middle history banks to the centre of the lane band, 1,190 um. The hubs stand
 on it: at the band's centre one for the registers of each column's band part
 and one for the SRAM clock pins of each half (clkinv_8, so that the trunk
-carries less input load); one for each inner column's parts south of the
-history row's middle, at their mean height; and one for each group of clock
-gates, one group for every three gates, at the group's mean height. Two south
-branches, a clkbuf_16 each beside the mux, drive straight to what lies out of
-the trunk's way south of the history row's middle: the half-band's clock gate,
-whose registers reach from hb_ram's foot up into the lane band, and the parts
-at hb_ram's foot. Below a hub the registers are split into leaves of at most
+carries less input load); and one for each inner column's parts south of the
+history row's middle, at their mean height. A column hub drives at most seven
+parts. A column's
+parts farther than 1,500 um from the band's centre (column 0's at the west edge
+and in the north strip) hang on a second hub beside the column's own, so that
+neither net carries the whole column's wire. The clock gates, whose
+registers sit a level deeper than the rest, are taken in compact groups of
+four, and each group hangs on a branch of its own from the mux, a clkbuf_16
+beside it that drives the wire straight to its gates. Two more such branches
+drive what lies out of the trunk's way south of the history row's middle: the
+half-band's clock gate, whose registers reach from hb_ram's foot up into the
+lane band, and the parts at hb_ram's foot. Below a hub the registers are split into leaves of at most
 24 sinks within 150 um, which a clkbuf_16 drives under the 150 ps clock slew
 limit at the typical corner. A net drives up to twelve leaves within 800 um;
 more are first split into two, four or eight compact parts behind a clkbuf_16
-each. A clock gate moves to the middle of its registers' box, or, where that
+each, and a part that eight leave too large is halved beside the others, so
+that no register sits a level deeper. A clock gate moves to the middle of its
+registers' box, or, where that
 falls on a macro, to the macro's edge on the side of its registers' centroid.
-It drives a clkbuf_16 beside it for each of its parts; leaves more than 400 um
-from the gate go on parts of their own, four to a part, and one buffer serves
-the near leaves only within 400 um. Each SRAM clock pin gets a branch of its
+It drives a clkbuf_16 beside it for each of its parts, and no part has more
+than four leaves; leaves more than 400 um from the gate go on parts of their
+own, and a part of near leaves serves only those within 400 um. Each SRAM clock pin gets a branch of its
 own: a clkinv_8 at the hub drives the wire to a clkinv_8 beside the pin, or,
 past 700 um, a clkinv_16 at the hub drives a second clkinv_16 two thirds of
 the way, which drives the pin. The nets above the leaves are routed at twice
 the width and spacing on met3 and met4, which halves their resistance, except
-the SRAM branches, the nets below the clock gates and the south branches,
+the SRAM branches, the nets below the clock gates and the branches from the mux,
 which keep the default rule. Parts and leaves are found by halving the sinks
 along the longer side of their box and moving each sink to the nearest part's
 centre, so the same placement always gives the same tree, and one tree serves

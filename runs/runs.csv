@@ -18,3 +18,21 @@ south_default_rule,40ac967,partial sign-off (electrical clocks slack: PASS; own 
 whole_signoff_shift_window,40ac967,whole sign-off through make signoff (SIGNOFF PASS; own checks passed),0.675,0.675,0.000,0.063,1013,0,383868,46.4
 release_1_0,749e262,whole sign-off with --release through make signoff (SIGNOFF PASS; own checks passed),0.675,0.675,0.000,0.063,1013,0,383868,46.4
 spare_cells,8815226,whole sign-off (SIGNOFF FAIL on record only: excepted endpoints 11430 against 11498; own clock table and modulator port met),0.678,0.678,0.000,0.058,1113,0,389197,
+overflow_r1_channels,0b3cd2b,global route (trial: outer channels 36 um and centre 89.5 um; input side's gates in its region; history row not yet raised),,,,,162,,,
+overflow_r2_gap,0b3cd2b,global route (r1 and the history row 34.5 um higher: kept),,,,,17,,,
+overflow_r3_density,0b3cd2b,global route (trial: r2 at placement density 0.30; not kept),,,,,16,,,
+overflow_r4_mouth,0b3cd2b,global route (trial: r2 with a cell-free area under the centre channel; not kept),,,,,31,,,
+overflow_r5_face_strips,0b3cd2b,global route (trial: r2 with cell-free strips along the macro faces; not kept),,,,,26,,,
+overflow_r6_register_region,0b3cd2b,global route (trial: r2 with the register block in a region; not kept),,,,,73,,,
+overflow_r7_lane_regions,0b3cd2b,global route (trial: r2 with a region for each lane; placement TNS -1534 ns; stopped),,,,,48604,,,
+tree_r2,0b3cd2b,partial sign-off (slack electrical clocks: hold -0.018 ns in shift at ff; slew 0.97 ns at column 0's parts; own clock table missed in f44 and shift),0.240,0.240,0.000,-0.018,17,,,
+tree_t1_far_hub,08e5e6e,partial sign-off (electrical passed; hold -0.023 ns in shift at ff; own clock table missed),0.654,0.654,0.000,-0.023,17,,,
+tree_t2_strip_parts_spares,7c1c042,partial sign-off with spare cells (slack electrical clocks passed; own clock table missed: top 3.63 to 3.66 ns),0.641,0.641,0.000,0.144,23,,,
+tree_t3_flat_split,8ff916a,partial sign-off (slack electrical clocks passed; own clock table missed: top 3.60 to 3.62 ns),0.641,0.641,0.000,0.076,31,,,
+tree_t4_gate_root,797458d,partial sign-off (slew 0.779 ns at a column 0 part; own clock table missed in shift: 3.10 to 3.53 ns),0.425,0.425,0.000,0.159,27,,,
+tree_t4_no_strip_parts,797458d,partial sign-off (t4 without the north strip's own parts; slack electrical clocks passed; own clock table missed in shift: 3.09 to 3.54 ns),0.660,0.660,0.000,0.085,17,,,
+tree_t5_gate_branches,a3d3650,partial sign-off (without the north strip's own parts; slack electrical clocks passed; own clock table missed in shift: 3.15 to 3.50 ns),0.229,0.229,0.000,0.092,16,,,
+tree_t6_gate_parts,a3d3650,partial sign-off (t5 with gate parts of at most four leaves, far parts left out by mistake; own clock table missed: 3.14 to 3.62 ns in shift),0.490,0.490,0.000,0.159,20,,,
+tree_t6_nine_leaf_parts,a3d3650,partial sign-off (t6 with parts of at most nine leaves under the hubs; own clock table missed: 3.11 to 3.61 ns in shift),0.330,0.330,0.000,0.139,22,,,
+tree_t7_gate_parts_groups_of_four,e2b42b6,partial sign-off (slack electrical clocks passed; own clock table missed in shift: 3.12 to 3.52 ns),0.647,0.647,0.000,0.083,24,,,
+tree_t7_groups_of_three,e2b42b6,partial sign-off (t7 with gate groups of three; own clock table missed in shift: 3.14 to 3.58 ns),0.517,0.517,0.000,0.158,33,,,

@@ -1,0 +1,175 @@
+Global routing overflow
+=======================
+
+Release 1.0 went into detailed routing with 1,013 tracks of global-route
+overflow, which the detailed router resolved. This record gives the cause,
+read off the 1.0 database, and the floorplans that were judged at global
+route to remove it. Every run here is the flow from synthesis to the stage
+named, at THREADS=6, on the frozen netlist.
+
+Diagnosis on the 1.0 database
+-----------------------------
+
+The router's congestion report (``congestion.rpt`` of the global-route
+stage) lists 543 overflowed gcell edges. In 50 um bins, 868 of the 1,013
+tracks lie in the channel between coefficient banks 1 and 2 (x 1,440 to
+1,494 um, y 1,454 to 1,870 um), all on upright edges; 64 lie at the north-west
+corner of hb_ram, where the gap under hist_ram0 meets the 30 um channel west
+of hb_ram, and 44 at hb_ram's south-west foot.
+
+.. image:: congestion_1_0.png
+   :alt: Overflowed gcell edges of release 1.0, red upright and blue level
+
+To see what crosses the hot spots, each net of the final DEF was joined to the
+nets behind its buffers and inverters, and the route guides that cross a cut
+line were counted by kind (``route.guide`` of the routing stage). Across the
+centre channel at y = 1,650 um, 149 such nets:
+
+=========================================================  =====
+Kind                                                       Nets
+=========================================================  =====
+AHB slave to the register block and the AHB crossing        86
+Coefficient R ports of banks 1 and 2, with their capture   51
+registers in the north strip
+Coefficient RW ports and write data                          5
+Clock (hclk tree, SRAM branches of the dsp tree)             4
+Scan ports and chain links                                   3
+=========================================================  =====
+
+The two outer channels, as wide, carried 28 and 30 nets, nearly all R-port
+data of their banks. The AHB slave sits in the north strip beside its pins,
+and the register block and the AHB crossing sit in the lane band below the
+channel's mouth, so every AHB transfer passes that one channel. Each bank's R
+port faces north, so its data and the registers that capture it after the
+falling edge also cross a channel.
+
+The upright demand sits on met2 because met2 has twice the tracks of met4
+(0.46 um against 0.92 um pitch). In the 53.8 um channel met2 offers about 93
+tracks after the 0.2 adjustment and met4 about 52 after its two power straps,
+and the guides used both: 99 nets on met2 and 70 on met4 at the cut. Over the
+whole die met4 carries only 6.4% of its capacity because the macros, 45% of
+the die, close met1 to met4 entirely, and the lane band's short wires stay on
+met1 to met3. The channel had too few tracks on every layer, so no layer
+assignment could have cleared it.
+
+At hb_ram's west side, the input-side region held only the registers of the
+input capture and the sample FIFO, since synthesis leaves their gates without
+the unit's name. The placer put 361 of those gates and 252 repair cells in the
+30 um channel between the region's east edge and hb_ram, and 194 nets crossed
+x = 520 um under hb_ram's foot. The gap between hb_ram's top and the history
+row (64.8 um) carries hb_ram's R port, the half-band's writes into the history
+banks' south edges and the addresses to hb_ram's west pins.
+
+Floorplans judged at global route
+---------------------------------
+
+Overflow is the router's final congestion report, then the figure after the
+repair of the global-route stage. WNS is that repair's estimate at the slow
+corner.
+
+====  ===============================================================  ===========  ===========  =========  =========
+Run   Floorplan                                                        Overflow     After        WNS (ns)   Kept
+                                                                       (tracks)     repair
+====  ===============================================================  ===========  ===========  =========  =========
+1.0   three 53.8 um channels, input-side region of registers only      1,013        986          0.577      
+r1    outer channels 36 um, centre 89.5 um; the input side's gates     162          142          0.664      yes
+      join its region
+r2    r1 and the history row 34.5 um higher (99.3 um under hb_ram)     17           10           0.376      yes
+r3    r2 at placement density 0.30                                     16           13           0.673      no
+r4    r2 with a cell-free area 100 um deep under the centre channel    31           20           0.628      no
+r5    r2 with 20 um cell-free strips along the faces to the lanes      26           22           0.593      no
+r6    r2 with the register block in a region under the channel         73           68           0.636      no
+r7    r2 with each lane in a region under its coefficient bank         48,604       (stopped)    (none)     no
+====  ===============================================================  ===========  ===========  =========  =========
+
+Run r1 cleared the centre channel (met2 overflow 903 to 1) and moved the
+input side's gates into its region. The congestion then sat at hb_ram's
+north-west corner (130 tracks), where the half-band traffic to the west and to
+the history banks' south edges passes. Run r2 raised the history row by five
+steps of the 6.9 um pattern, which the lane band (now 460 um high) can spare.
+
+What remained after r2 was 16 edges of one or two tracks, which the router
+reports as over the adjusted capacity with raw tracks still free. They lie
+along the coefficient row's foot under bank 1's east end (x 1,040 to
+1,420 um), where the RW read data of banks 0 and 1 and the R data of bank 0 run
+east to the lanes beside the register block's fan-out, and at the upper
+corners of hist_ram2, where the history banks' read data turn into the lanes'
+sample registers. Runs r3 to r6 each attacked one of these and did worse or no
+better: spreading the cells did not lower the through traffic (r3), and
+pushing the register block away from the channel's mouth (r4), away from the
+faces (r5) or into a fence (r6) moved its fan-out and piled it at the new
+edges. Run r7 placed each lane under its own coefficient bank, as the
+specification's floorplan sketch draws them, so that the banks' read data
+would go straight down. Global placement then ended at -1,534 ns of TNS
+(against -0.17 ns for r2), since every lane shares the MAC control, the
+interpolator's phase and the lane sum at the centre, and the repair of those
+paths overflowed 48,604 tracks. It was stopped at global route.
+
+The clock tree on the new floorplan
+-----------------------------------
+
+The tree script finds its hubs, parts and gates by query, so it followed the
+new floorplan, but its figures moved. Each row below is a full build from the
+placement or the tree onward, then sign-off's slack, electrical and clocks
+checks (``signoff run ... --only slack,electrical,clocks``) and the clock table
+on that run's ss parasitics. Windows are 3.0 to 3.6 ns in f48 and f44, and
+3.0 to 3.5 ns for the dsp tree in shift.
+
+====  ==========================================================  ============  ============  ============  ==============================================
+Run   Tree and flow                                               f48 (ns)      f44 (ns)      shift (ns)    Sign-off checks
+====  ==========================================================  ============  ============  ============  ==============================================
+r2    tree of release 1.0                                         3.08 - 3.56   3.12 - 3.61   3.10 - 3.58   slew 0.97 ns at column 0's parts; hold -0.018 ns
+t1    column parts beyond 1,500 um on a second hub                3.11 - 3.60   3.15 - 3.65   3.13 - 3.62   hold -0.023 ns (shift, ff)
+t2    north strip's registers in parts of their own; spare cells  3.10 - 3.63   3.12 - 3.66   3.12 - 3.66   passed
+      in; ECO hold margin 0.15 ns
+t3    a part too large for eight is halved beside the others;     3.13 - 3.60   3.16 - 3.62   3.16 - 3.62   passed
+      a hub drives at most seven parts
+t4    gate hubs on a second root inverter beside the mux          3.07 - 3.50   3.09 - 3.53   3.10 - 3.53   slew 0.779 ns at column 0's part
+t4'   t4 without the north strip's own parts                      3.07 - 3.51   3.09 - 3.54   3.09 - 3.54   passed
+t5    t4' with each gate group on a clkbuf_16 branch from the     3.12 - 3.48   3.15 - 3.50   3.15 - 3.50   passed
+      mux in place of gate hubs and their root
+t6    t5, the gates' near parts split to four leaves; the far     3.11 - 3.60   3.14 - 3.63   3.14 - 3.62   passed
+      parts were left out of the split by mistake
+t6'   t6 with parts of at most nine leaves under the hubs          3.08 - 3.58   3.11 - 3.61   3.11 - 3.61   passed
+t7    t5 with every gate part, far ones too, at four leaves and    3.09 - 3.49   3.12 - 3.52   3.12 - 3.52   passed
+      gate groups of four (commit e2b42b6)
+t7'   t7 with gate groups of three                                 3.11 - 3.56   3.14 - 3.58   3.14 - 3.58   passed
+====  ==========================================================  ============  ============  ============  ==============================================
+
+On the new floorplan column 0's hub drove six parts, from the bit-clock mux's
+dsp-side flops at the west edge to the capture registers of bank 0 in the
+north strip, and left 0.97 ns of slew at the far ones; the second hub (t1)
+cured that. In r2 and t1 a part that held both the north strip's capture
+registers and the ratio loop under the row spanned the row and took a third
+level, and its leaves landed 0.44 ns later than in release 1.0. In t2 a lane
+band part of column 1 did the same, and column 1's hub drove eight parts on
+0.52 pF in 0.79 ns; t3 removed the third level and split the hub's load. The
+latest sinks were then the gated lane registers, a level deeper than the
+rest, behind gate hubs on the trunk's root, which by then drove thirteen
+inputs on 0.62 pF in 0.50 ns. A second root inverter for the gate hubs (t4)
+took them 0.3 ns earlier, but loaded the mux's OR with 0.11 pF against
+0.06 pF, which cost every sink 0.13 ns.
+
+In r2 and t1 sign-off found six hold misses in shift at ff, from the FIFO's
+write pointer (on the bit-clock tree) into its synchronizers (on the dsp tree),
+by up to 0.023 ns, where the ECO's own timing had read +0.08 ns. The ECO now
+keeps 0.15 ns of hold on its own timing, and every later run met hold.
+
+Runs t5 and t6 showed the gate branches at work: the gated groups landed
+early and took pads, and the top moved to the half-band gate's parts of seven
+leaves (0.26 pF, 0.58 ns), then, once the near parts were split to four
+leaves, to a far part of seven that the split had missed, 3.58 ns in f48.
+Run t7 split every gate part and grouped the gates by four, so that four
+branches load the mux's OR. Its tree is the one that commit e2b42b6 builds:
+3.09 to 3.49 ns in f48, 3.12 to 3.52 ns in f44 and in shift, 0.40 ns of skew,
+setup +0.647 ns and hold +0.083 ns on the partial sign-off. The shift window's
+top, 3.5 ns, is missed by 16 ps, where release 1.0 kept 52 ps inside it, and
+the tree has not been closed on this floorplan: seven trees were tried, each
+on its own full build, and the miss stands in ``signoff/pending`` with its
+figure. The latest sinks of t7 are the half-band's issue registers, the
+register block and the north strip's capture registers, behind parts of up
+to nine leaves on 0.27 pF.
+
+Not run: the tree builder on this floorplan in place of our own tree, and
+the half-band gate copied to serve its far registers from nearer, which the
+frozen netlist does not allow.
