@@ -28,7 +28,7 @@ MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
-	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case cell-kinds clean signoff
+	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case cell-kinds congestion-map clean signoff
 
 all: views
 
@@ -163,7 +163,10 @@ RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 RCX_MAX_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
 RCX_MIN_RULES = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
 FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
-ECO_HOLD_MARGIN ?= 0.05
+# Hold keeps 0.15 ns on the ECO's own timing: in shift at ff it read a path from the
+# bit-clock tree into the dsp tree at +0.08 ns where sign-off read -0.02 ns (run r2
+# of the run record "Global routing overflow").
+ECO_HOLD_MARGIN ?= 0.15
 ECO_SLEW_MARGIN ?= 10
 ECO_CLOCK_TARGET ?= 3.25
 
@@ -300,6 +303,15 @@ KEY_SETTINGS_picture = $(STAGE) $(TECH_LEF) $(CELL_LEFS)
 
 runs/layout.png: $(RESULTS)/$(STAGE).def $(KEYS)/picture.sha
 	$(call picture,$<,$@)
+
+# Overflowed gcell edges of the global route over the macros, as a picture
+# (CONGESTION_MAP names the picture, runs/congestion.png by default)
+CONGESTION_MAP ?= runs/congestion.png
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
+
+congestion-map: $(RESULTS)/6_final.def
+	python3 scripts/congestion_map.py --report $(REPORTS)/congestion.rpt --def $< \
+	  --lef $(SRAM_LEFS) --title "$(CONGESTION_MAP)" --output $(CONGESTION_MAP)
 
 # Cells of the final database by kind: logic, spares, taps, fill, antenna diodes
 cell-kinds: $(RESULTS)/6_final.def

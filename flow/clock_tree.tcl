@@ -236,6 +236,21 @@ proc south_branch { kind } {
   }
   return $::south_branch_nets($kind)
 }
+# Every group of clock gates hangs on a branch of its own from the mux, a
+# clkbuf_16 beside it that drives the wire straight to its gates, as the
+# half-band's does. Gated registers sit a level deeper than the rest and set the
+# window's top: on gate hubs behind the trunk's root, which drove thirteen inputs
+# (0.62 pF) in 0.50 ns, they landed latest of all, and on a second root
+# inverter the mux's OR, driving 0.11 pF, took 0.13 ns longer for every sink
+# (layouts of the run record "Global routing overflow").
+proc gate_branch { index } {
+  lassign $::south_branch_source mux_or mux_x mux_y root_net
+  $mux_or setDoNotTouch 0
+  set net [tree_buffer dsp_tree_branch_gates$index clkbuf_16 [list $mux_x [expr { $mux_y + 25 + 5 * $index }]] $root_net]
+  $mux_or setDoNotTouch 1
+  return $net
+}
+
 # The hubs load the trunk with their inputs, so the light ones, those of the
 # SRAM branches, are clkinv_8. Column 0's hub drives 1,100 um to its column, and
 # as a clkinv_8 it left 1.1 ns of slew there (layout of commit 1de6288), so the
@@ -396,7 +411,17 @@ proc parts_of { sinks } {
       return $parts
     }
   }
-  return $parts
+  # Eight parts that still leave one too large: that part is halved, beside the
+  # others, rather than given a level of its own
+  set flat {}
+  foreach part $parts {
+    if { [direct $part] } {
+      lappend flat $part
+    } else {
+      lappend flat {*}[compact_parts $part 2]
+    }
+  }
+  return $flat
 }
 
 proc subtree { name net sinks { count 0 } } {
@@ -432,6 +457,14 @@ foreach iterm $registers {
 # edge and within its width, hang on a south branch from the mux: from column
 # 0's hub at the band's centre, the wire to its part there left 0.751 ns of slew
 # (run E).
+# Parts farther than this from the band's centre hang on a second hub beside the
+# column's own. Column 0's hub drove six parts from the west edge to the north
+# strip and left 0.97 ns of slew at the far ones (run r2 of the run record
+# "Global routing overflow").
+set ::far_part_distance 1500.0
+# A column hub drives at most seven parts, as many as column 1's hub drove at
+# 0.44 pF on the layout of release 1.0; the farther ones share the second hub
+set ::hub_parts 7
 set south_line [expr { ($history_bottom + $history_top) / 2 }]
 foreach column [lsort [dict keys $by_column]] {
   set sinks [dict get $by_column $column]
@@ -464,12 +497,34 @@ foreach column [lsort [dict keys $by_column]] {
       set y [expr { max($trunk_bottom, [tcl::mathfunc::double [lindex [centroid [concat {*}$side_parts]] 1]]) }]
       set hub [tree_buffer dsp_tree_hub${column}_south clkinv_16 [list $hub_x $y] $trunk_net]
     }
+    # The nearest parts, at most seven, share the column's hub
+    if { $side eq "north" } {
+      set side_parts [lsort -real -index 0 [lmap part $side_parts {
+        lassign [centroid $part] part_x part_y
+        list [expr { abs($part_x - $hub_x) + abs($part_y - $hub_y) }] $part
+      }]]
+      set side_parts [lmap pair $side_parts { lindex $pair 1 }]
+    }
+    set far_hub ""
+    set near_count 0
     foreach part $side_parts {
       set name dsp_tree_c${column}_$index
+      set part_hub $hub
+      lassign [centroid $part] part_x part_y
+      set far [expr { abs($part_x - $hub_x) + abs($part_y - $hub_y) > $::far_part_distance }]
+      if { $side eq "north" && !$far } {
+        incr near_count
+      }
+      if { $side eq "north" && ($far || $near_count > $::hub_parts) } {
+        if { $far_hub eq "" } {
+          set far_hub [tree_buffer dsp_tree_hub${column}_far clkinv_16 [list $hub_x $hub_y] $trunk_net]
+        }
+        set part_hub $far_hub
+      }
       if { [direct $sinks] } {
-        move_loads $part [tree_buffer $name clkbuf_16 [centroid $part] $hub]
+        move_loads $part [tree_buffer $name clkbuf_16 [centroid $part] $part_hub]
       } else {
-        subtree $name [tree_buffer $name clkbuf_16 [centroid $part] $hub] $part
+        subtree $name [tree_buffer $name clkbuf_16 [centroid $part] $part_hub] $part
       }
       incr index
     }
@@ -537,6 +592,15 @@ foreach iterm $gates {
     lappend parts {*}[compact_parts $far_sinks [expr { int(ceil([llength $far] / 4.0)) }]]
     utl::report "dsp_clk gate [[$iterm getInst] getName]: [llength $far] leaves beyond [format %.0f $::part_span] um"
   }
+  # A part drives at most four leaves: the half-band gate's parts drove up to
+  # seven on 0.26 pF in 0.58 ns and their leaves landed latest of all (runs t5
+  # and t6 of the run record "Global routing overflow").
+  set split {}
+  foreach part $parts {
+    set count [leaf_count $part]
+    lappend split {*}[expr { $count > 4 ? [compact_parts $part [expr { int(ceil($count / 4.0)) }]] : [list $part] }]
+  }
+  set parts $split
   if { [llength $parts] == 1 } {
     subtree $name [tree_buffer $name clkbuf_16 [list $x $y] $gate_net] [lindex $parts 0]
   } else {
@@ -549,25 +613,21 @@ foreach iterm $gates {
   utl::report "dsp_clk gate [[$iterm getInst] getName]: [llength $gated] registers"
 }
 
-# Gate hubs: the gates, now at their registers, in compact groups, one for every
-# three gates, each behind a hub of its own on the trunk at the mean height of
-# its gates. With all hubs at the band's centre, the half-band's gate, south-west
-# of the trunk's middle, took its clock up the trunk and 1,360 um back, and one
-# hub drove nine gates, 0.4 pF, in 0.61 ns (layout of commit c2c82e3). A group
-# south of the history row's middle takes its clock from the south branch
-# instead, which drives the wire to its gates straight: on the trunk's root and
-# a hub of its own, the half-band's gate, whose registers reach from under
-# hb_ram up into the lane band, landed latest of all (run B).
+# Gate groups: the gates, now at their registers, in compact groups, one for
+# every four gates, each on a branch of its own from the mux; a group south of
+# the history row's middle takes the south branch. With all hubs at the band's
+# centre, the half-band's gate, south-west of the trunk's middle, took its clock
+# up the trunk and 1,360 um back, and one hub drove nine gates, 0.4 pF, in
+# 0.61 ns (layout of commit c2c82e3).
 set index 0
-foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 3.0)) }]] {
+foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 4.0)) }]] {
   set y [lindex [centroid $group] 1]
   if { $y < $south_line } {
     set hub_net [south_branch gates]
     utl::report [format "dsp_clk gate group %d at %.0f um: %d gates, on a branch from the mux" $index $y [llength $group]]
   } else {
-    set y [expr { max($trunk_bottom, min($hub_y, $y)) }]
-    set hub_net [tree_buffer dsp_tree_hub_gates$index clkinv_16 [list $hub_x $y] $trunk_net]
-    utl::report [format "dsp_clk gate hub %d at %.0f um: %d gates" $index $y [llength $group]]
+    set hub_net [gate_branch $index]
+    utl::report [format "dsp_clk gate group %d at %.0f um: %d gates, on a branch from the mux" $index $y [llength $group]]
   }
   foreach iterm $group {
     lappend ::tree_late_loads [list $iterm $hub_net]
@@ -649,12 +709,13 @@ foreach inst $::tree_cells {
 # wide rule made them detour. So do the south branches: on the half-band gate's
 # 1,300 um of wide wire the ECO's extraction read 0.20 pF where sign-off's read
 # 0.11 pF, and the ECO padded the half-band's leaves to land 0.19 ns early on
-# sign-off's parasitics (run H of the run record "Closure of the shift window").
+# sign-off's parasitics (run H of the run record "Closure of the shift window"),
+# and the other gates' branches keep it for the same reason.
 create_ndr -name tree_wide -width {met3:met4 *2} -spacing {met3:met4 *2}
 set wide 0
 foreach inst $::tree_cells {
   set net [[output_pin $inst] getNet]
-  if { [regexp {^dsp_tree_(sram|g_|south_)} [$inst getName]] } {
+  if { [regexp {^dsp_tree_(sram|g_|south_|branch_)} [$inst getName]] } {
     continue
   }
   set upper 1
