@@ -346,6 +346,12 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
+These notes describe the views of release 1.0, which remains the hand-off.
+The base layout of release 1.1 (commit 780afdc: a new floorplan, spare cells
+and a rebuilt top of the dsp tree on the frozen netlist) is not signed off,
+since its dsp tree misses the shift window's top, and its views have not been
+handed off or compared with its database.
+
 Release 1.0 is commit 749e262: from a clean checkout of it the whole
 sign-off with the release bars passes (SIGNOFF PASS, DRC and LVS included) on
 the layout that it builds, the same as that of commit 40ac967, and the

@@ -82,6 +82,13 @@ r6    r2 with the register block in a region under the channel         73       
 r7    r2 with each lane in a region under its coefficient bank         48,604       (stopped)    (none)     no
 ====  ===============================================================  ===========  ===========  =========  =========
 
+.. image:: congestion_1_1.png
+   :alt: Overflowed gcell edges of the layout of commit 780afdc
+
+The picture above is the global route of the layout that commit 780afdc
+builds, with spare cells and the tree of run t7: 24 tracks on 19 edges
+(``make congestion-map``; the one of release 1.0 is at the top).
+
 Run r1 cleared the centre channel (met2 overflow 903 to 1) and moved the
 input side's gates into its region. The congestion then sat at hb_ram's
 north-west corner (130 tracks), where the half-band traffic to the west and to
@@ -134,6 +141,7 @@ t6'   t6 with parts of at most nine leaves under the hubs          3.08 - 3.58  
 t7    t5 with every gate part, far ones too, at four leaves and    3.09 - 3.49   3.12 - 3.52   3.12 - 3.52   passed
       gate groups of four (commit e2b42b6)
 t7'   t7 with gate groups of three                                 3.11 - 3.56   3.14 - 3.58   3.14 - 3.58   passed
+t8    t7 with the far parts' buffers at the parts                  (not read)    (not read)    (not read)    slew 1.73 ns, 388 fF on the half-band gate
 ====  ==========================================================  ============  ============  ============  ==============================================
 
 On the new floorplan column 0's hub drove six parts, from the bit-clock mux's
@@ -166,9 +174,15 @@ setup +0.647 ns and hold +0.083 ns on the partial sign-off. The shift window's
 top, 3.5 ns, is missed by 16 ps, where release 1.0 kept 52 ps inside it, and
 the tree has not been closed on this floorplan: seven trees were tried, each
 on its own full build, and the miss stands in ``signoff/pending`` with its
-figure. The latest sinks of t7 are the half-band's issue registers, the
-register block and the north strip's capture registers, behind parts of up
-to nine leaves on 0.27 pF.
+figure. The latest sinks of t7 are the half-band's issue registers (3.49 ns in f48),
+behind the half-band's clock gate, which serves 470 registers, 21 of its
+leaves beyond 400 um, from the end of a 1,300 um branch, and then the gated
+lane registers (3.42 to 3.48 ns). Run t8 moved the buffers of the gates'
+far parts from beside the gate to the parts, so that the gate's net carried
+the long wires: the half-band gate (sdlclkp_4) then drove 388 fF against its
+limit of 334 fF, with 1.73 ns of slew at its far parts, and the change was
+not kept. A buffer of its own between the half-band gate and its far parts,
+or a branch that reaches the gate from nearer, is the next step.
 
 Not run: the tree builder on this floorplan in place of our own tree, and
 the half-band gate copied to serve its far registers from nearer, which the
