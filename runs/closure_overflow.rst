@@ -187,3 +187,31 @@ or a branch that reaches the gate from nearer, is the next step.
 Not run: the tree builder on this floorplan in place of our own tree, and
 the half-band gate copied to serve its far registers from nearer, which the
 frozen netlist does not allow.
+
+Whole sign-off of commit 780afdc
+--------------------------------
+
+A clean checkout of commit 780afdc beside the lock, with an empty build
+folder, ran ``make signoff SIGNOFF_OPTIONS=--record`` at THREADS=6. The
+layout it built equals that of run t7 (global route 24 tracks, 21 after the
+stage's repair; the same clock table). Sign-off's verdict, from its log::
+
+    PASS  slack        72 of 72 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  clocks       33 of 33 items passed
+    PASS  lvs          11 of 11 items passed, 2045 s
+    PASS  drc          3 of 3 items passed, 3331 s
+    SIGNOFF PASS asrc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``: setup +0.647 ns, hold +0.083 ns,
+cell area 390,023 um2, power 99.9 mW, 39,379 timed endpoints of which 11,438
+excepted (counted over single commands), wire length 2.456 m. The project's
+own checks were run on the same build and parasitics while sign-off's DRC
+ran, with the commands of ``make signoff``: the clock table missed in shift
+(3.118 to 3.516 ns against 3.5 ns), and the modulator port (setup +1.429 ns,
+hold +0.243 ns in f48), the scan shift through all eight chains, the routed
+mux simulation at ss and ff on equal and on extracted edges, the four-state
+reset check and the synthesis log check passed. ``make signoff`` ran them
+again after sign-off; that second pass had not finished when these records
+were written. The release run was not made, since the block is not signed
+off.

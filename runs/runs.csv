@@ -37,3 +37,4 @@ tree_t6_nine_leaf_parts,a3d3650,partial sign-off (t6 with parts of at most nine 
 tree_t7_gate_parts_groups_of_four,e2b42b6,partial sign-off (slack electrical clocks passed; own clock table missed in shift: 3.12 to 3.52 ns),0.647,0.647,0.000,0.083,24,,,
 tree_t7_groups_of_three,e2b42b6,partial sign-off (t7 with gate groups of three; own clock table missed in shift: 3.14 to 3.58 ns),0.517,0.517,0.000,0.158,33,,,
 tree_t8_far_part_buffers,e2b42b6,partial sign-off (t7 with the gates' far part buffers at the parts; slew 1.73 ns and 388 fF on the half-band gate's net; not kept),,,,,,,,
+release_1_1_record,780afdc,whole sign-off through make signoff with --record (SIGNOFF PASS 29 checks; own clock table missed in shift 3.118 to 3.516 ns; other own checks passed),0.647,0.647,0.000,0.083,24,0,390023,
