@@ -534,10 +534,51 @@ foreach column [lsort [dict keys $by_column]] {
 }
 set ::tree_tap_nets {}
 
+# Estimated load of a gate's part, in pF: a clkbuf_16 input for each leaf and
+# 0.18 fF for each micron of the box round the gate and the leaves' centres, which
+# is what sign-off's extraction read on the gates' part nets of the layout of
+# commit 780afdc
+proc part_load { part x y } {
+  set xs [list $x]
+  set ys [list $y]
+  set leaves [leaves_of $part]
+  foreach leaf $leaves {
+    lassign [centroid $leaf] leaf_x leaf_y
+    lappend xs $leaf_x
+    lappend ys $leaf_y
+  }
+  set box [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  return [expr { 0.00745 * [llength $leaves] + 0.00018 * $box }]
+}
+
+proc halve_heavy_part { part x y } {
+  if { [leaf_count $part] < 3 || [part_load $part $x $y] <= 0.14 } {
+    return [list $part]
+  }
+  set halves {}
+  foreach half [compact_parts $part 2] {
+    lappend halves {*}[halve_heavy_part $half $x $y]
+  }
+  return $halves
+}
+
+# A gate drives its parts' inputs beside it, and a sdlclkp_4 takes about 3 ns a pF
+# at the slow corner, three times a clkbuf_16: on the layout of commit 780afdc
+# the half-band gate drove fourteen clkbuf_16 inputs, 0.10 pF of its 0.11 pF, in
+# 0.76 ns. A light part, estimated under 0.10 pF, is driven by a clkbuf_8, whose
+# input is half a clkbuf_16's and which is 0.03 to 0.07 ns slower at that load.
+# Under 0.12 pF, lane 0's product part of 0.13 pF took a clkbuf_8 and landed
+# latest of all (run t10').
+set ::light_part_load 0.10
+proc gate_part_cell { part x y } {
+  return [expr { [part_load $part $x $y] < $::light_part_load ? "clkbuf_8" : "clkbuf_16" }]
+}
+
 # Clock gates on their hubs. Each gate moves to the middle of its registers and
 # drives a clkbuf_16 beside it, with our own subtree below that,
-# or, where its registers need more than one part, a clkbuf_16 beside it for each
-# part, which saves the parts' own level. The gates join the hub nets once the tree
+# or, where its registers need more than one part, a clkbuf_16 or clkbuf_8 beside
+# it for each part, which saves the parts' own level. The gates join the hub nets once the tree
 # builder is done, so that it does not see them.
 set ::tree_late_loads {}
 foreach iterm $gates {
@@ -565,7 +606,7 @@ foreach iterm $gates {
   set gate [$iterm getInst]
   $gate setLocation [expr { round($x * $::tree_units) }] [expr { round($y * $::tree_units) }]
   # Leaves more than a part's span (400 um) from the gate go on parts of their
-  # own, four leaves to a part, so that their long wires load no near leaf, and
+  # own, in compact groups of about four leaves, so that their long wires load no near leaf, and
   # one buffer beside the gate serves the near leaves only within a part's span.
   # Lane 1's accumulate gate drove eight leaves, one of them across hist_ram 2,
   # through one buffer with 0.28 pF and 0.44 ns of slew (run D), and then that
@@ -592,13 +633,18 @@ foreach iterm $gates {
     lappend parts {*}[compact_parts $far_sinks [expr { int(ceil([llength $far] / 4.0)) }]]
     utl::report "dsp_clk gate [[$iterm getInst] getName]: [llength $far] leaves beyond [format %.0f $::part_span] um"
   }
-  # A part drives at most four leaves: the half-band gate's parts drove up to
-  # seven on 0.26 pF in 0.58 ns and their leaves landed latest of all (runs t5
-  # and t6 of the run record "Global routing overflow").
+  # A part of three leaves or more whose estimated load exceeds 0.14 pF is
+  # halved, until none is left. On the layout of commit 780afdc, with parts of at
+  # most four leaves, the half-band gate's part of four leaves 550 um south of
+  # it (0.20 pF) and lane 0's product parts of two and three leaves across 550
+  # to 640 um landed latest of all, 0.05 to 0.1 ns after the gates' other parts.
+  # Parts of one or two leaves stay whole, and lighter loads on the gates
+  # (gate_part_cell) brought lane 0's in: halved, each half took the whole
+  # wire to the far leaves again and one more input on the gate (run t9 of the
+  # run record "Global routing overflow").
   set split {}
   foreach part $parts {
-    set count [leaf_count $part]
-    lappend split {*}[expr { $count > 4 ? [compact_parts $part [expr { int(ceil($count / 4.0)) }]] : [list $part] }]
+    lappend split {*}[halve_heavy_part $part $x $y]
   }
   set parts $split
   if { [llength $parts] == 1 } {
@@ -606,7 +652,7 @@ foreach iterm $gates {
   } else {
     set index 0
     foreach part $parts {
-      subtree ${name}_$index [tree_buffer ${name}_$index clkbuf_16 [list $x $y] $gate_net] $part
+      subtree ${name}_$index [tree_buffer ${name}_$index [gate_part_cell $part $x $y] [list $x $y] $gate_net] $part
       incr index
     }
   }
