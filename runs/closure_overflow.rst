@@ -142,6 +142,13 @@ t7    t5 with every gate part, far ones too, at four leaves and    3.09 - 3.49  
       gate groups of four (commit e2b42b6)
 t7'   t7 with gate groups of three                                 3.11 - 3.56   3.14 - 3.58   3.14 - 3.58   passed
 t8    t7 with the far parts' buffers at the parts                  (not read)    (not read)    (not read)    slew 1.73 ns, 388 fF on the half-band gate
+t9    t7 with a gate's light parts (under 0.08 pF estimated) on    (not read)    (not read)    3.13 - 3.43   not run (ECO's extraction)
+      a clkbuf_8 and its parts over 0.14 pF halved to one leaf
+t9'   t9 with one gate branch for every four northern gates        (not read)    (not read)    3.13 - 3.43   not run (ECO's extraction)
+      (four branches) and the band's branch on a clkbuf_8
+t10   t9 with the clkbuf_8 under 0.10 pF and only parts of three   3.10 - 3.37   3.12 - 3.39   3.12 - 3.39   passed
+      leaves or more halved (commit 72b1167)
+t10'  t10 with the clkbuf_8 under 0.12 pF                          (not read)    (not read)    3.11 - 3.45   not run (ECO's extraction)
 ====  ==========================================================  ============  ============  ============  ==============================================
 
 On the new floorplan column 0's hub drove six parts, from the bit-clock mux's
@@ -171,18 +178,52 @@ Run t7 split every gate part and grouped the gates by four, so that four
 branches load the mux's OR. Its tree is the one that commit e2b42b6 builds:
 3.09 to 3.49 ns in f48, 3.12 to 3.52 ns in f44 and in shift, 0.40 ns of skew,
 setup +0.647 ns and hold +0.083 ns on the partial sign-off. The shift window's
-top, 3.5 ns, is missed by 16 ps, where release 1.0 kept 52 ps inside it, and
-the tree has not been closed on this floorplan: seven trees were tried, each
-on its own full build, and the miss stands in ``signoff/pending`` with its
-figure. The latest sinks of t7 are the half-band's issue registers (3.49 ns in f48),
+top, 3.5 ns, was missed by 16 ps, where release 1.0 kept 52 ps inside it; that
+miss stood in ``signoff/pending`` until run t10. The latest sinks of t7 are the half-band's issue registers (3.49 ns in f48),
 behind the half-band's clock gate, which serves 470 registers, 21 of its
 leaves beyond 400 um, from the end of a 1,300 um branch, and then the gated
 lane registers (3.42 to 3.48 ns). Run t8 moved the buffers of the gates'
 far parts from beside the gate to the parts, so that the gate's net carried
 the long wires: the half-band gate (sdlclkp_4) then drove 388 fF against its
 limit of 334 fF, with 1.73 ns of slew at its far parts, and the change was
-not kept. A buffer of its own between the half-band gate and its far parts,
-or a branch that reaches the gate from nearer, is the next step.
+not kept. A buffer of its own between the half-band gate and its far parts
+would have added a level (about 0.3 ns) to them, and was not tried.
+
+Runs t9 to t10' started from the placement of commit 780afdc, which a clean
+checkout rebuilds unchanged, and stopped after the ECO; only t10 went on to
+the views, the partial sign-off and the clock table. The others were read on
+the ECO's own extraction (sign-off's rules, ``5_4_eco_max.spef``): each
+sink's late f48 arrival at ss, less 0.136 ns, which is what separates that
+figure from the clock table's shift figure on the layout of commit 780afdc
+(standard deviation 4 ps over the 3,960 sinks). On that layout the ECO's
+extraction read the latest parts within 20 ps of sign-off's.
+
+The reading of t7's layout that led to t9: a sdlclkp_4 gate takes about
+3 ns a pF at the slow corner, three times a clkbuf_16, and each gate drove
+its parts' clkbuf_16 inputs beside it. The half-band gate drove fourteen of
+them, 0.10 pF of its 0.11 pF, in 0.76 ns; lane 0's product gate, at the end
+of a branch with 0.59 ns of slew, took 0.72 ns for 0.05 pF. Run t9 gave the
+light parts a clkbuf_8, whose input is half a clkbuf_16's: the lane gates
+became 0.06 to 0.16 ns faster and lane 0's product parts fell from 3.47 ns
+(sign-off's extraction of t7) to 3.36 ns (shift, the ECO's extraction). Its halving of parts over 0.14 pF split the half-band's
+issue registers, which lie 550 um south of their gate at hb_ram's foot, into
+three parts of one leaf, each with the whole wire to them, and they stayed
+latest (3.43 ns). Run t9' gave the thirteen northern gates four branches
+instead of three: the extra clkbuf_16 on the mux's OR cost the direct sinks
+16 ps, the top did not move, and global routing rose to 38 tracks, since
+every branch climbs the centre channel. Run t10 halves only parts of three
+leaves or more and puts the clkbuf_8 on parts under 0.10 pF: the half-band
+gate drove 0.09 pF in 0.68 ns, its issue registers landed at 3.39 ns (the
+ECO's extraction), and on sign-off's parasitics the dsp tree spans 3.10 to
+3.37 ns in f48 and 3.12 to 3.39 ns in shift, 0.27 ns of skew, with setup
++0.563 ns and hold +0.147 ns on the partial sign-off. Run t10' put the clkbuf_8 on parts up to 0.12 pF, and
+lane 0's product part of 0.13 pF then landed latest (3.45 ns). Commit
+72b1167 builds t10's tree.
+
+The setup margin of t10, +0.563 ns against +0.647 ns on t7, is the half-band's
+sum path from hb_ram's read capture registers (launched at 3.37 ns, late, on
+a padded part of column 0) into the pair sums behind the half-band gate, which
+now capture 0.08 ns earlier.
 
 Not run: the tree builder on this floorplan in place of our own tree, and
 the half-band gate copied to serve its far registers from nearer, which the

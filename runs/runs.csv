@@ -38,3 +38,7 @@ tree_t7_gate_parts_groups_of_four,e2b42b6,partial sign-off (slack electrical clo
 tree_t7_groups_of_three,e2b42b6,partial sign-off (t7 with gate groups of three; own clock table missed in shift: 3.14 to 3.58 ns),0.517,0.517,0.000,0.158,33,,,
 tree_t8_far_part_buffers,e2b42b6,partial sign-off (t7 with the gates' far part buffers at the parts; slew 1.73 ns and 388 fF on the half-band gate's net; not kept),,,,,,,,
 release_1_1_record,780afdc,whole sign-off through make signoff with --record (SIGNOFF PASS 29 checks; own clock table missed in shift 3.118 to 3.516 ns; other own checks passed),0.647,0.647,0.000,0.083,24,0,390023,
+tree_t9_light_gate_parts,72b1167 (variant: clkbuf_8 under 0.08 pF; parts over 0.14 pF halved to one leaf),ECO (trial; dsp tree read on the ECO's extraction: shift 3.13 to 3.43 ns),,,,,21,,,
+tree_t9_four_gate_branches,72b1167 (variant: t9 with four branches for the northern gates and the band's branch on a clkbuf_8),ECO (trial; dsp tree read on the ECO's extraction: shift 3.13 to 3.43 ns; not kept),,,,,38,,,
+tree_t10_light_gate_parts,72b1167,partial sign-off (slack electrical clocks passed; own clock table met: f48 3.10 to 3.37 ns and shift 3.12 to 3.39 ns),0.563,0.619,0.000,0.147,20,,,
+tree_t10_clkbuf8_under_012,72b1167 (variant: clkbuf_8 under 0.12 pF),ECO (trial; dsp tree read on the ECO's extraction: shift 3.11 to 3.45 ns; not kept),,,,,18,,,
