@@ -791,7 +791,7 @@ Level  Cells                                            Cell                   W
 1      root beside the mux, trunk north                 clkinv_16              1,190 um          0.46 ns
 1      south branches beside the mux                    clkbuf_16              up to 1,300 um    0.44 ns
 2      hubs on the trunk                                clkinv_16 or clkinv_8  up to 1,500 um    0.48 to 0.68 ns
-3      parts, or clock gate and part buffers            clkbuf_16, sdlclkp_4   up to 800 um      0.43 to 0.59 ns
+3      parts, or clock gate and part buffers            clkbuf_16/8, sdlclkp_4 up to 800 um      0.43 to 0.59 ns
 4      leaves of at most 24 sinks within 150 um         clkbuf_16 or clkbuf_8  about 400 um      0.22 to 0.40 ns
 =====  ===============================================  =====================  ================  ==============
 
@@ -805,8 +805,8 @@ parts. A column's
 parts farther than 1,500 um from the band's centre (column 0's at the west edge
 and in the north strip) hang on a second hub beside the column's own, so that
 neither net carries the whole column's wire. The clock gates, whose
-registers sit a level deeper than the rest, are taken in compact groups of
-four, and each group hangs on a branch of its own from the mux, a clkbuf_16
+registers sit a level deeper than the rest, are taken in compact groups, one
+for every four gates, and each group hangs on a branch of its own from the mux, a clkbuf_16
 beside it that drives the wire straight to its gates. Two more such branches
 drive what lies out of the trunk's way south of the history row's middle: the
 half-band's clock gate, whose registers reach from hb_ram's foot up into the
@@ -818,9 +818,16 @@ each, and a part that eight leave too large is halved beside the others, so
 that no register sits a level deeper. A clock gate moves to the middle of its
 registers' box, or, where that
 falls on a macro, to the macro's edge on the side of its registers' centroid.
-It drives a clkbuf_16 beside it for each of its parts, and no part has more
-than four leaves; leaves more than 400 um from the gate go on parts of their
-own, and a part of near leaves serves only those within 400 um. Each SRAM clock pin gets a branch of its
+It drives a buffer beside it for each of its parts; leaves more than 400 um
+from the gate go on parts of their own, in compact groups of about four, and a
+part of near leaves serves only those within 400 um. A part of three leaves or
+more whose estimated load (a clkbuf_16 input for each leaf and 0.18 fF for each
+micron of the box round the gate and the leaves' centres) exceeds 0.14 pF is
+halved until none is left. The gate, a sdlclkp_4, takes about 3 ns a pF at the
+slow corner, three times a clkbuf_16, so a part estimated under 0.10 pF gets a
+clkbuf_8, whose input is half a clkbuf_16's, and the heavier ones a clkbuf_16:
+the half-band gate then drives 0.09 pF in 0.68 ns (layout of commit 72b1167,
+run t10 of the run record "Global routing overflow"). Each SRAM clock pin gets a branch of its
 own: a clkinv_8 at the hub drives the wire to a clkinv_8 beside the pin, or,
 past 700 um, a clkinv_16 at the hub drives a second clkinv_16 two thirds of
 the way, which drives the pin. The nets above the leaves are routed at twice
