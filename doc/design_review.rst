@@ -1,10 +1,9 @@
 ASRC block design review
 ========================
 
-The architecture was reviewed before any design work by reviewers who had no
-part in it and saw only the requirements and the architecture itself. They
-worked concrete cases through it and reported only faults that they could show
-with a failing case. A second round on the specification and the interface
+The architecture was reviewed before any design work, against nothing but the
+requirements and the architecture itself. The review worked concrete cases
+through it and reported only faults that it could show with a failing case. A second round on the specification and the interface
 worked five more cases (R2-1 to R2-5). Every finding of the two rounds is
 fixed in the specification or the interface, except DR-12, which stands with
 its reason.
@@ -298,7 +297,7 @@ die-area goal").
        the rule still fails and is kept as a record. ``+test=ahb`` enters and
        leaves scan_mode in reset with scan_clk stopped low.
 
-The reviewers also recomputed the frame arithmetic (432 cycles, 54 a
+The review also recomputed the frame arithmetic (432 cycles, 54 a
 channel-sample, 16 used), one access a cycle on every coefficient and history
 port including phase 31, the NCO fields against the 128-sample history, the
 half-band load of 248 of 397 cycles, the latency of 27 of 29 cycles, the
@@ -309,7 +308,7 @@ Review of the clock mux reset scheme
 ------------------------------------
 
 The reset scheme that followed S-1 to S-3 changed the clock muxes, so it was
-reviewed in the same way, by a reviewer who saw only the requirements, the
+reviewed in the same way, against nothing but the requirements, the
 specification and the interface. Each case became a directed case of the mux
 simulation (``make -f tools/mux.mk mux-sim-review``).
 
@@ -489,7 +488,7 @@ Base layout of release 1.1
 
 Release 1.1 changes the floorplan, the input side's region, the dsp tree's
 hubs and the ECO's hold margin, and adds spare cells, on the frozen netlist.
-The plan was worked through the same way, by a reviewer who saw only the
+The plan was worked through the same way, against nothing but the
 requirements, the changed specification and the run record "Global routing
 overflow"; the cases marked with a run were found in the runs themselves.
 
@@ -529,7 +528,7 @@ overflow"; the cases marked with a run were found in the runs themselves.
        and the far ones saw 0.97 ns of slew against 0.75 ns.
      - high
      - Parts beyond 1,500 um from the band's centre hang on a second hub.
-       The reviewer showed that this hub drives the same long wire and adds
+       The review showed that this hub drives the same long wire and adds
        38 fF to the trunk; sign-off's electrical check on the rebuilt tree
        decides it.
      - Sign-off's electrical check; clock table
@@ -544,9 +543,13 @@ overflow"; the cases marked with a run were found in the runs themselves.
      - A part that eight parts leave too large is halved beside the others, a
        column hub drives at most seven parts, each group of four gates hangs
        on a branch of its own from the mux, and a gate's part drives at most
-       four leaves. The shift window's top is still missed by 16 ps.
-     - Clock table on sign-off's parasitics (runs t1 to t7 of the record
-       "Global routing overflow"); open in ``signoff/pending``
+       four leaves; with that the shift window's top was still missed by
+       16 ps. Then the gates were found to take 3 ns a pF at the slow corner,
+       most of it their parts' clkbuf_16 inputs: a gate's light parts take a
+       clkbuf_8 and its parts of three leaves or more over 0.14 pF are
+       halved. The dsp tree lies 3.12 to 3.39 ns from scan_clk in shift.
+     - Clock table on sign-off's parasitics (runs t1 to t10 of the record
+       "Global routing overflow")
    * - B-6
      - In shift at ff the ECO read the FIFO's write pointer into its
        synchronizer, from the bit-clock tree into the dsp tree, at +0.08 ns
@@ -572,8 +575,11 @@ overflow"; the cases marked with a run were found in the runs themselves.
      - ``make outline``
    * - B-9
      - After the floorplan changes global routing still overflows by one or
-       two tracks on about twenty gcell edges along the coefficient row's
-       foot and at hist_ram2's upper corners, with raw tracks free on each.
+       two tracks on about twenty gcell edges, with raw tracks free on each:
+       along the coefficient row's foot and at hist_ram2's upper corners on
+       the layout of commit 780afdc, and under coefficient bank 1's south-east
+       corner, where the register port's wires turn into the centre channel,
+       on that of commit 72b1167 (20 tracks on 18 edges).
      - low
      - Five more plans did no better (runs r3 to r7). It stays open with its
        figure in ``signoff/pending``; detailed routing, DRC and LVS are
