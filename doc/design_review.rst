@@ -579,7 +579,7 @@ overflow"; the cases marked with a run were found in the runs themselves.
        along the coefficient row's foot and at hist_ram2's upper corners on
        the layout of commit 780afdc, and under coefficient bank 1's south-east
        corner, where the register port's wires turn into the centre channel,
-       on that of commit 72b1167 (20 tracks on 18 edges).
+       on that of commit 72b1167 (20 tracks on 19 edges).
      - low
      - Five more plans did no better (runs r3 to r7). It stays open with its
        figure in ``signoff/pending``; detailed routing, DRC and LVS are
