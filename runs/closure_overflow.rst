@@ -83,11 +83,16 @@ r7    r2 with each lane in a region under its coefficient bank         48,604   
 ====  ===============================================================  ===========  ===========  =========  =========
 
 .. image:: congestion_1_1.png
-   :alt: Overflowed gcell edges of the layout of commit 780afdc
+   :alt: Overflowed gcell edges of the layout of commit 72b1167
 
-The picture above is the global route of the layout that commit 780afdc
-builds, with spare cells and the tree of run t7: 24 tracks on 19 edges
-(``make congestion-map``; the one of release 1.0 is at the top).
+The picture above is the global route of the layout that commit 72b1167
+builds, with spare cells and the tree of run t10: 20 tracks on 19 edges in
+the router's final report (the picture counts 18 entries of its congestion
+report), nearly all under coefficient bank 1's south-east corner, where the
+register port's request and response wires turn into the centre channel
+(``make congestion-map``; the one of release 1.0 is at the top). The layout
+of commit 780afdc, with the tree of run t7, had 24 tracks along the
+coefficient row's foot and at hist_ram2's upper corners.
 
 Run r1 cleared the centre channel (met2 overflow 903 to 1) and moved the
 input side's gates into its region. The congestion then sat at hb_ram's
