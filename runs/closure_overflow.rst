@@ -261,3 +261,49 @@ reset check and the synthesis log check passed. ``make signoff`` ran them
 again after sign-off; that second pass had not finished when these records
 were written. The release run was not made, since the block is not signed
 off.
+
+Whole sign-off of commit 99bdf1d
+--------------------------------
+
+A clean checkout of commit 99bdf1d (the tree of run t10, and the open items
+without the clock table's row) beside the lock, with an empty build folder,
+ran ``make signoff SIGNOFF_OPTIONS=--record`` at THREADS=6 in 82 minutes. Its
+placement and tree equal those of run t10 (the same placement hash, the same
+tree database, the same final DEF and netlist), and global routing ended
+with 20 tracks of overflow on 19 gcell edges, 16 tracks on 15 edges after the
+stage's repair. Sign-off's verdict, from its log::
+
+    PASS  antenna      1 of 1 items passed, 294 s
+    PASS  electrical   28 of 28 items passed, 407 s
+    PASS  slack        72 of 72 items passed, 415 s
+    PASS  routing      6 of 6 items passed, 673 s
+    PASS  clocks       33 of 33 items passed, 702 s
+    PASS  lvs          11 of 11 items passed, 1661 s
+    PASS  drc          3 of 3 items passed, 2926 s
+    SIGNOFF PASS asrc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``: setup +0.563 ns (f48, ss), hold
++0.147 ns (ff), cell area 389,930 um2, power 100.0 mW, 39,383 timed
+endpoints of which 11,446 excepted, wire length 2.456 m, no DRC violation.
+Every own check of ``make signoff`` then passed on that run's parasitics:
+
+- clock table: dsp tree 3.096 to 3.366 ns in f48, 3.124 to 3.394 ns in f44
+  and 3.122 to 3.393 ns from scan_clk in shift (skew 0.27 ns), bit-clock tree
+  at most 2.32 ns (3.33 ns in shift), hclk 1.05 ns (2.42 ns in shift);
+- modulator port: setup +1.312 ns at ss and hold +0.243 ns at ff in f48
+  (+1.682 and +0.253 ns in f44), our mean arrival at the 28 port registers
+  3.206 ns at ss and 1.214 ns at ff in f48;
+- scan shift: eight chains of 637 and 638 flops, 0 wrong bits;
+- routed mux simulation, 20 seeds of 200 switches at ss and at ff: on equal
+  edges the narrowest pulse is 6.028 ns at the dsp clock mux and 20.0 ns at
+  the bit-clock mux, the slowest switch 6.48 and 7.62 new-clock cycles (ss),
+  6.34 and 7.61 (ff); on extracted edges a steady pll48_clk leaves the dsp
+  clock mux 6.479 ns high and 5.577 ns low at ss (6.167 / 5.889 ns at ff),
+  and no switch makes a narrower pulse of either polarity at either mux;
+- the directed mux cases, the four-state reset check and the synthesis log
+  check.
+
+In the same checkout, moved to commit d709aa3 (records only), which rebuilt
+nothing, ``make check-views`` passed: the six timing models within 7.5 ps of
+the routed database on the views' own extraction (ss; 3.5 ps at tt, 2.4 ps
+at ff), and each mode's written constraints read alone with no other warning.

@@ -22,44 +22,48 @@ with the release bars (30 checks, the lock, DRC, LVS and the recorded figures
 included), and the project's own checks passed (`runs/closure_signoff.rst`).
 Its hand-off views are the ones that `doc/integration.rst` describes.
 
-**The base layout of release 1.1, commit 780afdc, is not signed off.** It
-changes the floorplan at the cause of the global-route overflow, adds 324
-spare cells for a later metal-only fix, and rebuilds the top of the dsp tree
-for the new floorplan; the netlist is the frozen one. From a clean checkout
-`make signoff SIGNOFF_OPTIONS=--record` gave **SIGNOFF PASS** (29 checks, DRC and LVS included; the record comparison is not applicable in a recording run) and recorded the
-figures in `runs/signoff.csv`, but the project's own clock table misses the
-shift window: the dsp tree reaches its sinks 3.12 to 3.52 ns after the
-scan_clk pin against 3.0 to 3.5 ns. The other own checks passed on that run's
-parasitics (modulator port, scan shift, routed mux simulation at ss and ff on
-equal and on extracted edges, four-state reset check, synthesis log). The
-clock miss and the remaining global-route overflow stand in
-`signoff/pending`. The release run (`--release`) was not made, since the
-block is not signed off. The records are `runs/closure_overflow.rst`
-(diagnosis, floorplans, trees and this run) and `runs/spare_cells.rst`; the
-requirement 7 table of the 1.1 layout is `runs/timing_table.rst`. The
-figures in the table below come from that run on commit 780afdc.
+**Release 1.1: the base layout of commit 99bdf1d is signed off with
+`--record`; the release run is RELEASE_PENDING.** It changes the floorplan at the
+cause of the global-route overflow, adds 324 spare cells for a later
+metal-only fix, and rebuilds the top of the dsp tree for the new floorplan;
+the netlist is the frozen one. From a clean checkout of commit 99bdf1d
+`make signoff SIGNOFF_OPTIONS=--record` gave **SIGNOFF PASS** (29 checks, DRC
+and LVS included; the record comparison is not applicable in a recording run)
+and recorded the figures in `runs/signoff.csv`, and every own check of
+`make signoff` passed on that run's parasitics: the clock table (the dsp tree
+3.10 to 3.37 ns in f48 and 3.12 to 3.39 ns from scan_clk in shift, 70 ps or
+more inside each window), the modulator port at ss and ff, the scan shift
+through all eight chains, the routed mux simulation at ss and ff on equal and
+on extracted edges, the four-state reset check and the synthesis log. The
+commits after 99bdf1d change records and documents only, and the same
+checkout, moved to commit d709aa3, builds the same layout. The remaining
+global-route overflow (20 tracks) stands in `signoff/pending` as the
+project's own open item. The records are `runs/closure_overflow.rst`
+(diagnosis, floorplans, trees and these runs) and `runs/spare_cells.rst`; the
+requirement 7 table of the 1.1 layout is `runs/timing_table.rst`. The figures
+in the 1.1 column below come from the run on commit 99bdf1d.
 
-| Target | Limit | Release 1.0 (749e262) | Base layout 1.1 (780afdc) |
+| Target | Limit | Release 1.0 (749e262) | Release 1.1 base layout (99bdf1d) |
 |---|---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 29 checks with `--record`; own clock table missed |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 29 checks with `--record`; RELEASE_ROW |
 | Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 | 5,738,787 um2 |
-| Setup slack at ss_100C_1v60, every mode | >= 0 | +0.675 ns | +0.647 ns |
-| Hold slack, every corner | >= 0 | +0.063 ns (ff_n40C_1v95) | +0.083 ns (ff_n40C_1v95, shift) |
-| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns, own margin 50 ps | f48 3.05 to 3.43, f44 3.09 to 3.47 ns, skew 0.38 ns | f48 3.09 to 3.49, f44 3.12 to 3.52 ns, skew 0.40 ns |
-| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns, own margin 50 ps | 3.07 to 3.45 ns, skew 0.38 ns | **3.12 to 3.52 ns, missed** |
-| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.26 ns, hclk 1.30 ns; in shift 3.28 ns (bit clock) and 2.75 ns (hclk) | bit clock 2.30 ns, hclk 1.05 ns; in shift 3.35 ns (bit clock) and 2.41 ns (hclk) |
-| Global-route overflow (project's goal for 1.1) | 0 tracks | 1,013 tracks | **24 tracks, missed** |
-| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.781 ns, hold +0.259 ns | setup +1.429 ns, hold +0.243 ns (f48) |
+| Setup slack at ss_100C_1v60, every mode | >= 0 | +0.675 ns | +0.563 ns |
+| Hold slack, every corner | >= 0 | +0.063 ns (ff_n40C_1v95) | +0.147 ns (ff_n40C_1v95) |
+| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns, own margin 50 ps | f48 3.05 to 3.43, f44 3.09 to 3.47 ns, skew 0.38 ns | f48 3.10 to 3.37, f44 3.12 to 3.39 ns, skew 0.27 ns |
+| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns, own margin 50 ps | 3.07 to 3.45 ns, skew 0.38 ns | 3.12 to 3.39 ns, skew 0.27 ns |
+| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.26 ns, hclk 1.30 ns; in shift 3.28 ns (bit clock) and 2.75 ns (hclk) | bit clock 2.32 ns, hclk 1.05 ns; in shift 3.33 ns (bit clock) and 2.42 ns (hclk) |
+| Global-route overflow (project's goal for 1.1) | 0 tracks | 1,013 tracks | **20 tracks, missed** (16 after the stage's repair) |
+| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.781 ns, hold +0.259 ns | setup +1.312 ns, hold +0.243 ns (f48); +1.682 and +0.253 ns (f44) |
 | Static IR drop, 4 mW an SRAM | <= 3% | passed (estimate: typical SRAM view) | 0.28% (estimate: typical SRAM view) |
 | Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed, equal rise and fall delays | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) |
-| Requirement 6 with extracted rise and fall delays | no switching pulse narrower than the steady phase of its polarity | dsp mux steady pll48_clk 6.496 / 5.560 ns high / low at ss (6.181 / 5.875 at ff), narrowest switching pulse the same | dsp mux steady pll48_clk 6.481 / 5.575 ns at ss (6.167 / 5.889 at ff), narrowest switching pulse the same; no miss at either mux |
-| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.47 dsp mux, 7.62 bit-clock mux (ss); 6.30 and 7.61 (ff) | 6.48 dsp mux, 7.62 bit-clock mux (ss); 6.31 and 7.61 (ff) |
+| Requirement 6 with extracted rise and fall delays | no switching pulse narrower than the steady phase of its polarity | dsp mux steady pll48_clk 6.496 / 5.560 ns high / low at ss (6.181 / 5.875 at ff), narrowest switching pulse the same | dsp mux steady pll48_clk 6.479 / 5.577 ns at ss (6.167 / 5.889 at ff), narrowest switching pulse the same; no miss at either mux |
+| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.47 dsp mux, 7.62 bit-clock mux (ss); 6.30 and 7.61 (ff) | 6.48 dsp mux, 7.62 bit-clock mux (ss); 6.34 and 7.61 (ff) |
 | Scan | eight balanced chains | 8 chains of 637 and 638 flops, flushed on the routed netlist | 8 chains of 637 and 638 flops, flushed on the routed netlist (scan shift passed) |
 | MAC cycles a channel-sample | <= 16 | 16 | 16 (RTL unchanged) |
 | Phase sample to output register | <= 29 cycles | 27 | 27 (RTL unchanged) |
-| Cells | planned 38,000, at most 76,000 | 24,914 synthesized (sign-off's count) | 24,914 synthesized; 35,377 placed logic cells and 324 spares |
-| Utilization | 46% at the start | 46.1% at the floorplan, 46.4% routed | 46.1% at the floorplan; cell area 390,023 um2 routed (383,868 in 1.0) |
-| Power (sign-off's estimate) | | 98.6 mW | 99.9 mW |
+| Cells | planned 38,000, at most 76,000 | 24,914 synthesized (sign-off's count) | 24,914 synthesized; 35,363 placed logic cells and 324 spares |
+| Utilization | 46% at the start | 46.1% at the floorplan, 46.4% routed | 46.1% at the floorplan; cell area 389,930 um2 routed (383,868 in 1.0) |
+| Power (sign-off's estimate) | | 98.6 mW | 100.0 mW |
 | Mutants, coverage | 85% / 70%, 90% | sign-off's mutants and coverage checks passed | passed (mutants 86.7% and 85.0%, coverage 98.9% of lines and 98.3% of branches) |
 
 The requirement 6 figure of 6.028 ns is measured as the specification states
@@ -75,16 +79,23 @@ Changes since release 1.0:
   one 89.7 um, since the centre channel carried 149 nets (the AHB traffic and
   the R ports of banks 1 and 2) against 28 and 30; the history row stands
   34.5 um higher; the gates of the input capture and the FIFO join their
-  region. Global-route overflow fell from 1,013 to 24 tracks.
+  region. Global-route overflow fell from 1,013 to 20 tracks.
 - 324 spare cells in 27 clusters of twelve (inverters, NAND, NOR, AND-OR,
   OR-AND, mux and buffers, inputs tied low, dont_touch), placed by unit after
-  global placement (specification, section Spare cells). The routed layout holds 35,377 logic cells (clock tree and repair cells included), 324 spare cells with their 27 tie cells, 84 antenna diodes, 44,280 tap cells and 370,465 fill cells besides the nine SRAMs (`make cell-kinds`); the spares are 0.92% of the logic cells.
-- dsp tree: gate groups on branches from the mux, gate parts of four leaves,
-  a second hub for far or surplus parts; the ECO keeps 0.15 ns of hold.
+  global placement (specification, section Spare cells). The routed layout of
+  commit 99bdf1d holds 35,363 logic cells (clock tree and repair cells
+  included), 324 spare cells with their 27 tie cells, 90 antenna diodes,
+  44,280 tap cells and 370,552 fill cells besides the nine SRAMs
+  (`make cell-kinds`); the spares are 0.92% of the logic cells.
+- dsp tree: gate groups on branches from the mux, a second hub for far or
+  surplus parts, and a clock gate's light parts on a clkbuf_8, whose input
+  loads the gate half as much, with heavy parts halved; skew fell from 0.38 to
+  0.27 ns. The ECO keeps 0.15 ns of hold.
 - Constraints: the sample FIFO's dsp_clk to bit-clock bound now reaches only
   the read pointer synchronizers, and every exception group is counted by
   mode against what its reason names (specification, section Timing
-  exceptions; `runs/exception_counts.rst`, on the layout of run t7, which commit 780afdc builds).
+  exceptions; `runs/exception_counts.rst`, on the layout of run t7, commit
+  e2b42b6, whose netlist and constraints are those of 1.1).
 - The synthesis log is held to a list of expected warnings with their reasons
   (`tools/synthesis_warnings.txt`), and CI fails on any other.
 - Every make step is keyed on the content of its inputs, so a new checkout
@@ -92,20 +103,19 @@ Changes since release 1.0:
 
 Open items:
 
-- The dsp tree misses the shift window's top by 16 ps on the 1.1 layout
-  (`signoff/pending`, clock_table), so 1.1 is not signed off; release 1.0
-  keeps 52 ps inside it.
-- Global routing of the 1.1 layout ends with 24 tracks of overflow along
-  the coefficient row's foot and at hist_ram2's corners, one or two tracks an
-  edge with raw tracks free; detailed routing, DRC and LVS pass
-  (`signoff/pending`, global_route_overflow).
+- Global routing of the 1.1 layout ends with 20 tracks of overflow on 19
+  gcell edges, one or two tracks an edge with raw tracks free, nearly all
+  under coefficient bank 1's south-east corner where the register port's
+  wires turn into the centre channel; detailed routing, DRC and LVS pass
+  (`signoff/pending`, global_route_overflow). Seven floorplans were judged at
+  global route; none reached zero.
+- Setup margin fell from +0.675 ns (1.0) to +0.563 ns: the half-band's sum
+  path from hb_ram's read capture registers into registers behind the
+  half-band gate, which now lands 0.08 ns earlier.
 - The modulator port's hold at ff assumes that the modulator's clock tree
   scales with the corner as ours does (`doc/integration.rst`).
 - Figures through the SRAMs rest on their typical timing view, derated by
   10%.
-- The timing models were compared with the routed database on the views'
-  own extraction for release 1.0 (`make check-views`, within 7.6 ps); they
-  have not been compared on the 1.1 layout.
 
 ## Documents
 
