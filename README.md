@@ -23,7 +23,7 @@ included), and the project's own checks passed (`runs/closure_signoff.rst`).
 Its hand-off views are the ones that `doc/integration.rst` describes.
 
 **Release 1.1: the base layout of commit 99bdf1d is signed off with
-`--record`; the release run is RELEASE_PENDING.** It changes the floorplan at the
+`--record`; its `--release` run had not finished when this was written.** It changes the floorplan at the
 cause of the global-route overflow, adds 324 spare cells for a later
 metal-only fix, and rebuilds the top of the dsp tree for the new floorplan;
 the netlist is the frozen one. From a clean checkout of commit 99bdf1d
@@ -45,7 +45,7 @@ in the 1.1 column below come from the run on commit 99bdf1d.
 
 | Target | Limit | Release 1.0 (749e262) | Release 1.1 base layout (99bdf1d) |
 |---|---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 29 checks with `--record`; RELEASE_ROW |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 29 checks with `--record`; `--release` not yet judged |
 | Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 | 5,738,787 um2 |
 | Setup slack at ss_100C_1v60, every mode | >= 0 | +0.675 ns | +0.563 ns |
 | Hold slack, every corner | >= 0 | +0.063 ns (ff_n40C_1v95) | +0.147 ns (ff_n40C_1v95) |
