@@ -36,7 +36,10 @@ more inside each window), the modulator port at ss and ff, the scan shift
 through all eight chains, the routed mux simulation at ss and ff on equal and
 on extracted edges, the four-state reset check and the synthesis log. The
 commits after 99bdf1d change records and documents only, and the same
-checkout, moved to commit d709aa3, builds the same layout. The remaining
+checkout, moved to commit d709aa3, builds the same layout; there
+`make check-views` passed (the six timing models within 7.5 ps of the routed
+database on the views' own extraction, and each mode's constraints read
+alone). The remaining
 global-route overflow (20 tracks) stands in `signoff/pending` as the
 project's own open item. The records are `runs/closure_overflow.rst`
 (diagnosis, floorplans, trees and these runs) and `runs/spare_cells.rst`; the
