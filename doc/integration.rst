@@ -346,58 +346,58 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-These notes describe the views of release 1.0, which remains the hand-off.
-The base layout of release 1.1 (commit 780afdc: a new floorplan, spare cells
-and a rebuilt top of the dsp tree on the frozen netlist) is not signed off,
-since its dsp tree misses the shift window's top, and its views have not been
-handed off or compared with its database.
+These notes describe the views of the base layout of release 1.1, commit
+99bdf1d: the floorplan, spare cells and dsp tree of 1.1 on the netlist frozen
+for release 1.0. RELEASE_SENTENCE From a clean checkout of commit 99bdf1d the whole
+sign-off passes (SIGNOFF PASS with ``--record``, DRC and LVS included) and
+the project's own checks pass on that run's parasitics (run record "Global
+routing overflow", section Whole sign-off of commit 99bdf1d). Release 1.0,
+commit 749e262, remains buildable from its own commit, and its figures are
+given in the README beside these.
 
-Release 1.0 is commit 749e262: from a clean checkout of it the whole
-sign-off with the release bars passes (SIGNOFF PASS, DRC and LVS included) on
-the layout that it builds, the same as that of commit 40ac967, and the
-project's own checks pass on that run's parasitics (run record "Sign-off at
-the die-area goal", section Layout of commit 40ac967). Every dsp tree sink
-lies 3.05 to 3.43 ns after the PLL pin in F48, 3.09 to 3.47 ns in F44 and
-3.07 to 3.45 ns after the scan_clk pin in shift, with 0.38 ns of skew; the
-bit-clock tree reaches 3.28 ns in shift and the hclk tree 2.75 ns. The tree is
-described in "ASRC block specification", section Clock trees, and the changes
-that brought shift inside its window in the run record "Closure of the shift
-window". The pin centres and supply straps in these notes are those of this
-layout.
+Every dsp tree sink lies 3.10 to 3.37 ns after the PLL pin in F48, 3.12 to
+3.39 ns in F44 and 3.12 to 3.39 ns after the scan_clk pin in shift, with
+0.27 ns of skew; the bit-clock tree reaches 3.33 ns in shift and the hclk tree
+2.42 ns. The tree is described in "ASRC block specification", section Clock
+trees, and the changes that brought it inside its windows on this floorplan
+in the run record "Global routing overflow". The pins and the supply straps
+are those of release 1.0: the pin script, the outline and the power grid did
+not change, and inside the block the history row stands 34.5 um higher.
 
-On this layout the modulator port keeps +1.781 ns of setup at ss and
-+0.259 ns of hold at ff in F48 (+2.085 and +0.272 ns in F44), with our mean
-dsp_clk arrival at the 28 port registers 3.198 ns at ss and 1.181 ns at ff in
-F48, so that the modulator's edge is taken at 1.219 ns at ff (see Modulator
+On this layout the modulator port keeps +1.312 ns of setup at ss and
++0.243 ns of hold at ff in F48 (+1.682 and +0.253 ns in F44), with our mean
+dsp_clk arrival at the 28 port registers 3.206 ns at ss and 1.214 ns at ff in
+F48, so that the modulator's edge is taken at 1.249 ns at ff (see Modulator
 clock). The routed mux simulation at ss and ff on sign-off's extraction met
 both limits in 20 seeds of 200 switches each (narrowest pulse 6.028 ns at the
-dsp clock mux and 20.0 ns at the bit-clock mux, slowest switch 6.47 and 7.62
-cycles of the new clock). These widths are measured as the specification
-states the limit, with every mux cell given the mean of its rise and fall
-delays and 50% sources, so a steady pll48_clk gives 6.028 ns in each phase.
+dsp clock mux and 20.0 ns at the bit-clock mux, slowest switch 6.48 and 7.62
+cycles of the new clock at ss, 6.34 and 7.61 at ff). These widths are
+measured as the specification states the limit, with every mux cell given the
+mean of its rise and fall delays and 50% sources, so a steady pll48_clk gives
+6.028 ns in each phase.
 
 With the layout's own rise and fall delays the mux output is not at 50% duty,
 because the OR3 of the dsp clock mux falls more slowly than it rises into the
 root buffer of the tree. The table gives the phases that a steady source
 leaves at each mux output and the narrowest pulses of seeds 1 to 20 run again
-with those delays (run record "Clock mux switching", section Release 1.0 on
-extracted edges). No switch makes a pulse narrower than the steady phase of
-its polarity.
+with those delays, on the layout of commit 99bdf1d. No switch makes a pulse
+narrower than the steady phase of its polarity.
 
 ======================================  ===================  ===================
 Widths, high / low (ns)                 ss_100C_1v60         ff_n40C_1v95
 ======================================  ===================  ===================
-dsp clock mux, steady pll48_clk         6.496 / 5.560        6.181 / 5.875
-dsp clock mux, steady pll44_clk         6.986 / 6.136        6.697 / 6.425
-dsp clock mux, narrowest switching      6.496 / 5.560        6.181 / 5.875
-bit-clock mux, steady 12.288 MHz        41.143 / 40.214      40.845 / 40.522
-bit-clock mux, narrowest switching      41.143 / 40.214      40.845 / 40.522
-bit-clock mux, steady scan_clk          20.282 / 19.718      20.112 / 19.888
+dsp clock mux, steady pll48_clk         6.479 / 5.577        6.167 / 5.889
+dsp clock mux, steady pll44_clk         6.972 / 6.150        6.684 / 6.438
+dsp clock mux, narrowest switching      6.479 / 5.577        6.167 / 5.889
+bit-clock mux, steady 12.288 MHz        41.128 / 40.203      40.843 / 40.524
+bit-clock mux, narrowest switching      41.128 / 40.203      40.843 / 40.524
+bit-clock mux, steady scan_clk          20.307 / 19.693      20.126 / 19.874
 ======================================  ===================  ===================
 
 The bit-clock rows at 12.288 MHz take the narrower of i2s_bclk and aes_bclk in
 each phase, and the scan_clk row is also the narrowest pulse of its scan_mode
-steps.
+steps. Release 1.0 gave 6.496 / 5.560 ns for a steady pll48_clk at ss (run
+record "Clock mux switching", section Release 1.0 on extracted edges).
 
 In layout the bit-clock mux's cells are the size-4 versions of the cells that
 the RTL names; the routed simulation covers them.
@@ -537,6 +537,12 @@ sign-off run, ``make check-views`` passed again: all six models with 392 arc
 values each, largest differences +7.6 ps at ss (mod_sample[17] fall, both
 families), +4.0 and +3.9 ps at tt and +2.4 ps at ff, and each mode's written
 constraints read alone with no other warning.
+
+On the layout of commit 99bdf1d (release 1.1's base layout), in the clean
+checkout of its whole sign-off run, ``make check-views`` passed: all six
+models with 392 arc values each, largest differences +7.5 ps at ss
+(mod_sample[9] fall, both families), +2.5 and +3.5 ps at tt and +2.4 ps at
+ff, and each mode's written constraints read alone with no other warning.
 
 The models have not been compared with sign-off's own extraction. Note that
 two extractions of the same database with the same rules disagree. The
