@@ -348,7 +348,7 @@ Status
 
 These notes describe the views of the base layout of release 1.1, commit
 99bdf1d: the floorplan, spare cells and dsp tree of 1.1 on the netlist frozen
-for release 1.0. RELEASE_SENTENCE From a clean checkout of commit 99bdf1d the whole
+for release 1.0. Its release run (``--release``) had not finished when these notes were written. From a clean checkout of commit 99bdf1d the whole
 sign-off passes (SIGNOFF PASS with ``--record``, DRC and LVS included) and
 the project's own checks pass on that run's parasitics (run record "Global
 routing overflow", section Whole sign-off of commit 99bdf1d). Release 1.0,
