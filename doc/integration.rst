@@ -346,12 +346,14 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-These notes describe the views of the base layout of release 1.1, commit
-99bdf1d: the floorplan, spare cells and dsp tree of 1.1 on the netlist frozen
-for release 1.0. Its release run (``--release``) had not finished when these notes were written. From a clean checkout of commit 99bdf1d the whole
-sign-off passes (SIGNOFF PASS with ``--record``, DRC and LVS included) and
-the project's own checks pass on that run's parasitics (run record "Global
-routing overflow", section Whole sign-off of commit 99bdf1d). Release 1.0,
+These notes describe the views of release 1.1, commit d709aa3, which is the
+hand-off: the floorplan, spare cells and dsp tree of 1.1 on the netlist frozen
+for release 1.0, in the layout that commit 99bdf1d builds (the later commits
+change records and documents only). From a clean checkout the whole sign-off
+passes at commit 99bdf1d with ``--record`` and at commit d709aa3 with the
+release bars (SIGNOFF PASS, DRC and LVS included), and the project's own
+checks pass on each run's parasitics (run record "Global routing overflow",
+sections Whole sign-off of commit 99bdf1d and Release 1.1). Release 1.0,
 commit 749e262, remains buildable from its own commit, and its figures are
 given in the README beside these.
 

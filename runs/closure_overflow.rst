@@ -307,3 +307,27 @@ In the same checkout, moved to commit d709aa3 (records only), which rebuilt
 nothing, ``make check-views`` passed: the six timing models within 7.5 ps of
 the routed database on the views' own extraction (ss; 3.5 ps at tt, 2.4 ps
 at ff), and each mode's written constraints read alone with no other warning.
+
+Release 1.1
+-----------
+
+The same checkout, moved to commit d709aa3 (which adds only these records and
+the recorded figures to commit 99bdf1d), ran ``make signoff
+SIGNOFF_OPTIONS=--release``; its content-keyed steps rebuilt nothing, and the
+run took 59 minutes. Sign-off's verdict, from its log::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        72 of 72 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  clocks       33 of 33 items passed
+    PASS  lvs          11 of 11 items passed, 1634 s
+    PASS  drc          3 of 3 items passed, 2804 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS asrc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own row in ``signoff/pending`` (global_route_overflow) stood
+during the run. Every own check of ``make signoff`` passed again with the
+figures of the recording run: the clock table, the modulator port, the scan
+shift, the routed mux simulation at ss and ff on equal and on extracted
+edges, the directed mux cases, the four-state reset check and the synthesis
+log check. Release 1.1 is commit d709aa3.

@@ -43,3 +43,4 @@ tree_t9_four_gate_branches,72b1167 (variant: t9 with four branches for the north
 tree_t10_light_gate_parts,72b1167,partial sign-off (slack electrical clocks passed; own clock table met: f48 3.10 to 3.37 ns and shift 3.12 to 3.39 ns),0.563,0.619,0.000,0.147,20,,,
 tree_t10_clkbuf8_under_012,72b1167 (variant: clkbuf_8 under 0.12 pF),ECO (trial; dsp tree read on the ECO's extraction: shift 3.11 to 3.45 ns; not kept),,,,,18,,,
 release_1_1_record,99bdf1d,whole sign-off through make signoff with --record (SIGNOFF PASS 29 checks; every own check passed: clock table f48 3.10 to 3.37 ns and shift 3.12 to 3.39 ns),0.563,0.619,0.000,0.147,20,0,389930,
+release_1_1,d709aa3,whole sign-off through make signoff with --release (SIGNOFF PASS 30 checks; own checks passed; layout of 99bdf1d),0.563,0.619,0.000,0.147,20,0,389930,

@@ -16,39 +16,42 @@ routed database.
 
 ## Status
 
-**Release 1.0, commit 749e262, is the signed-off release.** From a clean
-checkout of it `make signoff SIGNOFF_OPTIONS=--release` gave **SIGNOFF PASS**
-with the release bars (30 checks, the lock, DRC, LVS and the recorded figures
-included), and the project's own checks passed (`runs/closure_signoff.rst`).
-Its hand-off views are the ones that `doc/integration.rst` describes.
-
-**Release 1.1: the base layout of commit 99bdf1d is signed off with
-`--record`; its `--release` run had not finished when this was written.** It changes the floorplan at the
-cause of the global-route overflow, adds 324 spare cells for a later
-metal-only fix, and rebuilds the top of the dsp tree for the new floorplan;
-the netlist is the frozen one. From a clean checkout of commit 99bdf1d
-`make signoff SIGNOFF_OPTIONS=--record` gave **SIGNOFF PASS** (29 checks, DRC
-and LVS included; the record comparison is not applicable in a recording run)
-and recorded the figures in `runs/signoff.csv`, and every own check of
-`make signoff` passed on that run's parasitics: the clock table (the dsp tree
-3.10 to 3.37 ns in f48 and 3.12 to 3.39 ns from scan_clk in shift, 70 ps or
-more inside each window), the modulator port at ss and ff, the scan shift
-through all eight chains, the routed mux simulation at ss and ff on equal and
-on extracted edges, the four-state reset check and the synthesis log. The
-commits after 99bdf1d change records and documents only, and the same
-checkout, moved to commit d709aa3, builds the same layout; there
-`make check-views` passed (the six timing models within 7.5 ps of the routed
-database on the views' own extraction, and each mode's constraints read
-alone). The remaining
-global-route overflow (20 tracks) stands in `signoff/pending` as the
-project's own open item. The records are `runs/closure_overflow.rst`
+**Release 1.1, commit d709aa3, is the signed-off release.** From a clean
+checkout, `make signoff SIGNOFF_OPTIONS=--release` at commit d709aa3 gave
+**SIGNOFF PASS** with the release bars (30 checks, the lock, DRC, LVS and the
+recorded figures included), and every own check of `make signoff` passed on
+that run's parasitics. Release 1.1 keeps the netlist frozen for 1.0 and
+changes the floorplan at the cause of the global-route overflow, adds 324
+spare cells for a later metal-only fix, and rebuilds the top of the dsp tree
+for the new floorplan. Its layout is the one that commit 99bdf1d builds: the
+commits after it change records and documents only, and the same checkout,
+first at commit 99bdf1d and then moved to d709aa3, rebuilt nothing. There
+`make signoff SIGNOFF_OPTIONS=--record` gave SIGNOFF PASS (29 checks; the
+record comparison is not applicable in a recording run) and recorded the
+figures in `runs/signoff.csv`, and every own check passed: the clock table
+(the dsp tree 3.10 to 3.37 ns in f48 and 3.12 to 3.39 ns from scan_clk in
+shift, 70 ps or more inside each window), the modulator port at ss and ff, the
+scan shift through all eight chains, the routed mux simulation at ss and ff on
+equal and on extracted edges, the four-state reset check and the synthesis
+log. `make check-views` passed on that layout's views (the six timing models
+within 7.5 ps of the routed database on the views' own extraction, and each
+mode's constraints read alone); `doc/integration.rst` describes them. The
+remaining global-route overflow (20 tracks) stands in `signoff/pending` as
+the project's own open item. The records are `runs/closure_overflow.rst`
 (diagnosis, floorplans, trees and these runs) and `runs/spare_cells.rst`; the
 requirement 7 table of the 1.1 layout is `runs/timing_table.rst`. The figures
-in the 1.1 column below come from the run on commit 99bdf1d.
+in the 1.1 column below come from the run on commit 99bdf1d; in the release
+run on d709aa3 sign-off's record check found its figures equal to the
+recorded ones, and the own checks printed the same figures.
 
-| Target | Limit | Release 1.0 (749e262) | Release 1.1 base layout (99bdf1d) |
+**Release 1.0, commit 749e262, stays buildable from its own commit.** From a
+clean checkout of it `make signoff SIGNOFF_OPTIONS=--release` gave SIGNOFF
+PASS with the release bars (30 checks), and the project's own checks passed
+(`runs/closure_signoff.rst`).
+
+| Target | Limit | Release 1.0 (749e262) | Release 1.1 (d709aa3, layout of 99bdf1d) |
 |---|---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 29 checks with `--record`; `--release` not yet judged |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` (d709aa3); 29 with `--record` (99bdf1d) |
 | Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 | 5,738,787 um2 |
 | Setup slack at ss_100C_1v60, every mode | >= 0 | +0.675 ns | +0.563 ns |
 | Hold slack, every corner | >= 0 | +0.063 ns (ff_n40C_1v95) | +0.147 ns (ff_n40C_1v95) |
