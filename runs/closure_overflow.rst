@@ -317,9 +317,9 @@ SIGNOFF_OPTIONS=--release``; its content-keyed steps rebuilt nothing, and the
 run took 59 minutes. Sign-off's verdict, from its log::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  slack        72 of 72 items passed
-    PASS  electrical   28 of 28 items passed
-    PASS  clocks       33 of 33 items passed
+    PASS  electrical   28 of 28 items passed, 420 s
+    PASS  slack        72 of 72 items passed, 426 s
+    PASS  clocks       33 of 33 items passed, 709 s
     PASS  lvs          11 of 11 items passed, 1634 s
     PASS  drc          3 of 3 items passed, 2804 s
     PASS  record       19 of 19 items passed, 0 s
