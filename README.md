@@ -100,8 +100,8 @@ Changes since release 1.0:
 - Constraints: the sample FIFO's dsp_clk to bit-clock bound now reaches only
   the read pointer synchronizers, and every exception group is counted by
   mode against what its reason names (specification, section Timing
-  exceptions; `runs/exception_counts.rst`, on the layout of run t7, commit
-  e2b42b6, whose netlist and constraints are those of 1.1).
+  exceptions; `runs/exception_counts.rst`, on the layout of commit 99bdf1d
+  with the release run's ss extraction).
 - The synthesis log is held to a list of expected warnings with their reasons
   (`tools/synthesis_warnings.txt`), and CI fails on any other.
 - Every make step is keyed on the content of its inputs, so a new checkout
