@@ -461,7 +461,10 @@ only apply while that bit clock is selected, and they can be ignored for the
 other one.
 
 The table below gives the worst arc of each group at 0.2 ns transitions on
-every input and a 20 fF load, on the layout built from commit 5c4bbd5. A
+every input and a 20 fF load, on the layout built from commit 5c4bbd5. It was
+not tabulated again for release 1.1, whose models are the ones in its views;
+``make check-views`` compared those with the 1.1 database (see How the models
+are checked). A
 negative setup means that the data may arrive after the clock edge at our
 pin, because the clock takes about 3.3 ns to reach the registers at ss.
 
