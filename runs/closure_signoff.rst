@@ -59,8 +59,8 @@ Layout of commit 40ac967
 ------------------------
 
 ``make signoff SIGNOFF_OPTIONS=--record THREADS=6`` from a clean checkout of
-commit 40ac967 (the checkout stood where no ``../shared/lock`` was, so the lock
-check had nothing to compare; CI compares it on every landing):
+commit 40ac967 (the checkout stood where sign-off's lock check found no
+locked copy to compare with; CI compares it on every landing):
 
 .. code-block:: none
 
