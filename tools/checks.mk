@@ -15,6 +15,7 @@ FAST_LIB = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAM_LIBS = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
 SDC = constraints/asrc.sdc
 LIMITS = signoff/asrc.limits.toml
+DESIGN_JSON ?= design.json
 
 # Timing runs in the router, one thread a run, on its own database. With
 # CHECK_TIMER="openroad -no_init -threads 1 -exit" give the DEF and CHECK_LEFS.
@@ -108,7 +109,7 @@ SCAN_FLAGS = --timescale 1ns/1ps --threads 1 --build-threads $(CHECK_JOBS) -DFUN
 
 # Chains traced from the netlist into a testbench, then the run of the netlist
 define scan_bench
-python3 scripts/scan_shift.py $(1) --liberty $(SLOW_LIB) --design design.json \
+python3 scripts/scan_shift.py $(1) --liberty $(SLOW_LIB) --design $(DESIGN_JSON) \
 	  --bench $(2)/scan_shift_tb.sv --report $(2)/chains.txt
 endef
 

@@ -114,3 +114,58 @@ define picture
 	$(VIEWER_EXE) -no_init -exit flow/picture.tcl > $(1).picture.log 2>&1
 	convert $(2) -colors 32 PNG8:$(2)
 endef
+
+# Metal-only ECO, in three sessions of the router: the change on a copy of the final
+# database (1), with its files in the work folder (2); the global route of a whole
+# database (1) for its overflow (2 names the report); the touched nets routed in a
+# scratch session from the ECO's DEF with every other wire held (LEFs in 2)
+define eco_change
+	ECO_INPUT=$(1) ECO_REPORT=$(2)/change.txt ECO_TOUCHED=$(2)/touched.txt ECO_EDITED_DB=$(2)/edited.odb \
+	ECO_EDITED_DEF=$(2)/edited.def $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/eco_aes_polarity.tcl \
+	  > $(2)/change.log 2>&1
+endef
+
+define global_overflow
+	OVERFLOW_INPUT=$(1) OVERFLOW_REPORT=$(2).rpt \
+	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/global_overflow.tcl > $(2).log 2>&1
+endef
+
+define eco_route_held
+	ECO_LEFS="$(2)" ECO_EDITED_DEF=$(1)/edited.def ECO_TOUCHED=$(1)/touched.txt ECO_ROUTE_DRC=$(1)/route_drc.rpt \
+	ECO_ROUTE_ANTENNAS=$(1)/route_antennas.rpt ECO_ROUTED_DEF=$(1)/routed.def \
+	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/eco_route_held.tcl > $(1)/route.log 2>&1
+endef
+
+# A database from LEFs (1) and a DEF (2), written to (3)
+define def_to_database
+	printf 'foreach lef {%s} { read_lef $$lef }\nread_def %s\nwrite_db %s\n' "$(1)" $(2) $(3) > $(3).tcl
+	$(LAYOUT_EXE) -no_init -exit $(3).tcl > $(3).log 2>&1
+endef
+
+# What the ECO changed, from the router's logs in (1)
+define eco_summary
+	{ cat $(1)/change.txt; \
+	  printf 'global route of 1.1:  %s\n' "$$(grep GRT-9010 $(1)/overflow_base.log || echo 'no overflow')"; \
+	  printf 'global route of 1.2:  %s\n' "$$(grep GRT-9010 $(1)/overflow_eco.log || echo 'no overflow')"; \
+	  grep -h 'Number of violations\|Total wire length =\|ANT-000' $(1)/route.log | tail -4; } > $(1)/summary.txt
+	cat $(1)/summary.txt
+	grep -q 'Number of violations = 0' $(1)/route.log
+	grep -q 'Found 0 net violations' $(1)/route.log
+endef
+
+# The ECO's paths at one corner (2: ss or ff) in one mode (3), on parasitics (4)
+define eco_paths
+	ECO_DB=$(1) ECO_CORNER=$(2) ECO_MODE=$(3) ECO_SPEF=$(4) FLOW_SDC=$(abspath $(SDC)) \
+	CORNER_LIB_FILES="$(if $(filter ff,$(2)),$(FAST_LIB),$(SLOW_LIB)) $(SRAM_RUNTIME_LIBS)" \
+	$(LAYOUT_EXE) -no_init -threads 1 -exit flow/eco_paths.tcl > $(5) 2>&1
+
+endef
+
+# Picture of an area (4, in um) of a DEF (1) with the nets listed in (2) highlighted.
+# Highlighting needs the viewer's graphical mode, which runs here without a screen.
+define eco_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_NETS=$(2) PICTURE=$(3) PICTURE_AREA="$(4)" \
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" $(VIEWER_EXE) -gui -no_init -exit flow/eco_picture.tcl \
+	  < /dev/null > $(1).eco_picture.log 2>&1
+	convert $(3) -colors 32 PNG8:$(3)
+endef

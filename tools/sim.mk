@@ -3,8 +3,10 @@
 #   make -f tools/sim.mk run TEST=workload   one run (SEED=N, PLUSARGS=...)
 #   make -f tools/sim.mk xcheck              no control output unknown after reset
 #   make -f tools/sim.mk xcheck-fault        the same with the resets held off, which must fail
+# DESIGN_JSON names another design, such as the patched copy of the ECO (build/eco/design.json).
 
 SIM_DIR ?= build/sim
+DESIGN_JSON ?= design.json
 SIM_JOBS ?= 2
 VERILATOR ?= verilator
 SIMULATOR ?= poppy
@@ -14,7 +16,7 @@ CELL_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 # The RTL instantiates a few kit cells (clock gates, muxes); their functional models
 CELL_MODELS = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_VERILOG)/primitives.v -v $(CELL_VERILOG)/sky130_fd_sc_hd.v
 
-design = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 RTL_FILES := $(call design,d["files"])
 RTL_INC := $(call design,["-I" + p for p in d.get("inc") or []])
 SRAMS := $(call design,d.get("macros") or [])
@@ -38,7 +40,7 @@ BENCH_KEY = $(SIM_DIR)/keys/bench.sha
 
 $(BENCH_KEY): FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(RTL_FILES) $(BENCH_FILES) $(BENCH_HEADERS) design.json && \
+	@{ sha256sum $(RTL_FILES) $(BENCH_FILES) $(BENCH_HEADERS) $(DESIGN_JSON) && \
 	  printf 'settings %s\n' '$(BENCH_TOP) $(RTL_INC) $(BENCH_INC)'; } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -63,7 +65,7 @@ run: $(BENCH_BIN)
 # Every run of design.json with its time; fails unless each ends in BENCH PASS
 bench: $(BENCH_BIN)
 	mkdir -p $(SIM_DIR)/logs
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' | \
 	  { status=0; total=0; \
 	    while read -r args; do \
 	      name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
