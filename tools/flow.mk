@@ -121,19 +121,19 @@ endef
 # scratch session from the ECO's DEF with every other wire held (LEFs in 2)
 define eco_change
 	ECO_INPUT=$(1) ECO_REPORT=$(2)/change.txt ECO_TOUCHED=$(2)/touched.txt ECO_EDITED_DB=$(2)/edited.odb \
-	ECO_EDITED_DEF=$(2)/edited.def $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/eco_aes_polarity.tcl \
+	ECO_EDITED_DEF=$(2)/edited.def $(LAYOUT_EXE) -no_init -threads $(THREADS) -exit eco/aes_lrclk_polarity.tcl \
 	  > $(2)/change.log 2>&1
 endef
 
 define global_overflow
 	OVERFLOW_INPUT=$(1) OVERFLOW_REPORT=$(2).rpt \
-	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/global_overflow.tcl > $(2).log 2>&1
+	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit eco/global_overflow.tcl > $(2).log 2>&1
 endef
 
 define eco_route_held
 	ECO_LEFS="$(2)" ECO_EDITED_DEF=$(1)/edited.def ECO_TOUCHED=$(1)/touched.txt ECO_ROUTE_DRC=$(1)/route_drc.rpt \
 	ECO_ROUTE_ANTENNAS=$(1)/route_antennas.rpt ECO_ROUTED_DEF=$(1)/routed.def \
-	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit flow/eco_route_held.tcl > $(1)/route.log 2>&1
+	$(LAYOUT_EXE) -no_init -threads $(THREADS) -exit eco/route_held.tcl > $(1)/route.log 2>&1
 endef
 
 # A database from LEFs (1) and a DEF (2), written to (3)
@@ -157,7 +157,7 @@ endef
 define eco_paths
 	ECO_DB=$(1) ECO_CORNER=$(2) ECO_MODE=$(3) ECO_SPEF=$(4) FLOW_SDC=$(abspath $(SDC)) \
 	CORNER_LIB_FILES="$(if $(filter ff,$(2)),$(FAST_LIB),$(SLOW_LIB)) $(SRAM_RUNTIME_LIBS)" \
-	$(LAYOUT_EXE) -no_init -threads 1 -exit flow/eco_paths.tcl > $(5) 2>&1
+	$(LAYOUT_EXE) -no_init -threads 1 -exit eco/paths.tcl > $(5) 2>&1
 
 endef
 
@@ -165,7 +165,7 @@ endef
 # Highlighting needs the viewer's graphical mode, which runs here without a screen.
 define eco_picture
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_NETS=$(2) PICTURE=$(3) PICTURE_AREA="$(4)" \
-	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" $(VIEWER_EXE) -gui -no_init -exit flow/eco_picture.tcl \
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS)" $(VIEWER_EXE) -gui -no_init -exit eco/picture.tcl \
 	  < /dev/null > $(1).eco_picture.log 2>&1
 	convert $(3) -colors 32 PNG8:$(3)
 endef
