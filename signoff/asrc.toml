@@ -1,267 +1,7 @@
-include = "signoff/asrc.limits.toml"
+include = ["signoff/asrc.limits.toml", "signoff/asrc_common.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/results/sky130hd/asrc/base/1_2_yosys.v"
 def = "build/flow/results/sky130hd/asrc/base/6_final.def"
 gds = "build/flow/views/asrc.gds"
-
-# Modes, the main one first
-[[mode]]
-name = "f48"
-sdc = ["constraints/asrc.sdc"]
-vars = { mode = "f48" }
-
-[[mode]]
-name = "f44"
-sdc = ["constraints/asrc.sdc"]
-vars = { mode = "f44" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/asrc.sdc"]
-vars = { mode = "shift" }
-
-# SRAM macros. The flow reads run-time copies of their LEFs with an antenna gate area on each
-# input pin, since the kit's LEFs give none.
-[[macro]]
-name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[macro]]
-name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
-
-[[timing.macro_pin]]
-name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
-reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, the end of its characterized range, which no driving cell meets. The constraints hold these pins to the block's own slew limit."
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "Scan flops and chains are added during layout. The RTL leaves scan_in unread and ties scan_out low."
-
-# Cells that the structure check questions
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "Lockup latches (sky130_fd_sc_hd__dlxtn) where a scan chain passes from one clock tree to another, as the specification's Test section requires. They are transparent while the previous tree's clock is low and carry only scan data."
-
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]"]
-reason = "The AHB-Lite slave takes NONSEQ and SEQ alike, and IDLE and BUSY both get a zero-wait OKAY (ASRC block interface, section AHB-Lite slave), so only htrans[1] decides whether a transfer is taken. The port stays for the standard interface."
-
-# Crossings. The shift entry comes first in that mode.
-[[crossing]]
-scheme = "other"
-from = ["dsp_rst_n", "in_rst_n"]
-modes = ["shift"]
-reason = "In scan_mode every reset synchronizer passes its reset port straight through, so the tester drives the resets directly during shift."
-
-[[crossing]]
-scheme = "reset"
-from = ["dsp_rst_n", "in_rst_n"]
-reason = "Both resets are asserted at any time and released through a two-flop reset synchronizer on every clock that their logic runs on, the raw PLL clocks of the dsp clock mux included."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*"]
-to = ["*u_sync*.stage1"]
-reason = "Every single-bit crossing enters a two-flop synchronizer: the FIFO Gray pointers, the access request and acknowledge, the event toggles, the family select, the clock mux handshakes and the branch state seen from hclk and dsp_clk."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb_slave.request_address", "u_ahb_slave.request_wdata", "u_ahb_slave.request_write"]
-reason = "Address, data and direction of an access are held on hclk while the request is high, and the dsp side loads them only once it sees the synchronized request."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_dsp_port.response_rdata"]
-reason = "Read data is held on dsp_clk while the acknowledge is high, and the bus side takes it only once it sees the synchronized acknowledge."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sample_fifo.store"]
-reason = "A FIFO slot is read only after the synchronized Gray write pointer shows it written, and it is not written again before the read pointer has come back."
-
-[[crossing]]
-scheme = "other"
-from = ["u_bclk_mux.enable_aes", "u_bclk_mux.blocked_aes"]
-to = ["u_input_capture.*"]
-reason = "The retimed AES enable, held off by the branch's block, selects the lines that input capture reads. The enable changes only while the bit-clock mux output is stopped, half a bit-clock period before the first edge of the new branch. The block rises only while the AES bit clock stands still, and falls only while that branch is closed, so input capture sees no edge of it while the selection changes."
-
-[[crossing]]
-scheme = "other"
-from = ["u_reset_dsp_input.*"]
-to = ["u_bclk_mux.beat_*"]
-reason = "The heartbeat flops of the bit-clock mux run on the falling edge of each bit clock and are released by in_rst_n synchronized to dsp_clk. A release near a bit-clock edge can only shift the first heartbeat toggle by one bit-clock cycle."
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["u_bclk_mux.enable_i2s", "u_bclk_mux.enable_aes"]
-reason = "A branch request from dsp_clk is retimed on the falling edge of its bit clock and reaches only that branch's clock gate, half a bit-clock period later, and a synchronizer back to dsp_clk. A request changes once in a switch, so a sample taken while it changes delays the switch by one bit-clock cycle, and the half period of at least 40 ns lets it settle."
-
-[[crossing]]
-scheme = "other"
-from = ["u_dsp_clock_mux.*"]
-to = ["u_dsp_clock_mux.u_and_pll48", "u_dsp_clock_mux.u_and_pll44"]
-reason = "A branch AND is cleared from the other PLL only after its own clock has shown no edge for 64 cycles, so the clear cannot cut a clock pulse."
-
-[[crossing]]
-scheme = "other"
-from = ["u_bclk_mux.*"]
-to = ["u_bclk_mux.u_and_i2s", "u_bclk_mux.u_and_aes"]
-reason = "A branch AND is cleared from dsp_clk only after its bit clock has shown no edge for 64 dsp_clk cycles, so the clear cannot cut a clock pulse."
-
-# Supply. The chip feeds both ends of every met5 strap, at the west and east edges. The points
-# follow the outline in flow/outline.mk (die 2933.97 x 1955.98 um) and the strap pitch in
-# flow/pdn.tcl, and move with either.
-[power]
-sources.VDD = [
-    ["met5", 0.8, 46.24], ["met5", 2933.1, 46.24],
-    ["met5", 0.8, 73.44], ["met5", 2933.1, 73.44],
-    ["met5", 0.8, 100.64], ["met5", 2933.1, 100.64],
-    ["met5", 0.8, 127.84], ["met5", 2933.1, 127.84],
-    ["met5", 0.8, 155.04], ["met5", 2933.1, 155.04],
-    ["met5", 0.8, 182.24], ["met5", 2933.1, 182.24],
-    ["met5", 0.8, 209.44], ["met5", 2933.1, 209.44],
-    ["met5", 0.8, 236.64], ["met5", 2933.1, 236.64],
-    ["met5", 0.8, 263.84], ["met5", 2933.1, 263.84],
-    ["met5", 0.8, 291.04], ["met5", 2933.1, 291.04],
-    ["met5", 0.8, 318.24], ["met5", 2933.1, 318.24],
-    ["met5", 0.8, 345.44], ["met5", 2933.1, 345.44],
-    ["met5", 0.8, 372.64], ["met5", 2933.1, 372.64],
-    ["met5", 0.8, 399.84], ["met5", 2933.1, 399.84],
-    ["met5", 0.8, 427.04], ["met5", 2933.1, 427.04],
-    ["met5", 0.8, 454.24], ["met5", 2933.1, 454.24],
-    ["met5", 0.8, 481.44], ["met5", 2933.1, 481.44],
-    ["met5", 0.8, 508.64], ["met5", 2933.1, 508.64],
-    ["met5", 0.8, 535.84], ["met5", 2933.1, 535.84],
-    ["met5", 0.8, 563.04], ["met5", 2933.1, 563.04],
-    ["met5", 0.8, 590.24], ["met5", 2933.1, 590.24],
-    ["met5", 0.8, 617.44], ["met5", 2933.1, 617.44],
-    ["met5", 0.8, 644.64], ["met5", 2933.1, 644.64],
-    ["met5", 0.8, 671.84], ["met5", 2933.1, 671.84],
-    ["met5", 0.8, 699.04], ["met5", 2933.1, 699.04],
-    ["met5", 0.8, 726.24], ["met5", 2933.1, 726.24],
-    ["met5", 0.8, 753.44], ["met5", 2933.1, 753.44],
-    ["met5", 0.8, 780.64], ["met5", 2933.1, 780.64],
-    ["met5", 0.8, 807.84], ["met5", 2933.1, 807.84],
-    ["met5", 0.8, 835.04], ["met5", 2933.1, 835.04],
-    ["met5", 0.8, 862.24], ["met5", 2933.1, 862.24],
-    ["met5", 0.8, 889.44], ["met5", 2933.1, 889.44],
-    ["met5", 0.8, 916.64], ["met5", 2933.1, 916.64],
-    ["met5", 0.8, 943.84], ["met5", 2933.1, 943.84],
-    ["met5", 0.8, 971.04], ["met5", 2933.1, 971.04],
-    ["met5", 0.8, 998.24], ["met5", 2933.1, 998.24],
-    ["met5", 0.8, 1025.44], ["met5", 2933.1, 1025.44],
-    ["met5", 0.8, 1052.64], ["met5", 2933.1, 1052.64],
-    ["met5", 0.8, 1079.84], ["met5", 2933.1, 1079.84],
-    ["met5", 0.8, 1107.04], ["met5", 2933.1, 1107.04],
-    ["met5", 0.8, 1134.24], ["met5", 2933.1, 1134.24],
-    ["met5", 0.8, 1161.44], ["met5", 2933.1, 1161.44],
-    ["met5", 0.8, 1188.64], ["met5", 2933.1, 1188.64],
-    ["met5", 0.8, 1215.84], ["met5", 2933.1, 1215.84],
-    ["met5", 0.8, 1243.04], ["met5", 2933.1, 1243.04],
-    ["met5", 0.8, 1270.24], ["met5", 2933.1, 1270.24],
-    ["met5", 0.8, 1297.44], ["met5", 2933.1, 1297.44],
-    ["met5", 0.8, 1324.64], ["met5", 2933.1, 1324.64],
-    ["met5", 0.8, 1351.84], ["met5", 2933.1, 1351.84],
-    ["met5", 0.8, 1379.04], ["met5", 2933.1, 1379.04],
-    ["met5", 0.8, 1406.24], ["met5", 2933.1, 1406.24],
-    ["met5", 0.8, 1433.44], ["met5", 2933.1, 1433.44],
-    ["met5", 0.8, 1460.64], ["met5", 2933.1, 1460.64],
-    ["met5", 0.8, 1487.84], ["met5", 2933.1, 1487.84],
-    ["met5", 0.8, 1515.04], ["met5", 2933.1, 1515.04],
-    ["met5", 0.8, 1542.24], ["met5", 2933.1, 1542.24],
-    ["met5", 0.8, 1569.44], ["met5", 2933.1, 1569.44],
-    ["met5", 0.8, 1596.64], ["met5", 2933.1, 1596.64],
-    ["met5", 0.8, 1623.84], ["met5", 2933.1, 1623.84],
-    ["met5", 0.8, 1651.04], ["met5", 2933.1, 1651.04],
-    ["met5", 0.8, 1678.24], ["met5", 2933.1, 1678.24],
-    ["met5", 0.8, 1705.44], ["met5", 2933.1, 1705.44],
-    ["met5", 0.8, 1732.64], ["met5", 2933.1, 1732.64],
-    ["met5", 0.8, 1759.84], ["met5", 2933.1, 1759.84],
-    ["met5", 0.8, 1787.04], ["met5", 2933.1, 1787.04],
-    ["met5", 0.8, 1814.24], ["met5", 2933.1, 1814.24],
-    ["met5", 0.8, 1841.44], ["met5", 2933.1, 1841.44],
-    ["met5", 0.8, 1868.64], ["met5", 2933.1, 1868.64],
-    ["met5", 0.8, 1895.84], ["met5", 2933.1, 1895.84],
-    ["met5", 0.8, 1923.04], ["met5", 2933.1, 1923.04]
-]
-sources.VSS = [
-    ["met5", 0.8, 32.64], ["met5", 2933.1, 32.64],
-    ["met5", 0.8, 59.84], ["met5", 2933.1, 59.84],
-    ["met5", 0.8, 87.04], ["met5", 2933.1, 87.04],
-    ["met5", 0.8, 114.24], ["met5", 2933.1, 114.24],
-    ["met5", 0.8, 141.44], ["met5", 2933.1, 141.44],
-    ["met5", 0.8, 168.64], ["met5", 2933.1, 168.64],
-    ["met5", 0.8, 195.84], ["met5", 2933.1, 195.84],
-    ["met5", 0.8, 223.04], ["met5", 2933.1, 223.04],
-    ["met5", 0.8, 250.24], ["met5", 2933.1, 250.24],
-    ["met5", 0.8, 277.44], ["met5", 2933.1, 277.44],
-    ["met5", 0.8, 304.64], ["met5", 2933.1, 304.64],
-    ["met5", 0.8, 331.84], ["met5", 2933.1, 331.84],
-    ["met5", 0.8, 359.04], ["met5", 2933.1, 359.04],
-    ["met5", 0.8, 386.24], ["met5", 2933.1, 386.24],
-    ["met5", 0.8, 413.44], ["met5", 2933.1, 413.44],
-    ["met5", 0.8, 440.64], ["met5", 2933.1, 440.64],
-    ["met5", 0.8, 467.84], ["met5", 2933.1, 467.84],
-    ["met5", 0.8, 495.04], ["met5", 2933.1, 495.04],
-    ["met5", 0.8, 522.24], ["met5", 2933.1, 522.24],
-    ["met5", 0.8, 549.44], ["met5", 2933.1, 549.44],
-    ["met5", 0.8, 576.64], ["met5", 2933.1, 576.64],
-    ["met5", 0.8, 603.84], ["met5", 2933.1, 603.84],
-    ["met5", 0.8, 631.04], ["met5", 2933.1, 631.04],
-    ["met5", 0.8, 658.24], ["met5", 2933.1, 658.24],
-    ["met5", 0.8, 685.44], ["met5", 2933.1, 685.44],
-    ["met5", 0.8, 712.64], ["met5", 2933.1, 712.64],
-    ["met5", 0.8, 739.84], ["met5", 2933.1, 739.84],
-    ["met5", 0.8, 767.04], ["met5", 2933.1, 767.04],
-    ["met5", 0.8, 794.24], ["met5", 2933.1, 794.24],
-    ["met5", 0.8, 821.44], ["met5", 2933.1, 821.44],
-    ["met5", 0.8, 848.64], ["met5", 2933.1, 848.64],
-    ["met5", 0.8, 875.84], ["met5", 2933.1, 875.84],
-    ["met5", 0.8, 903.04], ["met5", 2933.1, 903.04],
-    ["met5", 0.8, 930.24], ["met5", 2933.1, 930.24],
-    ["met5", 0.8, 957.44], ["met5", 2933.1, 957.44],
-    ["met5", 0.8, 984.64], ["met5", 2933.1, 984.64],
-    ["met5", 0.8, 1011.84], ["met5", 2933.1, 1011.84],
-    ["met5", 0.8, 1039.04], ["met5", 2933.1, 1039.04],
-    ["met5", 0.8, 1066.24], ["met5", 2933.1, 1066.24],
-    ["met5", 0.8, 1093.44], ["met5", 2933.1, 1093.44],
-    ["met5", 0.8, 1120.64], ["met5", 2933.1, 1120.64],
-    ["met5", 0.8, 1147.84], ["met5", 2933.1, 1147.84],
-    ["met5", 0.8, 1175.04], ["met5", 2933.1, 1175.04],
-    ["met5", 0.8, 1202.24], ["met5", 2933.1, 1202.24],
-    ["met5", 0.8, 1229.44], ["met5", 2933.1, 1229.44],
-    ["met5", 0.8, 1256.64], ["met5", 2933.1, 1256.64],
-    ["met5", 0.8, 1283.84], ["met5", 2933.1, 1283.84],
-    ["met5", 0.8, 1311.04], ["met5", 2933.1, 1311.04],
-    ["met5", 0.8, 1338.24], ["met5", 2933.1, 1338.24],
-    ["met5", 0.8, 1365.44], ["met5", 2933.1, 1365.44],
-    ["met5", 0.8, 1392.64], ["met5", 2933.1, 1392.64],
-    ["met5", 0.8, 1419.84], ["met5", 2933.1, 1419.84],
-    ["met5", 0.8, 1447.04], ["met5", 2933.1, 1447.04],
-    ["met5", 0.8, 1474.24], ["met5", 2933.1, 1474.24],
-    ["met5", 0.8, 1501.44], ["met5", 2933.1, 1501.44],
-    ["met5", 0.8, 1528.64], ["met5", 2933.1, 1528.64],
-    ["met5", 0.8, 1555.84], ["met5", 2933.1, 1555.84],
-    ["met5", 0.8, 1583.04], ["met5", 2933.1, 1583.04],
-    ["met5", 0.8, 1610.24], ["met5", 2933.1, 1610.24],
-    ["met5", 0.8, 1637.44], ["met5", 2933.1, 1637.44],
-    ["met5", 0.8, 1664.64], ["met5", 2933.1, 1664.64],
-    ["met5", 0.8, 1691.84], ["met5", 2933.1, 1691.84],
-    ["met5", 0.8, 1719.04], ["met5", 2933.1, 1719.04],
-    ["met5", 0.8, 1746.24], ["met5", 2933.1, 1746.24],
-    ["met5", 0.8, 1773.44], ["met5", 2933.1, 1773.44],
-    ["met5", 0.8, 1800.64], ["met5", 2933.1, 1800.64],
-    ["met5", 0.8, 1827.84], ["met5", 2933.1, 1827.84],
-    ["met5", 0.8, 1855.04], ["met5", 2933.1, 1855.04],
-    ["met5", 0.8, 1882.24], ["met5", 2933.1, 1882.24],
-    ["met5", 0.8, 1909.44], ["met5", 2933.1, 1909.44]
-]
