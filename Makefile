@@ -464,11 +464,11 @@ SIGNOFF_OPTIONS ?=
 
 .PHONY: signoff-base signoff-eco
 
+# SIGNOFF_JOBS = 2 runs the two side by side.
+SIGNOFF_JOBS ?= 1
+
 signoff: views eco-views eco-synth
-	status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-base signoff-eco
 
 signoff-base:
 	status=0; \
