@@ -379,9 +379,7 @@ ECO_RTL_FILES = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(
 ECO_RESULTS = $(abspath $(ECO_BUILD))/results/sky130hd/asrc/base
 ECO_WORK = $(ECO_BUILD)/work
 
-.PHONY: eco eco-source eco-synth eco-route eco-final eco-views eco-paths eco-picture
-
-eco: eco-views
+.PHONY: eco-source eco-synth eco-route eco-final eco-views eco-check-views eco-paths eco-picture
 
 eco-source: $(ECO_DESIGN)
 
@@ -440,6 +438,10 @@ eco-paths:
 	mkdir -p $(ECO_BUILD)/paths
 	$(foreach corner,$(ECO_PATH_CORNERS),$(call eco_paths,$(ECO_RESULTS)/6_final.odb,$(corner),f48,$(ECO_PATH_SPEF_$(corner)),$(ECO_BUILD)/paths/$(corner).txt))
 	python3 scripts/eco_paths.py $(ECO_BUILD)/paths/ss.txt $(ECO_BUILD)/paths/ff.txt
+
+# The hand-off views' checks on the ECO's database
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory check-views BUILD=$(ECO_BUILD) MACROS=$(MACROS)
 
 # The ECO's corner of the layout with its nets highlighted
 ECO_PICTURE_AREA = 0 280 520 640
