@@ -379,7 +379,7 @@ ECO_RTL_FILES = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(
 ECO_RESULTS = $(abspath $(ECO_BUILD))/results/sky130hd/asrc/base
 ECO_WORK = $(ECO_BUILD)/work
 
-.PHONY: eco-source eco-synth eco-route eco-final eco-views eco-check-views eco-paths eco-picture
+.PHONY: eco-source eco-synth eco-route eco-final eco-views eco-check-views eco-paths eco-picture eco-cell-kinds
 
 eco-source: $(ECO_DESIGN)
 
@@ -443,6 +443,11 @@ eco-paths:
 eco-check-views: eco-views
 	$(MAKE) --no-print-directory check-views BUILD=$(ECO_BUILD) MACROS=$(MACROS)
 
+# The ECO database's cells by kind. The used spares keep their names and count
+# as spares.
+eco-cell-kinds: $(ECO_RESULTS)/6_final.def
+	python3 scripts/cell_kinds.py --def $<
+
 # The ECO's corner of the layout with its nets highlighted
 ECO_PICTURE_AREA = 0 280 520 640
 
@@ -493,7 +498,7 @@ signoff-eco:
 	signoff run signoff/asrc_aes_polarity.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory check-synth-log BUILD=$(ECO_BUILD) || status=1; \
 	$(MAKE) --no-print-directory -k -f tools/checks.mk checks timing-table \
-	  RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(ECO_BUILD)/checks DESIGN_JSON=$(ECO_DESIGN) \
+	  RESULTS=$(ECO_BUILD)/results/sky130hd/asrc/base CHECKS_DIR=$(ECO_BUILD)/checks DESIGN_JSON=$(ECO_DESIGN) \
 	  TIMING_TABLE=runs/timing_table_1_2.rst \
 	  CHECK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  CHECK_SPEF_SS=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
