@@ -585,3 +585,164 @@ overflow"; the cases marked with a run were found in the runs themselves.
        figure in ``signoff/pending``; detailed routing, DRC and LVS are
        clean.
      - Global route of the release layout
+
+Release 1.2: AES3 word-clock polarity
+-------------------------------------
+
+AES3 receivers mark channel A, which the block numbers 2L on line L, with
+lrclk high, and release 1.1 took their data with the I2S polarity. Release 1.2
+takes aes_lrclk inverted when INPUT_CTRL.SOURCE is AES3, as a metal-only
+change on release 1.1's database (run record "Release 1.2 ECO"). The change
+was worked through against the new requirement, the interface, the
+specification's input capture and FIFO sections and the RTL of input capture,
+the FIFO, the bit-clock mux, the resets and the register access. Four cases
+were followed cycle by cycle: a source switch in each direction, in_rst_n
+alone in mid-traffic with an access right after it, the frame count across
+both, and the bit-clock mux switching under capture.
+
+E-2 and E-3 were confirmed with a bench of input capture alone, in a scratch
+copy, which switched the source 4,096 times in each direction at every stop
+bit of the old source and every start bit of the new one, and with directed
+top-level runs. The scratch bench is not in the repository; the top-level
+cases are now part of ``+test=aes_polarity``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E-1
+     - An AES3 receiver that sends channel A with lrclk high, on release
+       1.1: channel 2L carries channel B of receiver frame k and channel
+       2L + 1 channel A of frame k + 1, and the frame is written when lrclk
+       falls, so left and right are swapped and half a frame apart.
+     - high
+     - aes_lrclk is taken inverted ahead of the lrclk sampling flop, so a
+       stored level is always in its own source's polarity. In the layout,
+       the inverter that synthesis put behind the word clock's input buffer
+       is bypassed; no spare is needed.
+     - ``+test=aes_polarity``: each output channel must carry its own input
+       tone, all eight the same input instant within 0.05 frames, and
+       FRAME_COUNT must step once a frame at the end of the second slot. On
+       release 1.1's RTL every AES3 window fails ("FRAME_COUNT steps from
+       198 to 199 between the two slots of a frame", "output channel 0
+       carries the tone of input channel 1").
+   * - E-2
+     - I2S stops in its second slot (last sampled level 1) and AES3 starts
+       inside its first (level 0). At the second edge of the new bit clock
+       ``lrclk_last`` still holds the I2S level, which looks like a falling
+       lrclk: ``framed`` is set one edge after the source change cleared it,
+       the slot position restarts mid-slot, and the next frame carries
+       broken samples in channels 0, 2, 4 and 6 (0xB00064 written as
+       0x003400). AES3 to I2S is the same with the levels the other way.
+       In automatic mode the restart mutes for 73 to 78 output frames and
+       nothing reaches the output. In manual mode nothing is muted, and one
+       output frame per such switch is off by up to full scale.
+     - medium
+     - A source change loads ``lrclk_last`` with 0, as reset does, so the
+       second edge can only show a false rising lrclk. This is logic only:
+       a spare buffer takes up the registered select, a spare mux compares
+       it with the select, and a second mux in front of ``lrclk_last``.
+     - ``+test=aes_polarity`` times its switches from the old source's bit
+       position: FRAME_COUNT must not step at the new source's first lrclk
+       fall, and in manual mode each of 46 output frames after I2S to AES3
+       must hold the new source's levels on all eight channels or on none.
+       On the polarity change alone: "output frame 36 channel 0 is 919a1d in
+       a frame of the new source, sent 399999". The input capture bench
+       failed 992 of 1,024 switches of this kind in each direction, and
+       passed all 8,192 with the fix.
+   * - E-3
+     - The old source's last sampled edge is the first bit after its lrclk
+       fall (1 switch in 64). The fall is seen at the first edge of the new
+       clock, ``framed`` is still 1, and the old source's last frame is
+       written there, off the new source's frame grid. That count starts
+       the loop's rate measurement, whose eight intervals then span eight
+       to nine frames, so the starting ratio is up to 11% low.
+     - low
+     - The frame write at the first edge after a source change is held off
+       by the same comparison: a spare inverter and NOR gate hold
+       ``framed`` low for its loads there, and a spare buffer drives the
+       FIFO's write enables. The frame belongs to the old source, which the
+       restart discards anyway.
+     - ``+test=aes_polarity``: after a switch that stops the old source on
+       the bit after its lrclk fall, RATIO_NOW read after the next NCO load
+       must lie within 1% of 4 fin/fout. On the polarity change alone it was
+       5.0% low (I2S to AES3) and 6.4% low (AES3 to I2S).
+   * - E-4
+     - INPUT_CTRL written with AES3 in the first hclk cycle after in_rst_n
+       rises, the natural step since in_rst_n returns the source to I2S. The
+       interface promised ERROR only while in_rst_n is asserted; the slave
+       refuses INPUT_CTRL until BUS_STATUS.IN_RESET clears, up to three hclk
+       cycles after the release, and a bench written from the interface would
+       expect the write to be taken.
+     - low
+     - No change to the RTL. The interface's table of requests that meet
+       gives the outcome, and the same for dsp_rst_n, and the outcome of a
+       read of another dsp-side register during in_rst_n.
+     - ``+test=aes_polarity`` and ``+test=resets`` write INPUT_CTRL in the
+       first cycle after in_rst_n; the response may be either, and its
+       effect must match it. The read values during in_rst_n (FRAME_COUNT
+       0, STATUS restart bits) rest on reasoning and are not checked by the
+       bench.
+   * - E-5
+     - While writing ``+test=aes_polarity``: the bench's source model reset
+       its tone settings at time zero after the test had set them, so
+       ``+test=workload``, ``+test=switches`` and the first two windows of
+       ``+test=resets`` sent silence, and the tone check passed on zeros.
+       The power figure of release 1.1 comes from that silent workload.
+     - medium
+     - The source model sets its tone settings where they are declared, and
+       the tone check fails on a channel that was sent no tone. Release 1.1's
+       bench (``tb/``) stays as it was; the fix is in the ECO's patch.
+     - The tone check on the old source model stops at "I2S in F48: no tone
+       was sent on channel 0". With real tones ``+test=resets`` and
+       ``+test=switches`` fail on release 1.1's RTL in their AES3 windows.
+   * - E-6
+     - The top-level bench does not run in the four-state simulator: every
+       run stops at 2,963 ns with "dsp clock mux shows branch 0, expected
+       1", since the clock gates' enables have no reset and stay unknown.
+       From a random two-state start it stops at 72 ns with "mod_valid is
+       high during dsp_rst_n".
+     - low
+     - Open, not looked into. The four-state check of the control outputs
+       after reset (``make -f tools/sim.mk xcheck``) has its own bench and
+       passes, and sign-off's gate simulation runs the bench from three
+       random starts and all ones.
+     - None yet
+   * - E-7
+     - With E-3 mended, the retimed AES select reaches the FIFO's write side
+       through the frame write. The constraints' aes_select exception, a
+       12 ns bound from the select's block bit into the input bit-clock
+       domains, then covers 989 endpoints in f48 and f44 where its reason
+       names 199 (line samples, shift registers and framing flops), and
+       its shift counterpart 1,003 where it names 213.
+     - low
+     - The exception holds for the new endpoints for the same reason: the
+       select changes only while the input bit clock stands still. The
+       paths meet the bound (+0.865 ns at ss), and the ECO's sign-off
+       configuration lists the crossing with that reason. The constraints
+       stay release 1.1's, so that ``make`` rebuilds its database, and the
+       reason text and the count's bounds follow at the next change of the
+       base layers. Open in ``signoff/pending``.
+     - ``make -f tools/checks.mk exception-counts`` on the ECO's database
+       fails on both groups.
+
+Cases that work out:
+
+- The frame count across in_rst_n alone restarts at 0 on both sides of the
+  FIFO together with the history index and the loop, and no frame is written
+  before the read side runs. Across a source switch the FIFO is not
+  restarted, so F and the history index run on, and the restarted loop loads
+  its phase from the running count.
+- dsp_rst_n alone with AES3 kept: capture comes out of reset with both lrclk
+  levels 0, which after the inversion is channel 2L, so only a false rising
+  lrclk is possible, as after in_rst_n.
+- The bit-clock mux changes ``aes`` only while the input bit clock is
+  stopped, half a bit period before the first edge of the new branch, so
+  every capture edge sees the select of the clock that it comes from. The
+  first edge of the new source is the only mixed one; it is where E-2 and
+  E-3 start.

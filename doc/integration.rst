@@ -314,7 +314,9 @@ Hand-off views
 --------------
 
 ``make views`` runs the flow through to the final routed database and writes
-the hand-off views from it into ``build/flow/views/``.
+the hand-off views from it into ``build/flow/views/``. Those are release
+1.1's. ``make eco-views`` then applies the ECO to that database and writes
+release 1.2's views, the same files, into ``build/eco/views/``.
 
 =======  ===================================================  ==================================================
 View     Files                                                Content
@@ -346,16 +348,42 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-These notes describe the views of release 1.1, commit d709aa3, which is the
-hand-off: the floorplan, spare cells and dsp tree of 1.1 on the netlist frozen
-for release 1.0, in the layout that commit 99bdf1d builds (the later commits
-change records and documents only). From a clean checkout the whole sign-off
-passes at commit 99bdf1d with ``--record`` and at commit d709aa3 with the
-release bars (SIGNOFF PASS, DRC and LVS included), and the project's own
-checks pass on each run's parasitics (run record "Global routing overflow",
-sections Whole sign-off of commit 99bdf1d and Release 1.1). Release 1.0,
-commit 749e262, remains buildable from its own commit, and its figures are
-given in the README beside these.
+These notes describe the views of release 1.2, which is the hand-off:
+release 1.1's layout with a metal-only change of input capture on top (run
+record "Release 1.2 ECO"). ``make eco-views`` writes them from the ECO's
+database into ``build/eco/views/``, with the same files as ``make views``
+writes for release 1.1 into ``build/flow/views/``. From a clean checkout of
+commit d1d13ce, ``make signoff`` with ``--record`` passed on both
+configurations, release 1.1's and the ECO's, and every own check of both
+passed on its own run's parasitics; ``make eco-check-views`` then passed on
+the ECO's views (models within 7.5 ps of the routed database). Release 1.1,
+commit d709aa3, and release 1.0, commit 749e262, stay buildable from their
+own commits. The figures below are those of the ECO's database, which keeps
+1.1's clock trees and port timing.
+
+What changed at the ports in release 1.2:
+
+- aes_lrclk is taken inverted: channel 2L of line L comes from the slot with
+  aes_lrclk high, as AES3 receivers send channel A, and a frame is complete
+  at the end of the lrclk-low slot ("ASRC block interface", section Serial
+  audio inputs). Release 1.1 took the I2S polarity for both sources. The I2S
+  input and every other port behave as in release 1.1.
+- After a source change the first frame written is the first whole frame of
+  the new source. In manual ratio mode release 1.1 could pass one output
+  frame with broken samples in channels 0, 2, 4 and 6 after a switch
+  (design review E-2).
+- In the timing models only the aes_lrclk arcs move: the inversion exchanges
+  their rise and fall tables, by up to 0.155 ns at ss and 0.014 ns at ff
+  (setup at ss 2.78 ns where 1.1 gave 2.65 ns, at the smallest slew). Every
+  other arc is within 3.2 ps of release 1.1's.
+
+Sign-off's frozen check compares the ECO's layout with release 1.1's. Every
+cell, fill and tap cell stands where it stood (base layers: 0 changes), the
+ports, pin shapes, pin order, outline and clock tree are unchanged, and so
+are via4 and met5. The change takes the masks of met1 to met4 and of the
+vias between them, on 16 nets, and li1 and mcon at 13 contacts, since the
+cells' pins are on li1 and each spare output that the change wires needs a
+contact (``signoff/pending``, eco_contact_layers).
 
 Every dsp tree sink lies 3.10 to 3.37 ns after the PLL pin in F48, 3.12 to
 3.39 ns in F44 and 3.12 to 3.39 ns after the scan_clk pin in shift, with

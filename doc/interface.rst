@@ -47,21 +47,36 @@ mod_ready           in    1       east         modulator ready (dsp_clk)
 Serial audio inputs
 -------------------
 
-Each of the four lines carries two channels: line L gives channel 2L in the
-slot with lrclk low and channel 2L + 1 in the slot with lrclk high. A slot is
-32 bit-clock cycles, so a frame is 64, and holds a 24-bit sample MSB first.
-Data are sampled on the rising edge of the bit clock.
+Each of the four lines carries two channels, one in each slot of a frame. A
+slot is 32 bit-clock cycles, so a frame is 64, and holds a 24-bit sample MSB
+first. Data are sampled on the rising edge of the bit clock. The two sources
+differ in the level of lrclk that marks channel 2L of line L and in the
+position of the MSB:
 
-- I2S (i2s_*): the sample's MSB follows one bit-clock cycle after lrclk
-  changes (standard I2S).
-- AES3 receiver (aes_*): the MSB is in the first bit-clock cycle after lrclk
-  changes (left-justified).
+==================  ====================  =====================  ===========================================
+Source              Channel 2L            Channel 2L + 1         MSB
+==================  ====================  =====================  ===========================================
+I2S (i2s_*)         lrclk low             lrclk high             one bit-clock cycle after lrclk changes
+                                                                 (standard I2S)
+AES3 receiver       lrclk high            lrclk low              in the first bit-clock cycle after lrclk
+(aes_*)                                                          changes (left-justified)
+==================  ====================  =====================  ===========================================
 
 Bits after the 24th in a slot are ignored. A frame is complete at the end of
-its lrclk-high slot and is written to the FIFO on the bit-clock edge where
-lrclk is first seen low again. Only the source selected by INPUT_CTRL.SOURCE
-is captured. A frame that finds the FIFO full is dropped and raises the
-FIFO_OVERRUN event.
+its channel 2L + 1 slot and is written to the FIFO on the bit-clock edge where
+the lrclk level of channel 2L is first seen again. Only the source selected by
+INPUT_CTRL.SOURCE is captured. After reset, after in_rst_n and after a source
+change, the first frame written is the first whole frame of the selected
+source, so a frame that the old source completes while the bit-clock mux
+switches is not written. A frame that finds the FIFO full is dropped and
+raises the FIFO_OVERRUN event.
+
+Releases 1.1 and earlier took the AES3 input with the I2S polarity, channel
+2L from the slot with aes_lrclk low. With a receiver that marks channel A
+with lrclk high, as AES3 receivers do, channel 2L then carried channel B of
+one receiver frame and channel 2L + 1 channel A of the next, so left and right
+were swapped and half a frame apart. Release 1.2 takes aes_lrclk inverted.
+The I2S input is unchanged.
 
 Modulator port
 --------------
@@ -179,6 +194,12 @@ Half-band RW and R port on one hb_ram address   Never: the pair read uses both p
 Status read during a reset of its domain        ERROR, no effect.
 Access in the first hclk cycle after hresetn    Taken normally.
 rises
+Access to INPUT_CTRL in the first hclk cycles   ERROR without effect while BUS_STATUS.IN_RESET still
+after in_rst_n rises                            reads 1 (at most three hclk cycles), taken after that.
+                                                The same holds for every dsp-side access after dsp_rst_n
+                                                rises, with BUS_STATUS.DSP_RESET.
+Read of another dsp-side register while         Taken. FRAME_COUNT reads 0, and STATUS shows the restart
+in_rst_n is asserted                            (RESTARTING, MUTED, SWITCHING set).
 Family write during a dsp clock mux switch      The mux finishes the switch in progress, then follows the
                                                 new value.
 Source write during a bit-clock mux switch      As for the family.

@@ -69,11 +69,23 @@ bit clock behind the bit-clock mux and writes each complete frame (8 x 24
 bits) into an asynchronous FIFO of four frames. The frame format is given in
 "ASRC block interface", section Serial audio inputs.
 
+Input capture samples lrclk and the data lines of the selected source on
+every edge of the bit clock behind the bit-clock mux, and compares each lrclk
+level with the one before it to find the slots. The AES3 word clock is
+inverted ahead of its sampling flop, so the sampled level is 0 in the slot of
+channel 2L for both sources. A frame is written where the level falls back
+to 0, and only once a whole frame has been seen since reset or since the
+source changed. A source change therefore loads the previous level with 0, as
+reset does, so that the first level of the new source can only look like a
+rising lrclk, and the first edge of the new bit clock writes no frame, since
+its samples are still the old source's (design review E-2 and E-3).
+
 The FIFO's write pointer is a 10-bit Gray count of the frames written. It is
 synchronized to dsp_clk through two flops and converted to binary every cycle,
 and that value is the input frame count F used by the ratio loop. Frames are
 numbered from 1 after a restart, so F is also the number of the newest
-complete frame. The read side compares the pointers in binary, and the
+complete frame. A source or family change restarts the loop but not the FIFO,
+so F runs on across it. The read side compares the pointers in binary, and the
 occupancy is their difference modulo 1024.
 
 Four frames are ample for the half-band unit's read rate. The half-band unit
@@ -763,6 +775,12 @@ cluster). The tie cell is ``spare_<place>_<cluster>_tie`` and its net
 unit by name and master. The clusters take 2,432 um2, 0.04% of the core.
 ``make cell-kinds`` counts the cells of the final database by kind (logic,
 spare cells and their ties, taps, fill and antenna diodes).
+
+Release 1.2 wires six spares of the input clusters for its change of input
+capture: in ``spare_input_2`` the buffer, the mux, one inverter, one NOR gate
+and the buf_4, and in ``spare_input_1`` the mux (run record "Release 1.2
+ECO"). The other 318 are free, among them every spare of the other 24
+clusters.
 
 There are no spare flip-flops. A flop with its clock pin tied is an
 unclocked register, which the timer's setup check reports and sign-off does

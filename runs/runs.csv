@@ -44,3 +44,7 @@ tree_t10_light_gate_parts,72b1167,partial sign-off (slack electrical clocks pass
 tree_t10_clkbuf8_under_012,72b1167 (variant: clkbuf_8 under 0.12 pF),ECO (trial; dsp tree read on the ECO's extraction: shift 3.11 to 3.45 ns; not kept),,,,,18,,,
 release_1_1_record,99bdf1d,whole sign-off through make signoff with --record (SIGNOFF PASS 29 checks; every own check passed: clock table f48 3.10 to 3.37 ns and shift 3.12 to 3.39 ns),0.563,0.619,0.000,0.147,20,0,389930,
 release_1_1,d709aa3,whole sign-off through make signoff with --release (SIGNOFF PASS 30 checks; own checks passed; layout of 99bdf1d),0.563,0.619,0.000,0.147,20,0,389930,
+eco_polarity_spare_inverter,514264d (variant: the polarity alone on spare inverter spare_input_1_0),ECO routing of 3 nets with every other wire held (0 router violations; 642 um; not signed off),,,,,26,,,
+eco_nor_aoi_no_buffers,514264d (variant: polarity on the spare inverter; comparison as NOR and AND-OR-invert; no spare buffers),partial sign-off (electrical failed: 1.591 ns and 92.6 fF on the frame enable net; 0.956 ns on the word clock; 0.835 ns on aes_last; slack passed),,,,,15,,,
+eco_kept,514264d,partial sign-off (timing and logic groups passed; crossings after the ECO's entry),0.563,,,0.147,20,,,
+release_1_2_record,d1d13ce,whole sign-off of both configurations through make signoff with --record (SIGNOFF PASS: ECO 30 checks; 1.1 29; every own check of both passed),0.563,0.619,0.000,0.147,20,0,389930,

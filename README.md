@@ -16,61 +16,51 @@ routed database.
 
 ## Status
 
-**Release 1.1, commit d709aa3, is the signed-off release.** From a clean
-checkout, `make signoff SIGNOFF_OPTIONS=--release` at commit d709aa3 gave
-**SIGNOFF PASS** with the release bars (30 checks, the lock, DRC, LVS and the
-recorded figures included), and every own check of `make signoff` passed on
-that run's parasitics. Release 1.1 keeps the netlist frozen for 1.0 and
-changes the floorplan at the cause of the global-route overflow, adds 324
-spare cells for a later metal-only fix, and rebuilds the top of the dsp tree
-for the new floorplan. Its layout is the one that commit 99bdf1d builds: the
-commits after it change records and documents only, and the same checkout,
-first at commit 99bdf1d and then moved to d709aa3, rebuilt nothing. There
-`make signoff SIGNOFF_OPTIONS=--record` gave SIGNOFF PASS (29 checks; the
-record comparison is not applicable in a recording run) and recorded the
-figures in `runs/signoff.csv`, and every own check passed: the clock table
-(the dsp tree 3.10 to 3.37 ns in f48 and 3.12 to 3.39 ns from scan_clk in
-shift, 70 ps or more inside each window), the modulator port at ss and ff, the
-scan shift through all eight chains, the routed mux simulation at ss and ff on
-equal and on extracted edges, the four-state reset check and the synthesis
-log. `make check-views` passed on that layout's views (the six timing models
-within 7.5 ps of the routed database on the views' own extraction, and each
-mode's constraints read alone); `doc/integration.rst` describes them. The
-remaining global-route overflow (20 tracks) stands in `signoff/pending` as
-the project's own open item. The records are `runs/closure_overflow.rst`
-(diagnosis, floorplans, trees and these runs) and `runs/spare_cells.rst`; the
-requirement 7 table of the 1.1 layout is `runs/timing_table.rst`. The figures
-in the 1.1 column below come from the run on commit 99bdf1d; in the release
-run on d709aa3 sign-off's record check found its figures equal to the
-recorded ones, and the own checks printed the same figures.
+**Release 1.2 is release 1.1's routed database with a metal-only change of
+input capture**, built by commit d1d13ce. With INPUT_CTRL.SOURCE = AES3 the
+word clock is now taken inverted, since AES3 receivers send channel A with lrclk high, and a
+source change no longer lets a broken or early frame through
+(`doc/design_review.rst`, E-1 to E-3). The change is a patch of the sources
+(`eco/aes_lrclk_polarity.patch`) and a scripted change of 1.1's database on
+six spare cells of the input clusters, with 16 nets routed again and every
+other wire, cell, fill and tap of 1.1 kept. From a clean checkout of commit
+d1d13ce, `make signoff SIGNOFF_OPTIONS="--record -j 4" SIGNOFF_JOBS=2` gave
+SIGNOFF PASS on both configurations (release 1.1's with 29 checks, the ECO's
+with 30, its frozen check included) and every own check of both passed, and
+`make eco-check-views` passed on the ECO's views. The detail is in the
+run record `runs/eco_aes_polarity.rst`; `doc/integration.rst` gives what
+changed at the ports and which masks differ from 1.1.
 
-**Release 1.0, commit 749e262, stays buildable from its own commit.** From a
-clean checkout of it `make signoff SIGNOFF_OPTIONS=--release` gave SIGNOFF
-PASS with the release bars (30 checks), and the project's own checks passed
-(`runs/closure_signoff.rst`).
+**Release 1.1 (commit d709aa3) and release 1.0 (commit 749e262) stay
+buildable from their own commits.** `rtl/`, `tb/`, `constraints/` and
+`flow/` are still release 1.1's, so `make` builds 1.1's database exactly (the
+clean checkout of the 1.2 run rebuilt its DEF identically), and sign-off of
+1.1 is `signoff/asrc.toml`, of 1.2 `signoff/asrc_aes_polarity.toml`.
 
-| Target | Limit | Release 1.0 (749e262) | Release 1.1 (d709aa3, layout of 99bdf1d) |
-|---|---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` (d709aa3); 29 with `--record` (99bdf1d) |
-| Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 | 5,738,787 um2 |
-| Setup slack at ss_100C_1v60, every mode | >= 0 | +0.675 ns | +0.563 ns |
-| Hold slack, every corner | >= 0 | +0.063 ns (ff_n40C_1v95) | +0.147 ns (ff_n40C_1v95) |
-| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns, own margin 50 ps | f48 3.05 to 3.43, f44 3.09 to 3.47 ns, skew 0.38 ns | f48 3.10 to 3.37, f44 3.12 to 3.39 ns, skew 0.27 ns |
-| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns, own margin 50 ps | 3.07 to 3.45 ns, skew 0.38 ns | 3.12 to 3.39 ns, skew 0.27 ns |
-| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.26 ns, hclk 1.30 ns; in shift 3.28 ns (bit clock) and 2.75 ns (hclk) | bit clock 2.32 ns, hclk 1.05 ns; in shift 3.33 ns (bit clock) and 2.42 ns (hclk) |
-| Global-route overflow (project's goal for 1.1) | 0 tracks | 1,013 tracks | **20 tracks, missed** (16 after the stage's repair) |
-| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.781 ns, hold +0.259 ns | setup +1.312 ns, hold +0.243 ns (f48); +1.682 and +0.253 ns (f44) |
-| Static IR drop, 4 mW an SRAM | <= 3% | passed (estimate: typical SRAM view) | 0.28% (estimate: typical SRAM view) |
-| Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed, equal rise and fall delays | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) |
-| Requirement 6 with extracted rise and fall delays | no switching pulse narrower than the steady phase of its polarity | dsp mux steady pll48_clk 6.496 / 5.560 ns high / low at ss (6.181 / 5.875 at ff), narrowest switching pulse the same | dsp mux steady pll48_clk 6.479 / 5.577 ns at ss (6.167 / 5.889 at ff), narrowest switching pulse the same; no miss at either mux |
-| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.47 dsp mux, 7.62 bit-clock mux (ss); 6.30 and 7.61 (ff) | 6.48 dsp mux, 7.62 bit-clock mux (ss); 6.34 and 7.61 (ff) |
-| Scan | eight balanced chains | 8 chains of 637 and 638 flops, flushed on the routed netlist | 8 chains of 637 and 638 flops, flushed on the routed netlist (scan shift passed) |
-| MAC cycles a channel-sample | <= 16 | 16 | 16 (RTL unchanged) |
-| Phase sample to output register | <= 29 cycles | 27 | 27 (RTL unchanged) |
-| Cells | planned 38,000, at most 76,000 | 24,914 synthesized (sign-off's count) | 24,914 synthesized; 35,363 placed logic cells and 324 spares |
-| Utilization | 46% at the start | 46.1% at the floorplan, 46.4% routed | 46.1% at the floorplan; cell area 389,930 um2 routed (383,868 in 1.0) |
-| Power (sign-off's estimate) | | 98.6 mW | 100.0 mW |
-| Mutants, coverage | 85% / 70%, 90% | sign-off's mutants and coverage checks passed | passed (mutants 86.7% and 85.0%, coverage 98.9% of lines and 98.3% of branches) |
+| Target | Limit | Release 1.1 (d709aa3, layout of 99bdf1d) | Release 1.2 (ECO database of d1d13ce) | Run of the 1.2 figure |
+|---|---|---|---|---|
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks (frozen included) with `--record`; 1.1's configuration 29 in the same run | release_1_2_record |
+| Frozen against 1.1 (ECO goals) | 0 cells added, removed, moved or resized; nets rerouted at most 16 |  | 0, 0, 0, 0; 16 nets; base layers, ports, pins, pin order, outline, clock tree, via4 and met5 unchanged | release_1_2_record |
+| Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 | 5,738,787 um2 | release_1_2_record |
+| Setup slack at ss_100C_1v60, every mode | >= 0 | +0.563 ns | +0.563 ns (f48; f44 +0.619, shift +1.721) | release_1_2_record |
+| Hold slack, every corner | >= 0 | +0.147 ns (ff_n40C_1v95) | +0.147 ns (ff_n40C_1v95) | release_1_2_record |
+| AES3 word clock, setup at ss and hold at ff against an input delay of 40% of the bit clock | >= 0 |  | +43.367 ns, +0.423 ns; every ECO path at least +1.719 ns and +0.518 ns | `make eco-paths` on release_1_2_record's parasitics |
+| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns, own margin 50 ps | f48 3.10 to 3.37, f44 3.12 to 3.39 ns, skew 0.27 ns | f48 3.10 to 3.37, f44 3.12 to 3.39 ns, skew 0.27 ns | own timing table (`runs/timing_table_1_2.rst`) |
+| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns, own margin 50 ps | 3.12 to 3.39 ns, skew 0.27 ns | 3.12 to 3.39 ns, skew 0.27 ns | own timing table |
+| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.32 ns, hclk 1.05 ns; in shift 3.33 and 2.42 ns | bit clock 2.32 ns, hclk 1.05 ns; in shift 3.33 and 2.42 ns | own timing table |
+| Global-route overflow (project's goal) | 0 tracks | **20 tracks, missed** (flow's global routing stage) | 20 tracks on the whole final database, against 33 for 1.1 in the same route | `make eco-route` |
+| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.312 ns, hold +0.243 ns (f48); +1.682 and +0.253 ns (f44) | setup +1.312 ns, hold +0.243 ns (f48); +1.682 and +0.253 ns (f44) | own check |
+| Static IR drop, 4 mW an SRAM | <= 3% | 0.28% (estimate: typical SRAM view) | 0.29% (estimate: typical SRAM view) | release_1_2_record |
+| Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed, equal rise and fall delays | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | own routed mux simulation |
+| Requirement 6 with extracted rise and fall delays | no switching pulse narrower than the steady phase of its polarity | steady pll48_clk 6.479 / 5.577 ns at ss (6.167 / 5.889 at ff); no miss | the same; no miss at either mux | own routed mux simulation |
+| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.48 dsp mux, 7.62 bit-clock mux (ss); 6.34 and 7.61 (ff) | 6.48 and 7.62 (ss); 6.34 and 7.61 (ff) | own routed mux simulation |
+| Scan | eight balanced chains | 8 chains of 637 and 638 flops, flushed on the routed netlist | 8 chains, flushed on the ECO's routed netlist | own scan shift |
+| MAC cycles a channel-sample, phase sample to output | <= 16, <= 29 cycles | 16, 27 | 16, 27 | release_1_2_record |
+| Cells | planned 38,000, at most 76,000 | 24,914 synthesized; 35,363 placed logic cells, 324 spares | 24,794 synthesized from the patched RTL; 35,363 placed logic cells; 6 spares wired, 318 free | release_1_2_record, `make eco-cell-kinds` |
+| Cell area, routed |  | 389,930 um2 | 389,930 um2 | release_1_2_record |
+| Power (sign-off's estimate) |  | 100.0 mW (workload of silence, design review E-5) | 102.1 mW (workload with tones) | release_1_2_record |
+| Mutants, coverage | 85% / 70%, 90% | mutants 86.7% and 85.0%, coverage 98.9% of lines and 98.3% of branches | mutants 86.7% and 85.0%, coverage 98.9% and 98.3% | release_1_2_record |
+| Bench time in sign-off's Verilator | under 40 s | 30.1 s (six runs) | 38.1 s (seven runs) | release_1_2_record |
 
 The requirement 6 figure of 6.028 ns is measured as the specification states
 the limit, with every mux cell given the mean of its rise and fall delays.
@@ -79,49 +69,32 @@ the tree's root, so a steady pll48_clk leaves the mux high longer than low;
 the row below it gives those steady phases and shows that no switch makes a
 narrower pulse (run record "Clock mux switching").
 
-Changes since release 1.0:
-
-- Floorplan: the coefficient row's outer channels keep 36 um and the centre
-  one 89.7 um, since the centre channel carried 149 nets (the AHB traffic and
-  the R ports of banks 1 and 2) against 28 and 30; the history row stands
-  34.5 um higher; the gates of the input capture and the FIFO join their
-  region. Global-route overflow fell from 1,013 to 20 tracks.
-- 324 spare cells in 27 clusters of twelve (inverters, NAND, NOR, AND-OR,
-  OR-AND, mux and buffers, inputs tied low, dont_touch), placed by unit after
-  global placement (specification, section Spare cells). The routed layout of
-  commit 99bdf1d holds 35,363 logic cells (clock tree and repair cells
-  included), 324 spare cells with their 27 tie cells, 90 antenna diodes,
-  44,280 tap cells and 370,552 fill cells besides the nine SRAMs
-  (`make cell-kinds`); the spares are 0.92% of the logic cells.
-- dsp tree: gate groups on branches from the mux, a second hub for far or
-  surplus parts, and a clock gate's light parts on a clkbuf_8, whose input
-  loads the gate half as much, with heavy parts halved; skew fell from 0.38 to
-  0.27 ns. The ECO keeps 0.15 ns of hold.
-- Constraints: the sample FIFO's dsp_clk to bit-clock bound now reaches only
-  the read pointer synchronizers, and every exception group is counted by
-  mode against what its reason names (specification, section Timing
-  exceptions; `runs/exception_counts.rst`, on the layout of commit 99bdf1d
-  with the release run's ss extraction).
-- The synthesis log is held to a list of expected warnings with their reasons
-  (`tools/synthesis_warnings.txt`), and CI fails on any other.
-- Every make step is keyed on the content of its inputs, so a new checkout
-  with a kept build folder redoes nothing.
-
 Open items:
 
-- Global routing of the 1.1 layout ends with 20 tracks of overflow on 19
-  gcell edges, one or two tracks an edge with raw tracks free, nearly all
-  under coefficient bank 1's south-east corner where the register port's
-  wires turn into the centre channel; detailed routing, DRC and LVS pass
-  (`signoff/pending`, global_route_overflow). Seven floorplans were judged at
-  global route; none reached zero.
-- Setup margin fell from +0.675 ns (1.0) to +0.563 ns: the half-band's sum
-  path from hb_ram's read capture registers into registers behind the
-  half-band gate, which now lands 0.08 ns earlier.
+- Global routing ends with 20 tracks of overflow on 19 gcell edges in the
+  flow's global routing stage, one or two tracks an edge with raw tracks free,
+  nearly all under coefficient bank 1's south-east corner; detailed routing,
+  DRC and LVS pass (`signoff/pending`, global_route_overflow). The ECO adds
+  none: a global route of the whole final database gives 33 tracks for 1.1
+  and 20 for 1.2.
+- The ECO changes 13 contacts (mcon with their li1 landings) besides met1 to
+  met4, since the cells' pins are on li1 and each wired spare output needs
+  one; `[frozen]` holds the base layers, via4 and met5 (`signoff/pending`,
+  eco_contact_layers).
+- The constraints stay 1.1's, so the reason of the aes_select exception and
+  the exception count's bounds do not name the FIFO's write side, which the
+  select now reaches: `make -f tools/checks.mk exception-counts` fails on the
+  ECO's database with 989 endpoints against 199 (`signoff/pending`,
+  eco_aes_select_exception; design review E-7).
+- Release 1.1's bench sent silence in its workload and switch runs (design
+  review E-5), so 1.1's power figure is that of a silent input; the patch
+  fixes the source model, and 1.2's figure is on real tones. The top-level
+  bench does not run in the four-state simulator (E-6).
+- The first-cycle bus access after in_rst_n is checked; the values read
+  during in_rst_n rest on reasoning (E-4).
 - The modulator port's hold at ff assumes that the modulator's clock tree
-  scales with the corner as ours does (`doc/integration.rst`).
-- Figures through the SRAMs rest on their typical timing view, derated by
-  10%.
+  scales with the corner as ours does (`doc/integration.rst`), and figures
+  through the SRAMs rest on their typical timing view, derated by 10%.
 
 ## Documents
 
@@ -144,8 +117,9 @@ Open items:
 | `tests/` | model tests, and the bench's vectors in `tests/cases/` (generated by `model/make_cases.py`) |
 | `constraints/` | the three-mode SDC |
 | `flow/` | floorplan generator, pins, power grid, scan, clock tree, ECO and view scripts for OpenROAD-flow-scripts |
+| `eco/` | release 1.2's change: the patch of the sources and the scripts of the metal-only change of 1.1's database |
 | `scripts/` | the project's own checks and timing triage |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations (release 1.1's `asrc.toml`, release 1.2's `asrc_aes_polarity.toml`, their shared part `asrc_common.toml`), the locked limits and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
 ## Tools
@@ -164,7 +138,9 @@ The landing checks, which CI runs through `.ci/run`:
     make ci
 
 They run the sign-off command on the sources (lock, design, bench, mutants),
-the model tests, the flow through placement with its log checks, the
+then apply the ECO's patch to a copy of the sources and run the ECO
+configuration's lock, design and bench checks (about a minute), the model
+tests, the flow through placement with its log checks, the
 synthesis log against its list of expected warnings, the
 equivalence of the placed netlist with the RTL, the early sign-off of the
 placed design and the floorplan check. Everything else:
@@ -173,7 +149,10 @@ placed design and the floorplan check. Everything else:
 |---|---|
 | `make` | synthesis, floorplan, placement, clock tree, routing and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
-| `make signoff` | rebuilds the design and runs the whole sign-off and the project's own checks, the synthesis log check and the routed mux simulation on equal and on extracted edges included (`SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv`) |
+| `make signoff` | rebuilds release 1.1's database and the ECO's, and runs the whole sign-off of both configurations, each followed by the project's own checks, the synthesis log check and the routed mux simulation on equal and on extracted edges included (`SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_JOBS=2` runs the two side by side) |
+| `make eco-views` | applies the ECO to release 1.1's final database (`eco-source`, `eco-route`, `eco-final`) and writes release 1.2's hand-off views into `build/eco/views/` |
+| `make eco-synth` | synthesizes the patched copy of the sources, the ECO's reference for equivalence |
+| `make eco-check-views`, `make eco-paths`, `make eco-picture` | the view checks on the ECO's views, the slack of the ECO's paths at ss and ff on sign-off's parasitics, and the picture `runs/eco_1_2.png` |
 | `make -f tools/checks.mk checks` | the clock table, the modulator port check at ss and ff, and the scan shift simulation |
 | `make -f tools/checks.mk timing-table` | the requirement 7 table, written to `runs/timing_table.rst` |
 | `make -f tools/mux.mk mux-sim-scan-in-reset` | the requirement 6 clock mux simulation on the RTL |
@@ -192,8 +171,10 @@ folder and redo nothing. The hashes of the flow's steps are kept in
 
 ## Hand-off views
 
-`make views` writes them from a clean checkout into `build/flow/views/`;
-`doc/integration.rst` says what each covers and leaves out.
+`make eco-views` writes release 1.2's from a clean checkout into
+`build/eco/views/` (`make views` writes release 1.1's into
+`build/flow/views/`); `doc/integration.rst` says what each covers and leaves
+out.
 
 | View | File |
 |---|---|
