@@ -1,5 +1,6 @@
 # Release 1.2, the metal-only ECO on release 1.1's routed database: input capture takes
-# the AES3 word clock inverted (eco/aes_lrclk_polarity.patch). The design and bench are
+# the AES3 word clock inverted, and a source change clears lrclk_last and holds off the
+# frame write (eco/aes_lrclk_polarity.patch). The design and bench are
 # the patched copy of the sources, and the synthesis of that copy is the reference for
 # equivalence.
 include = ["signoff/asrc.limits.toml", "signoff/asrc_common.toml"]
@@ -22,7 +23,7 @@ reason = "Input capture writes a frame only while the source select equals its r
 start = "build/flow/results/sky130hd/asrc/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["via4", "met5"]
-reason = "The change is made in metal only, on a spare inverter that release 1.1 placed. Cells, fill and taps stay where they are, and only the three nets whose pins change are routed again: the word clock behind its input buffer, the inverted word clock, and the tie net that the spare leaves."
+reason = "The change is made in metal only, on six spare cells that release 1.1 placed and one inverter that it bypasses. Cells, fill and taps stay where they are, and only the nets whose pins change are routed again. The cells' pins are on li1, so each wired spare output needs a new contact, and li1 and mcon change at those contacts; via4 and met5 stay as they were."
 
 # A metal-only change adds, removes, moves and resizes nothing
 [[goal]]
@@ -41,8 +42,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The word clock net behind the input buffer, the new net from the spare's output to
-# the select logic, and the spare's tie net, which loses the spare's input
+# The nets whose pins change: six new ones from the spares' outputs, the word clock and
+# the bypassed inverter's output, the source select and its inverse, aes_last,
+# lrclk_sample, framed and its buffered net, and the tie nets of the two clusters
 [[goal]]
 figure = "nets_rerouted"
 max = 16
