@@ -18,7 +18,12 @@ of release 1.1's final database, routes the touched nets with
 ``make eco-final`` and ``make eco-views`` write the database, GDS and
 hand-off views from it. ``rtl/``, ``tb/``, ``constraints/`` and ``flow/`` are
 release 1.1's, so ``make`` still builds 1.1's database, which is the ECO's
-start. Sign-off of the ECO is ``signoff/asrc_aes_polarity.toml``.
+start. Sign-off of the ECO is ``signoff/asrc_aes_polarity.toml``, which
+includes the same locked limits as release 1.1's configuration and shares its
+modes, macros, scan, structure, crossings and supply
+(``signoff/asrc_common.toml``). ``signoff validate`` reads it with "The keys,
+types and limits are valid". Its own goals hold cells added, removed, moved
+and resized at 0 and the rerouted nets at 16, the nets whose pins change.
 
 The change in the netlist
 -------------------------
