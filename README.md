@@ -18,8 +18,8 @@ routed database.
 
 **Release 1.2 is release 1.1's routed database with a metal-only change of
 input capture**, built by commit d1d13ce. With INPUT_CTRL.SOURCE = AES3 the
-word clock is now taken inverted, since AES3 receivers send channel A with lrclk high, and a
-source change no longer lets a broken or early frame through
+word clock is now taken inverted, since AES3 receivers send channel A with
+lrclk high, and a source change no longer lets a broken or early frame through
 (`doc/design_review.rst`, E-1 to E-3). The change is a patch of the sources
 (`eco/aes_lrclk_polarity.patch`) and a scripted change of 1.1's database on
 six spare cells of the input clusters, with 16 nets routed again and every
@@ -27,9 +27,9 @@ other wire, cell, fill and tap of 1.1 kept. From a clean checkout of commit
 d1d13ce, `make signoff SIGNOFF_OPTIONS="--record -j 4" SIGNOFF_JOBS=2` gave
 SIGNOFF PASS on both configurations (release 1.1's with 29 checks, the ECO's
 with 30, its frozen check included) and every own check of both passed, and
-`make eco-check-views` passed on the ECO's views. The detail is in the
-run record `runs/eco_aes_polarity.rst`; `doc/integration.rst` gives what
-changed at the ports and which masks differ from 1.1.
+`make eco-check-views` passed on the ECO's views. The detail is in the run
+record `runs/eco_aes_polarity.rst`; `doc/integration.rst` gives what changed
+at the ports and which masks differ from 1.1.
 
 **Release 1.1 (commit d709aa3) and release 1.0 (commit 749e262) stay
 buildable from their own commits.** `rtl/`, `tb/`, `constraints/` and
@@ -60,7 +60,7 @@ clean checkout of the 1.2 run rebuilt its DEF identically), and sign-off of
 | Cell area, routed |  | 389,930 um2 | 389,930 um2 | release_1_2_record |
 | Power (sign-off's estimate) |  | 100.0 mW (workload of silence, design review E-5) | 102.1 mW (workload with tones) | release_1_2_record |
 | Mutants, coverage | 85% / 70%, 90% | mutants 86.7% and 85.0%, coverage 98.9% of lines and 98.3% of branches | mutants 86.7% and 85.0%, coverage 98.9% and 98.3% | release_1_2_record |
-| Bench time in sign-off's Verilator | under 40 s | 30.1 s (six runs) | 38.1 s (seven runs) | release_1_2_record |
+| Bench time in sign-off's Verilator | under 40 s | 30.1 s (six runs, in the same run) | 38.1 s (seven runs) | release_1_2_record |
 
 The requirement 6 figure of 6.028 ns is measured as the specification states
 the limit, with every mux cell given the mean of its rise and fall delays.
