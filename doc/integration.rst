@@ -352,11 +352,12 @@ These notes describe the views of release 1.2, which is the hand-off:
 release 1.1's layout with a metal-only change of input capture on top (run
 record "Release 1.2 ECO"). ``make eco-views`` writes them from the ECO's
 database into ``build/eco/views/``, with the same files as ``make views``
-writes for release 1.1 into ``build/flow/views/``. From a clean checkout of
-commit d1d13ce, ``make signoff`` with ``--record`` passed on both
-configurations, release 1.1's and the ECO's, and every own check of both
-passed on its own run's parasitics; ``make eco-check-views`` then passed on
-the ECO's views (models within 7.5 ps of the routed database). Release 1.1,
+writes for release 1.1 into ``build/flow/views/``. Release 1.2 is commit
+9714fcd: from a clean checkout of it, ``make signoff`` with ``--release``
+passed on both configurations, release 1.1's and the ECO's, every own check
+of both passed on its own run's parasitics, and ``make eco-check-views`` then
+passed on the ECO's views (models within 7.5 ps of the routed database); the
+``--record`` run of commit d1d13ce before it gave the same figures. Release 1.1,
 commit d709aa3, and release 1.0, commit 749e262, stay buildable from their
 own commits. The figures below are those of the ECO's database, which keeps
 1.1's clock trees and port timing.

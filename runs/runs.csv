@@ -48,3 +48,4 @@ eco_polarity_spare_inverter,514264d (variant: the polarity alone on spare invert
 eco_nor_aoi_no_buffers,514264d (variant: polarity on the spare inverter; comparison as NOR and AND-OR-invert; no spare buffers),partial sign-off (electrical failed: 1.591 ns and 92.6 fF on the frame enable net; 0.956 ns on the word clock; 0.835 ns on aes_last; slack passed),,,,,15,,,
 eco_kept,514264d,partial sign-off (timing and logic groups passed; crossings after the ECO's entry),0.563,,,0.147,20,,,
 release_1_2_record,d1d13ce,whole sign-off of both configurations through make signoff with --record (SIGNOFF PASS: ECO 30 checks; 1.1 29; every own check of both passed),0.563,0.619,0.000,0.147,20,0,389930,
+release_1_2,9714fcd,whole sign-off of both configurations through make signoff with --release (SIGNOFF PASS: ECO 31 checks; 1.1 30; every own check of both passed; make eco-check-views passed),0.563,0.619,0.000,0.147,20,0,389930,
