@@ -94,7 +94,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 34,
+    "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -102,7 +102,8 @@
       "+test=fullscale",
       "+test=resets",
       "+test=switches",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=aes_polarity"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,9 +1,10 @@
 // Deserializer for the four serial audio lines of the selected source.
 // Each lrclk slot carries one 24-bit sample MSB first, starting at the first
 // bit clock after the lrclk change for AES3 and one bit clock later for I2S.
-// A frame is handed to the FIFO on the edge where lrclk is first seen low
-// again, straight from the shift registers, and only once a whole frame has
-// been seen since reset or since the source changed.
+// The AES3 receiver's lrclk is taken inverted, since it is high for channel A.
+// A frame is handed to the FIFO on the edge where the sampled lrclk is first
+// seen low again, straight from the shift registers, and only once a whole
+// frame has been seen since reset or since the source changed.
 `default_nettype none
 
 module input_capture (
@@ -26,6 +27,7 @@ module input_capture (
   logic framed;
   logic [23:0] shift [8];
 
+  logic source_kept;
   logic slot_start;
   logic [5:0] position_now;
   logic [5:0] bit_index;
@@ -37,17 +39,18 @@ module input_capture (
       lrclk_sample <= 1'b0;
       data_sample <= '0;
     end else begin
-      lrclk_sample <= aes ? aes_lrclk : i2s_lrclk;
+      lrclk_sample <= aes ? ~aes_lrclk : i2s_lrclk;
       data_sample <= aes ? aes_sd : i2s_sd;
     end
   end
 
   // Bit position within the slot
+  assign source_kept = aes == aes_last;
   assign slot_start = lrclk_sample != lrclk_last;
   assign position_now = slot_start ? 6'd0 : ((position == 6'd63) ? 6'd63 : position + 6'd1);
   assign bit_index = aes ? position_now : position_now - 6'd1;
   assign in_sample = (aes || position_now != 6'd0) && (bit_index < 6'd24);
-  assign frame_write = slot_start && !lrclk_sample && framed;
+  assign frame_write = slot_start && !lrclk_sample && framed && source_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,7 +59,10 @@ module input_capture (
       position <= 6'd63;
       framed <= 1'b0;
     end else begin
-      lrclk_last <= lrclk_sample;
+      // A source change clears the last level, as reset does, so that the new
+      // source's first level can only look like a rising lrclk. The first edge
+      // of the new bit clock writes no frame of the old source either.
+      lrclk_last <= source_kept ? lrclk_sample : 1'b0;
       aes_last <= aes;
       position <= position_now;
 

@@ -18,9 +18,11 @@ interface audio_source_if;
   int kind = 0;
   logic [23:0] table_samples [0:4095];
   int table_frames = 0;
-  real amplitude [CHANNELS];
-  real cycles_per_frame [CHANNELS];
-  real start_phase [CHANNELS];
+  // Initialized here, not in the initial block below, which could run after
+  // the test has set them at time zero.
+  real amplitude [CHANNELS] = '{default: 0.0};
+  real cycles_per_frame [CHANNELS] = '{default: 0.0};
+  real start_phase [CHANNELS] = '{default: 0.0};
   int unsigned epoch_start = 0;
 
   // progress, read by the test
@@ -31,7 +33,7 @@ interface audio_source_if;
   int unsigned start_frame = 0;
   realtime last_write_time = 0.0;
 
-  logic signed [23:0] current [CHANNELS];
+  logic signed [23:0] current [CHANNELS] = '{default: '0};
   real next_edge = 0.0;
   int position = 0;
 
@@ -84,12 +86,6 @@ interface audio_source_if;
     bclk = 0;
     lrclk = 1;
     sd = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      amplitude[c] = 0.0;
-      cycles_per_frame[c] = 0.0;
-      start_phase[c] = 0.0;
-      current[c] = '0;
-    end
     forever begin
       if (!running) begin
         if (bclk != stop_level) begin
@@ -124,10 +120,13 @@ interface audio_source_if;
         if (position == 0)
           for (int c = 0; c < CHANNELS; c++)
             current[c] = sample_of(c, frame);
-        lrclk = position >= 32;
+        // The AES3 receiver is left-justified and drives lrclk high for
+        // channel 2L, the slot that I2S sends with lrclk low.
+        lrclk = left_justified ? position < 32 : position >= 32;
         sd = bits_at(position);
       end else begin
-        lrclk = 1;
+        // idle at the level of the second slot
+        lrclk = !left_justified;
         sd = '0;
       end
     end
