@@ -185,6 +185,7 @@ module dsp_core #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_hist_ram
     sram_256x32 u_hist_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .rw_en(hist_we[bank]),
       .rw_write(1'b1),
       .rw_wmask(4'b1111),

@@ -230,6 +230,7 @@ module halfband (
 
   sram_512x32 u_hb_ram (
     .clk(clk),
+    .scan_en(scan_en),
     .rw_en(issue_rw_en),
     .rw_write(issue_write),
     .rw_wmask(4'b1111),

@@ -157,6 +157,7 @@ module polyphase #(
 
     sram_512x32 u_coef_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .rw_en(coef_rw_en[bank]),
       .rw_write(coef_rw_write[bank]),
       .rw_wmask(4'b1111),
