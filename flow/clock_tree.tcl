@@ -85,16 +85,32 @@ set_cts_config -skip_nets $skipped
 utl::report "scan_clk: [llength $far_loads] far loads on repeater chains, nets left to the chains: $skipped"
 
 # SRAM clock pins
-# They are taken off the mux output here and hung on branches of their own below.
+# Each SRAM port has a clock gate of its own in front of its pin. The gates are
+# taken off the mux output here, hung on branches of their own below, and moved
+# beside their pins, so that the gated net is a short wire into the macro.
 set ::detached_pins {}
+set ::sram_gate_nets {}
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if { [[$inst getMaster] getType] ne "BLOCK" } {
     continue
   }
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-  lappend ::detached_pins $iterm
-  $iterm disconnect
+  set gate ""
+  foreach load [[$iterm getNet] getITerms] {
+    if { [$load isOutputSignal] && [regexp {dlclkp} [[[$load getInst] getMaster] getName]] } {
+      set gate [$load getInst]
+    }
+  }
+  if { $gate eq "" } {
+    utl::error FLW 3 "SRAM clock pin [iterm_name $iterm] has no clock gate in front of it"
+  }
+  set box [$iterm getBBox]
+  $gate setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  lappend ::sram_gate_nets [[$iterm getNet] getName]
+  set gate_clock [$gate findITerm CLK]
+  lappend ::detached_pins $gate_clock
+  $gate_clock disconnect
 }
 
 # dsp_clk tree
@@ -681,13 +697,12 @@ foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 4.0)) }]
   incr index
 }
 
-# SRAM clock pins, each on a branch of its own from the SRAM hub of its half. A
-# pin within 700 um of the hub gets a clkinv_8 at the hub, which drives the wire
-# to a clkinv_8 beside the pin; a farther one gets a clkinv_16 at the hub and a
-# second clkinv_16 two thirds of the way, which drives the pin. With a clkbuf_8
-# beside the far pins as well, they landed latest of all on the tree step's
-# estimates, and the hub's clkinv_8 drove nine clkinv_16 inputs, 0.34 pF (trial
-# t3 of the run record).
+# SRAM port gates, each on a branch of its own from the SRAM hub of its half. A
+# gate within 700 um of the hub gets a clkbuf_8 at the hub, which drives the
+# wire to the gate; a farther one gets a clkinv_16 at the hub and a second
+# clkinv_16 two thirds of the way, which drives the gate. The gate takes the
+# place of the inverter that stood beside the pin in release 1.2, whose SRAM
+# pins landed 3.14 to 3.34 ns at ss, inside the registers' spread.
 set index 0
 foreach iterm $::detached_pins {
   lassign [iterm_centre $iterm] x y
@@ -697,8 +712,7 @@ foreach iterm $::detached_pins {
     $iterm connect [tree_buffer dsp_tree_sram${index}_1 clkinv_16 \
       [list [expr { ($x * 2 + $hub_x) / 3 }] [expr { ($y * 2 + $hub_y) / 3 }]] $net]
   } else {
-    set net [tree_buffer dsp_tree_sram${index}_0 clkinv_8 [list $hub_x $hub_y] $hub_net]
-    $iterm connect [tree_buffer dsp_tree_sram${index}_1 clkinv_8 [list $x $y] $net]
+    $iterm connect [tree_buffer dsp_tree_sram${index}_0 clkbuf_8 [list $hub_x $hub_y] $hub_net]
   }
   incr index
 }
@@ -795,7 +809,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set name [get_full_name $net]
-  if { [string match *_tree_* $name] || $name in $::tree_tap_nets || $name in $skipped } {
+  if { [string match *_tree_* $name] || $name in $::tree_tap_nets || $name in $skipped || $name in $::sram_gate_nets } {
     continue
   }
   set db_net [$::tree_block findNet $name]

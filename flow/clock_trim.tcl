@@ -65,6 +65,20 @@ proc antenna_cell { master } {
   return [regexp {__diode} [$master getName]]
 }
 
+# An SRAM port's clock gate, which drives the macro's pin alone, ends its branch
+# as the pin would
+proc macro_gate { inst } {
+  if { ![regexp {dlclkp} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach load [[[output_iterm $inst] getNet] getITerms] {
+    if { [$load isInputSignal] && [[[$load getInst] getMaster] getType] eq "BLOCK" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Pads in front of a group's entry, from the first to the one at the entry
 proc pads_before { entry } {
   set pads {}
@@ -85,7 +99,8 @@ proc tree_groups { } {
     }
     set leaf 0
     foreach load [[[output_iterm $inst] getNet] getITerms] {
-      if { [$load isInputSignal] && ![clock_cell [[$load getInst] getMaster]] && ![antenna_cell [[$load getInst] getMaster]] } {
+      if { [$load isInputSignal] && (![clock_cell [[$load getInst] getMaster]] || [macro_gate [$load getInst]])
+           && ![antenna_cell [[$load getInst] getMaster]] } {
         set leaf 1
         break
       }
