@@ -270,10 +270,12 @@ if {$functional} {
 
     # The retimed AES enable, held off by the branch's block bit on dsp_clk, also tells input
     # capture which lines to read and where a slot starts, so it reaches the line samples, the
-    # shift registers and the framing flops. The enable changes only while the mux output is
-    # stopped, so it is static for capture on the I2S clock. The block rises only while the AES
-    # bit clock stands still and falls only while that branch is closed, so it is static for
-    # capture on either bit clock.
+    # shift registers and the framing flops. A frame is written only while the select equals
+    # its registered copy, so through the frame write the select also reaches the sample FIFO's
+    # write side (storage write enables, write count, Gray pointer and overrun flag). The enable
+    # changes only while the mux output is stopped, and the block rises only while the AES bit
+    # clock stands still and falls only while that branch is closed. The select therefore
+    # changes only while the input bit clock stands still, and it is steady at every edge there.
     set_max_delay $max_crossing -ignore_clock_latency -fall_from [get_clocks aes_bclk] -to [get_clocks in_bclk_i2s]
     set_false_path -hold -fall_from [get_clocks aes_bclk] -to [get_clocks in_bclk_i2s]
     set_max_delay $max_crossing -ignore_clock_latency -from [get_cells u_bclk_mux.blocked_aes*] -to [get_clocks in_bclk_*]
@@ -282,7 +284,8 @@ if {$functional} {
     # Mux control in shift
     # scan_clk clocks every register but the flops of the two clock muxes, which stay on the
     # raw PLL and bit clocks. Their synchronizers and retiming flops are crossings as in the
-    # functional modes, the retimed AES enable into input capture included.
+    # functional modes, the retimed AES enable into input capture and the FIFO's write side
+    # included.
     set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {pll48_clk pll44_clk i2s_bclk aes_bclk}]
     set_max_delay $max_crossing -ignore_clock_latency -from [get_clocks {pll48_clk pll44_clk i2s_bclk aes_bclk}] -to [get_clocks scan_clk]
     set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {pll48_clk pll44_clk i2s_bclk aes_bclk}]
