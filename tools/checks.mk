@@ -140,9 +140,11 @@ scan-shift-case:
 # sign-off's ss extraction, committed in runs/exception_counts.rst. Each group
 # is timed alone against the mode without exceptions, one router session of one
 # thread a run. The target fails when a group covers nothing or more than its
-# bound in scripts/exception_counts.py.
+# bound in scripts/exception_counts.py. TABLE_RELEASE names the release of a
+# layout that another commit built, together with TABLE_COMMIT.
 EXCEPTION_COUNTS ?= runs/exception_counts.rst
 EXCEPTION_JOBS ?= 4
+TABLE_RELEASE ?=
 
 .PHONY: exception-counts exception-counts-case
 checks-cases: exception-counts-case
@@ -155,7 +157,8 @@ endef
 
 exception-counts:
 	$(exception_counts) --sdc $(SDC) --generated-by "make -f tools/checks.mk exception-counts" \
-	  --commit $(TABLE_COMMIT) --sdc-commit "$(SDC_COMMIT)" --work $(CHECKS_DIR)/exception_counts $(EXCEPTION_COUNTS)
+	  --commit $(TABLE_COMMIT) --sdc-commit "$(SDC_COMMIT)" $(if $(TABLE_RELEASE),--release $(TABLE_RELEASE)) \
+	  --work $(CHECKS_DIR)/exception_counts $(EXCEPTION_COUNTS)
 
 # The scan_out bounds widened to every output, which would also drop the hold
 # checks of the modulator and AHB outputs, so scan_out must go over its bound
