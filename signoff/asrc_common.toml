@@ -1,5 +1,4 @@
-# Modes, macros, scan, structure, crossings and supply of the asrc block, shared by the
-# release configuration and its metal-only ECO
+# Modes, macros, scan, structure, crossings and supply of the asrc block
 
 # Modes, the main one first
 [[mode]]
@@ -87,6 +86,13 @@ scheme = "other"
 from = ["u_bclk_mux.enable_aes", "u_bclk_mux.blocked_aes"]
 to = ["u_input_capture.*"]
 reason = "The retimed AES enable, held off by the branch's block, selects the lines that input capture reads. The enable changes only while the bit-clock mux output is stopped, half a bit-clock period before the first edge of the new branch. The block rises only while the AES bit clock stands still, and falls only while that branch is closed, so input capture sees no edge of it while the selection changes."
+
+# A source change also holds off the frame write at the first edge of the new bit clock
+[[crossing]]
+scheme = "other"
+from = ["u_bclk_mux.enable_aes", "u_bclk_mux.blocked_aes"]
+to = ["u_sample_fifo.*"]
+reason = "Input capture writes a frame only while the source select equals its registered copy, so the retimed AES enable, held off by the branch's block, reaches the FIFO's write side through the frame write. The enable changes only while the bit-clock mux output is stopped, half a bit-clock period before the first edge of the new branch, and the block only while the AES bit clock stands still or its branch is closed, so the write side sees no edge while the select changes."
 
 [[crossing]]
 scheme = "other"
