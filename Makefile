@@ -366,116 +366,20 @@ mux-summary-case:
 	grep "FAIL dsp clock mux, reversals: low pulse of 5.318 ns (seed 1) is narrower than the steady low phase" \
 	  $(BUILD)/mux_summary_case.txt
 
-# Release 1.2, a metal-only ECO on release 1.1's routed database. The patch in eco/
-# applies to a copy of the sources under build/eco, and the copy's synthesis with
-# the same script is the reference for equivalence. The base build stays release
-# 1.1's, since rtl/, tb/, constraints/ and flow/ do not change.
-ECO_PATCH = eco/aes_lrclk_polarity.patch
-ECO_BUILD = build/eco
-ECO_SOURCE = $(ECO_BUILD)/source
-ECO_COPIED = design.json rtl tb model doc tests
-ECO_DESIGN = $(ECO_BUILD)/design.json
-ECO_RTL_FILES = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_RESULTS = $(abspath $(ECO_BUILD))/results/sky130hd/asrc/base
-ECO_WORK = $(ECO_BUILD)/work
-
-.PHONY: eco-source eco-synth eco-route eco-final eco-views eco-check-views eco-paths eco-picture eco-cell-kinds
-
-eco-source: $(ECO_DESIGN)
-
-KEY_FILES_eco_source = $(ECO_PATCH) scripts/eco_design.py $(shell find $(ECO_COPIED) -type f | sort)
-
-$(ECO_DESIGN): $(KEYS)/eco_source.sha
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)
-	patch -p1 -d $(ECO_SOURCE) < $(ECO_PATCH)
-	python3 scripts/eco_design.py --design $(ECO_SOURCE)/design.json --prefix $(ECO_SOURCE) --output $@
-
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
-
-# The change on a copy of the base's final database. The touched nets are routed
-# with every other wire held, and their routes go into the ECO's DEF, from which
-# the flow's final stage writes the database, netlist and GDS.
-ECO_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach sram,$(SRAMS),$(MACROS)/$(sram).lef)
-KEY_FILES_eco_route = eco/aes_lrclk_polarity.tcl eco/route_held.tcl eco/global_overflow.tcl \
-	flow/global_route.tcl flow/tie_padding.tcl scripts/splice_def_nets.py
-KEY_SETTINGS_eco_route = $(ECO_LEFS)
-
-eco-route: $(ECO_RESULTS)/6_1_fill.odb
-
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(MACRO_VIEWS) $(KEYS)/eco_route.sha
-	rm -rf $(ECO_WORK)
-	mkdir -p $(ECO_WORK) $(ECO_RESULTS)
-	$(call eco_change,$<,$(ECO_WORK))
-	$(call global_overflow,$<,$(ECO_WORK)/overflow_base)
-	$(call global_overflow,$(ECO_WORK)/edited.odb,$(ECO_WORK)/overflow_eco)
-	$(call eco_route_held,$(ECO_WORK),$(ECO_LEFS))
-	python3 scripts/splice_def_nets.py --def $(ECO_WORK)/edited.def --routed $(ECO_WORK)/routed.def \
-	  --nets $(ECO_WORK)/touched.txt --output $(ECO_WORK)/eco.def
-	$(call def_to_database,$(ECO_LEFS),$(ECO_WORK)/eco.def,$@)
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(call eco_summary,$(ECO_WORK))
-
-eco-final: $(ECO_RESULTS)/6_final.def
-
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
-	$(MAKE) --no-print-directory eco-finish BUILD=$(ECO_BUILD) MACROS=$(MACROS)
-
-.PHONY: eco-finish
-eco-finish:
-	rm -f $(RESULTS)/6_final.*
-	$(FLOW_MAKE) do-6_final.sdc do-6_report do-gds
-
-# Slack of the ECO's paths in f48 at ss (setup) and ff (hold), on sign-off's parasitics
-ECO_PATH_CORNERS = ss ff
-ECO_PATH_SPEF_ss = $(abspath $(ECO_SIGNOFF_OUT))/parasitics/ss_100C_1v60.spef
-ECO_PATH_SPEF_ff = $(abspath $(ECO_SIGNOFF_OUT))/parasitics/ff_n40C_1v95.spef
-
-eco-paths:
-	mkdir -p $(ECO_BUILD)/paths
-	$(foreach corner,$(ECO_PATH_CORNERS),$(call eco_paths,$(ECO_RESULTS)/6_final.odb,$(corner),f48,$(ECO_PATH_SPEF_$(corner)),$(ECO_BUILD)/paths/$(corner).txt))
-	python3 scripts/eco_paths.py $(ECO_BUILD)/paths/ss.txt $(ECO_BUILD)/paths/ff.txt
-
-# The hand-off views' checks on the ECO's database
-eco-check-views: eco-views
-	$(MAKE) --no-print-directory check-views BUILD=$(ECO_BUILD) MACROS=$(MACROS)
-
-# The ECO database's cells by kind. The used spares keep their names and count
-# as spares.
-eco-cell-kinds: $(ECO_RESULTS)/6_final.def
-	python3 scripts/cell_kinds.py --def $<
-
-# The ECO's corner of the layout with its nets highlighted
-ECO_PICTURE_AREA = 0 280 520 640
-
-eco-picture: $(ECO_RESULTS)/6_final.def
-	$(call eco_picture,$<,$(ECO_WORK)/touched.txt,runs/eco_1_2.png,$(ECO_PICTURE_AREA))
-
-eco-views: $(ECO_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory $(ECO_BUILD)/stamps/views BUILD=$(ECO_BUILD) MACROS=$(MACROS)
-
 clean:
 	rm -rf $(BUILD)
 
-# Whole sign-off of release 1.1's layout and of the ECO, each followed by the
-# project's own checks: the synthesis log, the requirement 7 table and the
-# modulator port on sign-off's own parasitics, the scan shift through every chain,
-# the requirement 6 mux simulation on equal and on extracted edges and the
-# four-state reset check. The mux simulations of the RTL run once, with the base.
+# Whole sign-off of the layout, followed by the project's own checks: the
+# synthesis log, the requirement 7 table and the modulator port on sign-off's own
+# parasitics, the scan shift through every chain, the requirement 6 mux simulation
+# on equal and on extracted edges and the four-state reset check.
 SIGNOFF_OUT = build/signoff/asrc
-ECO_SIGNOFF_OUT = build/signoff/asrc_aes_polarity
 SIGNOFF_OPTIONS ?=
 
-.PHONY: signoff-base signoff-eco
+.PHONY: signoff-base
 
-# SIGNOFF_JOBS = 2 runs the two side by side.
-SIGNOFF_JOBS ?= 1
-
-signoff: views eco-views eco-synth
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-base signoff-eco
+signoff: views
+	$(MAKE) --no-print-directory signoff-base
 
 signoff-base:
 	status=0; \
@@ -491,23 +395,6 @@ signoff-base:
 	done; done; \
 	$(MAKE) --no-print-directory -f tools/mux.mk mux-sim-scan-in-reset mux-sim-review || status=1; \
 	$(MAKE) --no-print-directory -f tools/sim.mk xcheck || status=1; \
-	exit $$status
-
-signoff-eco:
-	status=0; \
-	signoff run signoff/asrc_aes_polarity.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) --no-print-directory check-synth-log BUILD=$(ECO_BUILD) || status=1; \
-	$(MAKE) --no-print-directory -k -f tools/checks.mk checks timing-table \
-	  RESULTS=$(ECO_BUILD)/results/sky130hd/asrc/base CHECKS_DIR=$(ECO_BUILD)/checks DESIGN_JSON=$(ECO_DESIGN) \
-	  TIMING_TABLE=runs/timing_table_1_2.rst \
-	  CHECK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	  CHECK_SPEF_SS=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
-	  CHECK_SPEF_FF=$(ECO_SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef || status=1; \
-	for corner in ss ff; do for edges in equal extracted; do \
-	  $(MAKE) --no-print-directory -f tools/mux.mk mux-sim-routed-seeds MUX_CORNER=$$corner MUX_EDGES=$$edges \
-	    MUX_RESULTS=$(ECO_RESULTS) MUX_BUILD=$(ECO_BUILD)/mux MUX_PARASITICS=$(ECO_SIGNOFF_OUT)/parasitics || status=1; \
-	done; done; \
-	$(MAKE) --no-print-directory -f tools/sim.mk xcheck DESIGN_JSON=$(ECO_DESIGN) SIM_DIR=$(ECO_BUILD)/sim || status=1; \
 	exit $$status
 
 # Checks of every landing
