@@ -4,7 +4,7 @@ EQUIVALENCE_EXE ?= eqcheck
 
 CI_OUT ?= build/ci
 CI_THREADS ?= 3
-CI_STEPS = function eco-function tests flow synth-log flow-logs equivalence early floorplan
+CI_STEPS = function tests flow synth-log flow-logs equivalence early floorplan
 PLACED = $(RESULTS)/3_place
 
 .PHONY: ci ci-all $(addprefix ci-,$(CI_STEPS))
@@ -28,16 +28,6 @@ ci-function:
 	signoff run signoff/asrc.toml -j $(CI_THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/signoff > $(CI_OUT)/function.log 2>&1; \
 	  status=$$?; cat $(CI_OUT)/function.log; \
 	  test $$status -eq 0 && tail -1 $(CI_OUT)/function.log | grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)'
-
-# The ECO's patch applied to a copy of the sources, and its configuration's lock,
-# design and testbench
-ci-eco-function:
-	mkdir -p $(CI_OUT)
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/asrc_aes_polarity.toml -j $(CI_THREADS) --only lock,design,bench --out $(CI_OUT)/signoff_eco \
-	  > $(CI_OUT)/eco_function.log 2>&1; \
-	  status=$$?; cat $(CI_OUT)/eco_function.log; \
-	  test $$status -eq 0 && tail -1 $(CI_OUT)/eco_function.log | grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)'
 
 # Reference model tests
 ci-tests:

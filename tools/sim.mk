@@ -3,7 +3,6 @@
 #   make -f tools/sim.mk run TEST=workload   one run (SEED=N, PLUSARGS=...)
 #   make -f tools/sim.mk xcheck              no control output unknown after reset
 #   make -f tools/sim.mk xcheck-fault        the same with the resets held off, which must fail
-# DESIGN_JSON names another design, such as the patched copy of the ECO (build/eco/design.json).
 
 SIM_DIR ?= build/sim
 DESIGN_JSON ?= design.json
