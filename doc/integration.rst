@@ -314,9 +314,8 @@ Hand-off views
 --------------
 
 ``make views`` runs the flow through to the final routed database and writes
-the hand-off views from it into ``build/flow/views/``. Those are release
-1.1's. ``make eco-views`` then applies the ECO to that database and writes
-release 1.2's views, the same files, into ``build/eco/views/``.
+the hand-off views from it into ``build/flow/views/``. Release 1.2's views,
+the same files, are written from a checkout of its commit 9714fcd.
 
 =======  ===================================================  ==================================================
 View     Files                                                Content
@@ -350,17 +349,16 @@ Status
 
 These notes describe the views of release 1.2, which is the hand-off:
 release 1.1's layout with a metal-only change of input capture on top (run
-record "Release 1.2 ECO"). ``make eco-views`` writes them from the ECO's
-database into ``build/eco/views/``, with the same files as ``make views``
-writes for release 1.1 into ``build/flow/views/``. Release 1.2 is commit
-9714fcd: from a clean checkout of it, ``make signoff`` with ``--release``
-passed on both configurations, release 1.1's and the ECO's, every own check
-of both passed on its own run's parasitics, and ``make eco-check-views`` then
-passed on the ECO's views (models within 7.5 ps of the routed database); the
-``--record`` run of commit d1d13ce before it gave the same figures. Release 1.1,
-commit d709aa3, and release 1.0, commit 749e262, stay buildable from their
-own commits. The figures below are those of the ECO's database, which keeps
-1.1's clock trees and port timing.
+record "Release 1.2 ECO"). Release 1.2 is commit 9714fcd, and a checkout of
+it writes them from the ECO's database, with the same files as ``make views``.
+From a clean checkout of it, ``make signoff`` with ``--release`` passed on
+both configurations, release 1.1's and the ECO's, every own check of both
+passed on its own run's parasitics, and the view checks then passed on the
+ECO's views (models within 7.5 ps of the routed database); the ``--record``
+run of commit d1d13ce before it gave the same figures. Release 1.1, commit
+d709aa3, and release 1.0, commit 749e262, also build from their own commits.
+The figures below are those of the ECO's database, which keeps 1.1's clock
+trees and port timing.
 
 What changed at the ports in release 1.2:
 
@@ -384,7 +382,7 @@ ports, pin shapes, pin order, outline and clock tree are unchanged, and so
 are via4 and met5. The change takes the masks of met1 to met4 and of the
 vias between them, on 16 nets, and li1 and mcon at 13 contacts, since the
 cells' pins are on li1 and each spare output that the change wires needs a
-contact (``signoff/pending``, eco_contact_layers).
+contact (``signoff/pending`` of commit 9714fcd, eco_contact_layers).
 
 Every dsp tree sink lies 3.10 to 3.37 ns after the PLL pin in F48, 3.12 to
 3.39 ns in F44 and 3.12 to 3.39 ns after the scan_clk pin in shift, with

@@ -25,6 +25,10 @@ modes, macros, scan, structure, crossings and supply
 types and limits are valid". Its own goals hold cells added, removed, moved
 and resized at 0 and the rerouted nets at 16, the nets whose pins change.
 
+The ``eco/`` folder, ``signoff/asrc_aes_polarity.toml`` and the ``eco-*`` and
+``signoff-eco`` targets named in this record are those of commit 9714fcd, and
+they build from a checkout of that commit.
+
 The change in the netlist
 -------------------------
 

@@ -20,24 +20,25 @@ routed database.
 metal-only change of input capture.** With INPUT_CTRL.SOURCE = AES3 the word
 clock is now taken inverted, since AES3 receivers send channel A with lrclk
 high, and a source change no longer lets a broken or early frame through
-(`doc/design_review.rst`, E-1 to E-3). The change is a patch of the sources
-(`eco/aes_lrclk_polarity.patch`) and a scripted change of 1.1's database on
-six spare cells of the input clusters, with 16 nets routed again and every
-other wire, cell, fill and tap of 1.1 kept. From a clean checkout of commit
-9714fcd, `make signoff SIGNOFF_OPTIONS="--release -j 4" SIGNOFF_JOBS=2` gave
+(`doc/design_review.rst`, E-1 to E-3). The change was a patch of the sources
+and a scripted change of 1.1's database on six spare cells of the input
+clusters, with 16 nets routed again and every other wire, cell, fill and tap
+of 1.1 kept. From a clean checkout of commit 9714fcd,
+`make signoff SIGNOFF_OPTIONS="--release -j 4" SIGNOFF_JOBS=2` gave
 SIGNOFF PASS on both configurations (release 1.1's with 30 checks, the ECO's
 with 31, its frozen check included), every own check of both passed, and
-`make eco-check-views` passed on the ECO's views; the `--record` run before it
+the view checks passed on the ECO's views; the `--record` run before it
 (commit d1d13ce) gave the same figures. The detail is in the run record
 `runs/eco_aes_polarity.rst`; `doc/integration.rst` gives what changed at the
 ports and which masks differ from 1.1.
 
-**Release 1.1 (commit d709aa3) and release 1.0 (commit 749e262) stay
-buildable from their own commits.** `rtl/`, `tb/`, `constraints/` and
-`flow/` are still release 1.1's, so `make` builds 1.1's database exactly (the
-release run's DEF is byte for byte that of a clean checkout of d709aa3), and
-sign-off of 1.1 is `signoff/asrc.toml`, of 1.2
-`signoff/asrc_aes_polarity.toml`.
+**Releases 1.2 (commit 9714fcd), 1.1 (commit d709aa3) and 1.0 (commit
+749e262) build from their own commits.** The sources now hold release 1.2's
+input capture and bench, and the constraints name what its select reaches,
+so `make` builds a new base layout from them and rebuilds no released
+database. A sign-off of an older release commit now fails its lock check on
+the bench, because that bench predates the lock (the locked bench is release
+1.2's bench with the polarity patch applied).
 
 | Target | Limit | Release 1.1 (d709aa3, layout of 99bdf1d) | Release 1.2 (ECO database of 9714fcd) | Run of the 1.2 figure |
 |---|---|---|---|---|
@@ -46,11 +47,11 @@ sign-off of 1.1 is `signoff/asrc.toml`, of 1.2
 | Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 | 5,738,787 um2 | release_1_2 |
 | Setup slack at ss_100C_1v60, every mode | >= 0 | +0.563 ns | +0.563 ns (f48; f44 +0.619, shift +1.721) | release_1_2 |
 | Hold slack, every corner | >= 0 | +0.147 ns (ff_n40C_1v95) | +0.147 ns (ff_n40C_1v95) | release_1_2 |
-| AES3 word clock, setup at ss and hold at ff against an input delay of 40% of the bit clock | >= 0 |  | +43.367 ns, +0.423 ns; every ECO path at least +1.719 ns and +0.518 ns | `make eco-paths` on release_1_2's parasitics |
+| AES3 word clock, setup at ss and hold at ff against an input delay of 40% of the bit clock | >= 0 |  | +43.367 ns, +0.423 ns; every ECO path at least +1.719 ns and +0.518 ns | release_1_2, the ECO's path timing (commit 9714fcd) |
 | dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns, own margin 50 ps | f48 3.10 to 3.37, f44 3.12 to 3.39 ns, skew 0.27 ns | f48 3.10 to 3.37, f44 3.12 to 3.39 ns, skew 0.27 ns | release_1_2, own timing table (`runs/timing_table_1_2.rst`) |
 | dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns, own margin 50 ps | 3.12 to 3.39 ns, skew 0.27 ns | 3.12 to 3.39 ns, skew 0.27 ns | release_1_2, own timing table |
 | Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.32 ns, hclk 1.05 ns; in shift 3.33 and 2.42 ns | bit clock 2.32 ns, hclk 1.05 ns; in shift 3.33 and 2.42 ns | release_1_2, own timing table |
-| Global-route overflow (project's goal) | 0 tracks | **20 tracks, missed** (flow's global routing stage) | 20 tracks on the whole final database, against 33 for 1.1 in the same route | release_1_2, `make eco-route` |
+| Global-route overflow (project's goal) | 0 tracks | **20 tracks, missed** (flow's global routing stage) | 20 tracks on the whole final database, against 33 for 1.1 in the same route | release_1_2, the ECO's global route (commit 9714fcd) |
 | Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.312 ns, hold +0.243 ns (f48); +1.682 and +0.253 ns (f44) | setup +1.312 ns, hold +0.243 ns (f48); +1.682 and +0.253 ns (f44) | release_1_2, own check |
 | Static IR drop, 4 mW an SRAM | <= 3% | 0.28% (estimate: typical SRAM view) | 0.29% (estimate: typical SRAM view) | release_1_2 |
 | Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed, equal rise and fall delays | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | release_1_2, own routed mux simulation |
@@ -58,7 +59,7 @@ sign-off of 1.1 is `signoff/asrc.toml`, of 1.2
 | Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.48 dsp mux, 7.62 bit-clock mux (ss); 6.34 and 7.61 (ff) | 6.48 and 7.62 (ss); 6.34 and 7.61 (ff) | release_1_2, own routed mux simulation |
 | Scan | eight balanced chains | 8 chains of 637 and 638 flops, flushed on the routed netlist | 8 chains, flushed on the ECO's routed netlist | release_1_2, own scan shift |
 | MAC cycles a channel-sample, phase sample to output | <= 16, <= 29 cycles | 16, 27 | 16, 27 | release_1_2 |
-| Cells | planned 38,000, at most 76,000 | 24,914 synthesized; 35,363 placed logic cells, 324 spares | 24,794 synthesized from the patched RTL; 35,363 placed logic cells; 6 spares wired, 318 free | release_1_2, `make eco-cell-kinds` |
+| Cells | planned 38,000, at most 76,000 | 24,914 synthesized; 35,363 placed logic cells, 324 spares | 24,794 synthesized from the patched RTL; 35,363 placed logic cells; 6 spares wired, 318 free | release_1_2, the ECO database's cell count (commit 9714fcd) |
 | Cell area, routed |  | 389,930 um2 | 389,930 um2 | release_1_2 |
 | Power (sign-off's estimate) |  | 100.0 mW (workload of silence, design review E-5) | 102.1 mW (workload with tones) | release_1_2 |
 | Mutants, coverage | 85% / 70%, 90% | mutants 86.7% and 85.0%, coverage 98.9% of lines and 98.3% of branches | mutants 86.7% and 85.0%, coverage 98.9% and 98.3% | release_1_2 |
@@ -81,13 +82,14 @@ Open items:
   and 20 for 1.2.
 - The ECO changes 13 contacts (mcon with their li1 landings) besides met1 to
   met4, since the cells' pins are on li1 and each wired spare output needs
-  one; `[frozen]` holds the base layers, via4 and met5 (`signoff/pending`,
-  eco_contact_layers).
-- The constraints stay 1.1's, so the reason of the aes_select exception and
-  the exception count's bounds do not name the FIFO's write side, which the
-  select now reaches: `make -f tools/checks.mk exception-counts` fails on the
-  ECO's database with 989 endpoints against 199 (`signoff/pending`,
-  eco_aes_select_exception; design review E-7).
+  one; `[frozen]` holds the base layers, via4 and met5 (`signoff/pending`
+  of commit 9714fcd, eco_contact_layers).
+- Release 1.2's constraints are 1.1's, so the reason of the aes_select
+  exception and the exception count's bounds do not name the FIFO's write
+  side, which the select now reaches (design review E-7). The constraints of
+  the sources now name it, and `make -f tools/checks.mk exception-counts`
+  passes on 1.2's database with 989 endpoints in f48 and f44 and 1,003 in
+  shift (`runs/exception_counts.rst`).
 - Release 1.1's bench sent silence in its workload and switch runs (design
   review E-5), so 1.1's power figure is that of a silent input; the patch
   fixes the source model, and 1.2's figure is on real tones. The top-level
@@ -119,9 +121,8 @@ Open items:
 | `tests/` | model tests, and the bench's vectors in `tests/cases/` (generated by `model/make_cases.py`) |
 | `constraints/` | the three-mode SDC |
 | `flow/` | floorplan generator, pins, power grid, scan, clock tree, ECO and view scripts for OpenROAD-flow-scripts |
-| `eco/` | release 1.2's change: the patch of the sources and the scripts of the metal-only change of 1.1's database |
 | `scripts/` | the project's own checks and timing triage |
-| `signoff/` | sign-off configurations (release 1.1's `asrc.toml`, release 1.2's `asrc_aes_polarity.toml`, their shared part `asrc_common.toml`), the locked limits and the pending list |
+| `signoff/` | the sign-off configuration `asrc.toml` with its modes, macros and crossings in `asrc_common.toml`, the locked limits and the pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
 ## Tools
@@ -140,21 +141,16 @@ The landing checks, which CI runs through `.ci/run`:
     make ci
 
 They run the sign-off command on the sources (lock, design, bench, mutants),
-then apply the ECO's patch to a copy of the sources and run the ECO
-configuration's lock, design and bench checks (about a minute), the model
-tests, the flow through placement with its log checks, the
-synthesis log against its list of expected warnings, the
-equivalence of the placed netlist with the RTL, the early sign-off of the
-placed design and the floorplan check. Everything else:
+the model tests, the flow through placement with its log checks, the
+synthesis log against its list of expected warnings, the equivalence of the
+placed netlist with the RTL, the early sign-off of the placed design and the
+floorplan check. Everything else:
 
 | Command | What it does |
 |---|---|
 | `make` | synthesis, floorplan, placement, clock tree, routing and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
-| `make signoff` | rebuilds release 1.1's database and the ECO's, and runs the whole sign-off of both configurations, each followed by the project's own checks, the synthesis log check and the routed mux simulation on equal and on extracted edges included (`SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv`, `SIGNOFF_JOBS=2` runs the two side by side) |
-| `make eco-views` | applies the ECO to release 1.1's final database (`eco-source`, `eco-route`, `eco-final`) and writes release 1.2's hand-off views into `build/eco/views/` |
-| `make eco-synth` | synthesizes the patched copy of the sources, the ECO's reference for equivalence |
-| `make eco-check-views`, `make eco-paths`, `make eco-picture` | the view checks on the ECO's views, the slack of the ECO's paths at ss and ff on sign-off's parasitics, and the picture `runs/eco_1_2.png` |
+| `make signoff` | rebuilds the database and the views, and runs the whole sign-off followed by the project's own checks, the synthesis log check and the routed mux simulation on equal and on extracted edges included (`SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv`) |
 | `make -f tools/checks.mk checks` | the clock table, the modulator port check at ss and ff, and the scan shift simulation |
 | `make -f tools/checks.mk timing-table` | the requirement 7 table, written to `runs/timing_table.rst` |
 | `make -f tools/mux.mk mux-sim-scan-in-reset` | the requirement 6 clock mux simulation on the RTL |
@@ -173,10 +169,9 @@ folder and redo nothing. The hashes of the flow's steps are kept in
 
 ## Hand-off views
 
-`make eco-views` writes release 1.2's from a clean checkout into
-`build/eco/views/` (`make views` writes release 1.1's into
-`build/flow/views/`); `doc/integration.rst` says what each covers and leaves
-out.
+`make views` writes them from a clean checkout into `build/flow/views/`.
+Release 1.2's views are written from a checkout of its commit 9714fcd.
+`doc/integration.rst` says what each covers and leaves out.
 
 | View | File |
 |---|---|
