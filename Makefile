@@ -317,6 +317,31 @@ congestion-map: $(RESULTS)/6_final.def
 cell-kinds: $(RESULTS)/6_final.def
 	python3 scripts/cell_kinds.py --def $<
 
+# Power of a sign-off run by unit and kind, with the SRAM ports' accesses and the
+# largest consumers. POWER_SIGNOFF_OUT and POWER_NETLIST name the run and its netlist.
+.PHONY: power-breakdown power-breakdown-case
+
+POWER_SIGNOFF_OUT ?= build/signoff/asrc
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+POWER_REPORT ?= build/power_breakdown.rst
+POWER_INPUTS = --netlist $(POWER_NETLIST) --activity $(POWER_SIGNOFF_OUT)/activity/activity.tcl \
+  --limits signoff/asrc.limits.toml --report $(POWER_SIGNOFF_OUT)/report.json --sram-lib $(SRAM_LIBS)
+
+power-breakdown:
+	mkdir -p $(dir $(POWER_REPORT))
+	python3 scripts/power_breakdown.py --instances $(POWER_SIGNOFF_OUT)/power/instances.tsv $(POWER_INPUTS) \
+	  > $(POWER_REPORT)
+
+# The total check must fail on the power file without the clock tree root's row
+POWER_CASE = build/power_case
+
+power-breakdown-case:
+	mkdir -p $(POWER_CASE)
+	awk -F'\t' '$$1 != "dsp_tree_root"' $(POWER_SIGNOFF_OUT)/power/instances.tsv > $(POWER_CASE)/instances.tsv
+	! python3 scripts/power_breakdown.py --instances $(POWER_CASE)/instances.tsv $(POWER_INPUTS) \
+	  > $(POWER_CASE)/report.rst
+	grep "^Total check: FAIL" $(POWER_CASE)/report.rst
+
 # Timing in each functional mode, and the worst paths grouped by unit
 timing: $(REPORTS)/timing_f48.txt $(REPORTS)/timing_f44.txt
 
