@@ -746,3 +746,172 @@ Cases that work out:
   every capture edge sees the select of the clock that it comes from. The
   first edge of the new source is the only mixed one; it is where E-2 and
   E-3 start.
+
+Release 2.0: clock gates on the SRAM ports
+------------------------------------------
+
+The SRAMs' typical view charges each port 13.81 pJ (512x32) or 9.59 pJ
+(256x32) on every edge of its clock, whether the port is selected or not. In
+release 1.2's sign-off power check (configuration asrc_aes_polarity, 102.07 mW
+at tt in f48 with ``+test=workload``) that made 35.88 mW. Release 2.0 puts a
+clock gate (sdlclkp_4 through the clock_gate wrapper, with scan_en on SCE) in
+front of each of the 18 port clocks, enabled by the port's own enable, and
+moves each gate beside its pin at the end of that port's branch of the dsp tree.
+
+The plan "Release 2.0 power recovery", its changes to the SRAM wrappers and
+their callers, and its changes to ``flow/clock_tree.tcl`` and
+``flow/clock_trim.tcl`` were worked through against the RTL of commit
+83038fb, the specification (sections Clocks, Resets, Memories and Clock
+trees), the interface, and the kit's views: the macros' behavioural model,
+typical Liberty and netlist, and the gate's ss_100C_1v60 Liberty. Nothing was
+simulated, synthesized or laid out for this review. Delays are Liberty
+look-ups at ss before the 5% derate, with 0.18 fF and 0.16 ohm per micron of
+wire and the port positions of the floorplan in the specification, so they are
+estimates. Release 1.2's arrivals come from its clock table (3.10 to 3.37 ns
+in f48, 3.12 to 3.39 ns in shift) and, for the SRAM pins, from the plan (3.14
+to 3.34 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P-1
+     - Every SRAM branch gains the gate as a stage. On the floorplan of the
+       specification 16 of the 18 ports lie over 700 um from the SRAM hub.
+       Their two clkinv_16 stay and the gate follows the second, so the gate
+       replaces nothing there. Its CLK to GCLK delay is 0.31 to 0.34 ns at ss
+       into the pin's 6.9 fF, and the port lands 0.30 to 0.34 ns later. The
+       two near ports (coef_ram2's RW port at about 320 um, hist_ram1's R port
+       at about 410 um) trade two clkinv_8 for a clkbuf_8 and the gate, and
+       land about 0.42 ns later. The SRAM pins move from 3.14 to 3.34 ns to
+       about 3.44 to 3.76 ns in f48. The latest lands at 3.64 ns or later
+       against 3.6, up to 0.66 ns after the earliest registers. In shift,
+       where the tree lands about 20 ps later, every port that landed after
+       3.18 ns in f48 passes 3.5 ns. The balancing only pads early groups, so
+       it cannot bring a late port back.
+     - high
+     - None in the plan. Taking one stage out of each far branch (a clkbuf_16
+       hub and one clkinv_16 driving the whole wire to the gate) still leaves
+       the ports about 0.17 ns later than in release 1.2 by the same
+       estimate, so the SRAM hubs must be fed earlier as well. The change goes
+       to layout only once the tree step's estimate puts every SRAM pin
+       within 3.05 to 3.45 ns in shift. Hold into the macros' input pins at
+       ff also loses the gate's delay there, which the flow's hold repair has
+       to take up.
+     - The tree step's report of the SRAM groups, then the clock table in
+       f48, f44 and shift and sign-off's hold check at ff on the routed
+       layout (to be run)
+   * - P-2
+     - dsp_rst_n asserted while slot_cycle is 16 to 53, at a phase where its
+       clear reaches the coefficient banks' gates 0.21 to 0.49 ns (the
+       gate's setup at ss) before the last rising edge that the dsp clock mux
+       still passes. slot_cycle returns to 0, so coef_rw_en and coef_r_en of
+       all four banks rise inside the latch's setup window. A latch that
+       closes on the changing enable can start GCLK late, and clk0 and clk1
+       get a pulse shorter than the macro's 0.978 ns minimum while csb falls
+       and the address changes. This is the case of R3-2 at the SRAM gates.
+       In release 1.2 the same reset broke only the setup of csb and the
+       address, the pulse stayed whole, and the macro's registered select had
+       half a period to settle before its wordline opened. Either reset clears
+       the half-band's enables (issue_rw_en, issue_r_en, hist_we) the same
+       way.
+     - low
+     - None in the logic while four lanes are built. After dsp_rst_n software
+       reloads the table or reads it back before it sets TABLE_VALID ("ASRC
+       block integration notes", section Reset sequencing). in_rst_n moves no
+       coefficient bank's enable, and the half-band's memories and the
+       history banks feed an output that stays muted until the loop has
+       locked again. The specification's Resets section says that no reset
+       reaches a gate's enable, so it must name the SRAM gates as the
+       exception and give this reason. With two lanes in_rst_n also clears
+       the phase, which moves coef_r_en of banks 0 and 2 at phase 31, and
+       that build would need the table checked after in_rst_n as well.
+     - A gate-level run at ss with the kit's timing checks and dsp_rst_n
+       stepped through one dsp_clk period in 50 ps steps, which should flag
+       the coefficient banks' gates at the phases above. ``+test=resets``
+       with the table read back after each dsp_rst_n, as software does. Both
+       to be run.
+
+Cases that work out:
+
+- Power. With both edges at 82.944 MHz the 18 ports draw 35.63 mW ungated,
+  and the plan's port fractions leave 8.21 mW, a saving of 27.4 mW. The
+  gates' own clock inputs add about 0.06 mW at tt, so the workload power
+  would fall to about 74.7 mW against the goal of 88.9 mW. This rests on the
+  typical view, which charges every edge the same whatever csb is, so it is an
+  estimate.
+- Enable timing. A sdlclkp_4 needs its GATE 0.21 to 0.49 ns before CLK at ss
+  (clock slews up to 0.36 ns, enable slews up to 0.2 ns), against 0.103 ns at
+  a macro's csb, and its CLK comes 0.31 to 0.36 ns ahead of the pin it drives.
+  With the gate's clock at release 1.2's earliest pin arrival, 3.14 ns, an
+  enable must arrive by 12.056 + 3.14 - 0.49 - 0.362 = 14.34 ns in f48. The
+  enables are flops (issue_rw_en, issue_r_en, hist_we) or a few gates behind
+  flops (coef_rw_en from slot_cycle, coef_req, coef_index and the access
+  flags, coef_r_en and hist_r_en from slot_cycle, the step tags and the
+  phase), launched at 3.10 to 3.37 ns, which leaves about 11 ns for
+  clock-to-output, logic and wire. The gate's hold requirement is -0.06 to
+  -0.43 ns, no larger than the macro's -0.056 ns. A fix of P-1 that brings
+  the gates' clocks earlier by their own delay still leaves over 10 ns.
+- Read data. A gated macro gets no edge in an idle cycle, so the behavioural
+  model no longer turns its output unknown one time unit after every rising
+  edge and holds the last read instead. Every consumer takes the wrapper's
+  register in the cycle after the access: the pre-add, y1_even_sample and
+  hist_wdata in the half-band unit, entry and next_entry at stage 2 and the
+  lane samples at stage 5 in the polyphase unit, and resp_rdata from
+  coef_rdata at access_read for a table read. A write goes on an enabled
+  edge, and the model writes on the falling edge that follows it, as before.
+  The gates therefore only turn unknown values into stale ones in cycles that
+  nothing reads. Note that a consumer that read a cycle late would then no
+  longer show unknown values in the bench.
+- Throughput. The gates change no enable and no cycle, so the workload keeps
+  16 cycles a channel-sample and 27 cycles of latency, which
+  ``+test=workload`` and ``+test=ahb`` check through PERF.
+- Scan. In shift scan_en holds SCE high, so every gate passes scan_clk and the
+  macros see what they saw in release 1.2: a clock every cycle, with select,
+  write enable and address from the chains, so their contents are lost in
+  shift as before. In capture each gate follows its port's functional enable,
+  and an edge it withholds would only have been an unselected one. The new
+  SCE pins take scan_en as the register gates do, and the latch takes it only
+  while the clock is low.
+- Clock switches. The dsp clock mux parks dsp_clk low between PLLs. The gate
+  latches stay open while the clock is low, and no enable changes without a
+  dsp_clk edge, so the first edge of the new PLL meets a settled enable. A PLL
+  stopped high holds an enabled port's clock high until the 64-cycle cut, the
+  same long high phase that every port saw in release 1.2. The move to
+  scan_clk is made in reset with the clocks stopped, as the specification
+  requires.
+- hresetn alone during a table access. The request already on the handshake
+  stays with the dsp side, and coef_rw_en depends only on dsp-side flops, so
+  the access is issued and answered as in release 1.2.
+- Four-state simulation. After reset every new enable is known: the
+  half-band's come from flops with reset, coef_rw_en and coef_r_en from
+  slot_cycle, coef_req, coef_index and the phase, which the resets clear, and
+  hist_r_en from the step tags and the phase. Until dsp_clk has fallen once in
+  reset, the gate latches and their clocks are unknown, and an unknown GCLK
+  gives the model an edge with an unknown select, on which it neither reads
+  nor writes, as an unknown csb did in release 1.2. The specification already
+  asks the first reset to last until every running clock has fallen once.
+- Equivalence. The gate is in the RTL through the clock_gate wrapper, so the
+  reference and the netlist of the equivalence check hold the same cell in
+  front of every macro clock pin, compared at the macros' pins with scan_en
+  held at 0. Gate-level simulation uses the kit's model of the same cell, and
+  the clock table walks through clock gates to the macro pins as it does for
+  the register gates.
+- Layout scripts. The detach step finds the gate on each macro pin's net and
+  stops with an error where there is none, the gate nets are kept from the
+  tree builder, and the balancing takes each branch's last tree cell as a
+  group whose sink, found through the gate, is the macro pin. The gate is put
+  at the pin's centre, inside the macro, and the tree step's detailed
+  placement moves it to the nearest free site, as it moved release 1.2's
+  inverters beside the pins.
+- A port whose gate closes after an access keeps its last row selected until
+  its next edge, because the kit's netlist of the macro drives the wordline
+  from the low clock and the select registered at the rising edge. In release
+  1.2 the next idle edge deselected it, but every reset and clock switch,
+  which stop dsp_clk low, left a port in the same state. No view of the
+  macro describes this, and we found no failing case.
