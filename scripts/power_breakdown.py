@@ -485,15 +485,17 @@ def main():
             energy, _ = energies[cell.master][pin]
             pin_mw = energy * density * 1e-9
             selected = 1.0 - duty
+            clocked = density / (2e6 * args.clock_mhz)
+            selected_mw = energy * 2e6 * args.clock_mhz * selected * 1e-9
             pin_total += pin_mw
-            selected_total += pin_mw * selected
+            selected_total += selected_mw
             lines.append([macro_label(cell.name), f"{port} ({'RW' if port == 0 else 'R'})",
-                          f"{100 * selected:.1f}", f"{selected * cycles_per_frame:.1f}",
-                          f"{pin_mw:.2f}", f"{pin_mw * selected:.2f}"])
+                          f"{100 * selected:.1f}", f"{100 * clocked:.1f}", f"{selected * cycles_per_frame:.1f}",
+                          f"{pin_mw:.2f}", f"{selected_mw:.2f}"])
         internal_total += rows[cell.name][1]
-    lines.append(["Total", "", "", "", f"{pin_total:.2f}", f"{selected_total:.2f}"])
-    out.append(table(["Macro", "Port", "Selected (%)", "Accesses per frame", "Clock pin (mW)",
-                      "Clocked when selected (mW)"], lines, ["l", "l", "r", "r", "r", "r"]))
+    lines.append(["Total", "", "", "", "", f"{pin_total:.2f}", f"{selected_total:.2f}"])
+    out.append(table(["Macro", "Port", "Selected (%)", "Clocked (%)", "Accesses per frame", "Clock pin (mW)",
+                      "Clocked when selected (mW)"], lines, ["l", "l", "r", "r", "r", "r", "r"]))
     out.append("")
     same = all(flag for pins in energies.values() for _, flag in pins.values())
     energy_text = " and ".join(f"{energies[master]['clk0'][0]:.2f} pJ ({master})" for master in sorted(energies))
@@ -504,8 +506,9 @@ def main():
         f"edge {energy_text}, "
         f"{'the same under every when clause, selected or not' if same else 'with energies that differ between when clauses'}. "
         f"That energy times the annotated clock activity gives {pin_total:.2f} mW, and sign-off "
-        f"gives the macros {internal_total:.2f} mW of internal power. The last column is what "
-        f"each port would draw if its clock ran only in selected cycles.")
+        f"gives the macros {internal_total:.2f} mW of internal power. Clocked is the share of "
+        f"cycles in which the port's clock pin has a pulse, and the last column is what "
+        f"each port would draw if its clock ran in selected cycles only.")
     out.append("")
 
     # Largest consumers
