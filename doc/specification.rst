@@ -579,10 +579,10 @@ because a mux's output is stopped while it is in reset. In reset neither
 branch of a mux is requested, and each closes at its own clock's next falling
 edge (DR-4).
 
-A reset never reaches a gate's enable directly. It drops every branch's
-request at once, but the enable changes only at its own clock's falling edge,
-as in a switch, because an asynchronous clear could reach the gate latch just
-before a rising edge and cut that pulse. A running branch therefore passes at
+In the clock muxes a reset never reaches a gate's enable directly. It drops
+every branch's request at once, but the enable changes only at its own
+clock's falling edge, as in a switch, because an asynchronous clear could
+reach the gate latch just before a rising edge and cut that pulse. A running branch therefore passes at
 most the one high phase that starts within a period of the assertion. A
 branch that is still seen open 64 cycles into the reset, counted on the other
 PLL in the dsp clock mux and on dsp_clk in the bit-clock mux, has a stopped
@@ -591,9 +591,9 @@ for that long. A cut stays while its branch is seen open, and the cut of a
 branch that is seen closed in the reset is lifted there. Each
 half of the dsp clock mux acts on a reset only after it has counted two of its
 own clock edges in it, so a PLL that starts long after a reset never acts on
-that reset or on what its synchronizers held from power-up. The gate enables
-have no reset, so in a four-state simulation the first reset must last until
-every running clock has fallen once. The mux simulation covers resets at any
+that reset or on what its synchronizers held from power-up. The mux gates'
+enables have no reset, so in a four-state simulation the first reset must
+last until every running clock has fallen once. The mux simulation covers resets at any
 phase with each clock running, stopped high and stopped low.
 
 hresetn resets the AHB slave directly,
@@ -601,12 +601,37 @@ since AHB releases it synchronously with hclk, so a transfer in the first
 cycle after its release is taken (DR-5). In scan_mode every reset
 synchronizer's output follows its reset port.
 
+The SRAM port gates (section Power) are the exception. Their enables are
+cleared asynchronously by dsp_rst_n, and those of the half-band unit and
+those that follow the phase also by in_rst_n, which restarts the half-band
+unit and the loop. The half-band unit's issue_rw_en, issue_r_en and hist_we
+are registers with that reset, and the polyphase unit's coef_rw_en,
+coef_r_en and hist_r_en are decoded from the frame timer, the table request,
+the step tags and the phase, which are all reset. A reset asserted inside a
+gate's setup window, ahead of a rising edge that the dsp clock mux still
+passes, can therefore cut an SRAM clock pulse. For example, dsp_rst_n
+asserted while slot_cycle is 16 to 53 returns it to 0, and the enables of
+every coefficient bank rise at once (design review P-2).
+
+We leave this in the logic, because every memory that such a pulse can
+reach is either checked by software after that reset or feeds an output that
+stays muted until the loop has locked again. After dsp_rst_n software
+reloads the table or reads it back before it sets TABLE_VALID. With four
+lanes in_rst_n moves no coefficient bank's enable, and it mutes the output
+that the half-band and history banks feed. A two-lane build would need the
+table checked after in_rst_n as well, since there the reset of the phase
+moves coef_r_en of banks 0 and 2 at phase 31. The register gates' enables
+are built from valid and state flops that the resets clear too, and a pulse
+cut there can only upset pipeline registers that hold no valid data after
+the reset.
+
 The resets may be released in either order and at any distance (DR-2). The
 dsp clock mux leaves reset only once the selected PLL runs, and the bit-clock
 mux, whose control runs on dsp_clk, opens only once dsp_clk runs. The coefficient
-SRAMs keep their contents through every reset, but only TABLE_VALID says they
-are good. The software steps after each reset are listed in "ASRC block
-integration notes", section Reset sequencing.
+SRAMs keep their contents through every reset unless dsp_rst_n cuts a pulse
+as above, and only TABLE_VALID says they are good. The software steps after
+each reset are listed in "ASRC block integration notes", section Reset
+sequencing.
 
 Memories
 --------
@@ -624,6 +649,10 @@ hb_ram          sky130_sram_2kbyte_1rw1r_32x512_8    Half-band histories; both p
 
 Read data arrives after the falling edge and is registered at the macro
 pins, then takes one more cycle to its lane.
+
+The wrappers (``sram_512x32``, ``sram_256x32``) gate each port's clock with
+that port's enable, so an idle port gets no clock edge. Section Power gives
+the reason, the gates' connections and what the read data does meanwhile.
 
 The macros have a typical view only, which gives 0.38 to 0.53 ns from the
 falling edge to read data. With the 10% derate for a typical-only view, 0.6
@@ -802,21 +831,21 @@ few inverters on any one net. Delays are early arrivals at ss on sign-off's
 extraction of the layout of commit 40ac967 (partial run, run I of the run
 record "Closure of the shift window"):
 
-=====  ===============================================  =====================  ================  ==============
-Level  Cells                                            Cell                   Wire              Delay (ss)
-=====  ===============================================  =====================  ================  ==============
-0      dsp clock mux, PLL pin to OR output              mux cells              tens of um        0.97 ns
-1      root beside the mux, trunk north                 clkinv_16              1,190 um          0.46 ns
-1      south branches beside the mux                    clkbuf_16              up to 1,300 um    0.44 ns
-2      hubs on the trunk                                clkinv_16 or clkinv_8  up to 1,500 um    0.48 to 0.68 ns
-3      parts, or clock gate and part buffers            clkbuf_16/8, sdlclkp_4 up to 800 um      0.43 to 0.59 ns
-4      leaves of at most 24 sinks within 150 um         clkbuf_16 or clkbuf_8  about 400 um      0.22 to 0.40 ns
-=====  ===============================================  =====================  ================  ==============
+=====  ===============================================  ======================  ================  ==============
+Level  Cells                                            Cell                    Wire              Delay (ss)
+=====  ===============================================  ======================  ================  ==============
+0      dsp clock mux, PLL pin to OR output              mux cells               tens of um        0.97 ns
+1      root beside the mux, trunk north                 clkinv_16               1,190 um          0.46 ns
+1      south branches beside the mux                    clkbuf_16               up to 1,300 um    0.44 ns
+2      hubs on the trunk                                clkinv_16 or clkinv_8   up to 1,500 um    0.48 to 0.68 ns
+3      parts, or clock gate and part buffers            clkbuf_16/8, sdlclkp_4  up to 800 um      0.43 to 0.59 ns
+4      leaves of at most 24 sinks within 150 um         clkbuf_16 or clkbuf_8   about 400 um      0.22 to 0.40 ns
+=====  ===============================================  ======================  ================  ==============
 
 The trunk runs from the mux at the south centre up the channel between the
 middle history banks to the centre of the lane band, 1,190 um. The hubs stand
 on it: at the band's centre one for the registers of each column's band part
-and one for the SRAM clock pins of each half (clkinv_8, so that the trunk
+and one for the SRAM branches of each half (clkinv_8, so that the trunk
 carries less input load); and one for each inner column's parts south of the
 history row's middle, at their mean height. A column hub drives at most seven
 parts. A column's
@@ -845,13 +874,26 @@ halved until none is left. The gate, a sdlclkp_4, takes about 3 ns a pF at the
 slow corner, three times a clkbuf_16, so a part estimated under 0.10 pF gets a
 clkbuf_8, whose input is half a clkbuf_16's, and the heavier ones a clkbuf_16:
 the half-band gate then drives 0.09 pF in 0.68 ns (layout of commit 72b1167,
-run t10 of the run record "Global routing overflow"). Each SRAM clock pin gets a branch of its
-own: a clkinv_8 at the hub drives the wire to a clkinv_8 beside the pin, or,
-past 700 um, a clkinv_16 at the hub drives a second clkinv_16 two thirds of
-the way, which drives the pin. The nets above the leaves are routed at twice
-the width and spacing on met3 and met4, which halves their resistance, except
-the SRAM branches, the nets below the clock gates and the branches from the mux,
-which keep the default rule. Parts and leaves are found by halving the sinks
+run t10 of the run record "Global routing overflow").
+
+Each SRAM port's clock gate is placed beside the macro's clock pin and takes
+the pin's place at the end of a branch of its own. The branch is one
+clkbuf_16, driven by the SRAM hub of its half, which stands at the middle of
+that half of the core on the hub's line and drives the wire straight to the
+gate. The gate is a stage that release 1.2's branches did not have, so the
+branch keeps a single cell where release 1.2 had two inverters, and the hub
+drives light buffer inputs. On the first layout with the gates, where the
+far branches kept release 1.2's two clkinv_16 ahead of the gate, one hub's
+clkinv_8 drove nine clkinv_16 inputs and SRAM pins landed at up to 3.63 ns
+(run gates_1). The buffers stand away from the hubs, because with all
+eighteen beside them the wires out of the centre channel added global-route
+overflow at the corners of coefficient bank 1 and history bank 2 (second
+layout with the gates).
+
+The nets above the leaves are routed at twice the width and spacing on met3
+and met4, which halves their resistance, except the SRAM branches, the nets
+below the clock gates and the branches from the mux, which keep the default
+rule. Parts and leaves are found by halving the sinks
 along the longer side of their box and moving each sink to the nearest part's
 centre, so the same placement always gives the same tree, and one tree serves
 all three modes.
@@ -859,7 +901,9 @@ all three modes.
 Every leaf whose mean arrival lies below the target gets pad cells (clkbuf
 and clkdlybuf4s sizes) in front of it: 3.0 ns on placement estimates after the
 tree, and 3.25 ns in the ECO on parasitics extracted with sign-off's rules,
-where every pad is sized again. A pad that leaves its leaf further from the
+where every pad is sized again. An SRAM port's gate, which drives a macro's
+clock pin alone, ends its branch as the pin would, so an early SRAM branch
+gets its pads in front of the gate. A pad that leaves its leaf further from the
 target than the leaf stands without it is taken out again, and a leaf of at
 most twelve sinks that no pad serves may take a clkbuf_8 for its clkbuf_16
 where that lands it nearer. Leaves later than the target keep their arrival,
@@ -1017,6 +1061,106 @@ straps, the via stacks and the chip's own grid up to the feed points. The
 share of the chip's budget that the block takes is given in "ASRC block
 integration notes", section Power.
 
+Power
+-----
+
+Sign-off takes the block's power on the testbench's workload run
+(``+test=workload``) in f48 at tt_025C_1v80, and the table splits it by kind.
+Release 1.2's figures come from the power check of its release run (commit
+9714fcd), as split in the run record "Power of release 1.2 by unit and
+kind". Release 2.0's come from run <<RUN20>> of commit <<COMMIT20>>.
+
+=======================  ===============  ================
+Kind                     Release 1.2, mW  Release 2.0, mW
+=======================  ===============  ================
+SRAMs, 4 mW each         36.00            36.00
+SRAM clock pins          35.63            <<P20_SRAMPINS>>
+Clock network            11.33            <<P20_CLOCK>>
+Registers                10.42            <<P20_REG>>
+Combinational            8.44             <<P20_COMB>>
+Total                    102.07           <<P20>>
+=======================  ===============  ================
+
+The fixed 4 mW per macro is what the sign-off limits add for each SRAM. The
+rows leave out 0.25 mW of release 1.2's total, the macros' read data nets
+and leakage, which sign-off counts with the macros. The SRAM figures rest on
+the macros' typical-only view, so they are estimates. The sign-off
+configuration holds release 2.0 to at most 88.9 mW, which takes a fifth off
+release 1.2's 66.1 mW besides the fixed 36 mW.
+
+In release 1.2 the nine SRAMs took 71.88 mW, and their clock pins drew more
+than half of the power that was not fixed. The macros' Liberty charges
+13.81 pJ (512x32) or 9.59 pJ (256x32) on every edge of clk0 and clk1 whether
+the port is selected or not, and every port took dsp_clk in every cycle,
+although no port is selected in more than 29.8% of the cycles. Clocked only
+when selected, the ports would draw 8.22 mW instead of 35.63 mW by the run
+record's estimate.
+
+SRAM port gates
+~~~~~~~~~~~~~~~
+
+Each SRAM wrapper puts a clock gate (the ``clock_gate`` wrapper of
+sky130_fd_sc_hd__sdlclkp_4) in front of each clock pin of its macro. The
+gate in front of clk0 takes rw_en on GATE, the one in front of clk1 takes
+r_en, and both take scan_en on SCE. csb0 and csb1 follow the same enables as
+before, and the two read-data registers stay on the ungated clock.
+
+An enable that is set for a cycle passes the latch while the clock is low
+ahead of that cycle, so the gate passes the whole pulse of the access cycle,
+high and low phase. The macro sees the same pulse as without the gate, its
+read data still follows the falling edge, and the wrapper registers it at
+the next rising edge as before. An idle port gets no edge at all. The macro's
+model turns the read data unknown after every edge until a read drives it,
+so without the gate the data went unknown after each idle edge, and a gated
+port keeps its last read data instead. Every consumer takes the wrapper's
+register only in the cycle after an access, so no consumer sees the
+difference. Note that a consumer that read a cycle late would now take stale
+data without a sign, where the bench used to see unknown values.
+
+The ports' accesses on the workload are given below, out of 432 cycles a
+frame (run record "Power of release 1.2 by unit and kind", section SRAM
+ports). The lanes read each coefficient bank and each history bank 128 times
+a frame (8 channel-samples of 16 steps). The RW ports of the coefficient
+banks also take the table loads over the bus, and the half-band macro and the
+history writes follow the workload's input rate.
+
+==============  ====  ===========  ==========================
+Macros          Port  Enable       Accesses per output frame
+==============  ====  ===========  ==========================
+coef_ram[0..3]  RW    coef_rw_en   128.7
+coef_ram[0..3]  R     coef_r_en    128.0
+hb_ram          RW    issue_rw_en  84.2
+hb_ram          R     issue_r_en   76.1
+hist_ram[0..3]  RW    hist_we      2.7
+hist_ram[0..3]  R     hist_r_en    128.0
+==============  ====  ===========  ==========================
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The pipeline registers of the half-band unit, the lanes, the interpolators
+and the lane sum already ran on gated clocks in release 1.2, behind the 14
+gates below (with four lanes). Each is the same ``clock_gate`` wrapper, and
+its enable is built from valid and state flops that reset clears.
+
+========================  ======================================  ==============================================
+Gate                      Instance                                Enabled while
+========================  ======================================  ==============================================
+half-band pipeline        ``u_halfband.u_gate``                   a frame is in work, an operation or MAC stage
+                                                                  is in flight, or a history write is due
+                                                                  (pipe_active)
+MAC lane product, each    ``g_lane[L].u_mac_lane.``               a sample, product or partial sum of the lane
+lane                      ``u_product_gate``                      is valid
+MAC lane accumulate,      ``g_lane[L].u_mac_lane.``               a sum reaches the accumulator
+each lane                 ``u_accumulate_gate``                   (accumulate_valid)
+interpolator, each lane   ``u_polyphase.g_lane[L].``              an entry or one of the three stages behind it
+                          ``u_interpolator.u_gate``               is valid
+polyphase lane sum        ``u_polyphase.u_sum_gate``              the last step of a channel-sample reaches the
+                                                                  lane sum (sum_enable)
+========================  ======================================  ==============================================
+
+The instances lie under ``u_dsp_core``.
+
 Test
 ----
 
@@ -1029,8 +1173,12 @@ scan_clk reaches the three trees with different insertion delays. No chain
 begins or ends on the first stage of a synchronizer.
 
 Clock gates are sky130_fd_sc_hd__sdlclkp with the test enable on scan_en, so
-every gate is open in shift. In scan_mode each reset synchronizer's output
-follows its reset port, so the tester controls every reset directly. The flops
+every gate is open in shift. The SRAM port gates open with scan_en as well,
+so in shift each macro port takes scan_clk in every cycle, with its select,
+write enable and address coming from the chains, and the macros' contents
+are lost. In capture each SRAM gate follows its port's enable. In scan_mode
+each reset synchronizer's output follows its reset port, so the tester
+controls every reset directly. The flops
 that run on raw clocks ahead of the muxes (the dsp clock mux's synchronizers
 and the bit-clock mux's falling-edge enable flops) stay off the chains. The
 mux simulation covers them. A scan shift simulation pushes a pattern through
