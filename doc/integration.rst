@@ -347,18 +347,54 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-These notes describe the views of release 1.2, which is the hand-off:
-release 1.1's layout with a metal-only change of input capture on top (run
-record "Release 1.2 ECO"). Release 1.2 is commit 9714fcd, and a checkout of
-it writes them from the ECO's database, with the same files as ``make views``.
-From a clean checkout of it, ``make signoff`` with ``--release`` passed on
-both configurations, release 1.1's and the ECO's, every own check of both
-passed on its own run's parasitics, and the view checks then passed on the
-ECO's views (models within 7.5 ps of the routed database); the ``--record``
-run of commit d1d13ce before it gave the same figures. Release 1.1, commit
-d709aa3, and release 1.0, commit 749e262, also build from their own commits.
-The figures below are those of the ECO's database, which keeps 1.1's clock
-trees and port timing.
+These notes describe release 2.0. Its views are written by ``make views``
+from release 2.0's own routed database (commit <<COMMIT20>>), and no longer
+from release 1.2's ECO database. Release 1.2, commit 9714fcd, release 1.1,
+commit d709aa3, and release 1.0, commit 749e262, still build from their own
+commits.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is a new base layout, built from changed sources, so every mask
+changes and the chip must take all of its views, the GDS included. The RTL
+puts a clock gate in front of each SRAM port's clock, which stops the clock
+of an idle port ("ASRC block specification", section Power), and it now
+holds release 1.2's input capture, which release 1.2 made in metal only. The
+clock tree hangs each gate on its SRAM branch in place of the macro's pin
+("ASRC block specification", section Clock trees).
+
+The ports, the pin positions, the outline, the die and the function are
+those of release 1.2. The top level's RTL, the pin script, the outline files
+and the power grid script have not changed since commit 9714fcd, and "ASRC
+block interface" is unchanged. The gates change no enable and no cycle, so
+every port and register behaves as in release 1.2.
+
+======================================  ============  ============
+Figure                                  Release 1.2   Release 2.0
+======================================  ============  ============
+Power on the workload, f48, tt          102.1 mW      <<P20>> mW
+======================================  ============  ============
+
+Both figures are sign-off's power on the testbench's workload run, release
+1.2's from its release run and release 2.0's from run <<RUN20>>. They rest on
+the SRAMs' typical view, so they are estimates. The timing, tree and model
+figures below and under Timing models were not measured again on release
+2.0, and each is that of the layout it names.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is release 1.1's layout with a metal-only change of input
+capture on top (run record "Release 1.2 ECO"). It is commit 9714fcd, and a
+checkout of it writes its views from the ECO's database, with the same files
+as ``make views``. From a clean checkout of it, ``make signoff`` with
+``--release`` passed on both configurations, release 1.1's and the ECO's,
+every own check of both passed on its own run's parasitics, and the view
+checks then passed on the ECO's views (models within 7.5 ps of the routed
+database); the ``--record`` run of commit d1d13ce before it gave the same
+figures. The figures below are
+those of the ECO's database, which keeps 1.1's clock trees and port timing.
 
 What changed at the ports in release 1.2:
 
