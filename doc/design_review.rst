@@ -711,8 +711,16 @@ cases are now part of ``+test=aes_polarity``.
      - Open, not looked into. The four-state check of the control outputs
        after reset (``make -f tools/sim.mk xcheck``) has its own bench and
        passes, and sign-off's gate simulation runs the bench from three
-       random starts and all ones.
-     - None yet
+       random starts and all ones. Release 2.0's SRAM gates add no enable
+       without reset: the half-band's issue_rw_en, issue_r_en and hist_we
+       are registers that reset clears, and the polyphase unit's coef_rw_en,
+       coef_r_en and hist_r_en are logic of reset registers (the frame
+       timer, the table request and access flags, the step tags and the
+       phase).
+     - A four-state run of ``+test=workload`` on release 2.0's RTL still
+       stops at 2,963 ns with "dsp clock mux shows branch 0, expected 1", as
+       on release 1.2. What stops it, the clock mux gates' enables without
+       reset, is unchanged, and the SRAM gates did not remove it.
    * - E-7
      - With E-3 mended, the retimed AES select reaches the FIFO's write side
        through the frame write. The constraints' aes_select exception, a
@@ -723,13 +731,15 @@ cases are now part of ``+test=aes_polarity``.
      - low
      - The exception holds for the new endpoints for the same reason: the
        select changes only while the input bit clock stands still. The
-       paths meet the bound (+0.865 ns at ss), and the ECO's sign-off
-       configuration lists the crossing with that reason. The constraints
-       stay release 1.1's, so that ``make`` rebuilds its database, and the
-       reason text and the count's bounds follow at the next change of the
-       base layers. Open in ``signoff/pending``.
-     - ``make -f tools/checks.mk exception-counts`` on the ECO's database
-       fails on both groups.
+       paths meet the bound (+0.865 ns at ss). Closed by the constraints of
+       commit bd024c9, whose reason for aes_select names the sample FIFO's
+       write side, with count bounds of 989 and, in shift, 1,003.
+     - ``make -f tools/checks.mk exception-counts`` on release 1.2's
+       database with the constraints of commit bd024c9 passes, with 989
+       endpoints in f48 and f44 and 1,003 in shift (specification, section
+       Timing exceptions). On the ECO's database with release 1.1's
+       constraints it failed on both groups. The count on release 2.0's
+       database follows in its sign-off run.
 
 Cases that work out:
 
@@ -798,14 +808,22 @@ to 3.34 ns).
      - None in the plan. Taking one stage out of each far branch (a clkbuf_16
        hub and one clkinv_16 driving the whole wire to the gate) still leaves
        the ports about 0.17 ns later than in release 1.2 by the same
-       estimate, so the SRAM hubs must be fed earlier as well. The change goes
-       to layout only once the tree step's estimate puts every SRAM pin
-       within 3.05 to 3.45 ns in shift. Hold into the macros' input pins at
-       ff also loses the gate's delay there, which the flow's hold repair has
-       to take up.
-     - The tree step's report of the SRAM groups, then the clock table in
-       f48, f44 and shift and sign-off's hold check at ff on the routed
-       layout (to be run)
+       estimate, so the SRAM hubs must be fed earlier as well. The fix taken
+       after the first layout: each SRAM branch is one clkbuf_16, driven by
+       its half's SRAM hub and standing at the middle of that half of the
+       core on the hub's line, which drives the wire straight to the gate
+       beside the pin. The balancing step ends a branch at a gate that drives
+       a macro, so early branches get pads in front of the gate. Hold into
+       the macros' input pins at ff also loses the gate's delay there, which
+       the flow's hold repair has to take up.
+     - Confirmed by the first layout with the gates (run gates_1): SRAM pins
+       landed at up to 3.63 ns at ss, and our clock table put dsp_clk
+       outside the window in f48, f44 and shift (3.131 to 3.632 ns in f48,
+       3.147 to 3.648 ns in shift). On the fourth layout (run gates_4), with
+       the fix, it gave dsp_clk 3.05 to 3.37 ns in f48, 3.07 to 3.39 ns in
+       f44 and 3.07 to 3.39 ns from scan_clk in shift, with every SRAM pin
+       inside. Sign-off's hold check at ff follows in release 2.0's sign-off
+       run.
    * - P-2
      - dsp_rst_n asserted while slot_cycle is 16 to 53, at a phase where its
        clear reaches the coefficient banks' gates 0.21 to 0.49 ns (the
@@ -826,16 +844,24 @@ to 3.34 ns).
        block integration notes", section Reset sequencing). in_rst_n moves no
        coefficient bank's enable, and the half-band's memories and the
        history banks feed an output that stays muted until the loop has
-       locked again. The specification's Resets section says that no reset
-       reaches a gate's enable, so it must name the SRAM gates as the
-       exception and give this reason. With two lanes in_rst_n also clears
+       locked again. The specification's Resets section names the SRAM
+       gates as the exception to its rule that no reset reaches a gate's
+       enable, and gives this reason. With two lanes in_rst_n also clears
        the phase, which moves coef_r_en of banks 0 and 2 at phase 31, and
        that build would need the table checked after in_rst_n as well.
-     - A gate-level run at ss with the kit's timing checks and dsp_rst_n
-       stepped through one dsp_clk period in 50 ps steps, which should flag
-       the coefficient banks' gates at the phases above. ``+test=resets``
-       with the table read back after each dsp_rst_n, as software does. Both
-       to be run.
+     - Not run: the gate-level run at ss with the kit's timing checks and
+       dsp_rst_n stepped through one dsp_clk period in 50 ps steps, which
+       should flag the coefficient banks' gates at the phases above. The
+       bench was not changed. After dsp_rst_n alone, ``+test=resets`` reads
+       back COEF[0] to COEF[3] and COEF[2044] to COEF[2047] against its own
+       copy, expects zeros once PORT_EN is set without TABLE_VALID, and
+       checks the tones after it sets TABLE_VALID and the loop locks again.
+       After the two windows that assert both resets it sets TABLE_VALID
+       without a read-back. The RTL run has no timing checks, so it cannot
+       cut a pulse. A cut pulse would select address 0 on the RW port and
+       address 1 on the R port of every bank (COEF[0], [1], [32], [33],
+       [64], [65], [96] and [97]), and of these the read-back covers only
+       bank 0's two.
 
 Cases that work out:
 
