@@ -697,23 +697,22 @@ foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 4.0)) }]
   incr index
 }
 
-# SRAM port gates, each on a branch of its own from the SRAM hub of its half. A
-# gate within 700 um of the hub gets a clkbuf_8 at the hub, which drives the
-# wire to the gate; a farther one gets a clkinv_16 at the hub and a second
-# clkinv_16 two thirds of the way, which drives the gate. The gate takes the
-# place of the inverter that stood beside the pin in release 1.2, whose SRAM
-# pins landed 3.14 to 3.34 ns at ss, inside the registers' spread.
+# SRAM port gates, each on a branch of its own from the SRAM hub of its half: a
+# clkbuf_16 drives the wire straight to the gate. The gate adds about 0.45 ns at
+# ss, so the branch has one cell where it had two inverters (a second one two
+# thirds of the way on far branches), and the hub drives the buffers' light
+# inputs, where its clkinv_8 took 0.82 ns into nine clkinv_16 (run gates_1 of
+# the run record "Power recovery of release 2.0", which put SRAM pins at
+# 3.63 ns). The buffers of each half stand at the middle of that half, on the
+# hub's line, to keep their eighteen wires out of the centre channel. Early
+# branches get pads there like any other group.
 set index 0
 foreach iterm $::detached_pins {
   lassign [iterm_centre $iterm] x y
-  set hub_net [lindex $sram_hub_nets [expr { [column_of $x] / 2 }]]
-  if { abs($x - $hub_x) + abs($y - $hub_y) > 700 } {
-    set net [tree_buffer dsp_tree_sram${index}_0 clkinv_16 [list $hub_x $hub_y] $hub_net]
-    $iterm connect [tree_buffer dsp_tree_sram${index}_1 clkinv_16 \
-      [list [expr { ($x * 2 + $hub_x) / 3 }] [expr { ($y * 2 + $hub_y) / 3 }]] $net]
-  } else {
-    $iterm connect [tree_buffer dsp_tree_sram${index}_0 clkbuf_8 [list $hub_x $hub_y] $hub_net]
-  }
+  set side [expr { [column_of $x] / 2 }]
+  set hub_net [lindex $sram_hub_nets $side]
+  set branch_x [expr { $core_x0 + $core_width * (1 + 2 * $side) / 4.0 }]
+  $iterm connect [tree_buffer dsp_tree_sram${index} clkbuf_16 [list $branch_x $hub_y] $hub_net]
   incr index
 }
 
