@@ -167,14 +167,20 @@ FILL_CELLS = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fi
 # bit-clock tree into the dsp tree at +0.08 ns where sign-off read -0.02 ns (run r2
 # of the run record "Global routing overflow").
 ECO_HOLD_MARGIN ?= 0.15
+# Setup keeps 0.45 ns on the ECO's own timing, since release 2.0 must keep 0.40 ns
+# at sign-off in f48 and f44, and the ECO's slack reads within 50 ps of sign-off's
+ECO_SETUP_MARGIN ?= 0.45
 ECO_SLEW_MARGIN ?= 10
-ECO_CLOCK_TARGET ?= 3.25
+# At 3.25 ns the input side's reset synchronizer landed at 3.052 ns on sign-off's
+# extraction, 2 ps inside the window's 50 ps margin (run gates_4 of the run record
+# "Power recovery of release 2.0"), so the early groups go 30 ps higher
+ECO_CLOCK_TARGET ?= 3.28
 
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 
 KEY_FILES_eco = flow/eco.tcl flow/clock_trim.tcl $(SDC)
-KEY_SETTINGS_eco = $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_TARGET) $(FILL_CELLS) $(RCX_MAX_RULES) \
+KEY_SETTINGS_eco = $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CLOCK_TARGET) $(FILL_CELLS) $(RCX_MAX_RULES) \
 	$(RCX_MIN_RULES) $(SLOW_LIB) $(FAST_LIB)
 
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(SRAM_RUNTIME_LIBS) $(KEYS)/eco.sha

@@ -63,6 +63,9 @@ export CTS_TARGET_LATENCY = 3.0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Setup gets no margin here: 0.2 ns added 15 tracks of global-route overflow at
+# the lane band's corners (runs gates_2 to gates_4 of the run record "Power recovery of release 2.0").
+# The repair after global routing and the ECO keep one instead.
 export SETUP_SLACK_MARGIN = 0.0
 
 # Design rules keep a margin, since sign-off extracts with other rules than the flow

@@ -75,7 +75,7 @@ balance_tree_groups $::env(ECO_CLOCK_TARGET) 1
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # The hold buffers join nets that repair_design has not seen, and one of them
 # drove 93 fF against its 81 fF limit once routed (layout of commit 21545f4)
