@@ -100,7 +100,7 @@ The modulator must run on the PLL that CLOCK_CTRL.FAMILY selects, and its
 clock must reach the modulator's port registers 3.3 ns after that PLL reaches
 our pin, at ss. We build our dsp_clk tree around the same point. Every
 register on it must see the clock 3.0 to 3.6 ns after the PLL pin, mux
-included, and the final ECO pads every leaf that lands earlier than 3.25 ns
+included, and the final ECO pads every leaf that lands earlier than 3.28 ns
 up to that time, on parasitics extracted with sign-off's rules (sign-off's
 own extraction reads those leaves about 0.1 ns earlier). The
 two sides of the port then act on nearly the same edge, and the port budget
@@ -348,7 +348,7 @@ Status
 ------
 
 These notes describe release 2.0. Its views are written by ``make views``
-from release 2.0's own routed database (commit <<COMMIT20>>), and no longer
+from release 2.0's own routed database (commit d2872e2), and no longer
 from release 1.2's ECO database. Release 1.2, commit 9714fcd, release 1.1,
 commit d709aa3, and release 1.0, commit 749e262, still build from their own
 commits.
@@ -373,14 +373,21 @@ every port and register behaves as in release 1.2.
 ======================================  ============  ============
 Figure                                  Release 1.2   Release 2.0
 ======================================  ============  ============
-Power on the workload, f48, tt          102.1 mW      <<P20>> mW
+Power on the workload, f48, tt          102.1 mW      73.81 mW
+Setup slack at ss, f48 / f44            +0.563 ns     +0.649 ns
+                                        / +0.619 ns   / +0.681 ns
+Hold slack, every corner                +0.147 ns     +0.159 ns
+dsp_clk insertion at ss, f48            3.10-3.37 ns  3.13-3.39 ns
+Modulator port setup / hold, f48        +1.312 /      +1.365 /
+                                        +0.243 ns     +0.287 ns
 ======================================  ============  ============
 
-Both figures are sign-off's power on the testbench's workload run, release
-1.2's from its release run and release 2.0's from run <<RUN20>>. They rest on
-the SRAMs' typical view, so they are estimates. The timing, tree and model
-figures below and under Timing models were not measured again on release
-2.0, and each is that of the layout it names.
+The figures are sign-off's and our own checks', release 1.2's from its
+release run and release 2.0's from run release_2_0_record, a clean checkout
+of commit d2872e2. The power figures rest on the SRAMs' typical view, so they
+are estimates. The tree and model figures further below and under Timing
+models were not measured again on release 2.0, and each is that of the
+layout it names.
 
 Release 1.2
 ~~~~~~~~~~~

@@ -900,7 +900,7 @@ all three modes.
 
 Every leaf whose mean arrival lies below the target gets pad cells (clkbuf
 and clkdlybuf4s sizes) in front of it: 3.0 ns on placement estimates after the
-tree, and 3.25 ns in the ECO on parasitics extracted with sign-off's rules,
+tree, and 3.28 ns in the ECO on parasitics extracted with sign-off's rules,
 where every pad is sized again. An SRAM port's gate, which drives a macro's
 clock pin alone, ends its branch as the pin would, so an early SRAM branch
 gets its pads in front of the gate. A pad that leaves its leaf further from the
@@ -1068,21 +1068,21 @@ Sign-off takes the block's power on the testbench's workload run
 (``+test=workload``) in f48 at tt_025C_1v80, and the table splits it by kind.
 Release 1.2's figures come from the power check of its release run (commit
 9714fcd), as split in the run record "Power of release 1.2 by unit and
-kind". Release 2.0's come from run <<RUN20>> of commit <<COMMIT20>>.
+kind". Release 2.0's come from run release_2_0_record of commit d2872e2.
 
 =======================  ===============  ================
 Kind                     Release 1.2, mW  Release 2.0, mW
 =======================  ===============  ================
 SRAMs, 4 mW each         36.00            36.00
-SRAM clock pins          35.63            <<P20_SRAMPINS>>
-Clock network            11.33            <<P20_CLOCK>>
-Registers                10.42            <<P20_REG>>
-Combinational            8.44             <<P20_COMB>>
-Total                    102.07           <<P20>>
+SRAM clock pins          35.63            8.22
+Clock network            11.33            11.11
+Registers                10.42            10.36
+Combinational            8.44             7.88
+Total                    102.07           73.81
 =======================  ===============  ================
 
 The fixed 4 mW per macro is what the sign-off limits add for each SRAM. The
-rows leave out 0.25 mW of release 1.2's total, the macros' read data nets
+rows leave out 0.25 mW of each total, the macros' read data nets
 and leakage, which sign-off counts with the macros. The SRAM figures rest on
 the macros' typical-only view, so they are estimates. The sign-off
 configuration holds release 2.0 to at most 88.9 mW, which takes a fifth off

@@ -99,3 +99,92 @@ each lost 10 to 110 ps in a session on gates_5's database. gates_5 also raised
 the ECO's target for early groups from 3.25 to 3.28 ns, because gates_4's
 earliest sinks, the input side's reset synchronizer, had landed 2 ps inside
 the window's 50 ps margin.
+
+gates_8 kept the layout of gates_4 up to the tree and moved the margin to
+the repair after global routing, which works on the router's parasitics and
+runs after the overflow that this stage reports: 0.3 ns there sized 478 cells
+and added no buffer, global routing stayed at 22 tracks (19 after the repair,
+against 21 without it), and f48 came out at +0.649 ns. The ECO keeps 0.45 ns
+on its own timing, which it reads within 50 ps of sign-off's.
+
+=============================  ===========  ===========
+Figure (sign-off)              Release 1.2  gates_8
+=============================  ===========  ===========
+Power on the workload (mW)     102.07       73.81
+Setup f48, ss (ns)             +0.563       +0.649
+Setup f44, ss (ns)             +0.619       +0.681
+Hold, every corner (ns)        +0.147       +0.159
+dsp_clk window f48 (own, ns)   3.10-3.37    3.13-3.39
+Tree from scan_clk (own, ns)   3.12-3.39    3.15-3.41
+Global route (tracks)          20 (16)      22 (19)
+=============================  ===========  ===========
+
+The layout of gates_8 is the one that commit d2872e2 builds from a clean
+checkout: its final DEF is byte for byte that of the clean build of the run
+``release_2_0_record`` (MD5 32a32e949f16...).
+
+The breakdown after
+-------------------
+
+``make power-breakdown`` on sign-off's power run of gates_8 gives the
+following, beside release 1.2 (mW):
+
+==============================  ===========  =======
+Unit                            Release 1.2  gates_8
+==============================  ===========  =======
+coefficient SRAMs               38.10        24.74
+history SRAMs                   31.00        20.26
+half-band (with its SRAM)       11.27        7.57
+coefficient interpolation       4.68         4.41
+ratio loop                      2.84         3.00
+clock tree top                  3.02         2.91
+MAC lanes 0 to 3                5.89         5.47
+output stage and port           1.62         1.75
+registers and AHB bus           1.49         1.57
+input capture and FIFO          0.92         0.89
+polyphase control and lane sum  0.72         0.73
+other rows                      0.50         0.53
+Total                           102.07       73.81
+==============================  ===========  =======
+
+==============================  ===========  =======
+Kind                            Release 1.2  gates_8
+==============================  ===========  =======
+SRAM fixed (4 mW a macro)       36.00        36.00
+SRAM clock pins                 35.63        8.22
+Clock network                   11.33        11.11
+Registers                       10.42        10.36
+Combinational                   8.57         8.00
+Leakage                         0.13         0.13
+==============================  ===========  =======
+
+Every SRAM port is now clocked in exactly the cycles it is selected (for
+example 29.6% for a history bank's read port, 0.6% for its write port), so
+the clock pins draw 8.22 mW, the estimate of release 1.2's record. The clock
+network lost 0.2 mW although the gates and branches are new, since the
+branches' two inverters became one buffer, and the combinational cells lost
+0.6 mW, most of it in repair cells (4.85 mW against 5.18 mW). What is not the
+SRAMs' fixed 4 mW is now 37.8 mW, 43% less than release 1.2's 66.1 mW.
+
+The logic itself was left as it was. After the SRAM ports, the largest rows
+are the clock network (11.1 mW, 5.4 mW of it in the leaves and pads that hold
+every group inside the insertion window) and the registers (10.4 mW), and the
+largest logic unit is the coefficient interpolation (4.4 mW). Further clock
+gating of registers or operand isolation of the multipliers would have come
+from these rows, but the goal was met with 15.1 mW to spare, so none was
+tried.
+
+Not seen or not run
+-------------------
+
+- The SRAM figures rest on the macros' typical Liberty, which charges the
+  same energy per edge whatever the select, and on the fixed 4 mW of the
+  limits. Whether a real macro saves as much when its clock stops was not
+  measured, so the saving is an estimate.
+- Sign-off counts no glitch power.
+- Only f48 at tt_025C_1v80 on the one workload.
+- A reset inside a gate's setup window (design review P-2) was not simulated
+  at gate level.
+- The top-level bench still does not run in the four-state simulator: on
+  this RTL it stops at 2,963 ns with "dsp clock mux shows branch 0,
+  expected 1", as on release 1.2 (design review E-6).

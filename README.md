@@ -16,86 +16,74 @@ routed database.
 
 ## Status
 
-**Release 1.2 is commit 9714fcd: release 1.1's routed database with a
-metal-only change of input capture.** With INPUT_CTRL.SOURCE = AES3 the word
-clock is now taken inverted, since AES3 receivers send channel A with lrclk
-high, and a source change no longer lets a broken or early frame through
-(`doc/design_review.rst`, E-1 to E-3). The change was a patch of the sources
-and a scripted change of 1.1's database on six spare cells of the input
-clusters, with 16 nets routed again and every other wire, cell, fill and tap
-of 1.1 kept. From a clean checkout of commit 9714fcd,
-`make signoff SIGNOFF_OPTIONS="--release -j 4" SIGNOFF_JOBS=2` gave
-SIGNOFF PASS on both configurations (release 1.1's with 30 checks, the ECO's
-with 31, its frozen check included), every own check of both passed, and
-the view checks passed on the ECO's views; the `--record` run before it
-(commit d1d13ce) gave the same figures. The detail is in the run record
-`runs/eco_aes_polarity.rst`; `doc/integration.rst` gives what changed at the
-ports and which masks differ from 1.1.
+**Release 2.0 is a new base layout that takes 28.3 mW off release 1.2's
+102.1 mW on the same bench, clocks and limits.** Each SRAM port's clock now
+stops while the port is idle, since the macros' Liberty charges an access's
+energy on every clock edge, selected or not, and no port is selected in more
+than 29.8% of the cycles (run record `runs/power_1_2.rst`). The SRAMs' clock
+pins fell from 35.6 to 8.2 mW, and sign-off's power on the workload from
+102.1 to 73.8 mW, against the goal of 88.9 mW. The sources now also hold
+release 1.2's input capture, which 1.2 made in metal only, so every mask
+changes. From a clean checkout of commit d2872e2, `make signoff
+SIGNOFF_OPTIONS="--record -j 6"` gave SIGNOFF PASS (29 checks, the power and
+slack goals included) and every own check passed (run release_2_0_record).
+The change and every layout judged on the way are in the run record
+`runs/power_recovery.rst`; `doc/integration.rst` says what changes for the
+chip.
 
 **Releases 1.2 (commit 9714fcd), 1.1 (commit d709aa3) and 1.0 (commit
-749e262) build from their own commits.** The sources now hold release 1.2's
-input capture and bench, and the constraints name what its select reaches,
-so `make` builds a new base layout from them and rebuilds no released
-database. A sign-off of an older release commit now fails its lock check on
-the bench, because that bench predates the lock (the locked bench is release
-1.2's bench with the polarity patch applied).
+749e262) build from their own commits.** A sign-off of one of those commits
+now fails its lock check on the bench, because that bench predates the lock
+(the locked bench is release 1.2's bench with the polarity patch applied).
 
-| Target | Limit | Release 1.1 (d709aa3, layout of 99bdf1d) | Release 1.2 (ECO database of 9714fcd) | Run of the 1.2 figure |
+| Target | Limit | Release 1.2 (ECO database of 9714fcd) | Release 2.0 (layout of d2872e2) | Run of the 2.0 figure |
 |---|---|---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 31 checks (frozen included) with `--release`; 1.1's configuration 30 in the same run | release_1_2 |
-| Frozen against 1.1 (ECO goals) | 0 cells added, removed, moved or resized; nets rerouted at most 16 |  | 0, 0, 0, 0; 16 nets; base layers, ports, pins, pin order, outline, clock tree, via4 and met5 unchanged | release_1_2 |
-| Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 | 5,738,787 um2 | release_1_2 |
-| Setup slack at ss_100C_1v60, every mode | >= 0 | +0.563 ns | +0.563 ns (f48; f44 +0.619, shift +1.721) | release_1_2 |
-| Hold slack, every corner | >= 0 | +0.147 ns (ff_n40C_1v95) | +0.147 ns (ff_n40C_1v95) | release_1_2 |
-| AES3 word clock, setup at ss and hold at ff against an input delay of 40% of the bit clock | >= 0 |  | +43.367 ns, +0.423 ns; every ECO path at least +1.719 ns and +0.518 ns | release_1_2, the ECO's path timing (commit 9714fcd) |
-| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns, own margin 50 ps | f48 3.10 to 3.37, f44 3.12 to 3.39 ns, skew 0.27 ns | f48 3.10 to 3.37, f44 3.12 to 3.39 ns, skew 0.27 ns | release_1_2, own timing table (`runs/timing_table_1_2.rst`) |
-| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns, own margin 50 ps | 3.12 to 3.39 ns, skew 0.27 ns | 3.12 to 3.39 ns, skew 0.27 ns | release_1_2, own timing table |
-| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.32 ns, hclk 1.05 ns; in shift 3.33 and 2.42 ns | bit clock 2.32 ns, hclk 1.05 ns; in shift 3.33 and 2.42 ns | release_1_2, own timing table |
-| Global-route overflow (project's goal) | 0 tracks | **20 tracks, missed** (flow's global routing stage) | 20 tracks on the whole final database, against 33 for 1.1 in the same route | release_1_2, the ECO's global route (commit 9714fcd) |
-| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.312 ns, hold +0.243 ns (f48); +1.682 and +0.253 ns (f44) | setup +1.312 ns, hold +0.243 ns (f48); +1.682 and +0.253 ns (f44) | release_1_2, own check |
-| Static IR drop, 4 mW an SRAM | <= 3% | 0.28% (estimate: typical SRAM view) | 0.29% (estimate: typical SRAM view) | release_1_2 |
-| Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed, equal rise and fall delays | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | release_1_2, own routed mux simulation |
-| Requirement 6 with extracted rise and fall delays | no switching pulse narrower than the steady phase of its polarity | steady pll48_clk 6.479 / 5.577 ns at ss (6.167 / 5.889 at ff); no miss | the same; no miss at either mux | release_1_2, own routed mux simulation |
-| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.48 dsp mux, 7.62 bit-clock mux (ss); 6.34 and 7.61 (ff) | 6.48 and 7.62 (ss); 6.34 and 7.61 (ff) | release_1_2, own routed mux simulation |
-| Scan | eight balanced chains | 8 chains of 637 and 638 flops, flushed on the routed netlist | 8 chains, flushed on the ECO's routed netlist | release_1_2, own scan shift |
-| MAC cycles a channel-sample, phase sample to output | <= 16, <= 29 cycles | 16, 27 | 16, 27 | release_1_2 |
-| Cells | planned 38,000, at most 76,000 | 24,914 synthesized; 35,363 placed logic cells, 324 spares | 24,794 synthesized from the patched RTL; 35,363 placed logic cells; 6 spares wired, 318 free | release_1_2, the ECO database's cell count (commit 9714fcd) |
-| Cell area, routed |  | 389,930 um2 | 389,930 um2 | release_1_2 |
-| Power (sign-off's estimate) |  | 100.0 mW (workload of silence, design review E-5) | 102.1 mW (workload with tones) | release_1_2 |
-| Mutants, coverage | 85% / 70%, 90% | mutants 86.7% and 85.0%, coverage 98.9% of lines and 98.3% of branches | mutants 86.7% and 85.0%, coverage 98.9% and 98.3% | release_1_2 |
-| Bench time in sign-off's Verilator | under 40 s | 26.6 s (six runs, in the same run) | 27.5 s (seven runs) | release_1_2 |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release` | SIGNOFF PASS, 29 checks with `--record` | release_2_0_record |
+| Power on the workload, f48, tt (goal of 2.0) | <= 88.9 mW | 102.1 mW | 73.8 mW (SRAM clock pins 8.2 mW, clock network 11.1, registers 10.4, combinational 7.9, SRAMs' fixed 36.0) | release_2_0_record |
+| Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 | 5,738,787 um2 | release_2_0_record |
+| Setup slack at ss_100C_1v60 (goal of 2.0: +0.40 ns in f48 and f44) | >= 0 | +0.563 ns (f48; f44 +0.619, shift +1.721) | +0.649 ns (f48; f44 +0.681, shift +2.749) | release_2_0_record |
+| Hold slack, every corner (goal of 2.0: +0.10 ns) | >= 0 | +0.147 ns (ff_n40C_1v95) | +0.159 ns (ff_n40C_1v95) | release_2_0_record |
+| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns, own margin 50 ps | f48 3.10 to 3.37, f44 3.12 to 3.39 ns, skew 0.27 ns | f48 3.13 to 3.39, f44 3.15 to 3.41 ns, skew 0.26 ns | release_2_0_record, own timing table (`runs/timing_table.rst`) |
+| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns, own margin 50 ps | 3.12 to 3.39 ns, skew 0.27 ns | 3.15 to 3.41 ns, skew 0.26 ns | release_2_0_record, own timing table |
+| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.32 ns, hclk 1.05 ns; in shift 3.33 and 2.42 ns | bit clock 2.48 ns, hclk 0.94 ns; in shift 3.18 and 2.31 ns | release_2_0_record, own timing table |
+| Global-route overflow (goal of 2.0: at most 1.2's 20 tracks) | 0 tracks | 20 tracks (16 after the stage's repair) | **22 tracks (19 after repair), missed by 2** | release_2_0_record, the flow's global routing stage |
+| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.312 ns, hold +0.243 ns (f48); +1.682 and +0.253 ns (f44) | setup +1.365 ns, hold +0.287 ns (f48); +1.728 and +0.294 ns (f44) | release_2_0_record, own check |
+| Static IR drop, 4 mW an SRAM | <= 3% | 0.29% (estimate: typical SRAM view) | 0.23% (estimate: typical SRAM view) | release_2_0_record |
+| Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed, equal rise and fall delays | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | release_2_0_record, own routed mux simulation |
+| Requirement 6 with extracted rise and fall delays | no switching pulse narrower than the steady phase of its polarity | steady pll48_clk 6.479 / 5.577 ns at ss; no miss | narrowest 6.480 / 5.576 ns at ss (6.167 / 5.889 at ff); no miss | release_2_0_record, own routed mux simulation |
+| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.48 dsp mux, 7.62 bit-clock mux (ss); 6.34 and 7.61 (ff) | 6.52 dsp mux, 7.62 bit-clock mux (ss); 6.34 and 7.61 (ff) | release_2_0_record, own routed mux simulation |
+| Scan | eight balanced chains | 8 chains, flushed on the ECO's routed netlist | 8 chains of 638 and 637 flops, flushed on the routed netlist | release_2_0_record, own scan shift |
+| MAC cycles a channel-sample, phase sample to output | <= 16, <= 29 cycles | 16, 27 | 16, 27 | release_2_0_record |
+| Cells | planned 38,000, at most 76,000 | 24,794 synthesized; 35,363 placed logic cells; 6 spares wired, 318 free | 24,908 synthesized; 36,237 placed standard cells, 324 spares in 27 clusters | release_2_0_record, `make cell-kinds` on its database |
+| Cell area, routed |  | 389,930 um2 | 395,423 um2 | release_2_0_record |
+| Mutants, coverage | 85% / 70%, 90% | mutants 86.7% and 85.0%, coverage 98.9% of lines and 98.3% of branches | mutants 90.0% and 85.0%, coverage 98.9% and 98.3% | release_2_0_record |
+| Bench time in sign-off's Verilator | under 40 s | 27.5 s (seven runs) | 36.9 s (seven runs, beside the other checks) | release_2_0_record |
 
 The requirement 6 figure of 6.028 ns is measured as the specification states
 the limit, with every mux cell given the mean of its rise and fall delays.
 With the layout's own delays the OR3 of the dsp clock mux falls slowly into
 the tree's root, so a steady pll48_clk leaves the mux high longer than low;
-the row below it gives those steady phases and shows that no switch makes a
+the row below it gives those phases and shows that no switch makes a
 narrower pulse (run record "Clock mux switching").
 
 Open items:
 
-- Global routing ends with 20 tracks of overflow on 19 gcell edges in the
-  flow's global routing stage, one or two tracks an edge with raw tracks free,
-  nearly all under coefficient bank 1's south-east corner; detailed routing,
-  DRC and LVS pass (`signoff/pending`, global_route_overflow). The ECO adds
-  none: a global route of the whole final database gives 33 tracks for 1.1
-  and 20 for 1.2.
-- The ECO changes 13 contacts (mcon with their li1 landings) besides met1 to
-  met4, since the cells' pins are on li1 and each wired spare output needs
-  one; `[frozen]` holds the base layers, via4 and met5 (`signoff/pending`
-  of commit 9714fcd, eco_contact_layers).
-- Release 1.2's constraints are 1.1's, so the reason of the aes_select
-  exception and the exception count's bounds do not name the FIFO's write
-  side, which the select now reaches (design review E-7). The constraints of
-  the sources now name it, and `make -f tools/checks.mk exception-counts`
-  passes on 1.2's database with 989 endpoints in f48 and f44 and 1,003 in
-  shift (`runs/exception_counts.rst`).
-- Release 1.1's bench sent silence in its workload and switch runs (design
-  review E-5), so 1.1's power figure is that of a silent input; the patch
-  fixes the source model, and 1.2's figure is on real tones. The top-level
-  bench does not run in the four-state simulator (E-6).
+- Global routing ends with 22 tracks of overflow on 20 gcell edges (19 after
+  the stage's repair), two more than release 1.2, at the lane band's two
+  known corners, one or two tracks an edge with raw tracks free; none of the
+  edges carries a net of the SRAM gates. Detailed routing, DRC and LVS pass
+  (`signoff/pending`, global_route_overflow).
+- The SRAM figures rest on the macros' typical-only Liberty, which charges
+  the same energy per clock edge whatever the select, so the saving from
+  gating their clocks is an estimate, as are the power and IR drop.
+- A reset inside an SRAM gate's setup window can cut a macro clock pulse
+  (design review P-2); the gate-level run that would show it was not run.
+- The top-level bench does not run in the four-state simulator (E-6): on
+  release 2.0's RTL it still stops at 2,963 ns on the dsp clock mux's status.
 - The first-cycle bus access after in_rst_n is checked; the values read
   during in_rst_n rest on reasoning (E-4).
+- Six mutants survive the locked bench (listed in sign-off's report, none in
+  the new gates), and the bench cannot take new tests while it is locked.
 - The modulator port's hold at ff assumes that the modulator's clock tree
   scales with the corner as ours does (`doc/integration.rst`), and figures
   through the SRAMs rest on their typical timing view, derated by 10%.
@@ -169,8 +157,9 @@ folder and redo nothing. The hashes of the flow's steps are kept in
 
 ## Hand-off views
 
-`make views` writes them from a clean checkout into `build/flow/views/`.
-Release 1.2's views are written from a checkout of its commit 9714fcd.
+`make views` writes them from a clean checkout into `build/flow/views/`,
+from release 2.0's own database. Release 1.2's views are written from a
+checkout of its commit 9714fcd.
 `doc/integration.rst` says what each covers and leaves out.
 
 | View | File |
