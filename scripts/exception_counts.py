@@ -61,8 +61,8 @@ GROUPS = [
      "the eight scan_out ports"),
     ("lockup_latches", "A chain changes tree through a lockup latch", 2,
      "the scan input after each of the two lockup latches"),
-    ("scan_en_flow", "Shift times scan_en against scan_clk", 5117,
-     "the scan enable of every scan flop and clock gate"),
+    ("scan_en_flow", "Shift times scan_en against scan_clk", 5135,
+     "the scan enable of every scan flop (5,103) and clock gate (32, of them 18 on the SRAM ports)"),
 ]
 
 
