@@ -738,8 +738,10 @@ cases are now part of ``+test=aes_polarity``.
        database with the constraints of commit bd024c9 passes, with 989
        endpoints in f48 and f44 and 1,003 in shift (specification, section
        Timing exceptions). On the ECO's database with release 1.1's
-       constraints it failed on both groups. The count on release 2.0's
-       database follows in its sign-off run.
+       constraints it failed on both groups. On release 2.0's database
+       (layout of commit d2872e2, parasitics of run release_2_0_record) it
+       passes with the same 989 and 1,003 endpoints
+       (``runs/exception_counts.rst``).
 
 Cases that work out:
 

@@ -348,7 +348,7 @@ Status
 ------
 
 These notes describe release 2.0. Its views are written by ``make views``
-from release 2.0's own routed database (commit d2872e2), and no longer
+from release 2.0's own routed database (release commit 92c1932, whose layout is byte for byte that of d2872e2), and no longer
 from release 1.2's ECO database. Release 1.2, commit 9714fcd, release 1.1,
 commit d709aa3, and release 1.0, commit 749e262, still build from their own
 commits.
@@ -385,9 +385,11 @@ Modulator port setup / hold, f48        +1.312 /      +1.365 /
 The figures are sign-off's and our own checks', release 1.2's from its
 release run and release 2.0's from run release_2_0_record, a clean checkout
 of commit d2872e2. The power figures rest on the SRAMs' typical view, so they
-are estimates. The tree and model figures further below and under Timing
-models were not measured again on release 2.0, and each is that of the
-layout it names.
+are estimates. On release 2.0's views (release run release_2_0, commit
+92c1932) ``make check-views`` passed: every timing model is within 7.7 ps of
+the routed database, and each mode's SDC reads alone. The other tree and
+model figures further below and under Timing models were not measured again
+on release 2.0, and each is that of the layout it names.
 
 Release 1.2
 ~~~~~~~~~~~

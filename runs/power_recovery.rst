@@ -121,7 +121,11 @@ Global route (tracks)          20 (16)      22 (19)
 
 The layout of gates_8 is the one that commit d2872e2 builds from a clean
 checkout: its final DEF is byte for byte that of the clean build of the run
-``release_2_0_record`` (MD5 32a32e949f16...).
+``release_2_0_record`` (MD5 32a32e949f16...), which gave SIGNOFF PASS with
+``--record``. The release run ``release_2_0``, a clean checkout of commit
+92c1932, built the same DEF again and gave SIGNOFF PASS with ``--release``
+(30 checks), every own check passing, and ``make check-views`` passed on its
+views.
 
 The breakdown after
 -------------------

@@ -58,3 +58,4 @@ gates_6,uncommitted on c1e83ac,"global route judged, stopped in the ECO",,,,,28,
 gates_7,uncommitted on c1e83ac,"routed (ECO repair as in gates_5, not signed off)",,,,,22,,,,
 gates_8,7c2aff1,partial sign-off (layout groups) and own clock table,0.649,0.681,0.000,0.159,22,,,,73.8
 release_2_0_record,d2872e2,"whole sign-off through make signoff with --record from a clean checkout (SIGNOFF PASS: 29 checks, goals 7 of 7; every own check passed)",0.649,0.681,0.000,0.159,22,0,395423,47.6,73.8
+release_2_0,92c1932,"whole sign-off through make signoff with --release from a clean checkout (SIGNOFF PASS: 30 checks, goals 7 of 7, record within 2%; every own check passed; make check-views passed)",0.649,0.681,0.000,0.159,22,0,395423,47.6,73.8

@@ -24,21 +24,25 @@ than 29.8% of the cycles (run record `runs/power_1_2.rst`). The SRAMs' clock
 pins fell from 35.6 to 8.2 mW, and sign-off's power on the workload from
 102.1 to 73.8 mW, against the goal of 88.9 mW. The sources now also hold
 release 1.2's input capture, which 1.2 made in metal only, so every mask
-changes. From a clean checkout of commit d2872e2, `make signoff
-SIGNOFF_OPTIONS="--record -j 6"` gave SIGNOFF PASS (29 checks, the power and
-slack goals included) and every own check passed (run release_2_0_record).
-The change and every layout judged on the way are in the run record
+changes. Release 2.0 is commit 92c1932. From a clean checkout of it with an
+empty build folder, `make signoff SIGNOFF_OPTIONS="--release -j 6"` gave
+SIGNOFF PASS (30 checks, the power and slack goals included), every own
+check passed, and `make check-views` passed on the views of its database
+(run release_2_0). The `--record` run of commit d2872e2 before it
+(release_2_0_record) built the same layout, byte for byte in its DEF, and
+gave the same figures. The change and every layout judged on the way are in the run record
 `runs/power_recovery.rst`; `doc/integration.rst` says what changes for the
 chip.
 
 **Releases 1.2 (commit 9714fcd), 1.1 (commit d709aa3) and 1.0 (commit
-749e262) build from their own commits.** A sign-off of one of those commits
+749e262) build from their own commits**, which were not rebuilt for release
+2.0. A sign-off of one of those commits
 now fails its lock check on the bench, because that bench predates the lock
 (the locked bench is release 1.2's bench with the polarity patch applied).
 
-| Target | Limit | Release 1.2 (ECO database of 9714fcd) | Release 2.0 (layout of d2872e2) | Run of the 2.0 figure |
+| Target | Limit | Release 1.2 (ECO database of 9714fcd) | Release 2.0 (commit 92c1932, layout of d2872e2) | Run of the 2.0 figure |
 |---|---|---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release` | SIGNOFF PASS, 29 checks with `--record` | release_2_0_record |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` (29 with `--record`) | release_2_0 (release_2_0_record) |
 | Power on the workload, f48, tt (goal of 2.0) | <= 88.9 mW | 102.1 mW | 73.8 mW (SRAM clock pins 8.2 mW, clock network 11.1, registers 10.4, combinational 7.9, SRAMs' fixed 36.0) | release_2_0_record |
 | Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 | 5,738,787 um2 | release_2_0_record |
 | Setup slack at ss_100C_1v60 (goal of 2.0: +0.40 ns in f48 and f44) | >= 0 | +0.563 ns (f48; f44 +0.619, shift +1.721) | +0.649 ns (f48; f44 +0.681, shift +2.749) | release_2_0_record |
