@@ -74,7 +74,7 @@ outline: $(NETLIST)
 	python3 flow/floorplan.py --netlist $(NETLIST) --liberty $(SLOW_LIB) \
 	  --coefficient-lef $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 	  --history-lef $(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-	  --outline flow/outline.mk --macros flow/macro_placement.tcl --limits signoff/asrc.limits.toml
+	  --outline flow/outline.mk --macros flow/macro_placement.tcl --limits signoff/asrc.limits.toml signoff/asrc.toml
 
 # Run-time copies of the SRAM views. The Liberty loses the 0.04 ns slew limit on
 # address and mask pins, which no cell meets (the constraints set one instead), and

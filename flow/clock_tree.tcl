@@ -116,12 +116,12 @@ foreach pin [all_registers -clock_pins] {
 # dsp_clk tree
 # The whole tree is our own, with few levels, since every clock buffer costs
 # about 0.25 ns at the slow corner and the wire between them costs less: a root
-# beside the mux at the south centre drives a trunk up the channel between the
-# middle history banks, hubs on the trunk drive the parts of each column, the
-# clock gates and the SRAM branches, and two south branches from the mux serve
-# what lies south of the history row out of the trunk's way. Parts drive leaves
-# of at most 24 sinks, and flow/post_cts.tcl and the ECO put pad cells in front
-# of the early leaves (specification, section Clock trees).
+# beside the mux under the south row's middle channel drives a trunk up that
+# channel to hubs at the centre of the lane band, which drive the parts of each
+# column and the SRAM branches, and every group of clock gates has a branch of
+# its own from the mux. Parts drive leaves of at most 24 sinks, and
+# flow/post_cts.tcl and the ECO put pad cells in front of the early leaves
+# (specification, section Clock trees).
 set ::tree_core [$::tree_block getCoreArea]
 set ::tree_cells {}
 
@@ -197,36 +197,32 @@ foreach iterm [$root_net getITerms] {
 }
 utl::report "dsp_clk: [llength $registers] registers and latches, [llength $gates] clock gates and [llength $::detached_pins] SRAM clock pins"
 
-# Hub at mid-height of the lane band, between the history row's top edge and the
-# coefficient row's bottom edge, over the core's centre line
-set history_top 0
-set history_bottom 1e9
-set coefficient_bottom 1e9
-set south_band_top 0
+# Hub at the centre of the lane band, between the south row's top edges and the
+# north row's bottom edges, over the core's centre line. hb_ram stands in the
+# band's west end and counts in neither row.
+set core_y_centre [microns [expr { ([$::tree_core yMin] + [$::tree_core yMax]) / 2 }]]
+set band_bottom 0
+set band_top 1e9
 foreach inst [$::tree_block getInsts] {
+  if { [[$inst getMaster] getType] ne "BLOCK" || [string match *hb_ram* [$inst getName]] } {
+    continue
+  }
   set box [$inst getBBox]
-  if { [string match *hb_ram* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK" } {
-    set south_band_top [microns [$box yMax]]
-    set south_band_x [list [microns [$box xMin]] [microns [$box xMax]]]
-  }
-  if { [string match *hist_ram* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK" } {
-    set history_top [expr { max($history_top, [microns [$box yMax]]) }]
-    set history_bottom [expr { min($history_bottom, [microns [$box yMin]]) }]
-  }
-  if { [string match *coef_ram* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK" } {
-    set coefficient_bottom [expr { min($coefficient_bottom, [microns [$box yMin]]) }]
+  if { [microns [$box yMax]] < $core_y_centre } {
+    set band_bottom [expr { max($band_bottom, [microns [$box yMax]]) }]
+  } else {
+    set band_top [expr { min($band_top, [microns [$box yMin]]) }]
   }
 }
-set hub_y [expr { ($history_top + $coefficient_bottom) / 2 }]
+set hub_y [expr { ($band_bottom + $band_top) / 2 }]
 set core_x0 [microns [$::tree_core xMin]]
 set core_width [microns [$::tree_core dx]]
 set hub_x [expr { $core_x0 + $core_width / 2 }]
 
-# Trunk and hubs. An inverter beside the mux drives the trunk up the centre
+# Trunk and hubs. An inverter beside the mux drives the trunk up the middle
 # channel to the hub inverters, so that the hub nets are in phase with the mux:
-# one for the SRAM clock pins of each half here, and below one for the registers
-# of each column, one for each inner column's south parts, and one for each
-# group of clock gates.
+# one for the SRAM clock pins of each half here, and below one or two for the
+# registers of each column.
 foreach iterm [concat $registers $gates] {
   $iterm disconnect
 }
@@ -235,32 +231,15 @@ set trunk_net [tree_buffer dsp_tree_root clkinv_16 [list $mux_x [expr { $mux_y +
 $mux_or setDoNotTouch 1
 set trunk_bottom [expr { $mux_y + 20 }]
 
-# South branches: a clkbuf_16 beside the mux drives the wire straight to what
-# lies south of the history row's middle, out of the trunk's way: one for the
-# clock gates there (the half-band's) and one for the parts at hb_ram's foot.
-# Each is made on first use. On one branch together with column 0's parts, the
-# half-band's gate landed latest of all (run F of the run record "Closure of
-# the shift window").
-set ::south_branch_source [list $mux_or $mux_x $mux_y $root_net]
-proc south_branch { kind } {
-  lassign $::south_branch_source mux_or mux_x mux_y root_net
-  if { ![info exists ::south_branch_nets($kind)] } {
-    $mux_or setDoNotTouch 0
-    set offset [expr { $kind eq "gates" ? 15 : 20 }]
-    set ::south_branch_nets($kind) [tree_buffer dsp_tree_south_$kind clkbuf_16 [list $mux_x [expr { $mux_y + $offset }]] $root_net]
-    $mux_or setDoNotTouch 1
-  }
-  return $::south_branch_nets($kind)
-}
+set ::gate_branch_source [list $mux_or $mux_x $mux_y $root_net]
 # Every group of clock gates hangs on a branch of its own from the mux, a
-# clkbuf_16 beside it that drives the wire straight to its gates, as the
-# half-band's does. Gated registers sit a level deeper than the rest and set the
+# clkbuf_16 beside it that drives the wire straight to its gates. Gated registers sit a level deeper than the rest and set the
 # window's top: on gate hubs behind the trunk's root, which drove thirteen inputs
 # (0.62 pF) in 0.50 ns, they landed latest of all, and on a second root
 # inverter the mux's OR, driving 0.11 pF, took 0.13 ns longer for every sink
 # (layouts of the run record "Global routing overflow").
 proc gate_branch { index } {
-  lassign $::south_branch_source mux_or mux_x mux_y root_net
+  lassign $::gate_branch_source mux_or mux_x mux_y root_net
   $mux_or setDoNotTouch 0
   set net [tree_buffer dsp_tree_branch_gates$index clkbuf_16 [list $mux_x [expr { $mux_y + 25 + 5 * $index }]] $root_net]
   $mux_or setDoNotTouch 1
@@ -268,9 +247,9 @@ proc gate_branch { index } {
 }
 
 # The hubs load the trunk with their inputs, so the light ones, those of the
-# SRAM branches, are clkinv_8. Column 0's hub drives 1,100 um to its column, and
-# as a clkinv_8 it left 1.1 ns of slew there (layout of commit 1de6288), so the
-# register hubs are clkinv_16.
+# SRAM branches, are clkinv_8. A column hub drives up to 1,100 um to its
+# column, and as a clkinv_8 it left 1.1 ns of slew there (layout of commit
+# 1de6288), so the register hubs are clkinv_16.
 set sram_hub_nets {}
 foreach side {0 1} {
   lappend sram_hub_nets [tree_buffer dsp_tree_hub_srams$side clkinv_8 [list $hub_x $hub_y] $trunk_net]
@@ -457,22 +436,10 @@ proc subtree { name net sinks { count 0 } } {
 }
 
 # Registers and latches on the node of their column, below our own subtree
-set counts {0 0 0 0}
 set by_column [dict create]
 foreach iterm $registers {
   dict lappend by_column [column_of [lindex [iterm_centre $iterm] 0]] $iterm
 }
-# An inner column's parts whose centres lie below the middle of the history row
-# hang on a hub of their own, on the trunk at their mean height, the others on
-# the column's hub at the band's centre. With one hub at the centre for the
-# whole column, the part of column 1 beside the half-band's registers took its
-# clock up the trunk and 700 um back, and its leaves landed latest of all (run
-# A). The outer columns' parts keep their column hub: from a hub on the trunk at
-# their height, column 0's wires ran round hb_ram and left 1.03 ns of slew at
-# its far parts against 0.75 ns (run C). Parts at hb_ram's foot, below its top
-# edge and within its width, hang on a south branch from the mux: from column
-# 0's hub at the band's centre, the wire to its part there left 0.751 ns of slew
-# (run E).
 # Parts farther than this from the band's centre hang on a second hub beside the
 # column's own. Column 0's hub drove six parts from the west edge to the north
 # strip and left 0.97 ns of slew at the far ones (run r2 of the run record
@@ -481,72 +448,42 @@ set ::far_part_distance 1500.0
 # A column hub drives at most seven parts, as many as column 1's hub drove at
 # 0.44 pF on the layout of release 1.0; the farther ones share the second hub
 set ::hub_parts 7
-set south_line [expr { ($history_bottom + $history_top) / 2 }]
 foreach column [lsort [dict keys $by_column]] {
   set sinks [dict get $by_column $column]
-  set north {}
-  set south {}
-  set band {}
   set parts [expr { [direct $sinks] ? [leaves_of $sinks] : [parts_of $sinks] }]
-  foreach part $parts {
-    set part_y [lindex [centroid $part] 1]
-    set part_x [lindex [centroid $part] 0]
-    if { $part_y < $south_band_top && $part_x >= [lindex $south_band_x 0] && $part_x <= [lindex $south_band_x 1] } {
-      lappend band $part
-    } elseif { $column in {1 2} && $part_y < $south_line } {
-      lappend south $part
-    } else {
-      lappend north $part
-    }
-  }
+  set hub [tree_buffer dsp_tree_hub$column clkinv_16 [list $hub_x $hub_y] $trunk_net]
+
+  # The nearest parts, at most seven, share the column's hub
+  set parts [lsort -real -index 0 [lmap part $parts {
+    lassign [centroid $part] part_x part_y
+    list [expr { abs($part_x - $hub_x) + abs($part_y - $hub_y) }] $part
+  }]]
+  set parts [lmap pair $parts { lindex $pair 1 }]
+  set far_hub ""
+  set near_count 0
   set index 0
-  foreach side {north south band} {
-    set side_parts [set $side]
-    if { [llength $side_parts] == 0 } {
-      continue
+  foreach part $parts {
+    set name dsp_tree_c${column}_$index
+    set part_hub $hub
+    lassign [centroid $part] part_x part_y
+    set far [expr { abs($part_x - $hub_x) + abs($part_y - $hub_y) > $::far_part_distance }]
+    if { !$far } {
+      incr near_count
     }
-    if { $side eq "north" } {
-      set hub [tree_buffer dsp_tree_hub$column clkinv_16 [list $hub_x $hub_y] $trunk_net]
-    } elseif { $side eq "band" } {
-      set hub [south_branch band]
+    if { $far || $near_count > $::hub_parts } {
+      if { $far_hub eq "" } {
+        set far_hub [tree_buffer dsp_tree_hub${column}_far clkinv_16 [list $hub_x $hub_y] $trunk_net]
+      }
+      set part_hub $far_hub
+    }
+    if { [direct $sinks] } {
+      move_loads $part [tree_buffer $name clkbuf_16 [centroid $part] $part_hub]
     } else {
-      set y [expr { max($trunk_bottom, [tcl::mathfunc::double [lindex [centroid [concat {*}$side_parts]] 1]]) }]
-      set hub [tree_buffer dsp_tree_hub${column}_south clkinv_16 [list $hub_x $y] $trunk_net]
+      subtree $name [tree_buffer $name clkbuf_16 [centroid $part] $part_hub] $part
     }
-    # The nearest parts, at most seven, share the column's hub
-    if { $side eq "north" } {
-      set side_parts [lsort -real -index 0 [lmap part $side_parts {
-        lassign [centroid $part] part_x part_y
-        list [expr { abs($part_x - $hub_x) + abs($part_y - $hub_y) }] $part
-      }]]
-      set side_parts [lmap pair $side_parts { lindex $pair 1 }]
-    }
-    set far_hub ""
-    set near_count 0
-    foreach part $side_parts {
-      set name dsp_tree_c${column}_$index
-      set part_hub $hub
-      lassign [centroid $part] part_x part_y
-      set far [expr { abs($part_x - $hub_x) + abs($part_y - $hub_y) > $::far_part_distance }]
-      if { $side eq "north" && !$far } {
-        incr near_count
-      }
-      if { $side eq "north" && ($far || $near_count > $::hub_parts) } {
-        if { $far_hub eq "" } {
-          set far_hub [tree_buffer dsp_tree_hub${column}_far clkinv_16 [list $hub_x $hub_y] $trunk_net]
-        }
-        set part_hub $far_hub
-      }
-      if { [direct $sinks] } {
-        move_loads $part [tree_buffer $name clkbuf_16 [centroid $part] $part_hub]
-      } else {
-        subtree $name [tree_buffer $name clkbuf_16 [centroid $part] $part_hub] $part
-      }
-      incr index
-    }
-    utl::report "dsp_clk column $column, $side: [llength $side_parts] parts"
+    incr index
   }
-  utl::report "dsp_clk column $column: [llength $sinks] registers and latches"
+  utl::report "dsp_clk column $column: [llength $sinks] registers and latches in [llength $parts] parts"
 }
 set ::tree_tap_nets {}
 
@@ -676,21 +613,15 @@ foreach iterm $gates {
 }
 
 # Gate groups: the gates, now at their registers, in compact groups, one for
-# every four gates, each on a branch of its own from the mux; a group south of
-# the history row's middle takes the south branch. With all hubs at the band's
-# centre, the half-band's gate, south-west of the trunk's middle, took its clock
-# up the trunk and 1,360 um back, and one hub drove nine gates, 0.4 pF, in
-# 0.61 ns (layout of commit c2c82e3).
+# every four gates, each on a branch of its own from the mux. With all hubs at
+# the band's centre, the half-band's gate took its clock up the trunk and
+# 1,360 um back, and one hub drove nine gates, 0.4 pF, in 0.61 ns (layout of
+# commit c2c82e3).
 set index 0
 foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 4.0)) }]] {
-  set y [lindex [centroid $group] 1]
-  if { $y < $south_line } {
-    set hub_net [south_branch gates]
-    utl::report [format "dsp_clk gate group %d at %.0f um: %d gates, on a branch from the mux" $index $y [llength $group]]
-  } else {
-    set hub_net [gate_branch $index]
-    utl::report [format "dsp_clk gate group %d at %.0f um: %d gates, on a branch from the mux" $index $y [llength $group]]
-  }
+  lassign [centroid $group] x y
+  set hub_net [gate_branch $index]
+  utl::report [format "dsp_clk gate group %d at (%.0f, %.0f) um: %d gates, on a branch from the mux" $index $x $y [llength $group]]
   foreach iterm $group {
     lappend ::tree_late_loads [list $iterm $hub_net]
   }
@@ -704,15 +635,16 @@ foreach group [compact_parts $gates [expr { int(ceil([llength $gates] / 4.0)) }]
 # inputs, where its clkinv_8 took 0.82 ns into nine clkinv_16 (run gates_1 of
 # the run record "Power recovery of release 2.0", which put SRAM pins at
 # 3.63 ns). The buffers of each half stand at the middle of that half, on the
-# hub's line, to keep their eighteen wires out of the centre channel. Early
-# branches get pads there like any other group.
+# hub's line, to keep their wires out of the middle channel; in the west half
+# that point lies on hb_ram, so they stand at its east edge. Early branches get
+# pads there like any other group.
 set index 0
 foreach iterm $::detached_pins {
   lassign [iterm_centre $iterm] x y
   set side [expr { [column_of $x] / 2 }]
   set hub_net [lindex $sram_hub_nets $side]
-  set branch_x [expr { $core_x0 + $core_width * (1 + 2 * $side) / 4.0 }]
-  $iterm connect [tree_buffer dsp_tree_sram${index} clkbuf_16 [list $branch_x $hub_y] $hub_net]
+  set branch_point [off_macros [expr { $core_x0 + $core_width * (1 + 2 * $side) / 4.0 }] $hub_y [list $hub_x $hub_y]]
+  $iterm connect [tree_buffer dsp_tree_sram${index} clkbuf_16 $branch_point $hub_net]
   incr index
 }
 
@@ -765,16 +697,16 @@ foreach inst $::tree_cells {
 # halves their resistance and cuts their coupling. The SRAM branches, which land
 # early and pass the channels between the banks, and the nets below the clock
 # gates, which pass the narrow gaps at hb_ram, keep the default rule: there the
-# wide rule made them detour. So do the south branches: on the half-band gate's
-# 1,300 um of wide wire the ECO's extraction read 0.20 pF where sign-off's read
-# 0.11 pF, and the ECO padded the half-band's leaves to land 0.19 ns early on
-# sign-off's parasitics (run H of the run record "Closure of the shift window"),
-# and the other gates' branches keep it for the same reason.
+# wide rule made them detour. So do the gates' branches from the mux: on the
+# half-band gate's 1,300 um of wide wire the ECO's extraction read 0.20 pF where
+# sign-off's read 0.11 pF, and the ECO padded the half-band's leaves to land
+# 0.19 ns early on sign-off's parasitics (run H of the run record "Closure of
+# the shift window").
 create_ndr -name tree_wide -width {met3:met4 *2} -spacing {met3:met4 *2}
 set wide 0
 foreach inst $::tree_cells {
   set net [[output_pin $inst] getNet]
-  if { [regexp {^dsp_tree_(sram|g_|south_|branch_)} [$inst getName]] } {
+  if { [regexp {^dsp_tree_(sram|g_|branch_)} [$inst getName]] } {
     continue
   }
   set upper 1

@@ -20,20 +20,17 @@ TAP_SHARE = SITE_WIDTH / 28.0
 BUS_CLEARANCE = 60.0
 SIDE_CLEARANCE = 30.0
 
-# The channel between coefficient banks 1 and 2 carries the AHB slave's traffic
-# to the register block and the R port data of both banks, about five times what
-# each outer channel carries (the R port data of one bank and a half), so the
-# outer channels keep a fixed width and the centre one gets the rest of the row
-OUTER_CHANNEL = 36.0
-MIN_CENTRE_CHANNEL = 60.0
+# Each row holds two history banks on the west and two coefficient banks on the
+# east, flush with the core's west and east edges. The channels between them
+# take what the row's width leaves, in these shares (specification, section
+# Floorplan, from the nets that crossed release 2.0's channels)
+CHANNEL_SHARES = {"history": 0.2, "middle": 0.45, "coefficient": 0.35}
 
-# The gap between hb_ram and the history row carries hb_ram's R port data, the
-# half-band's writes into the history banks' south edges and its addresses to
-# hb_ram's west pins, beside the sample FIFO's read side
-HALFBAND_GAP = 95.0
-
-# Least height of the lane band between the coefficient and history rows
-LANE_BAND = 200.0
+# Band under hb_ram, over the south history row, for the bit-clock mux and the
+# input side. The FIFO hands the half-band a whole frame (192 bits) at once, and
+# with the input side in a strip west of hb_ram those wires went round it and
+# overflowed the strip (run A1 of the run record "Floorplan of release 3.0").
+INPUT_BAND = 250.0
 
 # Top edges of the macros sit this far above a multiple of the pitch, where SRAMs routed
 EDGE_PITCH = 6.9
@@ -89,11 +86,14 @@ def scan_twin(master):
     return match.group(1) + "s" + match.group(2) if match else None
 
 
-def die_area_goal(path):
-    match = re.search(r'figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([\d.]+)', Path(path).read_text())
-    if not match:
-        sys.exit(f"floorplan: no die_area_um2 goal in {path}")
-    return float(match.group(1))
+def die_area_goal(paths):
+    """The smallest die_area_um2 goal of the given sign-off files."""
+    goals = []
+    for path in paths:
+        goals += [float(value) for value in re.findall(r'figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([\d.]+)', Path(path).read_text())]
+    if not goals:
+        sys.exit(f"floorplan: no die_area_um2 goal in {' '.join(paths)}")
+    return min(goals)
 
 
 def snap(value, step, mode="nearest"):
@@ -117,7 +117,7 @@ def main():
     parser.add_argument("--history-lef", required=True)
     parser.add_argument("--outline", required=True, help="make include to write")
     parser.add_argument("--macros", required=True, help="Tcl to write")
-    parser.add_argument("--limits", required=True, help="locked limits with the die-area goal")
+    parser.add_argument("--limits", required=True, nargs="+", help="sign-off files with the die-area goals")
     args = parser.parse_args()
 
     areas = liberty_areas(args.liberty)
@@ -158,14 +158,7 @@ def main():
     goal = die_area_goal(args.limits)
     if die_h * die_h * ASPECT > goal:
         die_h = snap(math.sqrt(goal / ASPECT), 0.01, "down")
-
-    # The macro rows and their clearances must fit that die
-    side_gap = SIDE_CLEARANCE + SITE_WIDTH
-    row_width = 4 * coefficient_w + 2 * OUTER_CHANNEL + MIN_CENTRE_CHANNEL
-    stack_height = 3 * BUS_CLEARANCE + HALFBAND_GAP + coefficient_h + history_h + halfband_h + LANE_BAND
-    if die_h * ASPECT - 2 * MARGIN < row_width or die_h - 2 * MARGIN < stack_height:
-        sys.exit(f"floorplan: the macro rows do not fit a die {die_h} um high")
-    die_w = round(die_h * ASPECT, 3)
+    die_w = snap(die_h * ASPECT, 0.01, "down")
     rows = math.floor((die_h - 2 * MARGIN) / ROW_HEIGHT)
     sites = math.floor((die_w - 2 * MARGIN) / SITE_WIDTH)
     core_w = round(sites * SITE_WIDTH, 3)
@@ -176,58 +169,73 @@ def main():
     taps = (core_area - macro_area) * TAP_SHARE
     utilization = (cell_area + taps + macro_area) / core_area
 
-    # Coefficient row across the north in R0, so that the RW port (data in and out,
-    # address and mask, 78 pins) faces the lanes and only the R port's 34 pins face
-    # the north channel. Mirrored, the RW pins had to pass the channels between the
-    # banks, and global routing could not finish there.
-    # The outer banks stand flush with the core's edges
-    centre_channel = core_w - 4 * coefficient_w - 2 * OUTER_CHANNEL
-    if centre_channel < MIN_CENTRE_CHANNEL:
-        sys.exit(f"floorplan: a centre channel of {centre_channel:.1f} um is too narrow")
-    channels = [OUTER_CHANNEL, centre_channel, OUTER_CHANNEL]
-    coefficient_top = top_edge(core_y + core_h - BUS_CLEARANCE, "down")
-    coefficient_y = round(coefficient_top - coefficient_h, 3)
-    placements = []
-    for bank in range(4):
-        x = core_x + bank * coefficient_w + sum(channels[:bank])
-        if bank == 3:
-            x = core_x + core_w - coefficient_w
-        placements.append(("coefficient", bank, COEFFICIENT, snap(x, SITE_WIDTH, "down" if bank == 3 else "nearest"), coefficient_y, "R0"))
+    # Columns from west to east: history banks 0 and 1 over 2 and 3, then
+    # coefficient banks 0 and 1 over 2 and 3, with the channels between them
+    spare = core_w - 2 * history_w - 2 * coefficient_w
+    channels = {name: snap(spare * share, SITE_WIDTH, "down") for name, share in CHANNEL_SHARES.items()}
+    channels["middle"] = round(spare - channels["history"] - channels["coefficient"], 3)
+    for name, width in channels.items():
+        if width < SIDE_CLEARANCE:
+            sys.exit(f"floorplan: the {name} channel of {width:.1f} um is too narrow")
+    columns = [core_x]
+    columns.append(columns[-1] + history_w + channels["history"])
+    columns.append(columns[-1] + history_w + channels["middle"])
+    columns.append(core_x + core_w - coefficient_w)
+    columns = [snap(x, SITE_WIDTH, "down") for x in columns]
 
-    # Half-band memory in the south band, west of the clock muxes
-    halfband_top = top_edge(core_y + BUS_CLEARANCE + halfband_h, "up")
-    halfband_y = round(halfband_top - halfband_h, 3)
-    halfband_x = snap(core_x + 0.3 * core_w - halfband_w / 2, SITE_WIDTH)
-    placements.append(("halfband", 0, HALFBAND, halfband_x, halfband_y, "R0"))
+    # North row: the history banks mirrored, so that their R ports face the lanes
+    # on the south edge, and the coefficient banks in R0 with their RW ports there.
+    # South row: the same facing north, history banks in R0, coefficient banks
+    # mirrored. Both rows leave the bus clearance to the core's edge.
+    north_top = top_edge(core_y + core_h - BUS_CLEARANCE, "down")
+    coefficient_south_top = top_edge(core_y + BUS_CLEARANCE + coefficient_h, "up")
+    history_south_top = top_edge(core_y + BUS_CLEARANCE + history_h, "up")
+    placements = [
+        ("history", 0, HISTORY, columns[0], round(north_top - history_h, 3), "MX"),
+        ("history", 1, HISTORY, columns[1], round(north_top - history_h, 3), "MX"),
+        ("history", 2, HISTORY, columns[0], round(history_south_top - history_h, 3), "R0"),
+        ("history", 3, HISTORY, columns[1], round(history_south_top - history_h, 3), "R0"),
+        ("coefficient", 0, COEFFICIENT, columns[2], round(north_top - coefficient_h, 3), "R0"),
+        ("coefficient", 1, COEFFICIENT, columns[3], round(north_top - coefficient_h, 3), "R0"),
+        ("coefficient", 2, COEFFICIENT, columns[2], round(coefficient_south_top - coefficient_h, 3), "MX"),
+        ("coefficient", 3, COEFFICIENT, columns[3], round(coefficient_south_top - coefficient_h, 3), "MX"),
+    ]
 
-    # History row under the lanes, R ports on the north edge
-    history_top = top_edge(halfband_top + HALFBAND_GAP + history_h, "up")
-    history_y = round(history_top - history_h, 3)
-    for bank in range(4):
-        centre = placements[bank][3] + coefficient_w / 2
-        placements.append(("history", bank, HISTORY, snap(centre - history_w / 2, SITE_WIDTH), history_y, "R0"))
+    # hb_ram flush with the west edge, between the history rows, over the input band
+    gap_bottom = history_south_top
+    gap_top = north_top - history_h
+    halfband_top = top_edge(gap_bottom + INPUT_BAND + halfband_h, "down")
+    halfband_x = core_x
+    placements.append(("halfband", 0, HALFBAND, halfband_x, round(halfband_top - halfband_h, 3), "R0"))
+    for below, above in ((gap_bottom, halfband_top - halfband_h), (halfband_top, gap_top)):
+        if above - below < BUS_CLEARANCE:
+            sys.exit(f"floorplan: hb_ram leaves {above - below:.1f} um to a history row")
+    band = (coefficient_south_top, north_top - coefficient_h)
 
-    lane_band = coefficient_y - history_top
-    if lane_band < LANE_BAND:
-        sys.exit(f"floorplan: lane band of {lane_band:.1f} um is too low")
-
-    # Channels between macros, and between a macro and the core edge
+    # Channels narrower than the blockage width between two banks of a row are kept free of cells
+    sizes = {HISTORY: (history_w, history_h), COEFFICIENT: (coefficient_w, coefficient_h)}
+    boxes = sorted((x, y, x + sizes[master][0], y + sizes[master][1])
+                   for role, _, master, x, y, _ in placements if role != "halfband")
     blockages = []
-    edges = [core_x] + [p[3] for p in placements[:4]] + [core_x + core_w]
-    for index in range(5):
-        left = edges[index] + (coefficient_w if index > 0 else 0)
-        right = edges[index + 1]
-        if 0.5 < right - left < CHANNEL_BLOCKAGE:
-            blockages.append((left, coefficient_y, right, coefficient_top))
-    blockages.append((halfband_x, halfband_top, halfband_x + halfband_w, history_y))
+    for left in boxes:
+        for right in boxes:
+            bottom, top = max(left[1], right[1]), min(left[3], right[3])
+            if top > bottom and 0 < right[0] - left[2] < CHANNEL_BLOCKAGE:
+                blockages.append((left[2], bottom, right[0], top))
 
+    # Clock pins under the middle channel, input pins on the west edge of the input band
+    clock_pin_x = snap(columns[1] + history_w + channels["middle"] / 2, SITE_WIDTH)
+    input_low = gap_bottom + 20.0
+    input_high = halfband_top - halfband_h - 20.0
 
     print(f"cells {cell_count}, {swapped} to scan flops, area {cell_area:.0f} um2; macros {macro_area:.0f} um2")
     print(f"die {die_w} x {die_h} um ({die_w * die_h:.0f} um2), core {core_w} x {core_h} um at "
-          f"({core_x}, {core_y}), utilization {100 * utilization:.1f}% with {taps:.0f} um2 of taps, "
-          f"centre channel {centre_channel:.1f} um")
+          f"({core_x}, {core_y}), utilization {100 * utilization:.1f}% with {taps:.0f} um2 of taps")
+    print("channels " + ", ".join(f"{name} {width:.2f} um" for name, width in channels.items())
+          + f"; lane band {band[1] - band[0]:.1f} um high")
 
-    write_outline(args.outline, die_w, die_h, core_x, core_y, core_w, core_h, cell_area, utilization)
+    write_outline(args.outline, die_w, die_h, core_x, core_y, core_w, core_h, cell_area, utilization,
+                  clock_pin_x, input_low, input_high)
     write_macros(args.macros, placements, blockages, cell_area, utilization)
 
 
@@ -238,12 +246,17 @@ def write_text(path, text):
         target.write_text(text)
 
 
-def write_outline(path, die_w, die_h, core_x, core_y, core_w, core_h, cell_area, utilization):
+def write_outline(path, die_w, die_h, core_x, core_y, core_w, core_h, cell_area, utilization,
+                  clock_pin_x, input_low, input_high):
     text = f"""# Generated by flow/floorplan.py from the synthesized netlist; do not edit.
 # Cells after the scan swap {cell_area:.0f} um2, utilization {100 * utilization:.1f}% with taps and macros
 
 export DIE_AREA = 0 0 {die_w} {die_h}
 export CORE_AREA = {core_x} {core_y} {round(core_x + core_w, 3)} {round(core_y + core_h, 3)}
+
+# Clock pins under the middle channel, serial inputs at the input band
+export CLOCK_PIN_X = {clock_pin_x}
+export INPUT_PIN_SPAN = {input_low:.2f} {input_high:.2f}
 """
     write_text(path, text)
 

@@ -21,38 +21,43 @@ proc span { low high } {
 }
 
 # Clock pins, fixed so that each clock mux can stand beside its own. The three
-# inputs of the dsp clock mux sit side by side, so that its branches differ only
-# by a few micrometres of wire.
+# inputs of the dsp clock mux sit side by side under the middle channel of the
+# south row, where the trunk starts, so that its branches differ only by a few
+# micrometres of wire.
+set clock_pin_x $::env(CLOCK_PIN_X)
 set clock_pin_pitch 8.28
 place_pin -pin_name pll48_clk -layer met2 -force_to_die_boundary \
-  -location [list [expr { $width / 2 - $clock_pin_pitch }] 0]
+  -location [list [expr { $clock_pin_x - $clock_pin_pitch }] 0]
 place_pin -pin_name scan_clk -layer met2 -force_to_die_boundary \
-  -location [list [expr { $width / 2 }] 0]
+  -location [list $clock_pin_x 0]
 place_pin -pin_name pll44_clk -layer met2 -force_to_die_boundary \
-  -location [list [expr { $width / 2 + $clock_pin_pitch }] 0]
-place_pin -pin_name i2s_bclk -layer met3 -force_to_die_boundary \
-  -location [list 0 [expr { 0.16 * $height }]]
-place_pin -pin_name aes_bclk -layer met3 -force_to_die_boundary \
-  -location [list 0 [expr { 0.16 * $height + $clock_pin_pitch }]]
-place_pin -pin_name hclk -layer met2 -force_to_die_boundary \
-  -location [list [expr { $width / 2 }] $height]
+  -location [list [expr { $clock_pin_x + $clock_pin_pitch }] 0]
 
-# South centre: scan ports and the datapath reset, beside the clock pins
+# The bit clocks enter at the foot of the input band, under hb_ram
+lassign $::env(INPUT_PIN_SPAN) input_low input_high
+place_pin -pin_name i2s_bclk -layer met3 -force_to_die_boundary \
+  -location [list 0 [expr { $input_low + 20 }]]
+place_pin -pin_name aes_bclk -layer met3 -force_to_die_boundary \
+  -location [list 0 [expr { $input_low + 20 + $clock_pin_pitch }]]
+place_pin -pin_name hclk -layer met2 -force_to_die_boundary \
+  -location [list $clock_pin_x $height]
+
+# South: scan ports and the datapath reset, beside the clock pins
 set_io_pin_constraint \
   -pin_names [port_names {dsp_rst_n scan_mode scan_en scan_in[*] scan_out[*]}] \
-  -region bottom:[span [expr { $width / 2 - 150 }] [expr { $width / 2 + 150 }]]
+  -region bottom:[span [expr { $clock_pin_x - 150 }] [expr { $clock_pin_x + 150 }]]
 
-# West: serial audio inputs, at the height of the input capture in the south band
+# West: serial audio inputs, over the bit clocks along the input band
 set_io_pin_constraint \
   -pin_names [port_names {i2s_lrclk i2s_sd[*] aes_lrclk aes_sd[*] in_rst_n}] \
-  -region left:[span 80 [expr { 0.28 * $height }]]
+  -region left:[span [expr { $input_low + 40 }] $input_high]
 
-# North: AHB-Lite slave, over the north channel
+# North: AHB-Lite slave, over the register block
 set_io_pin_constraint \
   -pin_names [port_names {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*] hrdata[*] hreadyout hresp irq}] \
-  -region top:[span [expr { 0.2 * $width }] [expr { 0.8 * $width }]]
+  -region top:[span [expr { 0.3 * $width }] [expr { 0.8 * $width }]]
 
-# East: modulator port, at the output stage in the lane band
+# East: modulator port, at the output stage in the middle of the lane band
 set_io_pin_constraint \
   -pin_names [port_names {mod_*}] \
-  -region right:[span [expr { 0.52 * $height }] [expr { 0.68 * $height }]]
+  -region right:[span [expr { 0.42 * $height }] [expr { 0.58 * $height }]]

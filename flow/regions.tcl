@@ -188,21 +188,17 @@ set bclk_box [mux_region u_bclk_mux {i2s_bclk aes_bclk} 8]
 mux_region u_hclk_mux {hclk} 2
 
 # Input capture and sample FIFO
-# They run on the bit clock, so they go into the south band west of hb_ram, next
-# to the serial input pins and east of the bit-clock mux, below the channel that
-# the history row keeps free.
+# They run on the bit clock, so they fill the input band under hb_ram over the
+# bit-clock mux, next to the serial input pins, and hand the half-band its
+# frames across the band's open east side.
 set core [$block getCoreArea]
-set hb_ram [lindex [members_of *u_hb_ram.u_macro] 0]
-set history_row_bottom [tcl::mathfunc::min {*}[lmap bank [members_of *u_hist_ram.u_macro] {
-  microns [[$bank getBBox] yMin]
-}]]
-set channel 30.0
+set hb_box [[lindex [members_of *u_hb_ram.u_macro] 0] getBBox]
+set channel 20.0
 set input_side [concat [members_of u_input_capture.*] [members_of u_sample_fifo.*]]
 set input_side [concat $input_side [attached_logic $input_side 4]]
 make_region input_side $input_side \
-  [list [lindex $bclk_box 2] [microns [$core yMin]] \
-    [expr { [microns [[$hb_ram getBBox] xMin]] - $channel }] \
-    [expr { $history_row_bottom - $channel }]]
+  [list [microns [$core xMin]] [expr { [lindex $bclk_box 3] + 2 * 2.72 }] \
+    [microns [$hb_box xMax]] [expr { [microns [$hb_box yMin]] - $channel }]]
 
 # The branch cells keep the sizes that the RTL gives them, so that every branch of a
 # mux has the same delay and a mode changes nothing behind the mux.

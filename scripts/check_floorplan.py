@@ -9,7 +9,8 @@ from collections import defaultdict
 from pathlib import Path
 
 ROW_HEIGHT = 2.72
-UTILIZATION = 46.0
+# Release 3.0: the die-area goal, not the 46% start, sizes the core (specification, section Floorplan)
+UTILIZATION = 57.5
 UTILIZATION_TOLERANCE = 1.0
 BUS_CLEARANCE = 60.0
 SIDE_CLEARANCE = 30.0
@@ -17,7 +18,8 @@ CHANNEL_BLOCKAGE = 100.0
 EDGE_PITCH = 6.9
 EDGE_OFFSET = 0.8
 EDGE_TOLERANCE = 0.01
-SOUTH_CENTRE = 150.0
+# South ports stand within this of scan_clk, the middle one of the clock pins
+CLOCK_PIN_SPAN = 150.0
 CHAINS = 8
 ENABLE_FANOUT = 32
 SIGNAL_LAYERS = {"li1", "met1", "met2", "met3", "met4"}
@@ -217,7 +219,11 @@ def check_blockage(layout, channel, label):
 
 def check_pins(layout):
     x0, y0, x1, y1 = layout.die
-    centre = (x0 + x1) / 2
+    clock_pin = layout.pins.get("scan_clk")
+    if clock_pin is None:
+        fail("pin scan_clk is not placed, so the south ports have no reference")
+        return
+    centre = clock_pin[0]
     wrong = []
     for name, place in sorted(layout.pins.items()):
         side = next((side for pattern, side in PIN_SIDES if re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name))), None)
@@ -231,8 +237,8 @@ def check_pins(layout):
         found = min((("west", x - x0), ("east", x1 - x), ("south", y - y0), ("north", y1 - y)), key=lambda s: s[1])[0]
         if found != side:
             wrong.append(f"{name} on the {found} edge, belongs on the {side}")
-        elif side == "south" and abs(x - centre) > SOUTH_CENTRE:
-            wrong.append(f"{name} is {x - centre:+.0f} um from the south centre")
+        elif side == "south" and abs(x - centre) > CLOCK_PIN_SPAN:
+            wrong.append(f"{name} is {x - centre:+.0f} um from scan_clk")
     for message in wrong:
         fail(f"pin {message}")
     if not wrong:
