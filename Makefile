@@ -28,7 +28,8 @@ MACROS = $(BUILD)/macros
 SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
-	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case cell-kinds congestion-map clean signoff
+	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case cell-kinds congestion-map \
+	channel-nets channel-nets-case clean signoff
 
 all: views
 
@@ -322,6 +323,27 @@ congestion-map: $(RESULTS)/6_final.def
 # Cells of the final database by kind: logic, spares, taps, fill, antenna diodes
 cell-kinds: $(RESULTS)/6_final.def
 	python3 scripts/cell_kinds.py --def $<
+
+# Nets across each channel between the macros and to the die edge, per routing
+# layer against the tracks, with the placement-only estimate beside the routed count.
+# CHANNEL_DEF names the layout (placed or routed), CHANNEL_REPORT the table.
+CHANNEL_DEF ?= $(RESULTS)/6_final.def
+CHANNEL_REPORT ?= $(BUILD)/channel_nets.rst
+CHANNEL_WIDTH ?= 150
+CHANNEL_LEFS = --macro-lef $(SRAM_LEFS) --cell-lef $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  --tech-lef $(TECH_LEF)
+
+channel-nets: $(CHANNEL_DEF)
+	mkdir -p $(dir $(CHANNEL_REPORT))
+	python3 scripts/channel_nets.py --def $< $(CHANNEL_LEFS) --max-width $(CHANNEL_WIDTH) \
+	  --report $(CHANNEL_REPORT)
+
+# A routed wire with a VIRTUAL point, which the count must refuse by line
+channel-nets-case:
+	mkdir -p $(BUILD)
+	! python3 scripts/channel_nets.py --def tests/cases/virtual_route.def $(CHANNEL_LEFS) \
+	  --report $(BUILD)/virtual_route.rst 2> $(BUILD)/virtual_route.txt
+	grep "virtual_route.def:16: unparsed routing statement: met1 .* VIRTUAL" $(BUILD)/virtual_route.txt
 
 # Power of a sign-off run by unit and kind, with the SRAM ports' accesses and the
 # largest consumers. POWER_SIGNOFF_OUT and POWER_NETLIST name the run and its netlist.
