@@ -665,86 +665,141 @@ apart while the output is not muted.
 Floorplan
 ---------
 
-The outline is a 1.5:1 rectangle sized so that standard cells, taps and
-macros fill 46% of the core, and no larger than the die-area goal of
-5,738,800 um2 set at RTL freeze:
+Release 3.0 takes a fifth off release 2.0's die. The die-area goal of
+4,591,000 um2 (2.0's 5,738,787 um2 less a fifth) sets the outline, and the
+same netlist, macros, pins and clocks go into it:
 
 .. code-block:: none
 
-   core area = (cell area + 2,185,543 um2 of macros) / 0.46
-   width     = sqrt(1.5 * core area),  height = width / 1.5
+   height = sqrt(4,591,000 / 1.5) = 1,749.47 um,  width = 1.5 * height = 2,624.2 um
+   core   = 2,583.82 x 1,708.16 um (628 rows) with a 20 um margin, 4,413,578 um2
+   fill   = (314,756 um2 of cells after the scan swap + 36,603 um2 of taps
+             + 2,185,543 um2 of macros) / core = 57.5%
 
+Cells, taps and macros thus fill 57.5% of the core where the requirements
+start at 46%, because the goal, not the starting utilization, sizes the core
+(``flow/floorplan.py`` derives both from the netlist and the sign-off files).
+The standard cells alone fill 16% of the core that the macros leave free.
 The macros are five 683.1 x 416.54 um banks (coef_ram and hb_ram) and four
-479.78 x 397.5 um banks (hist_ram). Cell area includes the taps, one
-0.46 x 2.72 um cell every 28 um of row, staggered between rows, so that every
-cell lies within 14 um of a tap (the limit is 15 um). They take about 1.6% of
-the free core. At the frozen RTL the cells after the scan swap take
-314,178 um2, which asks for a die of about 5,748,700 um2 (the outline files of
-release 1.0 still gave 313,946 um2, counted on a netlist from before the
-freeze, for the same die). The goal caps it at
-2,933.97 x 1,955.98 um (5,738,787 um2), a core of 2,893.86 x 1,914.88 um with
-a 20 um margin, where cells, taps and macros fill 46.1%
-(``flow/floorplan.py`` derives both from the netlist and the locked limits).
+479.78 x 397.5 um banks (hist_ram). Taps are one 0.46 x 2.72 um cell every
+28 um of row, staggered between rows, so that every cell lies within 14 um of
+a tap (the limit is 15 um).
 
-Macros keep R0 or mirrored orientations, never a quarter turn, because their
-met4 pins face up or down. Their met4 buses on the north and south edges face
-at least 60 um of free core. The coefficient row takes 4 x 683.1 = 2,732.4 um
-of the core's width and leaves 161.5 um. The outer banks stand flush with the
-core's west and east edges, so that all of it goes into the three channels
-between the banks. The centre channel carries the AHB traffic to the register
-block and the R ports of banks 1 and 2, about five times what an outer channel
-carries (149 nets crossed it on the layout of release 1.0, against 28 and 30
-across the outer ones). The outer channels therefore keep 36 um each (35.88 on
-the site grid) and the centre one takes the remaining 89.7 um. With three equal channels of 53.8 um
-the centre one overflowed by 868 tracks in global routing (run record "Global
-routing overflow").
-
-The floorplan follows the data flow from the input pins on the west through
-the south band, the history row and the lanes to the output stage on the
-east.
+Four coefficient banks side by side need 2,732.4 um, more than the new core's
+width, so release 2.0's row of coefficient banks over a row of history banks
+cannot be kept. The arrangement follows the data flow instead, from the
+serial inputs on the west edge through the half-band unit and the history
+banks to the lanes, each beside its coefficient bank, and the output stage
+at the modulator pins on the east edge:
 
 .. code-block:: none
 
-                         north edge: AHB pins
-         +----------------------------------------------------------------+
-         | north channel: AHB slave, R port capture registers             |
-         |  [coef_ram0]     [coef_ram1]     [coef_ram2]     [coef_ram3]   |
-         |          loop, NCO   registers    lanes 0 to 3,                 | east
-         |                                           MAC control  output  | mod_ pins
-   west  |    [hist_ram0]     [hist_ram1]     [hist_ram2]     [hist_ram3] |
-   pins  | bit mux, capture, FIFO  [hb_ram]  half-band MAC  dsp clock mux |
-         +----------------------------------------------------------------+
-            south edge: PLL and scan clock pins at the centre,
-                   dsp_rst_n and scan ports beside them
+                             north edge: AHB pins, hclk
+     +--------------------------------------------------------------------------+
+     |                      north channel: AHB slave, R port capture             |
+     | [hist_ram0 MX] | [hist_ram1 MX]  middle  [coef_ram0 R0]  |  [coef_ram1 R0] |
+     |      R ports facing south         channel    RW ports facing south        |
+     |                                                                          | east
+     | [hb_ram R0]  half-band MAC,      trunk   lanes 0 and 1, loop, NCO,       | mod_ pins
+     |              FIFO read side       |      registers, lane sum, output  ->|
+     | input capture and FIFO            |      lanes 2 and 3, MAC control      |
+     | (input band)                      |                                      |
+     | [hist_ram2 R0] | [hist_ram3 R0]   |     [coef_ram2 MX]  |  [coef_ram3 MX] |
+     |   R ports facing north            |       RW ports facing north          |
+     |                      south channel: R port capture                        |
+     +--------------------------------------------------------------------------+
+      west: serial inputs    south edge: PLL and scan clock pins under the middle
+            at the input band            channel, dsp_rst_n and scan ports beside them
 
-The four coefficient banks form the north row in R0, so that both their RW
-port (south edge) and their R port (north edge, reached round the bank's
-sides) lead to the lanes. Mirrored, the 78 pins of each RW port would face
-north and all of them would have to pass the gaps between the banks, which
-global routing could not do (recorded in the first placement run). The four
-history banks form the row below the lanes in R0, each centred under its
-coefficient bank, with their R ports facing the lanes and their RW ports
-facing the south band, where the half-band unit writes them. The lanes, the
-interpolators, the ratio loop, the NCO and the MAC control share the lane
-band, and the placer keeps the lanes together east of the centre, where they
-meet the output stage next to the ``mod_`` pins. A lane under each
-coefficient bank would shorten the banks' read data, but every lane shares the
-MAC control and the lane sum, and such a placement missed timing by far (run
-r7 of the run record "Global routing overflow"). The south band holds, from
-west to east, the bit-clock mux, the input capture and the FIFO next to the
-serial input pins, hb_ram and the half-band MAC, and the dsp clock mux at the
-PLL pins. The input capture and the FIFO stand in a region between the
-bit-clock mux and hb_ram. Synthesis leaves their gates without the unit's
-name, so every gate whose nets lead mostly to the units' registers joins the
-region too (``flow/regions.tcl``).
+Each row holds two history banks on the west and two coefficient banks on
+the east. Every macro keeps the port that the lanes read facing the lane band
+between the rows, and the other port facing the core's edge:
 
-From north to south the north channel (63.2 um), the coefficient row
-(416.54), the lane band (459.8), the history row (397.5), the gap under it
-(99.3), hb_ram (416.54) and 62.0 um to the south edge fill the core's
-1,914.88 um. The gap under the history row carries hb_ram's R port
-data, the half-band's writes into the history banks' south edges and its
-addresses to hb_ram's west pins, and at the 64.8 um of release 1.0 it
-overflowed at hb_ram's north-west corner.
+===============  ======  =====================  ================================  ===================================
+Bank             Orient  Lower left (um)        Facing the lane band              Facing the core edge
+===============  ======  =====================  ================================  ===================================
+hist_ram0, 1     MX      (19.78, 1,266.2),      R port (dout1, addr1)      RW port (half-band writes)
+                         (551.08, 1,266.2)
+hist_ram2, 3     R0      (19.78, 79.4),         R port                            RW port
+                         (551.08, 79.4)
+coef_ram0, 1     R0      (1,147.24, 1,247.16),  RW port (dout0, din0, mask,       R port (dout1, addr1 on the east
+                         (1,920.5, 1,247.16)    addr0 on the west side)           side near the band)
+coef_ram2, 3     MX      (1,147.24, 81.06),     RW port                           R port
+                         (1,920.5, 81.06)
+hb_ram           R0      (19.78, 722.76)        RW port south, R port north       west pins (addr0, clk0, csb0, web0)
+                                                                                  to the die margin
+===============  ======  =====================  ================================  ===================================
+
+The lanes read both ports of their coefficient bank and the R port of every
+history bank, since lane L reads bank (i - L) mod 4, so the history banks'
+read data cross to all four lanes. The RW port of a history bank is written
+by the half-band unit from one shared bus (a 24-bit word and an 8-bit
+address, with a write enable for each bank), and the R port of a coefficient
+bank serves one lane and, at phase 31, its neighbour. The ports facing the
+edge therefore carry the least: the history banks' shared write bus and the
+coefficient banks' R ports, whose read data the R port capture registers in
+the north and south channels take as they did in release 2.0. A macro in MX
+keeps its pins on the same sides, mirrored top to bottom: its R port address
+pins, on the east side near the south edge in R0, come to lie near the north
+edge, so a mirrored history bank's read address passes up the channel beside
+it, 300 um, while its read data leave the south edge straight into the band.
+
+No macro takes a quarter turn. A port's 32 data pins, on met4, would then
+stand in a column along a side, parallel to met4's direction, so every wire
+would have to reach them on met3 through a column of vias at the macro's
+edge, and the lanes' wide buses would meet the macro on its short side. The
+macros' met4 supply rings would still meet the met5 straps, which cross
+whichever of their sides then run north to south.
+
+Widths, from the south edge up, are the south channel (60.4 um under the
+history banks, 62.0 um under the coefficient banks), the south row (397.5 and
+416.54 um), the lane band (749.56 um between the coefficient rows), the north
+row and the north channel (63.5 um). hb_ram stands flush with the west edge
+between the history rows, 126.9 um under the north row and 245.9 um over the
+south row. Under it lies the input band: the bit-clock mux at the west pins
+and the input capture and sample FIFO in a region over it. The FIFO hands the
+half-band a whole frame of 192 bits, so the input band opens east onto the
+half-band's logic beside hb_ram. With the input side in a strip west of
+hb_ram (run A1 of the run record "Floorplan of release 3.0") those wires went
+round the macro and the strip overflowed by 724 tracks.
+
+Across, the rows leave 2,583.82 - 2 x 479.78 - 2 x 683.1 = 258.06 um for three
+channels, sized from the nets that crossed the corresponding channels of
+release 2.0's routed layout (``make channel-nets``, run record "Channel nets
+of release 2.0"):
+
+=====================================  ==========  ==================================================  ====================
+Channel                                Width (um)  What crosses it                                     2.0's counterpart
+=====================================  ==========  ==================================================  ====================
+hist_ram0 | hist_ram1, hist_ram2 | 3   51.52       the write bus to the outer RW ports, read           outer coefficient
+                                                   addresses of hist_ram0 and 2                        channels, 20 to 43
+                                                                                                       nets in 35.9 um
+hist_ram1 | coef_ram0, 3 | 2 (middle)  116.38      the dsp trunk and the clock pins' mux, the hclk     centre channel,
+                                                   and scan_clk chains, the AHB slave's register       140 nets in 89.7 um
+                                                   port (86 nets in 2.0), read addresses                (45% of met2,
+                                                                                                       52% of met4)
+coef_ram0 | coef_ram1, 2 | 3           90.16       R port data and addresses of two banks               outer channels
+                                                                                                       (one bank and a
+                                                                                                       half)
+=====================================  ==========  ==================================================  ====================
+
+Channels under 100 um carry a soft placement blockage, so that the placer
+does not fill them with logic whose wires then overflow their mouths. The
+middle channel stays open for the dsp clock mux at the south edge and the
+trunk. The coefficient banks stand flush with the east edge, and the history
+banks with the west edge, where the die's 20 um margin carries the wires to
+their side pins. Every macro's top edge lies 0.8 um above a multiple of
+6.9 um, where the SRAMs' pins routed.
+
+Pins keep the edges and order of release 2.0. The three dsp clock pins sit
+8.28 um apart under the middle channel's centre (x = 1,089.28 um), where the
+dsp clock mux stands and the trunk starts, with dsp_rst_n and the scan ports
+within 150 um of them. hclk sits at the same x on the north edge, so that the
+scan_clk repeater chain to the hclk test mux runs straight up the middle
+channel. The serial inputs and their bit clocks sit on the west edge at the
+input band (496.9 to 702.8 um), the AHB-Lite pins and irq on the north edge
+from 30% to 80% of its width, and the modulator port on the east edge from 42%
+to 58% of its height, in the lane band beside the output stage.
 
 Utilization counts standard cells, taps and macros over the core. Signals use
 met1 to met4, and the power grid uses met4 and met5.
@@ -842,22 +897,18 @@ Level  Cells                                            Cell                    
 4      leaves of at most 24 sinks within 150 um         clkbuf_16 or clkbuf_8   about 400 um      0.22 to 0.40 ns
 =====  ===============================================  ======================  ================  ==============
 
-The trunk runs from the mux at the south centre up the channel between the
-middle history banks to the centre of the lane band, 1,190 um. The hubs stand
-on it: at the band's centre one for the registers of each column's band part
+In release 3.0 the trunk runs from the mux under the south row's middle
+channel up that channel to the centre of the lane band, about 1,060 um
+(the level figures above are release 2.0's). The hubs stand at the band's
+centre: one for the registers of each column (a quarter of the core's width)
 and one for the SRAM branches of each half (clkinv_8, so that the trunk
-carries less input load); and one for each inner column's parts south of the
-history row's middle, at their mean height. A column hub drives at most seven
-parts. A column's
-parts farther than 1,500 um from the band's centre (column 0's at the west edge
-and in the north strip) hang on a second hub beside the column's own, so that
-neither net carries the whole column's wire. The clock gates, whose
-registers sit a level deeper than the rest, are taken in compact groups, one
-for every four gates, and each group hangs on a branch of its own from the mux, a clkbuf_16
-beside it that drives the wire straight to its gates. Two more such branches
-drive what lies out of the trunk's way south of the history row's middle: the
-half-band's clock gate, whose registers reach from hb_ram's foot up into the
-lane band, and the parts at hb_ram's foot. Below a hub the registers are split into leaves of at most
+carries less input load). A column hub drives its seven nearest parts, and a
+column's other parts, and any part farther than 1,500 um from the band's
+centre, hang on a second hub beside the column's own, so that neither net
+carries the whole column's wire. The clock gates, whose registers sit a level
+deeper than the rest, are taken in compact groups, one for every four gates,
+and each group hangs on a branch of its own from the mux, a clkbuf_16 beside
+it that drives the wire straight to its gates. Below a hub the registers are split into leaves of at most
 24 sinks within 150 um, which a clkbuf_16 drives under the 150 ps clock slew
 limit at the typical corner. A net drives up to twelve leaves within 800 um;
 more are first split into two, four or eight compact parts behind a clkbuf_16
@@ -880,7 +931,8 @@ Each SRAM port's clock gate is placed beside the macro's clock pin and takes
 the pin's place at the end of a branch of its own. The branch is one
 clkbuf_16, driven by the SRAM hub of its half, which stands at the middle of
 that half of the core on the hub's line and drives the wire straight to the
-gate. The gate is a stage that release 1.2's branches did not have, so the
+gate. In release 3.0 that point of the west half lies on hb_ram, so its
+buffers stand at hb_ram's east edge. The gate is a stage that release 1.2's branches did not have, so the
 branch keeps a single cell where release 1.2 had two inverters, and the hub
 drives light buffer inputs. On the first layout with the gates, where the
 far branches kept release 1.2's two clkinv_16 ahead of the gate, one hub's
@@ -926,7 +978,7 @@ is one of the other domains of the requirements (insertion at most 3.5 ns,
 skew at most 0.8 ns) while the dsp tree's own skew limit holds in every mode,
 so in shift every sink of the dsp tree lies 3.0 to 3.5 ns after the scan_clk
 pin with at most 0.6 ns of skew. The three mux branches have the same cells and
-their pins sit side by side at the south centre, so the modes differ by a few
+their pins sit side by side on the south edge, so the modes differ by a few
 tens of picoseconds.
 
 The window sits around the modulator's clock, which lands 3.3 ns after the
@@ -1053,9 +1105,10 @@ the budget is 54 mV on VDD and 54 mV on VSS. Timing uses the slow corner's
 
 Feeding both ends keeps the straps short in effect. A strap loaded evenly and
 fed at both ends drops I R / 8 at its middle, a quarter of the drop with one
-feed. A 1.6 um met5 strap (0.0285 ohm a square) across the 2,959 um core has
-52.7 ohm, so with 72 straps a rail at a 27.2 um pitch the straps alone would
-reach 54 mV only at about 1 W. The nine SRAMs draw 36 mW, and the logic's
+feed. A 1.6 um met5 strap (0.0285 ohm a square) across release 3.0's 2,584 um
+core has 46.0 ohm, so with 62 straps a rail at a 27.2 um pitch the straps
+alone would reach 54 mV only at about 1 W. The smaller die has shorter straps
+and fewer of them, and the two effects nearly cancel. The nine SRAMs draw 36 mW, and the logic's
 power comes from the workload run, so most of the drop lies in the met4
 straps, the via stacks and the chip's own grid up to the feed points. The
 share of the chip's budget that the block takes is given in "ASRC block
