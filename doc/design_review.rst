@@ -943,3 +943,156 @@ Cases that work out:
   1.2 the next idle edge deselected it, but every reset and clock switch,
   which stop dsp_clk low, left a port in the same state. No view of the
   macro describes this, and we found no failing case.
+
+Floorplan of release 3.0
+------------------------
+
+Release 3.0 puts the same netlist into a die a fifth smaller, with the macros
+in two rows and new channels. Its floorplan, spare cells, clock trees, port
+budgets and power grid in the specification were worked through against the
+requirements, the macro placement, outline and pin scripts, the sign-off
+limits and goals, release 2.0's congestion picture and its channel net count.
+Nothing was laid out, routed or simulated for this review. Pin positions come
+from the SRAM LEFs transformed by each macro's placement, tracks from the
+kit's track definition (met3 at 0.34 + 0.68k um, met4 at 0.46 + 0.92k um from
+the die origin), and cell delays and areas from the kit's Liberty and LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F3-1
+     - The requirements start the outline at 46% utilization, and no target
+       may be relaxed. At the die-area goal of 4,591,000 um2, cells
+       (314,756 um2), taps (36,603 um2) and macros (2,185,543 um2) fill
+       57.5% of the 4,413,578 um2 core. At 46% the core would need
+       5,515,000 um2, a 1.5:1 die of about 2,926 x 1,951 um (5.71 mm2), 24%
+       over the goal. The two targets cannot both hold, and the plan keeps
+       the goal without saying which limit gives way.
+     - high
+     - None in the layout. The conflict is settled in the sign-off limits,
+       either by restating the utilization target for release 3.0 or by
+       dropping the goal. Until then the utilization stands in
+       ``signoff/pending`` with its figure of 57.5%.
+     - The floorplan check on the placed design (utilization against the
+       requirement's 46%); sign-off's ``die_area_um2`` goal
+   * - F3-2
+     - The rule that every macro's top edge lies 0.8 um above a multiple of
+       6.9 um does not fix where met3 tracks cross the side pins, because
+       6.9 um is 10 met3 pitches plus 0.1 um. As placed, every met3 side pin
+       of hist_ram2 and hist_ram3 (Y = 79.4 um, 13 pins each) misses the
+       nearest met3 track by 0.12 um, and every one of hb_ram (Y = 722.76 um,
+       16 pins) by 0.04 um. These include hb_ram's addr1[2..6] at its
+       south-east corner, its ten west pins and hist_ram2's nine west pins in
+       the die margin, and hist_ram3's addr1[1..3] at the middle channel's
+       south mouth. The router must reach all 42 pins with off-track met3
+       stubs, each of which blocks two tracks at a side or corner. The other
+       six macros are on track (0.30 um inside each pin).
+     - medium
+     - Move hist_ram2 and hist_ram3 up 13.8 um and hb_ram up 6.9 um, which
+       keeps the 6.9 um rule and puts a track 0.30 um inside every pin. The
+       south channel under the history banks grows to 74.2 um, the input
+       band shrinks to 239.0 um and the gap under the north row to 120.0 um.
+       The floorplan script then takes the offset from the LEF and the
+       tracks instead of a fixed rule.
+     - The floorplan check, extended to test every macro's met3 side pins
+       against the met3 tracks; the router's pin access and sign-off's DRC on
+       the first 3.0 layout after the move
+   * - F3-3
+     - The floorplan repeats release 2.0's overflow corner, where many of a
+       narrow channel's wires turn into the band beside met3 side pins. At
+       coef_ram0's south-east corner (the 90.16 um channel's band mouth) the
+       R0 512x32 macro has exactly 2.0's coef_ram1 pins, addr1[2..6] on the
+       channel side 68.0 to 97.0 um above the band and addr1[7,8] on the band
+       edge 66 um from the corner, with coef_ram1's csb0, clk0 and web0
+       40.1 to 50.0 um up the other side. Under coef_ram0's south-west corner
+       the register port (86 nets in 2.0) comes down the middle channel and
+       turns, with coef_ram0's csb0, clk0 and web0 40.1 to 50.0 um up and
+       hist_ram1's csb1 15.0 um up the opposite side. The lower mouth is its
+       mirror (coef_ram2's controls 40.5 to 50.0 um down, hist_ram3's csb1
+       15.3 um down) and takes the trunk. At hb_ram's south-east corner, where
+       addr1[2..6] sit 68.0 to 97.0 um up, the FIFO's 192-bit frame and
+       hb_ram's 70 south-edge RW pins turn north out of the input band.
+       The middle channel is 116.38 um wide and so gets no soft blockage,
+       although the 140 nets that size it were counted in 2.0's 89.7 um
+       channel, which had one, so logic placed in it adds to every turn.
+     - medium
+     - Keep the middle channel under a soft blockage, except for the dsp
+       clock mux's place at the south edge. Keep the first 20 um of band
+       beside each of these five corners free of cells, and place the
+       register block so that the register port turns under the middle of
+       coef_ram0 rather than at its corner.
+     - Global route of the first 3.0 layout, with the overflow listed for the
+       gcells within 50 um of these corners and the congestion picture;
+       ``make channel-nets`` on its routed DEF
+   * - F3-4
+     - The orientation table puts the read address (addr1) of hist_ram0 and
+       hist_ram1 on the band side, and the text moves it only for the
+       mirrored banks, by 300 um. In MX, addr1[4..7] lie on the north edge
+       63.6 um from the channel, addr1[1..3] on the east side 68.0 to 83.3 um
+       below the north edge, and only addr1[0], csb1 and clk1 face the band.
+       The wires run 397.5 um up the channel and then along the north
+       channel. The R0 banks of the south row do the same toward the south
+       channel (addr1[4..7] on the south edge, addr1[1..3] 68.0 to 83.3 um
+       above it), so all four read addresses run the full height of a
+       channel.
+     - low
+     - Correct the table and text. The count is nine nets a bank, which the
+       channel widths hold (see below).
+     - ``make channel-nets`` on the first 3.0 routed DEF
+   * - F3-5
+     - The spare clusters take 27 x 90.09 = 2,432 um2, which is 0.055% of
+       release 3.0's core, not the 0.04% of release 2.0's.
+     - low
+     - Correct the figure.
+     - ``make cell-kinds`` on the 3.0 database
+
+Cases that work out:
+
+- Outline. The die, core, fill (57.48%), channel widths (51.52 + 116.38 +
+  90.16 = 258.06 um), lane band (749.56 um), gaps over and under hb_ram
+  (126.9 and 245.86 um) and edge channels (63.5, 60.36 and 62.02 um) agree
+  with ``flow/macro_placement.tcl`` and ``flow/outline.mk``. The met4 pins
+  on the macros' long edges sit on a 0.68 um grid against a 0.92 um track
+  pitch, so about 60% of them are off track in any placement, as in 2.0.
+- Channels. Each upper 51.52 um channel carries the history write bus (24
+  data, 8 address, 4 mask), two selects, two write enables, two gated clocks
+  and one bank's read address, about 50 nets against 112 met2 and 56 met4
+  tracks (30%, against 37% in 2.0's 35.88 um channels). The middle channel
+  carries the register port (86), hist_ram1's read address (9), at most
+  coef_ram0's 24 read-data bits and a few clocks, about 125 nets against 253
+  and 126 tracks (33%, against 48% in 2.0). The 90.16 um channel carries
+  coef_ram1's read data and at most coef_ram0's, with their addresses and
+  selects, about 55 nets against 196 and 98 tracks. The history read data
+  (4 x 24) reach the lanes across the band's 749.56 um west side, which has
+  about 1,100 met3 tracks, and cross no narrow channel. Of the R ports' reads
+  at phase 31, banks 1 and 3 serve a lane in their own row, and banks 0 and
+  2 cross the band diagonally in the transport cycle.
+- Power grid. A 2,584 um met5 strap has 46.0 ohm, and with 62 straps a rail
+  fed at both ends the straps drop 3.9 mV at 75 mW (54 mV allowed). With the
+  pitch kept and the aspect ratio at 1.5:1, the drop per strap does not
+  change with die size.
+- dsp_clk window. The trunk shortens from 1,190 to about 1,060 um, and the
+  hub and part wires by about 11%, so the early leaves land roughly 0.1 ns
+  earlier, which resized or added pads take up. A clkbuf_2-size pad into a
+  leaf's clkbuf_16 input draws about 4 uW at tt in f48, so the goal's
+  1.2 mW covers some 300 of them. No failing case was found. The figure
+  rests on the layout.
+- Hold at ff. Per the Liberty at 20 fF, a clkdlybuf4s50_1 runs 2.39 times
+  faster at ff than at ss, a clkdlybuf4s25_1 2.61 times and a clkbuf_16 2.34
+  times. A leaf padded by 0.9 ns therefore lands at most about 40 ps earlier at
+  ff than an unpadded leaf with the same arrival at ss. No failing path was
+  shown against the 0.10 ns goal and the 50 ps uncertainty.
+- Modulator port. At the top of the window an output keeps
+  12.056 + 3.3 - 7.8 - 0.362 - 3.6 = 3.59 ns in F48, and mod_ready keeps the
+  same at the bottom (3.0 ns). The 29 pins have 279.9 um of the east edge,
+  all beside the lane band.
+- Scan. The scan ports share 300 um of the south edge with the clock pins.
+  About 16 chain-end wires, scan_en and scan_mode use the lower middle
+  channel. The rule that no chain ends on a synchronizer's first stage
+  belongs to the stitcher, and no case against it was found.
