@@ -992,10 +992,11 @@ the die origin), and cell delays and areas from the kit's Liberty and LEF.
        the die margin, and hist_ram3's addr1[1..3] at the middle channel's
        south mouth. The router must reach all 42 pins with off-track met3
        stubs, each of which blocks two tracks at a side or corner. The other
-       six macros are on track (0.30 um inside each pin).
+       six macros have a track 0.30 um above each pin's lower edge.
      - medium
      - Move hist_ram2 and hist_ram3 up 13.8 um and hb_ram up 6.9 um, which
-       keeps the 6.9 um rule and puts a track 0.30 um inside every pin. The
+       keeps the 6.9 um rule and puts a track 0.30 um (history banks) or
+       0.32 um (hb_ram) above each pin's lower edge, inside its 0.38 um. The
        south channel under the history banks grows to 74.2 um, the input
        band shrinks to 239.0 um and the gap under the north row to 120.0 um.
        The floorplan script then takes the offset from the LEF and the
