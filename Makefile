@@ -345,6 +345,40 @@ channel-nets-case:
 	  --report $(BUILD)/virtual_route.rst 2> $(BUILD)/virtual_route.txt
 	grep "virtual_route.def:16: unparsed routing statement: met1 .* VIRTUAL" $(BUILD)/virtual_route.txt
 
+# Pin positions of the hand-off abstract, beside an earlier release's where
+# PIN_TABLE_BEFORE names its LEF; the table is committed as doc/pin_positions.rst
+.PHONY: pin-table pin-table-case model-arcs model-arcs-case
+PIN_TABLE_BEFORE ?=
+
+pin-table: $(BUILD)/stamps/views
+	python3 scripts/pin_table.py $(VIEWS)/asrc.lef $(if $(PIN_TABLE_BEFORE),--before $(PIN_TABLE_BEFORE)) \
+	  --output doc/pin_positions.rst
+
+# A pin that stops short of the die edge
+pin-table-case:
+	mkdir -p $(BUILD)
+	! python3 scripts/pin_table.py tests/cases/pin_inside_edge.lef --output $(BUILD)/pin_inside_edge.rst \
+	  2> $(BUILD)/pin_inside_edge.txt
+	grep "pin mod_ready lies 23.40 um inside the east edge" $(BUILD)/pin_inside_edge.txt
+
+# Pins and arcs of every timing model against those of an earlier release's views,
+# which MODEL_REFERENCE names (a views folder built from that release's commit)
+MODEL_REFERENCE ?=
+
+model-arcs: $(BUILD)/stamps/views
+	test -n "$(MODEL_REFERENCE)"
+	status=0; for model in $(notdir $(wildcard $(VIEWS)/asrc_*.lib)); do \
+	  test -f $(MODEL_REFERENCE)/$$model || { echo "FAIL no $$model in $(MODEL_REFERENCE)"; status=1; continue; }; \
+	  echo "$$model:"; python3 scripts/model_arcs.py $(MODEL_REFERENCE)/$$model $(VIEWS)/$$model || status=1; \
+	done; test $$(ls $(VIEWS)/asrc_*.lib | wc -l) -eq 6 && exit $$status
+
+# A model that lacks one hold arc of the reference
+model-arcs-case:
+	mkdir -p $(BUILD)
+	! python3 scripts/model_arcs.py tests/cases/model_arcs_reference.lib tests/cases/model_arcs_hold_missing.lib \
+	  > $(BUILD)/model_arcs_case.txt
+	grep "FAIL arc pll48_clk -> mod_ready (hold_rising, no sense) is only in" $(BUILD)/model_arcs_case.txt
+
 # Power of a sign-off run by unit and kind, with the SRAM ports' accesses and the
 # largest consumers. POWER_SIGNOFF_OUT and POWER_NETLIST name the run and its netlist.
 .PHONY: power-breakdown power-breakdown-case
