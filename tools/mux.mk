@@ -168,6 +168,7 @@ MUX_PARASITICS ?= build/signoff/asrc/parasitics
 MUX_CORNER_NAME = $(if $(filter ff,$(MUX_CORNER)),ff_n40C_1v95,ss_100C_1v60)
 MUX_SPEF ?= $(MUX_PARASITICS)/$(MUX_CORNER_NAME).spef
 MUX_ROUTER ?= laypnr
+MUX_ROUTER_THREADS ?= 4
 MUX_ROUTED = $(MUX_BUILD)/routed_$(MUX_CORNER)
 MUX_ROUTED_SEEDS ?= $(shell seq 1 20)
 
@@ -212,7 +213,7 @@ KEY_SETTINGS_mux_sdf = $(MUX_KIT)
 
 $(MUX_ROUTED)/asrc.sdf: $(MUX_DATABASE) $(MUX_SPEF) $(MUX_ROUTED)/inputs $(MUX_KEYS)/mux_sdf.sha
 	DATABASE=$(MUX_DATABASE) SPEF=$(MUX_SPEF) SDF=$@ LIBERTY_FILES="$(MUX_LIBERTY) $(MUX_SRAM_LIBS)" \
-	  $(MUX_ROUTER) -no_init -threads 4 -exit scripts/mux_sdf.tcl > $(MUX_ROUTED)/sdf.log 2>&1 || \
+	  $(MUX_ROUTER) -no_init -threads $(MUX_ROUTER_THREADS) -exit scripts/mux_sdf.tcl > $(MUX_ROUTED)/sdf.log 2>&1 || \
 	  { tail -20 $(MUX_ROUTED)/sdf.log; rm -f $@; exit 1; }
 
 # The stem is the edges, with _checks where the flops keep their own checks
@@ -260,3 +261,88 @@ mux-sim-routed-checks: MUX_ROUTED_XGEN =
 mux-sim-routed-checks: $(MUX_ROUTED)/clock_muxes_$(MUX_EDGES)_checks.sdf
 	$(call mux_routed_run,$(SEED),,$(MUX_ROUTED)/mux_checks_seed$(SEED).log)
 	tail -n +2 $(MUX_ROUTED)/mux_checks_seed$(SEED).tchk | awk '{ print $$2, $$4 }' | sort | uniq -c | sort -rn
+
+# SRAM port gates under dsp_rst_n asserted at every phase of one dsp_clk
+# period, on the whole routed netlist with the SDF of MUX_CORNER. Only the
+# clock gates and the macros keep their timing checks. A gate's failed check
+# turns its output unknown, which the bench counts at the macro's clock pin.
+#   make -f tools/mux.mk sram-gate-reset                  ss, then ff
+#   make -f tools/mux.mk sram-gate-reset-corner MUX_CORNER=ff
+GATE_RESET_BENCH = tb/sram_gate_reset_tb.sv
+GATE_RESET_DIR = $(MUX_ROUTED)/sram_gate_reset
+GATE_RESET_SLOTS ?= $(shell seq -s, 0 53)
+GATE_RESET_STEPS ?= 242
+GATE_RESET_STEP ?= 0.05
+GATE_RESET_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+GATE_RESET_MODELS = $(GATE_RESET_SRAMS:%=$(MUX_BUILD)/models/%.v)
+GATE_RESET_FLAGS = --top sram_gate_reset_tb -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	$(addprefix -v ,$(GATE_RESET_MODELS)) -tchk_xgen --threads 1 --build-threads 1 --error-exit 1
+
+# Minimum pulse width at clk0 of each macro, from its typical Liberty
+sram_min_pulse = $(shell awk '/timing_type *: *"min_pulse_width"/ { found = 1 } \
+	found && /values/ { gsub(/[^0-9.]/, ""); print; exit }' $(MUX_KIT)/sky130_sram_macros/lib/$(1)_TT_1p8V_25C.lib)
+GATE_RESET_LIMIT_512 = $(call sram_min_pulse,sky130_sram_2kbyte_1rw1r_32x512_8)
+GATE_RESET_LIMIT_256 = $(call sram_min_pulse,sky130_sram_1kbyte_1rw1r_32x256_8)
+
+# Run-time copies of the kit's SRAM models, silenced
+$(MUX_BUILD)/models/%.v: $(MUX_KIT)/sky130_sram_macros/verilog/%.v
+	mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	grep -q 'parameter VERBOSE = 0 ;' $@
+
+KEY_FILES_gate_checks = scripts/gate_checks_sdf.py
+
+$(GATE_RESET_DIR)/gate_checks.sdf: $(MUX_ROUTED)/asrc.sdf $(MUX_KEYS)/gate_checks.sha
+	mkdir -p $(@D)
+	python3 scripts/gate_checks_sdf.py $< $@ || { rm -f $@; exit 1; }
+
+# The simulator must finish, and every cell must take its SDF entry. The
+# only wires left unresolved are those to the antenna diodes, whose model
+# has no input.
+define gate_reset_sim
+	mkdir -p $(GATE_RESET_DIR)
+	test -n "$(GATE_RESET_LIMIT_512)" && test -n "$(GATE_RESET_LIMIT_256)" || \
+	  { echo "no minimum pulse width in the macros' Liberty"; exit 1; }
+	$(MUX_SIMULATOR) sim $(GATE_RESET_FLAGS) -sdf max:$(1) -tchk_report $(basename $(2)).tchk \
+	  $(GATE_RESET_BENCH) $(MUX_FLAT_NETLIST) +corner=$(MUX_CORNER_NAME) +slots=$(3) +steps=$(4) \
+	  +step=$(GATE_RESET_STEP) +limit_512=$(GATE_RESET_LIMIT_512) +limit_256=$(GATE_RESET_LIMIT_256) \
+	  > $(2) 2>&1; status=$$?; \
+	grep "^\[sdf\]" $(2) | cut -c1-220; \
+	diodes=$$(grep -c '/DIODE ' $(1)); \
+	grep -q "^\[sdf\] .*(0 not found, 0 CELLTYPE mismatch).* $$diodes unresolved).* parse errors 0;" $(2) || \
+	  { echo "$(2): the SDF did not annotate every cell"; exit 1; }; \
+	test $$status -eq 0 || { tail -5 $(2); echo "$(2): the simulator ended with $$status"; exit 1; }
+endef
+
+# Violations of the kept checks by instance, from the simulator's report
+define gate_reset_checks
+	tail -n +2 $(1) | awk '{ sub(/^[^.]*\.dut\./, "", $$2); print $$2, $$4 }' | sort | uniq -c | sort -k2 > $(2)
+endef
+
+.PHONY: sram-gate-reset sram-gate-reset-corner sram-gate-reset-case
+
+# The corners run one after the other, since they share the content keys
+sram-gate-reset:
+	status=0; for corner in ss ff; do \
+	  $(MAKE) -f tools/mux.mk --no-print-directory sram-gate-reset-corner MUX_CORNER=$$corner || status=1; \
+	done; exit $$status
+
+sram-gate-reset-corner: $(GATE_RESET_DIR)/gate_checks.sdf $(GATE_RESET_MODELS)
+	$(call gate_reset_sim,$<,$(GATE_RESET_DIR)/sweep.log,$(GATE_RESET_SLOTS),$(GATE_RESET_STEPS))
+	$(call gate_reset_checks,$(GATE_RESET_DIR)/sweep.tchk,$(GATE_RESET_DIR)/checks.txt)
+	python3 scripts/sram_gate_summary.py $(GATE_RESET_DIR)/sweep.log > $(GATE_RESET_DIR)/summary.txt; \
+	  status=$$?; cat $(GATE_RESET_DIR)/summary.txt; exit $$status
+
+# Coefficient bank 1's R gate with its rise delay raised and its fall delay
+# cut, so that clk1 of its macro gets a high pulse of about 0.6 ns at ss.
+# The bench must fail and name that pulse.
+GATE_RESET_CASE = tests/cases/sram_gate_short_pulse.txt
+
+$(GATE_RESET_DIR)/short_pulse.sdf: $(MUX_ROUTED)/asrc.sdf $(GATE_RESET_CASE) $(MUX_KEYS)/gate_checks.sha
+	mkdir -p $(@D)
+	python3 scripts/gate_checks_sdf.py --override $(GATE_RESET_CASE) $< $@ || { rm -f $@; exit 1; }
+
+sram-gate-reset-case: $(GATE_RESET_DIR)/short_pulse.sdf $(GATE_RESET_MODELS)
+	$(call gate_reset_sim,$<,$(GATE_RESET_DIR)/short_pulse.log,20,4)
+	! python3 scripts/sram_gate_summary.py $(GATE_RESET_DIR)/short_pulse.log > $(GATE_RESET_DIR)/short_pulse.txt
+	grep "^FAIL .*BENCH ERROR coef_ram\[1\]\.r: high pulse of 0\.[0-9]* ns" $(GATE_RESET_DIR)/short_pulse.txt
