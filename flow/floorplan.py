@@ -30,14 +30,27 @@ CHANNEL_SHARES = {"history": 0.2, "middle": 0.45, "coefficient": 0.35}
 # input side. The FIFO hands the half-band a whole frame (192 bits) at once, and
 # with the input side in a strip west of hb_ram those wires went round it and
 # overflowed the strip (run A1 of the run record "Floorplan of release 3.0").
-INPUT_BAND = 250.0
+INPUT_BAND = 260.0
 
 # Top edges of the macros sit this far above a multiple of the pitch, where SRAMs routed
 EDGE_PITCH = 6.9
 EDGE_OFFSET = 0.8
 
-# Channels narrower than this between two macros, or a macro and the core edge, are kept free of cells
-CHANNEL_BLOCKAGE = 100.0
+# Channels narrower than this between two banks of a row are kept free of cells.
+# The middle channel (116 um) is among them: the 140 nets that size it crossed
+# release 2.0's blocked 89.7 um channel, and logic placed in it adds to every turn
+# at its mouths (design review F3-3).
+CHANNEL_BLOCKAGE = 120.0
+
+# Band-side corners of the macros where channel wires turn beside side pins
+CORNER_KEEPOUT = 20.0
+
+# A met3 track must cross each side pin of a macro at least this far inside the
+# pin (0.38 um high). The 6.9 um pattern is ten met3 pitches and 0.1 um, so its
+# steps reach the tracks at some positions only.
+MET3_OFFSET = 0.34
+MET3_PITCH = 0.68
+TRACK_MARGIN = 0.05
 
 COEFFICIENT = "sky130_sram_2kbyte_1rw1r_32x512_8"
 HISTORY = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -57,6 +70,45 @@ def lef_size(lef, macro):
     if not match:
         sys.exit(f"floorplan: {macro} has no SIZE in {lef}")
     return float(match.group(1)), float(match.group(2))
+
+
+def lef_side_pins(lef, macro):
+    """Lower and upper edges of the macro's met3 pins on its west and east sides, in R0."""
+    text = Path(lef).read_text()
+    found = re.search(rf"MACRO {macro}\b(.*?)END\s+{macro}\b", text, re.S)
+    if not found:
+        sys.exit(f"floorplan: no macro {macro} in {lef}")
+    body = found.group(1)
+    width = float(re.search(r"SIZE\s+([\d.]+)", body).group(1))
+    pins = []
+    for name, pin_body in re.findall(r"\n\s*PIN (\S+)(.*?)END \1", body, re.S):
+        for x0, y0, x1, y1 in re.findall(r"LAYER met3\s*;\s*RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", pin_body):
+            if float(x0) < 1.0 or float(x1) > width - 1.0:
+                pins.append((float(y0), float(y1)))
+    if not pins:
+        sys.exit(f"floorplan: {macro} has no met3 side pins in {lef}")
+    return pins
+
+
+def on_tracks(y, height, pins, orient):
+    """Whether a met3 track crosses every side pin of a macro placed at y."""
+    for low, high in pins:
+        if orient == "MX":
+            low, high = height - high, height - low
+        track = MET3_OFFSET + MET3_PITCH * math.ceil((y + low + TRACK_MARGIN - MET3_OFFSET) / MET3_PITCH)
+        if track > y + high - TRACK_MARGIN:
+            return False
+    return True
+
+
+def track_top(top, height, pins, orient, steps):
+    """The first top edge, from the given one in the given steps of the 6.9 um
+    pattern, where met3 tracks cross the side pins."""
+    for step in steps:
+        candidate = round(top + step * EDGE_PITCH, 3)
+        if on_tracks(round(candidate - height, 3), height, pins, orient):
+            return candidate
+    sys.exit(f"floorplan: no top edge near {top} puts met3 tracks across the side pins")
 
 
 def liberty_areas(path):
@@ -186,31 +238,40 @@ def main():
     # North row: the history banks mirrored, so that their R ports face the lanes
     # on the south edge, and the coefficient banks in R0 with their RW ports there.
     # South row: the same facing north, history banks in R0, coefficient banks
-    # mirrored. Both rows leave the bus clearance to the core's edge.
-    north_top = top_edge(core_y + core_h - BUS_CLEARANCE, "down")
-    coefficient_south_top = top_edge(core_y + BUS_CLEARANCE + coefficient_h, "up")
-    history_south_top = top_edge(core_y + BUS_CLEARANCE + history_h, "up")
+    # mirrored. Both rows leave the bus clearance to the core's edge, and a macro
+    # moves away from the edge in steps of the pattern until met3 tracks cross its
+    # side pins.
+    history_pins = lef_side_pins(args.history_lef, HISTORY)
+    coefficient_pins = lef_side_pins(args.coefficient_lef, COEFFICIENT)
+    away = range(7)
+    north_edge = top_edge(core_y + core_h - BUS_CLEARANCE, "down")
+    history_north_top = track_top(north_edge, history_h, history_pins, "MX", [-step for step in away])
+    coefficient_north_top = track_top(north_edge, coefficient_h, coefficient_pins, "R0", [-step for step in away])
+    history_south_top = track_top(top_edge(core_y + BUS_CLEARANCE + history_h, "up"), history_h, history_pins, "R0", away)
+    coefficient_south_top = track_top(top_edge(core_y + BUS_CLEARANCE + coefficient_h, "up"),
+                                      coefficient_h, coefficient_pins, "MX", away)
     placements = [
-        ("history", 0, HISTORY, columns[0], round(north_top - history_h, 3), "MX"),
-        ("history", 1, HISTORY, columns[1], round(north_top - history_h, 3), "MX"),
+        ("history", 0, HISTORY, columns[0], round(history_north_top - history_h, 3), "MX"),
+        ("history", 1, HISTORY, columns[1], round(history_north_top - history_h, 3), "MX"),
         ("history", 2, HISTORY, columns[0], round(history_south_top - history_h, 3), "R0"),
         ("history", 3, HISTORY, columns[1], round(history_south_top - history_h, 3), "R0"),
-        ("coefficient", 0, COEFFICIENT, columns[2], round(north_top - coefficient_h, 3), "R0"),
-        ("coefficient", 1, COEFFICIENT, columns[3], round(north_top - coefficient_h, 3), "R0"),
+        ("coefficient", 0, COEFFICIENT, columns[2], round(coefficient_north_top - coefficient_h, 3), "R0"),
+        ("coefficient", 1, COEFFICIENT, columns[3], round(coefficient_north_top - coefficient_h, 3), "R0"),
         ("coefficient", 2, COEFFICIENT, columns[2], round(coefficient_south_top - coefficient_h, 3), "MX"),
         ("coefficient", 3, COEFFICIENT, columns[3], round(coefficient_south_top - coefficient_h, 3), "MX"),
     ]
 
     # hb_ram flush with the west edge, between the history rows, over the input band
     gap_bottom = history_south_top
-    gap_top = north_top - history_h
-    halfband_top = top_edge(gap_bottom + INPUT_BAND + halfband_h, "down")
+    gap_top = history_north_top - history_h
+    halfband_top = track_top(top_edge(gap_bottom + INPUT_BAND + halfband_h, "down"), halfband_h,
+                             coefficient_pins, "R0", [0, -1, 1, -2, 2, -3, 3])
     halfband_x = core_x
     placements.append(("halfband", 0, HALFBAND, halfband_x, round(halfband_top - halfband_h, 3), "R0"))
     for below, above in ((gap_bottom, halfband_top - halfband_h), (halfband_top, gap_top)):
         if above - below < BUS_CLEARANCE:
             sys.exit(f"floorplan: hb_ram leaves {above - below:.1f} um to a history row")
-    band = (coefficient_south_top, north_top - coefficient_h)
+    band = (coefficient_south_top, coefficient_north_top - coefficient_h)
 
     # Channels narrower than the blockage width between two banks of a row are kept free of cells
     sizes = {HISTORY: (history_w, history_h), COEFFICIENT: (coefficient_w, coefficient_h)}
@@ -222,6 +283,23 @@ def main():
             bottom, top = max(left[1], right[1]), min(left[3], right[3])
             if top > bottom and 0 < right[0] - left[2] < CHANNEL_BLOCKAGE:
                 blockages.append((left[2], bottom, right[0], top))
+
+    # The band-side corners of the rows and hb_ram's east corners, where channel
+    # wires turn into the band beside the macros' side pins, are kept free of cells
+    # too. Release 2.0's global-route overflow sat at two such corners.
+    corners = []
+    for role, _, master, x, y, orient in placements:
+        width, height = sizes[master]
+        if role == "halfband":
+            corners += [(x + width, y, -1), (x + width, y + height, 1)]
+        elif y > core_y + core_h / 2:
+            corners += [(x, y, -1), (x + width, y, -1)]
+        else:
+            corners += [(x, y + height, 1), (x + width, y + height, 1)]
+    for x, y, side in corners:
+        box = (max(x - CORNER_KEEPOUT, core_x), min(y, y + side * CORNER_KEEPOUT),
+               min(x + CORNER_KEEPOUT, core_x + core_w), max(y, y + side * CORNER_KEEPOUT))
+        blockages.append(tuple(round(value, 3) for value in box))
 
     # Clock pins under the middle channel, input pins on the west edge of the input band
     clock_pin_x = snap(columns[1] + history_w + channels["middle"] / 2, SITE_WIDTH)

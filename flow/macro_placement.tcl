@@ -31,8 +31,8 @@ proc soft_blockage { x0 y0 x1 y1 } {
 # History banks
 place_sram [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 hist 0] 19.78 1266.2 MX
 place_sram [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 hist 1] 551.08 1266.2 MX
-place_sram [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 hist 2] 19.78 79.4 R0
-place_sram [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 hist 3] 551.08 79.4 R0
+place_sram [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 hist 2] 19.78 93.2 R0
+place_sram [find_macro sky130_sram_1kbyte_1rw1r_32x256_8 hist 3] 551.08 93.2 R0
 
 # Coefficient banks
 place_sram [find_macro sky130_sram_2kbyte_1rw1r_32x512_8 coef 0] 1147.24 1247.16 R0
@@ -41,10 +41,30 @@ place_sram [find_macro sky130_sram_2kbyte_1rw1r_32x512_8 coef 2] 1147.24 81.06 M
 place_sram [find_macro sky130_sram_2kbyte_1rw1r_32x512_8 coef 3] 1920.5 81.06 MX
 
 # Half-band histories
-place_sram [find_macro sky130_sram_2kbyte_1rw1r_32x512_8 hb_ram ""] 19.78 722.76 R0
+place_sram [find_macro sky130_sram_2kbyte_1rw1r_32x512_8 hb_ram ""] 19.78 743.46 R0
 
 # Soft blockages over the channels
-soft_blockage 499.560 79.400 551.080 476.900
+soft_blockage 499.560 93.200 551.080 490.700
 soft_blockage 499.560 1266.200 551.080 1663.700
+soft_blockage 1030.860 93.200 1147.240 490.700
+soft_blockage 1030.860 1266.200 1147.240 1663.700
 soft_blockage 1830.340 81.060 1920.500 497.600
 soft_blockage 1830.340 1247.160 1920.500 1663.700
+soft_blockage 19.780 1246.200 39.780 1266.200
+soft_blockage 479.560 1246.200 519.560 1266.200
+soft_blockage 531.080 1246.200 571.080 1266.200
+soft_blockage 1010.860 1246.200 1050.860 1266.200
+soft_blockage 19.780 490.700 39.780 510.700
+soft_blockage 479.560 490.700 519.560 510.700
+soft_blockage 531.080 490.700 571.080 510.700
+soft_blockage 1010.860 490.700 1050.860 510.700
+soft_blockage 1127.240 1227.160 1167.240 1247.160
+soft_blockage 1810.340 1227.160 1850.340 1247.160
+soft_blockage 1900.500 1227.160 1940.500 1247.160
+soft_blockage 2583.600 1227.160 2603.600 1247.160
+soft_blockage 1127.240 497.600 1167.240 517.600
+soft_blockage 1810.340 497.600 1850.340 517.600
+soft_blockage 1900.500 497.600 1940.500 517.600
+soft_blockage 2583.600 497.600 2603.600 517.600
+soft_blockage 682.880 723.460 722.880 743.460
+soft_blockage 682.880 1160.000 722.880 1180.000

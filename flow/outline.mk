@@ -6,4 +6,4 @@ export CORE_AREA = 19.78 19.04 2603.6 1727.2
 
 # Clock pins under the middle channel, serial inputs at the input band
 export CLOCK_PIN_X = 1089.28
-export INPUT_PIN_SPAN = 496.90 702.76
+export INPUT_PIN_SPAN = 510.70 723.46

@@ -52,10 +52,12 @@ set_io_pin_constraint \
   -pin_names [port_names {i2s_lrclk i2s_sd[*] aes_lrclk aes_sd[*] in_rst_n}] \
   -region left:[span [expr { $input_low + 40 }] $input_high]
 
-# North: AHB-Lite slave, over the register block
+# North: AHB-Lite slave, over the channel between the north coefficient banks,
+# so that the register port's wires come straight down into the lanes' half of
+# the band and turn at no corner of the middle channel
 set_io_pin_constraint \
   -pin_names [port_names {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*] hrdata[*] hreadyout hresp irq}] \
-  -region top:[span [expr { 0.3 * $width }] [expr { 0.8 * $width }]]
+  -region top:[span [expr { 0.55 * $width }] [expr { 0.85 * $width }]]
 
 # East: modulator port, at the output stage in the middle of the lane band
 set_io_pin_constraint \

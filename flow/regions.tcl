@@ -190,15 +190,21 @@ mux_region u_hclk_mux {hclk} 2
 # Input capture and sample FIFO
 # They run on the bit clock, so they fill the input band under hb_ram over the
 # bit-clock mux, next to the serial input pins, and hand the half-band its
-# frames across the band's open east side.
+# frames across the band's open east side. The region stops short of hb_ram's
+# south-east corner and its south edge, where hb_ram's RW port wires turn east
+# beside the frame's 192 wires: with the region up to that corner, global
+# routing overflowed there (runs A2 and A3 of the run record "Floorplan of
+# release 3.0").
 set core [$block getCoreArea]
 set hb_box [[lindex [members_of *u_hb_ram.u_macro] 0] getBBox]
-set channel 20.0
+set corner_clearance 60.0
+set edge_clearance 30.0
 set input_side [concat [members_of u_input_capture.*] [members_of u_sample_fifo.*]]
 set input_side [concat $input_side [attached_logic $input_side 4]]
 make_region input_side $input_side \
   [list [microns [$core xMin]] [expr { [lindex $bclk_box 3] + 2 * 2.72 }] \
-    [microns [$hb_box xMax]] [expr { [microns [$hb_box yMin]] - $channel }]]
+    [expr { [microns [$hb_box xMax]] - $corner_clearance }] \
+    [expr { [microns [$hb_box yMin]] - $edge_clearance }]]
 
 # The branch cells keep the sizes that the RTL gives them, so that every branch of a
 # mux has the same delay and a mode changes nothing behind the mux.
