@@ -591,10 +591,20 @@ for that long. A cut stays while its branch is seen open, and the cut of a
 branch that is seen closed in the reset is lifted there. Each
 half of the dsp clock mux acts on a reset only after it has counted two of its
 own clock edges in it, so a PLL that starts long after a reset never acts on
-that reset or on what its synchronizers held from power-up. The mux gates'
-enables have no reset, so in a four-state simulation the first reset must
-last until every running clock has fallen once. The mux simulation covers resets at any
-phase with each clock running, stopped high and stopped low.
+that reset or on what its synchronizers held from power-up. The gate
+enables, the cut and release bits of the dsp clock mux and the blocks of the
+bit-clock mux have no reset and must not get one. A clear at the branch
+clock's falling edge would change nothing, because the request is already low
+in reset. An asynchronous clear could cut a pulse as above, and on a clock
+stopped high it would also show the branch closed while its latch still
+passes the high level, so the reset would lift the branch's cut and the level
+would return at the output (run record "Reset of the clock mux gate
+enables"). In a four-state simulation the first reset must therefore last
+until every running clock has fallen once. A mux half whose clock never runs
+keeps unknown state, which reaches the other half through its synchronizers,
+so such a simulation must start both mux modules from two-state values, as
+the silicon starts from its power-up state. The mux simulation covers resets
+at any phase with each clock running, stopped high and stopped low.
 
 hresetn resets the AHB slave directly,
 since AHB releases it synchronously with hclk, so a transfer in the first
@@ -720,13 +730,13 @@ Bank             Orient  Lower left (um)        Facing the lane band            
 ===============  ======  =====================  ================================  ===================================
 hist_ram0, 1     MX      (19.78, 1,266.2),      R port (dout1, addr1)      RW port (half-band writes)
                          (551.08, 1,266.2)
-hist_ram2, 3     R0      (19.78, 79.4),         R port                            RW port
-                         (551.08, 79.4)
+hist_ram2, 3     R0      (19.78, 93.2),         R port                            RW port
+                         (551.08, 93.2)
 coef_ram0, 1     R0      (1,147.24, 1,247.16),  RW port (dout0, din0, mask,       R port (dout1, addr1 on the east
                          (1,920.5, 1,247.16)    addr0 on the west side)           side near the band)
 coef_ram2, 3     MX      (1,147.24, 81.06),     RW port                           R port
                          (1,920.5, 81.06)
-hb_ram           R0      (19.78, 722.76)        RW port south, R port north       west pins (addr0, clk0, csb0, web0)
+hb_ram           R0      (19.78, 743.46)        RW port south, R port north       west pins (addr0, clk0, csb0, web0)
                                                                                   to the die margin
 ===============  ======  =====================  ================================  ===================================
 
@@ -740,9 +750,11 @@ edge therefore carry the least: the history banks' shared write bus and the
 coefficient banks' R ports, whose read data the R port capture registers in
 the north and south channels take as they did in release 2.0. A macro in MX
 keeps its pins on the same sides, mirrored top to bottom: its R port address
-pins, on the east side near the south edge in R0, come to lie near the north
-edge, so a mirrored history bank's read address passes up the channel beside
-it, 300 um, while its read data leave the south edge straight into the band.
+pins lie on the side and edge that face away from the band in either
+orientation (addr1[1..3] on the east side 68 to 83 um from the outer edge,
+addr1[4..7] on the outer edge), so every history bank's read address runs the
+full 397.5 um height of the channel beside it, nine nets a bank, while its
+read data leave the band-side edge straight into the band.
 
 No macro takes a quarter turn. A port's 32 data pins, on met4, would then
 stand in a column along a side, parallel to met4's direction, so every wire
@@ -751,17 +763,20 @@ edge, and the lanes' wide buses would meet the macro on its short side. The
 macros' met4 supply rings would still meet the met5 straps, which cross
 whichever of their sides then run north to south.
 
-Widths, from the south edge up, are the south channel (60.4 um under the
+Widths, from the south edge up, are the south channel (74.2 um under the
 history banks, 62.0 um under the coefficient banks), the south row (397.5 and
 416.54 um), the lane band (749.56 um between the coefficient rows), the north
 row and the north channel (63.5 um). hb_ram stands flush with the west edge
-between the history rows, 126.9 um under the north row and 245.9 um over the
+between the history rows, 106.2 um under the north row and 252.8 um over the
 south row. Under it lies the input band: the bit-clock mux at the west pins
-and the input capture and sample FIFO in a region over it. The FIFO hands the
-half-band a whole frame of 192 bits, so the input band opens east onto the
-half-band's logic beside hb_ram. With the input side in a strip west of
-hb_ram (run A1 of the run record "Floorplan of release 3.0") those wires went
-round the macro and the strip overflowed by 724 tracks.
+and the input capture and sample FIFO in a region over it, which stops 60 um
+short of hb_ram's south-east corner and 30 um under its south edge. The FIFO
+hands the half-band a whole frame of 192 bits, so the input band opens east
+onto the half-band's logic beside hb_ram, and hb_ram's RW port wires leave its
+south edge eastward over the region. With the input side in a strip west of
+hb_ram (run A1 of the run record "Floorplan of release 3.0") the frame's wires
+went round the macro and the strip overflowed by 724 tracks, and with the
+region up to hb_ram's corner 8 tracks remained there (run A3).
 
 Across, the rows leave 2,583.82 - 2 x 479.78 - 2 x 683.1 = 258.06 um for three
 channels, sized from the nets that crossed the corresponding channels of
@@ -783,13 +798,22 @@ coef_ram0 | coef_ram1, 2 | 3           90.16       R port data and addresses of 
                                                                                                        half)
 =====================================  ==========  ==================================================  ====================
 
-Channels under 100 um carry a soft placement blockage, so that the placer
-does not fill them with logic whose wires then overflow their mouths. The
-middle channel stays open for the dsp clock mux at the south edge and the
-trunk. The coefficient banks stand flush with the east edge, and the history
-banks with the west edge, where the die's 20 um margin carries the wires to
-their side pins. Every macro's top edge lies 0.8 um above a multiple of
-6.9 um, where the SRAMs' pins routed.
+Every channel between two banks of a row, the middle one included, carries a
+soft placement blockage, so that the placer does not fill it with logic whose
+wires then overflow its mouths. The dsp clock mux stands under the middle
+channel in the south channel, and the trunk is one wire up the channel. So
+does a 20 um square of the band at each band-side corner of the eight row
+banks and at hb_ram's two east corners, where the channels' wires turn into
+the band beside the macros' side pins. Release 2.0's overflow sat at two such
+corners. The coefficient banks stand flush with the east edge, and the
+history banks and hb_ram with the west edge, where the die's 20 um margin
+carries the wires to their side pins. Every macro's top edge lies 0.8 um
+above a multiple of 6.9 um, where the SRAMs' pins routed. That pattern is ten
+met3 pitches and 0.1 um, so it leaves some positions with the met3 side pins
+between tracks. ``flow/floorplan.py`` therefore moves a macro away from the
+core's edge in steps of 6.9 um until a met3 track crosses each of its side
+pins at least 0.05 um inside the pin (design review F3-2), which moves the
+south history banks up by 13.8 um.
 
 Pins keep the edges and order of release 2.0. The three dsp clock pins sit
 8.28 um apart under the middle channel's centre (x = 1,089.28 um), where the
@@ -797,9 +821,11 @@ dsp clock mux stands and the trunk starts, with dsp_rst_n and the scan ports
 within 150 um of them. hclk sits at the same x on the north edge, so that the
 scan_clk repeater chain to the hclk test mux runs straight up the middle
 channel. The serial inputs and their bit clocks sit on the west edge at the
-input band (496.9 to 702.8 um), the AHB-Lite pins and irq on the north edge
-from 30% to 80% of its width, and the modulator port on the east edge from 42%
-to 58% of its height, in the lane band beside the output stage.
+input band (510.7 to 723.5 um), the AHB-Lite pins and irq on the north edge
+from 55% to 85% of its width, over the coefficient channel, so that the
+register port comes straight down into the lanes' half of the band and turns
+at no corner of the middle channel, and the modulator port on the east edge
+from 42% to 58% of its height, in the lane band beside the output stage.
 
 Utilization counts standard cells, taps and macros over the core. Signals use
 met1 to met4, and the power grid uses met4 and met5.
@@ -856,7 +882,7 @@ Names follow ``spare_<place>_<cluster>_<n>``, with n from 0 to 11 in the
 order of the mix above (``spare_lane2_1_9`` is the mux of lane 2's second
 cluster). The tie cell is ``spare_<place>_<cluster>_tie`` and its net
 ``spare_<place>_<cluster>_low``, so a fix script finds the free cells near a
-unit by name and master. The clusters take 2,432 um2, 0.04% of the core.
+unit by name and master. The clusters take 2,432 um2, 0.055% of release 3.0's core.
 ``make cell-kinds`` counts the cells of the final database by kind (logic,
 spare cells and their ties, taps, fill and antenna diodes).
 
