@@ -708,19 +708,29 @@ cases are now part of ``+test=aes_polarity``.
        From a random two-state start it stops at 72 ns with "mod_valid is
        high during dsp_rst_n".
      - low
-     - Open, not looked into. The four-state check of the control outputs
-       after reset (``make -f tools/sim.mk xcheck``) has its own bench and
-       passes, and sign-off's gate simulation runs the bench from three
-       random starts and all ones. Release 2.0's SRAM gates add no enable
-       without reset: the half-band's issue_rw_en, issue_r_en and hist_we
-       are registers that reset clears, and the polyphase unit's coef_rw_en,
-       coef_r_en and hist_r_en are logic of reset registers (the frame
-       timer, the table request and access flags, the step tags and the
-       phase).
-     - A four-state run of ``+test=workload`` on release 2.0's RTL still
-       stops at 2,963 ns with "dsp clock mux shows branch 0, expected 1", as
-       on release 1.2. What stops it, the clock mux gates' enables without
-       reset, is unchanged, and the SRAM gates did not remove it.
+     - No change to the RTL, because no reset of the gate enables is both
+       safe and of use. A clear at the branch clock's own falling edge is
+       safe, but the request is already low whenever the branch's reset is
+       asserted, and it never acts on a clock that does not run. An
+       asynchronous clear can reach the gate latch just before a rising edge
+       (R3-2), and on a clock stopped high it shows the branch closed while
+       the latch still passes the level, so the reset lifts the cut and the
+       level returns at the output. The stop comes from pll44, which the
+       bench leaves off in every test but resets: the enable, cut and
+       release bits of the pll44 half never see an edge and stay unknown,
+       and reach the pll48 half through its synchronizers. In silicon they
+       hold a value, and the pll48 half lifts a stale cut after its window
+       (R3-3). The second symptom (a random two-state start of the whole
+       design stops at 72 ns on mod_valid) was not looked into.
+     - In a copy of the RTL with the enables cleared asynchronously,
+       ``reset_phase`` gave 60 unknown outputs and 54 gate setup
+       violations, and without the setup check 97 of seeds 1 to 100 of
+       ``mux-sim-scan-in-reset`` failed, on branches stopped high in a
+       reset. Clearing the cut and release bits as well let
+       ``+test=workload`` pass in four states but failed the same runs. With
+       both mux modules started from random two-state values every test of
+       the bench passes in four states, three draws each, a run that is not
+       a make target (run record "Reset of the clock mux gate enables").
    * - E-7
      - With E-3 mended, the retimed AES select reaches the FIFO's write side
        through the frame write. The constraints' aes_select exception, a
@@ -975,12 +985,13 @@ the die origin), and cell delays and areas from the kit's Liberty and LEF.
        over the goal. The two targets cannot both hold, and the plan keeps
        the goal without saying which limit gives way.
      - high
-     - None in the layout. The conflict is settled in the sign-off limits,
-       either by restating the utilization target for release 3.0 or by
-       dropping the goal. Until then the utilization stands in
-       ``signoff/pending`` with its figure of 57.5%.
-     - The floorplan check on the placed design (utilization against the
-       requirement's 46%); sign-off's ``die_area_um2`` goal
+     - The die-area goal stands, since taking a fifth off the die is what
+       release 3.0 is for, and the floorplan check holds the placed design
+       to the 57.5% that the goal gives. The requirements' starting
+       utilization of 46% is not met, and it stands in ``signoff/pending``
+       (``starting_utilization``) with that figure.
+     - The floorplan check on the placed design (57.5% within 1 point);
+       sign-off's ``die_area_um2`` goal; the pending row
    * - F3-2
      - The rule that every macro's top edge lies 0.8 um above a multiple of
        6.9 um does not fix where met3 tracks cross the side pins, because
@@ -1001,9 +1012,16 @@ the die origin), and cell delays and areas from the kit's Liberty and LEF.
        band shrinks to 239.0 um and the gap under the north row to 120.0 um.
        The floorplan script then takes the offset from the LEF and the
        tracks instead of a fixed rule.
-     - The floorplan check, extended to test every macro's met3 side pins
-       against the met3 tracks; the router's pin access and sign-off's DRC on
-       the first 3.0 layout after the move
+
+       Done: ``flow/floorplan.py`` reads the side pins from the LEF and
+       moves each macro away from the core's edge in 6.9 um steps until a
+       met3 track crosses every side pin at least 0.05 um inside it.
+       hist_ram2 and hist_ram3 moved up 13.8 um. hb_ram, which the input
+       region's clearance had already moved, stands at 743.46 um.
+     - Global route of run A5 of the run record "Floorplan of release 3.0",
+       the first after the move (3 tracks, 1 after repair); the router's
+       DRC and sign-off's DRC on the release layout. The floorplan check does
+       not test the side pins against the tracks.
    * - F3-3
      - The floorplan repeats release 2.0's overflow corner, where many of a
        narrow channel's wires turn into the band beside met3 side pins. At
@@ -1028,9 +1046,15 @@ the die origin), and cell delays and areas from the kit's Liberty and LEF.
        beside each of these five corners free of cells, and place the
        register block so that the register port turns under the middle of
        coef_ram0 rather than at its corner.
-     - Global route of the first 3.0 layout, with the overflow listed for the
-       gcells within 50 um of these corners and the congestion picture;
-       ``make channel-nets`` on its routed DEF
+
+       Done, at every band-side corner of the row banks and both east
+       corners of hb_ram, and by moving the AHB pins over the coefficient
+       channel. Global routing went from 25 tracks (run A2, under
+       coef_ram0's south-west corner and at hb_ram's south-east corner) to 8
+       (run A3), all at hb_ram's south-east corner, where the input region
+       then stopped 60 um short (run A4, 1 track).
+     - Global route of runs A2 to A5 of the run record "Floorplan of release
+       3.0", with the overflowed gcells listed and the congestion pictures
    * - F3-4
      - The orientation table puts the read address (addr1) of hist_ram0 and
        hist_ram1 on the band side, and the text moves it only for the
@@ -1044,13 +1068,13 @@ the die origin), and cell delays and areas from the kit's Liberty and LEF.
        channel.
      - low
      - Correct the table and text. The count is nine nets a bank, which the
-       channel widths hold (see below).
+       channel widths hold (see below). Done in the specification.
      - ``make channel-nets`` on the first 3.0 routed DEF
    * - F3-5
      - The spare clusters take 27 x 90.09 = 2,432 um2, which is 0.055% of
        release 3.0's core, not the 0.04% of release 2.0's.
      - low
-     - Correct the figure.
+     - Correct the figure. Done in the specification.
      - ``make cell-kinds`` on the 3.0 database
 
 Cases that work out:
