@@ -29,7 +29,7 @@ SRAM_RUNTIME_LIBS = $(foreach sram,$(SRAMS),$(MACROS)/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: all synth lanes floorplan place cts grt route eco final views outline def picture timing triage check-floorplan \
 	check-floorplan-case check-synth-log check-synth-log-case mux-summary-case cell-kinds congestion-map \
-	channel-nets channel-nets-case clean signoff
+	channel-nets channel-nets-case floorplan-picture clean signoff
 
 all: views
 
@@ -309,6 +309,12 @@ KEY_FILES_picture = flow/picture.tcl
 KEY_SETTINGS_picture = $(STAGE) $(TECH_LEF) $(CELL_LEFS)
 
 runs/layout.png: $(RESULTS)/$(STAGE).def $(KEYS)/picture.sha
+	$(call picture,$<,$@)
+
+# The placed floorplan, for the specification's Floorplan section
+floorplan-picture: doc/floorplan.png
+
+doc/floorplan.png: $(RESULTS)/3_place.def $(KEYS)/picture.sha
 	$(call picture,$<,$@)
 
 # Overflowed gcell edges of the global route over the macros, as a picture
