@@ -465,7 +465,8 @@ clean:
 # Whole sign-off of the layout, followed by the project's own checks: the
 # synthesis log, the requirement 7 table and the modulator port on sign-off's own
 # parasitics, the scan shift through every chain, the requirement 6 mux simulation
-# on equal and on extracted edges and the four-state reset check.
+# on equal and on extracted edges, the SRAM gates under dsp_rst_n at ss and ff
+# (design review P-2) and the four-state reset check.
 SIGNOFF_OUT = build/signoff/asrc
 SIGNOFF_OPTIONS ?=
 
@@ -487,6 +488,7 @@ signoff-base:
 	    MUX_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
 	done; done; \
 	$(MAKE) --no-print-directory -f tools/mux.mk mux-sim-scan-in-reset mux-sim-review || status=1; \
+	$(MAKE) --no-print-directory -f tools/mux.mk sram-gate-reset MUX_PARASITICS=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) --no-print-directory -f tools/sim.mk xcheck || status=1; \
 	exit $$status
 
