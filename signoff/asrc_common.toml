@@ -119,150 +119,135 @@ to = ["u_bclk_mux.u_and_i2s", "u_bclk_mux.u_and_aes"]
 reason = "A branch AND is cleared from dsp_clk only after its bit clock has shown no edge for 64 dsp_clk cycles, so the clear cannot cut a clock pulse."
 
 # Supply. The chip feeds both ends of every met5 strap, at the west and east edges. The points
-# follow the outline in flow/outline.mk (die 2933.97 x 1955.98 um) and the strap pitch in
-# flow/pdn.tcl, and move with either.
+# follow the outline in flow/outline.mk (die 2624.2 x 1749.47 um, release 3.0) and the strap pitch
+# in flow/pdn.tcl, and move with either: 62 VDD and 63 VSS straps, 0.8 um inside each edge.
 [power]
 sources.VDD = [
-    ["met5", 0.8, 46.24], ["met5", 2933.1, 46.24],
-    ["met5", 0.8, 73.44], ["met5", 2933.1, 73.44],
-    ["met5", 0.8, 100.64], ["met5", 2933.1, 100.64],
-    ["met5", 0.8, 127.84], ["met5", 2933.1, 127.84],
-    ["met5", 0.8, 155.04], ["met5", 2933.1, 155.04],
-    ["met5", 0.8, 182.24], ["met5", 2933.1, 182.24],
-    ["met5", 0.8, 209.44], ["met5", 2933.1, 209.44],
-    ["met5", 0.8, 236.64], ["met5", 2933.1, 236.64],
-    ["met5", 0.8, 263.84], ["met5", 2933.1, 263.84],
-    ["met5", 0.8, 291.04], ["met5", 2933.1, 291.04],
-    ["met5", 0.8, 318.24], ["met5", 2933.1, 318.24],
-    ["met5", 0.8, 345.44], ["met5", 2933.1, 345.44],
-    ["met5", 0.8, 372.64], ["met5", 2933.1, 372.64],
-    ["met5", 0.8, 399.84], ["met5", 2933.1, 399.84],
-    ["met5", 0.8, 427.04], ["met5", 2933.1, 427.04],
-    ["met5", 0.8, 454.24], ["met5", 2933.1, 454.24],
-    ["met5", 0.8, 481.44], ["met5", 2933.1, 481.44],
-    ["met5", 0.8, 508.64], ["met5", 2933.1, 508.64],
-    ["met5", 0.8, 535.84], ["met5", 2933.1, 535.84],
-    ["met5", 0.8, 563.04], ["met5", 2933.1, 563.04],
-    ["met5", 0.8, 590.24], ["met5", 2933.1, 590.24],
-    ["met5", 0.8, 617.44], ["met5", 2933.1, 617.44],
-    ["met5", 0.8, 644.64], ["met5", 2933.1, 644.64],
-    ["met5", 0.8, 671.84], ["met5", 2933.1, 671.84],
-    ["met5", 0.8, 699.04], ["met5", 2933.1, 699.04],
-    ["met5", 0.8, 726.24], ["met5", 2933.1, 726.24],
-    ["met5", 0.8, 753.44], ["met5", 2933.1, 753.44],
-    ["met5", 0.8, 780.64], ["met5", 2933.1, 780.64],
-    ["met5", 0.8, 807.84], ["met5", 2933.1, 807.84],
-    ["met5", 0.8, 835.04], ["met5", 2933.1, 835.04],
-    ["met5", 0.8, 862.24], ["met5", 2933.1, 862.24],
-    ["met5", 0.8, 889.44], ["met5", 2933.1, 889.44],
-    ["met5", 0.8, 916.64], ["met5", 2933.1, 916.64],
-    ["met5", 0.8, 943.84], ["met5", 2933.1, 943.84],
-    ["met5", 0.8, 971.04], ["met5", 2933.1, 971.04],
-    ["met5", 0.8, 998.24], ["met5", 2933.1, 998.24],
-    ["met5", 0.8, 1025.44], ["met5", 2933.1, 1025.44],
-    ["met5", 0.8, 1052.64], ["met5", 2933.1, 1052.64],
-    ["met5", 0.8, 1079.84], ["met5", 2933.1, 1079.84],
-    ["met5", 0.8, 1107.04], ["met5", 2933.1, 1107.04],
-    ["met5", 0.8, 1134.24], ["met5", 2933.1, 1134.24],
-    ["met5", 0.8, 1161.44], ["met5", 2933.1, 1161.44],
-    ["met5", 0.8, 1188.64], ["met5", 2933.1, 1188.64],
-    ["met5", 0.8, 1215.84], ["met5", 2933.1, 1215.84],
-    ["met5", 0.8, 1243.04], ["met5", 2933.1, 1243.04],
-    ["met5", 0.8, 1270.24], ["met5", 2933.1, 1270.24],
-    ["met5", 0.8, 1297.44], ["met5", 2933.1, 1297.44],
-    ["met5", 0.8, 1324.64], ["met5", 2933.1, 1324.64],
-    ["met5", 0.8, 1351.84], ["met5", 2933.1, 1351.84],
-    ["met5", 0.8, 1379.04], ["met5", 2933.1, 1379.04],
-    ["met5", 0.8, 1406.24], ["met5", 2933.1, 1406.24],
-    ["met5", 0.8, 1433.44], ["met5", 2933.1, 1433.44],
-    ["met5", 0.8, 1460.64], ["met5", 2933.1, 1460.64],
-    ["met5", 0.8, 1487.84], ["met5", 2933.1, 1487.84],
-    ["met5", 0.8, 1515.04], ["met5", 2933.1, 1515.04],
-    ["met5", 0.8, 1542.24], ["met5", 2933.1, 1542.24],
-    ["met5", 0.8, 1569.44], ["met5", 2933.1, 1569.44],
-    ["met5", 0.8, 1596.64], ["met5", 2933.1, 1596.64],
-    ["met5", 0.8, 1623.84], ["met5", 2933.1, 1623.84],
-    ["met5", 0.8, 1651.04], ["met5", 2933.1, 1651.04],
-    ["met5", 0.8, 1678.24], ["met5", 2933.1, 1678.24],
-    ["met5", 0.8, 1705.44], ["met5", 2933.1, 1705.44],
-    ["met5", 0.8, 1732.64], ["met5", 2933.1, 1732.64],
-    ["met5", 0.8, 1759.84], ["met5", 2933.1, 1759.84],
-    ["met5", 0.8, 1787.04], ["met5", 2933.1, 1787.04],
-    ["met5", 0.8, 1814.24], ["met5", 2933.1, 1814.24],
-    ["met5", 0.8, 1841.44], ["met5", 2933.1, 1841.44],
-    ["met5", 0.8, 1868.64], ["met5", 2933.1, 1868.64],
-    ["met5", 0.8, 1895.84], ["met5", 2933.1, 1895.84],
-    ["met5", 0.8, 1923.04], ["met5", 2933.1, 1923.04]
+    ["met5", 0.8, 46.24], ["met5", 2623.33, 46.24],
+    ["met5", 0.8, 73.44], ["met5", 2623.33, 73.44],
+    ["met5", 0.8, 100.64], ["met5", 2623.33, 100.64],
+    ["met5", 0.8, 127.84], ["met5", 2623.33, 127.84],
+    ["met5", 0.8, 155.04], ["met5", 2623.33, 155.04],
+    ["met5", 0.8, 182.24], ["met5", 2623.33, 182.24],
+    ["met5", 0.8, 209.44], ["met5", 2623.33, 209.44],
+    ["met5", 0.8, 236.64], ["met5", 2623.33, 236.64],
+    ["met5", 0.8, 263.84], ["met5", 2623.33, 263.84],
+    ["met5", 0.8, 291.04], ["met5", 2623.33, 291.04],
+    ["met5", 0.8, 318.24], ["met5", 2623.33, 318.24],
+    ["met5", 0.8, 345.44], ["met5", 2623.33, 345.44],
+    ["met5", 0.8, 372.64], ["met5", 2623.33, 372.64],
+    ["met5", 0.8, 399.84], ["met5", 2623.33, 399.84],
+    ["met5", 0.8, 427.04], ["met5", 2623.33, 427.04],
+    ["met5", 0.8, 454.24], ["met5", 2623.33, 454.24],
+    ["met5", 0.8, 481.44], ["met5", 2623.33, 481.44],
+    ["met5", 0.8, 508.64], ["met5", 2623.33, 508.64],
+    ["met5", 0.8, 535.84], ["met5", 2623.33, 535.84],
+    ["met5", 0.8, 563.04], ["met5", 2623.33, 563.04],
+    ["met5", 0.8, 590.24], ["met5", 2623.33, 590.24],
+    ["met5", 0.8, 617.44], ["met5", 2623.33, 617.44],
+    ["met5", 0.8, 644.64], ["met5", 2623.33, 644.64],
+    ["met5", 0.8, 671.84], ["met5", 2623.33, 671.84],
+    ["met5", 0.8, 699.04], ["met5", 2623.33, 699.04],
+    ["met5", 0.8, 726.24], ["met5", 2623.33, 726.24],
+    ["met5", 0.8, 753.44], ["met5", 2623.33, 753.44],
+    ["met5", 0.8, 780.64], ["met5", 2623.33, 780.64],
+    ["met5", 0.8, 807.84], ["met5", 2623.33, 807.84],
+    ["met5", 0.8, 835.04], ["met5", 2623.33, 835.04],
+    ["met5", 0.8, 862.24], ["met5", 2623.33, 862.24],
+    ["met5", 0.8, 889.44], ["met5", 2623.33, 889.44],
+    ["met5", 0.8, 916.64], ["met5", 2623.33, 916.64],
+    ["met5", 0.8, 943.84], ["met5", 2623.33, 943.84],
+    ["met5", 0.8, 971.04], ["met5", 2623.33, 971.04],
+    ["met5", 0.8, 998.24], ["met5", 2623.33, 998.24],
+    ["met5", 0.8, 1025.44], ["met5", 2623.33, 1025.44],
+    ["met5", 0.8, 1052.64], ["met5", 2623.33, 1052.64],
+    ["met5", 0.8, 1079.84], ["met5", 2623.33, 1079.84],
+    ["met5", 0.8, 1107.04], ["met5", 2623.33, 1107.04],
+    ["met5", 0.8, 1134.24], ["met5", 2623.33, 1134.24],
+    ["met5", 0.8, 1161.44], ["met5", 2623.33, 1161.44],
+    ["met5", 0.8, 1188.64], ["met5", 2623.33, 1188.64],
+    ["met5", 0.8, 1215.84], ["met5", 2623.33, 1215.84],
+    ["met5", 0.8, 1243.04], ["met5", 2623.33, 1243.04],
+    ["met5", 0.8, 1270.24], ["met5", 2623.33, 1270.24],
+    ["met5", 0.8, 1297.44], ["met5", 2623.33, 1297.44],
+    ["met5", 0.8, 1324.64], ["met5", 2623.33, 1324.64],
+    ["met5", 0.8, 1351.84], ["met5", 2623.33, 1351.84],
+    ["met5", 0.8, 1379.04], ["met5", 2623.33, 1379.04],
+    ["met5", 0.8, 1406.24], ["met5", 2623.33, 1406.24],
+    ["met5", 0.8, 1433.44], ["met5", 2623.33, 1433.44],
+    ["met5", 0.8, 1460.64], ["met5", 2623.33, 1460.64],
+    ["met5", 0.8, 1487.84], ["met5", 2623.33, 1487.84],
+    ["met5", 0.8, 1515.04], ["met5", 2623.33, 1515.04],
+    ["met5", 0.8, 1542.24], ["met5", 2623.33, 1542.24],
+    ["met5", 0.8, 1569.44], ["met5", 2623.33, 1569.44],
+    ["met5", 0.8, 1596.64], ["met5", 2623.33, 1596.64],
+    ["met5", 0.8, 1623.84], ["met5", 2623.33, 1623.84],
+    ["met5", 0.8, 1651.04], ["met5", 2623.33, 1651.04],
+    ["met5", 0.8, 1678.24], ["met5", 2623.33, 1678.24],
+    ["met5", 0.8, 1705.44], ["met5", 2623.33, 1705.44]
 ]
 sources.VSS = [
-    ["met5", 0.8, 32.64], ["met5", 2933.1, 32.64],
-    ["met5", 0.8, 59.84], ["met5", 2933.1, 59.84],
-    ["met5", 0.8, 87.04], ["met5", 2933.1, 87.04],
-    ["met5", 0.8, 114.24], ["met5", 2933.1, 114.24],
-    ["met5", 0.8, 141.44], ["met5", 2933.1, 141.44],
-    ["met5", 0.8, 168.64], ["met5", 2933.1, 168.64],
-    ["met5", 0.8, 195.84], ["met5", 2933.1, 195.84],
-    ["met5", 0.8, 223.04], ["met5", 2933.1, 223.04],
-    ["met5", 0.8, 250.24], ["met5", 2933.1, 250.24],
-    ["met5", 0.8, 277.44], ["met5", 2933.1, 277.44],
-    ["met5", 0.8, 304.64], ["met5", 2933.1, 304.64],
-    ["met5", 0.8, 331.84], ["met5", 2933.1, 331.84],
-    ["met5", 0.8, 359.04], ["met5", 2933.1, 359.04],
-    ["met5", 0.8, 386.24], ["met5", 2933.1, 386.24],
-    ["met5", 0.8, 413.44], ["met5", 2933.1, 413.44],
-    ["met5", 0.8, 440.64], ["met5", 2933.1, 440.64],
-    ["met5", 0.8, 467.84], ["met5", 2933.1, 467.84],
-    ["met5", 0.8, 495.04], ["met5", 2933.1, 495.04],
-    ["met5", 0.8, 522.24], ["met5", 2933.1, 522.24],
-    ["met5", 0.8, 549.44], ["met5", 2933.1, 549.44],
-    ["met5", 0.8, 576.64], ["met5", 2933.1, 576.64],
-    ["met5", 0.8, 603.84], ["met5", 2933.1, 603.84],
-    ["met5", 0.8, 631.04], ["met5", 2933.1, 631.04],
-    ["met5", 0.8, 658.24], ["met5", 2933.1, 658.24],
-    ["met5", 0.8, 685.44], ["met5", 2933.1, 685.44],
-    ["met5", 0.8, 712.64], ["met5", 2933.1, 712.64],
-    ["met5", 0.8, 739.84], ["met5", 2933.1, 739.84],
-    ["met5", 0.8, 767.04], ["met5", 2933.1, 767.04],
-    ["met5", 0.8, 794.24], ["met5", 2933.1, 794.24],
-    ["met5", 0.8, 821.44], ["met5", 2933.1, 821.44],
-    ["met5", 0.8, 848.64], ["met5", 2933.1, 848.64],
-    ["met5", 0.8, 875.84], ["met5", 2933.1, 875.84],
-    ["met5", 0.8, 903.04], ["met5", 2933.1, 903.04],
-    ["met5", 0.8, 930.24], ["met5", 2933.1, 930.24],
-    ["met5", 0.8, 957.44], ["met5", 2933.1, 957.44],
-    ["met5", 0.8, 984.64], ["met5", 2933.1, 984.64],
-    ["met5", 0.8, 1011.84], ["met5", 2933.1, 1011.84],
-    ["met5", 0.8, 1039.04], ["met5", 2933.1, 1039.04],
-    ["met5", 0.8, 1066.24], ["met5", 2933.1, 1066.24],
-    ["met5", 0.8, 1093.44], ["met5", 2933.1, 1093.44],
-    ["met5", 0.8, 1120.64], ["met5", 2933.1, 1120.64],
-    ["met5", 0.8, 1147.84], ["met5", 2933.1, 1147.84],
-    ["met5", 0.8, 1175.04], ["met5", 2933.1, 1175.04],
-    ["met5", 0.8, 1202.24], ["met5", 2933.1, 1202.24],
-    ["met5", 0.8, 1229.44], ["met5", 2933.1, 1229.44],
-    ["met5", 0.8, 1256.64], ["met5", 2933.1, 1256.64],
-    ["met5", 0.8, 1283.84], ["met5", 2933.1, 1283.84],
-    ["met5", 0.8, 1311.04], ["met5", 2933.1, 1311.04],
-    ["met5", 0.8, 1338.24], ["met5", 2933.1, 1338.24],
-    ["met5", 0.8, 1365.44], ["met5", 2933.1, 1365.44],
-    ["met5", 0.8, 1392.64], ["met5", 2933.1, 1392.64],
-    ["met5", 0.8, 1419.84], ["met5", 2933.1, 1419.84],
-    ["met5", 0.8, 1447.04], ["met5", 2933.1, 1447.04],
-    ["met5", 0.8, 1474.24], ["met5", 2933.1, 1474.24],
-    ["met5", 0.8, 1501.44], ["met5", 2933.1, 1501.44],
-    ["met5", 0.8, 1528.64], ["met5", 2933.1, 1528.64],
-    ["met5", 0.8, 1555.84], ["met5", 2933.1, 1555.84],
-    ["met5", 0.8, 1583.04], ["met5", 2933.1, 1583.04],
-    ["met5", 0.8, 1610.24], ["met5", 2933.1, 1610.24],
-    ["met5", 0.8, 1637.44], ["met5", 2933.1, 1637.44],
-    ["met5", 0.8, 1664.64], ["met5", 2933.1, 1664.64],
-    ["met5", 0.8, 1691.84], ["met5", 2933.1, 1691.84],
-    ["met5", 0.8, 1719.04], ["met5", 2933.1, 1719.04],
-    ["met5", 0.8, 1746.24], ["met5", 2933.1, 1746.24],
-    ["met5", 0.8, 1773.44], ["met5", 2933.1, 1773.44],
-    ["met5", 0.8, 1800.64], ["met5", 2933.1, 1800.64],
-    ["met5", 0.8, 1827.84], ["met5", 2933.1, 1827.84],
-    ["met5", 0.8, 1855.04], ["met5", 2933.1, 1855.04],
-    ["met5", 0.8, 1882.24], ["met5", 2933.1, 1882.24],
-    ["met5", 0.8, 1909.44], ["met5", 2933.1, 1909.44]
+    ["met5", 0.8, 32.64], ["met5", 2623.33, 32.64],
+    ["met5", 0.8, 59.84], ["met5", 2623.33, 59.84],
+    ["met5", 0.8, 87.04], ["met5", 2623.33, 87.04],
+    ["met5", 0.8, 114.24], ["met5", 2623.33, 114.24],
+    ["met5", 0.8, 141.44], ["met5", 2623.33, 141.44],
+    ["met5", 0.8, 168.64], ["met5", 2623.33, 168.64],
+    ["met5", 0.8, 195.84], ["met5", 2623.33, 195.84],
+    ["met5", 0.8, 223.04], ["met5", 2623.33, 223.04],
+    ["met5", 0.8, 250.24], ["met5", 2623.33, 250.24],
+    ["met5", 0.8, 277.44], ["met5", 2623.33, 277.44],
+    ["met5", 0.8, 304.64], ["met5", 2623.33, 304.64],
+    ["met5", 0.8, 331.84], ["met5", 2623.33, 331.84],
+    ["met5", 0.8, 359.04], ["met5", 2623.33, 359.04],
+    ["met5", 0.8, 386.24], ["met5", 2623.33, 386.24],
+    ["met5", 0.8, 413.44], ["met5", 2623.33, 413.44],
+    ["met5", 0.8, 440.64], ["met5", 2623.33, 440.64],
+    ["met5", 0.8, 467.84], ["met5", 2623.33, 467.84],
+    ["met5", 0.8, 495.04], ["met5", 2623.33, 495.04],
+    ["met5", 0.8, 522.24], ["met5", 2623.33, 522.24],
+    ["met5", 0.8, 549.44], ["met5", 2623.33, 549.44],
+    ["met5", 0.8, 576.64], ["met5", 2623.33, 576.64],
+    ["met5", 0.8, 603.84], ["met5", 2623.33, 603.84],
+    ["met5", 0.8, 631.04], ["met5", 2623.33, 631.04],
+    ["met5", 0.8, 658.24], ["met5", 2623.33, 658.24],
+    ["met5", 0.8, 685.44], ["met5", 2623.33, 685.44],
+    ["met5", 0.8, 712.64], ["met5", 2623.33, 712.64],
+    ["met5", 0.8, 739.84], ["met5", 2623.33, 739.84],
+    ["met5", 0.8, 767.04], ["met5", 2623.33, 767.04],
+    ["met5", 0.8, 794.24], ["met5", 2623.33, 794.24],
+    ["met5", 0.8, 821.44], ["met5", 2623.33, 821.44],
+    ["met5", 0.8, 848.64], ["met5", 2623.33, 848.64],
+    ["met5", 0.8, 875.84], ["met5", 2623.33, 875.84],
+    ["met5", 0.8, 903.04], ["met5", 2623.33, 903.04],
+    ["met5", 0.8, 930.24], ["met5", 2623.33, 930.24],
+    ["met5", 0.8, 957.44], ["met5", 2623.33, 957.44],
+    ["met5", 0.8, 984.64], ["met5", 2623.33, 984.64],
+    ["met5", 0.8, 1011.84], ["met5", 2623.33, 1011.84],
+    ["met5", 0.8, 1039.04], ["met5", 2623.33, 1039.04],
+    ["met5", 0.8, 1066.24], ["met5", 2623.33, 1066.24],
+    ["met5", 0.8, 1093.44], ["met5", 2623.33, 1093.44],
+    ["met5", 0.8, 1120.64], ["met5", 2623.33, 1120.64],
+    ["met5", 0.8, 1147.84], ["met5", 2623.33, 1147.84],
+    ["met5", 0.8, 1175.04], ["met5", 2623.33, 1175.04],
+    ["met5", 0.8, 1202.24], ["met5", 2623.33, 1202.24],
+    ["met5", 0.8, 1229.44], ["met5", 2623.33, 1229.44],
+    ["met5", 0.8, 1256.64], ["met5", 2623.33, 1256.64],
+    ["met5", 0.8, 1283.84], ["met5", 2623.33, 1283.84],
+    ["met5", 0.8, 1311.04], ["met5", 2623.33, 1311.04],
+    ["met5", 0.8, 1338.24], ["met5", 2623.33, 1338.24],
+    ["met5", 0.8, 1365.44], ["met5", 2623.33, 1365.44],
+    ["met5", 0.8, 1392.64], ["met5", 2623.33, 1392.64],
+    ["met5", 0.8, 1419.84], ["met5", 2623.33, 1419.84],
+    ["met5", 0.8, 1447.04], ["met5", 2623.33, 1447.04],
+    ["met5", 0.8, 1474.24], ["met5", 2623.33, 1474.24],
+    ["met5", 0.8, 1501.44], ["met5", 2623.33, 1501.44],
+    ["met5", 0.8, 1528.64], ["met5", 2623.33, 1528.64],
+    ["met5", 0.8, 1555.84], ["met5", 2623.33, 1555.84],
+    ["met5", 0.8, 1583.04], ["met5", 2623.33, 1583.04],
+    ["met5", 0.8, 1610.24], ["met5", 2623.33, 1610.24],
+    ["met5", 0.8, 1637.44], ["met5", 2623.33, 1637.44],
+    ["met5", 0.8, 1664.64], ["met5", 2623.33, 1664.64],
+    ["met5", 0.8, 1691.84], ["met5", 2623.33, 1691.84],
+    ["met5", 0.8, 1719.04], ["met5", 2623.33, 1719.04]
 ]
