@@ -1085,10 +1085,11 @@ diodes on those ports' nets and the scan bypass inputs of the reset
 synchronizers, which case analysis cuts in the functional modes. The table gives those
 pins in parentheses. The bound of each group is the count of what its reason
 names, without them, and the target fails when a group covers no endpoint or
-more than its bound. The table below is timed on release 1.2's layout, where
-the AES select also reaches the sample FIFO's write side through the frame
-write, so the AES select group and its shift counterpart cover 790 more
-endpoints than on release 1.1's.
+more than its bound. The table below is timed on release 3.0's layout. Since
+release 1.2 the AES select also reaches the sample FIFO's write side through
+the frame write, so the AES select group and its shift counterpart cover 790
+more endpoints than on release 1.1's. On release 3.0's layout the scan input
+group reaches one more antenna diode than on 2.0's.
 
 .. include:: ../runs/exception_counts.rst
 
