@@ -861,19 +861,27 @@ to 3.34 ns).
        enable, and gives this reason. With two lanes in_rst_n also clears
        the phase, which moves coef_r_en of banks 0 and 2 at phase 31, and
        that build would need the table checked after in_rst_n as well.
-     - Not run: the gate-level run at ss with the kit's timing checks and
-       dsp_rst_n stepped through one dsp_clk period in 50 ps steps, which
-       should flag the coefficient banks' gates at the phases above. The
-       bench was not changed. After dsp_rst_n alone, ``+test=resets`` reads
-       back COEF[0] to COEF[3] and COEF[2044] to COEF[2047] against its own
-       copy, expects zeros once PORT_EN is set without TABLE_VALID, and
-       checks the tones after it sets TABLE_VALID and the loop locks again.
-       After the two windows that assert both resets it sets TABLE_VALID
-       without a read-back. The RTL run has no timing checks, so it cannot
-       cut a pulse. A cut pulse would select address 0 on the RW port and
-       address 1 on the R port of every bank (COEF[0], [1], [32], [33],
-       [64], [65], [96] and [97]), and of these the read-back covers only
-       bank 0's two.
+     - The gate-level run ``make -f tools/mux.mk sram-gate-reset``, part of
+       ``make signoff``, on the routed netlist at ss and ff with sign-off's
+       parasitics (run record "SRAM port gates under dsp_rst_n") asserts
+       dsp_rst_n at 242 phases 50 ps apart in every value of slot_cycle,
+       13,068 steps a corner. On release 3.0's layout (run
+       release_3_0_record) the coefficient banks' gates are flagged in every
+       slot from 16 to 53 and in none from 0 to 15, at 16 or 17 of the 242
+       phases at ss and at 8 at ff, always at the one rising edge that the
+       mux still passes; on release 2.0's layout the same held at 15 and 5
+       or 6 phases. The gate model turns a flagged pulse unknown, so the run
+       does not give the width of a cut pulse. Every pulse it measured at a
+       macro clock pin was a whole clock phase, 5.568 ns or more. The
+       top-level bench was not changed. After dsp_rst_n alone,
+       ``+test=resets`` reads back COEF[0] to COEF[3] and COEF[2044] to
+       COEF[2047] against its own copy, expects zeros once PORT_EN is set
+       without TABLE_VALID, and checks the tones after it sets TABLE_VALID
+       and the loop locks again. After the two windows that assert both
+       resets it sets TABLE_VALID without a read-back. A cut pulse would
+       select address 0 on the RW port and address 1 on the R port of every
+       bank (COEF[0], [1], [32], [33], [64], [65], [96] and [97]), and of
+       these the read-back covers only bank 0's two.
 
 Cases that work out:
 

@@ -721,6 +721,14 @@ at the modulator pins on the east edge:
       west: serial inputs    south edge: PLL and scan clock pins under the middle
             at the input band            channel, dsp_rst_n and scan ports beside them
 
+The picture below is release 3.0's placed layout (``make floorplan-picture``
+writes it from the placed database): the macros, the blocked channels and
+corners left empty, the input region under hb_ram and the logic in the lane
+band.
+
+.. image:: floorplan.png
+   :width: 100%
+
 Each row holds two history banks on the west and two coefficient banks on
 the east. Every macro keeps the port that the lanes read facing the lane band
 between the rows, and the other port facing the core's edge:
@@ -728,7 +736,7 @@ between the rows, and the other port facing the core's edge:
 ===============  ======  =====================  ================================  ===================================
 Bank             Orient  Lower left (um)        Facing the lane band              Facing the core edge
 ===============  ======  =====================  ================================  ===================================
-hist_ram0, 1     MX      (19.78, 1,266.2),      R port (dout1, addr1)      RW port (half-band writes)
+hist_ram0, 1     MX      (19.78, 1,266.2),      R port (dout1, clk1, csb1)        RW port (half-band writes)
                          (551.08, 1,266.2)
 hist_ram2, 3     R0      (19.78, 93.2),         R port                            RW port
                          (551.08, 93.2)
@@ -789,23 +797,24 @@ Channel                                Width (um)  What crosses it              
 hist_ram0 | hist_ram1, hist_ram2 | 3   51.52       the write bus to the outer RW ports, read           outer coefficient
                                                    addresses of hist_ram0 and 2                        channels, 20 to 43
                                                                                                        nets in 35.9 um
-hist_ram1 | coef_ram0, 3 | 2 (middle)  116.38      the dsp trunk and the clock pins' mux, the hclk     centre channel,
-                                                   and scan_clk chains, the AHB slave's register       140 nets in 89.7 um
-                                                   port (86 nets in 2.0), read addresses                (45% of met2,
+hist_ram1 | coef_ram0, 3 | 2 (middle)  116.38      the dsp trunk from the clock pins' mux, the hclk    centre channel,
+                                                   and scan_clk chains, read addresses of hist_ram1    140 nets in 89.7 um
+                                                   and 3, the RW port controls of coef_ram0 and 2      (45% of met2,
                                                                                                        52% of met4)
-coef_ram0 | coef_ram1, 2 | 3           90.16       R port data and addresses of two banks               outer channels
-                                                                                                       (one bank and a
-                                                                                                       half)
+coef_ram0 | coef_ram1, 2 | 3           90.16       R port data and addresses of two banks, and the     outer channels
+                                                   AHB slave's register port (86 nets in 2.0) from     (one bank and a
+                                                   the AHB pins over it                                half) and the
+                                                                                                       centre channel
 =====================================  ==========  ==================================================  ====================
 
 Every channel between two banks of a row, the middle one included, carries a
 soft placement blockage, so that the placer does not fill it with logic whose
-wires then overflow its mouths. The dsp clock mux stands under the middle
-channel in the south channel, and the trunk is one wire up the channel. So
-does a 20 um square of the band at each band-side corner of the eight row
-banks and at hb_ram's two east corners, where the channels' wires turn into
-the band beside the macros' side pins. Release 2.0's overflow sat at two such
-corners. The coefficient banks stand flush with the east edge, and the
+wires then overflow its mouths. So does a 20 um square of the band at each
+band-side corner of the eight row banks and at hb_ram's two east corners,
+where the channels' wires turn into the band beside the macros' side pins.
+Release 2.0's overflow sat at two such corners. The dsp clock mux stands
+under the middle channel in the south channel, outside the blockage, and the
+trunk is one wire up the channel. The coefficient banks stand flush with the east edge, and the
 history banks and hb_ram with the west edge, where the die's 20 um margin
 carries the wires to their side pins. Every macro's top edge lies 0.8 um
 above a multiple of 6.9 um, where the SRAMs' pins routed. That pattern is ten
@@ -987,7 +996,12 @@ most twelve sinks that no pad serves may take a clkbuf_8 for its clkbuf_16
 where that lands it nearer. Leaves later than the target keep their arrival,
 and nothing stands between the mux and the root, so the latest leaves set the
 top of the window and the target its floor. The ECO's target reads about
-0.1 ns higher than sign-off's clock table reads the same leaves.
+0.1 ns higher than sign-off's clock table reads the same leaves. On release
+3.0's smaller die the trunk and the hubs' nets are shorter, so more leaves
+land under the target, and the release layout has 860 pad cells where
+release 2.0's had 626. Its clock network still draws less, 10.76 mW against
+11.11 mW on the workload, because the shorter wires save more than the pads
+add (run release_3_0_record).
 
 The bit-clock tree is built the same way: two clkbuf_16 roots beside the
 bit-clock mux, one for each compact half of the sinks, and our own subtree over

@@ -59,3 +59,9 @@ gates_7,uncommitted on c1e83ac,"routed (ECO repair as in gates_5, not signed off
 gates_8,7c2aff1,partial sign-off (layout groups) and own clock table,0.649,0.681,0.000,0.159,22,,,,73.8
 release_2_0_record,d2872e2,"whole sign-off through make signoff with --record from a clean checkout (SIGNOFF PASS: 29 checks, goals 7 of 7; every own check passed)",0.649,0.681,0.000,0.159,22,0,395423,47.6,73.8
 release_2_0,92c1932,"whole sign-off through make signoff with --release from a clean checkout (SIGNOFF PASS: 30 checks, goals 7 of 7, record within 2%; every own check passed; make check-views passed)",0.649,0.681,0.000,0.159,22,0,395423,47.6,73.8
+floorplan_a1,uncommitted on 96e29e9,global route judged (input strip west of hb_ram),,,,,724,,,57.5,
+floorplan_a2,ff53300,routed; partial sign-off (layout groups) and own clock table,0.879,0.879,0.000,0.157,25,0,,57.5,73.5
+floorplan_a3,uncommitted on 94dec6c,"global route judged (channel and corner blockages, AHB pins moved), stopped in the ECO",,,,,8,,,57.5,
+floorplan_a4,uncommitted on 04296eb,global route judged (input region clear of hb_ram's corner),,,,,1,,,57.5,
+floorplan_a5,ebf51f4,routed; partial sign-off (layout groups) and own clock table,0.660,0.660,0.000,0.159,3,0,,57.5,73.0
+release_3_0_first_record,5686de6,"whole sign-off through make signoff with --record from a clean checkout (SIGNOFF FAIL: ir could not run, power.sources still at 2.0's die; 28 passed; every own check passed)",0.660,0.660,0.000,0.159,3,0,392556,59.3,73.0

@@ -201,14 +201,41 @@ What was not run
 Commands
 --------
 
-On release 2.0's routed layout, from the repository root::
+On release 2.0's routed layout, from the repository root, with BUILD the
+build folder of a checkout of commit 92c1932 that has run ``make signoff``::
 
    make -f tools/mux.mk sram-gate-reset \
-     MUX_RESULTS=/var/cache/asrc/rel20_build/flow/results/sky130hd/asrc/base \
-     MUX_PARASITICS=/var/cache/asrc/rel20_build/signoff/asrc/parasitics MUX_ROUTER_THREADS=3
+     MUX_RESULTS=BUILD/flow/results/sky130hd/asrc/base \
+     MUX_PARASITICS=BUILD/signoff/asrc/parasitics MUX_ROUTER_THREADS=3
    make -f tools/mux.mk sram-gate-reset-case MUX_RESULTS=... MUX_PARASITICS=...
+
+On the current layout ``make signoff`` runs the first of these with the
+defaults, on sign-off's own parasitics.
 
 Another layout needs only other values of those two variables. From an empty
 build folder the first command took 4 min 24 s, of which the simulation took
 2 min 16 s at ss and 2 min 4 s at ff, on one thread each. The bad input takes
 a few seconds once the SDF of ss exists.
+
+Release 3.0
+-----------
+
+``make signoff`` runs the sweep on every layout since release 3.0. On
+release 3.0's routed netlist (the record run release_3_0_record, sign-off's
+parasitics) it passed at both corners, with the same pattern as on 2.0:
+
+======================================  ===================  ===================
+Figure                                  ss_100C_1v60         ff_n40C_1v95
+======================================  ===================  ===================
+dsp_rst_n to the coefficient enables    6.33 to 8.48 ns      2.22 to 2.87 ns
+Phases flagged per slot, 16 to 53       16 (17 in 32 to 47)  8
+Slots 0 to 15                           none flagged         none flagged
+History R gates flagged                 slots 3 to 18        slots 3 to 18
+                                                             (banks 2 and 3)
+Narrowest high / low pulse measured     6.399 / 5.568 ns     6.172 / 5.854 ns
+======================================  ===================  ===================
+
+The shorter wires of the smaller die moved the reset's arrival at the
+enables by a few tenths of a nanosecond, and the flagged phases with it. What
+the run cannot show is unchanged: a flagged gate's pulse is unknown, not
+measured.
