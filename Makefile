@@ -355,9 +355,11 @@ channel-nets-case:
 # PIN_TABLE_BEFORE names its LEF; the table is committed as doc/pin_positions.rst
 .PHONY: pin-table pin-table-case model-arcs model-arcs-case
 PIN_TABLE_BEFORE ?=
+PIN_TABLE_BEFORE_NAME ?= before
 
 pin-table: $(BUILD)/stamps/views
-	python3 scripts/pin_table.py $(VIEWS)/asrc.lef $(if $(PIN_TABLE_BEFORE),--before $(PIN_TABLE_BEFORE)) \
+	python3 scripts/pin_table.py $(VIEWS)/asrc.lef \
+	  $(if $(PIN_TABLE_BEFORE),--before $(PIN_TABLE_BEFORE) --before-name "$(PIN_TABLE_BEFORE_NAME)") \
 	  --output doc/pin_positions.rst
 
 # A pin that stops short of the die edge

@@ -12,34 +12,36 @@ give what the chip team needs to place it, clock it, power it and bring it up.
 Outline
 -------
 
-The block is a rectangle of 2,933.97 x 1,955.98 um (5,738,787 um2), the
-largest 1.5:1 die within the die-area goal of 5,738,800 um2. Its core,
-2,893.86 x 1,914.88 um, lies about 20 um inside every edge. The four
-coefficient banks form the north row, and the outer two stand flush with the
-core's west and east edges, so that the channels between the banks keep all of
-the row's spare width. The derivation of the outline and the macro rows is
-given in "ASRC block specification", section Floorplan.
+The block is a rectangle of 2,624.2 x 1,749.47 um (4,590,959 um2), the
+largest 1.5:1 die within release 3.0's die-area goal of 4,591,000 um2, a
+fifth smaller than release 2.0's 2,933.97 x 1,955.98 um. Its core,
+2,583.82 x 1,708.16 um, lies about 20 um inside every edge. The macros stand
+in two rows, two history banks west and two coefficient banks east in each,
+with hb_ram on the west edge between them, and the outer banks flush with the
+core's west and east edges. The derivation of the outline and the macro
+placement is given in "ASRC block specification", section Floorplan.
 
 Pins by edge
 ------------
 
 Each interface has its own edge, and its pins sit in a stretch of that edge
-next to the logic that serves them. The pin script places them by fractions
-of the outline, so the stretches below follow the outline if it changes. The
-LEF view gives the exact pin shapes.
+next to the logic that serves them. The edges and the order of the interfaces
+are those of every earlier release, and the stretches moved with release
+3.0's floorplan. The LEF view gives the exact pin shapes, and "Pin positions"
+below gives every pin's centre.
 
 =====  =====  ========================================================  ==========================================
 Edge   Layer  Pins                                                      Stretch of the edge
 =====  =====  ========================================================  ==========================================
-South  met2   pll48_clk, scan_clk, pll44_clk, dsp_rst_n, scan_mode,     300 um at the centre, beside the dsp clock
-              scan_en, scan_in[7:0], scan_out[7:0]                      mux
-West   met3   i2s_bclk, aes_bclk, i2s_lrclk, i2s_sd[3:0], aes_lrclk,    from 80 um up to 28% of the height, at the
-              aes_sd[3:0], in_rst_n                                     input capture
-North  met2   hclk, hresetn, hsel, haddr[13:0], htrans[1:0], hwrite,    20% to 80% of the width, over the AHB slave
-              hsize[2:0], hready, hwdata[31:0], hrdata[31:0],
-              hreadyout, hresp, irq
-East   met3   mod_sample[23:0], mod_channel[2:0], mod_valid, mod_ready  52% to 68% of the height, at the output
-                                                                        stage
+South  met2   pll48_clk, scan_clk, pll44_clk, dsp_rst_n, scan_mode,     300 um centred on scan_clk (x = 1,089.28 um),
+              scan_en, scan_in[7:0], scan_out[7:0]                      under the middle channel, at the dsp clock mux
+West   met3   i2s_bclk, aes_bclk, i2s_lrclk, i2s_sd[3:0], aes_lrclk,    510.7 to 723.5 um, at the input band under
+              aes_sd[3:0], in_rst_n                                     hb_ram
+North  met2   hclk, hresetn, hsel, haddr[13:0], htrans[1:0], hwrite,    55% to 85% of the width, over the channel
+              hsize[2:0], hready, hwdata[31:0], hrdata[31:0],           between the north coefficient banks; hclk
+              hreadyout, hresp, irq                                     at x = 1,089.28 um
+East   met3   mod_sample[23:0], mod_channel[2:0], mod_valid, mod_ready  42% to 58% of the height, at the output
+                                                                        stage in the lane band
 =====  =====  ========================================================  ==========================================
 
 Every input is budgeted for a sky130_fd_sc_hd__buf_4 driver, and every output
@@ -51,27 +53,39 @@ Clock pins
 ~~~~~~~~~~
 
 The six clock pins have fixed places, each next to the mux that it feeds.
-The three inputs of the dsp clock mux sit side by side at the centre of the
-south edge, pll48_clk, scan_clk and pll44_clk from west to east, 8.28 um
-apart, with scan_clk on the centre line. Their wires to the mux then differ by
-only a few micrometres, which is what lets one tree serve f48, f44 and shift.
-The bit clocks enter on the west edge next to the bit-clock mux, i2s_bclk at
-16% of the height and aes_bclk on the met3 track 8.16 um above it. hclk
-enters at the centre of the north edge.
+The three inputs of the dsp clock mux sit side by side on the south edge,
+under the middle channel of the south row where the dsp tree's trunk starts,
+pll48_clk, scan_clk and pll44_clk from west to east, 8.28 um apart. Their
+wires to the mux then differ by only a few micrometres, which is what lets one
+tree serve f48, f44 and shift. The bit clocks enter on the west edge next to
+the bit-clock mux at the foot of the input band, i2s_bclk first and aes_bclk
+on the met3 track 8.16 um above it. hclk enters on the north edge at the same
+x as scan_clk, so that the scan_clk repeater chain to the hclk test mux runs
+straight up the middle channel.
 
-In the layout of commit a5764b3, whose die is 2,933.97 x 1,955.98 um, the DEF
-gives these pin centres:
+In release 3.0's abstract (the hand-off LEF of the record run
+release_3_0_record) these pins have their centres at:
 
-==========  =====  =====  ==============  =================
-Pin         Edge   Layer  Centre (um)     Shape (um)
-==========  =====  =====  ==============  =================
-pll48_clk   south  met2   x = 1,458.89    0.14 x 0.49
-scan_clk    south  met2   x = 1,467.17    0.14 x 0.49
-pll44_clk   south  met2   x = 1,475.45    0.14 x 0.49
-i2s_bclk    west   met3   y = 313.14      0.8 x 0.3
-aes_bclk    west   met3   y = 321.30      0.8 x 0.3
-hclk        north  met2   x = 1,467.17    0.14 x 0.49
-==========  =====  =====  ==============  =================
+==========  =====  =====  ==============  ====================
+Pin         Edge   Layer  Centre (um)     Release 2.0 (um)
+==========  =====  =====  ==============  ====================
+pll48_clk   south  met2   x = 1,081.23    x = 1,458.89
+scan_clk    south  met2   x = 1,089.51    x = 1,467.17
+pll44_clk   south  met2   x = 1,097.79    x = 1,475.45
+i2s_bclk    west   met3   y = 530.74      y = 313.14
+aes_bclk    west   met3   y = 538.90      y = 321.30
+hclk        north  met2   x = 1,089.51    x = 1,467.17
+==========  =====  =====  ==============  ====================
+
+Pin positions
+~~~~~~~~~~~~~
+
+Every pin of release 3.0 has moved, since the outline and the stretches
+changed. The table is written from the hand-off LEF by ``make pin-table``
+(``scripts/pin_table.py``), beside release 2.0's LEF, and gives each pin's
+centre. The shapes and layers are those of release 2.0.
+
+.. include:: pin_positions.rst
 
 Clocks
 ------
@@ -277,9 +291,9 @@ The block has one supply pair, VDD and VSS, which also feeds the nine SRAMs.
 Its grid ends in met5 straps that run the full width of the block, 1.6 um
 wide at a pitch of 27.2 um for each rail, and the chip must feed every strap
 at both ends, on the west and the east edge. A strap fed at one end only would
-drop four times as much at its far end. The layout of commit a5764b3 has 70
-VDD and 70 VSS straps, and the sign-off configuration feeds every one of them
-at both ends.
+drop four times as much at its far end. Release 3.0's layout has 62 VDD and
+63 VSS straps, 2,624.2 um long, and the sign-off configuration feeds every one
+of them at both ends.
 
 The specification limits the static drop inside the block, from those feed
 points to any cell, to 3% of the typical supply of 1.80 V, which is 54 mV on
@@ -290,10 +304,9 @@ of 5% of 1.80 V leaves the chip 36 mV on each rail up to our feed points. The
 via stacks at the strap ends carry the most current, so the chip's
 connections there should not be narrower than the straps.
 
-The sign-off of the layout of commit 3bb3f71 found a worst drop of 5.1 mV
-(0.28%) inside the block. It fed both ends of the straps that the sign-off
-configuration named then, which were all 70 VDD straps and 70 of the 71 VSS
-straps, the northernmost VSS strap being left out. That figure is an
+The sign-off of release 3.0's layout (run release_3_0_record) found a worst
+drop of 3.2 mV (0.18%) inside the block, fed at both ends of every strap.
+Release 2.0's was 4.2 mV (0.23%). That figure is an
 estimate, because the SRAMs are counted at a flat 4 mW each on their
 typical view (see SRAM timing views). We hold the block to the 54 mV
 limit, not to the measured figure, so the chip should keep the full 54 mV in
@@ -314,8 +327,9 @@ Hand-off views
 --------------
 
 ``make views`` runs the flow through to the final routed database and writes
-the hand-off views from it into ``build/flow/views/``. Release 1.2's views,
-the same files, are written from a checkout of its commit 9714fcd.
+the hand-off views from it into ``build/flow/views/``. Release 2.0's and 1.2's
+views, the same files, are written from checkouts of their commits 92c1932
+and 9714fcd.
 
 =======  ===================================================  ==================================================
 View     Files                                                Content
@@ -347,11 +361,58 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-These notes describe release 2.0. Its views are written by ``make views``
-from release 2.0's own routed database (release commit 92c1932, whose layout is byte for byte that of d2872e2), and no longer
-from release 1.2's ECO database. Release 1.2, commit 9714fcd, release 1.1,
-commit d709aa3, and release 1.0, commit 749e262, still build from their own
-commits.
+These notes describe release 3.0. Its views are written by ``make views``
+from release 3.0's own routed database, the layout of commit 9e11e64.
+Release 2.0, commit 92c1932, release 1.2,
+commit 9714fcd, release 1.1, commit d709aa3, and release 1.0, commit 749e262,
+still build from their own commits.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is release 2.0's block in a die a fifth smaller, a new base
+layout from the same RTL, netlist and constraints. What changes for the chip:
+
+- The outline: 2,624.2 x 1,749.47 um (4,590,959 um2) in place of 2,933.97 x
+  1,955.98 um (5,738,787 um2), still 1.5:1 (see Outline).
+- The abstract and every pin position. The pins keep their edges, their
+  order along each edge, their layers and their shapes, and every one has
+  moved (see Pin positions, written from the LEF by ``make pin-table``). The
+  met5 supply straps are 62 VDD and 63 VSS, 2,624.2 um long (see Power).
+- Every mask, since the macros and the cells are placed and routed anew, so
+  the chip must take all of the views, the GDS included.
+
+What does not change: the ports (names, directions and widths), the
+function and the registers ("ASRC block interface" is unchanged), the RTL
+and the synthesized netlist (24,908 cells, as in release 2.0), the
+constraints and the clocks. The timing models have release 2.0's pins and
+arcs: ``make model-arcs`` found the same 166 pins and 296 arcs in each of the
+six models against release 2.0's views (run release_3_0_record). Their
+values change with the layout.
+
+======================================  ============  ============
+Figure                                  Release 2.0   Release 3.0
+======================================  ============  ============
+Die area                                5,738,787     4,590,959
+                                        um2           um2
+Cell area, routed                       395,423 um2   392,556 um2
+Power on the workload, f48, tt          73.81 mW      72.96 mW
+Setup slack at ss, f48 / f44            +0.649 ns     +0.660 ns
+                                        / +0.681 ns   / +0.660 ns
+Hold slack, every corner                +0.159 ns     +0.159 ns
+dsp_clk insertion at ss, f48            3.13-3.39 ns  3.15-3.40 ns
+Modulator port setup / hold, f48        +1.365 /      +1.437 /
+                                        +0.287 ns     +0.354 ns
+Static IR drop (estimate)               0.23%         0.18%
+======================================  ============  ============
+
+The figures are sign-off's and our own checks', release 2.0's from its
+record run and release 3.0's from run release_3_0_record, a clean checkout of
+commit 9e11e64. The power figures rest on the SRAMs' typical view, so they are
+estimates. The worst setup path of release 3.0 is the input side's reset
+synchronizer into the input capture, the same in f48 and f44. The other tree
+and model figures further below and under Timing models were not measured
+again on release 3.0, and each is that of the layout it names.
 
 Release 2.0
 ~~~~~~~~~~~

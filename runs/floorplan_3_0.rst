@@ -90,3 +90,22 @@ keeps 0.3 ns in hand.
 
 What was not judged: A1, A3 and A4 were not routed. Power and the clock
 window were measured on A2 and A5 only, since they need the routed database.
+
+A5's layout is release 3.0's. The record run (release_3_0_record, a clean
+checkout of commit 9e11e64 with an empty build folder) built it byte for byte
+again and gave SIGNOFF PASS with every goal and every own check. Its first
+attempt, on commit 5686de6, failed sign-off's IR drop check only, because the
+supply points in the sign-off configuration still lay on release 2.0's strap
+ends (``power.sources ... lies on no wire of VDD``); with the points of the
+new straps the drop is 0.18%. Sign-off's report of the record run:
+
+.. code-block:: none
+
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        8 of 8 items passed
+   SIGNOFF PASS asrc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The overflowed gcell edges of its global route are drawn in
+``runs/congestion_3_0.png``, beside release 2.0's in
+``runs/congestion_2_0.png``.

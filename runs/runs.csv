@@ -65,3 +65,4 @@ floorplan_a3,uncommitted on 94dec6c,"global route judged (channel and corner blo
 floorplan_a4,uncommitted on 04296eb,global route judged (input region clear of hb_ram's corner),,,,,1,,,57.5,
 floorplan_a5,ebf51f4,routed; partial sign-off (layout groups) and own clock table,0.660,0.660,0.000,0.159,3,0,,57.5,73.0
 release_3_0_first_record,5686de6,"whole sign-off through make signoff with --record from a clean checkout (SIGNOFF FAIL: ir could not run, power.sources still at 2.0's die; 28 passed; every own check passed)",0.660,0.660,0.000,0.159,3,0,392556,59.3,73.0
+release_3_0_record,9e11e64,"whole sign-off through make signoff with --record from a clean checkout (SIGNOFF PASS: 29 checks, goals 8 of 8; every own check passed, the SRAM gate reset sweep included)",0.660,0.660,0.000,0.159,3,0,392556,59.3,73.0

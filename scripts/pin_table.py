@@ -55,6 +55,7 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("--macro", default="asrc")
     parser.add_argument("--before", help="an earlier release's LEF, for the moved pins")
+    parser.add_argument("--before-name", default="before", help="that release's name in the column heads")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -72,7 +73,7 @@ def main():
     ]
     header = ["Pin", "Direction", "Edge", "Layer", "x", "y"]
     if before is not None:
-        header += ["x before", "y before"]
+        header += [f"x ({args.before_name})", f"y ({args.before_name})"]
     rows = []
     order = {"north": 0, "east": 1, "south": 2, "west": 3}
     for name in sorted(pins, key=lambda pin: (order[pins[pin]["edge"]], bus_key(pin))):

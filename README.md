@@ -16,52 +16,59 @@ routed database.
 
 ## Status
 
-**Release 2.0 is a new base layout that takes 28.3 mW off release 1.2's
-102.1 mW on the same bench, clocks and limits.** Each SRAM port's clock now
-stops while the port is idle, since the macros' Liberty charges an access's
-energy on every clock edge, selected or not, and no port is selected in more
-than 29.8% of the cycles (run record `runs/power_1_2.rst`). The SRAMs' clock
-pins fell from 35.6 to 8.2 mW, and sign-off's power on the workload from
-102.1 to 73.8 mW, against the goal of 88.9 mW. The sources now also hold
-release 1.2's input capture, which 1.2 made in metal only, so every mask
-changes. Release 2.0 is commit 92c1932. From a clean checkout of it with an
-empty build folder, `make signoff SIGNOFF_OPTIONS="--release -j 6"` gave
-SIGNOFF PASS (30 checks, the power and slack goals included), every own
-check passed, and `make check-views` passed on the views of its database
-(run release_2_0). The `--record` run of commit d2872e2 before it
-(release_2_0_record) built the same layout, byte for byte in its DEF, and
-gave the same figures. The change and every layout judged on the way are in the run record
-`runs/power_recovery.rst`; `doc/integration.rst` says what changes for the
-chip.
+**Release 3.0 is release 2.0's block in a die a fifth smaller: 2,624.2 x
+1,749.47 um (4,590,959 um2) against 2,933.97 x 1,955.98 um, for the same
+netlist, bench, clocks, pins and locked limits.** Four coefficient banks no
+longer fit side by side, so the macros stand in two rows of two history banks
+and two coefficient banks, every macro's lane port facing the lane band
+between the rows, hb_ram on the west edge over the input band, and the clock
+pins under the middle channel (`doc/specification.rst`, section Floorplan,
+and `doc/floorplan.png`). Five floorplans were judged at global route, from
+724 tracks of overflow down to 3 (1 after the stage's repair), against
+release 2.0's 22 (run record `runs/floorplan_3_0.rst`). From a clean
+checkout of commit 9e11e64 with an empty build folder, `make signoff
+SIGNOFF_OPTIONS="--record -j 6"` gave SIGNOFF PASS (29 checks, the die,
+power and slack goals included) and every own check passed (run
+release_3_0_record, 35 min); the commits after it change only documents and
+run records, and the release run follows.
+`doc/integration.rst` says what changes for the chip: the outline, the
+abstract, every pin position and every mask, while the ports, the function
+and the timing models' pins and arcs are release 2.0's.
 
-**Releases 1.2 (commit 9714fcd), 1.1 (commit d709aa3) and 1.0 (commit
-749e262) build from their own commits**, which were not rebuilt for release
-2.0. A sign-off of one of those commits
-now fails its lock check on the bench, because that bench predates the lock
-(the locked bench is release 1.2's bench with the polarity patch applied).
+**Release 3.0 is not signed off against the requirements' starting
+utilization.** The die-area goal fills the core to 57.5% with cells, taps and
+macros, where the requirements start at 46%; at 46% the die would be 24%
+larger than the goal (`signoff/pending`, starting_utilization). Every other
+target and goal is met.
 
-| Target | Limit | Release 1.2 (ECO database of 9714fcd) | Release 2.0 (commit 92c1932, layout of d2872e2) | Run of the 2.0 figure |
+**Releases 2.0 (commit 92c1932), 1.2 (commit 9714fcd), 1.1 (commit d709aa3)
+and 1.0 (commit 749e262) build from their own commits**, which were not
+rebuilt for release 3.0. A sign-off of 1.2 or an older commit now fails its
+lock check on the bench, because that bench predates the lock.
+
+| Target | Limit | Release 2.0 (commit 92c1932) | Release 3.0 (layout of 9e11e64) | Run of the 3.0 figure |
 |---|---|---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` (29 with `--record`) | release_2_0 (release_2_0_record) |
-| Power on the workload, f48, tt (goal of 2.0) | <= 88.9 mW | 102.1 mW | 73.8 mW (SRAM clock pins 8.2 mW, clock network 11.1, registers 10.4, combinational 7.9, SRAMs' fixed 36.0) | release_2_0_record |
-| Die area (goal at RTL freeze) | <= 5,738,800 um2 | 5,738,787 um2 | 5,738,787 um2 | release_2_0_record |
-| Setup slack at ss_100C_1v60 (goal of 2.0: +0.40 ns in f48 and f44) | >= 0 | +0.563 ns (f48; f44 +0.619, shift +1.721) | +0.649 ns (f48; f44 +0.681, shift +2.749) | release_2_0_record |
-| Hold slack, every corner (goal of 2.0: +0.10 ns) | >= 0 | +0.147 ns (ff_n40C_1v95) | +0.159 ns (ff_n40C_1v95) | release_2_0_record |
-| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns, own margin 50 ps | f48 3.10 to 3.37, f44 3.12 to 3.39 ns, skew 0.27 ns | f48 3.13 to 3.39, f44 3.15 to 3.41 ns, skew 0.26 ns | release_2_0_record, own timing table (`runs/timing_table.rst`) |
-| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns, own margin 50 ps | 3.12 to 3.39 ns, skew 0.27 ns | 3.15 to 3.41 ns, skew 0.26 ns | release_2_0_record, own timing table |
-| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.32 ns, hclk 1.05 ns; in shift 3.33 and 2.42 ns | bit clock 2.48 ns, hclk 0.94 ns; in shift 3.18 and 2.31 ns | release_2_0_record, own timing table |
-| Global-route overflow (goal of 2.0: at most 1.2's 20 tracks) | 0 tracks | 20 tracks (16 after the stage's repair) | **22 tracks (19 after repair), missed by 2** | release_2_0_record, the flow's global routing stage |
-| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.312 ns, hold +0.243 ns (f48); +1.682 and +0.253 ns (f44) | setup +1.365 ns, hold +0.287 ns (f48); +1.728 and +0.294 ns (f44) | release_2_0_record, own check |
-| Static IR drop, 4 mW an SRAM | <= 3% | 0.29% (estimate: typical SRAM view) | 0.23% (estimate: typical SRAM view) | release_2_0_record |
-| Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed, equal rise and fall delays | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | release_2_0_record, own routed mux simulation |
-| Requirement 6 with extracted rise and fall delays | no switching pulse narrower than the steady phase of its polarity | steady pll48_clk 6.479 / 5.577 ns at ss; no miss | narrowest 6.480 / 5.576 ns at ss (6.167 / 5.889 at ff); no miss | release_2_0_record, own routed mux simulation |
-| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.48 dsp mux, 7.62 bit-clock mux (ss); 6.34 and 7.61 (ff) | 6.52 dsp mux, 7.62 bit-clock mux (ss); 6.34 and 7.61 (ff) | release_2_0_record, own routed mux simulation |
-| Scan | eight balanced chains | 8 chains, flushed on the ECO's routed netlist | 8 chains of 638 and 637 flops, flushed on the routed netlist | release_2_0_record, own scan shift |
-| MAC cycles a channel-sample, phase sample to output | <= 16, <= 29 cycles | 16, 27 | 16, 27 | release_2_0_record |
-| Cells | planned 38,000, at most 76,000 | 24,794 synthesized; 35,363 placed logic cells; 6 spares wired, 318 free | 24,908 synthesized; 36,237 placed standard cells, 324 spares in 27 clusters | release_2_0_record, `make cell-kinds` on its database |
-| Cell area, routed |  | 389,930 um2 | 395,423 um2 | release_2_0_record |
-| Mutants, coverage | 85% / 70%, 90% | mutants 86.7% and 85.0%, coverage 98.9% of lines and 98.3% of branches | mutants 90.0% and 85.0%, coverage 98.9% and 98.3% | release_2_0_record |
-| Bench time in sign-off's Verilator | under 40 s | 27.5 s (seven runs) | 36.9 s (seven runs, beside the other checks) | release_2_0_record |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 29 checks with `--record` | release_3_0_record |
+| Die area (goal of 3.0) | <= 4,591,000 um2 | 5,738,787 um2 | 4,590,959 um2 | release_3_0_record |
+| Starting utilization: cells, taps and macros over the core | 46% | 46.1% | **57.5%, not met** (set by the die-area goal) | `flow/floorplan.py`, floorplan check |
+| Power on the workload, f48, tt (goal of 3.0) | <= 75.0 mW | 73.8 mW | 72.96 mW (clock network 10.76, registers 10.34, combinational 7.39, SRAMs 44.46) | release_3_0_record |
+| Setup slack at ss_100C_1v60 (goal: +0.40 ns in f48 and f44) | >= 0 | +0.649 ns (f48; f44 +0.681, shift +2.749) | +0.660 ns (f48; f44 +0.660, shift +3.095) | release_3_0_record |
+| Hold slack, every corner (goal: +0.10 ns) | >= 0 | +0.159 ns (ff_n40C_1v95) | +0.159 ns (ff_n40C_1v95) | release_3_0_record |
+| dsp_clk insertion delay, mux included (ss), f48 and f44 | 3.0 to 3.6 ns, skew 0.6 ns, own margin 50 ps | f48 3.13 to 3.39, f44 3.15 to 3.41 ns, skew 0.26 ns | f48 3.15 to 3.40, f44 3.16 to 3.41 ns, skew 0.25 ns | release_3_0_record, own timing table (`runs/timing_table.rst`) |
+| dsp tree from scan_clk in shift | 3.0 to 3.5 ns, skew 0.6 ns, own margin 50 ps | 3.15 to 3.41 ns, skew 0.26 ns | 3.15 to 3.39 ns, skew 0.25 ns | release_3_0_record, own timing table |
+| Other trees | <= 3.5 ns, skew 0.8 ns | bit clock 2.48 ns, hclk 0.94 ns; in shift 3.18 and 2.31 ns | bit clock 2.28 ns, hclk 1.30 ns; in shift 3.27 and 2.41 ns | release_3_0_record, own timing table |
+| Global-route overflow (goal of 3.0: no worse than 2.0's 22 tracks) | 0 tracks | 22 tracks (19 after the stage's repair) | 3 tracks (1 after repair) | release_3_0_record, the flow's global routing stage |
+| Modulator port: setup at ss against 3.3 ns, hold at ff against 3.3 ns scaled by our own tree | >= 0 | setup +1.365 ns, hold +0.287 ns (f48); +1.728 and +0.294 ns (f44) | setup +1.437 ns, hold +0.354 ns (f48); +1.783 and +0.357 ns (f44) | release_3_0_record, own check |
+| Static IR drop, 4 mW an SRAM | <= 3% | 0.23% (estimate: typical SRAM view) | 0.18% (estimate: typical SRAM view) | release_3_0_record |
+| Narrowest pulse at a mux output (requirement 6), routed netlist, 200 switches a seed, equal rise and fall delays | >= 6.028 ns | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | 6.028 ns dsp mux, 20.0 ns bit-clock mux (ss and ff, 20 seeds each) | release_3_0_record, own routed mux simulation |
+| Requirement 6 with extracted rise and fall delays | no switching pulse narrower than the steady phase of its polarity | narrowest 6.480 / 5.576 ns at ss; no miss | narrowest 6.482 / 5.574 ns at ss (6.172 / 5.884 at ff); no miss | release_3_0_record, own routed mux simulation |
+| Switch time (requirement 6), routed netlist | <= 8 new-clock cycles | 6.52 dsp mux, 7.62 bit-clock mux (ss); 6.34 and 7.61 (ff) | 6.48 dsp mux, 7.62 bit-clock mux (ss); 6.30 and 7.61 (ff) | release_3_0_record, own routed mux simulation |
+| SRAM port gates under dsp_rst_n (design review P-2), routed netlist, ss and ff | no pulse under the macro's 0.978 / 0.896 ns | not run | PASS: coefficient gates flagged only in slots 16 to 53; every measured pulse a whole clock phase | release_3_0_record, own sweep |
+| Scan | eight balanced chains | 8 chains of 638 and 637 flops, flushed | 8 chains of 638 and 637 flops, flushed on the routed netlist | release_3_0_record, own scan shift |
+| MAC cycles a channel-sample, phase sample to output | <= 16, <= 29 cycles | 16, 27 | 16, 27 | release_3_0_record |
+| Cells | planned 38,000, at most 76,000 | 24,908 synthesized; 36,237 placed standard cells, 324 spares in 27 clusters | 24,908 synthesized; 36,189 placed standard cells, 324 spares in 27 clusters | release_3_0_record, `make cell-kinds` on its database |
+| Cell area, routed |  | 395,423 um2 | 392,556 um2 | release_3_0_record |
+| Mutants, coverage | 85% / 70%, 90% | mutants 90.0% and 85.0%, coverage 98.9% and 98.3% | mutants 90.0% and 85.0%, coverage 98.9% and 98.3% | release_3_0_record |
 
 The requirement 6 figure of 6.028 ns is measured as the specification states
 the limit, with every mux cell given the mean of its rise and fall delays.
@@ -72,25 +79,28 @@ narrower pulse (run record "Clock mux switching").
 
 Open items:
 
-- Global routing ends with 22 tracks of overflow on 20 gcell edges (19 after
-  the stage's repair), two more than release 1.2, at the lane band's two
-  known corners, one or two tracks an edge with raw tracks free; none of the
-  edges carries a net of the SRAM gates. Detailed routing, DRC and LVS pass
-  (`signoff/pending`, global_route_overflow).
-- The SRAM figures rest on the macros' typical-only Liberty, which charges
-  the same energy per clock edge whatever the select, so the saving from
-  gating their clocks is an estimate, as are the power and IR drop.
-- A reset inside an SRAM gate's setup window can cut a macro clock pulse
-  (design review P-2); the gate-level run that would show it was not run.
-- The top-level bench does not run in the four-state simulator (E-6): on
-  release 2.0's RTL it still stops at 2,963 ns on the dsp clock mux's status.
+- The starting utilization is 57.5% where the requirements start at 46%,
+  because release 3.0's die-area goal sets the core (design review F3-1,
+  `signoff/pending`).
+- The SRAM figures rest on the macros' typical-only Liberty, so the power,
+  the IR drop and every path through a macro are estimates.
+- A reset inside an SRAM gate's setup window is now shown at gate level: the
+  coefficient banks' gates are flagged at the phases that design review P-2
+  predicted, and never elsewhere. The kit's gate model turns a flagged pulse
+  unknown, so the width of a cut pulse is not shown, and after dsp_rst_n the
+  bench reads back only bank 0's two of the eight words that a cut pulse
+  could select.
+- The top-level bench still stops in the four-state simulator at 2,963 ns
+  (E-6). The clock muxes' gate enables get no reset, since no reset of them
+  is both safe and of use; with both mux modules started from two-state
+  values every test passes in four states, a run that is not a make target
+  (run record "Reset of the clock mux gate enables").
 - The first-cycle bus access after in_rst_n is checked; the values read
   during in_rst_n rest on reasoning (E-4).
-- Six mutants survive the locked bench (listed in sign-off's report, none in
-  the new gates), and the bench cannot take new tests while it is locked.
+- Six mutants survive the locked bench (listed in sign-off's report), and the
+  bench cannot take new tests while it is locked.
 - The modulator port's hold at ff assumes that the modulator's clock tree
-  scales with the corner as ours does (`doc/integration.rst`), and figures
-  through the SRAMs rest on their typical timing view, derated by 10%.
+  scales with the corner as ours does (`doc/integration.rst`).
 
 ## Documents
 
@@ -142,7 +152,7 @@ floorplan check. Everything else:
 |---|---|
 | `make` | synthesis, floorplan, placement, clock tree, routing and the final database |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
-| `make signoff` | rebuilds the database and the views, and runs the whole sign-off followed by the project's own checks, the synthesis log check and the routed mux simulation on equal and on extracted edges included (`SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv`) |
+| `make signoff` | rebuilds the database and the views, and runs the whole sign-off followed by the project's own checks, the synthesis log check, the routed mux simulation on equal and on extracted edges and the SRAM gate reset sweep included (`SIGNOFF_OPTIONS=--record` records the figures in `runs/signoff.csv`) |
 | `make -f tools/checks.mk checks` | the clock table, the modulator port check at ss and ff, and the scan shift simulation |
 | `make -f tools/checks.mk timing-table` | the requirement 7 table, written to `runs/timing_table.rst` |
 | `make -f tools/mux.mk mux-sim-scan-in-reset` | the requirement 6 clock mux simulation on the RTL |
@@ -152,6 +162,8 @@ floorplan check. Everything else:
 | `make -f tools/checks.mk exception-counts` | the endpoints under each exception group in each mode, against the count its reason names, written to `runs/exception_counts.rst` |
 | `make cell-kinds` | the final database's cells by kind: logic, spares, taps, fill, antenna diodes |
 | `make congestion-map` | a picture of the global route's overflowed gcell edges over the macros |
+| `make channel-nets` | the nets that cross each channel between the macros, per layer, from a placed or routed DEF |
+| `make pin-table`, `make model-arcs MODEL_REFERENCE=DIR` | the abstract's pin positions beside an earlier release's, and the timing models' pins and arcs against an earlier release's views |
 
 `build/` holds every result; in a working checkout it can be a link to a
 larger disk. A step runs again when the content of its inputs or its settings
@@ -162,8 +174,8 @@ folder and redo nothing. The hashes of the flow's steps are kept in
 ## Hand-off views
 
 `make views` writes them from a clean checkout into `build/flow/views/`,
-from release 2.0's own database. Release 1.2's views are written from a
-checkout of its commit 9714fcd.
+from release 3.0's own database. Release 2.0's and 1.2's views are written
+from checkouts of their commits 92c1932 and 9714fcd.
 `doc/integration.rst` says what each covers and leaves out.
 
 | View | File |
