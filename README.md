@@ -82,6 +82,10 @@ Open items:
 - The starting utilization is 57.5% where the requirements start at 46%,
   because release 3.0's die-area goal sets the core (design review F3-1,
   `signoff/pending`).
+- Global routing still ends with 3 tracks of overflow on 3 gcell edges (1
+  after the stage's repair), at the input region's top edge and hb_ram's
+  south-east corner, where the floorplan was meant to leave none; raw tracks
+  are free on each edge and detailed routing is clean.
 - The SRAM figures rest on the macros' typical-only Liberty, so the power,
   the IR drop and every path through a macro are estimates.
 - A reset inside an SRAM gate's setup window is now shown at gate level: the
