@@ -361,8 +361,9 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-These notes describe release 3.0. Its views are written by ``make views``
-from release 3.0's own routed database, the layout of commit 9e11e64.
+These notes describe release 3.0, commit 7d446c8. Its views are written by
+``make views`` from release 3.0's own routed database, byte for byte the
+layout of commit 9e11e64.
 Release 2.0, commit 92c1932, release 1.2,
 commit 9714fcd, release 1.1, commit d709aa3, and release 1.0, commit 749e262,
 still build from their own commits.
@@ -409,7 +410,10 @@ Static IR drop (estimate)               0.23%         0.18%
 The figures are sign-off's and our own checks', release 2.0's from its
 record run and release 3.0's from run release_3_0_record, a clean checkout of
 commit 9e11e64. The power figures rest on the SRAMs' typical view, so they are
-estimates. The worst setup path of release 3.0 is the input side's reset
+estimates. On release 3.0's views (release run release_3_0, commit 7d446c8)
+``make check-views`` passed: every timing model is within 10.3 ps of the
+routed database, and each mode's SDC reads alone; ``make model-arcs`` found
+release 2.0's pins and arcs in all six models there too. The worst setup path of release 3.0 is the input side's reset
 synchronizer into the input capture, the same in f48 and f44. The other tree
 and model figures further below and under Timing models were not measured
 again on release 3.0, and each is that of the layout it names.

@@ -109,3 +109,10 @@ new straps the drop is 0.18%. Sign-off's report of the record run:
 The overflowed gcell edges of its global route are drawn in
 ``runs/congestion_3_0.png``, beside release 2.0's in
 ``runs/congestion_2_0.png``.
+
+The release run (release_3_0, a clean checkout of commit 7d446c8 with
+``make signoff SIGNOFF_OPTIONS="--release -j 6"``) built the same DEF byte for
+byte and gave SIGNOFF PASS, 30 checks, with goals 8 of 8 and record 19 of 19,
+and every own check passed. ``make check-views`` on its views put every timing
+model within 10.3 ps of the routed database (``MODEL COMPARE PASS``, ``VIEW SDC
+PASS``).

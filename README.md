@@ -25,12 +25,15 @@ between the rows, hb_ram on the west edge over the input band, and the clock
 pins under the middle channel (`doc/specification.rst`, section Floorplan,
 and `doc/floorplan.png`). Five floorplans were judged at global route, from
 724 tracks of overflow down to 3 (1 after the stage's repair), against
-release 2.0's 22 (run record `runs/floorplan_3_0.rst`). From a clean
-checkout of commit 9e11e64 with an empty build folder, `make signoff
-SIGNOFF_OPTIONS="--record -j 6"` gave SIGNOFF PASS (29 checks, the die,
-power and slack goals included) and every own check passed (run
-release_3_0_record, 35 min); the commits after it change only documents and
-run records, and the release run follows.
+release 2.0's 22 (run record `runs/floorplan_3_0.rst`). Release 3.0 is
+commit 7d446c8. From a clean checkout of it with an empty build folder,
+`make signoff SIGNOFF_OPTIONS="--release -j 6"` gave SIGNOFF PASS (30
+checks, goals 8 of 8, record 19 of 19), every own check passed, and `make
+check-views` passed on the views of its database, every timing model within
+10.3 ps of the routed database (run release_3_0, 34 min). Its DEF is byte
+for byte that of the `--record` run of commit 9e11e64 before it
+(release_3_0_record), which gave the same figures. The commits after 7d446c8
+change only documents and run records.
 `doc/integration.rst` says what changes for the chip: the outline, the
 abstract, every pin position and every mask, while the ports, the function
 and the timing models' pins and arcs are release 2.0's.
@@ -46,9 +49,9 @@ and 1.0 (commit 749e262) build from their own commits**, which were not
 rebuilt for release 3.0. A sign-off of 1.2 or an older commit now fails its
 lock check on the bench, because that bench predates the lock.
 
-| Target | Limit | Release 2.0 (commit 92c1932) | Release 3.0 (layout of 9e11e64) | Run of the 3.0 figure |
+| Target | Limit | Release 2.0 (commit 92c1932) | Release 3.0 (commit 7d446c8, layout of 9e11e64) | Run of the 3.0 figure |
 |---|---|---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 29 checks with `--record` | release_3_0_record |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` (29 with `--record`) | release_3_0 (release_3_0_record) |
 | Die area (goal of 3.0) | <= 4,591,000 um2 | 5,738,787 um2 | 4,590,959 um2 | release_3_0_record |
 | Starting utilization: cells, taps and macros over the core | 46% | 46.1% | **57.5%, not met** (set by the die-area goal) | `flow/floorplan.py`, floorplan check |
 | Power on the workload, f48, tt (goal of 3.0) | <= 75.0 mW | 73.8 mW | 72.96 mW (clock network 10.76, registers 10.34, combinational 7.39, SRAMs 44.46) | release_3_0_record |
