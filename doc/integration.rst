@@ -25,9 +25,8 @@ Pins by edge
 ------------
 
 Each interface has its own edge, and its pins sit in a stretch of that edge
-next to the logic that serves them. The edges and the order of the interfaces
-are those of every earlier release, and the stretches moved with release
-3.0's floorplan. The LEF view gives the exact pin shapes, and "Pin positions"
+next to the logic that serves them. The edges of the interfaces are those of
+every earlier release, and the stretches moved with release 3.0's floorplan. The LEF view gives the exact pin shapes, and "Pin positions"
 below gives every pin's centre.
 
 =====  =====  ========================================================  ==========================================
@@ -377,9 +376,13 @@ layout from the same RTL, netlist and constraints. What changes for the chip:
 - The outline: 2,624.2 x 1,749.47 um (4,590,959 um2) in place of 2,933.97 x
   1,955.98 um (5,738,787 um2), still 1.5:1 (see Outline).
 - The abstract and every pin position. The pins keep their edges, their
-  order along each edge, their layers and their shapes, and every one has
-  moved (see Pin positions, written from the LEF by ``make pin-table``). The
-  met5 supply straps are 62 VDD and 63 VSS, 2,624.2 um long (see Power).
+  layers and their shapes, and every one has moved (see Pin positions,
+  written from the LEF by ``make pin-table``). The clock pins keep their
+  order. The other pins are ordered within their stretch by the pin placer,
+  as in every release, so their order along an edge differs from release
+  2.0's: on the west edge 5 of the 13 pins keep their place in the order, on
+  the south edge 3 of 22. The met5 supply straps are 62 VDD and 63 VSS,
+  2,624.2 um long (see Power).
 - Every mask, since the macros and the cells are placed and routed anew, so
   the chip must take all of the views, the GDS included.
 

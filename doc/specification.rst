@@ -824,7 +824,7 @@ core's edge in steps of 6.9 um until a met3 track crosses each of its side
 pins at least 0.05 um inside the pin (design review F3-2), which moves the
 south history banks up by 13.8 um.
 
-Pins keep the edges and order of release 2.0. The three dsp clock pins sit
+Pins keep the edges of release 2.0. The three dsp clock pins sit
 8.28 um apart under the middle channel's centre (x = 1,089.28 um), where the
 dsp clock mux stands and the trunk starts, with dsp_rst_n and the scan ports
 within 150 um of them. hclk sits at the same x on the north edge, so that the

@@ -18,7 +18,7 @@ routed database.
 
 **Release 3.0 is release 2.0's block in a die a fifth smaller: 2,624.2 x
 1,749.47 um (4,590,959 um2) against 2,933.97 x 1,955.98 um, for the same
-netlist, bench, clocks, pins and locked limits.** Four coefficient banks no
+netlist, bench, clocks, ports and locked limits.** Four coefficient banks no
 longer fit side by side, so the macros stand in two rows of two history banks
 and two coefficient banks, every macro's lane port facing the lane band
 between the rows, hb_ram on the west edge over the input band, and the clock
