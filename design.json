@@ -4,6 +4,7 @@
     "rtl/halfband_coefficients.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/pulse_sync.sv",
     "rtl/test_clock_mux.sv",
     "rtl/dsp_clock_mux.sv",

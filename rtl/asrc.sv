@@ -60,7 +60,6 @@ module asrc #(
   logic capture_reset_n;
   logic ahb_dsp_reset_n;
   logic ahb_input_reset_n;
-  logic ahb_restart_reset_n;
 
   logic family;
   logic pll48_on;
@@ -147,7 +146,9 @@ module asrc #(
     .clk_out   (ahb_clk)
   );
 
-  // Resets. Either reset restarts the FIFO on both of its clocks.
+  // Resets. Either reset restarts the FIFO on both of its clocks. The bus side
+  // sees the datapath's resets only at hclk edges, so that its transfer logic,
+  // which runs on hresetn, never samples a handshake that is being cleared.
   assign restart_n = dsp_rst_n & in_rst_n;
 
   reset_sync u_reset_dsp (
@@ -171,14 +172,14 @@ module asrc #(
     .rst_n_out (capture_reset_n)
   );
 
-  reset_sync u_reset_ahb_dsp (
+  reset_sync_clocked u_reset_ahb_dsp (
     .clk       (ahb_clk),
     .rst_n_in  (dsp_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (ahb_dsp_reset_n)
   );
 
-  reset_sync u_reset_ahb_input (
+  reset_sync_clocked u_reset_ahb_input (
     .clk       (ahb_clk),
     .rst_n_in  (in_rst_n),
     .scan_mode (scan_mode),
@@ -188,7 +189,6 @@ module asrc #(
   // The FIFO read side is released in the same cycle as the datapath's
   // restart, which combines the same two synchronized resets
   assign fifo_read_reset_n = dsp_reset_n & dsp_input_reset_n;
-  assign ahb_restart_reset_n = ahb_dsp_reset_n & ahb_input_reset_n;
 
   // Active family seen on dsp_clk
   sync_bit u_sync_family_on (
@@ -293,7 +293,6 @@ module asrc #(
     .source_rst_n (dsp_reset_n),
     .source_pulse (event_lock_gained),
     .target_clk   (ahb_clk),
-    .target_rst_n (ahb_dsp_reset_n),
     .target_pulse (ahb_lock_gained)
   );
 
@@ -302,7 +301,6 @@ module asrc #(
     .source_rst_n (dsp_reset_n),
     .source_pulse (event_lock_lost),
     .target_clk   (ahb_clk),
-    .target_rst_n (ahb_dsp_reset_n),
     .target_pulse (ahb_lock_lost)
   );
 
@@ -311,7 +309,6 @@ module asrc #(
     .source_rst_n (dsp_reset_n),
     .source_pulse (event_slip),
     .target_clk   (ahb_clk),
-    .target_rst_n (ahb_dsp_reset_n),
     .target_pulse (ahb_slip)
   );
 
@@ -320,7 +317,6 @@ module asrc #(
     .source_rst_n (dsp_reset_n),
     .source_pulse (event_out_overrun),
     .target_clk   (ahb_clk),
-    .target_rst_n (ahb_dsp_reset_n),
     .target_pulse (ahb_out_overrun)
   );
 
@@ -329,7 +325,6 @@ module asrc #(
     .source_rst_n (capture_reset_n),
     .source_pulse (fifo_overrun),
     .target_clk   (ahb_clk),
-    .target_rst_n (ahb_restart_reset_n),
     .target_pulse (ahb_fifo_overrun)
   );
 

@@ -35,28 +35,23 @@ module dsp_port (
     .q     (request_seen)
   );
 
+  logic start;
+
+  assign start = request_seen && !busy && !acknowledge;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req <= 1'b0;
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
       busy <= 1'b0;
       acknowledge <= 1'b0;
-      response_rdata <= '0;
     end else begin
-      req <= 1'b0;
+      req <= start;
 
-      if (request_seen && !busy && !acknowledge) begin
-        req <= 1'b1;
-        req_write <= request_write;
-        req_addr <= request_address;
-        req_wdata <= request_wdata;
+      if (start) begin
         busy <= 1'b1;
       end
 
       if (busy && resp) begin
-        response_rdata <= resp_rdata;
         busy <= 1'b0;
         acknowledge <= 1'b1;
       end
@@ -64,6 +59,20 @@ module dsp_port (
       if (acknowledge && !request_seen) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // The request's fields and the response have no reset. A reset then never
+  // changes them under a register of another domain: INPUT_CTRL, which only
+  // in_rst_n clears, and the bus side's read data, taken on hclk.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      req_write <= request_write;
+      req_addr <= request_address;
+      req_wdata <= request_wdata;
+    end
+    if (busy && resp) begin
+      response_rdata <= resp_rdata;
     end
   end
 

@@ -110,12 +110,20 @@ module dsp_regs (
     end
   end
 
-  // INPUT_CTRL belongs to the input reset
+  // INPUT_CTRL belongs to the input reset. dsp_rst_n clears req at any time,
+  // so its write strobe is registered once before it loads SOURCE: a strobe cut
+  // by the reset then settles within a cycle and never reaches the mux half-set.
+  logic input_write;
+
   always_ff @(posedge clk or negedge in_rst_n) begin
     if (!in_rst_n) begin
+      input_write <= 1'b0;
       source_select <= 1'b0;
-    end else if (register_write & (register == INPUT_CTRL)) begin
-      source_select <= req_wdata[0];
+    end else begin
+      input_write <= register_write & (register == INPUT_CTRL);
+      if (input_write) begin
+        source_select <= req_wdata[0];
+      end
     end
   end
 

@@ -1,10 +1,10 @@
 `default_nettype none
 
 // Rounding and the modulator port. The lane sum is rounded to 24 bits with
-// saturation, zeroed while muted, and held in an 8-entry buffer: the port
-// register that drives mod_sample and a 7-entry FIFO behind it. mod_ready only
-// clears mod_valid, so the port register reloads from the FIFO one cycle
-// after each transfer. The latency of each channel-sample is measured from its
+// saturation, zeroed while muted, and held in the port register that drives
+// mod_sample or in an 8-entry FIFO behind it. mod_ready only clears mod_valid,
+// so the port register reloads from the FIFO one cycle after each transfer,
+// and the eighth entry takes the sample that arrives in the transfer's cycle. The latency of each channel-sample is measured from its
 // start cycle in the output frame to the load of the port register.
 module output_stage (
   input  logic        clk,
@@ -34,7 +34,7 @@ module output_stage (
   output logic [7:0]  latency
 );
 
-  localparam int DEPTH = 7;
+  localparam int DEPTH = 8;
 
   // rounding: add half (already in the lane sum), shift by 23, saturate
   logic [55:0] total;
@@ -71,7 +71,7 @@ module output_stage (
   logic [DEPTH-1:0][2:0]  fifo_channel;
   logic [2:0]             read_pointer;
   logic [2:0]             write_pointer;
-  logic [2:0]             count;
+  logic [3:0]             count;
   logic                   port_open;
   logic                   accept;
   logic                   fifo_empty;
@@ -83,7 +83,7 @@ module output_stage (
   logic [23:0]            head_sample;
   logic [2:0]             head_channel;
 
-  // FIFO head; the pointer never passes DEPTH - 1
+  // FIFO head
   always_comb begin
     head_sample = fifo_sample[0];
     head_channel = fifo_channel[0];
@@ -97,10 +97,10 @@ module output_stage (
 
   // after PORT_EN is set the stream starts with channel 0
   assign accept = rounded_valid & port_enable & (port_open | (rounded_channel == 3'd0));
-  assign fifo_empty = count == 3'd0;
+  assign fifo_empty = count == 4'd0;
   assign load_from_fifo = port_enable & ~mod_valid & ~fifo_empty;
   assign bypass = accept & ~mod_valid & fifo_empty;
-  assign push = accept & ~bypass & ((count != 3'(DEPTH)) | load_from_fifo);
+  assign push = accept & ~bypass & ((count != 4'(DEPTH)) | load_from_fifo);
   assign load = load_from_fifo | bypass;
   assign load_channel = load_from_fifo ? head_channel : rounded_channel;
 
@@ -112,7 +112,7 @@ module output_stage (
     if (!rst_n) begin
       read_pointer <= 3'd0;
       write_pointer <= 3'd0;
-      count <= 3'd0;
+      count <= 4'd0;
       port_open <= 1'b0;
       mod_valid <= 1'b0;
       mod_sample <= 24'd0;
@@ -123,7 +123,7 @@ module output_stage (
       if (!port_enable) begin
         read_pointer <= 3'd0;
         write_pointer <= 3'd0;
-        count <= 3'd0;
+        count <= 4'd0;
         port_open <= 1'b0;
         mod_valid <= 1'b0;
       end else begin
@@ -134,7 +134,7 @@ module output_stage (
         if (load_from_fifo) begin
           read_pointer <= next_pointer(read_pointer);
         end
-        count <= count + 3'(push) - 3'(load_from_fifo);
+        count <= count + 4'(push) - 4'(load_from_fifo);
         if (mod_valid) begin
           mod_valid <= ~mod_ready;
         end else begin

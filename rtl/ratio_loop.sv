@@ -360,12 +360,25 @@ module ratio_loop (
     end
   end
 
+  // A window with the largest distance, 56, reads back to W - 119, so after a
+  // reset the output stays muted until the half-band unit has written frame 30
+  // (W = 123). Manual mode counts as locked at once and relies on this alone.
+  logic history_filled;
+
+  always_ff @(posedge clk or negedge restart_rst_n) begin
+    if (!restart_rst_n) begin
+      history_filled <= 1'b0;
+    end else if (hist_newest == 7'd123) begin
+      history_filled <= 1'b1;
+    end
+  end
+
   // The mute holds for all eight channel-samples of a frame.
   always_ff @(posedge clk or negedge restart_rst_n) begin
     if (!restart_rst_n) begin
       muted <= 1'b1;
     end else if (frame_first) begin
-      muted <= ~locked_now | restarting | restart | ~table_valid;
+      muted <= ~locked_now | restarting | restart | ~table_valid | ~history_filled;
     end
   end
 
