@@ -425,14 +425,31 @@ triage: timing
 	python3 scripts/triage_paths.py $(REPORTS)/timing_f48.txt $(REPORTS)/timing_f44.txt
 
 # Floorplan and scan targets held against the placed design, and seen to fail on
-# a floorplan with a quarter-turned macro
-check-floorplan: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
-	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --floorplan $(RESULTS)/2_floorplan.def
+# a floorplan with a quarter-turned macro and on the placed design without the
+# middle channel's blockages or without hb_ram's south-east corner blockage
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --floorplan $(RESULTS)/2_floorplan.def
 
-check-floorplan-case:
-	mkdir -p $(BUILD)
-	! python3 scripts/check_floorplan.py --def tests/cases/quarter_turned_macro.def > $(BUILD)/quarter_turned_macro.txt
-	grep "FAIL macro .* quarter turn" $(BUILD)/quarter_turned_macro.txt
+check-floorplan: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
+	$(CHECK_FLOORPLAN) --def $(RESULTS)/3_place.def
+
+# Points inside the blockages to drop, on release 3.0's floorplan
+MIDDLE_CHANNEL_POINTS = --at 1089.28 300 --at 1089.28 1450
+HALFBAND_CORNER_POINT = --at 702.88 733.46
+FLOORPLAN_CASES = $(BUILD)/floorplan_cases
+
+check-floorplan-case: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
+	mkdir -p $(FLOORPLAN_CASES)
+	! python3 scripts/check_floorplan.py --def tests/cases/quarter_turned_macro.def > $(FLOORPLAN_CASES)/quarter_turned_macro.txt
+	grep "FAIL macro .* quarter turn" $(FLOORPLAN_CASES)/quarter_turned_macro.txt
+	python3 tests/cases/drop_blockages.py --def $(RESULTS)/3_place.def $(MIDDLE_CHANNEL_POINTS) \
+	  --out $(FLOORPLAN_CASES)/no_middle_blockage.def
+	! $(CHECK_FLOORPLAN) --def $(FLOORPLAN_CASES)/no_middle_blockage.def > $(FLOORPLAN_CASES)/no_middle_blockage.txt
+	test $$(grep -c "FAIL no soft blockage over the .* channel between .*hist_ram.* and .*coef_ram" \
+	  $(FLOORPLAN_CASES)/no_middle_blockage.txt) -eq 2
+	python3 tests/cases/drop_blockages.py --def $(RESULTS)/3_place.def $(HALFBAND_CORNER_POINT) \
+	  --out $(FLOORPLAN_CASES)/no_corner_blockage.def
+	! $(CHECK_FLOORPLAN) --def $(FLOORPLAN_CASES)/no_corner_blockage.def > $(FLOORPLAN_CASES)/no_corner_blockage.txt
+	grep "FAIL no soft blockage over the south-east corner of .*hb_ram" $(FLOORPLAN_CASES)/no_corner_blockage.txt
 
 # Synthesis log held to the list of expected warnings, and seen to fail on a log with a
 # warning class that the list lacks, on the same log one message short, and on no log

@@ -1062,7 +1062,10 @@ the die origin), and cell delays and areas from the kit's Liberty and LEF.
        (run A3), all at hb_ram's south-east corner, where the input region
        then stopped 60 um short (run A4, 1 track).
      - Global route of runs A2 to A5 of the run record "Floorplan of release
-       3.0", with the overflowed gcells listed and the congestion pictures
+       3.0", with the overflowed gcells listed and the congestion pictures.
+       The floorplan check holds the placed design to every channel and
+       corner blockage, and fails without the middle channel's blockages or
+       hb_ram's south-east corner blockage.
    * - F3-4
      - The orientation table puts the read address (addr1) of hist_ram0 and
        hist_ram1 on the band side, and the text moves it only for the

@@ -809,9 +809,11 @@ coef_ram0 | coef_ram1, 2 | 3           90.16       R port data and addresses of 
 
 Every channel between two banks of a row, the middle one included, carries a
 soft placement blockage, so that the placer does not fill it with logic whose
-wires then overflow its mouths. So does a 20 um square of the band at each
-band-side corner of the eight row banks and at hb_ram's two east corners,
-where the channels' wires turn into the band beside the macros' side pins.
+wires then overflow its mouths. So does the band at each band-side corner of
+the eight row banks and at hb_ram's two east corners, where the channels'
+wires turn into the band beside the macros' side pins. Each of these
+blockages reaches 20 um into the band and 20 um to either side of the
+corner, so it is 40 x 20 um, or 20 x 20 um where the core's edge cuts it.
 Release 2.0's overflow sat at two such corners. The dsp clock mux stands
 under the middle channel in the south channel, outside the blockage, and the
 trunk is one wire up the channel. The coefficient banks stand flush with the east edge, and the

@@ -8,13 +8,16 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+# The keep-out sizes are read from the floorplan generator, so that the two cannot differ
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from floorplan import CHANNEL_BLOCKAGE, CORNER_KEEPOUT, HALFBAND_NAME
+
 ROW_HEIGHT = 2.72
 # Release 3.0: the die-area goal, not the 46% start, sizes the core (specification, section Floorplan)
 UTILIZATION = 57.5
 UTILIZATION_TOLERANCE = 1.0
 BUS_CLEARANCE = 60.0
 SIDE_CLEARANCE = 30.0
-CHANNEL_BLOCKAGE = 100.0
 EDGE_PITCH = 6.9
 EDGE_OFFSET = 0.8
 EDGE_TOLERANCE = 0.01
@@ -200,11 +203,26 @@ def check_macros(layout, sizes):
                     fail(f"macros {first} and {second} are {gap:.1f} um apart side by side, need {SIDE_CLEARANCE}")
                 elif gap < CHANNEL_BLOCKAGE:
                     channel = (min(a[2], b[2]), max(a[1], b[1]), max(a[0], b[0]), min(a[3], b[3]))
-                    check_blockage(layout, channel, f"channel between {first} and {second}")
+                    check_blockage(layout, channel, f"{gap:.2f} um channel between {first} and {second}")
             elif overlap_x > 0:
                 gap = max(a[1], b[1]) - min(a[3], b[3])
                 if gap < BUS_CLEARANCE:
                     fail(f"macros {first} and {second} are {gap:.1f} um apart one above the other, need {BUS_CLEARANCE}")
+
+    # Band-side corners of the rows and hb_ram's east corners
+    middle = (cy0 + cy1) / 2
+    for name, (x0, y0, x1, y1) in sorted(boxes.items()):
+        if HALFBAND_NAME in name:
+            corners = [("south-east", x1, y0, -1), ("north-east", x1, y1, 1)]
+        elif y0 > middle:
+            corners = [("south-west", x0, y0, -1), ("south-east", x1, y0, -1)]
+        else:
+            corners = [("north-west", x0, y1, 1), ("north-east", x1, y1, 1)]
+        for corner, x, y, side in corners:
+            square = (max(x - CORNER_KEEPOUT, cx0), min(y, y + side * CORNER_KEEPOUT),
+                      min(x + CORNER_KEEPOUT, cx1), max(y, y + side * CORNER_KEEPOUT))
+            check_blockage(layout, square, f"{corner} corner of {name}, {square[2] - square[0]:.0f} x "
+                           f"{CORNER_KEEPOUT:.0f} um at ({square[0]:.2f}, {square[1]:.2f})")
     passed(f"keep-outs checked on {len(boxes)} macros")
 
 
