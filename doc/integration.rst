@@ -177,12 +177,19 @@ family change      BUS_STATUS.ACTIVE_BRANCH shows the other PLL
 source change      STATUS.ACTIVE_SOURCE shows the other source and STATUS.SWITCHING is clear
 dsp_rst_n          dsp_rst_n has been asserted for 2 us with the other PLL running
 in_rst_n           in_rst_n has been asserted for 2 us with dsp_clk running
+power-up           BUS_STATUS.ACTIVE_BRANCH has shown a PLL for 2 us
 =================  ==========================================================================
 
 This is finding R3-4 of "ASRC block design review". When the rule is broken on
 purpose, the restart probe of the mux simulation finds pulses down to
 0.372 ns at the dsp clock mux output and 0.631 ns at the bit-clock mux output
 (run record "Clock mux switching").
+
+The power-up row is for a bit clock that has not run since power-up, such as
+an I2S source connected after the converter. Power-up can leave its branch
+open, and the bit-clock mux cuts that branch within about 70 dsp_clk cycles of
+dsp_clk's first edge. The clock may start at any time after that cut, which
+the 2 us cover.
 
 Test mode
 ~~~~~~~~~

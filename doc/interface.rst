@@ -90,16 +90,20 @@ mod_valid is therefore low for at least one cycle after every transfer, and
 a sample is never presented twice. At eight samples in 432 cycles this costs
 no throughput, and the 8-entry buffer absorbs any stall shorter than an
 output frame. mod_valid is low during dsp_rst_n and while DSP_CTRL.PORT_EN
-is clear; mod_ready is then ignored.
+is clear; mod_ready is then ignored. Once PORT_EN is set, the port starts
+with the next channel 0 to leave rounding, so the first sample is always
+channel 0 of a whole output frame.
 
 Muted output is zeros with mod_valid high (specification, Mute).
 
 AHB-Lite slave
 --------------
 
-Only single word transfers (hsize = 3'b010, aligned) are accepted; any other
-size, a misaligned address or an address that maps to nothing ends in a
-two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY.
+Every transfer must be a word (hsize = 3'b010) at an aligned address. The
+slave has no HBURST input, and it takes a SEQ transfer exactly like a NONSEQ
+one, decoded from its own haddr. Any other size, a misaligned address or an
+address that maps to nothing ends in a two-cycle ERROR response. IDLE and
+BUSY transfers get a zero-wait OKAY.
 Bus-side registers answer with no wait state. Every access to a dsp-side
 register or to the coefficient table crosses to dsp_clk by a four-phase
 handshake and waits for it, with hreadyout low. An access ends in ERROR,
@@ -135,7 +139,8 @@ Offset   Name         Acc   Reset             Fields
                                               bits 4:3 ACTIVE_BRANCH (0 none, 1 pll48, 2 pll44)
 =======  ===========  ====  ================  ======================================================
 
-A write to CLOCK_CTRL while dsp_rst_n is in reset ends in ERROR.
+A write to CLOCK_CTRL while dsp_rst_n is in reset ends in ERROR. A read
+then ends OKAY and returns 0, because CLOCK_CTRL is a bus-side register.
 
 Dsp side, clock dsp_clk, through the handshake:
 
@@ -162,7 +167,17 @@ The LOOP_CTRL reset value is 0x000D45EB (specification, Loop gains).
 A write to DSP_CTRL.MANUAL
 from 0 to 1 loads the NCO at the next frame boundary. A write to COEF
 stores all 32 bits; the datapath uses bits 23:0, and a read returns the
-stored word.
+stored word. In every other register, bits that no field names read 0 and
+writes to them are ignored. A write to a read-only register (ID, BUS_STATUS,
+STATUS, RATIO_NOW, NCO_LOAD, FRAME_COUNT) has no effect and ends OKAY, as a
+read of that register would.
+
+STATUS.SWITCHING is set from a change of INPUT_CTRL.SOURCE until the old
+bit-clock branch is closed (or cut) and the new one is open or its clock has
+shown no edge for 64 dsp_clk cycles. STATUS.ACTIVE_SOURCE is 1 only while the
+AES3 branch passes its clock. Software waits for SWITCHING clear with
+ACTIVE_SOURCE equal to the selected source. Note that a switch to AES3 with
+aes_bclk stopped ends with SWITCHING clear and ACTIVE_SOURCE still 0.
 
 Events
 ~~~~~~
@@ -178,6 +193,9 @@ Bit    Event          Raised when
 5      FIFO_OVERRUN   an input frame was dropped at the FIFO
 =====  =============  ==============================================================
 
+irq is a register. It follows IRQ_STATUS and IRQ_ENABLE one hclk cycle
+later.
+
 Requests that meet
 ------------------
 
@@ -191,7 +209,10 @@ Half-band history write against a lane read     Different ports. The distance ch
 on one history address                          apart while locked; otherwise the output is muted.
 Half-band RW and R port on one hb_ram address   Never: the pair read uses both ports, writes take a cycle
                                                 of their own.
-Status read during a reset of its domain        ERROR, no effect.
+Status read during a reset of its domain        ERROR, no effect. CLOCK_CTRL is a bus-side register and
+                                                answers a read (see Register map).
+W1C write of an IRQ_STATUS bit whose event is   The bit stays set. The event wins over the clear.
+raised in the write's data phase
 Access in the first hclk cycle after hresetn    Taken normally.
 rises
 Access to INPUT_CTRL in the first hclk cycles   ERROR without effect while BUS_STATUS.IN_RESET still

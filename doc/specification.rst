@@ -283,8 +283,10 @@ In manual mode (DSP_CTRL.MANUAL) R is the RATIO register, I and the filter
 are frozen, and the loop counts as locked; phi is loaded with (4F - 32) << 25
 at the first frame boundary after manual mode is entered. Register NCO_LOAD
 shows the last value loaded into phi in either mode. The history distance
-check below stays active in manual mode, and a failure there reloads phi at
-the next frame boundary instead of measuring. Leaving manual mode restarts the
+check below stays active in manual mode. A failure there raises SLIP, mutes
+that frame and reloads phi at the next frame boundary instead of measuring.
+LOCK_LOST is not raised and STATUS.LOCKED stays set, since manual mode counts
+as locked. Leaving manual mode restarts the
 loop (measurement, then load).
 
 History distance check
@@ -317,7 +319,9 @@ frame and 4 for that lag), near the middle of the range.
 
 Two examples. If the source jumps from 48 kHz to 192 kHz, W gains about 4.35
 samples an output frame in F44 while i still gains about 1, so the loop loses
-lock within two frames and the distance leaves the range within about eight.
+lock within two frames. The acquisition pair then speeds i up, since the
+limited e alone adds about 0.84 samples a frame to R, so the distance leaves
+the range only about 10 to 11 output frames after the jump (12 to 13 in F48).
 If the input stops, W stays still and i gains R a frame, so the distance
 falls from 31 to 35 below 8 after 24/R to 28/R output frames. That is 24 to
 28 frames at 48 kHz in F48 and at most 42 frames (219 us) at 32 kHz.
@@ -333,7 +337,10 @@ coefficient table.
 
 The mute state is sampled in the first cycle of each output frame, after the
 distance check, and holds for the frame's eight channel-samples, so a frame is
-never partly muted. TABLE_VALID is set only by software. It is kept through
+never partly muted by the loop or TABLE_VALID. in_rst_n is the exception. It
+sets the mute at once, and the channel-samples of the frame in progress that
+reach rounding after it are zeros, because they would come from a cleared
+phase. TABLE_VALID is set only by software. It is kept through
 hresetn and in_rst_n, and power-up always clears it because dsp_rst_n is
 asserted then, so random SRAM contents never reach the port. Table writes are
 accepted while TABLE_VALID is set, but the output then uses a partly new
@@ -380,9 +387,20 @@ Dsp-side registers and the coefficient table are reached through the
 four-phase handshake described in "ASRC block interface", section AHB-Lite
 slave. In the worst case the request takes three dsp_clk cycles to cross, a
 table access waits 16 cycles for an idle RW port cycle and takes two more, and
-the acknowledge takes three hclk cycles back. That is about 360 ns or 18 hclk
-cycles in F44 (28 with two lanes), so the timeout of 64 hclk cycles fires only
-when dsp_clk has stopped.
+the acknowledge takes three hclk cycles back. For an access that finds the
+handshake idle, that is about 360 ns or 18 hclk cycles in F44 (28 with two
+lanes).
+
+An access issued right behind another also waits for the previous handshake
+to return to idle. The old request falls one hclk cycle before the edge that
+takes the new address phase. The dsp side takes up to three dsp_clk cycles to
+see it low and drop its acknowledge, and the bus side up to three hclk cycles
+to see that fall and raise the new request. Counted from that edge, the new
+request thus rises up to three dsp_clk cycles and two hclk cycles later, where
+an idle handshake raises it after one hclk cycle. The extra 60 ns make the
+longest wait about 415 ns or 21 hclk cycles in F44 (31 with two lanes, 20 in
+F48 with four). These bounds are derived, not measured. Either way the
+timeout of 64 hclk cycles fires only when dsp_clk has stopped.
 
 hresetn ends the bus transfer in progress but leaves the handshake to the dsp
 side: a request already handed over is kept until the dsp side answers it,
