@@ -104,7 +104,9 @@
       "+test=resets",
       "+test=switches",
       "+test=ahb",
-      "+test=aes_polarity"
+      "+test=aes_polarity",
+      "+test=history_restart",
+      "+test=stall_phase"
     ]
   },
   "spec": "doc/specification.rst",

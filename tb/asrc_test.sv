@@ -1961,6 +1961,246 @@ package asrc_test_pkg;
         fail($sformatf("%s: SLIP before %0.1f output frames", what, earliest));
     endtask
 
+    // ------------------------------------------------------------------
+    // manual mode at an exact 48 kHz rate
+
+    // The bit clock is set to 27 dsp_clk periods, so an input frame lasts
+    // exactly four output frames and a RATIO of 0x02000000 never drifts.
+    task manual_bring_up(real level, real base);
+      i2s.period_ns = 27.0 * PLL48_PERIOD;
+      set_tones(i2s, level, base, 0.015);
+      i2s.running = 1;
+      start_frames(i2s, 0);
+      power_up();
+      set_source(SOURCE_I2S);
+      load_coefficients();
+      bus_write(REG_RATIO, 32'h0200_0000);
+      bus_write(REG_DSP_CTRL, MANUAL | TABLE_VALID | PORT_EN);
+    endtask
+
+    // Frame n's four 4x-rate samples depend on x[n-37] to x[n], and a window
+    // at the largest distance, 56, reaches 119 samples behind W = 4Fh + 3.
+    // A tone that starts with input frame first therefore fills every window
+    // once the half-band unit has written frame first + 66. Two frames more
+    // are waited for, to cover the half-band unit's lag behind the source.
+    task wait_tone_filled(int unsigned since, int unsigned first);
+      while (i2s.frames_done - since < first + 68)
+        wait_frame_written(SOURCE_I2S);
+    endtask
+
+    // ------------------------------------------------------------------
+    // history restart: zeros until the history holds 30 new input frames
+
+    // After a restart the output must stay muted until the half-band unit has
+    // written input frame 30 (W = 123). The check stops at 27 frames sent, to
+    // leave a margin for the last output frame's latency to the port.
+    task check_refill(int unsigned released, int first, string what);
+      logic [31:0] status, nco, bad_status;
+      int last, nonzero, samples, bad_frame, bad_channel;
+      logic [23:0] bad_sample;
+      int unsigned bad_status_frames, tone_start;
+
+      // first frame boundary after the restart
+      wait_frames(1.5);
+      bus_read(REG_NCO_LOAD, nco);
+      read_status(status);
+      note($sformatf("%s: NCO_LOAD %h, STATUS %h at the first frame boundary", what, nco, status));
+
+      bad_status = 0;
+      bad_status_frames = 0;
+      if (!status[ST_MUTED]) begin
+        bad_status = status;
+        bad_status_frames = i2s.frames_done - released;
+      end
+      while (i2s.frames_done - released < 27) begin
+        wait_frames(2);
+        read_status(status);
+        if (!status[ST_MUTED] && bad_status == 0) begin
+          bad_status = status;
+          bad_status_frames = i2s.frames_done - released;
+        end
+      end
+      last = sink.frame_count;
+
+      // every channel-sample while the history still holds old slots
+      if (last - first < 100)
+        fail($sformatf("%s: %0d output frames while 27 input frames came in, expected 108", what, last - first));
+      nonzero = 0;
+      samples = 0;
+      bad_frame = -1;
+      for (int m = first; m < last; m++)
+        for (int c = 0; c < CHANNELS; c++) begin
+          samples++;
+          if (sink.frames[m][c] != 0) begin
+            nonzero++;
+            if (bad_frame < 0) begin
+              bad_frame = m - first;
+              bad_channel = c;
+              bad_sample = sink.frames[m][c];
+            end
+          end
+        end
+      if (nonzero > 0)
+        fail($sformatf("%s: %0d of %0d channel-samples in the first 27 input frames are not zero, first in output frame %0d channel %0d (%06h), so the window reads history written before the restart",
+                       what, nonzero, samples, bad_frame, bad_channel, bad_sample));
+      if (bad_status != 0)
+        fail($sformatf("%s: STATUS %h after %0d input frames, expected MUTED until input frame 30",
+                       what, bad_status, bad_status_frames));
+      note($sformatf("%s: %0d output frames muted", what, last - first));
+
+      // a new tone after the silence
+      clear_events();
+      set_tones(i2s, 0.4, 0.07, 0.015);
+      tone_start = i2s.frames_done - released + 1;
+      wait_tone_filled(released, tone_start);
+      tone_window(SOURCE_I2S, 24, {what, ", new tone"});
+      read_status(status);
+      if (!status[ST_LOCKED] || status[ST_MUTED])
+        fail($sformatf("%s: STATUS %h with the new tone, expected locked and audible", what, status));
+      expect_events(0, EV_SLIP | EV_OUT_OVERRUN | EV_FIFO_OVERRUN, what);
+    endtask
+
+    task test_history_restart();
+      int first;
+      int unsigned released;
+      manual_bring_up(0.5, 0.05);
+      wait_tone_filled(0, 1);
+      tone_window(SOURCE_I2S, 40, "manual mode before in_rst_n");
+
+      // in_rst_n with the input falling silent two frames before it
+      i2s.kind = 0;
+      repeat (2) wait_frame_written(SOURCE_I2S);
+      first = sink.frame_count + 1;
+      asrc_tb_pins::in_rst_n = 0;
+      wait_ns(2500.0);
+      asrc_tb_pins::in_rst_n = 1;
+      released = i2s.frames_done;
+      check_refill(released, first, "in_rst_n in manual mode");
+
+      // dsp_rst_n, then manual mode again at once
+      i2s.kind = 0;
+      repeat (2) wait_frame_written(SOURCE_I2S);
+      sink.silent_expected = 1;
+      asrc_tb_pins::dsp_rst_n = 0;
+      wait_ns(2000.0);
+      asrc_tb_pins::dsp_rst_n = 1;
+      released = i2s.frames_done;
+      wait_bus_status(BS_DSP_RESET, 0, 2000.0, "dsp_rst_n release");
+      wait_branch(F48, 2000.0);
+      check_coefficients(0, 4);
+      check_coefficients(2044, 4);
+      bus_write(REG_RATIO, 32'h0200_0000);
+      sink.silent_expected = 0;
+      resync_sink();
+      first = sink.frame_count;
+      bus_write(REG_DSP_CTRL, MANUAL | TABLE_VALID | PORT_EN);
+      note($sformatf("manual mode %0d input frames after dsp_rst_n", i2s.frames_done - released));
+      check_refill(released, first, "dsp_rst_n, then manual mode");
+    endtask
+
+    // ------------------------------------------------------------------
+    // stalls that start at the load of a channel-sample
+
+    // mod_ready low at the next length rising edges, then high
+    function void hold_ready(int length);
+      sink.stall_min = length;
+      sink.stall_max = length;
+      sink.run_min = 100000;
+      sink.run_max = 100000;
+      sink.pattern_ready = 1;
+      sink.pattern_left = 0;
+      sink.ready_mode = 2;
+    endfunction
+
+    // The stall begins offset edges after edge E, at which the port register
+    // takes channel. Edges are counted from the load of the channel before,
+    // 54 cycles earlier, and each edge is looked at 1 ns after it. Three
+    // output frames later every channel-sample of those frames must have
+    // left, in order, with no OUT_OVERRUN.
+    task stall_case(int channel, int offset, int length);
+      logic [31:0] events;
+      longint transfers0, transfers;
+      bit valid_before, loaded;
+      string stall, order, problems;
+      clear_events();
+      sink.longest_stall = 0;
+
+      valid_before = 1;
+      forever begin
+        @(posedge h.pll48_clk);
+        #1;
+        if (sink.mod_valid && !valid_before && int'(sink.mod_channel) == (channel + 7) % 8)
+          break;
+        valid_before = sink.mod_valid;
+      end
+      transfers0 = sink.transfers;
+
+      loaded = 0;
+      for (int cycle = 1; cycle <= 3 * CYCLES_PER_FRAME; cycle++) begin
+        @(posedge h.pll48_clk);
+        #1;
+        if (cycle == 53)
+          valid_before = sink.mod_valid;
+        if (cycle == 54)
+          loaded = sink.mod_valid && !valid_before && int'(sink.mod_channel) == channel;
+        if (cycle == 54 + offset)
+          hold_ready(length);
+      end
+      sink.ready_mode = 0;
+      transfers = sink.transfers - transfers0;
+
+      if (offset < 0)
+        stall = $sformatf("mod_ready low for the %0d edges after E - %0d (channel %0d loaded at E)", length, -offset,
+                          channel);
+      else if (offset == 0)
+        stall = $sformatf("mod_ready low for the %0d edges after E (channel %0d loaded at E)", length, channel);
+      else
+        stall = $sformatf("mod_ready low for the %0d edges after E + %0d (channel %0d loaded at E)", length, offset,
+                          channel);
+      order = "";
+      if (sink.violations > 0) begin
+        order = sink.first_violation;
+        sink.violations = 0;
+      end
+      read_events(events);
+      note($sformatf("%s: %0d transfers, longest stall %0d cycles, IRQ_STATUS %h", stall, transfers,
+                     sink.longest_stall, events));
+
+      if (!loaded)
+        fail($sformatf("%s: channel %0d was not loaded 54 cycles after channel %0d, so the stall missed its phase", stall, channel,
+                       (channel + 7) % 8));
+      problems = "";
+      if (transfers != 3 * CHANNELS)
+        problems = {problems, $sformatf(", %0d of %0d channel-samples delivered", transfers, 3 * CHANNELS)};
+      if (events & EV_OUT_OVERRUN)
+        problems = {problems, ", OUT_OVERRUN raised"};
+      if (order != "")
+        problems = {problems, ", port rule broken at ", order};
+      if (problems != "")
+        fail({stall, ":", problems.substr(1, problems.len() - 1)});
+    endtask
+
+    task test_stall_phase();
+      int first, index;
+      manual_bring_up(0.5, 0.05);
+      wait_tone_filled(0, 1);
+      tone_window(SOURCE_I2S, 8, "manual mode before the stalls");
+      first = sink.frame_count;
+
+      // the stall that ends exactly when the eighth channel-sample arrives
+      stall_case(3, 0, 431);
+
+      // start phase and length around it
+      index = 0;
+      for (int offset = -2; offset <= 2; offset++)
+        for (int length = 429; length <= 431; length++) begin
+          stall_case((5 * index) % CHANNELS, offset, length);
+          index++;
+        end
+
+      wait_frames(1);
+      check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "stalls from a load edge", 0);
+    endtask
 
     task run(string name);
       // pll44 rests in the runs that stay in F48
@@ -1978,6 +2218,8 @@ package asrc_test_pkg;
         end
         "ahb": test_ahb();
         "aes_polarity": test_aes_polarity();
+        "history_restart": test_history_restart();
+        "stall_phase": test_stall_phase();
         default: fail($sformatf("unknown test %s", name));
       endcase
       check_components();
