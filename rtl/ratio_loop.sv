@@ -360,16 +360,26 @@ module ratio_loop (
     end
   end
 
-  // A window with the largest distance, 56, reads back to W - 119, so after a
-  // reset the output stays muted until the half-band unit has written frame 30
-  // (W = 123). Manual mode counts as locked at once and relies on this alone.
-  logic history_filled;
+  // After a reset the output stays muted until the half-band unit has written
+  // 67 frames. Frame n's 4x samples reach back to input frame n - 37 through
+  // the half-band history, and a window with the largest distance, 56, reads
+  // back about 30 frames more. Manual mode counts as locked at once and relies
+  // on this alone.
+  logic [6:0] history_frames;
+  logic [4:0] newest_frame;
+  logic       history_filled;
+
+  assign history_filled = history_frames == 7'd67;
 
   always_ff @(posedge clk or negedge restart_rst_n) begin
     if (!restart_rst_n) begin
-      history_filled <= 1'b0;
-    end else if (hist_newest == 7'd123) begin
-      history_filled <= 1'b1;
+      history_frames <= 7'd0;
+      newest_frame <= 5'd0;
+    end else begin
+      newest_frame <= hist_newest[6:2];
+      if ((hist_newest[6:2] != newest_frame) & ~history_filled) begin
+        history_frames <= history_frames + 7'd1;
+      end
     end
   end
 
