@@ -56,9 +56,16 @@ modes = ["shift"]
 reason = "In scan_mode every reset synchronizer passes its reset port straight through, so the tester drives the resets directly during shift."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["dsp_rst_n", "in_rst_n"]
+to = ["u_reset_ahb_dsp.stage1", "u_reset_ahb_input.stage1"]
+reason = "The bus side takes dsp_rst_n and in_rst_n through two-flop synchronizers on hclk that assert as well as release at hclk edges, so the handshake registers that they clear change only at hclk edges under the AHB transfer logic, which runs on hresetn. hclk must run for three cycles of each reset (integration notes, Reset sequencing)."
+
+[[crossing]]
 scheme = "reset"
 from = ["dsp_rst_n", "in_rst_n"]
-reason = "Both resets are asserted at any time and released through a two-flop reset synchronizer on every clock that their logic runs on, the raw PLL clocks of the dsp clock mux included."
+to = ["u_reset_dsp.*", "u_reset_dsp_input.*", "u_reset_capture.*", "u_dsp_clock_mux.u_reset_pll48.*", "u_dsp_clock_mux.u_reset_pll44.*", "u_dsp_clock_mux.resetting_pll48", "u_dsp_clock_mux.resetting_pll44"]
+reason = "Both resets are asserted at any time and released through a two-flop reset synchronizer on every clock that the datapath runs on (dsp_clk, the raw PLL clocks of the dsp clock mux and the bit clock). These assert with the pin and clear their own domain's logic at once. Another reset domain takes values from that logic only through synchronizers, registers without reset (the handshake's request fields and response), or one register that settles a cut strobe (the INPUT_CTRL write). The one exception is the dsp-side read data and the event toggles, which take the loop's status and events that in_rst_n clears: a read or an event in the cycle of its assertion gives each bit's value before or after the reset, with a cycle to settle before the next register."
 
 [[crossing]]
 scheme = "synchroniser"

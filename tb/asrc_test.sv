@@ -1989,11 +1989,12 @@ package asrc_test_pkg;
     endtask
 
     // ------------------------------------------------------------------
-    // history restart: zeros until the history holds 30 new input frames
+    // history restart: zeros until the history holds 67 new input frames
 
     // After a restart the output must stay muted until the half-band unit has
-    // written input frame 30 (W = 123). The check stops at 27 frames sent, to
-    // leave a margin for the last output frame's latency to the port.
+    // written input frame 67, since the half-band filters reach 37 frames back
+    // and a window up to 30 more. The check stops at 64 frames sent, to leave a
+    // margin for the last output frame's latency to the port.
     task check_refill(int unsigned released, int first, string what);
       logic [31:0] status, nco, bad_status;
       int last, nonzero, samples, bad_frame, bad_channel;
@@ -2012,7 +2013,7 @@ package asrc_test_pkg;
         bad_status = status;
         bad_status_frames = i2s.frames_done - released;
       end
-      while (i2s.frames_done - released < 27) begin
+      while (i2s.frames_done - released < 64) begin
         wait_frames(2);
         read_status(status);
         if (!status[ST_MUTED] && bad_status == 0) begin
@@ -2023,8 +2024,8 @@ package asrc_test_pkg;
       last = sink.frame_count;
 
       // every channel-sample while the history still holds old slots
-      if (last - first < 100)
-        fail($sformatf("%s: %0d output frames while 27 input frames came in, expected 108", what, last - first));
+      if (last - first < 250)
+        fail($sformatf("%s: %0d output frames while 64 input frames came in, expected 256", what, last - first));
       nonzero = 0;
       samples = 0;
       bad_frame = -1;
@@ -2041,10 +2042,10 @@ package asrc_test_pkg;
           end
         end
       if (nonzero > 0)
-        fail($sformatf("%s: %0d of %0d channel-samples in the first 27 input frames are not zero, first in output frame %0d channel %0d (%06h), so the window reads history written before the restart",
+        fail($sformatf("%s: %0d of %0d channel-samples in the first 64 input frames are not zero, first in output frame %0d channel %0d (%06h), so the window reads history written before the restart",
                        what, nonzero, samples, bad_frame, bad_channel, bad_sample));
       if (bad_status != 0)
-        fail($sformatf("%s: STATUS %h after %0d input frames, expected MUTED until input frame 30",
+        fail($sformatf("%s: STATUS %h after %0d input frames, expected MUTED until input frame 67",
                        what, bad_status, bad_status_frames));
       note($sformatf("%s: %0d output frames muted", what, last - first));
 
