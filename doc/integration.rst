@@ -216,8 +216,12 @@ Reset sequencing
 The three reset pins are independent, and each may be asserted alone at any
 time. At power-up all three must be asserted, so that the coefficient table
 is marked invalid and the port is disabled before any audio moves. dsp_rst_n
-and in_rst_n may be released in either order and at any distance. hresetn is
-released with hclk, and a transfer in the first hclk cycle after it is taken.
+and in_rst_n may be released in either order and at any distance. hclk must
+run while dsp_rst_n or in_rst_n is asserted, and each of the two is held low
+for at least three hclk cycles, because the bus side takes both through
+two-flop synchronizers that assert at hclk edges. hresetn is asserted and
+released with hclk, as the constraints time it (the AHB input delay), and a
+transfer in the first hclk cycle after it is taken.
 
 The dsp clock mux leaves reset through synchronizers on the PLL clocks and
 then selects pll48, so PLL A must run before the datapath can leave reset.
@@ -249,7 +253,8 @@ dsp_rst_n    family (back to F48), PORT_EN, TABLE_VALID,     As at power-up, exc
              loop                                            A write that had timed out never takes effect.
 in_rst_n     source (back to I2S), input capture, FIFO,      Write INPUT_CTRL.SOURCE again if AES3 was used. Nothing
              history index and loop                          else is needed, because the output stays enabled and carries
-                                                             zeros until the loop has locked again.
+                                                             zeros until the loop has locked again, and in manual mode
+                                                             until 67 input frames have been written.
 hresetn      IRQ_STATUS, IRQ_ENABLE, STALE and the bus side  Write IRQ_ENABLE again. Audio continues unchanged. A request
              of the AHB slave                                left by a timeout is kept and may still take effect.
 ===========  ==============================================  ============================================================

@@ -88,8 +88,8 @@ mod_ready low. mod_ready is registered at once inside the block to leave the
 port's budget to the wire, so the block learns of a transfer one cycle late.
 mod_valid is therefore low for at least one cycle after every transfer, and
 a sample is never presented twice. At eight samples in 432 cycles this costs
-no throughput, and the 8-entry buffer absorbs any stall shorter than an
-output frame. mod_valid is low during dsp_rst_n and while DSP_CTRL.PORT_EN
+no throughput, and the port register with the 8-entry FIFO behind it absorbs
+any stall shorter than an output frame (432 cycles), whatever its phase. mod_valid is low during dsp_rst_n and while DSP_CTRL.PORT_EN
 is clear; mod_ready is then ignored. Once PORT_EN is set, the port starts
 with the next channel 0 to leave rounding, so the first sample is always
 channel 0 of a whole output frame.
@@ -120,8 +120,21 @@ and data, unchanged until the dsp side has answered it and the handshake has
 returned to idle, or until dsp_rst_n clears it; hresetn does not. Until then
 every dsp-side access ends in ERROR at once and BUS_STATUS.STALE reads 1.
 After hresetn STALE reads 0, and a new access waits for the handshake to be
-idle like any other access. A reset of the dsp side while a request is
+idle like any other access. If the earlier request still holds the handshake
+when the new access times out, the new access was never handed over and never
+takes effect. If the earlier request leaves the handshake within the new
+access's 64 cycles, the new access is handed over and, should it time out
+too, may still take effect later like any timed-out access. A reset of the dsp side while a request is
 outstanding clears the request.
+
+The bus side sees dsp_rst_n and in_rst_n two to three hclk cycles after the
+pin falls, at an hclk edge, and BUS_STATUS.DSP_RESET and IN_RESET rise then.
+An access in progress when dsp_rst_n is asserted (or in_rst_n, for
+INPUT_CTRL) either completes normally, if the dsp side answered before the
+reset, or ends in a two-cycle ERROR. A write to COEF or INPUT_CTRL that ends
+in ERROR this way may still have been made, because the dsp side can store it
+before the reset reaches its acknowledge. dsp_rst_n clears TABLE_VALID, so
+the table is checked or loaded again in any case.
 
 Register map
 ------------

@@ -281,7 +281,10 @@ and the events for one input, 48 kHz and 20 ppm fast, in its workload run:
 
 In manual mode (DSP_CTRL.MANUAL) R is the RATIO register, I and the filter
 are frozen, and the loop counts as locked; phi is loaded with (4F - 32) << 25
-at the first frame boundary after manual mode is entered. Register NCO_LOAD
+at the first frame boundary after manual mode is entered. After a reset the
+output still stays muted until frame 67 has been written (see Mute), because
+a loop that counts as locked at once would otherwise read samples from before
+the reset. Register NCO_LOAD
 shows the last value loaded into phi in either mode. The history distance
 check below stays active in manual mode. A failure there raises SLIP, mutes
 that frame and reloads phi at the next frame boundary instead of measuring.
@@ -330,8 +333,16 @@ Mute
 ~~~~
 
 The output carries zeros, still with mod_valid, while any of these holds:
-the loop is not locked, the loop is restarting, or DSP_CTRL.TABLE_VALID is
-clear. TABLE_VALID is cleared by dsp_rst_n, so a datapath reset requires
+the loop is not locked, the loop is restarting, DSP_CTRL.TABLE_VALID is
+clear, or the half-band unit has written fewer than 67 input frames since the
+last dsp_rst_n or in_rst_n. The last condition keeps samples from before a
+reset off the port. A channel-sample of frame n reaches back to input frame
+n - 37 through the half-band history (hb_ram), and a window with the largest
+distance the check allows, 56, reaches 119 samples, about 30 frames, behind
+W. So from frame 67 on every window holds only samples written since the
+reset. In automatic mode lock comes later than that, and the condition
+matters in manual mode, which counts as locked at once. STATUS.MUTED shows
+the mute. TABLE_VALID is cleared by dsp_rst_n, so a datapath reset requires
 software to reload (or at least rewrite TABLE_VALID after checking) the
 coefficient table.
 
@@ -349,13 +360,18 @@ table, so software clears TABLE_VALID before reloading in operation.
 Output stage
 ------------
 
-Each channel-sample is rounded, saturated and placed in an 8-entry buffer,
-channel 0 to 7 in order. The modulator port is a valid/ready interface on
+Each channel-sample is rounded, saturated and placed in the port register,
+or in an 8-entry FIFO behind it, channel 0 to 7 in order. The port register
+reloads from the FIFO one cycle after a transfer, so in the worst phase (a
+stall of 431 cycles that starts on the edge that loads the port register)
+the FIFO holds the next seven channel-samples and takes an eighth in the
+transfer's own cycle. The modulator port is a valid/ready interface on
 dsp_clk. While DSP_CTRL.PORT_EN is clear, mod_valid is low, mod_ready is
 ignored and the buffer is kept empty. PORT_EN is cleared by dsp_rst_n and by
 any change of the active family, so after either the port stays silent until
 software has set the family and enabled the port again. When the buffer is
 full, a new channel-sample is dropped and the OUT_OVERRUN event is raised.
+This does not happen for any stall shorter than an output frame.
 
 A change of the active family is the dsp clock mux opening the other PLL's
 branch. PORT_EN is cleared in the first dsp_clk cycle from the new PLL, and
@@ -407,7 +423,10 @@ side: a request already handed over is kept until the dsp side answers it,
 and the next dsp-side access waits until the handshake is idle again. The
 handshake's state is cleared only by dsp_rst_n. This way an acknowledge left
 over from before the reset can never complete a new access with an old
-response. A request that timed out stays pending, with its
+response. The bus side sees dsp_rst_n and in_rst_n through two-flop
+synchronizers on hclk that assert as well as release at hclk edges, so the
+handshake state and the reset flags that the transfer logic reads never
+change between hclk edges. A request that timed out stays pending, with its
 address and data, until the dsp side answers it or a reset clears it, and may
 still take effect then. The interface gives what the bus sees meanwhile.
 
