@@ -451,6 +451,27 @@ check-floorplan-case: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
 	! $(CHECK_FLOORPLAN) --def $(FLOORPLAN_CASES)/no_corner_blockage.def > $(FLOORPLAN_CASES)/no_corner_blockage.txt
 	grep "FAIL no soft blockage over the south-east corner of .*hb_ram" $(FLOORPLAN_CASES)/no_corner_blockage.txt
 
+# Registers that take a value that another domain's reset clears at any time. The
+# allowed ones settle for a cycle before the next register reads them: the dsp-side
+# read data and event toggles, which take the loop's status and events that in_rst_n
+# clears, and the INPUT_CTRL write strobe, which dsp_rst_n can cut.
+RESET_DOMAIN_OPTIONS = --liberty $(SLOW_LIB) --constant scan_mode=0 --constant scan_en=0 \
+  --synchronous hresetn \
+  --allow 'u_reset_dsp_input.stage2=^u_dsp_core\.u_regs\.resp_rdata' \
+  --allow 'u_reset_dsp_input.stage2=^u_pulse_(lock_gained|lock_lost|slip)\.toggle$$' \
+  --allow 'u_reset_dsp.stage2=^u_dsp_core\.u_regs\.input_write$$'
+
+.PHONY: reset-domains reset-domains-case
+
+reset-domains: $(NETLIST)
+	python3 scripts/reset_domains.py --netlist $(NETLIST) $(RESET_DOMAIN_OPTIONS) --report $(BUILD)/reset_domains.tsv
+
+reset-domains-case:
+	mkdir -p $(BUILD)
+	! python3 scripts/reset_domains.py --netlist tests/cases/reset_domain_case.v --liberty $(SLOW_LIB) \
+	  --report $(BUILD)/reset_domain_case.tsv > $(BUILD)/reset_domain_case.txt 2>&1
+	grep "FAIL q takes middle, which first_rst_n clears at any time" $(BUILD)/reset_domain_case.txt
+
 # Synthesis log held to the list of expected warnings, and seen to fail on a log with a
 # warning class that the list lacks, on the same log one message short, and on no log
 check-synth-log:
@@ -498,6 +519,7 @@ signoff-base:
 	status=0; \
 	signoff run signoff/asrc.toml --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory check-synth-log || status=1; \
+	$(MAKE) --no-print-directory reset-domains || status=1; \
 	$(MAKE) --no-print-directory -k -f tools/checks.mk checks timing-table \
 	  CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
