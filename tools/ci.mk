@@ -4,7 +4,7 @@ EQUIVALENCE_EXE ?= eqcheck
 
 CI_OUT ?= build/ci
 CI_THREADS ?= 3
-CI_STEPS = function tests flow synth-log flow-logs equivalence early floorplan
+CI_STEPS = function tests flow synth-log reset-domains flow-logs equivalence early floorplan
 PLACED = $(RESULTS)/3_place
 
 .PHONY: ci ci-all $(addprefix ci-,$(CI_STEPS))
@@ -40,6 +40,10 @@ ci-flow:
 # Synthesis warnings against their list, and the check seen to fail on its bad inputs
 ci-synth-log:
 	$(MAKE) --no-print-directory check-synth-log check-synth-log-case
+
+# Registers that take a value another domain's reset clears at any time
+ci-reset-domains:
+	$(MAKE) --no-print-directory reset-domains reset-domains-case
 
 # Constraints in every mode, legal placement and connected supplies on the placed design
 CHECK_MODES = f48 f44 shift
