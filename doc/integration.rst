@@ -372,7 +372,16 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-These notes describe release 3.0, commit 7d446c8. Its views are written by
+Release 3.1 (record run release_3_1_record, commit 024cc12, not yet released
+with a ``--release`` run) keeps release 3.0's outline, ports and registers and
+changes the RTL in three places: the mute after a reset (specification,
+Mute), the port register with an 8-entry FIFO (Output stage), and the bus
+side's clocked view of dsp_rst_n and in_rst_n (Reset sequencing above). It is
+laid out anew, so every mask changes, and 135 of the 155 pins moved within
+their stretches. Take the pin positions from its LEF, since the table in Pin
+positions is release 3.0's. Its timing models were not compared with 3.0's.
+
+The rest of these notes describe release 3.0, commit 7d446c8. Its views are written by
 ``make views`` from release 3.0's own routed database, byte for byte the
 layout of commit 9e11e64.
 Release 2.0, commit 92c1932, release 1.2,
