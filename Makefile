@@ -453,11 +453,12 @@ check-floorplan-case: $(RESULTS)/3_place.def $(RESULTS)/2_floorplan.def
 
 # Registers that take a value that another domain's reset clears at any time. The
 # allowed ones settle for a cycle before the next register reads them: the dsp-side
-# read data and event toggles, which take the loop's status and events that in_rst_n
-# clears, and the INPUT_CTRL write strobe, which dsp_rst_n can cut.
+# answer and event toggles, which take INPUT_CTRL's ready flag and the loop's status
+# and events that in_rst_n clears, and the INPUT_CTRL write strobe, which dsp_rst_n
+# can cut.
 RESET_DOMAIN_OPTIONS = --liberty $(SLOW_LIB) --constant scan_mode=0 --constant scan_en=0 \
   --synchronous hresetn \
-  --allow 'u_reset_dsp_input.stage2=^u_dsp_core\.u_regs\.resp_rdata' \
+  --allow 'u_reset_dsp_input.stage2=^u_dsp_core\.u_regs\.resp_(rdata|error)' \
   --allow 'u_reset_dsp_input.stage2=^u_pulse_(lock_gained|lock_lost|slip)\.toggle$$' \
   --allow 'u_reset_dsp.stage2=^u_dsp_core\.u_regs\.input_write$$'
 

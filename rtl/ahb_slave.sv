@@ -1,9 +1,9 @@
 // AHB-Lite slave with the bus-side registers and the hclk end of the
 // register access handshake. A dsp-side access holds hreadyout low while its
 // request crosses to dsp_clk, and ends in ERROR at once if its domain is in
-// reset, or after 64 cycles without an answer. A timed-out request stays on
-// the handshake until the dsp side answers it, and dsp-side accesses end in
-// ERROR at once until then.
+// reset, when the dsp side answers it with an error, or after 64 cycles
+// without an answer. A timed-out request stays on the handshake until the dsp
+// side answers it, and dsp-side accesses end in ERROR at once until then.
 `default_nettype none
 
 module ahb_slave (
@@ -45,6 +45,7 @@ module ahb_slave (
   output logic [11:0] request_address,
   output logic [31:0] request_wdata,
   input  logic        acknowledge,
+  input  logic        response_error,
   input  logic [31:0] response_rdata
 );
 
@@ -245,11 +246,11 @@ module ahb_slave (
           if (launch) begin
             issued <= 1'b1;
           end
-          if (complete) begin
+          if (complete && !response_error) begin
             phase <= PHASE_IDLE;
             hreadyout <= 1'b1;
             response_hold <= response_rdata;
-          end else if (timeout || !dsp_ready) begin
+          end else if (complete || timeout || !dsp_ready) begin
             phase <= PHASE_ERROR;
             hresp <= 1'b1;
           end

@@ -89,12 +89,14 @@ module asrc #(
   logic [11:0] request_address;
   logic [31:0] request_wdata;
   logic acknowledge;
+  logic response_error;
   logic [31:0] response_rdata;
   logic req;
   logic req_write;
   logic [11:0] req_addr;
   logic [31:0] req_wdata;
   logic resp;
+  logic resp_error;
   logic [31:0] resp_rdata;
 
   logic event_lock_gained;
@@ -267,6 +269,7 @@ module asrc #(
     .request_address    (request_address),
     .request_wdata      (request_wdata),
     .acknowledge        (acknowledge),
+    .response_error     (response_error),
     .response_rdata     (response_rdata)
   );
 
@@ -278,12 +281,14 @@ module asrc #(
     .request_address (request_address),
     .request_wdata   (request_wdata),
     .acknowledge     (acknowledge),
+    .response_error  (response_error),
     .response_rdata  (response_rdata),
     .req             (req),
     .req_write       (req_write),
     .req_addr        (req_addr),
     .req_wdata       (req_wdata),
     .resp            (resp),
+    .resp_error      (resp_error),
     .resp_rdata      (resp_rdata)
   );
 
@@ -346,6 +351,7 @@ module asrc #(
     .req_addr          (req_addr),
     .req_wdata         (req_wdata),
     .resp              (resp),
+    .resp_error        (resp_error),
     .resp_rdata        (resp_rdata),
     .source_select     (source_select),
     .source_active     (source_active),

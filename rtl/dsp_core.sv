@@ -24,6 +24,7 @@ module dsp_core #(
   input  logic [11:0]  req_addr,
   input  logic [31:0]  req_wdata,
   output logic         resp,
+  output logic         resp_error,
   output logic [31:0]  resp_rdata,
 
   // bit-clock mux
@@ -113,6 +114,7 @@ module dsp_core #(
     .req_addr(req_addr),
     .req_wdata(req_wdata),
     .resp(resp),
+    .resp_error(resp_error),
     .resp_rdata(resp_rdata),
     .coef_req(coef_req),
     .coef_write(coef_write),

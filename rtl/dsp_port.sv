@@ -14,6 +14,7 @@ module dsp_port (
   input  logic [11:0] request_address,
   input  logic [31:0] request_wdata,
   output logic        acknowledge,
+  output logic        response_error,
   output logic [31:0] response_rdata,
 
   // datapath side
@@ -22,6 +23,7 @@ module dsp_port (
   output logic [11:0] req_addr,
   output logic [31:0] req_wdata,
   input  logic        resp,
+  input  logic        resp_error,
   input  logic [31:0] resp_rdata
 );
 
@@ -72,6 +74,7 @@ module dsp_port (
       req_wdata <= request_wdata;
     end
     if (busy && resp) begin
+      response_error <= resp_error;
       response_rdata <= resp_rdata;
     end
   end

@@ -15,6 +15,7 @@ module dsp_regs (
   input  logic [11:0] req_addr,
   input  logic [31:0] req_wdata,
   output logic        resp,
+  output logic        resp_error,
   output logic [31:0] resp_rdata,
 
   // table access
@@ -113,19 +114,27 @@ module dsp_regs (
   // INPUT_CTRL belongs to the input reset. dsp_rst_n clears req at any time,
   // so its write strobe is registered once before it loads SOURCE: a strobe cut
   // by the reset then settles within a cycle and never reaches the mux half-set.
+  // An access is taken only while input_ready is set, and the same flag makes
+  // the answer an error otherwise, so a write that ends OKAY took effect.
+  logic input_ready;
   logic input_write;
+  logic input_refused;
 
   always_ff @(posedge clk or negedge in_rst_n) begin
     if (!in_rst_n) begin
+      input_ready <= 1'b0;
       input_write <= 1'b0;
       source_select <= 1'b0;
     end else begin
-      input_write <= register_write & (register == INPUT_CTRL);
+      input_ready <= 1'b1;
+      input_write <= register_write & (register == INPUT_CTRL) & input_ready;
       if (input_write) begin
         source_select <= req_wdata[0];
       end
     end
   end
+
+  assign input_refused = (register == INPUT_CTRL) & ~input_ready;
 
   // PERF
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,13 +192,16 @@ module dsp_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resp <= 1'b0;
+      resp_error <= 1'b0;
       resp_rdata <= 32'd0;
     end else begin
       resp <= (req & ~table_access) | (coef_req & coef_done);
       if (coef_req & coef_done) begin
+        resp_error <= 1'b0;
         resp_rdata <= coef_write ? 32'd0 : coef_rdata;
       end else if (req & ~table_access) begin
-        resp_rdata <= req_write ? 32'd0 : register_rdata;
+        resp_error <= input_refused;
+        resp_rdata <= (req_write | input_refused) ? 32'd0 : register_rdata;
       end
     end
   end

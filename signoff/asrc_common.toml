@@ -65,7 +65,7 @@ reason = "The bus side takes dsp_rst_n and in_rst_n through two-flop synchronize
 scheme = "reset"
 from = ["dsp_rst_n", "in_rst_n"]
 to = ["u_reset_dsp.*", "u_reset_dsp_input.*", "u_reset_capture.*", "u_dsp_clock_mux.u_reset_pll48.*", "u_dsp_clock_mux.u_reset_pll44.*", "u_dsp_clock_mux.resetting_pll48", "u_dsp_clock_mux.resetting_pll44"]
-reason = "Both resets are asserted at any time and released through a two-flop reset synchronizer on every clock that the datapath runs on (dsp_clk, the raw PLL clocks of the dsp clock mux and the bit clock). These assert with the pin and clear their own domain's logic at once. Another reset domain takes values from that logic only through synchronizers, registers without reset (the handshake's request fields and response), or one register that settles a cut strobe (the INPUT_CTRL write). The one exception is the dsp-side read data and the event toggles, which take the loop's status and events that in_rst_n clears: a read or an event in the cycle of its assertion gives each bit's value before or after the reset, with a cycle to settle before the next register."
+reason = "Both resets are asserted at any time and released through a two-flop reset synchronizer on every clock that the datapath runs on (dsp_clk, the raw PLL clocks of the dsp clock mux and the bit clock). These assert with the pin and clear their own domain's logic at once. Another reset domain takes values from that logic only through synchronizers, registers without reset (the handshake's request fields and response), or one register that settles a cut strobe (the INPUT_CTRL write). The one exception is the dsp-side answer (read data and error flag) and the event toggles, which take INPUT_CTRL's ready flag and the loop's status and events that in_rst_n clears: a read or an event in the cycle of its assertion gives each bit's value before or after the reset, with a cycle to settle before the next register."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -80,8 +80,8 @@ reason = "Address, data and direction of an access are held on hclk while the re
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_dsp_port.response_rdata"]
-reason = "Read data is held on dsp_clk while the acknowledge is high, and the bus side takes it only once it sees the synchronized acknowledge."
+from = ["u_dsp_port.response_rdata", "u_dsp_port.response_error"]
+reason = "Read data and the error flag of an answer are held on dsp_clk while the acknowledge is high, and the bus side takes them only once it sees the synchronized acknowledge."
 
 [[crossing]]
 scheme = "qualified"
