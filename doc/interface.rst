@@ -129,12 +129,19 @@ outstanding clears the request.
 
 The bus side sees dsp_rst_n and in_rst_n two to three hclk cycles after the
 pin falls, at an hclk edge, and BUS_STATUS.DSP_RESET and IN_RESET rise then.
-An access in progress when dsp_rst_n is asserted (or in_rst_n, for
-INPUT_CTRL) either completes normally, if the dsp side answered before the
-reset, or ends in a two-cycle ERROR. A write to COEF or INPUT_CTRL that ends
-in ERROR this way may still have been made, because the dsp side can store it
-before the reset reaches its acknowledge. dsp_rst_n clears TABLE_VALID, so
-the table is checked or loaded again in any case.
+An access in progress when dsp_rst_n is asserted either completes normally,
+if the dsp side answered before the reset, or ends in a two-cycle ERROR. A
+write to COEF or INPUT_CTRL that ends in ERROR this way may still have been
+made, because the dsp side can store it before the reset reaches its
+acknowledge. dsp_rst_n clears TABLE_VALID, so the table is checked or loaded
+again in any case.
+
+The dsp side decides an INPUT_CTRL access against in_rst_n, without the bus
+side's delay. An INPUT_CTRL access that the dsp side answers after in_rst_n
+fell ends in a two-cycle ERROR without effect, even when its address phase was
+taken while BUS_STATUS.IN_RESET still read 0. One answered before the fall
+completes normally, and in_rst_n then clears INPUT_CTRL as usual. An answer in
+the dsp_clk cycle in which in_rst_n falls can go either way.
 
 Register map
 ------------

@@ -430,6 +430,14 @@ change between hclk edges. A request that timed out stays pending, with its
 address and data, until the dsp side answers it or a reset clears it, and may
 still take effect then. The interface gives what the bus sees meanwhile.
 
+Because the bus side sees in_rst_n two to three hclk cycles late, the dsp side
+decides an INPUT_CTRL access against that reset itself. INPUT_CTRL's domain
+has a ready flag, cleared by in_rst_n and set in the first dsp_clk cycle after
+its release. The dsp registers take an INPUT_CTRL write only while the flag is
+set, and from the same flag mark their answer as an error, which the bus side
+ends as a two-cycle ERROR. An INPUT_CTRL access thus ends OKAY exactly when it
+took effect.
+
 Clocks
 ------
 
