@@ -106,7 +106,8 @@
       "+test=ahb",
       "+test=aes_polarity",
       "+test=history_restart",
-      "+test=stall_phase"
+      "+test=stall_phase",
+      "+test=input_reset_access"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2203,6 +2203,157 @@ package asrc_test_pkg;
       check_tones(SOURCE_I2S, first, sink.frame_count - first - 1, "stalls from a load edge", 0);
     endtask
 
+    // ------------------------------------------------------------------
+    // INPUT_CTRL accesses that meet an in_rst_n fall
+
+    logic [1:0] response_form [$];
+
+    // hreadyout and hresp at each falling edge of a data phase that begins at
+    // this rising edge; returns at the falling edge before the one that ends it
+    task watch_response(output logic [31:0] rdata);
+      response_form.delete();
+      do begin
+        @(negedge bus.vif.hclk);
+        response_form.push_back({bus.vif.hreadyout, bus.vif.hresp});
+      end while (bus.vif.hreadyout !== 1'b1 && response_form.size() <= bus.hang_limit);
+      rdata = bus.vif.hrdata;
+    endtask
+
+    function string form_text();
+      string text;
+      text = "";
+      foreach (response_form[i])
+        text = {text, $sformatf(" %b", response_form[i])};
+      return text.substr(1, text.len() - 1);
+    endfunction
+
+    // wait cycles with OKAY, then either one cycle of ERROR with hreadyout
+    // low and one with both high, or OKAY with hreadyout high
+    function bit form_is(bit error);
+      int last;
+      last = response_form.size() - 1;
+      if (error) begin
+        if (last < 1 || response_form[last] !== 2'b11 || response_form[last - 1] !== 2'b01)
+          return 0;
+        last--;
+      end else if (response_form[last] !== 2'b10)
+        return 0;
+      for (int i = 0; i < last; i++)
+        if (response_form[i] !== 2'b00)
+          return 0;
+      return 1;
+    endfunction
+
+    // The request rises one hclk cycle after the address phase, and the dsp
+    // side answers three dsp_clk cycles after the first edge that samples it,
+    // 56.2 to 68.2 ns after the address phase in F48. An in_rst_n fall 2.5
+    // cycles after the address phase therefore always comes before the
+    // answer and one 3.5 cycles after it always comes after. The bench moves
+    // the pins at falling edges of hclk only, so the dsp_clk phase is set
+    // instead by the hclk edge the case starts from: the first dsp_clk edge
+    // after the request comes delay_ns after it.
+    task input_reset_access(bit write, int fall_edge, real delay_ns);
+      logic [31:0] rdata;
+      realtime start, fell, raised;
+      real first_edge, delay, seen;
+      int lead;
+      bit error;
+      string what, answer;
+
+      // INPUT_CTRL 1 before a read, 0 before a write, with the switch done
+      if (write)
+        wait_source(SOURCE_I2S, 4000.0);
+      else
+        set_source(SOURCE_AES);
+      wait_ns(500.0);
+
+      // address phase three cycles after an edge that gives the wanted phase
+      bus.cycle();
+      start = $realtime;
+      @(posedge h.pll48_clk);
+      first_edge = $realtime - start;
+      lead = 0;
+      do begin
+        lead++;
+        delay = first_edge - (lead + 4) * HCLK_PERIOD;
+        delay -= PLL48_PERIOD * $floor(delay / PLL48_PERIOD);
+      end while (delay < delay_ns - 0.4 || delay > delay_ns + 0.4);
+      repeat (lead) bus.cycle();
+
+      // the pin falls at the falling edge after rising edge fall_edge,
+      // counted from the address phase
+      fork
+        begin
+          repeat (fall_edge + 3) bus.cycle();
+          asrc_tb_pins::in_rst_n = 0;
+          fell = $realtime + HCLK_PERIOD / 2.0;
+        end
+        begin
+          repeat (2) bus.cycle();
+          bus.drive_address(write, REG_INPUT_CTRL, 3'b010, 2'b10);
+          bus.cycle();
+          bus.drive_idle();
+          asrc_tb_pins::hwdata = write ? SOURCE_AES : 0;
+          watch_response(rdata);
+          asrc_tb_pins::hwdata = 0;
+        end
+        begin
+          repeat (4) bus.cycle();
+          raised = $realtime;
+          @(posedge h.pll48_clk);
+          seen = $realtime - raised;
+        end
+      join
+      check_components();
+
+      if (write)
+        what = "INPUT_CTRL write";
+      else
+        what = "INPUT_CTRL read";
+      if (fall_edge < 0)
+        what = $sformatf("%s, in_rst_n %0.1f cycles before the address phase", what, -fall_edge - 0.5);
+      else
+        what = $sformatf("%s, in_rst_n %0.1f cycles after the address phase", what, fall_edge + 0.5);
+      what = $sformatf("%s, dsp_clk edge %0.1f ns after the request", what, delay);
+      if (response_form[$] === 2'b11)
+        answer = "ERROR";
+      else if (write)
+        answer = "OKAY";
+      else
+        answer = $sformatf("OKAY with %h", rdata);
+      if (seen < delay - 0.01 || seen > delay + 0.01)
+        fail($sformatf("%s: the first dsp_clk edge came %0.3f ns after the request, so the case missed its phase",
+                       what, seen));
+      error = fall_edge < 3;
+      note($sformatf("%s: %s after %0d wait cycles (%s)", what, answer, response_form.size() - 1, form_text()));
+      if (!form_is(error))
+        fail($sformatf("%s: %s after %0d wait cycles (hreadyout hresp %s), expected %s", what, answer,
+                       response_form.size() - 1, form_text(),
+                       error ? "a two-cycle ERROR (01 11)" : "OKAY (10)"));
+      if (!error && !write && rdata[0] !== 1'b1)
+        fail($sformatf("%s: read answered before the reset returns %h, expected AES3 selected", what, rdata));
+
+      // in_rst_n held 2.5 us, then INPUT_CTRL at its reset value
+      wait_ns(2500.0 - ($realtime - fell));
+      asrc_tb_pins::in_rst_n = 1;
+      wait_bus_status(BS_IN_RESET, 0, 2000.0, {what, ", release"});
+      expect_read(REG_INPUT_CTRL, 0, 32'h1, {what, ", after the release"});
+    endtask
+
+    // in_rst_n from 2.5 hclk cycles before the address phase to 3.5 after it,
+    // each at eleven dsp_clk phases 1 ns apart
+    task test_input_reset_access();
+      start_tones(SOURCE_I2S, 192000.0, 0.4, 0.05);
+      start_tones(SOURCE_AES, 192000.0, 0.3, 0.0575);
+      power_up();
+      expect_read(REG_INPUT_CTRL, 0, 32'h1, "INPUT_CTRL reset value");
+      for (int fall_edge = -3; fall_edge <= 3; fall_edge++)
+        for (int delay = 1; delay <= 11; delay++) begin
+          input_reset_access(1, fall_edge, delay);
+          input_reset_access(0, fall_edge, delay);
+        end
+    endtask
+
     task run(string name);
       // pll44 rests in the runs that stay in F48
       if (name != "resets" && name != "switches")
@@ -2221,6 +2372,7 @@ package asrc_test_pkg;
         "aes_polarity": test_aes_polarity();
         "history_restart": test_history_restart();
         "stall_phase": test_stall_phase();
+        "input_reset_access": test_input_reset_access();
         default: fail($sformatf("unknown test %s", name));
       endcase
       check_components();
