@@ -115,7 +115,8 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(KEYS)/constraints.sha
 # dates start nothing.
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.mk flow/macro_placement.tcl flow/pins.tcl flow/pdn.tcl \
 	flow/regions.tcl flow/scan_swap.tcl flow/scan_clocks.tcl
-PLACE_INPUTS = flow/scan_stitch.tcl flow/spare_cells.tcl flow/tie_padding.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/post_global_place.tcl flow/port_buffers.tcl flow/spare_cells.tcl \
+	flow/tie_padding.tcl
 CTS_INPUTS = flow/clock_tree.tcl flow/post_cts.tcl flow/clock_trim.tcl
 ROUTE_INPUTS = flow/global_route.tcl flow/antennas.tcl
 LAYOUT_INPUTS = $(FLOORPLAN_INPUTS) $(PLACE_INPUTS) $(CTS_INPUTS) $(ROUTE_INPUTS)
