@@ -62,8 +62,9 @@ on the met3 track 8.16 um above it. hclk enters on the north edge at the same
 x as scan_clk, so that the scan_clk repeater chain to the hclk test mux runs
 straight up the middle channel.
 
-In release 3.0's abstract (the hand-off LEF of the record run
-release_3_0_record) these pins have their centres at:
+In release 3.1's abstract (the hand-off LEF of the record run
+release_3_1_final_record) these pins have their centres at the same places as
+in release 3.0:
 
 ==========  =====  =====  ==============  ====================
 Pin         Edge   Layer  Centre (um)     Release 2.0 (um)
@@ -79,10 +80,11 @@ hclk        north  met2   x = 1,089.51    x = 1,467.17
 Pin positions
 ~~~~~~~~~~~~~
 
-Every pin of release 3.0 has moved, since the outline and the stretches
-changed. The table is written from the hand-off LEF by ``make pin-table``
-(``scripts/pin_table.py``), beside release 2.0's LEF, and gives each pin's
-centre. The shapes and layers are those of release 2.0.
+Release 3.1 was placed anew in release 3.0's outline and stretches, so 139 of
+the 155 pins moved within their stretches, and the six clock pins and ten
+others kept their places. The table is written from the hand-off LEF by
+``make pin-table`` (``scripts/pin_table.py``), beside release 3.0's LEF, and
+gives each pin's centre. The shapes and layers are those of release 2.0.
 
 .. include:: pin_positions.rst
 
@@ -122,13 +124,12 @@ early or late is taken from one side's budget.
 
 At ff both trees are faster. We assume that the modulator's tree tracks the
 corner as ours does, so its clock lands 3.3 ns times the ratio of our own mean
-dsp_clk arrival at the port registers at ff to that at ss. On the layout of
-commit ab82330 that is 1.207 ns in F48 and 1.208 ns in F44, and against that
-edge the port keeps +0.28 ns of hold on the outputs and +0.21 ns on mod_ready
-(run record "Modulator port at ss and ff on sign-off's extraction"). At ff the
-modulator's clock must therefore land no more than 0.21 ns before and 0.28 ns
-after that point. A modulator tree that stayed at 3.3 ns at ff would miss hold
-on every output by about 1.8 ns.
+dsp_clk arrival at the port registers at ff to that at ss. On release 3.1's
+layout that is 1.258 ns in F48 and 1.259 ns in F44, and against that edge the
+port keeps +0.269 ns of hold on the outputs and +0.401 ns on mod_ready (F48,
+run release_3_1_final_record). At ff the modulator's clock must therefore land
+no more than 0.40 ns before and 0.27 ns after that point. A modulator tree
+that stayed at 3.3 ns at ff would miss hold on every output by about 1.8 ns.
 
 At the modulator port the outside gets 7.8 ns of the 12.056 ns period in F48
 and 8.49 ns of the 13.122 ns period in F44. The block drives mod_sample,
@@ -139,14 +140,12 @@ modulator, may take up to 7.8 ns (8.49 ns) from that edge to reach our pin.
 The port follows the valid/ready rules of "ASRC block interface", section
 Modulator port.
 
-On the layout of commit 5c4bbd5, with sign-off's extraction at ss, the
-dsp_clk registers see the clock 3.13 to 3.65 ns after pll48_clk in F48 (mean
-3.34 ns) and 3.14 to 3.66 ns after pll44_clk in F44 (mean 3.35 ns), so the
-latest of them lie up to 66 ps above the window (run table "Timing by mode and
-clock"). The sign-off of the layout of commit 3bb3f71 timed the port against a
-modulator clock fixed 3.3 ns after the PLL pins, on the flow's parasitics, and
-found +1.97 ns of setup and +0.84 ns of hold (run record "Sign-off of the
-layout at RTL freeze").
+On release 3.1's layout, with sign-off's extraction at ss, the dsp_clk
+registers see the clock 3.11 to 3.38 ns after pll48_clk in F48 and 3.13 to
+3.40 ns after pll44_clk in F44 (run table "Timing by mode and clock"), and the
+28 port registers at a mean of 3.258 ns (F48) and 3.279 ns (F44). Against a
+modulator clock 3.3 ns after the PLL pins the port keeps +1.681 ns of setup in
+F48 (mod_ready into mod_valid) and +2.045 ns in F44.
 
 Other inputs
 ~~~~~~~~~~~~
@@ -233,9 +232,10 @@ simulation). The bit-clock mux is
 controlled from dsp_clk, so no input is captured before dsp_clk runs.
 
 While dsp_rst_n is asserted every dsp-side access ends in ERROR without
-effect, and while in_rst_n is asserted so does every access to INPUT_CTRL.
-Software therefore waits until BUS_STATUS shows DSP_RESET and IN_RESET clear
-before the steps below.
+effect, and while in_rst_n is asserted so does every access to INPUT_CTRL,
+also one taken in the two to three hclk cycles before BUS_STATUS shows the
+reset. Software therefore waits until BUS_STATUS shows DSP_RESET and IN_RESET
+clear before the steps below.
 
 ===========  ==============================================  ============================================================
 Reset        What it clears                                  What software must do after it
@@ -302,9 +302,9 @@ The block has one supply pair, VDD and VSS, which also feeds the nine SRAMs.
 Its grid ends in met5 straps that run the full width of the block, 1.6 um
 wide at a pitch of 27.2 um for each rail, and the chip must feed every strap
 at both ends, on the west and the east edge. A strap fed at one end only would
-drop four times as much at its far end. Release 3.0's layout has 62 VDD and
-63 VSS straps, 2,624.2 um long, and the sign-off configuration feeds every one
-of them at both ends.
+drop four times as much at its far end. Release 3.1's layout, like 3.0's,
+has 62 VDD and 63 VSS straps, 2,624.2 um long, and the sign-off configuration
+feeds every one of them at both ends.
 
 The specification limits the static drop inside the block, from those feed
 points to any cell, to 3% of the typical supply of 1.80 V, which is 54 mV on
@@ -315,9 +315,9 @@ of 5% of 1.80 V leaves the chip 36 mV on each rail up to our feed points. The
 via stacks at the strap ends carry the most current, so the chip's
 connections there should not be narrower than the straps.
 
-The sign-off of release 3.0's layout (run release_3_0_record) found a worst
-drop of 3.2 mV (0.18%) inside the block, fed at both ends of every strap.
-Release 2.0's was 4.2 mV (0.23%). That figure is an
+The sign-off of release 3.1's layout (run release_3_1_final_record) found a
+worst drop of 3.3 mV (0.18%) inside the block, fed at both ends of every
+strap. Release 3.0's was 3.2 mV (0.18%). That figure is an
 estimate, because the SRAMs are counted at a flat 4 mW each on their
 typical view (see SRAM timing views). We hold the block to the 54 mV
 limit, not to the measured figure, so the chip should keep the full 54 mV in
@@ -372,21 +372,65 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-Release 3.1 (record run release_3_1_record, commit 024cc12, not yet released
-with a ``--release`` run) keeps release 3.0's outline, ports and registers and
-changes the RTL in three places: the mute after a reset (specification,
-Mute), the port register with an 8-entry FIFO (Output stage), and the bus
-side's clocked view of dsp_rst_n and in_rst_n (Reset sequencing above). It is
-laid out anew, so every mask changes, and 135 of the 155 pins moved within
-their stretches. Take the pin positions from its LEF, since the table in Pin
-positions is release 3.0's. Its timing models were not compared with 3.0's.
+These notes describe release 3.1, whose views ``make views`` writes from the
+routed database of commit 5471dd5 (record run release_3_1_final_record, a
+clean checkout). Release 3.0, commit 7d446c8, release 2.0, commit 92c1932,
+release 1.2, commit 9714fcd, release 1.1, commit d709aa3, and release 1.0,
+commit 749e262, still build from their own commits.
 
-The rest of these notes describe release 3.0, commit 7d446c8. Its views are written by
-``make views`` from release 3.0's own routed database, byte for byte the
-layout of commit 9e11e64.
-Release 2.0, commit 92c1932, release 1.2,
-commit 9714fcd, release 1.1, commit d709aa3, and release 1.0, commit 749e262,
-still build from their own commits.
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 keeps release 3.0's outline, floorplan, ports and register map,
+and mends four faults in the RTL:
+
+- After dsp_rst_n or in_rst_n the output stays muted until the half-band unit
+  has written 67 input frames ("ASRC block specification", section Mute), so
+  manual mode never plays samples from before the reset.
+- The port register has an 8-entry FIFO behind it (section Output stage), so
+  no stall of mod_ready shorter than an output frame loses a sample.
+- The bus side sees dsp_rst_n and in_rst_n only at hclk edges (see Reset
+  sequencing above for what the chip must provide).
+- An INPUT_CTRL access that the dsp side answers after in_rst_n fell ends in
+  ERROR without effect, also when BUS_STATUS did not yet show the reset
+  ("ASRC block interface", section AHB-Lite slave).
+
+What changes for the chip:
+
+- Every mask, since the block was synthesized, placed and routed anew, so
+  the chip must take all of the views, the GDS included.
+- The abstract's pin positions within their stretches (see Pin positions).
+  The clock pins keep their places, and the edges, layers and shapes are
+  unchanged.
+- The reset rules of Reset sequencing: hclk runs while dsp_rst_n or in_rst_n
+  is asserted, each is held for at least three hclk cycles, and hresetn is
+  asserted and released with hclk.
+
+The timing models have release 3.0's pins and arcs: ``make model-arcs``
+found the same 166 pins and 296 arcs in each of the six models against views
+built from commit 7d446c8. ``make check-views`` passed on release 3.1's views:
+every model arc is within 7.2 ps of the routed database, and each mode's SDC
+reads alone.
+
+======================================  ============  ============
+Figure                                  Release 3.0   Release 3.1
+======================================  ============  ============
+Die area                                4,590,959     4,590,959
+                                        um2           um2
+Cell area, routed                       392,556 um2   390,203 um2
+Power on the workload, f48, tt          72.96 mW      73.24 mW
+Setup slack at ss, f48 / f44            +0.660 ns     +0.813 ns
+                                        / +0.660 ns   / +0.813 ns
+Hold slack, every corner                +0.159 ns     +0.160 ns
+dsp_clk insertion at ss, f48            3.15-3.40 ns  3.11-3.38 ns
+Modulator port setup / hold, f48        +1.437 /      +1.681 /
+                                        +0.354 ns     +0.269 ns
+Static IR drop (estimate)               0.18%         0.18%
+======================================  ============  ============
+
+The figures are sign-off's and our own checks', release 3.0's from run
+release_3_0_record and release 3.1's from run release_3_1_final_record. The
+power figures rest on the SRAMs' typical view, so they are estimates.
 
 Release 3.0
 ~~~~~~~~~~~
@@ -622,23 +666,21 @@ only apply while that bit clock is selected, and they can be ignored for the
 other one.
 
 The table below gives the worst arc of each group at 0.2 ns transitions on
-every input and a 20 fF load, on the layout built from commit 5c4bbd5. It was
-not tabulated again for release 1.1, whose models are the ones in its views;
-``make check-views`` compared those with the 1.1 database (see How the models
-are checked). A
-negative setup means that the data may arrive after the clock edge at our
-pin, because the clock takes about 3.3 ns to reach the registers at ss.
+every input and a 20 fF load, read from release 3.1's models (run
+release_3_1_final_record) by ``scripts/model_arc_table.py``. A negative setup
+means that the data may arrive after the clock edge at our pin, because the
+clock takes about 3.3 ns to reach the registers at ss.
 
 ======  ==============  =========  =========  ==========  ==========  =========  =========
 Family  Corner          mod_ready  mod_ready  Outputs,    Outputs,    Serial     Serial
                         setup, ns  hold, ns   late, ns    early, ns   setup, ns  hold, ns
 ======  ==============  =========  =========  ==========  ==========  =========  =========
-F48     ss_100C_1v60    -1.952     2.247      5.121       4.542       2.942      -2.223
-F48     tt_025C_1v80    -1.143     1.271      2.722       2.439       1.342      -1.054
-F48     ff_n40C_1v95    -0.782     0.868      1.773       1.598       0.850      -0.667
-F44     ss_100C_1v60    -1.970     2.265      5.139       4.560       2.942      -2.223
-F44     tt_025C_1v80    -1.152     1.280      2.730       2.448       1.342      -1.054
-F44     ff_n40C_1v95    -0.788     0.874      1.779       1.604       0.850      -0.667
+F48     ss_100C_1v60    -1.372     1.686      5.158       4.521       2.789      -1.689
+F48     tt_025C_1v80    -0.819     0.957      2.756       2.412       1.267      -0.844
+F48     ff_n40C_1v95    -0.597     0.663      1.802       1.592       0.813      -0.551
+F44     ss_100C_1v60    -1.382     1.697      5.168       4.531       2.789      -1.689
+F44     tt_025C_1v80    -0.826     0.964      2.763       2.419       1.267      -0.844
+F44     ff_n40C_1v95    -0.602     0.668      1.807       1.597       0.813      -0.551
 ======  ==============  =========  =========  ==========  ==========  =========  =========
 
 The outputs are mod_sample, mod_channel and mod_valid, with the late time
@@ -675,51 +717,48 @@ pins of all six models with a full timing run of the final database on the
 same parasitics and constraints, at input transitions of 0 and 0.2 ns and a
 20 fF load. An arc passes within 1% or 5 ps, whichever is larger. The same
 target reads each mode's constraints with the netlist in a fresh session,
-where any warning beyond the expected bound on the mux ANDs fails. On the
-layout of commit 5c4bbd5 all six models passed, with 392 arc values each:
+where any warning beyond the expected bound on the mux ANDs fails. On release
+3.1's layout (run release_3_1_final_record) all six models passed, with 392
+arc values each:
 
-==============  =============================  =============================
-Corner          Largest difference, F48        Largest difference, F44
-==============  =============================  =============================
-ss_100C_1v60    +7.6 ps (mod_sample[22] fall)  +7.6 ps (mod_sample[22] fall)
-tt_025C_1v80    +3.1 ps (mod_valid fall)       +3.4 ps (mod_valid rise)
-ff_n40C_1v95    +2.4 ps (mod_sample[1] fall)   +2.4 ps (mod_sample[1] fall)
-==============  =============================  =============================
+==============  ================================  ================================
+Corner          Largest difference, F48           Largest difference, F44
+==============  ================================  ================================
+ss_100C_1v60    +7.2 ps (mod_sample[3] fall)      +7.2 ps (mod_sample[3] fall)
+tt_025C_1v80    +3.5 ps (mod_channel[1] rise)     +3.4 ps (mod_channel[1] rise)
+ff_n40C_1v95    +2.2 ps (mod_sample[3] fall)      +2.2 ps (mod_sample[3] fall)
+==============  ================================  ================================
 
-The setup and hold arcs matched to within 1.5 ps. The larger differences are
-all on clock-to-output arcs, where the model interpolates between load points
-at about 18 and 200 fF. They fall on the safe side, with the model's late
-times later than the timing run and its early times earlier. A clean
-checkout of the commit that added these checks built its own layout and views
-with ``make views``, and both checks passed there as well, with the largest
-difference at 8.8 ps (ss). ``make check-views-cases`` runs both checks on bad
+The larger differences are on clock-to-output arcs, where the model
+interpolates between load points at about 18 and 200 fF. They fall on the
+safe side, with the model's late times later than the timing run and its
+early times earlier. ``make check-views-cases`` runs both checks on bad
 inputs: the slow F48 model with the setup of mod_ready moved by 50 ps, and
 two copies of the constraints, one that sources the sign-off helper and one
 whose port delays refer to a register that the netlist lacks. Each of them
-fails.
+fails. ``make model-arcs`` compares the pins and arcs of every model with an
+earlier release's views.
 
-On the layout of commit 40ac967, from the clean checkout of the whole
-sign-off run, ``make check-views`` passed again: all six models with 392 arc
-values each, largest differences +7.6 ps at ss (mod_sample[17] fall, both
-families), +4.0 and +3.9 ps at tt and +2.4 ps at ff, and each mode's written
-constraints read alone with no other warning.
+The models are written from the flow's own extraction of the final
+database, and sign-off extracts the same database with its own tool. On
+release 3.1's layout ``make compare-models`` with sign-off's three SPEF files
+(``MODEL_COMPARE_OPTIONS="--spef ss_100C_1v60=FILE ..."``) fails: the models
+differ from a timing run on sign-off's parasitics by up to 62 ps at ss and
+75 ps at tt and ff, against the check's limit of 1% or 5 ps. The serial
+input arcs stay within the limit.
 
-On the layout of commit 99bdf1d (release 1.1's base layout), in the clean
-checkout of its whole sign-off run, ``make check-views`` passed: all six
-models with 392 arc values each, largest differences +7.5 ps at ss
-(mod_sample[9] fall, both families), +2.5 and +3.5 ps at tt and +2.4 ps at
-ff, and each mode's written constraints read alone with no other warning.
+==============  ==================================  ==========================
+Corner          Clock-to-output, model minus run    mod_ready, model minus run
+==============  ==================================  ==========================
+ss_100C_1v60    up to +62 ps (model later)          setup +41 ps, hold -40 ps
+tt_025C_1v80    down to -75 ps (model earlier)      setup +72 ps, hold -71 ps
+ff_n40C_1v95    down to -72 ps (model earlier)      setup +64 ps, hold -64 ps
+==============  ==================================  ==========================
 
-The models have not been compared with sign-off's own extraction. Note that
-two extractions of the same database with the same rules disagree. The
-layout flow's final extraction (6_final.spef of commit 5c4bbd5) gives 6% less
-net capacitance in total than the extraction of the views (412.5 against
-440.5 pF). Timed
-on it, the dsp clock tree is about 110 ps faster. The slow F48 model's
-clock-to-output arcs then read 120 to 167 ps later than the timing run, its
-mod_ready setup 109 ps looser and its hold 109 ps tighter, and the serial
-inputs move by up to 61 ps. Until sign-off's parasitics settle which
-extraction holds, the modulator arcs at ss are uncertain by about 170 ps, and
-the early clock-to-output and the mod_ready setup are the optimistic ones if
-the lighter extraction is right. ``make compare-models MODEL_COMPARE_OPTIONS="--spef
-ss_100C_1v60=FILE"`` repeats the comparison on other parasitics.
+At ss the models are safe on the outputs. At tt and ff the late
+clock-to-output is up to 75 ps optimistic, and at every corner the hold of
+mod_ready is up to 71 ps optimistic. Our own modulator port check is timed on
+sign-off's parasitics and keeps at least +0.269 ns of hold and +1.681 ns of
+setup, so the block itself meets the port budget. The chip should time the
+port with at least 80 ps of extra margin on the models' arcs until the views
+are written from sign-off's extraction.

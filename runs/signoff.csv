@@ -3,19 +3,19 @@ asrc,bench_channel_sample_cycles,16
 asrc,bench_phase_to_output_cycles,27
 asrc,bench_steady_end_ns,2.22284e+06
 asrc,bench_steady_start_ns,1.59736e+06
-asrc,cell_area_um2,393402
+asrc,cell_area_um2,390203
 asrc,core_area_um2,4.41358e+06
 asrc,die_area_um2,4.59096e+06
 asrc,excepted_endpoints,19200
 asrc,exceptions,51
-asrc,hold_slack_ns,0.160335
+asrc,hold_slack_ns,0.1601
 asrc,max_delays_ns,17.5
 asrc,period_ns,12.056
-asrc,power_mw,74.5856
-asrc,setup_slack_ns,0.598465
-asrc,synth_cells,24904
-asrc,timed_endpoints,39841
-asrc,wire_length_um,2.28224e+06
+asrc,power_mw,73.2436
+asrc,setup_slack_ns,0.812612
+asrc,synth_cells,25047
+asrc,timed_endpoints,39857
+asrc,wire_length_um,2.27491e+06
 asrc_aes_polarity,bench_channel_sample_cycles,16
 asrc_aes_polarity,bench_phase_to_output_cycles,27
 asrc_aes_polarity,bench_steady_end_ns,2.22284e+06
