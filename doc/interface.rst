@@ -231,6 +231,10 @@ Half-band RW and R port on one hb_ram address   Never: the pair read uses both p
                                                 of their own.
 Status read during a reset of its domain        ERROR, no effect. CLOCK_CTRL is a bus-side register and
                                                 answers a read (see Register map).
+INPUT_CTRL access while in_rst_n falls          ERROR without effect if the dsp side answers after the
+                                                fall, also when the address phase came before
+                                                BUS_STATUS.IN_RESET rose. Completes normally if answered
+                                                before, and in_rst_n then clears INPUT_CTRL.
 W1C write of an IRQ_STATUS bit whose event is   The bit stays set. The event wins over the clear.
 raised in the write's data phase
 Access in the first hclk cycle after hresetn    Taken normally.

@@ -1,5 +1,5 @@
 Release 3.1: an INPUT_CTRL access against in_rst_n, and the layout signed off
-============================================================================
+=============================================================================
 
 Release 3.1's first layout (run release_3_1_record, commit 024cc12) carried
 the three RTL mends of run record "Release 3.1: three RTL faults of release
@@ -95,20 +95,20 @@ model arc within 7.2 ps of the routed database), and ``make model-arcs``
 found the 166 pins and 296 arcs of release 3.0's views in all six models
 (views of commit 7d446c8 built from that commit).
 
-===================================  =================  ==================  ==================
-Figure                               release_3_1_record  07c9a79 (failed)    release_3_1_final
-                                     (024cc12)                               _record (5471dd5)
-===================================  =================  ==================  ==================
-Setup slack at ss, f48 and f44       +0.598 ns          +0.811 ns           +0.813 ns
-Setup slack at ss, shift             +3.153 ns          +3.195 ns           +3.319 ns
-Hold slack, every corner             +0.160 ns          +0.159 ns           +0.160 ns
-Power on the workload, f48, tt       74.59 mW           73.31 mW            73.24 mW
-Cell area, routed                    393,402 um2        391,543 um2         390,203 um2
-Synthesized cells                    24,904             25,047              25,047
-Global-route overflow (after repair)  not recorded       9 (4) tracks        13 (1) tracks
-dsp_clk insertion, f48               3.12 to 3.47 ns    not measured        3.11 to 3.38 ns
-Static IR drop (estimate)            0.19%              0.18%               0.18%
-===================================  =================  ==================  ==================
+====================================  ==================  ======================  =================
+Figure                                release_3_1_record  release_3_1_port        release_3_1_final
+                                      (024cc12)           _buffer_fail (07c9a79)  _record (5471dd5)
+====================================  ==================  ======================  =================
+Setup slack at ss, f48 and f44        +0.598 ns           +0.811 ns               +0.813 ns
+Setup slack at ss, shift              +3.153 ns           +3.195 ns               +3.319 ns
+Hold slack, every corner              +0.160 ns           +0.159 ns               +0.160 ns
+Power on the workload, f48, tt        74.59 mW            73.31 mW                73.24 mW
+Cell area, routed                     393,402 um2         391,543 um2             390,203 um2
+Synthesized cells                     24,904              25,047                  25,047
+Global-route overflow (after repair)  not recorded        9 (4) tracks            13 (1) tracks
+dsp_clk insertion, f48                3.12 to 3.47 ns     not measured            3.11 to 3.38 ns
+Static IR drop (estimate)             0.19%               0.18%                   0.18%
+====================================  ==================  ======================  =================
 
 The power, IR drop and every path through a macro rest on the SRAMs'
 typical-only view, so they are estimates. The worst setup path of the final
