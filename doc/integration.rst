@@ -372,9 +372,10 @@ and clock" (``runs/timing_table.rst``).
 Status
 ------
 
-These notes describe release 3.1, whose views ``make views`` writes from the
-routed database of commit 5471dd5 (record run release_3_1_final_record, a
-clean checkout). Release 3.0, commit 7d446c8, release 2.0, commit 92c1932,
+These notes describe release 3.1, commit 1ca2637, whose views ``make views``
+writes from its own routed database, the layout built by commit 5471dd5
+(record run release_3_1_final_record, a clean checkout; release run
+release_3_1 gave SIGNOFF PASS). Release 3.0, commit 7d446c8, release 2.0, commit 92c1932,
 release 1.2, commit 9714fcd, release 1.1, commit d709aa3, and release 1.0,
 commit 749e262, still build from their own commits.
 

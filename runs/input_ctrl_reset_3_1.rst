@@ -122,6 +122,19 @@ routing ends with no violation. The router gives its tightest area at
 release 3.0 (``doc/pin_positions.rst``); the six clock pins and ten others
 kept their places.
 
+The same build folder, taken over by a clean checkout of the release commit
+1ca2637 (the commits after 5471dd5 change no input of the layout, and nothing
+was rebuilt), gave under ``make signoff SIGNOFF_OPTIONS="--release -j 6"``
+(run release_3_1)::
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS asrc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and every own check passed again. A first ``--release`` run in the record
+run's own checkout at commit 156de0b (run release_3_1_first_release) also
+passed, with 29 checks, because the lock check had no locked files to compare
+there.
+
 On the same views ``make compare-models`` with sign-off's own SPEF files in
 place of the flow's fails: the modulator arcs differ by up to 62 ps at ss and
 75 ps at tt and ff, the late clock-to-output at tt and ff and the hold of

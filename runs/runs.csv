@@ -70,3 +70,5 @@ release_3_0,7d446c8,"whole sign-off through make signoff with --release from a c
 release_3_1_record,024cc12,"whole sign-off through make signoff with --record in the working tree (SIGNOFF PASS: 29 checks, goals 8 of 8; own checks passed but the synthesis log count, 201 against 200 listed)",0.598,0.598,0.000,0.160,not recorded,0,393402,59.3,74.6
 release_3_1_port_buffer_fail,07c9a79,"whole sign-off through make signoff with --record from a clean checkout (SIGNOFF FAIL: electrical, haddr[7] without a port buffer; 27 passed; every own check passed)",0.811,0.811,0.000,0.159,9,0,391543,59.2,73.3
 release_3_1_final_record,5471dd5,"whole sign-off through make signoff with --record from a clean checkout (SIGNOFF PASS: 28 checks, goals 8 of 8; every own check passed; make check-views and make model-arcs passed)",0.813,0.813,0.000,0.160,13,0,390203,59.2,73.2
+release_3_1_first_release,156de0b,"whole sign-off through make signoff with --release in the checkout of the record run, where the lock check had no locked files to compare and did not apply (SIGNOFF PASS: 29 checks, goals 8 of 8, record 19 of 19; every own check passed; nothing rebuilt)",0.813,0.813,0.000,0.160,13,0,390203,59.2,73.2
+release_3_1,1ca2637,"whole sign-off through make signoff with --release from a clean checkout with the record run's build folder taken over (SIGNOFF PASS: 30 checks, goals 8 of 8, record 19 of 19, lock included; every own check passed; nothing rebuilt)",0.813,0.813,0.000,0.160,13,0,390203,59.2,73.2

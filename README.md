@@ -31,14 +31,20 @@ was needed. Release 1.2's metal-only ECO, which release 2.0 took into the
 RTL, stays in `eco/` outside `make` and CI, and runs from a checkout of
 commit 9714fcd (`eco/README.rst`).
 
-From a clean checkout of commit 5471dd5 with an empty build folder, `make
-signoff SIGNOFF_OPTIONS="--record -j 6"` gave SIGNOFF PASS (28 checks, goals
-8 of 8, run release_3_1_final_record), and every own check of `make signoff`
-passed. On its views `make check-views` passed (every model arc within
-7.2 ps of the routed database) and `make model-arcs` found release 3.0's 166
-pins and 296 arcs in all six timing models. CI (`.ci/run`, empty HOME)
-passed on commit 5471dd5. The figures below are those of that run. The
-`--release` run is recorded in `runs/runs.csv` once made.
+**Release 3.1 is commit 1ca2637.** From a clean checkout of it, with the
+build folder of the record run taken over (nothing was rebuilt), `make
+signoff SIGNOFF_OPTIONS="--release -j 6"` gave SIGNOFF PASS (30 checks, goals
+8 of 8, record 19 of 19, lock included; run release_3_1), and every own check
+of `make signoff` passed. That build folder comes from a clean checkout of
+commit 5471dd5 with an empty build folder, where `make signoff
+SIGNOFF_OPTIONS="--record -j 6"` gave SIGNOFF PASS (28 checks, goals 8 of 8,
+run release_3_1_final_record) with every own check passed; the commits from
+5471dd5 to 1ca2637 change no input of the layout. On its views `make
+check-views` passed (every model arc within 7.2 ps of the routed database)
+and `make model-arcs` found release 3.0's 166 pins and 296 arcs in all six
+timing models. CI (`.ci/run`, empty HOME) passed on commits 5471dd5 and
+156de0b. The figures below are those of run release_3_1_final_record. The
+commits after 1ca2637 change only documents and run records.
 
 **Release 3.1 is not signed off against the requirements' starting
 utilization.** The die-area goal of release 3.0 fills the core to 57.5% with
@@ -53,9 +59,9 @@ built from its commit for `make model-arcs`. A sign-off of 1.2 or an older
 commit now fails its lock check on the bench, because that bench predates the
 lock.
 
-| Target | Limit | Release 3.0 (commit 7d446c8) | Release 3.1 (layout of commit 5471dd5) | Run of the 3.1 figure |
+| Target | Limit | Release 3.0 (commit 7d446c8) | Release 3.1 (commit 1ca2637, layout of 5471dd5) | Run of the 3.1 figure |
 |---|---|---|---|---|
-| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 28 checks with `--record` | release_3_1_final_record |
+| Sign-off, modes f48, f44, shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` (28 with `--record`) | release_3_1 (release_3_1_final_record) |
 | Die area (goal of 3.0) | <= 4,591,000 um2 | 4,590,959 um2 | 4,590,959 um2 | release_3_1_final_record |
 | Starting utilization: cells, taps and macros over the core | 46% | **57.5%, not met** (set by the die-area goal) | **57.5%, not met** (same floorplan) | `flow/floorplan.py`, floorplan check |
 | Power on the workload, f48, tt (goal of 3.0) | <= 75.0 mW | 72.96 mW | 73.24 mW (clock network 10.91, registers 10.55, combinational 7.32, SRAMs 44.46) | release_3_1_final_record |
